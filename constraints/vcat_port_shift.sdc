@@ -1,0 +1,78 @@
+# ==============================================================================
+# vcat_port_shift.sdc : port partition, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name rx_clk   -period 40.0 [get_ports rx_clk]
+create_clock -name tx_clk   -period 40.0 [get_ports tx_clk]
+
+set_clock_uncertainty -setup 0.35 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks {rx_clk tx_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {rx_clk tx_clk}]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift holds test_mode and scan_en high, which opens the transmit clock gate
+# and takes every reset tree root from rst_n.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+# The tester holds rst_n inactive for the whole shift.
+set_case_analysis 1 [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
+# Drive, load and derating
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
+set_max_fanout 8 [current_design]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every pin gets 40% of the 40 ns shift period on the clock of its registers.
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_rst_n rx_enable tx_enable tx_clock_enable
+                            cfg_req cfg_we cfg_addr[*] cfg_wdata[*]
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_outputs [get_ports {cfg_ack cfg_rdata[*] status_pulse[*] mf_count[*]
+                             domain_status[*]
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$core -max 16.0 $core_inputs
+set_input_delay  {*}$core -min 0.0  $core_inputs
+set_output_delay {*}$core -max 16.0 $core_outputs
+set_output_delay {*}$core -min 0.0  $core_outputs
+
+set rx [at_mean_arrival rx_clk]
+set_input_delay  {*}$rx -max 16.0 [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
+set_input_delay  {*}$rx -min 0.0  [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
+set_output_delay {*}$rx -max 16.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$rx -min 0.0  [get_ports {scan_out[4]}]
+
+set tx [at_mean_arrival tx_clk]
+set_input_delay  {*}$tx -max 16.0 [get_ports {tx_fsync scan_in[5]}]
+set_input_delay  {*}$tx -min 0.0  [get_ports {tx_fsync scan_in[5]}]
+set_output_delay {*}$tx -max 16.0 [get_ports {tx_data[*] tx_par scan_out[5]}]
+set_output_delay {*}$tx -min 0.0  [get_ports {tx_data[*] tx_par scan_out[5]}]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# Chains stay within one domain, so only the functional crossings remain.
+# Each ends on a synchronizer or a FIFO word guarded by one.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk tx_clk}]
+# The synchronizers settle these crossings, so hold is not checked.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk tx_clk}]
+
+# Line domains into the core: Gray pointers, activity bits and FIFO words.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to [get_clocks core_clk]
+# The synchronizers settle these crossings, so hold is not checked.
+set_false_path -hold -from [get_clocks {rx_clk tx_clk}] -to [get_clocks core_clk]

@@ -1,0 +1,580 @@
+==========================================
+Waterline-VCAT specification
+==========================================
+
+1 Design
+========
+
+Waterline-VCAT is a four-port STM-16 virtual-concatenation differential-delay
+emulator. Each port receives a framed STM-16, delays each of its 16 AU-4s by a
+set number of bytes, rewrites the H4 byte of each VC-4 member as software and a
+scheduled event list direct, recomputes B3 and sends the stream out again with
+fresh AU-4 pointers. The block is built in IHP SG13G2 at 85 MHz as a top level,
+``vcat_top``, that holds four copies of one hardened partition, ``vcat_port``
+(``u_port0`` to ``u_port3``). The whole design runs from one supply pair
+(``VDD``, ``VSS``) at 1.2 V.
+
+Almost all logic runs on ``core_clk``. Each line clock drives a thin shell that
+registers the bus and feeds an asynchronous FIFO, so the receive engine, the
+pointer processing, the delay memory and the transmit engine all share the
+clock of the SRAMs.
+
+The pins, registers and event format are given in the Waterline-VCAT interface
+description. This document gives the behaviour behind them and derives the
+main sizes and margins.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The design has nine mutually asynchronous clocks, listed in the following
+table. No clock is divided or generated. The line period is that of the
++100 ppm limit.
+
+=================== ================= ========================== ============ ================
+Clock (top)         Clock (partition) Source                     Period (ns)  Uncertainty (ns)
+=================== ================= ========================== ============ ================
+``core_clk``        ``core_clk``      west pin, 85 MHz           11.764       0.35 setup, 0.05 hold
+``rx_clk_0`` .. 3   ``rx_clk``        receive SERDES, 77.76 MHz  12.858       0.40 setup, 0.05 hold
+``tx_clk_0`` .. 3   ``tx_clk``        transmit synthesizer       12.858       0.40 setup, 0.05 hold
+=================== ================= ========================== ============ ================
+
+A receive clock can stop at any time (loss of signal). Software can stop a
+transmit clock at the partition's clock gate, which opens and closes only
+while the clock is low.
+
+2.2 Modes
+---------
+
+Two modes are timed. In ``func`` the clocks run as above. In ``shift`` all
+nine clocks come from their pins at 25 MHz (40 ns), ``test_mode`` and
+``scan_en`` are held at 1, the transmit clock gates pass the clock, and every
+reset is held from the ``rst_n`` pin. No scan chain crosses a clock domain or
+a level.
+
+2.3 Resets
+----------
+
+The resets are listed in the following table.
+
+============================ ============================== ========================================= ===========================================
+Reset                        Asserts                        Releases                                  Clears
+============================ ============================== ========================================= ===========================================
+``rst_n`` pin (core reset)   asynchronously                 2-stage synchronizer at the top, then one every core flop, and holds every line domain
+                                                            retiming flop in each partition and in    in reset
+                                                            each region of the strip
+receive reset of a port      asynchronously, clock stopped  2-stage synchronizer on ``rx_clk``        receive shell, write side of its FIFO
+transmit reset of a port     asynchronously, clock stopped  2-stage synchronizer on gated ``tx_clk``  transmit shell, read side of its FIFO
+monitor reset of a line      with ``rst_n`` only            own 2-stage synchronizer on that clock    clock activity divider, transmit gate
+clock                                                       (ungated ``tx_clk`` for the gate enable)  enable synchronizer
+============================ ============================== ========================================= ===========================================
+
+The core reset reaches every core flop through the same number of flops, so
+every core flop leaves reset on the same ``core_clk`` edge, and each hop is a
+one-cycle recovery path.
+
+A line direction is held in reset while any of these holds: the core reset,
+its software enable bit is 0, or its clock monitor reports the clock stopped.
+The core side of that direction (its FIFO port and its engine) is cleared with
+it, and leaves reset only after the line domain's own release has been
+synchronized back to ``core_clk``. The FIFO is therefore empty when both sides
+leave reset.
+
+A receive reset ends the write stream of every AU-4 of the port as an outage
+(section 5.3). A transmit reset restarts every AU-4 of the port (section
+6.5). Neither clears the delay memory, the write counts or the configuration.
+
+With ``test_mode`` high each reset tree root takes ``rst_n`` directly,
+bypassing the synchronizers and the clock monitors.
+
+No port accepts a transfer while the logic behind it is in reset. During a
+receive reset the receive bus is ignored, during a transmit reset
+``pN_tx_fsync`` is ignored and the bus sends zero words, and during the core
+reset ``reg_ack`` stays low. The through bus has no reset and passes data
+through every reset.
+
+3 Bus and frame format
+======================
+
+3.1 Byte lanes
+--------------
+
+A port's bus carries one 32-bit word in each line cycle. Byte ``l`` of the
+word (bits ``8l+7`` to ``8l``) is lane ``l``. Byte ``4c + l`` of a row of the
+STM-16 is carried on lane ``l`` of word ``c`` of that row. A frame has 9 rows
+of 1,080 words, 9,720 words in all, and ``pN_rx_sof`` is high with word 0 of
+row 0.
+
+Byte ``k`` of a row belongs to AU-4 ``k mod 16``, so lane ``l`` carries AU-4s
+``l``, ``l+4``, ``l+8`` and ``l+12`` in turn, and each AU-4 gets one byte in
+every 4 line cycles. Byte ``k`` lies in column ``j = k div 16`` (0 to 269) of
+its AU-4. Columns 0 to 8 (words 0 to 35 of a row) are section overhead, and
+columns 9 to 269 are the AU-4's payload area.
+
+3.2 Pointer row
+---------------
+
+Row 3 carries each AU-4's pointer in its overhead columns, as given in the
+following table.
+
+======= ======== =========================================================
+Column  Byte     Sent
+======= ======== =========================================================
+0       H1       ``NNNN SS PP``: new data flag, ``SS = 10``, pointer bits 9 and 8
+1, 2    Y        ``1001 SS 11`` (``0x9B``)
+3       H2       pointer bits 7 to 0
+4, 5    1*       ``0xFF``
+6 to 8  H3       ``0x00``, or VC-4 bytes in a decrement frame
+======= ======== =========================================================
+
+The new data flag ``NNNN`` is ``0110`` normally and ``1001`` when enabled.
+The 10-bit pointer value ``P`` (0 to 782) places J1 at payload position
+``3P``. Payload position 0 is the first byte after the last H3 byte, and
+positions count through rows 3 to 8 and then rows 0 to 2 of the next frame,
+261 to a row, 2,349 in all. The I bits of the pointer are bits 9, 7, 5, 3 and
+1, and the D bits are bits 8, 6, 4, 2 and 0.
+
+In an increment frame the I bits are inverted, payload positions 0 to 2 carry
+stuff bytes, and the pointer is one higher from the next frame. In a decrement
+frame the D bits are inverted, the three H3 bytes carry VC-4 bytes, and the
+pointer is one lower from the next frame. An AU-4 in AIS sends ``0xFF`` in
+every byte of its pointer row and payload area.
+
+The transmitter sends every other section overhead byte as zero.
+
+3.3 VC-4 phase
+--------------
+
+The phase of a VC-4 byte is its index from J1 (0 to 2,348). The path overhead
+bytes are those at phases ``261 i`` (``i`` = 0 to 8): J1, B3, C2, G1, F2, H4,
+F3, K3 and N1. B3 is at phase 261 and H4 at phase 1,305.
+
+3.4 Parity
+----------
+
+``pN_rx_par`` makes the number of ones in ``pN_rx_data``, ``pN_rx_sof`` and
+``pN_rx_par`` odd. ``pN_tx_par`` makes the number of ones in ``pN_tx_data`` and
+``pN_tx_par`` odd. A receive parity error is counted and the word is used as
+received.
+
+4 Receive direction
+===================
+
+4.1 Receive shell and FIFO
+--------------------------
+
+The receive shell registers the bus on ``rx_clk``, checks parity and writes
+each word with its frame start bit and parity result into an 8-word
+asynchronous FIFO with Gray-coded pointers. Since ``core_clk`` is 9.3% faster
+than the fastest line clock, the receive engine reads the FIFO whenever it is
+not empty and the FIFO stays nearly empty.
+
+4.2 Frame position
+------------------
+
+The receive engine counts words from the frame start bit. It aligns on the
+first frame start after its reset. A frame start at any word but word 0, or a
+word 0 without frame start, is counted as a frame error, and the engine
+realigns to the next frame start. Until it has aligned it writes nothing.
+
+4.3 Pointer interpretation
+--------------------------
+
+Each AU-4 has a pointer interpreter with three states: NORM, AIS and LOP. It
+starts in LOP after a receive reset. Once in each frame it reads the AU-4's H1
+and H2 and classifies them as follows.
+
+============== ====================================================================
+Class          Condition
+============== ====================================================================
+AIS            H1 and H2 all ones
+NDF enabled    ``NNNN`` within one bit of ``1001``, pointer value 0 to 782
+normal         ``NNNN`` within one bit of ``0110``, pointer value 0 to 782
+invalid        anything else
+============== ====================================================================
+
+A normal pointer is further an increment when at least 3 of its 5 I bits and
+at most 2 of its D bits differ from the active pointer, and a decrement when
+the reverse holds. It is a new pointer when its value differs from the active
+one and it is neither an increment nor a decrement.
+
+The transitions are given in the following table. Counts are of consecutive
+frames and restart whenever the class changes.
+
+============ ================================================ ====================================================
+State        Input                                            Action
+============ ================================================ ====================================================
+NORM         normal, equal to the active pointer              none
+NORM         increment or decrement                           active pointer +1 or -1 (modulo 783), justification
+NORM         NDF enabled                                      active pointer := value, realignment
+NORM         the same new pointer in 3 frames                 active pointer := value, realignment
+NORM         AIS in 3 frames                                  to AIS, outage
+NORM         invalid or new pointers in 8 frames              to LOP, outage
+AIS          NDF enabled, or the same normal pointer 3 times  to NORM with that pointer, resumption
+AIS          invalid in 8 frames                              to LOP
+LOP          the same normal pointer in 3 frames              to NORM with that pointer, resumption
+LOP          AIS in 3 frames                                  to AIS
+============ ================================================ ====================================================
+
+The active pointer of the frame in which it is accepted governs the payload
+from position 0 of that frame. An NDF-enabled pointer in NORM or AIS and a
+pointer accepted from LOP are counted as new data events.
+
+4.4 Write side
+--------------
+
+In NORM an AU-4's VC-4 bytes are written into its region of the lane memory
+in order: every payload position, less the stuff bytes of an increment frame,
+plus the H3 bytes of a decrement frame. In AIS and LOP nothing is written.
+
+Each AU-4 has a write count ``W``, the number of its bytes accepted so far
+(modulo 65,536), and the phase of the next byte to be written. Bytes are packed
+into one 8-byte accumulator for each AU-4. A full accumulator is written to
+the lane SRAM as one 64-bit word at the AU-4's next word address, which wraps
+inside its region.
+
+When the write stream of an AU-4 stops (it leaves NORM, or the receive
+direction is reset), the bytes of its incomplete word are dropped and ``W``
+returns to the last word boundary.
+
+4.5 Realignment queue
+---------------------
+
+A change of J1 in the stored stream is recorded in the AU-4's realignment
+queue as an entry that holds the write count of the first byte of the new
+alignment, the new phase of that byte, the phase that the old alignment would
+have given it, and whether the stream was interrupted there.
+
+* A realignment (a new pointer accepted in NORM) adds an entry at the current
+  write count, not interrupted. The new phase is that of payload position 0
+  under the new pointer, ``(2349 - 3P) mod 2349``.
+* A resumption (NORM entered from AIS or LOP, including the first start after
+  a reset) adds an interrupted entry at the current write count.
+
+An entry is kept until its bytes have been overwritten, that is until ``W``
+has moved a full region past it. The queue holds two entries. A third entry
+while two are still kept is an overflow: the queue is emptied and the AU-4
+restarts (section 6.5).
+
+5 Delay memory
+==============
+
+5.1 Regions
+-----------
+
+Each lane has one 2048x64 single-port SRAM, shared by the four AU-4s of the
+lane. Software gives each AU-4 a region of its lane's SRAM as a base and a
+size in words. Regions on a lane must not overlap. The minimum region is 4
+words. An AU-4 given a size below 4 has no region and is sent as AU-AIS. A
+region must only be changed while the port's receive and transmit directions
+are both held in reset.
+
+5.2 Access schedule
+-------------------
+
+On each lane each AU-4 needs one write and one read in every 32 line cycles,
+so the lane has at most 8 accesses in 32 line cycles, about 35 ``core_clk``
+cycles (23% of the SRAM). Writes have priority. A word completes at most once
+in every 4 line cycles on a lane, and it is written before the same AU-4's
+next byte arrives. Reads take the free cycles and are made a full word ahead.
+The SRAM's read data is registered right at its ``A_DOUT`` pins.
+
+5.3 Delay range
+---------------
+
+The delay of an AU-4 is its fill ``F = W - R`` in bytes, where ``R`` is the
+count of bytes the transmit side has taken. The set delay ``D`` comes from the
+AU-4's member context, and is 24 bytes for an AU-4 without one. A set delay
+outside ``[24, 8S - 6]`` for a region of ``S`` words is clamped to that range.
+
+The fill moves around its mean during a frame. Over one row an AU-4 writes
+nothing for 9 byte times of the incoming overhead and reads nothing for 9 byte
+times of the outgoing overhead, justification moves 3 bytes, and the pointer
+generator keeps the sampled fill within 2 bytes of ``D``. So the fill stays
+within ``D - 15`` and ``D + 15``. A byte can be read only once its word is in
+the SRAM, and the read side fetches one word ahead, so the fill must not fall
+below 9 bytes. A word is written over only after it has been fetched into a
+read buffer, so the fill must not exceed ``8S + 9`` bytes. These give the
+range below.
+
+==================================== ================== ====================
+Case                                 Region (words)     Delay range (bytes)
+==================================== ================== ====================
+Minimum                              4                  24 to 26
+Four equal members on a lane         512                24 to 4,090 (0.218 ms)
+One member, three at the minimum     2,036              24 to 16,282 (0.866 ms)
+==================================== ================== ====================
+
+A VC-4 carries 2,349 bytes in 125 us (18.792 bytes a microsecond).
+
+6 Transmit direction
+====================
+
+6.1 Transmit engine
+-------------------
+
+The transmit engine builds the outgoing frame one word at a time and writes it
+into the transmit FIFO whenever that is not full, marking word 0 of each frame.
+Since ``core_clk`` is faster than the line, the FIFO stays nearly full and the
+engine never stalls for the read side. It sends the pointer row of section
+3.2, zero in every other overhead byte, and in each payload byte either the
+AU-4's next VC-4 byte, a stuff byte (zero), or ``0xFF`` under AU-AIS.
+
+6.2 Transmit shell
+------------------
+
+After leaving reset the transmit shell sends zero words (``pN_tx_par`` high)
+and waits for ``pN_tx_fsync``. The first word of a frame is driven on
+``pN_tx_data`` from the third ``tx_clk`` edge after the edge that samples
+``pN_tx_fsync`` high, and one word follows on every edge. At each later frame
+sync the shell checks that the word it is about to send is word 0 of a frame.
+If it is not, or if the FIFO runs empty, the transmit direction is reset and
+starts again at the next frame sync. A frame sync is not needed in every
+frame.
+
+6.3 Read side
+-------------
+
+Each AU-4 has two 8-byte read buffers. The read side keeps the next word of the
+region fetched while the current one is being sent. Each byte sent advances
+the read count ``R`` and the phase of the next byte. When ``R`` reaches a
+realignment entry that was not interrupted, the byte there takes the entry's
+new phase, and the next outgoing pointer carries the new data flag.
+
+J1 must always fall on a payload position that a pointer can address
+(``3P``). When a realignment would put it elsewhere, the read side sends 1 or 2
+stuff bytes (zero) before the realigned byte, which lengthens the delay by
+that much.
+
+6.4 Pointer generation
+----------------------
+
+The pointer generator of each AU-4 decides once in each outgoing frame, in the
+section overhead just before the pointer row, from the fill sampled then.
+
+* A pending delay change is applied as a jump. The read count moves to
+  ``W - D``, with the step rounded to the nearest multiple of 3 bytes so that
+  J1 stays on a pointer position. The phase there is taken from the write
+  side: from the oldest kept entry after the new read count, or from the write
+  phase if there is none. Both read buffers are fetched again during the
+  AU-4's 36 overhead word times, and the pointer is sent with the new data
+  flag. The engine never stalls for it.
+* Otherwise, if the sampled fill is at least ``D + 3``, the frame is a
+  decrement frame. If it is at most ``D - 3``, the frame is an increment
+  frame. At most one justification is made in any four frames, and none in
+  the three frames after a new data flag.
+
+The value sent is the one that places the next J1 at ``3P``. The new data flag
+is sent in the frame after a jump, a realignment or a restart, and the pointer
+in the three frames after it keeps that value.
+
+6.5 Outage, drain and restart
+-----------------------------
+
+An AU-4 whose read count reaches its write count, or reaches an interrupted
+entry, has no more valid bytes. It sends stuff bytes to the end of that frame
+and AU-AIS from the next. It waits in AU-AIS until the bytes written after the
+entry number at least ``D``. At that frame's decision it jumps to ``W - D`` as
+on a delay change, inside the new stream, and sends the new data flag. An
+outage shorter than the delay therefore leaves the delay correct, and bytes
+that were sent before an outage are never sent again.
+
+An AU-4 restarts after a transmit reset, after a queue overflow and when its
+region appears: it sets ``R = W``, sends AU-AIS, and resumes as after an
+outage once the fill reaches ``D``. An AU-4 without a region sends AU-AIS.
+
+6.6 Delay measured at the ports
+-------------------------------
+
+A byte sent at any time after the AU-4 has settled (its first new data flag,
+plus four frames) was written at most ``D + 18`` and at least ``D - 18`` of
+that AU-4's bytes earlier. That is the tolerance a testbench applies.
+
+7 Path overhead
+===============
+
+7.1 Member contexts
+-------------------
+
+A port has ``NUM_CONTEXTS`` member contexts (16). Each AU-4 maps to at most
+one context, and each context must serve at most one AU-4. A context holds the
+set delay and the H4 rewrite settings. A delay write applies at the AU-4's next
+pointer decision. Writes of the H4 settings go to a pending copy, which is
+loaded into the active copy at the start of that member's next outgoing
+control packet (the H4 whose multiframe indicator is 8). An event therefore
+never splits a field.
+
+7.2 H4 rewrite
+--------------
+
+The outgoing H4 keeps the incoming multiframe indicator ``MFI-1`` (bits 3 to
+0) and carries in bits 7 to 4 the field that ``MFI-1`` selects, as given in
+the following table. A field whose rewrite is enabled is replaced from the
+active copy, and every other field passes as it was received.
+
+======= ========================== ==================================
+MFI-1   Bits 7 to 4                Rewritten from
+======= ========================== ==================================
+0       MFI-2 bits 7 to 4          received MFI-2 + offset
+1       MFI-2 bits 3 to 0          received MFI-2 + offset
+2       CTRL                       CTRL
+3       ``000`` and GID            GID
+4, 5    reserved                   passes
+6       CRC-8 bits 7 to 4          always regenerated
+7       CRC-8 bits 3 to 0          always regenerated
+8       MST bits 7 to 4            MST
+9       MST bits 3 to 0            MST
+10      ``000`` and RS-Ack         RS-Ack
+11..13  reserved                   passes
+14      SQ bits 7 to 4             SQ
+15      SQ bits 3 to 0             SQ
+======= ========================== ==================================
+
+The rewritten MFI-2 of a multiframe is the received MFI-2 of the previous
+multiframe plus 1 plus the offset (modulo 256), since the low nibble of the
+current one has not arrived when the high nibble is sent.
+
+7.3 Control packet CRC
+----------------------
+
+A control packet is the 16 H4 bytes from ``MFI-1 = 8`` to the following
+``MFI-1 = 7``. Its CRC-8 uses the generator ``x^8 + x^2 + x + 1``, starts from
+zero, and covers the 14 sent nibbles of ``MFI-1`` 8 to 15 and 0 to 5, most
+significant bit first. It is sent in the nibbles of ``MFI-1`` 6 and 7, and is
+inverted when the context's corrupt bit is set. The CRC of a packet that was
+not sent whole since a new data flag is undefined.
+
+7.4 B3
+------
+
+B3 is recomputed as the even bit-interleaved parity of every byte of the
+previous VC-4 as sent, from its J1 up to the byte before the next J1, and sent
+at phase 261. The first B3 after a new data flag is undefined.
+
+8 Top level
+===========
+
+8.1 Units
+---------
+
+The top holds the units in the following table.
+
+====================== ===================================================================
+Unit                   Function
+====================== ===================================================================
+``vcat_regport``       four-phase request and acknowledge, ``reg_req`` synchronized, held
+                       address and data captured, register read multiplexer
+``vcat_event_list``    512x64 SRAM of events, 128 for each port, scheduler
+``vcat_status``        per-port 32-bit status counters
+``vcat_clock_reset``   core reset synchronizer and retiming, transmit clock enables,
+                       direction enables, test bypass
+``vcat_through``       144-bit through bus, exactly two flop stages on ``core_clk``, no reset
+====================== ===================================================================
+
+8.2 Event scheduling
+--------------------
+
+Each port's multiframe count is a 16-bit count of its outgoing 16-frame
+multiframes (2 ms). The scheduler of each enabled port reads the event at the
+port's head index and fires it once the port's count has reached the event's
+count, that is when the count less the event's count, modulo 65,536, is below
+32,768. Firing writes the event's data into the named context register through
+the port's configuration bus, exactly as a software write would, and advances
+the head. The scheduler serves the four ports in turn and reads one event in
+each turn.
+
+8.3 Configuration bus
+---------------------
+
+Software and the scheduler reach a partition over one configuration bus,
+arbitrated at the top. Every signal between the top and a partition is
+registered in the strip below that partition and again just inside the
+partition, so each hop is short.
+
+9 Line clock stop and restart
+=============================
+
+A 3-bit counter in each line domain toggles its top bit every 4 line cycles.
+It has its own reset synchronizer on its line clock, driven by ``rst_n`` alone,
+so it keeps running while its domain is held in reset. The core synchronizes
+that bit and counts ``core_clk`` cycles since its last change. A count of 24
+declares the clock stopped and requests the line reset. From the last line
+edge, the worst case is 4.4 core cycles for the bit to have changed last, 24
+counted cycles and 3 cycles of synchronizer and request, 31.4 in all, within
+the 64 required.
+
+The transmit clock gate takes its enable from a 2-stage synchronizer on the
+ungated ``tx_clk``, reset by ``rst_n`` alone, so the gate opens and closes only
+while the clock is low and no runt pulse can appear, and software can reopen a
+gate whose domain is held in reset. When the synchronized activity bit changes
+again the core drops the reset request. The line synchronizer then releases
+the domain about 4 + 3 + 3 = 10 line cycles after the first restarted edge,
+within the 16 required. The FIFO is empty because both sides were cleared
+together.
+
+10 Floorplan
+============
+
+The die is about 6,700 by 3,350 um. The four partitions stand in a row along
+the north edge, 20 um from it and 30 um apart, in port order west to east. The
+top's strip, about 350 um tall, runs along the south edge.
+
+A partition is about 1,640 um wide, two SRAMs (784.48 um each) and a 60 um
+feed-through. Its north SRAM pair (lanes 0 and 1) is R0, touching the north
+edge with its pins facing south. Its south pair (lanes 2 and 3) is MX, touching
+the south edge with its pins facing north. The logic fills the region between
+them. The 60 um feed-through between the SRAMs of each pair has standard-cell
+rows. The north one holds the receive input and transmit output registers, and
+the south one the registers of every core pin and the reset retiming flop.
+Macros stay R0 or MX.
+
+The partition height follows from 52% utilization, counted as standard cells
+and macros over the core area. The four SRAMs take 1,966,530 um2, so the
+height is ``(1,966,530 + A) / (0.52 x 1,640)`` for a cell area ``A``. It is
+set from the synthesized area in the runs record.
+
+Partitions route Metal1 to Metal5, with Metal5 straps crossing the SRAMs'
+Metal4 supply pins and TopMetal1 straps as their supply pins. The top routes
+signals on Metal1 to Metal5 and adds TopMetal2 straps. The 3% static IR-drop
+limit is shared as 2% in each partition and 1% at the top.
+
+11 Timing budgets
+=================
+
+The main budgets at the slow corner with 5% derate are as follows.
+
+=================================== =========================================================
+Path                                Budget
+=================================== =========================================================
+SRAM read, 2048x64                  11.764 - 0.35 - 9.3 x 1.05 - 0.2 = 1.4 ns for wire and
+                                    skew, so the read register sits within 50 um of
+                                    ``A_DOUT`` and reads nothing else
+receive pin to first flop           12.858 - 5.8 - 0.40 = 6.66 ns
+last flop to transmit pin           12.858 - 5.1 - 0.40 = 7.36 ns
+through bus, pin to stage 1 and     11.764 - 5.9 - 0.35 = 5.51 ns each, so stage 1 stands at
+stage 2 to pin                      the west edge and stage 2 at the east edge
+through bus, stage 1 to stage 2     one cycle over about 6.6 mm of repeated Metal5
+SRAM input hold                     0.4 to 1.4 ns at the slow corner, so the SRAM clock pins
+                                    lead their input registers by 0.3 to 0.4 ns and delay
+                                    cells cover the rest
+crossings, asynchronous inputs      at most 5 ns each, with no hold check
+=================================== =========================================================
+
+12 Size
+=======
+
+The planned cells are given in the following table. The counts include tie
+cells, port buffers and fanout trees, and exclude clock tree and repair
+buffers. ``NUM_CONTEXTS`` is set within 12 to 16 after the first synthesis to
+bring the partition nearest 18,000 cells.
+
+============ ========= ================================================================
+Level        Cells     Main contents
+============ ========= ================================================================
+vcat_port    18,000    staging and clock gates 5,000, engines, pointers and realignment
+                       5,500, contexts and H4 3,500, shells, FIFOs, registers 4,000
+vcat_top     11,000    status counters 5,000, registers and event list 3,000, through
+                       bus 1,200, clock, reset and repeaters 1,800
+============ ========= ================================================================
