@@ -72,7 +72,9 @@ until ``reg_ack`` is high. The block raises ``reg_ack`` once the access is
 done, with ``reg_rdata`` valid for a read (zero for a write). The host then
 drops ``reg_req``, and the block drops ``reg_ack`` once it has seen
 ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. An
-access takes about 6 to 12 ``core_clk`` cycles. While the core is in reset
+access takes 4 to 18 ``core_clk`` cycles, from 4 for a global register to 16
+for a register of port 3, whose configuration bus passes a flop in each region
+of the strip. While the core is in reset
 ``reg_ack`` stays low, and a request held across the release of the reset is
 served after it.
 

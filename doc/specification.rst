@@ -332,7 +332,9 @@ and waits for ``pN_tx_fsync``. The first word of a frame is driven on
 sync the shell checks that the word it is about to send is word 0 of a frame.
 If it is not, or if the FIFO runs empty, the transmit direction is reset and
 starts again at the next frame sync. A frame sync is not needed in every
-frame.
+frame. A frame sync that arrives before the FIFO holds word 0 of a frame (just
+after reset) is ignored, and a frame sync held high for several cycles counts
+once.
 
 6.3 Read side
 -------------
@@ -489,7 +491,10 @@ each turn.
 ---------------------
 
 Software and the scheduler reach a partition over one configuration bus,
-arbitrated at the top. Every signal between the top and a partition is
+arbitrated at the top. A request is a one-cycle strobe with its address, write
+flag and data, and every request, read or write, is answered by one
+acknowledge strobe that carries the read data. A port has at most one request
+in flight. Every signal between the top and a partition is
 registered in the strip below that partition and again just inside the
 partition, so each hop is short.
 
@@ -500,7 +505,9 @@ A 3-bit counter in each line domain toggles its top bit every 4 line cycles.
 It has its own reset synchronizer on its line clock, driven by ``rst_n`` alone,
 so it keeps running while its domain is held in reset. The core synchronizes
 that bit and counts ``core_clk`` cycles since its last change. A count of 24
-declares the clock stopped and requests the line reset. From the last line
+declares the clock stopped and requests the line reset. Each clock counts as
+stopped from the core reset until its activity bit is first seen to change, so
+a direction never leaves reset before its clock has run. From the last line
 edge, the worst case is 4.4 core cycles for the bit to have changed last, 24
 counted cycles and 3 cycles of synchronizer and request, 31.4 in all, within
 the 64 required.
