@@ -195,13 +195,17 @@ normal         ``NNNN`` within one bit of ``0110``, pointer value 0 to 782
 invalid        anything else
 ============== ====================================================================
 
-A normal pointer is further an increment when at least 3 of its 5 I bits and
-at most 2 of its D bits differ from the active pointer, and a decrement when
-the reverse holds. It is a new pointer when its value differs from the active
-one and it is neither an increment nor a decrement.
+In NORM, a pointer whose new data flag is normal is first compared with the
+active pointer. It is an increment when at least 3 of its 5 I bits and at most
+2 of its D bits differ from the active pointer, and a decrement when the
+reverse holds. This test comes before the range check, because inverting the
+I or D bits of a valid pointer can give a value above 782. Otherwise it is a
+new pointer when its value is valid and differs from the active one.
 
 The transitions are given in the following table. Counts are of consecutive
-frames and restart whenever the class changes.
+frames. In NORM, invalid and new pointers count together towards LOP, and a
+run of the same new pointer also counts towards its acceptance. Any other
+class restarts a count.
 
 ============ ================================================ ====================================================
 State        Input                                            Action
@@ -235,9 +239,10 @@ into one 8-byte accumulator for each AU-4. A full accumulator is written to
 the lane SRAM as one 64-bit word at the AU-4's next word address, which wraps
 inside its region.
 
-When the write stream of an AU-4 stops (it leaves NORM, or the receive
-direction is reset), the bytes of its incomplete word are dropped and ``W``
-returns to the last word boundary.
+When the write stream of an AU-4 stops (it leaves NORM, the receive
+direction is reset, or the receive engine loses frame alignment), the bytes of
+its incomplete word are dropped and ``W`` returns to the last word boundary.
+A frame error is handled as a receive reset: every interpreter returns to LOP.
 
 4.5 Realignment queue
 ---------------------
@@ -292,8 +297,9 @@ outside ``[24, 8S - 6]`` for a region of ``S`` words is clamped to that range.
 The fill moves around its mean during a frame. Over one row an AU-4 writes
 nothing for 9 byte times of the incoming overhead and reads nothing for 9 byte
 times of the outgoing overhead, justification moves 3 bytes, and the pointer
-generator keeps the sampled fill within 2 bytes of ``D``. So the fill stays
-within ``D - 15`` and ``D + 15``. A byte can be read only once its word is in
+generator keeps the mean fill within 2 bytes of ``D`` (section 6.4). So the
+fill stays within about ``D - 12`` and ``D + 12``, and the limits below leave
+at least 3 bytes of margin beyond that. A byte can be read only once its word is in
 the SRAM, and the read side fetches one word ahead, so the fill must not fall
 below 9 bytes. A word is written over only after it has been fetched into a
 read buffer, so the fill must not exceed ``8S + 9`` bytes. These give the
@@ -345,39 +351,51 @@ the read count ``R`` and the phase of the next byte. When ``R`` reaches a
 realignment entry that was not interrupted, the byte there takes the entry's
 new phase, and the next outgoing pointer carries the new data flag.
 
-J1 must always fall on a payload position that a pointer can address
-(``3P``). When a realignment would put it elsewhere, the read side sends 1 or 2
-stuff bytes (zero) before the realigned byte, which lengthens the delay by
-that much.
+J1 must fall on a payload position that a pointer can address (``3P``).
+Entries are made at payload position 0, where both the old and the new phase
+are multiples of 3, so a realignment keeps J1 on a pointer position. Between
+a realigned byte and the pointer row that announces it, the J1, B3 and H4
+positions of the old pointer carry bytes of the new alignment, and are
+undefined.
 
 6.4 Pointer generation
 ----------------------
 
 The pointer generator of each AU-4 decides once in each outgoing frame, in the
-section overhead just before the pointer row, from the fill sampled then.
+section overhead just before the pointer row, from the fill sampled then. At
+that point the outgoing overhead gap has held the fill about 6 bytes below its
+mean over the frame, so the generator compares the sampled fill plus 6 with
+``D``.
 
-* A pending delay change is applied as a jump. The read count moves to
-  ``W - D``, with the step rounded to the nearest multiple of 3 bytes so that
-  J1 stays on a pointer position. The phase there is taken from the write
+* A pending delay change is applied as a jump. Any write to the AU-4's
+  ``CTX_DELAY`` or ``AU4_MAP`` register makes one, even with an unchanged
+  value. The read count moves to ``W - D``, rounded to the nearest count at
+  which the phase is a multiple of 3, so that J1 stays on a pointer position
+  (in a continuous stream, the step is a multiple of 3 bytes). A jump whose
+  target lies before the newest interrupted entry would send bytes from before
+  an outage, so the AU-4 sends AU-AIS instead until ``D`` bytes of the new
+  stream exist, as after an outage. The phase there is taken from the write
   side: from the oldest kept entry after the new read count, or from the write
   phase if there is none. Both read buffers are fetched again during the
   AU-4's 36 overhead word times, and the pointer is sent with the new data
   flag. The engine never stalls for it.
-* Otherwise, if the sampled fill is at least ``D + 3``, the frame is a
+* Otherwise, if the sampled fill plus 6 is at least ``D + 3``, the frame is a
   decrement frame. If it is at most ``D - 3``, the frame is an increment
   frame. At most one justification is made in any four frames, and none in
   the three frames after a new data flag.
 
-The value sent is the one that places the next J1 at ``3P``. The new data flag
-is sent in the frame after a jump, a realignment or a restart, and the pointer
-in the three frames after it keeps that value.
+The value sent is the one that places the next J1 at ``3P``. A jump sends
+the new data flag in the pointer row that follows its decision, and a
+realignment or a resumption in the first pointer row after the read side has
+reached it. The pointer keeps its value for the three frames after a new data
+flag.
 
 6.5 Outage, drain and restart
 -----------------------------
 
 An AU-4 whose read count reaches its write count, or reaches an interrupted
-entry, has no more valid bytes. It sends stuff bytes to the end of that frame
-and AU-AIS from the next. It waits in AU-AIS until the bytes written after the
+entry, has no more valid bytes. It sends stuff bytes up to its next pointer
+row and AU-AIS from that row on. It waits in AU-AIS until the bytes written after the
 entry number at least ``D``. At that frame's decision it jumps to ``W - D`` as
 on a delay change, inside the new stream, and sends the new data flag. An
 outage shorter than the delay therefore leaves the delay correct, and bytes
@@ -392,7 +410,9 @@ outage once the fill reaches ``D``. An AU-4 without a region sends AU-AIS.
 
 A byte sent at any time after the AU-4 has settled (its first new data flag,
 plus four frames) was written at most ``D + 18`` and at least ``D - 18`` of
-that AU-4's bytes earlier. That is the tolerance a testbench applies.
+that AU-4's bytes earlier. That is the tolerance a testbench applies. It does
+not hold from the start of an incoming outage to the new data flag that ends
+it, because the write stream is stopped.
 
 7 Path overhead
 ===============
@@ -436,7 +456,10 @@ MFI-1   Bits 7 to 4                Rewritten from
 
 The rewritten MFI-2 of a multiframe is the received MFI-2 of the previous
 multiframe plus 1 plus the offset (modulo 256), since the low nibble of the
-current one has not arrived when the high nibble is sent.
+current one has not arrived when the high nibble is sent. Until one whole
+multiframe has been read after a new data flag, the MFI-2 nibbles pass as
+received. The active copy holds its reset values (no rewrite) until the
+member's first control packet.
 
 7.3 Control packet CRC
 ----------------------
@@ -445,8 +468,8 @@ A control packet is the 16 H4 bytes from ``MFI-1 = 8`` to the following
 ``MFI-1 = 7``. Its CRC-8 uses the generator ``x^8 + x^2 + x + 1``, starts from
 zero, and covers the 14 sent nibbles of ``MFI-1`` 8 to 15 and 0 to 5, most
 significant bit first. It is sent in the nibbles of ``MFI-1`` 6 and 7, and is
-inverted when the context's corrupt bit is set. The CRC of a packet that was
-not sent whole since a new data flag is undefined.
+inverted when the context's corrupt bit is set. Until one whole packet has
+been sent after a new data flag, the CRC nibbles pass as received.
 
 7.4 B3
 ------
@@ -479,7 +502,8 @@ Unit                   Function
 --------------------
 
 Each port's multiframe count is a 16-bit count of its outgoing 16-frame
-multiframes (2 ms). The scheduler of each enabled port reads the event at the
+multiframes (2 ms): the outgoing frames since the core reset, divided by 16.
+A transmit restart does not clear it. The scheduler of each enabled port reads the event at the
 port's head index and fires it once the port's count has reached the event's
 count, that is when the count less the event's count, modulo 65,536, is below
 32,768. Firing writes the event's data into the named context register through
