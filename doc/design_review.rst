@@ -14,8 +14,9 @@ Waterline-VCAT specification.
 ==== ========= ======================================================== ========================================================== ==============================================
 ID   Severity  Failing case                                             Fix                                                        Covered by
 ==== ========= ======================================================== ========================================================== ==============================================
-R1   serious   A delay step of 1 or 2 bytes puts J1 between pointer     The jump is rounded to a multiple of 3 bytes, and a        bench run of delay steps of +1, +2 and +3 bytes
-               positions, so the path overhead goes out shifted.        realignment is padded with 1 or 2 stuff bytes (6.3, 6.4).  checking J1, H4 and B3
+R1   serious   A delay step of 1 or 2 bytes puts J1 between pointer     The jump is rounded so that the phase at the new read      bench run of delay steps of +1, +2 and +3 bytes
+               positions, so the path overhead goes out shifted.        count is a multiple of 3. Realignments are made at         checking J1, H4 and B3
+                                                                        payload position 0 and keep that property (6.3, 6.4).
 R2   serious   A new delay taken at an arbitrary cycle leaves stale     A new delay is applied at the AU-4's pointer decision, the bench run of repeated delay changes on one
                bytes in the read buffers, and a refill stall empties    buffers are refetched in its 36 overhead word times, and   lane, checking that no frame is lost
                the transmit FIFO, which resets the direction.           the engine never stalls (6.4).

@@ -43,6 +43,13 @@ they stood at the time of each byte it sends. The stream is kept whole rather
 than folded into the region, and a fill above ``8S + 9`` is reported instead
 of reading overwritten data.
 
+The pointer generator decides at the first overhead byte of the pointer row.
+It makes a decrement frame when the sampled fill plus 6 is at least ``D + 3``
+and an increment frame when it is at most ``D - 3``. A jump moves the read
+count to ``W - D``, rounded to the nearest count whose phase is a multiple of
+3, and a jump whose target lies before the start of the newest stream sends
+AU-AIS until that stream holds ``D`` bytes.
+
 A register write is seen by the logic strictly after its time, so a delay
 write in the same instant as a pointer decision applies at the next one. An
 event and a software write in the same instant are both applied, the event
@@ -91,7 +98,7 @@ items it checked, and a test fails if that number is below its floor.
 ------------
 
 The test cases are regenerated with ``python3 model/generate_cases.py`` and
-the model is tested with ``python3 -m pytest tests/test_model.py``.
+the model is tested with ``python3 -m pytest -q -p no:cacheprovider tests``.
 
 3 Checks
 ========
@@ -101,8 +108,8 @@ The rules applied to every AU-4 of a run are listed in the following table.
 =============== ==========================================================================
 Rule            Holds when
 =============== ==========================================================================
-values          every byte is the source byte it stands for, a stuff byte ahead of a
-                realigned byte, or a zero between an outage and the next pointer row
+values          every byte is the source byte it stands for, or a zero between an outage
+                and the next pointer row
 delay           the fill at sending, ``W - R``, is within the tolerance of the
                 specification, section 6.6, from the first new data flag plus four frames
 phase           every source byte keeps its phase, so J1 falls on ``3P``
@@ -110,19 +117,35 @@ justification   no two justifications within four frames, none in the three fram
                 a new data flag
 ndf             a jump of the read count or a change of source phase is followed by a new
                 data flag in the same or the next pointer row
-no resend       no source byte sent before AU-AIS or a transmit reset is sent after it
+no resend       no source byte sent before an AU-AIS period or a transmit reset is sent
+                after it, unless a delay write opened that AU-AIS period
 b3              B3 is the parity of the previous VC-4 as sent
 h4              MFI-1 passes, each packet carries the settings active at its first H4,
-                other fields pass, the CRC-8 is right and inverted under the corrupt bit
+                other fields pass, the CRC-8 is right and inverted under the corrupt bit,
+                and the early nibbles described below pass as received
 format          the receiver found no fault in the pointer row or the overhead
 =============== ==========================================================================
 
-The delay rule is not applied from a receive outage, AU-AIS or invalid
-pointers at the input, or from a queue overflow, until the new data flag that
-ends the outage at the output, because the write count does not follow the
-input in that time. The phase, B3 and H4 rules skip the bytes from a
-realigned byte to the end of its pointer frame and the stuff bytes sent after
-an outage (specification, section 6.5).
+The delay rule is not applied from an incoming outage (a receive reset,
+AU-AIS or invalid pointers at the input) or a queue overflow until the new
+data flag that ends it at the output, because the write count does not follow
+the input in that time. The phase, B3 and H4 rules skip the bytes from a
+realigned byte to the pointer row that announces it, and the stuff bytes sent
+after an outage. In that realignment window the values rule accepts any byte
+at the J1, B3 and H4 positions of the old pointer, which the specification,
+section 6.3, leaves undefined.
+
+Every H4 byte sent before the member's first control packet must pass as
+received, because the active copy still holds its reset values. The MFI-2
+nibbles must also pass until one whole multiframe has been read after a new
+data flag, and the CRC-8 nibbles until one whole packet has been sent after
+one.
+
+A delay write whose jump would land before the start of the newest stream
+opens an AU-AIS period, and the jump that ends it repeats bytes of that
+stream, as any delay increase does. The no resend rule leaves such a period
+out. Bytes from before the outage are still held to the rule through the
+outage's own AU-AIS period.
 
 The model also records each byte sent with a fill below 9 bytes or above
 ``8S + 9`` bytes, and any pointer it would send off ``3P`` or change without
@@ -130,9 +153,13 @@ the new data flag. The tests require none of these outside the windows above.
 
 Each rule is shown to fail once on a bad input. The values, phase, B3, ndf,
 no resend and justification rules are given a corrupted stream, the delay
-rule a set delay 19 bytes off, the H4 rule a wrong polynomial, wrong settings
-and settings taken mid packet, and the receiver a wrong Y byte. A read side
-that jumps without rounding is caught by the phase rule.
+rule a set delay 19 bytes off, the H4 rule a wrong polynomial, wrong
+settings, settings taken mid packet and altered early nibbles, and the
+receiver a wrong Y byte. The no resend rule also fails when the delay write
+behind a jump into AU-AIS is hidden from it. Inside a realignment window the
+values rule fails on an altered payload byte but accepts an altered J1 of the
+old pointer. A read side that jumps without rounding is caught by the phase
+rule.
 
 4 Test cases
 ============
@@ -151,7 +178,10 @@ File                        Contents
 ``pointer_interpreter.txt`` 23 sequences of H1 and H2 with class, state, active pointer
                             and action after each frame
 ``delay_steps.txt``         delay steps of 1 to 3 bytes either way at 24, 4,000 and
-                            16,279 bytes, from each sampled fill within 2 bytes of D
+                            16,279 bytes, from each sampled fill within 2 bytes of
+                            ``D - 6``
+``pointer_decisions.txt``   decisions without a delay write at 24, 4,000 and 16,282
+                            bytes, for sampled fills from ``D - 12`` to ``D``
 ``delay_range.txt``         delay range of region sizes from 0 to 2,047 words
 ``event_firing.txt``        firing decisions across the wrap of the multiframe count
 =========================== =============================================================
@@ -159,46 +189,90 @@ File                        Contents
 The test compares each file with a fresh run of the generator and checks its
 contents against the specification by separate means. The CRC-8 vectors are
 checked by long division, the H4 sequences by a rule check written in the
-test, and the delay steps for a move that is a multiple of 3 bytes and a new
-fill within 1 byte of the new delay.
+test, the delay steps for a move that is a multiple of 3 bytes and a new fill
+within 1 byte of the new delay, and the decisions against the thresholds of
+the specification, section 6.4. The decision check fails when the offset of 6
+is left out.
 
 5 Results
 =========
+
+5.1 Whole-port runs
+-------------------
 
 The whole-port runs of ``tests/test_model.py`` gave the results in the
 following table. Every rule held in every run. The delay error is the fill at
 sending less the set delay, over the bytes held to the delay rule.
 
-============================= ====== ========= =========== ============== ======== =======
-Run                           Frames Bytes     Delay error Justifications New data Packets
-============================= ====== ========= =========== ============== ======== =======
-fixed delay, 200 ppm apart    38     1,314,918 -3 to +14   87             16       18
-delay change by write, event  42     1,474,473 -1 to +12   28             22       21
-incoming NDF at 16,000 bytes  22     684,214   -3 to +9    15             20       1
-AIS then a new pointer        24     727,415   -1 to +10   3              18       5
-receive outage                25     716,023   -1 to +9    2              32       0
-transmit restart              17     482,328   -2 to +10   0              32       0
-16,282 bytes, 100 ppm apart   22     718,065   0 to +12    18             16       1
-16,282 bytes, 200 ppm apart,  34     1,173,912 0 to +15    65             16       16
+============================== ====== ========= =========== ============== ======== =======
+Run                            Frames Bytes     Delay error Justifications New data Packets
+============================== ====== ========= =========== ============== ======== =======
+fixed delay, 200 ppm apart     38     1,315,011 -8 to +14   118            16       19
+delay change by write, event   42     1,474,596 -6 to +11   69             22       20
+incoming NDF at 16,000 bytes   22     684,304   -8 to +8    15             20       2
+AIS then a new pointer         24     727,499   -6 to +10   32             18       4
+receive outage, then a jump    25     713,764   -6 to +9    46             33       0
+into AU-AIS
+transmit restart               17     482,418   -5 to +10   30             32       0
+16,282 bytes, 100 ppm apart    34     1,169,217 -6 to +9    66             16       16
+16,282 bytes, 200 ppm apart,   34     1,174,005 -6 to +14   96             16       17
 incoming decrements
-============================= ====== ========= =========== ============== ======== =======
+============================== ====== ========= =========== ============== ======== =======
 
 The fixed delay run also carries incoming increments and decrements,
 including an increment from pointer 85 and a decrement from pointer 682. The
 AIS run also carries a member without a region, which is checked to send
-AU-AIS only. Bytes, justifications, new data flags and packets are summed over
-the 16 AU-4s. Justifications and new data flags are those sent, and packets
-are the control packets checked whole.
+AU-AIS only. In the outage run one member is given a delay of 4,000 bytes one
+frame after it resumes, and it sends AU-AIS until the new stream holds 4,000
+bytes. Bytes, justifications, new data flags and packets are summed over the
+16 AU-4s. Justifications and new data flags are those sent, and packets are
+the control packets checked whole.
 
-The delay error is biased upwards because the fill is sampled just before the
-pointer row, where the outgoing overhead pause begins and the fill is near
-the low point of its swing within a row. The mean delay is therefore about
-4 bytes above D, and the fill spans about D - 3 to D + 15 rather than the
-D - 15 to D + 15 derived in the specification, section 5.3. At the largest
-delay the last run reaches a fill of 16,297 bytes, which is ``8S + 9`` with no
-byte to spare, while 12 bytes of the lower margin go unused.
+5.2 Fill and delay error
+------------------------
 
-The whole pytest run takes about 14 s on one core.
+The generator holds the sampled fill near ``D - 6``, where the mean fill over
+a frame is close to ``D``. A jump, however, leaves the sampled fill at ``D``
+and the mean fill about 6 bytes above it, and two decrements are needed to
+work this off. The second decrement comes 8 frames after the jump at the
+earliest. With the outgoing line slower, drift adds to the fill between
+decrements, and at 200 ppm with incoming decrements the sampled fill was
+still 4 bytes above ``D`` when the run ended 24 frames after the jump. The
+delay error is split in the following table at 16 frames after the latest
+new data flag.
+
+============================================ ===================== ===================
+Runs                                         Within 16 frames      Later
+============================================ ===================== ===================
+delay change, incoming NDF, AIS, 16,282      -8 to +11             -8 to +6
+bytes at 100 ppm
+fixed delay, 200 ppm apart                   -8 to +14             -7 to +12
+16,282 bytes, 200 ppm apart, incoming        -5 to +14             -6 to +13
+decrements
+============================================ ===================== ===================
+
+The fill at the smallest and the largest set delay is compared with the
+limits of the specification, section 5.3, in the following table.
+
+=================================== ============== ======== ================= ================
+Run and member                      Region (words) D        Fill              Limit
+=================================== ============== ======== ================= ================
+fixed delay, 200 ppm apart          512            24       18 to 35          at least 9
+incoming NDF, transmit 80 ppm fast  4              24       16 to 28          at least 9
+fixed delay, 200 ppm apart          512            4,090    4,084 to 4,101    at most 4,105
+16,282 bytes, 100 ppm apart         2,036          16,282   16,276 to 16,291  at most 16,297
+16,282 bytes, 200 ppm apart,        2,036          16,282   16,281 to 16,296  at most 16,297
+incoming decrements
+=================================== ============== ======== ================= ================
+
+In the runs of the first row of the delay error table, where the jump has
+been worked off within 16 frames, the fill then stays within ``D - 8`` and
+``D + 6``. That is inside the ``D - 12`` to ``D + 12`` of the specification,
+section 5.3. At the largest delay the highest fill comes within 1 byte of
+``8S + 9``, in the frames after the first jump, and the lowest fill at 24
+bytes leaves 7 bytes above the limit of 9.
+
+The whole pytest run takes about 15 s on one core.
 
 6 Readings of the specification
 ===============================
@@ -209,55 +283,24 @@ the readings in the following table.
 ========= ================================================================================
 Section   Reading taken by the model
 ========= ================================================================================
-4.3       An increment or decrement is recognised before the range check. Inverting the I
-          or D bits of a valid pointer can give a value above 782 (85 gives 1,023), and the
-          classification table would otherwise call that justification invalid.
-4.3       In NORM, invalid pointers and new pointers count together towards the 8 frames,
-          and a new pointer of another value restarts only the count of 3. In AIS only
-          invalid pointers count. The SS bits are not checked.
-4.2       A frame error ends every write stream and returns the interpreters to LOP, as a
-          receive reset does. A misplaced frame start is itself taken as the next frame
-          start.
+4.2       A misplaced frame start is itself taken as the next frame start, so the engine
+          realigns on it at once.
+4.3       The SS bits are not checked.
 4.4, 4.5  Entries made within the incomplete word that a stream stop drops are removed with
           it. A third entry that overflows the queue is not kept either.
-6.3       A realignment entry is always made at payload position 0, whose phase is a
-          multiple of 3 under both the old and the new pointer. The 1 or 2 stuff bytes
-          are therefore never needed, and the model, which implements them, never sends
-          one.
-6.3       A realigned byte that is sent before the J1 of its pointer frame leaves that J1
-          position, and any B3 or H4 position after the realigned byte, holding bytes of the
-          new alignment until the new data flag in the next pointer row.
 6.4       The decision and the fill sample are taken at the first overhead byte of the
-          pointer row, and W in ``W - D`` is the write count at that instant.
-6.4       The new data flag of a jump is sent in the pointer row that follows the decision.
-          That of a realignment is sent in the next pointer row after the realigned byte.
-6.4       The step is rounded so that the phase at the new read count places J1 on a
-          pointer position. This equals rounding the step to a multiple of 3 bytes when the
-          stream is continuous, and also covers a jump after an outage or restart, or
-          across a realignment entry.
-6.4       Every write to ``CTX_DELAY_c`` causes a jump with the new data flag, even with an
-          unchanged value, and so does a write to ``AU4_MAP_a``.
-6.4, 6.5  A jump whose target lies before the start of the newest stream (the latest
-          interrupted entry, outage or restart point) sends AU-AIS and waits until D bytes
-          of that stream have been written, so that no byte sent before an outage is sent
-          again.
-6.5       The stuff bytes after an outage run to the end of the pointer frame, through rows
-          0 to 2 of the next frame, and AU-AIS begins at the next pointer row. A queue
-          overflow does the same. After a transmit reset the AU-4 sends AU-AIS from its
-          first frame.
-6.6       The tolerance cannot hold while the write stream is stopped, since W does not
-          advance. The checks leave out the bytes sent from the input outage to the new data
-          flag that ends it.
-7.1, 7.2  The active copy holds the reset values (no rewrite) until the first control
-          packet. An AU-4 without a context passes every field and regenerates the CRC-8
+          pointer row, and ``W`` in ``W - D`` is the write count at that instant.
+6.4, 6.5  The start of the newest stream is the latest interrupted entry, or the read count
+          at an outage or a restart if that is later. A jump before it sends AU-AIS. Among
+          counts at the same distance from ``W - D`` the lower one is taken.
+6.5       A queue overflow drains with stuff bytes up to the next pointer row, as an outage
+          does. After a transmit reset the AU-4 sends AU-AIS from its first frame.
+7.1, 7.3  An AU-4 without a context passes every field and regenerates the CRC-8
           uncorrupted.
-7.2       The received MFI-2 of the previous multiframe is that of the delayed stream. Until
-          one whole multiframe has been read since a new data flag the MFI-2 nibbles pass
-          as received.
-7.3       Until one whole packet has been sent since a new data flag, the CRC nibbles pass
-          as received.
-8.2       The multiframe count is the number of outgoing frames since the core reset,
-          divided by 16. A transmit restart does not clear it.
+7.2       The received MFI-2 of the previous multiframe is that of the delayed stream.
+7.3       A packet counts as sent whole when its 14 covered nibbles were all sent after the
+          new data flag, so the CRC-8 of that first whole packet is already regenerated.
+8.2       A frame cut short by a transmit reset counts as an outgoing frame.
 ========= ================================================================================
 
 7 Limits

@@ -177,7 +177,7 @@ not empty and the FIFO stays nearly empty.
 The receive engine counts words from the frame start bit. It aligns on the
 first frame start after its reset. A frame start at any word but word 0, or a
 word 0 without frame start, is counted as a frame error, and the engine
-realigns to the next frame start. Until it has aligned it writes nothing.
+realigns to that misplaced frame start, or to the next one. Until it has aligned it writes nothing.
 
 4.3 Pointer interpretation
 --------------------------
@@ -260,8 +260,8 @@ have given it, and whether the stream was interrupted there.
 
 An entry is kept until its bytes have been overwritten, that is until ``W``
 has moved a full region past it. The queue holds two entries. A third entry
-while two are still kept is an overflow: the queue is emptied and the AU-4
-restarts (section 6.5).
+while two are still kept is an overflow: the queue is emptied, the third
+entry is dropped, and the AU-4 restarts (section 6.5).
 
 5 Delay memory
 ==============
@@ -362,15 +362,17 @@ undefined.
 ----------------------
 
 The pointer generator of each AU-4 decides once in each outgoing frame, in the
-section overhead just before the pointer row, from the fill sampled then. At
+section overhead at the start of the pointer row, from the fill sampled
+then. At
 that point the outgoing overhead gap has held the fill about 6 bytes below its
 mean over the frame, so the generator compares the sampled fill plus 6 with
 ``D``.
 
 * A pending delay change is applied as a jump. Any write to the AU-4's
   ``CTX_DELAY`` or ``AU4_MAP`` register makes one, even with an unchanged
-  value. The read count moves to ``W - D``, rounded to the nearest count at
-  which the phase is a multiple of 3, so that J1 stays on a pointer position
+  value. The read count moves to ``W - D + 6``, so that the sampled fill plus
+  6 equals ``D``, rounded to the nearest count at which the phase is a
+  multiple of 3, so that J1 stays on a pointer position
   (in a continuous stream, the step is a multiple of 3 bytes). A jump whose
   target lies before the newest interrupted entry would send bytes from before
   an outage, so the AU-4 sends AU-AIS instead until ``D`` bytes of the new
@@ -469,7 +471,8 @@ A control packet is the 16 H4 bytes from ``MFI-1 = 8`` to the following
 zero, and covers the 14 sent nibbles of ``MFI-1`` 8 to 15 and 0 to 5, most
 significant bit first. It is sent in the nibbles of ``MFI-1`` 6 and 7, and is
 inverted when the context's corrupt bit is set. Until one whole packet has
-been sent after a new data flag, the CRC nibbles pass as received.
+been sent after a new data flag, the CRC nibbles pass as received. The first
+whole packet carries a regenerated CRC.
 
 7.4 B3
 ------
@@ -503,7 +506,8 @@ Unit                   Function
 
 Each port's multiframe count is a 16-bit count of its outgoing 16-frame
 multiframes (2 ms): the outgoing frames since the core reset, divided by 16.
-A transmit restart does not clear it. The scheduler of each enabled port reads the event at the
+A transmit restart does not clear it, and a frame cut short by a transmit
+reset counts. The scheduler of each enabled port reads the event at the
 port's head index and fires it once the port's count has reached the event's
 count, that is when the count less the event's count, modulo 65,536, is below
 32,768. Firing writes the event's data into the named context register through

@@ -6,7 +6,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from vcat_model.frame import B3_PHASE, H4_PHASE, VC4_BYTES
-from vcat_model.poh import PACKET_ORDER, CRC_POLYNOMIAL, crc8
+from vcat_model.poh import (CRC_HIGH, CRC_LOW, CRC_POLYNOMIAL, PACKET_ORDER,
+                             PACKET_START, crc8)
 
 TOLERANCE      = 18
 SETTLE_FRAMES  = 4
@@ -14,7 +15,7 @@ JUSTIFY_FRAMES = 4
 PATTERN        = 16
 VERIFY         = 48
 
-UNMATCHED, MATCHED, STUFF = 0, 1, 2
+UNMATCHED, MATCHED = 0, 1
 
 
 @dataclass
@@ -68,8 +69,9 @@ class Stream:
 
     def _windows(self):
         """Bytes whose phase the receiver cannot know yet: from a realigned
-        byte to the end of its pointer frame, and the stuff bytes of a drain
-        ahead of AU-AIS."""
+        byte to the pointer row that announces it, and the stuff bytes of a
+        drain ahead of AU-AIS. In a realignment window the J1, B3 and H4
+        positions of the old pointer are undefined."""
         matched = (self.kind == MATCHED) & (self.source_index >= 0)
         self.source_phase = np.full(len(self.values), -1)
         self.source_phase[matched] = self.source_phases[self.source_index[matched]]
@@ -77,6 +79,7 @@ class Stream:
         wrong = self.known & (self.source_phase != self.phases)
         positions = np.arange(len(self.values))
         self.exempt = np.zeros(len(self.values), dtype=bool)
+        realigning = np.zeros(len(self.values), dtype=bool)
         for frame, kind in self.pointer_kind.items():
             previous = self.frames == frame - 1
             if kind == "ais":
@@ -86,7 +89,11 @@ class Stream:
             else:
                 continue
             if len(first):
-                self.exempt |= previous & (positions >= first[0])
+                window = previous & (positions >= first[0])
+                self.exempt |= window
+                if kind == "ndf":
+                    realigning |= window
+        self.undefined = realigning & ((self.phases == 0) | self.rewritten)
 
     def arrived(self, times):
         return np.searchsorted(self.source_times, times, side="right")
@@ -129,8 +136,12 @@ class Stream:
                 if offset is None:
                     index += 1
                     continue
+                # A jump takes place only at a pointer row, so a byte that
+                # fits both offsets by chance stays with the earlier one
+                # when the row lies between.
                 back = index - 1
                 while (back >= 0 and self.kind[back] == MATCHED
+                       and self.frames[back] == self.frames[index]
                        and self.source_index[back] != back + offset
                        and self._agrees(back, offset, 1)):
                     self.source_index[back] = back + offset
@@ -146,20 +157,7 @@ class Stream:
                                                              index + run + offset)
             self.kind[index:index + run] = MATCHED
             index += run
-            if index >= last:
-                offset = None
-                continue
-
-            # one or two stuff bytes ahead of a realigned byte
-            for stuff in (1, 2):
-                if (not self.values[index:index + stuff].any()
-                        and self._agrees(index + stuff, offset - stuff, VERIFY)):
-                    self.kind[index:index + stuff] = STUFF
-                    index += stuff
-                    offset -= stuff
-                    break
-            else:
-                offset = None
+            offset = None
 
 
 # ----------------------------------------------------------------------------
@@ -168,14 +166,14 @@ class Stream:
 
 
 def check_values(stream):
-    """Every byte is the input byte it stands for, a stuff byte of at most
-    two ahead of a realignment, or a zero to the end of the frame before
-    AU-AIS."""
+    """Every byte is the input byte it stands for, or a zero from an outage
+    to the next pointer row. The old pointer's J1, B3 and H4 positions
+    after a realigned byte are undefined."""
     failures = []
-    unmatched = np.flatnonzero(stream.kind == UNMATCHED)
-    for frame in np.unique(stream.frames[unmatched]):
+    foreign = (stream.kind == UNMATCHED) & ~stream.undefined
+    for frame in np.unique(stream.frames[foreign]):
         in_frame = np.flatnonzero(stream.frames == frame)
-        bad = in_frame[stream.kind[in_frame] == UNMATCHED]
+        bad = in_frame[foreign[in_frame]]
         tail = in_frame[in_frame >= bad[0]]
         drain = (stream.pointer_kind.get(frame + 1) in ("ais", "cut", None)
                  and np.all(stream.kind[tail] != MATCHED)
@@ -183,15 +181,6 @@ def check_values(stream):
         if not drain:
             failures.append(f"pointer frame {frame}: {len(bad)} bytes not from the "
                             f"input, first at byte {bad[0]}")
-
-    stuff = np.flatnonzero(stream.kind == STUFF)
-    runs = np.split(stuff, np.flatnonzero(np.diff(stuff) != 1) + 1) if len(stuff) else []
-    for run in runs:
-        frame = int(stream.frames[run[0]])
-        if len(run) > 2:
-            failures.append(f"pointer frame {frame}: {len(run)} stuff bytes in a row")
-        if frame not in stream.ndf_frames and frame + 1 not in stream.ndf_frames:
-            failures.append(f"pointer frame {frame}: stuff bytes without new data flag")
     return failures, int(np.sum(stream.kind == MATCHED))
 
 
@@ -281,11 +270,22 @@ def check_ndf(stream):
     return failures, len(jumps) + int(np.sum(moved))
 
 
-def check_no_resend(stream):
-    """No byte sent before an AU-AIS period is sent again after it."""
+def check_no_resend(stream, expectation):
+    """No byte sent before an AU-AIS period is sent again after it. A period
+    that a delay write opens is left out, because the jump that ends it may
+    repeat bytes of the current stream."""
     failures = []
-    ais_frames = sorted(frame for frame, _, kind, _ in stream.pointers
-                        if kind in ("ais", "cut"))
+    writes = [time for time, _ in expectation.delays[1:]]
+    ais_frames = []
+    jumped = False
+    previous_time, previous_kind = -float("inf"), None
+    for frame, time, kind, _ in stream.pointers:
+        if kind in ("ais", "cut"):
+            if previous_kind not in ("ais", "cut"):
+                jumped = any(previous_time <= write < time for write in writes)
+            if not jumped:
+                ais_frames.append(frame)
+        previous_time, previous_kind = time, kind
     matched = stream.kind == MATCHED
     checked = 0
     for frame in ais_frames:
@@ -333,6 +333,21 @@ def check_b3(stream):
     return failures, checked
 
 
+def _passes_whole(stream, h4, position, mfi1, first_packet):
+    """True when an H4 byte must pass as received: any byte before the first
+    control packet, MFI-2 before a whole multiframe has been read since a new
+    data flag, CRC-8 before a whole packet has been sent since one."""
+    if position < first_packet:
+        return True
+    if mfi1 in (0, 1):
+        first = position - 16 - mfi1
+    elif mfi1 in (CRC_HIGH, CRC_LOW):
+        first = position - 14 - (mfi1 - CRC_HIGH)
+    else:
+        return False
+    return first < 0 or not _contiguous(stream, int(h4[first]), int(h4[position]))
+
+
 def check_h4(stream, expectation):
     """MFI-1 passes, rewritten fields carry the active settings of their
     packet, other fields pass, and the CRC-8 of every packet sent whole since
@@ -343,17 +358,26 @@ def check_h4(stream, expectation):
     received = [int(stream.source_array[stream.source_index[index]])
                 if stream.source_index[index] >= 0 else None for index in h4]
 
+    # single bytes
+    starts = [position for position, value in enumerate(sent)
+              if value & 0xF == PACKET_START]
+    first_packet = starts[0] if starts else len(h4)
     for position, index in enumerate(h4):
-        if stream.exempt[index]:
+        if stream.exempt[index] or received[position] is None:
             continue
-        if received[position] is not None and (sent[position] & 0xF) != (received[position] & 0xF):
-            failures.append(f"H4 at byte {index}: MFI-1 {sent[position] & 0xF}, "
+        mfi1 = sent[position] & 0xF
+        if mfi1 != received[position] & 0xF:
+            failures.append(f"H4 at byte {index}: MFI-1 {mfi1}, "
                             f"received {received[position] & 0xF}")
+        elif (_passes_whole(stream, h4, position, mfi1, first_packet)
+                and sent[position] != received[position]):
+            failures.append(f"H4 at byte {index}: {sent[position]:#04x} sent, "
+                            f"{received[position]:#04x} received")
 
     # whole packets
     checked = 0
-    for start in range(len(h4) - 15):
-        if sent[start] & 0xF != 8:
+    for start in starts:
+        if start + 15 >= len(h4):
             continue
         if (not _contiguous(stream, int(h4[start]), int(h4[start + 15]))
                 or stream.exempt[h4[start:start + 16]].any()):
@@ -374,23 +398,20 @@ def check_h4(stream, expectation):
         sources = received[start:start + 16]
         if None in sources:
             continue
-        source_nibbles = {value & 0xF: value >> 4 for value in sources}
-        expected = dict(source_nibbles)
+        expected = {value & 0xF: value >> 4 for value in sources}
         if settings is not None:
-            for mfi1 in list(range(8, 16)) + list(range(0, 6)):
+            for mfi1 in PACKET_ORDER:
                 value = settings.field(mfi1)
                 if value is not None:
                     expected[mfi1] = value
-            if settings.rewrite_mfi2 and start >= 8 and _contiguous(
-                    stream, int(h4[start - 8]), int(h4[start])):
-                mfi2 = ((source_nibbles[0] << 4 | source_nibbles[1])
-                        + settings.mfi2_offset) & 0xFF
+            previous = received[start - 8:start - 6] if start >= 8 else [None]
+            if (settings.rewrite_mfi2 and None not in previous
+                    and _contiguous(stream, int(h4[start - 8]), int(h4[start]))):
+                mfi2 = (((previous[0] & 0xF0) | previous[1] >> 4)
+                        + 1 + settings.mfi2_offset) & 0xFF
                 expected[0], expected[1] = mfi2 >> 4, mfi2 & 0xF
-            elif settings.rewrite_mfi2:
-                expected.pop(0)
-                expected.pop(1)
         for mfi1, value in expected.items():
-            if mfi1 in (6, 7):
+            if mfi1 in (CRC_HIGH, CRC_LOW):
                 continue
             if nibbles[mfi1] != value:
                 failures.append(f"packet at byte {h4[start]}: MFI-1 {mfi1} field "
@@ -419,7 +440,7 @@ def check_stream(stream, expectation):
         "phase": check_phase(stream),
         "justification": check_justification(stream),
         "ndf": check_ndf(stream),
-        "no resend": check_no_resend(stream),
+        "no resend": check_no_resend(stream, expectation),
         "b3": check_b3(stream),
         "h4": check_h4(stream, expectation),
     }

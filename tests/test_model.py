@@ -20,7 +20,7 @@ from vcat_model import (EventScheduler, Event, FRAME_WORDS,    # noqa: E402
                         H4Settings, PointerInterpreter, PortModel,
                         clamp_delay, crc8, event_due)
 from vcat_model.frame import HEAD_SLOTS, frame_to_words, odd_parity  # noqa: E402
-from vcat_model.read_side import RUN, ReadSide                 # noqa: E402
+from vcat_model.read_side import RUN, SAMPLE_OFFSET, ReadSide  # noqa: E402
 from vcat_model.write_side import WriteLog                     # noqa: E402
 from vcat_model.port import (AU4_FILL, AU4_MAP, AU4_REGION,    # noqa: E402
                              AU4_STATE, CTX_DELAY, CTX_H4_CTRL, CTX_H4_VALUE,
@@ -237,9 +237,13 @@ def test_fixed_delay(fixed_run):
 
 
 def test_fixed_delay_state_registers(fixed_run):
+    """A jump leaves a sampled fill of D, and the generator then brings it
+    down to about D - 6 one justification at a time."""
     port = fixed_run.port
     for au4, delay in FIXED_DELAYS.items():
-        assert abs(port.read(AU4_FILL + au4) - fixed_run.effective(au4, delay)) <= 3
+        fill = port.read(AU4_FILL + au4)
+        assert fill == port.readers[au4].decisions[-1].fill
+        assert -SAMPLE_OFFSET - 3 <= fill - fixed_run.effective(au4, delay) <= 3
         state = port.read(AU4_STATE + au4)
         assert state & 0x3 == 0 and not state >> 16 & 1
         assert state >> 20 == port.readers[au4].pointer
@@ -260,7 +264,8 @@ DELAY_EVENTS = [
 def change_run():
     delays = {0: 500, 1: 800, 2: 1000, 3: 2000, 4: 3000, 5: 4000, 6: 300, 7: 3500}
     settings = {0: H4Settings(rewrite_sq=True, sq=0x10),
-                1: H4Settings(rewrite_mst=True, mst=0x20)}
+                1: H4Settings(rewrite_mst=True, mst=0x20),
+                2: H4Settings(rewrite_mfi2=True, mfi2_offset=3)}
     period = line_period(0)
     late = int(10.6 * FRAME_WORDS * period)
     writes = [(late, 5, 1200), (late, 6, 3900), (late, 7, 3500)]
@@ -363,10 +368,15 @@ def test_short_ais_passes_as_data(ais_run):
     assert "ais" not in kinds[kinds.index("ndf"):]
 
 
+OUTAGE_JUMP = 4000
+
+
 @pytest.fixture(scope="module")
 def outage_run():
     delays = {0: 12000, 1: 3000, 2: 600, 5: 100}
-    return PortRun(27, lone_regions(), delays, rx_stop=(9, 4000, 10))
+    late = 13 * FRAME_WORDS * line_period(0)
+    return PortRun(27, lone_regions(), delays, rx_stop=(9, 4000, 10),
+                   writes=[(late, 5, OUTAGE_JUMP)])
 
 
 def test_receive_outage_shorter_than_delay(outage_run):
@@ -378,6 +388,27 @@ def test_receive_outage_shorter_than_delay(outage_run):
     # the member at 12000 bytes drained, then resumed at the set delay
     kinds = [kind for _, _, kind, _ in run.pointers(0)]
     assert kinds.count("ndf") == 2 and "ais" in kinds[kinds.index("ndf"):]
+
+
+def test_jump_before_new_stream_sends_ais(outage_run):
+    """A delay write soon after the resumption targets bytes from before the
+    outage, so the member sends AU-AIS until the new stream holds D bytes."""
+    run = outage_run
+    write = run.writes[0][0]
+    pointers = run.pointers(5)
+    after = [pointer for pointer in pointers if pointer[1] > write]
+    assert after[0][2] == "ais"
+    resumed = next(pointer for pointer in after if pointer[2] == "ndf")
+    entry = run.port.writers[5].log.entries[-1]
+    assert entry.interrupted and entry.created > run.rx_stopped
+    written = run.port.writers[5].log.count_at(resumed[1])
+    assert OUTAGE_JUMP <= written - entry.count < OUTAGE_JUMP + 2349
+
+    # the jump repeats bytes of the new stream, which only a delay write allows
+    expectation = expectation_of(run, 5)
+    assert not portcheck.check_no_resend(stream_of(run, 5), expectation)[0]
+    expectation.delays = expectation.delays[:1]
+    assert portcheck.check_no_resend(stream_of(run, 5), expectation)[0]
 
 
 @pytest.fixture(scope="module")
@@ -394,6 +425,8 @@ def test_transmit_restart(restart_run):
     for au4 in range(16):
         assert run.first_ndf_after(au4, reset) < float("inf")
     assert run.port.status["transmit restarted"] == 1
+    after_reset = sum(frame.start > reset for frame in run.out)
+    assert run.port.multiframe_count == len(run.out) // 16 != after_reset // 16
 
     # zero words with parity high from the reset to the next frame sync
     cut = next(frame for frame in run.out if frame.words < FRAME_WORDS)
@@ -406,7 +439,7 @@ def test_transmit_restart(restart_run):
 @pytest.fixture(scope="module")
 def largest_run():
     delays = {0: 16282, 4: 26, 8: 30, 12: None, 1: 4090}
-    return PortRun(24, lone_regions(), delays, rx_ppm=50, tx_ppm=-50)
+    return PortRun(36, lone_regions(), delays, rx_ppm=50, tx_ppm=-50)
 
 
 def test_largest_single_member_delay(largest_run):
@@ -416,6 +449,10 @@ def test_largest_single_member_delay(largest_run):
     assert_clean(run, minimum={"delay": 100_000})
     decisions = run.port.readers[0].decisions
     assert max(decision.fill for decision in decisions) <= 16282 + 3
+
+    # sampled fill plus 6 held near D once the jump has worked off
+    for decision in decisions[-8:]:
+        assert abs(decision.fill + SAMPLE_OFFSET - 16282) <= 3, decision
 
 
 def test_decrement_at_pointer_zero_sends_j1_in_h3():
@@ -453,14 +490,15 @@ def fill_error(run, au4):
     return int(fill.max())
 
 
-def test_largest_delay_reaches_fill_ceiling():
-    """200 ppm apart with incoming decrements: the fill reaches D + 15, which
-    at the largest delay is the 8S + 9 bytes that the region holds."""
+def test_largest_delay_after_jump_nears_fill_ceiling():
+    """200 ppm apart with incoming decrements. The jump leaves the mean fill
+    about 6 bytes above D until two decrements have been made, and the fill
+    comes within 3 bytes of 8S + 9 in that time."""
     run = PortRun(36, lone_regions(), {0: 16282},
                   actions={0: {14: "decrement", 31: "decrement"}},
                   rx_ppm=100, tx_ppm=-100, tx_lag=0.6)
     assert_clean(run)
-    assert 14 <= fill_error(run, 0) - 16282 <= 15
+    assert 12 <= fill_error(run, 0) - 16282 <= 15
 
 
 # ----------------------------------------------------------------------------
@@ -485,6 +523,31 @@ def test_check_values_fails(fixed_run):
     stream.source_index[:] = -1
     stream._match()
     assert portcheck.check_values(stream)[0]
+
+
+def test_old_pointer_positions_undefined_after_realignment(ndf_run):
+    """Between a realigned byte and the new data flag, the J1 position of
+    the old pointer may carry anything, while any other byte must match."""
+    stream = stream_of(ndf_run, 0)
+    window = np.flatnonzero(stream.exempt & (stream.kind == 1))
+    j1 = [index for index in np.flatnonzero(stream.undefined & (stream.phases == 0))
+          if index > window[0]]
+    assert j1, "no old J1 position inside the realignment window"
+    plain = [index for index in window if not stream.undefined[index]
+             and not stream.rewritten[index] and index > window[0]]
+
+    def values_after(index):
+        changed = stream_of(ndf_run, 0)
+        changed.values = changed.values.copy()
+        changed.values[index] ^= 0x5A
+        changed.kind[:] = 0
+        changed.source_index[:] = -1
+        changed._match()
+        changed._windows()
+        return portcheck.check_values(changed)[0]
+
+    assert not values_after(j1[0])
+    assert values_after(plain[len(plain) // 2])
 
 
 def test_check_delay_fails(fixed_run):
@@ -520,7 +583,7 @@ def test_check_no_resend_fails(outage_run):
     ais = [frame for frame, _, kind, _ in stream.pointers if kind == "ais"]
     after = np.flatnonzero((stream.frames > ais[-1]) & (stream.kind == 1))
     stream.source_index[after[0]] = stream.source_index[after[0]] - 20_000
-    assert portcheck.check_no_resend(stream)[0]
+    assert portcheck.check_no_resend(stream, expectation_of(outage_run, 0))[0]
 
 
 def test_check_b3_fails(fixed_run):
@@ -554,6 +617,31 @@ def test_check_h4_fails_when_event_takes_effect_mid_packet(change_run):
     assert portcheck.check_h4(stream_of(change_run, 0), expectation)[0]
 
 
+def test_check_h4_fails_when_early_nibbles_are_rewritten(change_run):
+    """Every H4 byte before the first control packet, and the MFI-2 and
+    CRC-8 nibbles after the second new data flag, must pass as received.
+    AU-4 2 rewrites MFI-2 and jumps on a delay event."""
+    stream = stream_of(change_run, 2)
+    expectation = expectation_of(change_run, 2)
+    assert not portcheck.check_h4(stream, expectation)[0]
+    h4 = np.flatnonzero(stream.phases == 1305)
+    sent = stream.values[h4]
+    first_packet = int(np.flatnonzero(sent & 0xF == 8)[0])
+    early = {}
+    for position, value in enumerate(sent):
+        mfi1 = int(value) & 0xF
+        if (position >= first_packet and mfi1 in (0, 6)
+                and portcheck._passes_whole(stream, h4, position, mfi1, first_packet)):
+            early.setdefault(mfi1, position)
+    assert first_packet > 0 and set(early) == {0, 6}
+    for position in (0, early[0], early[6]):
+        changed = stream_of(change_run, 2)
+        changed.values = changed.values.copy()
+        changed.values[h4[position]] ^= 0x30
+        failures = portcheck.check_h4(changed, expectation)[0]
+        assert any("received" in failure for failure in failures), position
+
+
 def test_check_ais_only_fails_on_a_sending_member(fixed_run):
     assert portcheck.check_ais_only(stream_of(fixed_run, 4))[0]
 
@@ -584,7 +672,7 @@ def test_model_fault_found_when_jump_is_not_rounded(monkeypatch):
 
     def unrounded(self, time, delay, floor):
         count = self.log.count_at(time) - delay
-        self.read, self.phase, self.stuff = count, self._phase_of(count, time), 0
+        self.read, self.phase = count, self._phase_of(count, time)
         self._seek_entries(count, time)
         self.mode = read_side.RUN
         return "ndf"
@@ -810,6 +898,35 @@ def test_delay_step_check_fails_on_unrounded_move():
     assert delay_step_failures(bad)
 
 
+def decision_failures(rule):
+    failures = []
+    for line in read_case_file("pointer_decisions.txt").splitlines():
+        if line.startswith("#"):
+            continue
+        delay, fill, kind = line.split()
+        if rule(int(delay), int(fill)) != kind:
+            failures.append(line)
+    return failures
+
+
+def sampled_rule(offset):
+    def rule(delay, fill):
+        if fill + offset >= delay + 3:
+            return "decrement"
+        if fill + offset <= delay - 3:
+            return "increment"
+        return "normal"
+    return rule
+
+
+def test_pointer_decisions():
+    assert not decision_failures(sampled_rule(6))
+
+
+def test_pointer_decision_check_fails_without_offset():
+    assert decision_failures(sampled_rule(0))
+
+
 SPECIFIED_RANGES = {4: (24, 26, None), 512: (24, 4090, 0.218), 2036: (24, 16282, 0.866)}
 
 
@@ -884,6 +1001,10 @@ def test_same_cycle_writes():
     assert port.written_between(CTX_DELAY, 100, 101)
     assert not port.written_between(CTX_DELAY, 0, 100)
 
+    # a map write is a jump even with an unchanged value
+    port.write(100, AU4_MAP + 3, 0)
+    assert port.delay_written(3, 100, 101) and not port.delay_written(3, 101, 200)
+
 
 # ----------------------------------------------------------------------------
 # Receive word level
@@ -913,3 +1034,27 @@ def test_frame_alignment_and_parity():
                        0, line.period)
     assert port.aligner.parity_errors == 2
     assert port.aligner.frame_errors == 2
+
+
+def test_frame_error_resets_receive_direction():
+    """A frame start in mid frame ends every write stream at a word boundary
+    and returns every interpreter to LOP."""
+    sources = standard_sources(seed=6)
+    line = Stm16Source(sources)
+    words = np.concatenate([frame_to_words(line.next_frame()[0]) for _ in range(4)])
+    sofs = np.zeros(len(words), dtype=int)
+    sofs[::FRAME_WORDS] = 1
+    misplaced = 3 * FRAME_WORDS + 5000
+    sofs[misplaced] = 1
+    port = PortModel()
+    for au4 in range(16):
+        port.write(CONFIGURED, AU4_REGION + au4, (au4 // 4) * 512 | 512 << 16)
+    parities = [odd_parity(word, sof) for word, sof in zip(words, sofs)]
+    port.receive_words(words, sofs, parities, 0, line.period)
+    assert port.aligner.frame_errors == 1
+    error_time = misplaced * line.period
+    for writer in port.writers:
+        log = writer.log
+        assert writer.interpreter.state == "LOP"
+        assert log.entries and len(log.data) % 8 == 0
+        assert len(log.data) > 2349 and log.times[-1] < error_time

@@ -12,7 +12,12 @@ from .poh import PohRewriter
 RUN, DRAIN, WAIT = "RUN", "DRAIN", "WAIT"
 JUSTIFY_SPACING = 4
 NDF_HOLD        = 4
+JUSTIFY_MARGIN  = 3
 NEVER           = float("inf")
+
+# The sample falls at the start of the outgoing overhead gap, where the fill
+# sits about 6 bytes below its mean over the frame.
+SAMPLE_OFFSET   = 6
 
 
 @dataclass
@@ -40,7 +45,6 @@ class ReadSide:
         self.mode = WAIT
         self.read = 0
         self.phase = 0
-        self.stuff = 0
         self.floor = 0
         self.entry_index = 0
         self.overflow_index = 0
@@ -116,7 +120,6 @@ class ReadSide:
         """Transmit reset, queue overflow or a new region: R := W, AU-AIS."""
         self.read = self.log.count_at(time)
         self.floor = self.read
-        self.stuff = 0
         self._seek_entries(self.read - 1, time)
         self.mode = DRAIN if (drain and self.mode == RUN) else WAIT
         self.poh.restart()
@@ -131,24 +134,16 @@ class ReadSide:
     def _outage(self):
         self.mode = DRAIN
         self.floor = self.read
-        self.stuff = 0
 
     # ------------------------------------------------------------------------
     # One VC-4 slot
     # ------------------------------------------------------------------------
 
     def _realign(self, entry):
-        """Take the entry's phase, with 1 or 2 stuff bytes ahead of the byte
-        so that the new J1 falls on a pointer position.
-
-        Entries are made at payload position 0, where old and new phases are
-        both multiples of 3, so the stuff count comes out 0 for any entry the
-        write side can make."""
-        if entry.old_phase != self.phase:
-            self.faults.append(("realignment old phase", entry.count,
-                                    entry.old_phase, self.phase))
-        self.stuff = (entry.new_phase - self.phase) % 3
-        self.phase = (entry.new_phase - self.stuff) % VC4_BYTES
+        if entry.old_phase != self.phase or entry.new_phase % 3:
+            self.faults.append(("realignment phase", entry.count, entry.old_phase,
+                                entry.new_phase, self.phase))
+        self.phase = entry.new_phase
         self.ndf_due = True
         self.entry_index += 1
 
@@ -159,26 +154,20 @@ class ReadSide:
         if self.mode == DRAIN:
             return 0x00
 
-        if not self.stuff:
-            entry = self._entry_at_read(time)
-            if entry is not None:
-                if entry.interrupted:
-                    self._outage()
-                    return 0x00
-                self._realign(entry)
-
-        phase = self.phase
-        self.phase = phase + 1 if phase < VC4_BYTES - 1 else 0
-        if self.stuff:
-            self.stuff -= 1
-            return self.poh.byte(0x00, phase, time)
+        entry = self._entry_at_read(time)
+        if entry is not None:
+            if entry.interrupted:
+                self._outage()
+                return 0x00
+            self._realign(entry)
 
         log = self.log
         read = self.read
         if not log.written_by(read, time):
-            self.phase = phase
             self._outage()
             return 0x00
+        phase = self.phase
+        self.phase = phase + 1 if phase < VC4_BYTES - 1 else 0
 
         # fill margins
         if not log.written_by(read + FETCH_MARGIN - 1, time):
@@ -200,12 +189,14 @@ class ReadSide:
         return clamp_delay(delay, self.region_bytes // WORD_BYTES)
 
     def _jump(self, time, delay, floor):
-        """Move the read count to W - D, rounded to keep J1 on 3P."""
+        """Move the read count to W - D, rounded to keep J1 on 3P. A target
+        before floor, the start of the newest stream, gives AU-AIS."""
         target = self.log.count_at(time) - delay
-        for offset in (0, -1, 1, -2, 2):
-            count = target + offset
-            if count < floor:
-                continue
+        candidates = []
+        if target >= floor:
+            candidates = [target + offset for offset in (0, -1, 1, -2, 2)
+                          if target + offset >= floor]
+        for count in candidates:
             phase = self._phase_of(count, time)
             if phase % 3 == 0:
                 break
@@ -216,11 +207,10 @@ class ReadSide:
 
         if count < len(self.log.phases) and self.log.written_by(count, time):
             if self.log.phases[count] != phase:
-                self.faults.append(("jump phase", count,
-                                        self.log.phases[count], phase))
+                self.faults.append(("jump phase", count, self.log.phases[count],
+                                    phase))
         self.read = count
         self.phase = phase
-        self.stuff = 0
         self._seek_entries(count, time)
         self.mode = RUN
         return "ndf"
@@ -228,26 +218,23 @@ class ReadSide:
     def _exhausted(self, time):
         """No valid byte at the read count: it reached W or an interrupted
         entry."""
-        if self.stuff:
-            return False
         if not self.log.written_by(self.read, time):
             return True
         entry = self._entry_at_read(time)
         return entry is not None and entry.interrupted
 
     def _justify(self, time, fill, delay):
-        if not self.stuff:
-            entry = self._entry_at_read(time)
-            if entry is not None and not entry.interrupted:
-                self._realign(entry)
+        entry = self._entry_at_read(time)
+        if entry is not None and not entry.interrupted:
+            self._realign(entry)
         if self.ndf_due:
             return "ndf"
         if (self.since_justification < JUSTIFY_SPACING
                 or self.since_ndf < NDF_HOLD):
             return "normal"
-        if fill >= delay + 3:
+        if fill + SAMPLE_OFFSET >= delay + JUSTIFY_MARGIN:
             return "decrement"
-        if fill <= delay - 3:
+        if fill + SAMPLE_OFFSET <= delay - JUSTIFY_MARGIN:
             return "increment"
         return "normal"
 
