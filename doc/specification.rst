@@ -361,17 +361,20 @@ undefined.
 6.4 Pointer generation
 ----------------------
 
-The pointer generator of each AU-4 decides once in each outgoing frame, in the
-section overhead at the start of the pointer row, from the fill sampled
-then. At
-that point the outgoing overhead gap has held the fill about 6 bytes below its
-mean over the frame, so the generator compares the sampled fill plus 6 with
-``D``.
+The pointer generator decides once in each outgoing frame for each AU-4, in
+the section overhead of row 2 (the row before the pointer row), one AU-4 in
+each core cycle, from the fill sampled then. At that point the outgoing
+overhead gap has held the fill below its mean over the frame, by 7, 6, 5 and
+4 bytes for AU-4s 0 to 3, 4 to 7, 8 to 11 and 12 to 15. The generator adds
+this correction ``C`` to the sampled fill before comparing it with ``D``, and
+``AU4_FILL`` reads the corrected value. A jump takes effect from the payload
+of row 2, so the last bytes of the old VC-4 before the new data flag come from
+the new stream and are undefined.
 
 * A pending delay change is applied as a jump. Any write to the AU-4's
   ``CTX_DELAY`` or ``AU4_MAP`` register makes one, even with an unchanged
-  value. The read count moves to ``W - D + 6``, so that the sampled fill plus
-  6 equals ``D``, rounded to the nearest count at which the phase is a
+  value. The read count moves to ``W - D + C``, so that the corrected fill
+  equals ``D``, rounded to the nearest count at which the phase is a
   multiple of 3, so that J1 stays on a pointer position
   (in a continuous stream, the step is a multiple of 3 bytes). A jump whose
   target lies before the newest interrupted entry would send bytes from before
@@ -381,7 +384,7 @@ mean over the frame, so the generator compares the sampled fill plus 6 with
   phase if there is none. Both read buffers are fetched again during the
   AU-4's 36 overhead word times, and the pointer is sent with the new data
   flag. The engine never stalls for it.
-* Otherwise, if the sampled fill plus 6 is at least ``D + 3``, the frame is a
+* Otherwise, if the corrected fill is at least ``D + 3``, the frame is a
   decrement frame. If it is at most ``D - 3``, the frame is an increment
   frame. At most one justification is made in any four frames, and none in
   the three frames after a new data flag.
