@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile : test, flow, sign-off and hand-off targets
+# ============================================================================
+SHELL      := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON     ?= python3
+SIGNOFF_J  ?= 8
+
+.PHONY: ci lock-bench model-test signoff-port signoff-top signoff handoff clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: lock-bench model-test ci-flow
+
+lock-bench:
+	signoff run signoff/vcat_top.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_bench
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+# ----------------------------------------------------------------------------
+# Flow stages of both levels
+# ----------------------------------------------------------------------------
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, partition first
+# ----------------------------------------------------------------------------
+signoff-port:
+	signoff run signoff/vcat_port.toml -j $(SIGNOFF_J)
+
+signoff-top: signoff-port
+	signoff run signoff/vcat_top.toml -j $(SIGNOFF_J)
+
+signoff: signoff-top
+
+clean:
+	rm -rf build/signoff build/flow

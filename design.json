@@ -1,0 +1,122 @@
+{
+ "top": "vcat_top",
+ "files": [
+  "rtl/vcat_pkg.sv",
+  "rtl/vcat_sync.sv",
+  "rtl/vcat_reset_sync.sv",
+  "rtl/vcat_clock_gate.sv",
+  "rtl/vcat_sram_2048x64.sv",
+  "rtl/vcat_rx_shell.sv",
+  "rtl/vcat_clock_activity.sv",
+  "rtl/vcat_cdc_fifo.sv",
+  "rtl/vcat_rx_engine.sv",
+  "rtl/vcat_write_pack.sv",
+  "rtl/vcat_mem_lane.sv",
+  "rtl/vcat_read_stage.sv",
+  "rtl/vcat_pointer_gen.sv",
+  "rtl/vcat_member_ctx.sv",
+  "rtl/vcat_poh_rewrite.sv",
+  "rtl/vcat_tx_engine.sv",
+  "rtl/vcat_tx_shell.sv",
+  "rtl/vcat_clock_monitor.sv",
+  "rtl/vcat_port_regs.sv",
+  "rtl/vcat_port.sv",
+  "rtl/vcat_sram_512x64.sv",
+  "rtl/vcat_regport.sv",
+  "rtl/vcat_event_list.sv",
+  "rtl/vcat_status.sv",
+  "rtl/vcat_clock_reset.sv",
+  "rtl/vcat_through.sv",
+  "rtl/vcat_top.sv"
+ ],
+ "inc": [
+  "rtl"
+ ],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 11.764,
+   "target_ns": 11.764
+  },
+  {
+   "port": "rx_clk_0",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "rx_clk_1",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "rx_clk_2",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "rx_clk_3",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "tx_clk_0",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "tx_clk_1",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "tx_clk_2",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  },
+  {
+   "port": "tx_clk_3",
+   "period_ns": 12.858,
+   "target_ns": 12.858
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "vcat_tb",
+  "files": [
+   "tb/vcat_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model",
+ "macros": [
+  "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+  "RM_IHPSG13_1P_512x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/vcat_top/config.mk",
+  "sdc": [
+   "constraints/vcat_top_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_line_bytes_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,199 @@
+# ==============================================================================
+# flow.mk : physical flow stages of the partition and the top
+# ==============================================================================
+# Each stage runs through stage.sh, which reruns it only when the content of
+# its inputs or its command changed. The thread count travels in NUM_CORES,
+# outside the command, so that it reruns nothing.
+
+FLOW_CORES     ?= 8
+FLOW_BUILD     := $(CURDIR)/build/flow
+FLOW_SCRIPTS   := flow/scripts
+STAGE          := $(FLOW_SCRIPTS)/stage.sh
+ORFS           := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+OPENROAD_PY    := openroad -no_splash -exit -python
+OPENROAD_TCL   := $(FLOW_SCRIPTS)/openroad.sh
+
+export NUM_CORES := $(FLOW_CORES)
+
+export TMPDIR  ?= /tmp
+export VCAT_ROOT := $(CURDIR)
+
+# RTL of each level, as its design file lists it
+design_files = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+PORT_RTL ?= $(call design_files,designs/vcat_port.json)
+TOP_RTL  ?= $(call design_files,design.json)
+
+# ==============================================================================
+# SRAM views
+# ==============================================================================
+SRAM_VIEWS := $(foreach sram,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+                $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(sram)_$(corner).lib))
+
+.PHONY: flow-libs
+flow-libs:
+	$(STAGE) $(FLOW_BUILD)/lib/views.stamp $(SRAM_VIEWS) $(FLOW_SCRIPTS)/sram_liberty.sh -- \
+	  $(FLOW_SCRIPTS)/sram_liberty.sh $(FLOW_BUILD)/lib $(SRAM_VIEWS)
+
+# ==============================================================================
+# Partition
+# ==============================================================================
+PORT_WORK     := $(FLOW_BUILD)/vcat_port
+PORT_RESULTS  := $(PORT_WORK)/results/ihp-sg13g2/vcat_port/base
+PORT_STAMPS   := $(PORT_WORK)/stamps
+PORT_CONFIG   := flow/vcat_port/config.mk
+PORT_ORFS     := env VCAT_RTL_FILES="$(PORT_RTL)" \
+                 $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) WORK_HOME=$(PORT_WORK)
+PORT_SDC      := flow/vcat_port/flow.sdc constraints/vcat_port_func.sdc
+PORT_SETTINGS := $(PORT_CONFIG) $(PORT_SDC)
+PORT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-views \
+        port-check
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+port-synth: flow-libs
+	$(STAGE) $(PORT_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_RTL) $(PORT_SETTINGS) -- \
+	  $(PORT_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan replacement, macros, pins and rows
+# ------------------------------------------------------------------------------
+port-floorplan: port-synth
+	$(STAGE) $(PORT_STAMPS)/generate.stamp $(PORT_STAMPS)/synth.stamp \
+	  $(FLOW_SCRIPTS)/floorplan.py -- \
+	  env VCAT_LEVEL=vcat_port VCAT_DB=$(PORT_RESULTS)/1_synth.odb \
+	    VCAT_GENERATED=$(PORT_WORK)/generated $(OPENROAD_PY) $(FLOW_SCRIPTS)/floorplan.py
+	$(STAGE) $(PORT_STAMPS)/floorplan.stamp $(PORT_STAMPS)/generate.stamp \
+	  $(PORT_SETTINGS) $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
+	  $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/tapcell.tcl -- \
+	  $(PORT_ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+port-pdn: port-floorplan
+	$(STAGE) $(PORT_STAMPS)/pdn.stamp $(PORT_STAMPS)/floorplan.stamp \
+	  $(FLOW_SCRIPTS)/pdn_port.tcl -- \
+	  $(PORT_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# ------------------------------------------------------------------------------
+# Placement, scan stitching after global placement
+# ------------------------------------------------------------------------------
+port-place: port-pdn
+	$(STAGE) $(PORT_STAMPS)/place.stamp $(PORT_STAMPS)/pdn.stamp \
+	  $(PORT_SETTINGS) $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/synchronizers.tcl \
+	  $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/global_connect.tcl -- \
+	  $(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Timing at placement, slow corner
+# ------------------------------------------------------------------------------
+port-timing: port-place
+	$(STAGE) $(PORT_STAMPS)/timing.stamp $(PORT_STAMPS)/place.stamp \
+	  $(FLOW_SCRIPTS)/report_timing.tcl constraints/vcat_port_func.sdc -- \
+	  env VCAT_LEVEL=vcat_port VCAT_DB=$(PORT_RESULTS)/3_place.odb \
+	    VCAT_SDC=constraints/vcat_port_func.sdc VCAT_REPORTS=$(PORT_WORK)/timing \
+	    VCAT_LIBS="$(PORT_SLOW_LIBS)" \
+	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Abstract views of the placed partition for the top
+# ------------------------------------------------------------------------------
+port-views: port-place
+	$(STAGE) $(PORT_STAMPS)/views.stamp $(PORT_STAMPS)/place.stamp \
+	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh $(PORT_SDC) -- \
+	  $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/3_place.odb $(FLOW_BUILD)/views
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the placed partition
+# ------------------------------------------------------------------------------
+port-check: port-place
+	$(STAGE) $(PORT_STAMPS)/check.stamp $(PORT_STAMPS)/place.stamp scripts/check_floorplan.py -- \
+	  $(FLOW_SCRIPTS)/check_level.sh vcat_port $(PORT_RESULTS)/3_place.odb $(PORT_WORK) $(PORT_CONFIG)
+
+# ==============================================================================
+# Top
+# ==============================================================================
+TOP_WORK      := $(FLOW_BUILD)/vcat_top
+TOP_RESULTS   := $(TOP_WORK)/results/ihp-sg13g2/vcat_top/base
+TOP_STAMPS    := $(TOP_WORK)/stamps
+TOP_CONFIG    := flow/vcat_top/config.mk
+TOP_ORFS      := env VCAT_RTL_FILES="$(TOP_RTL)" \
+                 $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
+TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
+TOP_DIE_HEIGHT ?= 3350
+TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(FLOW_BUILD)/views/vcat_port_slow.lib
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-check
+
+# ------------------------------------------------------------------------------
+# Synthesis, partitions as the placed partition's views
+# ------------------------------------------------------------------------------
+top-synth: flow-libs port-views
+	$(STAGE) $(TOP_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_STAMPS)/views.stamp \
+	  $(TOP_RTL) $(TOP_SETTINGS) -- \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan replacement, partitions, SRAM, pins and rows
+# ------------------------------------------------------------------------------
+top-floorplan: top-synth
+	$(STAGE) $(TOP_STAMPS)/generate.stamp $(TOP_STAMPS)/synth.stamp \
+	  $(FLOW_SCRIPTS)/floorplan.py -- \
+	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/1_synth.odb VCAT_DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
+	    VCAT_GENERATED=$(TOP_WORK)/generated $(OPENROAD_PY) $(FLOW_SCRIPTS)/floorplan.py
+	$(STAGE) $(TOP_STAMPS)/floorplan.stamp $(TOP_STAMPS)/generate.stamp \
+	  $(TOP_SETTINGS) $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
+	  $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/tapcell.tcl -- \
+	  $(TOP_ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+top-pdn: top-floorplan
+	$(STAGE) $(TOP_STAMPS)/pdn.stamp $(TOP_STAMPS)/floorplan.stamp \
+	  $(FLOW_SCRIPTS)/pdn_top.tcl -- \
+	  $(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# ------------------------------------------------------------------------------
+# Placement, scan stitching after global placement
+# ------------------------------------------------------------------------------
+top-place: top-pdn
+	$(STAGE) $(TOP_STAMPS)/place.stamp $(TOP_STAMPS)/pdn.stamp \
+	  $(TOP_SETTINGS) $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/synchronizers.tcl \
+	  $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/global_connect.tcl -- \
+	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Timing at placement, slow corner
+# ------------------------------------------------------------------------------
+top-timing: top-place
+	$(STAGE) $(TOP_STAMPS)/timing.stamp $(TOP_STAMPS)/place.stamp \
+	  $(FLOW_SCRIPTS)/report_timing.tcl constraints/vcat_top_func.sdc -- \
+	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/3_place.odb \
+	    VCAT_SDC=constraints/vcat_top_func.sdc VCAT_REPORTS=$(TOP_WORK)/timing \
+	    VCAT_LIBS="$(TOP_SLOW_LIBS)" \
+	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the placed top
+# ------------------------------------------------------------------------------
+top-check: top-place
+	$(STAGE) $(TOP_STAMPS)/check.stamp $(TOP_STAMPS)/place.stamp scripts/check_floorplan.py -- \
+	  $(FLOW_SCRIPTS)/check_level.sh vcat_top $(TOP_RESULTS)/3_place.odb $(TOP_WORK) $(TOP_CONFIG)
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+.PHONY: ci-flow
+ci-flow:
+	flow/ci_place.sh

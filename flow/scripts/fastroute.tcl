@@ -1,0 +1,11 @@
+# ==============================================================================
+# fastroute.tcl : global routing layers and capacity
+# ==============================================================================
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Crowding Metal2 slows detailed routing, so it and Metal3 give up more of
+# their capacity than the layers above.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

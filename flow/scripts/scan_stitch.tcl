@@ -1,0 +1,296 @@
+# ==============================================================================
+# scan_stitch.tcl : stitch scan chains by clock domain and location
+# ==============================================================================
+# Runs after global placement. SCAN_CHAINS lists each clock with its number
+# of chains in port order (the partition: core_clk 4 rx_clk 1 tx_clk 1, so
+# the gated transmit clock counts as tx_clk), and SCAN_PORTS names the scan
+# input and output buses. Each chain is ordered by location, and a
+# synchronizer's first stage is always followed by its own second stage, so
+# no chain ends on it and its output reaches nothing else.
+
+# ------------------------------------------------------------------------------
+# Clock domain of a flop
+# ------------------------------------------------------------------------------
+proc scan_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst [$iterm getInst]]
+    }
+  }
+  return {}
+}
+
+proc scan_clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    lassign [scan_driver $net] kind source
+    if {$kind == "port"} {
+      return $source
+    }
+    if {$kind != "inst"} {
+      break
+    }
+    # Through a clock gate take its clock input, through a buffer its input
+    set next "NULL"
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        set name [[$iterm getMTerm] getName]
+        if {$name == "CLK" || $next == "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages and their second stages
+# ------------------------------------------------------------------------------
+# The second stage is the one flop whose D the first stage reaches, through
+# any buffers that placement added between them.
+proc scan_second_stage {flop} {
+  set net [[$flop findITerm Q] getNet]
+  for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      return "NULL"
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] == "D" && [$inst findITerm SCD] != "NULL"} {
+      return $inst
+    }
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return "NULL"
+}
+
+proc scan_is_first_stage {flop} {
+  set q [[$flop findITerm Q] getNet]
+  set names [list [$flop getName]]
+  if {$q != "NULL"} {
+    lappend names [$q getName]
+  }
+  foreach name $names {
+    if {[regexp {(^|\.)stage1(\\?\[\d+\\?\])?(\$|$)} $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+# Bands of four rows are walked in turn, each in the opposite direction to the
+# last, so neighbours in a chain are neighbours on the die.
+proc scan_snake {flops band ascending} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend keyed [list $flop $x [expr {int($y / $band)}]]
+  }
+  set order [expr {$ascending ? "-increasing" : "-decreasing"}]
+  set result {}
+  set index 0
+  set bands [lsort -integer -unique [lmap item $keyed {lindex $item 2}]]
+  if {!$ascending} {
+    set bands [lreverse $bands]
+  }
+  foreach number $bands {
+    set members [lsearch -all -inline -index 2 -integer $keyed $number]
+    set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer -index 1 $direction $members] {
+      lappend result [lindex $item 0]
+    }
+    incr index
+  }
+  return $result
+}
+
+# A chain rises through the west half of its area and comes back down the
+# east half, so that it starts and ends near the south scan pins.
+proc scan_loop {flops band} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 0}]
+  set east [lmap item [lrange $by_x $half end] {lindex $item 0}]
+  return [concat [scan_snake $west $band 1] [scan_snake $east $band 0]]
+}
+
+proc scan_split_by_x {flops count} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0]}]]
+  set total [llength $by_x]
+  set groups {}
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    lappend groups [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+  }
+  return $groups
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+proc scan_output_net {flop block} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$flop getId]"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc scan_is_buffer {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+# The port buffers from placement stay in the path, so a chain starts on the
+# scan_in buffer's output and ends on the scan_out buffer's input.
+proc scan_input_net {bterm block} {
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_net_[$bterm getId]"]
+    $bterm connect $net
+    return $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+proc scan_connect_out {bterm net block} {
+  set port_net [$bterm getNet]
+  set sink $bterm
+  set old $port_net
+  if {$port_net != "NULL"} {
+    lassign [scan_driver_of $port_net] driver
+    if {$driver != "" && [scan_is_buffer $driver]} {
+      set sink [$driver findITerm A]
+      set old [$sink getNet]
+    }
+  }
+  if {$old != "NULL"} {
+    $sink disconnect
+    # Remove the tie cell that held the output low in the RTL
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "*tielo*" [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  if {$sink != $bterm || [llength [$net getBTerms]] == 0} {
+    $sink connect $net
+    return
+  }
+  # The last flop already drives a port: buffer the chain end
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_[$bterm getId]"]
+  set out [odb::dbNet_create $block "scan_out_net_[$bterm getId]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  $bterm connect $out
+}
+
+proc scan_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst]]
+    }
+  }
+  return [list ""]
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+lassign $::env(SCAN_PORTS) scan_in_bus scan_out_bus
+set domains {}
+foreach {clock count} $::env(SCAN_CHAINS) {
+  dict set domains $clock {}
+}
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
+    continue
+  }
+  set root [scan_clock_root $inst]
+  if {![dict exists $domains $root]} {
+    utl::error FLW 920 "Scan flop [$inst getName] has no clock from a clock pin ($root)."
+  }
+  if {[scan_is_first_stage $inst]} {
+    set second [scan_second_stage $inst]
+    if {$second == "NULL"} {
+      utl::error FLW 921 "Synchronizer stage [$inst getName] does not drive one second stage."
+    }
+    dict set first_stages [$second getName] $inst
+    continue
+  }
+  dict lappend domains $root $inst
+}
+
+set chains {}
+foreach {clock count} $::env(SCAN_CHAINS) {
+  foreach group [scan_split_by_x [dict get $domains $clock] $count] {
+    lappend chains $clock [scan_loop $group $band]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach {clock flops} $chains {
+  set ordered {}
+  foreach flop $flops {
+    if {[dict exists $first_stages [$flop getName]]} {
+      lappend ordered [dict get $first_stages [$flop getName]]
+    }
+    lappend ordered $flop
+  }
+  if {[llength $ordered] == 0} {
+    utl::error FLW 922 "Scan chain $index on $clock has no flops."
+  }
+
+  set scan_in [$block findBTerm "$scan_in_bus\[$index\]"]
+  set scan_out [$block findBTerm "$scan_out_bus\[$index\]"]
+  if {$scan_in == "NULL" || $scan_out == "NULL"} {
+    utl::error FLW 923 "No $scan_in_bus\[$index\] or $scan_out_bus\[$index\] port."
+  }
+  set net [scan_input_net $scan_in $block]
+  foreach flop $ordered {
+    [$flop findITerm SCD] connect $net
+    set net [scan_output_net $flop $block]
+  }
+  scan_connect_out $scan_out $net $block
+
+  puts $report "chain $index $clock [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+  utl::info FLW 924 "Scan chain $index on $clock: [llength $ordered] flops."
+  incr index
+}
+close $report

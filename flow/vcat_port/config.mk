@@ -1,0 +1,75 @@
+# ==============================================================================
+# config.mk : vcat_port partition settings for the flow
+# ==============================================================================
+export VCAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+VCAT_FLOW        := $(VCAT_ROOT)/flow
+VCAT_SCRIPTS     := $(VCAT_FLOW)/scripts
+export VCAT_GENERATED ?= $(WORK_HOME)/generated
+
+export DESIGN_NAME     = vcat_port
+export DESIGN_NICKNAME = vcat_port
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# The SRAM timing views are the flow's run-time copies (sram_liberty.sh).
+VCAT_SRAM              = RM_IHPSG13_1P_2048x64_c2_bm_bist
+VCAT_VIEWS             = $(VCAT_ROOT)/build/flow/lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(VCAT_SRAM).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(VCAT_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(VCAT_VIEWS)/$(VCAT_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(VCAT_VIEWS)/$(VCAT_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(VCAT_VIEWS)/$(VCAT_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The design file's list, passed in by flow.mk
+VCAT_RTL_FILES ?=
+export VERILOG_FILES          = $(VCAT_RTL_FILES)
+export SYNTH_HDL_FRONTEND     = slang
+export VERILOG_INCLUDE_DIRS   = $(VCAT_ROOT)/rtl
+export SDC_FILE               = $(VCAT_FLOW)/vcat_port/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 11764
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Die and core come from the floorplan generator, which sizes the core for 52%
+# utilization from the synthesized area.
+-include $(VCAT_GENERATED)/floorplan.mk
+
+export MAKE_TRACKS         = $(VCAT_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(VCAT_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(VCAT_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(VCAT_GENERATED)/macros.tcl
+export IO_CONSTRAINTS      = $(VCAT_GENERATED)/pins.tcl
+export TAPCELL_TCL         = $(VCAT_SCRIPTS)/tapcell.tcl
+export MACRO_ROWS_HALO_X   = 5.0
+export MACRO_ROWS_HALO_Y   = 5.0
+export PDN_TCL             = $(VCAT_SCRIPTS)/pdn_port.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY              = 0.60
+export POST_GLOBAL_PLACE_TCL      = $(VCAT_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
+export SCAN_CHAINS                = core_clk 4 rx_clk 1 tx_clk 1
+export SCAN_PORTS                 = scan_in scan_out
+export SETUP_SLACK_MARGIN         = 0.0
+export HOLD_SLACK_MARGIN          = 0.03
+export TNS_END_PERCENT            = 100
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
