@@ -11,7 +11,7 @@ SIGNOFF_J  ?= 8
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock-bench model-test ci-flow
+ci: lock-bench model-test ci-flow early
 
 lock-bench:
 	signoff run signoff/vcat_top.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_bench
@@ -23,6 +23,15 @@ model-test:
 # Flow stages of both levels
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Early sign-off: the placed partition and the synthesized top
+# ----------------------------------------------------------------------------
+.PHONY: early
+early:
+	$(MAKE) -f flow/flow.mk top-synth
+	signoff run signoff/vcat_port.toml --early $(PORT_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/early_port
+	signoff run signoff/vcat_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_J) --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, partition first

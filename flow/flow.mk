@@ -106,7 +106,7 @@ port-timing: port-place
 # ------------------------------------------------------------------------------
 port-views: port-place
 	$(STAGE) $(PORT_STAMPS)/views.stamp $(PORT_STAMPS)/place.stamp \
-	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh $(PORT_SDC) -- \
+	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh constraints/vcat_port_func.sdc -- \
 	  $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/3_place.odb $(FLOW_BUILD)/views
 
 # ------------------------------------------------------------------------------
@@ -127,7 +127,9 @@ TOP_ORFS      := env VCAT_RTL_FILES="$(TOP_RTL)" \
                  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
 TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
-TOP_DIE_HEIGHT ?= 3350
+# The partition at 52% utilization is 3,708 um tall, so the die needs 20 um
+# above it, the 350 um strip below and the core margins: 4,120 um in all.
+TOP_DIE_HEIGHT ?= 4120
 TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/views/vcat_port_slow.lib

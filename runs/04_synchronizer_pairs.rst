@@ -30,15 +30,17 @@ resolution, which the synchronizer exists to give.
 stitching. It removes any buffer between the two stages and moves each first
 stage beside its second stage, and detailed placement legalizes both. The
 stitcher also follows buffers from a first stage, so that a buffer added later
-cannot stop it. On the database of this run the step moved 28 first stages and
-removed one buffer. The outcome is given in the following table.
+cannot stop it. On the next placement the step moved 28 first stages and
+removed one buffer, and after detailed placement no pair stood more than
+21 um apart. The outcome is given in the following table.
 
 .. table::
 
    ======================================  ================  ==================
    Item                                    Before            After
    ======================================  ================  ==================
-   ``u_transmit_sync`` stage distance      1,311 um          17 um
+   ``u_transmit_sync`` stage distance      1,311 um          11 um
+   Widest pair after detailed placement    not measured      21 um
    Buffers between synchronizer stages     1                 0
    Stage reached                           global placement  detailed placement
    ======================================  ================  ==================

@@ -1,12 +1,44 @@
 # ============================================================================
 # vcat_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/vcat_top.limits.toml"
-design  = "design.json"
+include  = "signoff/vcat_top.limits.toml"
+design   = "design.json"
+name     = "vcat_top"
 patience = 4
+
+[files]
+synth = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/1_2_yosys.v"
+odb   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.odb"
+gds   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "vcat_port"
+lef  = "build/flow/views/vcat_port.lef"
+lib  = { slow = "build/flow/views/vcat_port_slow.lib", typical = "build/flow/views/vcat_port_typ.lib", fast = "build/flow/views/vcat_port_fast.lib" }
+gds  = "build/flow/vcat_port/results/ihp-sg13g2/vcat_port/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vcat_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vcat_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, stitched by the flow after placement
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain ones after floorplan and are stitched after global placement"

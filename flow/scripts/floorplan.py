@@ -21,6 +21,8 @@ PORT_MARGIN_X      = 4.8
 PORT_MARGIN_Y      = 3.78
 PORT_SRAM          = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# A trial can raise the die height (TOP_DIE_HEIGHT in flow.mk) while the
+# partition is taller than planned.
 TOP_DIE            = (6700.0, float(os.environ.get("VCAT_DIE_HEIGHT", 3350.0)))
 TOP_MARGIN         = 10.0
 TOP_MARGIN_NORTH   = 2.0

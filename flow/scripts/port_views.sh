@@ -3,6 +3,9 @@
 # port_views.sh : partition views for the top, one corner per session
 # ==============================================================================
 # Usage: port_views.sh DATABASE VIEWS_DIR
+# The views take the functional constraints, test_mode low included. With the
+# test pins free, rst_n reached every register through the reset bypass, and
+# the view gave it a 4.06 ns setup time that functional mode never sees.
 set -euo pipefail
 
 database=$1
@@ -19,7 +22,7 @@ declare -A corners=(
 
 for corner in slow typ fast; do
   VCAT_CORNER=$corner VCAT_VIEWS=$views VCAT_DB=$database VCAT_LIBS="${corners[$corner]}" \
-    VCAT_SDC=flow/vcat_port/flow.sdc VCAT_ROOT=$PWD \
+    VCAT_SDC=constraints/vcat_port_func.sdc VCAT_ROOT=$PWD \
     openroad -no_splash -exit -threads "$threads" flow/scripts/write_views.tcl \
     > "$views/write_views_$corner.log" 2>&1 || { tail -20 "$views/write_views_$corner.log"; exit 1; }
 done

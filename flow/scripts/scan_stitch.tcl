@@ -1,12 +1,10 @@
 # ==============================================================================
 # scan_stitch.tcl : stitch scan chains by clock domain and location
 # ==============================================================================
-# Runs after global placement. SCAN_CHAINS lists each clock with its number
-# of chains in port order (the partition: core_clk 4 rx_clk 1 tx_clk 1, so
-# the gated transmit clock counts as tx_clk), and SCAN_PORTS names the scan
-# input and output buses. Each chain is ordered by location, and a
-# synchronizer's first stage is always followed by its own second stage, so
-# no chain ends on it and its output reaches nothing else.
+# A flop's domain is the clock pin that its clock reaches through buffers and
+# clock gates, so the gated transmit clock counts as tx_clk. A synchronizer's
+# first stage is always followed by its own second stage, so no chain ends on
+# it and its output reaches nothing else.
 
 # ------------------------------------------------------------------------------
 # Clock domain of a flop
@@ -183,8 +181,8 @@ proc scan_connect_out {bterm net block} {
   set sink $bterm
   set old $port_net
   if {$port_net != "NULL"} {
-    lassign [scan_driver_of $port_net] driver
-    if {$driver != "" && [scan_is_buffer $driver]} {
+    lassign [scan_driver $port_net] kind driver
+    if {$kind == "inst" && [scan_is_buffer $driver]} {
       set sink [$driver findITerm A]
       set old [$sink getNet]
     }
@@ -216,14 +214,6 @@ proc scan_connect_out {bterm net block} {
   $bterm connect $out
 }
 
-proc scan_driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list [$iterm getInst]]
-    }
-  }
-  return [list ""]
-}
 
 # ------------------------------------------------------------------------------
 # Stitch

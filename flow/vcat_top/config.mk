@@ -31,6 +31,7 @@ export ADDITIONAL_TYP_LIBS  = $(VCAT_VIEWS)/$(VCAT_SRAM)_typ_1p20V_25C.lib $(VCA
                               $(VCAT_VIEWS)/$(VCAT_LANE_SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
+# Synthesis maps at the slow corner, where setup binds. Repair sees both.
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -72,6 +73,7 @@ export PDN_TCL             = $(VCAT_SCRIPTS)/pdn_top.tcl
 export PLACE_DENSITY              = 0.60
 export POST_GLOBAL_PLACE_TCL      = $(VCAT_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
+# Scan chains per clock, numbered in this order
 export SCAN_CHAINS                = core_clk 2
 export SCAN_PORTS                 = scan_in_top scan_out_top
 export SETUP_SLACK_MARGIN         = 0.0
