@@ -87,6 +87,11 @@
  "bench": {
   "top": "vcat_tb",
   "files": [
+   "tb/vcat_tb_pkg.sv",
+   "tb/vcat_clock_gen.sv",
+   "tb/vcat_reg_host.sv",
+   "tb/vcat_line_source.sv",
+   "tb/vcat_line_checker.sv",
    "tb/vcat_tb.sv"
   ],
   "inc": [
@@ -95,14 +100,23 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=resets",
+   "+test=registers",
+   "+test=events",
+   "+test=delay_steps",
+   "+test=largest",
+   "+test=rx_clock",
+   "+test=tx_clock",
+   "+test=parity"
   ]
  },
  "spec": "doc/specification.rst",
  "model": "model",
  "macros": [
   "RM_IHPSG13_1P_2048x64_c2_bm_bist",
-  "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "vcat_port"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

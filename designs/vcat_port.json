@@ -64,6 +64,11 @@
    "rtl/vcat_clock_reset.sv",
    "rtl/vcat_through.sv",
    "rtl/vcat_top.sv",
+   "tb/vcat_tb_pkg.sv",
+   "tb/vcat_clock_gen.sv",
+   "tb/vcat_reg_host.sv",
+   "tb/vcat_line_source.sv",
+   "tb/vcat_line_checker.sv",
    "tb/vcat_tb.sv"
   ],
   "inc": [
@@ -74,7 +79,15 @@
   "seconds": 40,
   "instance": "dut.u_port0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=resets",
+   "+test=registers",
+   "+test=events",
+   "+test=delay_steps",
+   "+test=largest",
+   "+test=rx_clock",
+   "+test=tx_clock",
+   "+test=parity"
   ]
  },
  "spec": "doc/specification.rst",

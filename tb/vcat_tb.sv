@@ -1,0 +1,1272 @@
+// ============================================================================
+// vcat_tb.sv : self-checking top-level testbench of vcat_top
+// ============================================================================
+module vcat_tb;
+  import vcat_tb_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime FRAME_NS = 125000.0;
+  localparam realtime NEVER    = 1.0e18;
+  localparam int      THROUGH_W = vcat_pkg::THROUGH_W;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic       core_clk;
+  logic [3:0] rx_clk;
+  logic [3:0] tx_clk;
+
+  vcat_clock_gen #(.SLOT(CLK_CORE)) u_core_clock (.clk(core_clk));
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_clock
+    vcat_clock_gen #(.SLOT(CLK_RX + p)) u_rx_clock (.clk(rx_clk[p]));
+    vcat_clock_gen #(.SLOT(CLK_TX + p)) u_tx_clock (.clk(tx_clk[p]));
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic                 rst_n;
+  logic [31:0]          rx_data  [PORTS];
+  logic                 rx_sof   [PORTS];
+  logic                 rx_par   [PORTS];
+  logic [31:0]          tx_data  [PORTS];
+  logic                 tx_par   [PORTS];
+  logic                 tx_fsync [PORTS];
+  logic                 reg_req;
+  logic                 reg_we;
+  logic [15:0]          reg_addr;
+  logic [31:0]          reg_wdata;
+  logic                 reg_ack;
+  logic [31:0]          reg_rdata;
+  logic [THROUGH_W-1:0] through_in;
+  logic [THROUGH_W-1:0] through_out;
+
+  vcat_top dut (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .rx_clk_0     (rx_clk[0]),
+    .rx_clk_1     (rx_clk[1]),
+    .rx_clk_2     (rx_clk[2]),
+    .rx_clk_3     (rx_clk[3]),
+    .tx_clk_0     (tx_clk[0]),
+    .tx_clk_1     (tx_clk[1]),
+    .tx_clk_2     (tx_clk[2]),
+    .tx_clk_3     (tx_clk[3]),
+    .p0_rx_data   (rx_data[0]),
+    .p0_rx_sof    (rx_sof[0]),
+    .p0_rx_par    (rx_par[0]),
+    .p0_tx_data   (tx_data[0]),
+    .p0_tx_par    (tx_par[0]),
+    .p0_tx_fsync  (tx_fsync[0]),
+    .p1_rx_data   (rx_data[1]),
+    .p1_rx_sof    (rx_sof[1]),
+    .p1_rx_par    (rx_par[1]),
+    .p1_tx_data   (tx_data[1]),
+    .p1_tx_par    (tx_par[1]),
+    .p1_tx_fsync  (tx_fsync[1]),
+    .p2_rx_data   (rx_data[2]),
+    .p2_rx_sof    (rx_sof[2]),
+    .p2_rx_par    (rx_par[2]),
+    .p2_tx_data   (tx_data[2]),
+    .p2_tx_par    (tx_par[2]),
+    .p2_tx_fsync  (tx_fsync[2]),
+    .p3_rx_data   (rx_data[3]),
+    .p3_rx_sof    (rx_sof[3]),
+    .p3_rx_par    (rx_par[3]),
+    .p3_tx_data   (tx_data[3]),
+    .p3_tx_par    (tx_par[3]),
+    .p3_tx_fsync  (tx_fsync[3]),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .through_in   (through_in),
+    .through_out  (through_out),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in_top  ('0),
+    .scan_in_p0   ('0),
+    .scan_in_p1   ('0),
+    .scan_in_p2   ('0),
+    .scan_in_p3   ('0),
+    .scan_out_top (),
+    .scan_out_p0  (),
+    .scan_out_p1  (),
+    .scan_out_p2  (),
+    .scan_out_p3  ()
+  );
+
+  // ==========================================================================
+  // Sources, checkers and register host
+  // ==========================================================================
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    vcat_line_source #(.PORT(p)) u_source (
+      .rx_clk  (rx_clk[p]),
+      .rx_data (rx_data[p]),
+      .rx_sof  (rx_sof[p]),
+      .rx_par  (rx_par[p])
+    );
+    vcat_line_checker #(.PORT(p)) u_checker (
+      .tx_clk   (tx_clk[p]),
+      .tx_data  (tx_data[p]),
+      .tx_par   (tx_par[p]),
+      .tx_fsync (tx_fsync[p])
+    );
+  end
+
+  vcat_reg_host u_host (
+    .core_clk  (core_clk),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Through bus
+  // ==========================================================================
+  logic [THROUGH_W-1:0] through_sent [4];
+  longint               through_edges;
+  longint               through_checked;
+
+  initial begin
+    through_in      = '0;
+    through_edges   = 0;
+    through_checked = 0;
+    for (int i = 0; i < 4; i++) through_sent[i] = '0;
+  end
+
+  always @(negedge core_clk) begin
+    logic [THROUGH_W-1:0] value;
+    if (through_edges >= 3) begin
+      through_checked++;
+      if (through_out !== through_sent[(through_edges - 2) % 4])
+        bench_error($sformatf("through_out %036h, expected %036h",
+                              through_out, through_sent[(through_edges - 2) % 4]));
+    end
+    for (int i = 0; i < THROUGH_W; i += 32) value[i +: 32] = $urandom;
+    through_sent[through_edges % 4] = value;
+    through_in <= value;
+    through_edges++;
+  end
+
+  // ==========================================================================
+  // Core reset and register acknowledge
+  // ==========================================================================
+  bit in_reset;
+
+  always @(posedge core_clk)
+    if (in_reset && reg_ack === 1'b1) bench_error("reg_ack high while the core is in reset");
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+  bit [31:0] port_control;
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    u_host.write(address, data);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected,
+                            input bit [31:0] mask = 32'hFFFF_FFFF);
+    u_host.expect_value(address, expected, mask);
+  endtask
+
+  task automatic write_port_control();
+    reg_write(REG_PORT_CONTROL, port_control);
+  endtask
+
+  task automatic wait_clock_status(input int bit_index, input bit level, input int polls,
+                                   output int used);
+    bit [31:0] status;
+    used = 0;
+    do begin
+      reg_read(REG_CLOCK_STATUS, status);
+      used++;
+    end while (status[bit_index] != level && used < polls);
+    if (status[bit_index] != level)
+      bench_error($sformatf("CLOCK_STATUS bit %0d stays %0d", bit_index, status[bit_index]));
+  endtask
+
+  // ==========================================================================
+  // Configuration helpers
+  // ==========================================================================
+  task automatic set_region(input int p, input int a, input int base, input int size);
+    reg_write(port_base(p) + AU4_REGION + 16'(a), {5'b0, 11'(size), 5'b0, 11'(base)});
+    cfg_base[p][a] = base;
+    cfg_size[p][a] = size;
+  endtask
+
+  task automatic set_map(input int p, input int a, input int c);
+    reg_write(port_base(p) + AU4_MAP + 16'(a), (c >= 0) ? 32'h100 | 32'(c) : 32'h0);
+    cfg_ctx[p][a] = c;
+  endtask
+
+  task automatic write_delay(input int p, input int c, input int delay);
+    int a = context_au4(p, c);
+    ctx_delay[p][c] = delay;
+    if (a >= 0 && chk_state[p][a] != AU_AIS) begin
+      delay_pending[p][a]       = 1'b1;
+      delay_pending_time[p][a] = NEVER;
+    end
+    reg_write(port_base(p) + CTX_DELAY + 16'(8 * c), 32'(delay));
+    if (a >= 0) delay_pending_time[p][a] = $realtime;
+  endtask
+
+  // A burst of H4 writes is seen by the checker as one change of the pending copy.
+  function automatic void copy_change_begin(int p, int c);
+    if ($realtime - ctx_to[p][c] > 2000.0) ctx_before[p][c] = ctx_now[p][c];
+    ctx_from[p][c] = $realtime;
+    ctx_to[p][c]   = NEVER;
+  endfunction
+
+  task automatic write_h4(input int p, input int c, input int which, input bit [31:0] value);
+    copy_change_begin(p, c);
+    case (which)
+      1:       ctx_now[p][c].ctrl  = value;
+      2:       ctx_now[p][c].value = value;
+      default: ctx_now[p][c].mfi   = value;
+    endcase
+    reg_write(port_base(p) + CTX_DELAY + 16'(8 * c + which), value);
+    ctx_to[p][c] = $realtime;
+  endtask
+
+  function automatic void model_clear();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < AU4S; a++) begin
+        cfg_base[p][a]      = 0;
+        cfg_size[p][a]      = 0;
+        cfg_ctx[p][a]       = -1;
+        delay_pending[p][a] = 1'b0;
+        chk_restart_ok[p][a] = 1'b0;
+        chk_floor[p][a]     = 0;
+        src_overflow[p][a]  = 0;
+        src_cmd[p][a]       = CMD_NONE;
+        src_hold[p][a]      = HOLD_NONE;
+      end
+      for (int c = 0; c < 16; c++) begin
+        ctx_delay[p][c]  = 0;
+        ctx_now[p][c]    = '0;
+        ctx_before[p][c] = '0;
+        ctx_from[p][c]   = 0.0;
+        ctx_to[p][c]     = 0.0;
+      end
+      for (int k = 0; k < STATUS_COUNT; k++) begin
+        exp_rx_min[p][k] = 0;
+        exp_rx_max[p][k] = 0;
+        chk_seen[p][k]   = 0;
+        chk_seen_frames[p][k] = 0;
+      end
+      src_parity_sent[p] = 0;
+    end
+    port_control = '0;
+  endfunction
+
+  // Regions are laid out lane by lane in AU-4 order.
+  task automatic configure_port(input int p, input int sizes [AU4S], input int delays [AU4S]);
+    int base [4] = '{0, 0, 0, 0};
+    for (int a = 0; a < AU4S; a++) begin
+      set_region(p, a, base[a % 4], sizes[a]);
+      base[a % 4] += sizes[a];
+      if (a < CONTEXTS) begin
+        set_map(p, a, a);
+        write_delay(p, a, delays[a]);
+      end else begin
+        set_map(p, a, -1);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+  task automatic wait_source_word(input int p, input int low, input int high);
+    while (src_word[p] % ROW_WORDS < low || src_word[p] % ROW_WORDS > high ||
+           src_word[p] / ROW_WORDS == 3 || src_word[p] / ROW_WORDS == 2 && high > 1000)
+      @(negedge rx_clk[p]);
+  endtask
+
+  task automatic wait_frame_window(input int p);
+    while (src_word[p] < 200 || src_word[p] > 8000) @(negedge rx_clk[p]);
+  endtask
+
+  // The receive engine aligns on the first frame start after its reset, so the
+  // release is placed well inside a frame and confirmed before that start.
+  task automatic start_rx(input int p);
+    int frame;
+    int polls;
+    wait_frame_window(p);
+    frame = src_frame[p];
+    port_control[4 * p] = 1'b1;
+    write_port_control();
+    wait_clock_status(8 + p, 1'b1, 40, polls);
+    src_align_armed[p] = 1'b1;
+    if (src_frame[p] != frame) bench_error($sformatf("port %0d: receive alignment frame is ambiguous", p));
+  endtask
+
+  task automatic start_tx(input int p);
+    for (int a = 0; a < AU4S; a++) chk_floor[p][a] = hist_count[p][a] - 8;
+    chk_mode[p]     = CHK_WAIT;
+    chk_fsync_on[p] = 1'b1;
+    port_control[4 * p + 1] = 1'b1;
+    port_control[4 * p + 2] = 1'b1;
+    write_port_control();
+  endtask
+
+  task automatic wait_frames(input real frames);
+    #(frames * FRAME_NS);
+  endtask
+
+  function automatic bit port_settled(int p);
+    for (int a = 0; a < AU4S; a++)
+      if (cfg_size[p][a] >= 4 && !(chk_state[p][a] == AU_TRACK && chk_settled[p][a])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_settled(input bit [3:0] ports, input real max_frames);
+    realtime limit = $realtime + max_frames * FRAME_NS;
+    bit done;
+    do begin
+      #(FRAME_NS / 8);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (ports[p] && !port_settled(p)) done = 1'b0;
+    end while (!done && $realtime < limit);
+    if (!done)
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p])
+          for (int a = 0; a < AU4S; a++)
+            if (cfg_size[p][a] >= 4 && !(chk_state[p][a] == AU_TRACK && chk_settled[p][a]))
+              bench_error($sformatf("port %0d AU-4 %0d not carrying traffic after %0.1f frames (checker state %0d)",
+                                    p, a, max_frames, chk_state[p][a]));
+  endtask
+
+  task automatic start_ports(input bit [3:0] ports);
+    for (int p = 0; p < PORTS; p++) if (ports[p]) start_rx(p);
+    for (int p = 0; p < PORTS; p++) if (ports[p]) start_tx(p);
+  endtask
+
+  task automatic core_reset(input realtime hold_ns);
+    for (int p = 0; p < PORTS; p++) chk_mode[p] = CHK_BLIND;
+    in_reset = 1'b1;
+    rst_n    = 1'b0;
+    for (int p = 0; p < PORTS; p++) chk_core_reset[p] = 1'b1;
+    #(hold_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      src_core_reset[p] = 1'b1;
+      chk_mode[p]       = CHK_WAIT;
+    end
+    model_clear();
+    #(hold_ns);
+    rst_n    = 1'b1;
+    in_reset = 1'b0;
+    #(40 * 11.764);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  task automatic read_status(input int p, input int k, output int value);
+    bit [31:0] data;
+    reg_read(REG_STATUS + 16'(16 * p + k), data);
+    value = int'(data);
+  endtask
+
+  task automatic expect_status(input int p, input int k, input int low, input int high);
+    int value;
+    read_status(p, k, value);
+    if (value < low || value > high)
+      bench_error($sformatf("port %0d status counter %0d is %0d, expected %0d to %0d", p, k, value, low, high));
+  endtask
+
+  // Counters that follow the streams are compared with what the sources sent
+  // and what the checkers saw, allowing for events that share a cycle.
+  task automatic check_counters(input bit [3:0] ports, input int tx_restarts [PORTS],
+                                input int rx_stops [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) continue;
+      expect_status(p, ST_RX_PARITY, src_parity_sent[p], src_parity_sent[p]);
+      expect_status(p, ST_RX_FRAME, 0, 0);
+      for (int k = ST_RX_NDF; k <= ST_RX_LOP; k++)
+        expect_status(p, k, exp_rx_min[p][k], exp_rx_max[p][k]);
+      for (int k = ST_TX_INC; k <= ST_TX_NDF; k++)
+        expect_status(p, k, chk_seen_frames[p][k], chk_seen[p][k] + 1);
+      expect_status(p, ST_RX_STOPPED, rx_stops[p], rx_stops[p]);
+      expect_status(p, ST_TX_RESTART, tx_restarts[p], tx_restarts[p]);
+    end
+  endtask
+
+  task automatic check_registers_state(input int p);
+    bit [31:0] data;
+    reg_expect(port_base(p) + PORT_STATUS, 32'h3, 32'h3);
+    for (int a = 0; a < AU4S; a++) begin
+      if (cfg_size[p][a] < 4) continue;
+      reg_read(port_base(p) + AU4_STATE + 16'(a), data);
+      if (data[1:0] != 2'(src_dut_state[p][a]) || int'(data[13:4]) != src_dut_ptr[p][a] && src_dut_state[p][a] == DUT_NORM)
+        bench_error($sformatf("port %0d AU4_STATE_%0d %08h, incoming state %0d pointer %0d expected",
+                              p, a, data, src_dut_state[p][a], src_dut_ptr[p][a]));
+      if (data[16] != (chk_state[p][a] == AU_AIS))
+        bench_error($sformatf("port %0d AU4_STATE_%0d reports outgoing AU-AIS %0d", p, a, data[16]));
+      if (data[16] == 1'b0 && chk_out_ptr[p][a] >= 0 && int'(data[29:20]) != chk_out_ptr[p][a] &&
+          int'(data[29:20]) != (chk_out_ptr[p][a] + 1) % 783 && int'(data[29:20]) != (chk_out_ptr[p][a] + 782) % 783)
+        bench_error($sformatf("port %0d AU4_STATE_%0d outgoing pointer %0d, seen %0d",
+                              p, a, data[29:20], chk_out_ptr[p][a]));
+      reg_read(port_base(p) + AU4_FILL + 16'(a), data);
+      if (int'(data[15:0]) > set_delay(p, a) + 3 || int'(data[15:0]) < set_delay(p, a) - 3)
+        bench_error($sformatf("port %0d AU4_FILL_%0d is %0d against a set delay of %0d",
+                              p, a, data[15:0], set_delay(p, a)));
+    end
+  endtask
+
+  task automatic finish_run(input string name);
+    $display("SUMMARY test %s: %0.3f ms simulated, %0d register accesses (%0d to %0d core cycles)",
+             name, $realtime / 1.0e6, u_host.accesses, u_host.latency_min, u_host.latency_max);
+    for (int p = 0; p < PORTS; p++)
+      if (chk_frames[p] > 0 && chk_bytes_checked[p] > 0)
+        $display("SUMMARY port %0d: %0d frames, %0d VC-4 bytes, %0d B3, %0d H4, %0d CRC nibbles, delay %0d to %0d bytes from set",
+                 p, chk_frames[p], chk_bytes_checked[p], chk_b3_checked[p], chk_h4_checked[p],
+                 chk_crc_checked[p], chk_delay_low[p], chk_delay_high[p]);
+    $display("SUMMARY through bus: %0d cycles checked", through_checked);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("SUMMARY %0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Start values
+  // ==========================================================================
+  bit shared_phase;
+
+  function automatic void bench_init(real core_period);
+    clk_period_ns[CLK_CORE] = core_period;
+    clk_start_ns[CLK_CORE]  = 1.3;
+    clk_run[CLK_CORE]       = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      clk_period_ns[CLK_RX + p] = 12.858;
+      clk_period_ns[CLK_TX + p] = 12.858;
+      clk_start_ns[CLK_RX + p]  = shared_phase ? 2.0 : 1.7 + 3.1 * p;
+      clk_start_ns[CLK_TX + p]  = shared_phase ? 2.0 : 2.9 + 2.3 * p;
+      clk_run[CLK_RX + p]       = 1'b1;
+      clk_run[CLK_TX + p]       = 1'b1;
+      chk_mode[p]        = CHK_WAIT;
+      chk_fsync_on[p]    = 1'b0;
+      chk_fsync_skip[p]  = 0;
+      chk_fsync_shift[p] = 0;
+      chk_measure[p]     = 1'b0;
+      chk_frames[p]      = 0;
+      chk_good_bytes[p]  = 0;
+      chk_measured_frames[p] = 0;
+      chk_delay_low[p]   = 0;
+      chk_delay_high[p]  = 0;
+      chk_bytes_checked[p] = 0;
+      chk_b3_checked[p]  = 0;
+      chk_h4_checked[p]  = 0;
+      chk_crc_checked[p] = 0;
+      chk_acquired[p]    = 0;
+      src_frame[p]       = 0;
+      src_word[p]        = 0;
+      src_align_armed[p] = 1'b0;
+      src_parity_errors[p] = 0;
+      src_drop_sof[p]    = 1'b0;
+      src_rx_outage[p]   = 1'b0;
+      src_core_reset[p]  = 1'b0;
+      chk_core_reset[p]  = 1'b0;
+      for (int a = 0; a < AU4S; a++) begin
+        src_b3_corrupt[p][a] = 1'b0;
+        chk_out_ptr[p][a]    = -1;
+        chk_last_mfi1[p][a]  = -1;
+        chk_settled[p][a]    = 0;
+        delay_pending_value[p][a] = 0;
+        delay_pending_time[p][a]  = 0.0;
+      end
+    end
+    error_count = 0;
+    bench_live  = 1'b0;
+    model_clear();
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // ==========================================================================
+  // Shared run pieces
+  // ==========================================================================
+  int no_events [PORTS] = '{0, 0, 0, 0};
+
+  function automatic bit [63:0] make_event(int count, int context_index, int target, bit [31:0] data);
+    return {16'(count), 4'b0, 4'(context_index), 5'b0, 3'(target), data};
+  endfunction
+
+  task automatic wait_head(input int p, input int value);
+    bit [31:0] data;
+    int        polls = 0;
+    do begin
+      reg_read(REG_EVENT_HEAD + 16'(p), data);
+      polls++;
+    end while (data[7:0] != 8'(value) && polls < 200);
+    if (data[7:0] != 8'(value))
+      bench_error($sformatf("EVENT_HEAD_%0d stays at %0d, expected %0d", p, data[7:0], value));
+  endtask
+
+  task automatic write_event(input int index, input bit [63:0] value);
+    reg_write(REG_EVENTS + 16'(2 * index), value[31:0]);
+    reg_write(REG_EVENTS + 16'(2 * index + 1), value[63:32]);
+  endtask
+
+  task automatic configure_uniform(input int p, input int size, input int delays [4]);
+    int sizes  [AU4S];
+    int values [AU4S];
+    for (int a = 0; a < AU4S; a++) begin
+      sizes[a]  = size;
+      values[a] = delays[(a / 4 + a % 4 + p) % 4];
+    end
+    configure_port(p, sizes, values);
+  endtask
+
+  task automatic wait_soh(input int p);
+    while (src_word[p] % ROW_WORDS < 2 || src_word[p] % ROW_WORDS > 6 || src_word[p] / ROW_WORDS == 3)
+      @(negedge rx_clk[p]);
+  endtask
+
+  task automatic wait_source_frames(input int p, input int frames);
+    int target = src_frame[p] + frames;
+    while (src_frame[p] < target) @(negedge rx_clk[p]);
+  endtask
+
+  // The first AU-4 from the one given whose inverted pointer is above 782 is
+  // taken, so the range check is seen to come after the justification test.
+  task automatic justify(input int p, input int first, input int command);
+    for (int i = 0; i < AU4S; i++) begin
+      int a = (first + i) % AU4S;
+      bit [9:0] raw = 10'(src_ptr[p][a]) ^ ((command == CMD_INC) ? I_BITS : D_BITS);
+      if (raw > 782 || i == AU4S - 1) begin
+        src_cmd[p][(raw > 782) ? a : first] = command;
+        return;
+      end
+    end
+  endtask
+
+  task automatic tx_restart_expected(input int p);
+    for (int a = 0; a < AU4S; a++) begin
+      chk_restart_ok[p][a] = 1'b1;
+      chk_floor[p][a]      = hist_count[p][a] - 8;
+    end
+  endtask
+
+  function automatic real line_cycles(realtime t, int slot);
+    return t / clk_period_ns[slot];
+  endfunction
+
+  // ==========================================================================
+  // workload: four ports at full rate with mixed delays
+  // ==========================================================================
+  task automatic run_workload();
+    int  kinds [4] = '{24, 1200, 2600, 4090};
+    real figure = 4.0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      configure_uniform(p, 512, kinds);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        write_h4(p, c, 2, {7'b0, 1'(c), 8'(c * 19 + p), 3'b0, 1'(c + p), 4'(c + 3), 8'(p * 16 + c)});
+        write_h4(p, c, 3, 32'(c * 7 + p));
+        write_h4(p, c, 1, (c % 3 == 0) ? EN_SQ | EN_MST : (c % 3 == 1) ? EN_CTRL | EN_GID | EN_RS : EN_MFI2);
+      end
+    end
+    chk_fsync_skip[3] = 2;
+    start_ports(4'hF);
+    for (int p = 0; p < PORTS; p++) chk_measure[p] = 1'b1;
+    wait_settled(4'hF, 12);
+
+    // Incoming justifications while measuring
+    justify(1, 5, CMD_INC);
+    justify(2, 10, CMD_DEC);
+    wait_frames(2.2);
+    justify(3, 0, CMD_INC);
+    justify(0, 15, CMD_DEC);
+
+    for (int i = 0; i < 64; i++) begin
+      bit done = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (chk_measured_frames[p] < 5) done = 1'b0;
+      if (done) break;
+      wait_frames(0.25);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      real rate = 0.0;
+      if (chk_measured_frames[p] > 0)
+        rate = real'(chk_good_bytes[p]) / (real'(chk_measured_frames[p]) * FRAME_WORDS);
+      $display("SUMMARY port %0d: %0d bytes delivered correctly in %0d measured frames, %0.4f bytes per cycle",
+               p, chk_good_bytes[p], chk_measured_frames[p], rate);
+      if (rate < figure) figure = rate;
+    end
+    $display("FIGURE line_bytes_per_cycle %0.3f", figure);
+    if (figure < 4.0) bench_error($sformatf("line throughput %0.3f bytes per cycle, 4 required", figure));
+
+    check_counters(4'hF, no_events, no_events);
+    for (int p = 0; p < PORTS; p++) check_registers_state(p);
+  endtask
+
+  // ==========================================================================
+  // registers: every register kind, back to back
+  // ==========================================================================
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] patterns [6] = '{32'h0, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567, 32'hFEDC_BA98};
+    bit [15:0] unused [14] = '{16'h0005, 16'h0007, 16'h001F, 16'h0014, 16'h00FF, 16'h0140, 16'h0FFF,
+                               16'h1001, 16'h1050, 16'h1104, 16'h2180, 16'h5000, 16'h7FFF, 16'h8400};
+    int        value_a;
+    int        value_b;
+    int        value_c;
+    int        polls;
+    int        kinds [4] = '{24, 24, 24, 24};
+
+    // Global registers
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    foreach (patterns[i]) begin
+      reg_write(REG_SCRATCH, patterns[i]);
+      reg_expect(REG_SCRATCH, patterns[i]);
+    end
+    foreach (unused[i]) begin
+      reg_write(unused[i], 32'hFFFF_FFFF);
+      reg_expect(unused[i], 32'h0);
+    end
+    reg_expect(REG_CLOCK_STATUS, 32'h000F, 32'hFFFF);
+    reg_write(REG_CLOCK_STATUS, 32'hFFFF);
+    reg_expect(REG_CLOCK_STATUS, 32'h000F, 32'hFFFF);
+    reg_write(REG_PORT_CONTROL, 32'h4444);
+    reg_expect(REG_PORT_CONTROL, 32'h4444, 32'h7777);
+    reg_write(REG_PORT_CONTROL, 32'h0);
+    reg_expect(REG_PORT_CONTROL, 32'h0, 32'h7777);
+    reg_expect(REG_EVENT_ENABLE, 32'h0, 32'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(REG_EVENT_HEAD + 16'(p), 32'(3 * p + 1));
+      reg_write(REG_EVENT_END + 16'(p), 32'(5 * p + 2));
+      reg_write(REG_MF_COUNT + 16'(p), 32'hFFFF);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(REG_EVENT_HEAD + 16'(p), 32'(3 * p + 1), 32'hFF);
+      reg_expect(REG_EVENT_END + 16'(p), 32'(5 * p + 2), 32'hFF);
+      reg_expect(REG_MF_COUNT + 16'(p), 32'h0, 32'hFFFF);
+      reg_write(REG_EVENT_HEAD + 16'(p), 32'h0);
+      reg_write(REG_EVENT_END + 16'(p), 32'h0);
+    end
+    for (int k = 0; k < PORTS * 16; k++) reg_expect(REG_STATUS + 16'(k), 32'h0);
+
+    // Port registers while both directions are in reset
+    for (int p = 0; p < PORTS; p++) begin
+      bit [15:0] b = port_base(p);
+      reg_expect(b + PORT_STATUS, 32'h0, 32'h3);
+      for (int a = 0; a < AU4S; a += 5) begin
+        reg_write(b + AU4_REGION + 16'(a), 32'hFFFF_FFFF);
+        reg_expect(b + AU4_REGION + 16'(a), 32'h07FF_07FF, 32'h07FF_07FF);
+        reg_write(b + AU4_MAP + 16'(a), 32'hFFFF_FFFF);
+        reg_expect(b + AU4_MAP + 16'(a), 32'h0000_010F, 32'h0000_010F);
+        reg_write(b + AU4_STATE + 16'(a), 32'h0);
+        reg_expect(b + AU4_STATE + 16'(a), 32'h0001_0002, 32'h0001_0003);
+        reg_write(b + AU4_FILL + 16'(a), 32'hFFFF);
+        reg_expect(b + AU4_FILL + 16'(a), 32'h0, 32'hFFFF);
+        reg_write(b + AU4_REGION + 16'(a), 32'h0);
+        reg_write(b + AU4_MAP + 16'(a), 32'h0);
+      end
+      for (int c = 0; c < CONTEXTS; c += 3) begin
+        bit [15:0] x = b + CTX_DELAY + 16'(8 * c);
+        reg_write(x, 32'hFFFF_FFFF);
+        reg_write(x + 1, 32'hFFFF_FFFF);
+        reg_write(x + 2, 32'hFFFF_FFFF);
+        reg_write(x + 3, 32'hFFFF_FFFF);
+        reg_expect(x, 32'h3FFF, 32'h3FFF);
+        reg_expect(x + 1, 32'h013F, 32'h013F);
+        reg_expect(x + 2, 32'h01FF_1FFF, 32'h01FF_1FFF);
+        reg_expect(x + 3, 32'hFF, 32'hFF);
+        reg_write(x, 32'h0);
+        reg_write(x + 1, 32'h0);
+        reg_write(x + 2, 32'h0);
+        reg_write(x + 3, 32'h0);
+      end
+    end
+
+    // Event list halves
+    for (int i = 0; i < 512; i += 37) write_event(i, {32'(i * 977 + 5), 32'(~(i * 131))});
+    for (int i = 0; i < 512; i += 37) begin
+      reg_expect(REG_EVENTS + 16'(2 * i), 32'(~(i * 131)));
+      reg_expect(REG_EVENTS + 16'(2 * i + 1), 32'(i * 977 + 5));
+    end
+    reg_write(REG_EVENTS + 16'(2 * 74), 32'h1234_5678);
+    reg_expect(REG_EVENTS + 16'(2 * 74), 32'(~(74 * 131)));
+    reg_expect(REG_EVENTS + 16'(2 * 74 + 1), 32'(74 * 977 + 5));
+
+    // A low half written alone is not seen by the scheduler
+    write_event(128 + 5, make_event(0, 1, 3, 32'h5A));
+    reg_write(REG_EVENTS + 16'(2 * (128 + 5)), 32'hA5);
+    reg_write(REG_EVENT_HEAD + 1, 32'd5);
+    reg_write(REG_EVENT_END + 1, 32'd6);
+    reg_write(REG_EVENT_ENABLE, 32'h2);
+    wait_head(1, 6);
+    reg_expect(port_base(1) + CTX_MFI + 16'(8 * 1), 32'h5A, 32'hFF);
+
+    // Software reads the event list while the scheduler fires 100 events
+    for (int i = 0; i < 100; i++) write_event(256 + i, make_event(0, i % CONTEXTS, 3, 32'(i + 1)));
+    reg_write(REG_EVENT_HEAD + 2, 32'd0);
+    reg_write(REG_EVENT_END + 2, 32'd100);
+    reg_write(REG_EVENT_ENABLE, 32'h6);
+    for (int i = 37; i < 256; i += 37) begin
+      reg_expect(REG_EVENTS + 16'(2 * i + 1), 32'(i * 977 + 5));
+      if (i == 74) reg_expect(REG_EVENTS + 16'(2 * i), 32'(~(i * 131)));
+    end
+    wait_head(2, 100);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int last = c;
+      while (last + CONTEXTS < 100) last += CONTEXTS;
+      reg_expect(port_base(2) + CTX_MFI + 16'(8 * c), 32'(last + 1), 32'hFF);
+    end
+
+    // A head written while the scheduler advances wins
+    for (int i = 0; i < 100; i++) write_event(384 + i, make_event(0, 0, 3, 32'(i + 1)));
+    reg_write(REG_EVENT_HEAD + 3, 32'd0);
+    reg_write(REG_EVENT_END + 3, 32'd100);
+    reg_write(REG_EVENT_ENABLE, 32'hE);
+    reg_write(REG_EVENT_HEAD + 3, 32'd128);
+    reg_expect(REG_EVENT_HEAD + 3, 32'd128, 32'hFF);
+    reg_read(port_base(3) + CTX_MFI, data);
+    if (data[7:0] == 0 || data[7:0] > 100) bench_error($sformatf("port 3 CTX_MFI_0 is %0d after the events", data[7:0]));
+    $display("SUMMARY head write landed after %0d of 100 events", data[7:0]);
+
+    // An event and a software write to one register
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] written = 32'h0100_0000 + 32'(k);
+      write_event(0, make_event(0, 2, 2, 32'h0011_2233));
+      reg_write(port_base(0) + CTX_H4_VAL + 16'(8 * 2), 32'h0);
+      reg_write(REG_EVENT_HEAD, 32'd0);
+      reg_write(REG_EVENT_END, 32'd1);
+      reg_write(REG_EVENT_ENABLE, 32'hF);
+      repeat (k) @(posedge core_clk);
+      reg_write(port_base(0) + CTX_H4_VAL + 16'(8 * 2), written);
+      reg_read(port_base(0) + CTX_H4_VAL + 16'(8 * 2), data);
+      wait_head(0, 1);
+      if ((data & 32'h01FF_1FFF) != (written & 32'h01FF_1FFF) && (data & 32'h01FF_1FFF) != (32'h0011_2233 & 32'h01FF_1FFF))
+        bench_error($sformatf("CTX_H4_VALUE_2 is %08h after an event and a software write", data));
+      reg_write(REG_EVENT_ENABLE, 32'h0);
+    end
+
+    // Receive parity errors and a counter cleared while counting
+    kinds = '{24, 24, 24, 24};
+    configure_uniform(0, 4, kinds);
+    start_rx(0);
+    wait_frames(0.2);
+    src_parity_errors[0] = 12;
+    wait_frames(0.2);
+    expect_status(0, ST_RX_PARITY, 12, 12);
+    reg_write(REG_STATUS + ST_RX_PARITY, 32'h0);
+    expect_status(0, ST_RX_PARITY, 0, 0);
+    src_parity_sent[0]   = 0;
+    src_parity_errors[0] = 60;
+    wait_frames(0.02);
+    read_status(0, ST_RX_PARITY, value_a);
+    reg_write(REG_STATUS + ST_RX_PARITY, 32'h0);
+    while (src_parity_errors[0] > 0) #100;
+    #500;
+    read_status(0, ST_RX_PARITY, value_c);
+    if (value_c > 60 - value_a || value_c < 60 - value_a - 3)
+      bench_error($sformatf("parity counter reads %0d after a clear at %0d of 60", value_c, value_a));
+
+    // Incoming state read through the registers
+    wait_frames(3.5);
+    for (int a = 0; a < AU4S; a++)
+      reg_expect(port_base(0) + AU4_STATE + 16'(a), 32'(src_dut_ptr[0][a] << 4), 32'h3FF3);
+    reg_expect(port_base(0) + PORT_STATUS, 32'h1, 32'h3);
+    reg_expect(REG_CLOCK_STATUS, 32'h010F, 32'h0F0F);
+  endtask
+
+  // ==========================================================================
+  // resets: core, receive and transmit resets in mid-traffic
+  // ==========================================================================
+  task automatic run_resets();
+    int  kinds [4] = '{24, 200, 450, 700};
+    int  polls;
+    int  frame;
+    bit [31:0] data;
+
+    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
+    start_ports(4'hF);
+    wait_settled(4'hF, 12);
+
+    // Receive direction of port 1
+    note("receive reset of port 1");
+    wait_soh(1);
+    port_control[4] = 1'b0;
+    write_port_control();
+    src_rx_outage[1] = 1'b1;
+    wait_clock_status(9, 1'b0, 20, polls);
+    reg_expect(port_base(1) + PORT_STATUS, 32'h0, 32'h1);
+    reg_expect(port_base(1) + AU4_STATE, 32'h2, 32'h3);
+    #3000;
+    wait_frame_window(1);
+    frame = src_frame[1];
+    port_control[4] = 1'b1;
+    write_port_control();
+    reg_expect(port_base(1) + AU4_MAP, 32'h100, 32'h10F);
+    wait_clock_status(9, 1'b1, 40, polls);
+    src_align_armed[1] = 1'b1;
+    if (src_frame[1] != frame) bench_error("port 1: receive alignment frame is ambiguous");
+    wait_settled(4'h2, 12);
+
+    // Transmit direction of port 2
+    note("transmit reset of port 2");
+    chk_mode[2] = CHK_BLIND;
+    tx_restart_expected(2);
+    port_control[9] = 1'b0;
+    write_port_control();
+    wait_clock_status(14, 1'b0, 20, polls);
+    reg_expect(port_base(2) + PORT_STATUS, 32'h1, 32'h3);
+    #2000;
+    chk_mode[2] = CHK_WAIT;
+    wait_frames(1.0);
+    port_control[9] = 1'b1;
+    write_port_control();
+    reg_expect(port_base(2) + AU4_MAP + 1, 32'h101, 32'h10F);
+    wait_clock_status(14, 1'b1, 40, polls);
+    wait_settled(4'h4, 10);
+    check_counters(4'hF, no_events, no_events);
+
+    // Core reset with a write held across its release
+    note("core reset");
+    -> held_write;
+    core_reset(4000.0);
+    reg_expect(REG_SCRATCH, 32'h600D_F00D);
+    reg_expect(REG_PORT_CONTROL, 32'h0, 32'h7777);
+    reg_expect(port_base(0) + AU4_REGION, 32'h0);
+    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
+    start_ports(4'hF);
+    wait_settled(4'hF, 12);
+    check_counters(4'hF, no_events, no_events);
+  endtask
+
+  // ==========================================================================
+  // events: scheduled H4 rewrites, CRC-8 and B3
+  // ==========================================================================
+  task automatic run_events();
+    int        kinds [4] = '{24, 300, 600, 900};
+    bit [31:0] data;
+    int        mf;
+    int        n = 0;
+    int        head;
+    realtime   fired;
+    bit [31:0] values [16];
+    bit [31:0] controls [16];
+
+    configure_uniform(0, 512, kinds);
+    configure_uniform(1, 512, kinds);
+    for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
+    start_ports(4'h3);
+    wait_settled(4'h3, 12);
+
+    // Port 0: every context gets new H4 settings from the event list
+    reg_read(REG_MF_COUNT, data);
+    mf = int'(data[15:0]);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      values[c]   = {7'b0, 1'(c + 1), 8'(c * 29 + 5), 3'b0, 1'(~c), 4'(c + 7), 8'(8'h80 + c)};
+      case (c % 4)
+        0:       controls[c] = EN_MFI2 | EN_SQ;
+        1:       controls[c] = EN_CTRL | EN_GID;
+        2:       controls[c] = EN_MST | EN_RS;
+        default: controls[c] = EN_MFI2 | EN_SQ | EN_CTRL | EN_GID | EN_MST | EN_RS | CORRUPT;
+      endcase
+      write_event(n, make_event(mf, c, 2, values[c]));
+      write_event(n + 1, make_event(mf, c, 3, 32'(c * 11 + 1)));
+      write_event(n + 2, make_event(mf, c, 1, controls[c]));
+      n += 3;
+    end
+    write_event(n, make_event(mf, 5, 0, 32'd150));
+    n++;
+    reg_write(REG_EVENT_HEAD, 32'd0);
+    reg_write(REG_EVENT_END, 32'(n));
+
+    // Fire while AU-4 0 is late in its control packet
+    for (int i = 0; i < 200 && !(chk_last_mfi1[0][0] == 4 || chk_last_mfi1[0][0] == 5); i++) wait_frames(0.1);
+    note($sformatf("firing %0d events on port 0 at MFI-1 %0d", n, chk_last_mfi1[0][0]));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      copy_change_begin(0, c);
+      ctx_now[0][c].value = values[c];
+      ctx_now[0][c].mfi   = 32'(c * 11 + 1);
+      ctx_now[0][c].ctrl  = controls[c];
+    end
+    ctx_delay[0][5] = 150;
+    delay_pending[0][5]      = 1'b1;
+    delay_pending_time[0][5] = $realtime;
+    reg_write(REG_EVENT_ENABLE, 32'h1);
+    fired = $realtime;
+    do reg_read(REG_EVENT_HEAD, data); while (data[7:0] != 8'(n));
+    for (int c = 0; c < CONTEXTS; c++) ctx_to[0][c] = $realtime;
+    delay_pending_time[0][5] = $realtime;
+
+    // Port 1: an event for the next multiframe, and two software writes
+    reg_read(REG_MF_COUNT + 1, data);
+    mf = int'(data[15:0]);
+    write_event(128, make_event((mf + 1) % 65536, 2, 2, 32'h00A7_0000));
+    write_event(129, make_event((mf + 1) % 65536, 2, 1, EN_MST));
+    write_event(130, make_event((mf + 2000) % 65536, 2, 1, 32'h0));
+    reg_write(REG_EVENT_HEAD + 1, 32'd0);
+    reg_write(REG_EVENT_END + 1, 32'd3);
+    copy_change_begin(1, 2);
+    ctx_now[1][2].value = 32'h00A7_0000;
+    ctx_now[1][2].ctrl  = EN_MST;
+    reg_write(REG_EVENT_ENABLE, 32'h3);
+    reg_read(REG_EVENT_HEAD + 1, data);
+    head = int'(data[7:0]);
+    reg_read(REG_MF_COUNT + 1, data);
+    if (head != 0 && int'(data[15:0]) == mf)
+      bench_error("port 1 event fired before its multiframe count");
+
+    write_h4(1, 3, 1, EN_SQ | EN_MST);
+    write_h4(1, 3, 2, 32'h0033_0011);
+    write_h4(1, 3, 2, 32'h0044_0022);
+
+    for (int i = 0; i < 140; i++) begin
+      reg_read(REG_EVENT_HEAD + 1, data);
+      if (data[7:0] != 0) break;
+      wait_frames(0.125);
+    end
+    ctx_to[1][2] = $realtime;
+    reg_read(REG_MF_COUNT + 1, data);
+    if (int'(data[15:0]) != (mf + 1) % 65536)
+      bench_error($sformatf("port 1 event fired at multiframe %0d, set for %0d", data[15:0], mf + 1));
+    reg_expect(REG_EVENT_HEAD + 1, 32'd2, 32'hFF);
+    note("port 1 multiframe event fired");
+
+    // Every member of port 0 sends a whole packet with its new settings.
+    while ($realtime < fired + 19.5 * FRAME_NS) wait_frames(0.25);
+    reg_expect(REG_EVENT_HEAD + 1, 32'd2, 32'hFF);
+    check_counters(4'h3, no_events, no_events);
+  endtask
+
+  // ==========================================================================
+  // delay_steps: steps of 1 to 3 bytes and changes on a whole lane
+  // ==========================================================================
+  task automatic run_delay_steps();
+    int sizes  [AU4S];
+    int delays [AU4S];
+    int lane   [4] = '{1000, 1500, 2000, 2500};
+    int change [4] = '{517, -301, 2, -3};
+
+    for (int a = 0; a < AU4S; a++) begin
+      sizes[a]  = 512;
+      delays[a] = (a % 4 == 0) ? lane[a / 4] : 24 + 40 * a;
+    end
+    delays[1] = 3000;
+    configure_port(0, sizes, delays);
+    for (int a = 0; a < AU4S; a++) delays[a] = 24 + 10 * a;
+    delays[2] = 4000;
+    configure_port(1, sizes, delays);
+    start_ports(4'h3);
+    wait_settled(4'h3, 12);
+
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("delay change round %0d", round));
+      for (int i = 0; i < 4; i++) begin
+        lane[i] = lane[i] + ((round % 2 == 0) ? change[(i + round) % 4] : -change[(i + round) % 4]);
+        write_delay(0, 4 * i, lane[i]);
+      end
+      if (round < 3) write_delay(0, 1, ctx_delay[0][1] + round + 1);
+
+      // A delay change that jumps over a queued realignment
+      if (round == 1) begin
+        src_cmd_value[1][2] = (src_ptr[1][2] + 300) % 783;
+        if (src_cmd_value[1][2] % 87 == 0) src_cmd_value[1][2]++;
+        src_cmd[1][2] = CMD_NDF;
+        wait_source_frames(1, 1);
+        wait_frames(0.3);
+        write_delay(1, 2, 300);
+      end
+      wait_frames(4.3);
+    end
+    wait_frames(2.0);
+    check_counters(4'h3, no_events, no_events);
+  endtask
+
+  // ==========================================================================
+  // largest: one member of 16,282 bytes, clocks 100 ppm apart
+  // ==========================================================================
+  task automatic run_largest();
+    int sizes  [AU4S];
+    int delays [AU4S];
+    int lane   [4] = '{24, 900, 2000, 3000};
+    int target;
+
+    clk_period_ns[CLK_TX + 0] = ppm_period(100.0);
+    clk_period_ns[CLK_RX + 1] = ppm_period(100.0);
+
+    for (int p = 0; p < 2; p++) begin
+      int big = (p == 0) ? 0 : 5;
+      for (int a = 0; a < AU4S; a++) begin
+        sizes[a]  = (a % 4 == big % 4) ? 4 : 512;
+        delays[a] = (a % 4 == big % 4) ? 24 : lane[(a + p) % 4];
+      end
+      sizes[big]  = 2036;
+      delays[big] = 16282;
+      configure_port(p, sizes, delays);
+    end
+    start_ports(4'h3);
+
+    // Incoming NDF once the first start has left the realignment queue
+    while (hist_count[0][0] - hist_resume[0][0] <= 16600) wait_frames(0.05);
+    note("incoming NDF on port 0 AU-4 0");
+    src_cmd_value[0][0] = (src_ptr[0][0] + 401) % 783;
+    if (src_cmd_value[0][0] % 87 == 0) src_cmd_value[0][0]++;
+    src_cmd[0][0] = CMD_NDF;
+    wait_source_frames(0, 2);
+
+    // AU-AIS for three frames, then a new pointer
+    note("incoming AU-AIS on port 0 AU-4 0");
+    src_hold[0][0] = HOLD_AIS;
+    wait_source_frames(0, 3);
+    src_hold[0][0] = HOLD_NONE;
+    src_cmd_value[0][0] = (src_ptr[0][0] + 250) % 783;
+    if (src_cmd_value[0][0] % 87 == 0) src_cmd_value[0][0]++;
+    src_cmd[0][0] = CMD_NDF;
+    wait_source_frames(0, 2);
+    if (src_dut_state[0][0] != DUT_NORM) bench_error("source model left port 0 AU-4 0 out of NORM");
+
+    wait_settled(4'h3, 14);
+    wait_frames(1.0);
+    check_counters(4'h3, no_events, no_events);
+  endtask
+
+  // ==========================================================================
+  // rx_clock: receive clock stop and restart
+  // ==========================================================================
+  task automatic run_rx_clock();
+    int      kinds [4] = '{24, 400, 800, 1200};
+    int      full  [4] = '{4090, 4090, 4090, 4090};
+    int      polls;
+    int      stops [PORTS] = '{0, 1, 0, 0};
+    realtime stopped;
+    realtime restarted;
+
+    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, (p == 1) ? full : kinds);
+    start_ports(4'hF);
+    wait_settled(4'hF, 12);
+
+    note("rx_clk_1 stops");
+    wait_soh(1);
+    src_rx_outage[1] = 1'b1;
+    clk_run[CLK_RX + 1] = 1'b0;
+    @(negedge rx_clk[1]);
+    stopped = $realtime;
+    wait_clock_status(1, 1'b0, 40, polls);
+    $display("SUMMARY receive clock stop seen in CLOCK_STATUS after %0.1f core cycles",
+             ($realtime - stopped) / clk_period_ns[CLK_CORE]);
+    wait_clock_status(9, 1'b0, 20, polls);
+
+    // Longer than the delay, so every member drains to AU-AIS
+    wait_frames(2.6);
+    for (int a = 0; a < AU4S; a++)
+      if (chk_state[1][a] != AU_AIS)
+        bench_error($sformatf("port 1 AU-4 %0d not in AU-AIS with its receive clock stopped", a));
+
+    note("rx_clk_1 restarts");
+    clk_run[CLK_RX + 1] = 1'b1;
+    src_align_armed[1]  = 1'b1;
+    @(posedge rx_clk[1]);
+    restarted = $realtime;
+    wait_clock_status(9, 1'b1, 40, polls);
+    $display("SUMMARY receive direction out of reset within %0.1f line cycles of the restart",
+             line_cycles($realtime - restarted, CLK_RX + 1));
+    if (line_cycles($realtime - restarted, CLK_RX + 1) > 16 + 24)
+      bench_error("receive direction left reset late after its clock restarted");
+    wait_settled(4'hF, 12);
+    check_counters(4'hF, no_events, stops);
+  endtask
+
+  // ==========================================================================
+  // tx_clock: late transmit start and transmit clock stop and restart
+  // ==========================================================================
+  task automatic run_tx_clock();
+    int      kinds [4] = '{24, 300, 900, 1500};
+    int      polls;
+    int      restarts [PORTS] = '{1, 0, 1, 0};
+    realtime restarted;
+
+    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
+    start_rx(0);
+    start_rx(1);
+    start_rx(2);
+    start_rx(3);
+    start_tx(0);
+    start_tx(1);
+    start_tx(2);
+    wait_settled(4'h7, 12);
+
+    // Transmit enabled long after reset
+    note("port 3 transmit enabled");
+    start_tx(3);
+    wait_clock_status(15, 1'b1, 40, polls);
+
+    // Software stop of tx_clk_2 at its gate
+    note("tx_clk_2 gate closes");
+    chk_mode[2] = CHK_BLIND;
+    tx_restart_expected(2);
+    port_control[10] = 1'b0;
+    write_port_control();
+    wait_clock_status(6, 1'b0, 40, polls);
+    wait_clock_status(14, 1'b0, 20, polls);
+    #2000;
+    chk_mode[2] = CHK_WAIT;
+    wait_frames(1.2);
+
+    note("tx_clk_2 gate opens");
+    port_control[10] = 1'b1;
+    write_port_control();
+    restarted = $realtime;
+    wait_clock_status(14, 1'b1, 40, polls);
+    $display("SUMMARY transmit direction out of reset within %0.1f line cycles of the gate opening",
+             line_cycles($realtime - restarted, CLK_TX + 2));
+    if (line_cycles($realtime - restarted, CLK_TX + 2) > 16 + 24)
+      bench_error("transmit direction left reset late after its gate opened");
+    wait_settled(4'hF, 10);
+
+    // A frame sync off word 0 restarts the transmit direction
+    note("port 0 frame sync moved");
+    chk_mode[0] = CHK_BLIND;
+    tx_restart_expected(0);
+    chk_fsync_shift[0] = 1500;
+    while (chk_fsync_shift[0] != 0) @(negedge tx_clk[0]);
+    #1000;
+    chk_mode[0] = CHK_WAIT;
+    wait_settled(4'hF, 10);
+    check_counters(4'hF, restarts, no_events);
+  endtask
+
+  // ==========================================================================
+  // parity: receive parity errors counted, frame start missing
+  // ==========================================================================
+  task automatic run_parity();
+    int kinds [4] = '{24, 60, 120, 200};
+
+    configure_uniform(0, 512, kinds);
+    configure_uniform(1, 512, kinds);
+    start_ports(4'h3);
+    wait_frames(1.0);
+    src_parity_errors[0] = 25;
+    wait_settled(4'h3, 10);
+    src_parity_errors[1] = 9;
+    wait_frames(1.0);
+    check_counters(4'h3, no_events, no_events);
+    reg_write(REG_STATUS + ST_RX_PARITY, 32'h0);
+    expect_status(0, ST_RX_PARITY, 0, 0);
+
+    // A missing frame start is handled as a receive reset
+    note("frame start of port 1 dropped");
+    src_drop_sof[1] = 1'b1;
+    wait_source_frames(1, 2);
+    expect_status(1, ST_RX_FRAME, 1, 1);
+    reg_expect(port_base(1) + AU4_STATE, 32'h2, 32'h3);
+  endtask
+
+  string   test_name;
+  real     core_period;
+  realtime watchdog_ns;
+  int      watchdog_frames;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 11.764;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 40;
+    shared_phase = !$test$plusargs("spread_phase");
+    bench_init(core_period);
+
+    // The reset falls after time zero so that every asynchronous reset sees an edge.
+    rst_n    = 1'b1;
+    in_reset = 1'b1;
+    #0.5;
+    rst_n    = 1'b0;
+
+    case (test_name)
+      "workload":    watchdog_ns = 24 * FRAME_NS;
+      "resets":      watchdog_ns = 40 * FRAME_NS;
+      "registers":   watchdog_ns = 8 * FRAME_NS;
+      "events":      watchdog_ns = 34 * FRAME_NS;
+      "delay_steps": watchdog_ns = 36 * FRAME_NS;
+      "largest":     watchdog_ns = 40 * FRAME_NS;
+      "rx_clock":    watchdog_ns = 32 * FRAME_NS;
+      "tx_clock":    watchdog_ns = 28 * FRAME_NS;
+      "parity":      watchdog_ns = 14 * FRAME_NS;
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    if ($value$plusargs("watchdog_frames=%d", watchdog_frames)) watchdog_ns = watchdog_frames * FRAME_NS;
+    #(20 * core_period);
+    rst_n    = 1'b1;
+    in_reset = 1'b0;
+    #(40 * core_period);
+    bench_live = 1'b1;
+    case (test_name)
+      "workload":    run_workload();
+      "resets":      run_resets();
+      "registers":   run_registers();
+      "events":      run_events();
+      "delay_steps": run_delay_steps();
+      "largest":     run_largest();
+      "rx_clock":    run_rx_clock();
+      "tx_clock":    run_tx_clock();
+      "parity":      run_parity();
+      default: ;
+    endcase
+    finish_run(test_name);
+  end
+
+  // ==========================================================================
+  // Watchdog and the request held across a core reset
+  // ==========================================================================
+  initial begin
+    #1;
+    #(watchdog_ns);
+    bench_error($sformatf("watchdog: test %s still running after %0.2f ms", test_name, watchdog_ns / 1.0e6));
+    finish_run(test_name);
+  end
+
+  event held_write;
+
+  // Incoming state of port 0 AU-4 0 through the registers, for debugging
+  initial begin
+    bit [31:0] data;
+    bit [31:0] last = 32'hFFFF_FFFF;
+    if ($test$plusargs("debug_state")) begin
+      #30000;
+      forever begin
+        reg_read(port_base(0) + AU4_STATE, data);
+        if (data != last) note($sformatf("AU4_STATE_0 of port 0 is %08h", data));
+        last = data;
+        #2000;
+      end
+    end
+  end
+
+  initial begin
+    @(held_write);
+    #300;
+    u_host.slow_ok = 1'b1;
+    reg_write(REG_SCRATCH, 32'h600D_F00D);
+    u_host.slow_ok = 1'b0;
+  end
+
+endmodule
