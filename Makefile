@@ -23,6 +23,7 @@ model-test:
 # Flow stages of both levels
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Early sign-off: the placed partition and the synthesized top

@@ -143,7 +143,9 @@ def read_def(path):
         elif section == "NETS" and words[0] == "-":
             connections = []
             text = " ".join(words[2:])
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
+            # Pins come before the first attribute, wiring points after it
+            head = text.split(" + ")[0]
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
                 connections.append((unescape(inst), pin))
             design["nets"][unescape(words[1])] = connections
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", text):
@@ -552,6 +554,8 @@ def judge_layout(figures, verdict):
                   ", ".join(f"{name} {distance} um" for name, distance in tight.items()) or "none inside")
 
     plain = [channel for channel in figures["channels"] if not channel["rows"]]
+    for channel in sorted(plain, key=lambda c: -c["width_um"]):
+        print(f"INFO plain channel {channel['between'][0]} to {channel['between'][1]}: {channel['width_um']:.2f} um")
     wide = [channel for channel in plain if channel["width_um"] > MAX_PLAIN_CHANNEL]
     verdict.check("plain channels", not wide,
                   ", ".join(f"{c['between'][0]} to {c['between'][1]} {c['width_um']} um" for c in wide)
@@ -586,12 +590,21 @@ def judge_scan(figures, verdict):
                       f"ends on {chain['end']}")
 
 
-def judge(figures):
+def print_figures(figures, stage):
+    plain = [channel["width_um"] for channel in figures["channels"] if not channel["rows"]]
+    print(f"FIGURE utilization_{stage}_pct {figures['utilization_pct']:.2f}")
+    print(f"FIGURE cell_area_{stage}_um2 {figures['cell_area_um2']:.0f}")
+    print(f"FIGURE plain_channels_{stage} {len(plain)}")
+    print(f"FIGURE widest_plain_channel_{stage}_um {max(plain, default=0.0):.2f}")
+
+
+def judge(figures, stage):
     verdict = Verdict()
     judge_layout(figures, verdict)
     judge_macros(figures, verdict)
     judge_pins(figures, verdict)
     judge_scan(figures, verdict)
+    print_figures(figures, stage)
     print(f"{verdict.passed} passed, {verdict.failed} failed")
     return verdict.failed == 0
 
@@ -603,6 +616,7 @@ def main():
     parser.add_argument("--vars")
     parser.add_argument("--figures")
     parser.add_argument("--figures-out")
+    parser.add_argument("--stage", default="placed", choices=["placed", "routed"])
     arguments = parser.parse_args()
 
     if arguments.figures:
@@ -618,7 +632,7 @@ def main():
     if arguments.figures_out:
         with open(arguments.figures_out, "w") as handle:
             json.dump(figures, handle, indent=1)
-    return 0 if judge(figures) else 1
+    return 0 if judge(figures, arguments.stage) else 1
 
 
 if __name__ == "__main__":

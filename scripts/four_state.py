@@ -16,7 +16,7 @@ from pathlib import Path
 
 REPO      = Path(__file__).resolve().parent.parent
 BENCH     = REPO / "tests" / "four_state" / "four_state_tb.sv"
-SIM_LIMIT = 4 * 3600
+SIM_LIMIT = 1800
 
 # ------------------------------------------------------------------------------
 # Reset nets probed in each partition
@@ -77,7 +77,8 @@ def patched_copy(patch, out):
 def elaborate(level, files, root, out, libraries, blackbox=None):
     # Icarus cannot index the RTL's multi-dimensional packed arrays by a
     # variable, so each level is elaborated by read_slang and written as
-    # plain Verilog. Processes stay processes, but if/case become muxes.
+    # plain Verilog. Its if and case become ?: muxes, which pass an unknown
+    # select on where an if would take the else branch.
     target = out / f"{level}_rtl.v"
     script = out / f"{level}_rtl.ys"
     extra = f" --blackboxed-module {blackbox}" if blackbox else ""
@@ -234,16 +235,18 @@ def main():
     seconds = time.monotonic() - simulated
     lines = sim_log.read_text().splitlines()
     for line in lines:
-        if line.startswith("FOUR-STATE"):
+        if line.startswith("FOUR-STATE") and line != "FOUR-STATE PASS":
             print(line)
     print(f"FOUR-STATE simulation {seconds:.0f} s, whole run {time.monotonic() - started:.0f} s, log {sim_log}")
 
-    failures = [line for line in lines if "FOUR-STATE FAIL" in line]
     if status != 0:
         fail(f"vvp exited with {status}")
-    if failures:
-        fail(f"{len(failures)} failure lines")
-    if "FOUR-STATE PASS" not in lines:
+    summary = [re.search(r"(\d+) samples checked, (\d+) failures", line) for line in lines]
+    summary = [match for match in summary if match]
+    if any("FOUR-STATE FAIL" in line for line in lines):
+        count = summary[-1].group(2) if summary else "some"
+        fail(f"{count} unknown or wrong values, the first ones are listed above")
+    if not summary or "FOUR-STATE PASS" not in lines:
         fail("the simulation did not reach its checks")
     print("FOUR-STATE PASS")
 

@@ -18,7 +18,7 @@ REPO       = Path(__file__).resolve().parent.parent
 BENCH      = REPO / "tests" / "scan_shift" / "scan_shift_tb.sv"
 GATE_MODEL = REPO / "tests" / "scan_shift" / "sg13g2_slgcp_1.v"
 FLOW       = REPO / "build" / "flow"
-STAGES     = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+STAGES     = ["3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb"]
 BUILD_JOBS = 2
 SIM_LIMIT  = 3600
 
@@ -201,6 +201,8 @@ class Level:
                 return flops[::-1], inverted, f"loop at {net}"
             seen.add(net)
             source = self.driver.get(net)
+            if net.startswith("1'b"):
+                return flops[::-1], inverted, f"tied to {net}"
             if source is None:
                 return flops[::-1], inverted, f"{net} has no driver"
             if source[0] == "port":
@@ -240,7 +242,8 @@ class Level:
 
 
 def flow_report(level, database):
-    report = database.parent.parent.parent.parent.parent / "reports" / "ihp-sg13g2" / level / "base" / "scan_chains.txt"
+    """Length, first and last flop of each chain as the flow stitched it."""
+    report = database.parents[4] / "reports" / "ihp-sg13g2" / level / "base" / "scan_chains.txt"
     if not report.is_file():
         return None, report
     chains = []
@@ -252,58 +255,82 @@ def flow_report(level, database):
 
 
 def check_level(level, traced, database):
-    """Every chain complete, every scan flop on one chain, the flow report matched."""
-    problems = []
-    placed = {}
-    for index, (flops, inverted, broken) in enumerate(traced.chains):
+    """Every chain closed, every scan flop on one chain, as the flow reported."""
+    problems, chain_of = [], {}
+    for index, (flops, _, broken) in enumerate(traced.chains):
         if broken:
             problems.append(f"{level} chain {index} is broken: {broken} after {len(flops)} flops")
         for flop in flops:
-            if "." in flop and flop.split(".")[0] in PARTITIONS and level == "vcat_top":
-                continue
-            if flop in placed:
-                problems.append(f"{flop} is on chains {placed[flop]} and {index}")
-            placed[flop] = index
-    missing = traced.scan_flops - set(placed)
+            if flop in chain_of:
+                problems.append(f"{flop} is on chains {chain_of[flop]} and {index}")
+            chain_of[flop] = index
+    missing = traced.scan_flops - set(chain_of)
     if missing:
         problems.append(f"{len(missing)} of {len(traced.scan_flops)} scan flops of {level} are on no chain,"
                         f" for example {sorted(missing)[0]}")
+
     if database is None:
-        print(f"SCAN-SHIFT {level}: netlist given, chains not compared with a flow report")
+        print(f"SCAN-SHIFT {level} chains not compared with a flow report, the netlist was given")
         return problems
     report, path = flow_report(level, database)
     if report is None:
-        problems.append(f"no flow report {path}")
-        return problems
-    for index, (flops, _, broken) in enumerate(traced.chains):
-        if index >= len(report):
-            problems.append(f"{level} chain {index} is not in {path}")
-            continue
-        count, first, last = report[index]
-        local = [flop for flop in flops if not flop.startswith(tuple(f"{name}." for name in PARTITIONS))]
-        if broken:
-            continue
-        if (len(local), local[0], local[-1]) != (count, first, last):
-            problems.append(f"{level} chain {index} traced {len(local)} flops {local[0]} .. {local[-1]},"
-                            f" the flow stitched {count} flops {first} .. {last}")
+        return problems + [f"no flow report {path}"]
+    if len(report) != len(traced.chains):
+        return problems + [f"{path} lists {len(report)} chains, {level} has {len(traced.chains)}"]
+    for index, ((flops, _, broken), stitched) in enumerate(zip(traced.chains, report)):
+        if not broken and (len(flops), flops[0], flops[-1]) != stitched:
+            problems.append(f"{level} chain {index} traced {len(flops)} flops {flops[0]} .. {flops[-1]},"
+                            f" the flow stitched {stitched[0]} flops {stitched[1]} .. {stitched[2]}")
+    if not problems:
+        print(f"SCAN-SHIFT {level} chains match the flow report {path}")
     return problems
+
+
+def chain_list(level, traced, problems):
+    """Name, clock, length and inversion of every chain the bench shifts."""
+    chains = []
+    if level == "vcat_port":
+        for index, clock in enumerate(LEVELS["vcat_port"]["clocks"]):
+            flops, inverted, broken = traced["vcat_port"].chains[index]
+            chains.append((f"scan_out[{index}]", clock, 0 if broken else len(flops), inverted))
+        return chains
+
+    top = traced["vcat_top"]
+    for index, clock in enumerate(LEVELS["vcat_top"]["clocks"]):
+        flops, inverted, broken = top.chains[index]
+        chains.append((f"scan_out_top[{index}]", clock, 0 if broken else len(flops), inverted))
+    for port, partition in enumerate(PARTITIONS):
+        for index, clock in enumerate(LEVELS["vcat_port"]["clocks"]):
+            flops, inverted, broken = top.trace(f"scan_in_p{port}[{index}]", f"scan_out_p{port}[{index}]")
+            if broken:
+                problems.append(f"scan_out_p{port}[{index}] is broken: {broken} after {len(flops)} flops")
+            elif any(not flop.startswith(partition + ".") for flop in flops):
+                problems.append(f"scan_out_p{port}[{index}] passes flops outside {partition}")
+            chains.append((f"scan_out_p{port}[{index}]", clock, 0 if broken else len(flops), inverted))
+    return chains
 
 
 # ------------------------------------------------------------------------------
 # Netlists and models
 # ------------------------------------------------------------------------------
 def latest_database(level):
+    """The last stage of the latest run, skipping leftovers of an earlier run."""
     results = FLOW / level / "results" / "ihp-sg13g2" / level / "base"
+    latest, stamp = None, 0.0
     for stage in STAGES:
-        if (results / stage).is_file():
-            return results / stage
-    fail(f"no database of {level} in {results}")
+        path = results / stage
+        if path.is_file() and path.stat().st_mtime >= stamp:
+            latest, stamp = path, path.stat().st_mtime
+    if latest is None:
+        fail(f"no database of {level} in {results}")
+    return latest
 
 
 def write_netlist(database, target, out):
     script = out / "write_netlist.tcl"
     script.write_text("read_db $::env(SCAN_SHIFT_DB)\nwrite_verilog $::env(SCAN_SHIFT_NETLIST)\n")
     log = target.with_suffix(".log")
+    target.unlink(missing_ok=True)
     os.environ["SCAN_SHIFT_DB"] = str(database)
     os.environ["SCAN_SHIFT_NETLIST"] = str(target)
     if run(["openroad", "-no_splash", "-exit", "-threads", "1", str(script)], log) != 0 or not target.is_file():
@@ -357,7 +384,13 @@ def write_chains(chains, path, longest, bound):
              "  case (index)"]
     for index, (name, clock, _, _) in enumerate(chains):
         lines.append(f'    {index}: return "{name} {clock}";')
-    lines += ['    default: return "unknown chain";', "  endcase", "endfunction"]
+    lines += ['    default: return "unknown chain";', "  endcase", "endfunction",
+              "function automatic string input_name(input int index);",
+              "  case (index)"]
+    for index, (name, _, _, _) in enumerate(chains):
+        scan_input = name.replace("scan_out", "scan_in")
+        lines.append(f'    {index}: return "{scan_input}";')
+    lines += ['    default: return "unknown input";', "  endcase", "endfunction"]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -410,7 +443,8 @@ def main():
         databases[level] = need_file(database).resolve()
         netlists[level] = out / f"{level}.v"
         write_netlist(databases[level], netlists[level], out)
-        print(f"SCAN-SHIFT {level} netlist written from {databases[level]}")
+        print(f"SCAN-SHIFT {level} netlist written from {databases[level]}"
+              f"{'' if databases[level].name == STAGES[-1] else ', not the final database'}")
     ports, cells = cell_models(out, libraries)
     outputs = cell_pins(ports)
 
@@ -425,24 +459,7 @@ def main():
         traced[level].trace_all(level)
         problems += check_level(level, traced[level], databases[level])
 
-    chains = []
-    if args.level == "vcat_port":
-        for index, clock in enumerate(LEVELS["vcat_port"]["clocks"]):
-            flops, inverted, broken = traced["vcat_port"].chains[index]
-            chains.append((f"scan_out[{index}]", clock, 0 if broken else len(flops), inverted))
-    else:
-        top = traced["vcat_top"]
-        for index, clock in enumerate(LEVELS["vcat_top"]["clocks"]):
-            flops, inverted, broken = top.chains[index]
-            chains.append((f"scan_out_top[{index}]", clock, 0 if broken else len(flops), inverted))
-        for port, partition in enumerate(PARTITIONS):
-            for index, clock in enumerate(LEVELS["vcat_port"]["clocks"]):
-                flops, inverted, broken = top.trace(f"scan_in_p{port}[{index}]", f"scan_out_p{port}[{index}]")
-                if broken:
-                    problems.append(f"scan_out_p{port}[{index}] is broken: {broken} after {len(flops)} flops")
-                elif any(not flop.startswith(partition + ".") for flop in flops):
-                    problems.append(f"scan_out_p{port}[{index}] passes flops outside {partition}")
-                chains.append((f"scan_out_p{port}[{index}]", clock, 0 if broken else len(flops), inverted))
+    chains = chain_list(args.level, traced, problems)
     for name, clock, length, inverted in chains:
         print(f"SCAN-SHIFT traced {name:17s} {clock:9s} {length:5d} flops{'  inverting' if inverted else ''}")
     for problem in problems:
@@ -454,6 +471,7 @@ def main():
         used |= {cell for cell, _, _ in modules[level].instances}
     used -= set(LEVELS)
     stubs = stub_models(used, cells, ports, out)
+
     # A broken chain is searched for as far as every scan flop of the level
     longest = max(length for _, _, length, _ in chains)
     if longest == 0:
@@ -465,9 +483,9 @@ def main():
             bound = 4 * bound + len(traced["vcat_top"].scan_flops)
     write_chains(chains, out / "chains.svh", longest, bound)
 
-    # Verilator orders the clock gates and clock buffers ahead of the flops
-    # they clock. Icarus evaluates them as gates in the same time step, and
-    # a flop behind a gate can then take its neighbour's new value.
+    # Verilator settles clock buffers and clock gates before it runs the
+    # flops they clock. Icarus runs them as plain gates in the same time
+    # step, so a flop behind a clock buffer can take its neighbour's new value.
     build = out / "obj"
     if build.exists():
         shutil.rmtree(build)
@@ -496,7 +514,7 @@ def main():
     status = run([str(binary)], sim_log, timeout=SIM_LIMIT)
     lines = sim_log.read_text().splitlines()
     for line in lines:
-        if line.startswith("SCAN-SHIFT"):
+        if line.startswith("SCAN-SHIFT") and line != "SCAN-SHIFT PASS":
             print(line)
     print(f"SCAN-SHIFT simulation {time.monotonic() - simulated:.0f} s,"
           f" whole run {time.monotonic() - started:.0f} s, log {sim_log}")

@@ -2,8 +2,9 @@
 # ==============================================================================
 # scan_break.py : partition netlist with one broken scan chain
 # ==============================================================================
-"""cut ties the scan input of the middle flop of a chain low. swap exchanges
-the scan inputs of the middle flops of that chain and the next one."""
+"""cut ties the scan input of the middle flop of a chain low, enable ties its
+scan enable low, and swap exchanges the scan inputs of the middle flops of
+that chain and the next one."""
 
 import argparse
 import re
@@ -18,23 +19,23 @@ import scan_shift                                              # noqa: E402
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
-def scan_input(text, flop):
-    """Span of the flop's SCD connection in the netlist text."""
+def connection(text, flop, pin):
+    """Span of the net on one pin of the flop in the netlist text."""
     match = re.search(r"(?:^|\s)\\?" + re.escape(flop) + r"\s+\(", text, re.MULTILINE)
     if match is None:
         sys.exit(f"scan_break: no instance {flop}")
     end = text.index(";", match.end())
-    pin = re.compile(r"\.SCD\(([^)]*)\)").search(text, match.end(), end)
-    if pin is None:
-        sys.exit(f"scan_break: {flop} has no SCD pin")
-    return pin.start(1), pin.end(1)
+    found = re.compile(rf"\.{pin}\(([^)]*)\)").search(text, match.end(), end)
+    if found is None:
+        sys.exit(f"scan_break: {flop} has no {pin} pin")
+    return found.start(1), found.end(1)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("output", type=Path)
-    parser.add_argument("--mode", choices=["cut", "swap"], default="cut")
+    parser.add_argument("--mode", choices=["cut", "enable", "swap"], default="cut")
     parser.add_argument("--chain", type=int, default=2)
     args = parser.parse_args()
 
@@ -48,7 +49,7 @@ def main():
     level.trace_all("vcat_port")
 
     text = args.netlist.read_text()
-    chains = [args.chain] if args.mode == "cut" else [args.chain, args.chain + 1]
+    chains = [args.chain, args.chain + 1] if args.mode == "swap" else [args.chain]
     middles = []
     for chain in chains:
         flops, _, broken = level.chains[chain]
@@ -56,12 +57,13 @@ def main():
             sys.exit(f"scan_break: chain {chain} is already broken: {broken}")
         middles.append(flops[len(flops) // 2])
 
-    if args.mode == "cut":
-        start, end = scan_input(text, middles[0])
+    if args.mode != "swap":
+        pin = "SCD" if args.mode == "cut" else "SCE"
+        start, end = connection(text, middles[0], pin)
         text = text[:start] + "1'b0" + text[end:]
-        print(f"scan_break: scan input of {middles[0]} on chain {args.chain} tied low")
+        print(f"scan_break: {pin} of {middles[0]} on chain {args.chain} tied low")
     else:
-        spans = sorted((scan_input(text, flop) for flop in middles), reverse=True)
+        spans = sorted((connection(text, flop, "SCD") for flop in middles), reverse=True)
         nets = [text[start:end] for start, end in spans]
         for (start, end), net in zip(spans, reversed(nets)):
             text = text[:start] + net + text[end:]
