@@ -146,7 +146,7 @@ k    Event
 9    outgoing new data flag
 10   receive clock declared stopped
 11   transmit direction restarted (frame sync mismatch, FIFO empty, or
-     gated clock declared stopped)
+     gated clock declared stopped while the direction is enabled)
 ==== ==================================================================
 
 4 Port registers
