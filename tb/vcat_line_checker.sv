@@ -37,59 +37,59 @@ module vcat_line_checker
   bit wait_idle;
   bit wait_ais;
   bit idle_frame;
-  bit wait_early [AU4S];
+  bit           wait_early    [AU4S];
 
   // Per AU-4 state
-  int           state      [AU4S];
-  int           gkind      [AU4S];
-  int           active     [AU4S];
-  bit           active_ok  [AU4S];
-  int           frame_ptr  [AU4S];
-  bit           first_byte [AU4S];
-  int           phase      [AU4S];
-  int           next_idx   [AU4S];
-  int           acq_idx    [AU4S];
-  int           realign_done [AU4S];
-  int           delay      [AU4S];
-  int           since_just [AU4S];
-  int           since_ndf  [AU4S];
-  int           since_acq  [AU4S];
-  int           max_sent   [AU4S];
-  int           floor_idx  [AU4S];
-  bit           no_resend  [AU4S];
-  bit           from_outage [AU4S];
-  byte unsigned prow       [AU4S][6];
+  int           state         [AU4S];
+  int           gkind         [AU4S];
+  int           active        [AU4S];
+  bit           active_ok     [AU4S];
+  int           frame_ptr     [AU4S];
+  bit           first_byte    [AU4S];
+  int           phase         [AU4S];
+  int           next_idx      [AU4S];
+  int           acq_idx       [AU4S];
+  int           realign_done  [AU4S];
+  int           delay         [AU4S];
+  int           since_just    [AU4S];
+  int           since_ndf     [AU4S];
+  int           since_acq     [AU4S];
+  int           max_sent      [AU4S];
+  int           floor_idx     [AU4S];
+  bit           no_resend     [AU4S];
+  bit           from_outage   [AU4S];
+  byte unsigned prow          [AU4S][6];
 
   // A jump takes effect from the payload of row 2, so errors found there are
   // held until the pointer row shows whether a new data flag follows.
-  bit           held_mode   [AU4S];
-  int           held_errors [AU4S];
-  string        held_first  [AU4S];
-  int           saved_state [AU4S];
-  int           saved_idx   [AU4S];
-  int           saved_floor [AU4S];
-  bit           saved_resend [AU4S];
-  bit           saved_outage [AU4S];
-  int           saved_max   [AU4S];
-  bit           early_data  [AU4S];
+  bit           held_mode     [AU4S];
+  int           held_errors   [AU4S];
+  string        held_first    [AU4S];
+  int           saved_state   [AU4S];
+  int           saved_idx     [AU4S];
+  int           saved_floor   [AU4S];
+  bit           saved_resend  [AU4S];
+  bit           saved_outage  [AU4S];
+  int           saved_max     [AU4S];
+  bit           early_data    [AU4S];
 
   // Path overhead per AU-4
-  byte unsigned bip        [AU4S];
-  byte unsigned bip_last   [AU4S];
-  bit           bip_whole  [AU4S];
-  bit           bip_last_ok [AU4S];
-  bit           b3_skip    [AU4S];
-  int           last_phase [AU4S];
-  int           h4_last    [AU4S];
-  int           h4_run     [AU4S];
-  bit           packet_ok  [AU4S];
-  bit [3:0]     nibble     [AU4S][16];
-  h4_copy_t     copy       [AU4S][2];
-  bit [1:0]     live       [AU4S];
-  int           recv_high  [AU4S];
-  int           recv_last  [AU4S];
-  int           mfi2_prev  [AU4S];
-  bit           mfi2_ok    [AU4S];
+  byte unsigned bip           [AU4S];
+  byte unsigned bip_last      [AU4S];
+  bit           bip_whole     [AU4S];
+  bit           bip_last_ok   [AU4S];
+  bit           b3_skip       [AU4S];
+  int           last_phase    [AU4S];
+  int           h4_last       [AU4S];
+  int           h4_run        [AU4S];
+  bit           packet_ok     [AU4S];
+  bit [3:0]     nibble        [AU4S][16];
+  h4_copy_t     copy          [AU4S][2];
+  bit [1:0]     live          [AU4S];
+  int           recv_high     [AU4S];
+  int           recv_last     [AU4S];
+  int           mfi2_prev     [AU4S];
+  bit           mfi2_ok       [AU4S];
 
   // Frame accounting
   int  frame_good;
@@ -205,7 +205,7 @@ module vcat_line_checker
     saved_max[a]    = max_sent[a];
   endfunction
 
-  // A new data flag after a jump excuses what row 2 carried; anything else reports it.
+  // A new data flag after a jump excuses what row 2 carried, and anything else reports it.
   function automatic void release_row(int a, bit jumped);
     held_mode[a] = 1'b0;
     if (held_errors[a] == 0) return;
@@ -468,7 +468,7 @@ module vcat_line_checker
     live[a]    = ($realtime - ctx_to[PORT][c] > COPY_WINDOW) ? 2'b01 : 2'b11;
   endfunction
 
-  // Returns the expected field, or -1 where the specification leaves it open.
+  // Field expected in bits 7 to 4 under one copy of the settings
   function automatic int h4_field(int a, h4_copy_t c, int m, int received);
     int crc;
     int sum = (mfi2_prev[a] + 1 + int'(c.mfi[7:0])) % 256;
@@ -529,7 +529,7 @@ module vcat_line_checker
     for (int c = 0; c < 2; c++)
       if (live[a][c]) begin
         int expected = h4_field(a, copy[a][c], m, field_in);
-        if (expected < 0 || expected == int'(value[7:4])) keep[c] = 1'b1;
+        if (expected == int'(value[7:4])) keep[c] = 1'b1;
       end
     if (keep == 2'b00) begin
       au4_error(a, $sformatf("H4 %02h at MFI-1 %0d, expected field %0h (received %02h)",
@@ -792,7 +792,7 @@ module vcat_line_checker
       trace_words--;
     end
 
-    if (bench_live && ^{data, tx_par} !== 1'b1)
+    if (bench_live && tx_gate_opened[PORT] && ^{data, tx_par} !== 1'b1)
       bench_error($sformatf("port %0d: transmit parity error on word %08h", PORT, data));
 
     // Waiting entered inside a frame leaves the rest of that frame idle
@@ -804,7 +804,7 @@ module vcat_line_checker
     last_mode = chk_mode[PORT];
 
     case (chk_mode[PORT])
-      CHK_WAIT: if (bench_live) begin
+      CHK_WAIT: if (bench_live && tx_gate_opened[PORT]) begin
         if (word_index == 0) begin
           wait_idle  = 1'b1;
           wait_ais   = 1'b1;
@@ -863,7 +863,7 @@ module vcat_line_checker
     if (word_index == FRAME_WORDS - 1) end_frame();
     for (int a = 0; a < AU4S; a++) chk_state[PORT][a] = state[a];
 
-    // Frame sync: sampled on the next rising edge, word 0 three edges later
+    // Frame sync, sampled on the next rising edge with word 0 three edges later
     word_index = (word_index == FRAME_WORDS - 1) ? 0 : word_index + 1;
     if (chk_fsync_shift[PORT] > 0 && word_index == FRAME_WORDS - 3 - chk_fsync_shift[PORT]) begin
       tx_fsync <= 1'b1;
@@ -877,15 +877,5 @@ module vcat_line_checker
       tx_fsync <= 1'b0;
     end
   end
-
-  // ==========================================================================
-  // Queries from the test program
-  // ==========================================================================
-  function automatic int tracking_count();
-    int n = 0;
-    for (int a = 0; a < AU4S; a++) if (state[a] == AU_TRACK && since_acq[a] >= 4) n++;
-    return n;
-  endfunction
-
 
 endmodule

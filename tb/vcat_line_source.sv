@@ -21,6 +21,7 @@ module vcat_line_source
   localparam int K_NDF     = 3;
   localparam int K_AIS     = 4;
   localparam int K_INVALID = 5;
+  localparam int K_NEW     = 6;
 
   // What the design writes of the frame
   localparam int W_NONE = 0;
@@ -342,12 +343,13 @@ module vcat_line_source
       if (src_hold[PORT][a] == HOLD_AIS)          k = K_AIS;
       else if (src_hold[PORT][a] == HOLD_INVALID) k = K_INVALID;
       else if (cmd == CMD_NDF)                    k = K_NDF;
+      else if (cmd == CMD_NEW && phase[a] >= 0)   k = K_NEW;
       else if (phase[a] < 0)                      k = K_NORMAL;
       else if (cmd == CMD_INC)                    k = K_INC;
       else if (cmd == CMD_DEC)                    k = K_DEC;
       else                                        k = K_NORMAL;
 
-      if (k != K_AIS && k != K_NDF && phase[a] >= 0 && phase[a] != pointer_phase(ptr[a]))
+      if (k != K_AIS && k != K_NDF && k != K_NEW && phase[a] >= 0 && phase[a] != pointer_phase(ptr[a]))
         bench_error($sformatf("source %0d AU-4 %0d: stream phase %0d does not match pointer %0d",
                               PORT, a, phase[a], ptr[a]));
 
@@ -375,6 +377,14 @@ module vcat_line_source
           field[a]     = 10'(value);
           flag_bits[a] = 4'b1001;
           phase[a]     = pointer_phase(value);
+        end
+
+        // A new pointer without the flag moves the stream at once, and the
+        // design follows only after three equal pointers.
+        K_NEW: begin
+          ptr[a]   = value;
+          field[a] = 10'(value);
+          phase[a] = pointer_phase(value);
         end
         default: phase[a] = -1;
       endcase
@@ -475,8 +485,7 @@ module vcat_line_source
         3:       return field[a][7:0];
         4, 5:    return 8'hFF;
         default: begin
-          if (kind[a] != K_DEC) return 8'h00;
-          v = vc4_byte(a);
+          v = (kind[a] == K_DEC) ? vc4_byte(a) : 8'h00;
           if (dut_mode[a] == W_DEC) record(a, v);
           return v;
         end
@@ -510,7 +519,6 @@ module vcat_line_source
 
     if (row == 0 && word == 0) begin
       src_frame[PORT]++;
-      src_sof_time[PORT] = $realtime;
 
       // A missing frame start is a frame error, handled as a receive reset.
       if (src_drop_sof[PORT]) begin

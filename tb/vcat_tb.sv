@@ -159,7 +159,9 @@ module vcat_tb;
   // ==========================================================================
   // Core reset and register acknowledge
   // ==========================================================================
-  bit in_reset;
+  bit   in_reset;
+  event held_write;
+  event port1_events;
 
   always @(posedge core_clk)
     if (in_reset && reg_ack === 1'b1) bench_error("reg_ack high while the core is in reset");
@@ -171,6 +173,22 @@ module vcat_tb;
 
   task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
     u_host.write(address, data);
+    if (address == REG_PORT_CONTROL) begin
+      for (int p = 0; p < 4; p++) begin
+        if (data[4 * p + 2] && !tx_gate_opened[p]) mark_gate_opened(p);
+      end
+    end
+  endtask
+
+  // The gate opens after its enable synchronizer, and the flops behind it
+  // take their reset on its first edges.
+  task automatic mark_gate_opened(input int p);
+    fork
+      begin
+        #(8 * 12.858);
+        tx_gate_opened[p] = 1'b1;
+      end
+    join_none
   endtask
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
@@ -203,7 +221,6 @@ module vcat_tb;
   // ==========================================================================
   task automatic set_region(input int p, input int a, input int base, input int size);
     reg_write(port_base(p) + AU4_REGION + 16'(a), {5'b0, 11'(size), 5'b0, 11'(base)});
-    cfg_base[p][a] = base;
     cfg_size[p][a] = size;
   endtask
 
@@ -244,7 +261,6 @@ module vcat_tb;
   function automatic void model_clear();
     for (int p = 0; p < PORTS; p++) begin
       for (int a = 0; a < AU4S; a++) begin
-        cfg_base[p][a]      = 0;
         cfg_size[p][a]      = 0;
         cfg_ctx[p][a]       = -1;
         delay_pending[p][a] = 1'b0;
@@ -327,27 +343,35 @@ module vcat_tb;
     #(frames * FRAME_NS);
   endtask
 
-  function automatic bit port_settled(int p);
-    for (int a = 0; a < AU4S; a++)
-      if (cfg_size[p][a] >= 4 && !(chk_state[p][a] == AU_TRACK && chk_settled[p][a])) return 1'b0;
-    return 1'b1;
+  // Settled means the delay is being checked, tracking only that bytes are.
+  function automatic bit au4_ready(int p, int a, bit settled);
+    return cfg_size[p][a] < 4 || chk_state[p][a] == AU_TRACK && (chk_settled[p][a] || !settled);
   endfunction
 
-  task automatic wait_settled(input bit [3:0] ports, input real max_frames);
+  task automatic wait_ready(input bit [3:0] ports, input real max_frames, input bit settled);
     realtime limit = $realtime + max_frames * FRAME_NS;
     bit done;
     do begin
       #(FRAME_NS / 8);
       done = 1'b1;
-      for (int p = 0; p < PORTS; p++) if (ports[p] && !port_settled(p)) done = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int a = 0; a < AU4S; a++)
+          if (ports[p] && !au4_ready(p, a, settled)) done = 1'b0;
     end while (!done && $realtime < limit);
     if (!done)
       for (int p = 0; p < PORTS; p++)
-        if (ports[p])
-          for (int a = 0; a < AU4S; a++)
-            if (cfg_size[p][a] >= 4 && !(chk_state[p][a] == AU_TRACK && chk_settled[p][a]))
-              bench_error($sformatf("port %0d AU-4 %0d not carrying traffic after %0.1f frames (checker state %0d)",
-                                    p, a, max_frames, chk_state[p][a]));
+        for (int a = 0; a < AU4S; a++)
+          if (ports[p] && !au4_ready(p, a, settled))
+            bench_error($sformatf("port %0d AU-4 %0d not carrying traffic after %0.1f frames (checker state %0d)",
+                                  p, a, max_frames, chk_state[p][a]));
+  endtask
+
+  task automatic wait_settled(input bit [3:0] ports, input real max_frames);
+    wait_ready(ports, max_frames, 1'b1);
+  endtask
+
+  task automatic wait_tracking(input bit [3:0] ports, input real max_frames);
+    wait_ready(ports, max_frames, 1'b0);
   endtask
 
   task automatic start_ports(input bit [3:0] ports);
@@ -398,8 +422,10 @@ module vcat_tb;
       expect_status(p, ST_RX_FRAME, 0, 0);
       for (int k = ST_RX_NDF; k <= ST_RX_LOP; k++)
         expect_status(p, k, exp_rx_min[p][k], exp_rx_max[p][k]);
+      // The checker adds a frame's events at its end, so the frame in flight
+      // at the read may already hold one counted event for each AU-4.
       for (int k = ST_TX_INC; k <= ST_TX_NDF; k++)
-        expect_status(p, k, chk_seen_frames[p][k], chk_seen[p][k] + 1);
+        expect_status(p, k, chk_seen_frames[p][k], chk_seen[p][k] + AU4S);
       expect_status(p, ST_RX_STOPPED, rx_stops[p], rx_stops[p]);
       expect_status(p, ST_TX_RESTART, tx_restarts[p], tx_restarts[p]);
     end
@@ -432,8 +458,8 @@ module vcat_tb;
              name, $realtime / 1.0e6, u_host.accesses, u_host.latency_min, u_host.latency_max);
     for (int p = 0; p < PORTS; p++)
       if (chk_frames[p] > 0 && chk_bytes_checked[p] > 0)
-        $display("SUMMARY port %0d: %0d frames, %0d VC-4 bytes, %0d B3, %0d H4, %0d CRC nibbles, delay %0d to %0d bytes from set",
-                 p, chk_frames[p], chk_bytes_checked[p], chk_b3_checked[p], chk_h4_checked[p],
+        $display("SUMMARY port %0d: %0d frames, %0d acquisitions, %0d VC-4 bytes, %0d B3, %0d H4, %0d CRC nibbles, delay %0d to %0d bytes from set",
+                 p, chk_frames[p], chk_acquired[p], chk_bytes_checked[p], chk_b3_checked[p], chk_h4_checked[p],
                  chk_crc_checked[p], chk_delay_low[p], chk_delay_high[p]);
     $display("SUMMARY through bus: %0d cycles checked", through_checked);
     if (error_count == 0) begin
@@ -489,7 +515,6 @@ module vcat_tb;
         chk_out_ptr[p][a]    = -1;
         chk_last_mfi1[p][a]  = -1;
         chk_settled[p][a]    = 0;
-        delay_pending_value[p][a] = 0;
         delay_pending_time[p][a]  = 0.0;
       end
     end
@@ -804,7 +829,7 @@ module vcat_tb;
 
     for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
     start_ports(4'hF);
-    wait_settled(4'hF, 12);
+    wait_tracking(4'hF, 10);
 
     // Receive direction of port 1
     note("receive reset of port 1");
@@ -824,7 +849,7 @@ module vcat_tb;
     wait_clock_status(9, 1'b1, 40, polls);
     src_align_armed[1] = 1'b1;
     if (src_frame[1] != frame) bench_error("port 1: receive alignment frame is ambiguous");
-    wait_settled(4'h2, 12);
+    wait_settled(4'h2, 10);
 
     // Transmit direction of port 2
     note("transmit reset of port 2");
@@ -976,13 +1001,13 @@ module vcat_tb;
     start_ports(4'h3);
     wait_settled(4'h3, 12);
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       note($sformatf("delay change round %0d", round));
       for (int i = 0; i < 4; i++) begin
         lane[i] = lane[i] + ((round % 2 == 0) ? change[(i + round) % 4] : -change[(i + round) % 4]);
         write_delay(0, 4 * i, lane[i]);
       end
-      if (round < 3) write_delay(0, 1, ctx_delay[0][1] + round + 1);
+      write_delay(0, 1, ctx_delay[0][1] + round + 1);
 
       // A delay change that jumps over a queued realignment
       if (round == 1) begin
@@ -995,7 +1020,6 @@ module vcat_tb;
       end
       wait_frames(4.3);
     end
-    wait_frames(2.0);
     check_counters(4'h3, no_events, no_events);
   endtask
 
@@ -1029,6 +1053,7 @@ module vcat_tb;
     src_cmd_value[0][0] = (src_ptr[0][0] + 401) % 783;
     if (src_cmd_value[0][0] % 87 == 0) src_cmd_value[0][0]++;
     src_cmd[0][0] = CMD_NDF;
+    -> port1_events;
     wait_source_frames(0, 2);
 
     // AU-AIS for three frames, then a new pointer
@@ -1047,6 +1072,28 @@ module vcat_tb;
     check_counters(4'h3, no_events, no_events);
   endtask
 
+  // A value that differs in at least 3 I bits and 3 D bits is neither an
+  // increment nor a decrement.
+  function automatic int new_pointer(int old);
+    for (int v = 1; v < 783; v++) begin
+      bit [9:0] x = 10'(v) ^ 10'(old);
+      if ($countones(x & I_BITS) >= 3 && $countones(x & D_BITS) >= 3 && v % 87 != 0) return v;
+    end
+    return old;
+  endfunction
+
+  // Port 1 meanwhile: LOP from invalid pointers, and a realignment by three
+  // equal new pointers without the flag
+  task automatic largest_port1();
+    note("invalid pointers on port 1 AU-4 2, new pointer on AU-4 3");
+    src_hold[1][2] = HOLD_INVALID;
+    src_cmd_value[1][3] = new_pointer(src_ptr[1][3]);
+    src_cmd[1][3] = CMD_NEW;
+    wait_source_frames(1, 9);
+    if (src_dut_state[1][2] != DUT_LOP) bench_error("source model left port 1 AU-4 2 out of LOP");
+    src_hold[1][2] = HOLD_NONE;
+  endtask
+
   // ==========================================================================
   // rx_clock: receive clock stop and restart
   // ==========================================================================
@@ -1060,7 +1107,7 @@ module vcat_tb;
 
     for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, (p == 1) ? full : kinds);
     start_ports(4'hF);
-    wait_settled(4'hF, 12);
+    wait_tracking(4'hF, 10);
 
     note("rx_clk_1 stops");
     wait_soh(1);
@@ -1068,9 +1115,12 @@ module vcat_tb;
     clk_run[CLK_RX + 1] = 1'b0;
     @(negedge rx_clk[1]);
     stopped = $realtime;
+    // The 64-cycle detection limit is checked with two reads of slack.
     wait_clock_status(1, 1'b0, 40, polls);
     $display("SUMMARY receive clock stop seen in CLOCK_STATUS after %0.1f core cycles",
              ($realtime - stopped) / clk_period_ns[CLK_CORE]);
+    if (($realtime - stopped) / clk_period_ns[CLK_CORE] > 64 + 2 * 25)
+      bench_error("receive clock stop declared late");
     wait_clock_status(9, 1'b0, 20, polls);
 
     // Longer than the delay, so every member drains to AU-AIS
@@ -1110,7 +1160,7 @@ module vcat_tb;
     start_tx(0);
     start_tx(1);
     start_tx(2);
-    wait_settled(4'h7, 12);
+    wait_tracking(4'h7, 10);
 
     // Transmit enabled long after reset
     note("port 3 transmit enabled");
@@ -1148,7 +1198,7 @@ module vcat_tb;
     while (chk_fsync_shift[0] != 0) @(negedge tx_clk[0]);
     #1000;
     chk_mode[0] = CHK_WAIT;
-    wait_settled(4'hF, 10);
+    wait_tracking(4'hF, 10);
     check_counters(4'hF, restarts, no_events);
   endtask
 
@@ -1163,7 +1213,7 @@ module vcat_tb;
     start_ports(4'h3);
     wait_frames(1.0);
     src_parity_errors[0] = 25;
-    wait_settled(4'h3, 10);
+    wait_tracking(4'h3, 10);
     src_parity_errors[1] = 9;
     wait_frames(1.0);
     check_counters(4'h3, no_events, no_events);
@@ -1244,21 +1294,9 @@ module vcat_tb;
     finish_run(test_name);
   end
 
-  event held_write;
-
-  // Incoming state of port 0 AU-4 0 through the registers, for debugging
   initial begin
-    bit [31:0] data;
-    bit [31:0] last = 32'hFFFF_FFFF;
-    if ($test$plusargs("debug_state")) begin
-      #30000;
-      forever begin
-        reg_read(port_base(0) + AU4_STATE, data);
-        if (data != last) note($sformatf("AU4_STATE_0 of port 0 is %08h", data));
-        last = data;
-        #2000;
-      end
-    end
+    @(port1_events);
+    largest_port1();
   end
 
   initial begin

@@ -117,6 +117,7 @@ package vcat_tb_pkg;
   localparam int CMD_INC  = 1;
   localparam int CMD_DEC  = 2;
   localparam int CMD_NDF  = 3;
+  localparam int CMD_NEW  = 4;
 
   localparam int HOLD_NONE    = 0;
   localparam int HOLD_AIS     = 1;
@@ -137,9 +138,8 @@ package vcat_tb_pkg;
   int src_ptr       [PORTS][AU4S];
 
   // Position of each source
-  int      src_frame [PORTS];
-  int      src_word  [PORTS];
-  realtime src_sof_time [PORTS];
+  int src_frame [PORTS];
+  int src_word  [PORTS];
 
   // Requests from the test program
   bit src_align_armed [PORTS];
@@ -166,7 +166,6 @@ package vcat_tb_pkg;
     logic [31:0] mfi;
   } h4_copy_t;
 
-  int       cfg_base  [PORTS][AU4S];
   int       cfg_size  [PORTS][AU4S];
   int       cfg_ctx   [PORTS][AU4S];
   int       ctx_delay [PORTS][16];
@@ -177,7 +176,6 @@ package vcat_tb_pkg;
 
   // Delay changes that the checker expects to see applied
   bit      delay_pending      [PORTS][AU4S];
-  int      delay_pending_value [PORTS][AU4S];
   realtime delay_pending_time [PORTS][AU4S];
 
   function automatic int region_limit(int port, int au4);
@@ -248,6 +246,11 @@ package vcat_tb_pkg;
   int error_count;
   int error_limit = 40;
   bit bench_live;
+
+  // A simulator applies an asynchronous reset only on an event, so the flops
+  // behind a transmit clock gate that has never opened keep their start
+  // values. A port's transmit pins are judged once its gate has opened.
+  bit tx_gate_opened [4];
 
   function automatic void bench_error(string message);
     error_count++;
