@@ -11,7 +11,7 @@ SIGNOFF_J  ?= 8
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock-bench model-test ci-flow early
+ci: lock-bench model-test four-state four-state-cases ci-flow early
 
 lock-bench:
 	signoff run signoff/vcat_top.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_bench

@@ -555,9 +555,11 @@ together.
 10 Floorplan
 ============
 
-The die is about 6,700 by 3,350 um. The four partitions stand in a row along
-the north edge, 20 um from it and 30 um apart, in port order west to east. The
-top's strip, about 350 um tall, runs along the south edge.
+The die is 6,700 by 4,120 um. The four partitions stand in a row along the
+north edge, 20 um from it and 30 um apart, in port order west to east. The
+top's strip, about 350 um tall, runs along the south edge. The plan's die of
+about 6,700 by 3,350 um (2:1) assumed partitions of about 2,950 um, which the
+present RTL does not fit (see below).
 
 A partition is about 1,640 um wide, two SRAMs (784.48 um each) and a 60 um
 feed-through. Its north SRAM pair (lanes 0 and 1) is R0, touching the north
@@ -570,8 +572,12 @@ Macros stay R0 or MX.
 
 The partition height follows from 52% utilization, counted as standard cells
 and macros over the core area. The four SRAMs take 1,966,530 um2, so the
-height is ``(1,966,530 + A) / (0.52 x 1,640)`` for a cell area ``A``. It is
-set from the synthesized area in the runs record.
+height is ``(1,966,530 + A) / (0.52 x 1,640)`` for a cell area ``A``. The
+placed partition has 11,549 flops and 1,141,789 um2 of cells, so it is
+3,708 um tall at 51.6%, and the die is 4,120 um tall (1.63:1). About 6,000
+flops and 550,000 um2 of cells would give the planned 2,950 um and a 2:1 die.
+Most of the difference is per-AU-4 state (two realignment entries, fill,
+pointer and phase registers, and the pipelines of the pointer generator).
 
 Partitions route Metal1 to Metal5, with Metal5 straps crossing the SRAMs'
 Metal4 supply pins and TopMetal1 straps as their supply pins. The top routes

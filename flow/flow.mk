@@ -23,6 +23,11 @@ design_files = $(abspath $(shell python3 -c 'import json, sys; print(" ".join(js
 PORT_RTL ?= $(call design_files,designs/vcat_port.json)
 TOP_RTL  ?= $(call design_files,design.json)
 
+# Both levels to GDS, then their measurements. The default goal when this
+# file is run alone.
+.PHONY: flow-all
+flow-all: port-gds top-gds port-measure top-measure
+
 # ==============================================================================
 # SRAM views
 # ==============================================================================
@@ -46,11 +51,14 @@ PORT_ORFS     := env VCAT_RTL_FILES="$(PORT_RTL)" \
                  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) WORK_HOME=$(PORT_WORK)
 PORT_SDC      := flow/vcat_port/flow.sdc constraints/vcat_port_func.sdc
 PORT_SETTINGS := $(PORT_CONFIG) $(PORT_SDC)
+PORT_BACKEND  := flow/vcat_port/backend.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc
 PORT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+PORT_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-views \
-        port-check
+.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-cts port-grt \
+        port-route port-final port-gds port-views port-check port-measure
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -102,12 +110,46 @@ port-timing: port-place
 	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
 
 # ------------------------------------------------------------------------------
-# Abstract views of the placed partition for the top
+# Clock tree, SRAM clock lead, repair on the built tree
 # ------------------------------------------------------------------------------
-port-views: port-place
-	$(STAGE) $(PORT_STAMPS)/views.stamp $(PORT_STAMPS)/place.stamp \
+port-cts: port-place
+	$(STAGE) $(PORT_STAMPS)/cts.stamp $(PORT_STAMPS)/place.stamp $(PORT_BACKEND) \
+	  $(FLOW_SCRIPTS)/post_cts.tcl -- \
+	  $(PORT_ORFS) do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Global route, repair and antennas
+# ------------------------------------------------------------------------------
+port-grt: port-cts
+	$(STAGE) $(PORT_STAMPS)/grt.stamp $(PORT_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
+	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl flow/vcat_port/backend.mk -- \
+	  $(PORT_ORFS) do-5_1_grt
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+port-route: port-grt
+	$(STAGE) $(PORT_STAMPS)/route.stamp $(PORT_STAMPS)/grt.stamp -- \
+	  $(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database, extraction and GDS
+# ------------------------------------------------------------------------------
+port-final: port-route
+	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/route.stamp -- \
+	  $(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+port-gds: port-final
+	$(STAGE) $(PORT_STAMPS)/gds.stamp $(PORT_STAMPS)/final.stamp -- \
+	  $(PORT_ORFS) do-gds
+
+# ------------------------------------------------------------------------------
+# Abstract views of the routed partition for the top
+# ------------------------------------------------------------------------------
+port-views: port-final
+	$(STAGE) $(PORT_STAMPS)/views.stamp $(PORT_STAMPS)/final.stamp \
 	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh constraints/vcat_port_func.sdc -- \
-	  $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/3_place.odb $(FLOW_BUILD)/views
+	  $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(FLOW_BUILD)/views
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed partition
@@ -115,6 +157,15 @@ port-views: port-place
 port-check: port-place
 	$(STAGE) $(PORT_STAMPS)/check.stamp $(PORT_STAMPS)/place.stamp scripts/check_floorplan.py -- \
 	  $(FLOW_SCRIPTS)/check_level.sh vcat_port $(PORT_RESULTS)/3_place.odb $(PORT_WORK) $(PORT_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Clock tree, utilization and channels of the routed partition
+# ------------------------------------------------------------------------------
+port-measure: port-final
+	$(STAGE) $(PORT_STAMPS)/measure.stamp $(PORT_STAMPS)/final.stamp \
+	  scripts/check_floorplan.py scripts/clock_tree.tcl $(FLOW_SCRIPTS)/measure_level.sh -- \
+	  $(FLOW_SCRIPTS)/measure_level.sh vcat_port $(PORT_RESULTS) $(PORT_WORK) $(PORT_CONFIG) \
+	    constraints/vcat_port_func.sdc "$(PORT_SLOW_LIBS)" "$(PORT_FAST_LIBS)"
 
 # ==============================================================================
 # Top
@@ -127,14 +178,19 @@ TOP_ORFS      := env VCAT_RTL_FILES="$(TOP_RTL)" \
                  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
 TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
+TOP_BACKEND   := flow/vcat_top/backend.mk constraints/vcat_top_func.sdc constraints/vcat_top_shift.sdc
 # The partition at 52% utilization is 3,708 um tall, so the die needs 20 um
 # above it, the 350 um strip below and the core margins: 4,120 um in all.
 TOP_DIE_HEIGHT ?= 4120
 TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/views/vcat_port_slow.lib
+TOP_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                 $(FLOW_BUILD)/views/vcat_port_fast.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-cts top-grt top-route \
+        top-final top-gds top-check top-measure
 
 # ------------------------------------------------------------------------------
 # Synthesis, partitions as the placed partition's views
@@ -187,11 +243,56 @@ top-timing: top-place
 	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree against the partitions' latency, repair on the built tree
+# ------------------------------------------------------------------------------
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_STAMPS)/place.stamp $(TOP_BACKEND) \
+	  $(FLOW_SCRIPTS)/post_cts.tcl -- \
+	  $(TOP_ORFS) do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Global route, repair and antennas
+# ------------------------------------------------------------------------------
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
+	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl $(FLOW_SCRIPTS)/partition_antennas.tcl \
+	  $(FLOW_SCRIPTS)/top_global_route.tcl flow/vcat_top/backend.mk -- \
+	  $(TOP_ORFS) do-5_1_grt
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route.stamp $(TOP_STAMPS)/grt.stamp -- \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database, extraction and GDS with the partitions inside
+# ------------------------------------------------------------------------------
+top-final: top-route
+	$(STAGE) $(TOP_STAMPS)/final.stamp $(TOP_STAMPS)/route.stamp -- \
+	  $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+top-gds: top-final port-gds
+	$(STAGE) $(TOP_STAMPS)/gds.stamp $(TOP_STAMPS)/final.stamp $(PORT_STAMPS)/gds.stamp -- \
+	  $(TOP_ORFS) do-gds
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed top
 # ------------------------------------------------------------------------------
 top-check: top-place
 	$(STAGE) $(TOP_STAMPS)/check.stamp $(TOP_STAMPS)/place.stamp scripts/check_floorplan.py -- \
 	  $(FLOW_SCRIPTS)/check_level.sh vcat_top $(TOP_RESULTS)/3_place.odb $(TOP_WORK) $(TOP_CONFIG)
+
+# ------------------------------------------------------------------------------
+# Clock tree and floorplan figures of the routed top
+# ------------------------------------------------------------------------------
+top-measure: top-final
+	$(STAGE) $(TOP_STAMPS)/measure.stamp $(TOP_STAMPS)/final.stamp \
+	  scripts/check_floorplan.py scripts/clock_tree.tcl $(FLOW_SCRIPTS)/measure_level.sh -- \
+	  $(FLOW_SCRIPTS)/measure_level.sh vcat_top $(TOP_RESULTS) $(TOP_WORK) $(TOP_CONFIG) \
+	    constraints/vcat_top_func.sdc "$(TOP_SLOW_LIBS)" "$(TOP_FAST_LIBS)"
+
 
 # ==============================================================================
 # Continuous integration

@@ -10,3 +10,14 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_top,floorplan (stopped),-,-,-,-,-,-,-,b7f9335 and partition RTL 79f3f9389254,3708.2 um partition does not fit the 3350 um die; record 06
 2026-12-22,vcat_top,detailed placement,-1.756,-3.462,-0.610,-,-,330272,17488,b7f9335 and partition RTL 79f3f9389254,trial die 6700 x 4120 um; partition views with test pins free; record 06
 2026-12-22,vcat_top,detailed placement,-0.136,-0.136,-0.608,-,-,329515,17480,b7f9335 and partition RTL 79f3f9389254,trial die 6700 x 4120 um; functional partition views; record 06
+2026-12-22,vcat_port,detailed placement,+1.064,0.000,-0.386,-,-,1141842,57128,9295447,RTL as committed; floorplan check 52 passed; 4 min 45 s on 8 threads
+2026-12-22,vcat_port,clock tree (stopped),-8.464,-25304.2,-,-,-,-,-,9295447,flow SDC with test pins free after the tree; record 08
+2026-12-22,vcat_port,clock tree,+0.856,0.000,+0.030,-,-,1347941,62385,9295447,modes repaired apart; SRAM lead 0.290 to 0.383 ns; slow setup and fast hold; record 08
+2026-12-22,vcat_port,global route (stopped),-,-,-,372 gcells,-,-,-,9295447,south feed-through short of upright tracks; record 09
+2026-12-22,vcat_port,global route (stopped),-,-,-,0,-,-,-,9295447,Metal2 region derate underflow GRT-0114; record 09
+2026-12-22,vcat_port,global route,+0.450,0.000,-,0,-,1354299,62953,9295447,Metal2 derate 0.35; 294 hold buffers; 11 min 10 s; record 09
+2026-12-22,vcat_port,detailed route,-,-,-,0,0,1354604,63009,9295447,53 diodes in three antenna rounds; 77 min 31 s on 8 threads; record 11
+2026-12-22,vcat_port,final and GDS,+0.764,0.000,-0.037,0,0,1354604,63009,9295447,extracted; slow setup and fast hold; utilization 55.09%; core_clk skew 0.948 ns at slow; record 11
+2026-12-22,vcat_top,clock tree,-0.169,-0.200,+0.030,-,-,-,-,9295447,routed partition views; event SRAM lead 0.344 ns; 657 shift hold buffers; record 12
+2026-12-22,vcat_top,global route (stopped),-,-,-,1528 gcells,-,-,-,9295447,807 diodes and 676 cells in the band above the partitions; record 12
+2026-12-22,vcat_top,global route (failed),-,-,-,17029,-,-,-,9295447,GRT-0116; diodes on nets over 100 um only (456); band still full; record 12

@@ -48,14 +48,36 @@ read_spef $::env(VCAT_SPEF)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
-# Every driver must carry extracted parasitics, and a tree must exist.
+# Every driver with a load must carry extracted parasitics, and a tree must
+# exist. Dummy loads of the tree and unused inputs drive nothing and carry no
+# wire, so they are left out.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   fail "parasitics: no annotation report"
-} elseif {$unannotated > 0} {
-  fail "parasitics: $unannotated drivers unannotated"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name == "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set floating [expr {$net == "NULL" || ([llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0)}]
+  } else {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
+    set floating [expr {$net == "NULL" || [llength [$net getITerms]] == 0}]
+  }
+  if {!$floating} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] > 0} {
+  fail "parasitics: [llength $unannotated] loaded drivers unannotated, such as [lindex $unannotated 0]"
 }
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -70,7 +92,14 @@ if {$clock_nets == 0} {
 # ------------------------------------------------------------------------------
 # Sinks: register clock pins and SRAM clock pins
 # ------------------------------------------------------------------------------
-set sinks [all_registers -clock_pins]
+# Clock gates are latches to the timer, but they are nodes of the tree, not
+# sinks, so they are left out.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match "sg13g2_*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
 foreach macro [get_cells -quiet -hier -filter "ref_name=~RM_IHPSG13_*"] {
   lappend sinks [get_pins [get_full_name $macro]/A_CLK]
 }
@@ -120,6 +149,13 @@ foreach clock [lsort [dict keys $arrivals]] {
           $first $last $skew $skew_limit $insertion_limit [expr {$good ? "PASS" : "FAIL"}]]
   puts "  earliest $first_pin"
   puts "  latest   $last_pin"
+  set registers [lsearch -all -inline -not -glob [lmap value $values {lindex $value 1}] "*/A_CLK"]
+  if {[llength $registers] < [llength $values]} {
+    set register_times [lsort -real [lmap value $values {
+      expr {[string match "*/A_CLK" [lindex $value 1]] ? [continue] : [lindex $value 0]}}]]
+    puts [format "  registers alone: %.3f to %.3f ns, skew %.3f ns" [lindex $register_times 0] \
+            [lindex $register_times end] [expr {[lindex $register_times end] - [lindex $register_times 0]}]]
+  }
   puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $clock $corner $skew]
   puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $clock $corner $last]
   if {!$good} {

@@ -19,6 +19,6 @@ vars=$(ls "$work"/objects/ihp-sg13g2/"$level"/base/vars.sh)
 VCAT_DB=$database VCAT_DEF=$check/$(basename "$database" .odb).def \
   openroad -no_splash -exit flow/scripts/write_def.tcl > "$check/write_def.log" 2>&1
 
-python3 scripts/check_floorplan.py --level "$level" \
+python3 scripts/check_floorplan.py --level "$level" --stage placed \
   --def "$check/$(basename "$database" .odb).def" --vars "$vars" \
   --figures-out "$check/figures.json" | tee "$check/check_floorplan.txt"

@@ -1,8 +1,10 @@
 # ==============================================================================
-# report_timing.tcl : timing at placement, slow corner
+# report_timing.tcl : slack per clock at one corner
 # ==============================================================================
-# Only the slow views are read, so every figure is the slow corner's. The
-# derates and uncertainty come from the mode's SDC.
+# Only one corner's views are read, so every figure is that corner's. The
+# derates and uncertainty come from the mode's SDC. Before the clock tree the
+# clocks are ideal and wires are estimated from placement. Once it is built
+# the clocks propagate, and a routed level reads its extracted parasitics.
 
 set level   $::env(VCAT_LEVEL)
 set reports $::env(VCAT_REPORTS)
@@ -12,9 +14,20 @@ read_db $::env(VCAT_DB)
 foreach liberty $::env(VCAT_LIBS) {
   read_liberty $liberty
 }
+set built [expr {[info exists ::env(VCAT_PROPAGATED)] && $::env(VCAT_PROPAGATED)}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VCAT_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(VCAT_SPEF)]} {
+  read_spef $::env(VCAT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Slack per clock

@@ -21,8 +21,9 @@ read_sdc $::env(VCAT_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# The routed partition's extracted parasitics, nominal RC at every corner
+read_spef $::env(VCAT_SPEF)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name vcat_port_$corner $views/vcat_port_$corner.lib

@@ -85,3 +85,7 @@ export TNS_END_PERCENT            = 100
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree, routing and finishing settings live apart, so that changing
+# them does not rerun synthesis and placement.
+include $(VCAT_FLOW)/vcat_top/backend.mk

@@ -1,0 +1,184 @@
+# ==============================================================================
+# post_cts.tcl : SRAM clock lead, then repair on the built tree
+# ==============================================================================
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin must rise VCAT_SRAM_LEAD ahead of the mean clock arrival
+# at the registers that drive its inputs, so that their hold shrinks and the
+# read gains the same time. The tree builder puts the SRAMs on a tree of their
+# own, so each A_CLK is moved to the tree net whose driver gives that lead.
+# Arrivals are the slow corner's late ones.
+proc sram_input_registers {macro} {
+  set pins [get_pins -of_objects $macro -filter "direction==input"]
+  set paths [find_timing_paths -to $pins -path_delay min -group_path_count 100000 \
+               -endpoint_path_count 1]
+  set clock_pins {}
+  foreach path $paths {
+    set inst [get_cells -of_objects [get_property $path startpoint]]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin] == 1} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc sram_lead {macro registers} {
+  set clock [get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise]
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  return [list $clock $mean [expr {$mean - $clock}]]
+}
+
+# Clock buffers left with no load once the SRAM moves
+proc remove_dead_clock_buffers {net} {
+  while {$net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input "NULL"
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# A net qualifies only if buffers alone lead from it to the clock port, so
+# that no clock gate is bypassed.
+proc ungated_tree_net {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] == $port}]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set buffer [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
+      return 0
+    }
+    set net [[$buffer findITerm A] getNet]
+    if {$net == "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lead $::env(VCAT_SRAM_LEAD)
+set reach [expr {300 * $dbu}]
+foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
+  set name [get_full_name $macro]
+  set registers [sram_input_registers $macro]
+  if {[llength $registers] == 0} {
+    utl::warn FLW 950 "$name: no input registers found, clock left as built."
+    continue
+  }
+  lassign [sram_lead $macro $registers] clock mean measured
+  utl::info FLW 951 [format "%s: A_CLK %.3f ns, input registers %.3f ns (%d), lead %.3f ns as built" \
+                       $name $clock $mean [llength $registers] $measured]
+  if {abs($measured - $lead) <= 0.05} {
+    continue
+  }
+
+  set clock_iterm [[sta::sta_to_db_inst $macro] findITerm A_CLK]
+  set old_net [$clock_iterm getNet]
+  set port [get_name [lindex [get_property [get_pins $name/A_CLK] clocks] 0]]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set target [expr {$mean - $lead}]
+  set best "NULL"
+  set best_error 1e9
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK" || $net == $old_net} {
+      continue
+    }
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver == "NULL" || $loads >= 8} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+                   arrival_max_rise]
+    if {$arrival == "" || abs($arrival - $target) >= $best_error} {
+      continue
+    }
+    if {![ungated_tree_net $net $port]} {
+      continue
+    }
+    set best $net
+    set best_error [expr {abs($arrival - $target)}]
+  }
+  if {$best == "NULL"} {
+    utl::warn FLW 952 "$name: no ungated $port net with room within 300 um, clock left as built."
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  remove_dead_clock_buffers $old_net
+  estimate_parasitics -placement
+  lassign [sram_lead $macro $registers] clock mean measured
+  utl::info FLW 953 [format "%s: A_CLK on %s, %.3f ns against %.3f ns, lead %.3f ns" \
+                       $name [$best getName] $clock $mean $measured]
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode hold
+# ------------------------------------------------------------------------------
+# The modes are repaired one after the other, shift first. With the test pins
+# free in one SDC, test_mode reaches the line clocks' gates through the 5 ns
+# crossing bound after its 7 ns input budget, which no repair can meet.
+set ::clock_tree_built 1
+read_sdc $::env(VCAT_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -hold
+
+# ------------------------------------------------------------------------------
+# Functional mode setup and hold
+# ------------------------------------------------------------------------------
+# The shift constraints hold rst_n at 1, which the functional file never
+# undoes. Port budgets count from the mean register arrival of the tree.
+unset_case_analysis [get_ports rst_n]
+read_sdc $::env(VCAT_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

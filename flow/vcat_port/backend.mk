@@ -1,0 +1,32 @@
+# ==============================================================================
+# backend.mk : vcat_port clock tree, routing and finishing
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Liberty's fanout limit of 8 holds on the clock nets too.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# Repair waits for the clock tree script, which sets the SRAM clock lead and
+# repairs each mode against its own constraints on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
+export VCAT_FUNC_SDC          = $(VCAT_ROOT)/constraints/vcat_port_func.sdc
+export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_port_shift.sdc
+export VCAT_SRAM_LEAD         = 0.35
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(VCAT_SCRIPTS)/feedthrough_routing.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+# Decap cells break M1.b next to some cells, so only plain fillers are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

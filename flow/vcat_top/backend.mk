@@ -1,0 +1,31 @@
+# ==============================================================================
+# backend.mk : vcat_top clock tree, routing and finishing
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The partitions' clock pins are sinks with the insertion delay of their
+# Liberty views (max_clock_tree_path), which the tree builder balances.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
+export VCAT_FUNC_SDC          = $(VCAT_ROOT)/constraints/vcat_top_func.sdc
+export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_top_shift.sdc
+export VCAT_SRAM_LEAD         = 0.35
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(VCAT_SCRIPTS)/top_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS += $(VCAT_ROOT)/build/flow/vcat_port/results/ihp-sg13g2/vcat_port/base/6_final.gds

@@ -8,13 +8,43 @@ scheduled event list direct, recomputes B3, and sends the stream out with fresh
 AU-4 pointers. It is built in IHP SG13G2 at 85 MHz as a top level, `vcat_top`,
 with four hardened `vcat_port` partitions and 17 SRAMs.
 
-LAYOUT_PICTURE
+![The routed vcat_port partition, 1,638.7 x 3,708.2 um, four 2048x64 SRAMs at the north and south edges](runs/vcat_port_layout.png)
 
-The design is **not signed off**. STATUS_LINE
+The design is **not signed off**. The RTL and its testbench pass all nine
+bench runs, the partition is routed to GDS with no router or antenna marker,
+and the top is placed but not yet routed. No whole sign-off run has been made
+at either level, and the RTL is not frozen.
 
 ## Targets and measured results
 
-RESULTS_TABLE
+The following table gives each target of the requirements against the
+figure measured so far, with the commit and run that gave it. A dash means not
+measured yet.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `73f1eb3`, bench `+test=workload` (run 20) | met on RTL |
+| Bench runs on RTL | all pass | 9 of 9 (20 of 20 items) | `73f1eb3`, run 20 | met |
+| Bench run time (sign-off's wish) | 40 s | 335 s | `73f1eb3`, run 20 | open |
+| Setup, slow corner, partition (routed) | >= 0 | +0.764 ns core, +1.619 ns rx, +1.616 ns tx | `9295447`, run 11 | met, own report |
+| Hold, partition (routed) | >= 0 | -0.017 ns slow, -0.037 ns fast (core_clk) | `9295447`, run 11 | open |
+| Setup, slow corner, top (placed, ideal clocks) | >= 0 | +0.341 ns core, -0.136 ns rx_clk_3 | `b7f9335`, run 06 | placement goal met |
+| Setup, hold, recovery, removal at sign-off, both modes | >= 0 | - | - | not run |
+| Skew, core_clk | 0.8 ns | 0.948 ns slow, 0.394 ns fast (partition) | `9295447`, run 11 | open |
+| Skew, line clocks | 0.6 ns | 0.470 ns rx, 0.209 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
+| Insertion delay, core_clk | 5.1 ns | 3.331 ns (partition, slow) | `9295447`, run 11 | met in partition |
+| Insertion delay, line clocks | 2.7 ns | 2.288 ns rx, 2.001 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
+| Partition utilization | 52% | 51.56% placed, 55.09% routed | `9295447`, runs 08 and 11 | open after routing |
+| Plain channels | 30 um | none in the partition | `9295447`, run 11 | met in partition |
+| Static IR drop per rail | 2% partition, 1% top | 0.20% VDD, 0.44% VSS (flow's estimate, partition) | `9295447`, run 11 | estimate only |
+| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
+| Partition cells (planned 18,000, limit 54,000 synthesized) | - | 57,128 placed, 63,009 routed | `9295447`, runs 08 and 11 | over plan |
+| Eight netlist stop/restart runs | all pass | - | - | not built |
+| DRC, LVS | clean | - | - | not run |
+
+Each open item stands in `signoff/pending` with its figure and cause. The
+partition figures come from the project's own reports (runs 08 to 11), not
+from the sign-off command.
 
 ## Layout of the repository
 
