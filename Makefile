@@ -30,7 +30,7 @@ model-test:
 # ----------------------------------------------------------------------------
 .PHONY: early
 early:
-	$(MAKE) -f flow/flow.mk top-synth
+	$(MAKE) -f flow/flow.mk ci-top-synth
 	signoff run signoff/vcat_port.toml --early $(PORT_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/early_port
 	signoff run signoff/vcat_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_J) --out build/signoff/early_top
 
@@ -38,9 +38,11 @@ early:
 # Sign-off of both levels, partition first
 # ----------------------------------------------------------------------------
 signoff-port:
+	$(MAKE) -f flow/flow.mk port-gds port-views
 	signoff run signoff/vcat_port.toml -j $(SIGNOFF_J)
 
 signoff-top: signoff-port
+	$(MAKE) -f flow/flow.mk top-gds
 	signoff run signoff/vcat_top.toml -j $(SIGNOFF_J)
 
 signoff: signoff-top

@@ -201,6 +201,15 @@ top-synth: flow-libs port-views
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # ------------------------------------------------------------------------------
+# Synthesis for the early checks in CI, against views of the placed partition
+# so that no routed partition is needed
+# ------------------------------------------------------------------------------
+.PHONY: ci-top-synth
+ci-top-synth: flow-libs
+	$(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/3_place.odb "" $(FLOW_BUILD)/views
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ------------------------------------------------------------------------------
 # Floorplan, scan replacement, partitions, SRAM, pins and rows
 # ------------------------------------------------------------------------------
 top-floorplan: top-synth

@@ -21,9 +21,16 @@ read_sdc $::env(VCAT_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
-# The routed partition's extracted parasitics, nominal RC at every corner
-read_spef $::env(VCAT_SPEF)
-set_propagated_clock [all_clocks]
+# The routed partition's extracted parasitics, nominal RC at every corner.
+# A placed partition (for the early checks in CI) gets estimated wires and
+# ideal clocks instead.
+if {$::env(VCAT_SPEF) != ""} {
+  read_spef $::env(VCAT_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name vcat_port_$corner $views/vcat_port_$corner.lib
