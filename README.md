@@ -41,6 +41,8 @@ measured yet.
 | Partition cells (planned 18,000, limit 54,000 synthesized) | - | 57,128 placed, 63,009 routed | `9295447`, runs 08 and 11 | over plan |
 | Eight netlist stop/restart runs | all pass | - | - | not built |
 | DRC, LVS | clean | - | - | not run |
+| Four-state run, no control output unknown after reset | none unknown | 0 of 1,257 samples (RTL and both levels' netlists) | `262bd43`, `make four-state` | met |
+| Scan shift through every chain | all chains | 18 of 26 chains (netlists of `9295447`) | `262bd43`, `make scan-shift` | fix committed, not rerun |
 
 Each open item stands in `signoff/pending` with its figure and cause. The
 partition figures come from the project's own reports (runs 08 to 11), not
@@ -67,8 +69,10 @@ The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
 command's lock, design and bench checks, the model tests, the partition flow
 through placement with its checks, and the early sign-off of both levels.
 
-`make -f flow/flow.mk port-place top-place` builds the placed levels, and
-`make signoff` runs the sign-off command on both levels. The installed tools
+`make -f flow/flow.mk` builds both levels to GDS and measures them (the top
+stops at global route for now), `make four-state` and `make scan-shift` run
+the project's own simulations, and `make signoff` runs the sign-off command on
+both levels. The installed tools
 the project needs are OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest, and the sign-off command `signoff`.
