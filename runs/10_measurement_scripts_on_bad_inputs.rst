@@ -14,7 +14,7 @@ marked as a clock net, or when a clock reaches no sink. The tree's dummy
 loads and unused inputs drive nothing and are not counted.
 
 It was run on the routed partition of run 11 with
-``tests/cases/clock_tree_no_nets.spef``, a SPEF file that annotates one net.
+a SPEF file that annotates one net, written by ``tests/cases/clock_tree_no_nets.py``.
 The session exits with 1::
 
    FAIL parasitics: 62569 loaded drivers unannotated, such as cfg_addr[0]
