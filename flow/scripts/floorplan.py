@@ -16,6 +16,7 @@ import odb
 # Targets
 # ------------------------------------------------------------------------------
 PORT_UTILIZATION   = 0.52
+REPAIR_GROWTH      = 1.08
 PORT_FEEDTHROUGH   = 60.0
 PORT_MARGIN_X      = 4.8
 PORT_MARGIN_Y      = 3.78
@@ -202,22 +203,25 @@ def floorplan_port():
     sram_width = microns(sram.getWidth())
     sram_height = microns(sram.getHeight())
 
-    # Area at placement: the synthesized cells with every flop as its scan
-    # twin. ABC's buffers, which the floorplan step removes, stand in for the
-    # repair buffers that placement adds back (51.6% placed at the first
-    # placement of the partition).
+    # Area at placement: the synthesized cells less ABC's buffers, which the
+    # floorplan step removes, with every flop as its scan twin, plus what
+    # repair adds back. ABC's buffers vary too much with the RTL to stand in
+    # for repair: at RTL 73f1eb3 they were 480,000 um2 and the partition
+    # placed at 46.2%. Repair then added 8% to the other cells.
     cell_area = 0.0
     scan_growth = 0.0
     flops = 0
     for inst in cells:
         master = inst.getMaster()
+        if master.getName().startswith("sg13g2_buf_"):
+            continue
         cell_area += master_area(master)
         twin = SCAN_TWINS.get(master.getName())
         if twin:
             flops += 1
             scan_growth += master_area(find_master(twin)) - master_area(master)
     macro_area = sum(master_area(inst.getMaster()) for inst in macros)
-    placed_area = cell_area + scan_growth + macro_area
+    placed_area = REPAIR_GROWTH * (cell_area + scan_growth) + macro_area
 
     core_width = snap_up(2 * sram_width + PORT_FEEDTHROUGH, site_width)
     core_height = snap_up(placed_area / (PORT_UTILIZATION * core_width), row_height)
