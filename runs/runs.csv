@@ -21,3 +21,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_top,clock tree,-0.169,-0.200,+0.030,-,-,-,-,9295447,routed partition views; event SRAM lead 0.344 ns; 657 shift hold buffers; record 12
 2026-12-22,vcat_top,global route (stopped),-,-,-,1528 gcells,-,-,-,9295447,807 diodes and 676 cells in the band above the partitions; record 12
 2026-12-22,vcat_top,global route (failed),-,-,-,17029,-,-,-,9295447,GRT-0116; diodes on nets over 100 um only (456); band still full; record 12
+2026-12-22,vcat_port,detailed placement,-,-,-,-,-,-,-,c8d296f,CI entry in a fresh clone; die 1638.7 x 3712.0 um at 52.06%; floorplan check 52 passed; early sign-off passed at both levels

@@ -34,7 +34,7 @@ measured yet.
 | Skew, line clocks | 0.6 ns | 0.470 ns rx, 0.209 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
 | Insertion delay, core_clk | 5.1 ns | 3.331 ns (partition, slow) | `9295447`, run 11 | met in partition |
 | Insertion delay, line clocks | 2.7 ns | 2.288 ns rx, 2.001 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
-| Partition utilization | 52% | 51.56% placed, 55.09% routed | `9295447`, runs 08 and 11 | open after routing |
+| Partition utilization | 52% | 52.06% placed on 1,638.7 x 3,712.0 um; 55.09% routed | `c8d296f`, CI placement; `9295447`, run 11 | open after routing |
 | Plain channels | 30 um | none in the partition | `9295447`, run 11 | met in partition |
 | Static IR drop per rail | 2% partition, 1% top | 0.20% VDD, 0.44% VSS (flow's estimate, partition) | `9295447`, run 11 | estimate only |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
