@@ -8,7 +8,10 @@
 # Liberty's fanout limit of 8 holds on the clock nets too.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 400
+# sg13g2_buf_16 throughout gave the partition a tree of 189,000 um2 (14% of
+# its cell area); buf_8 at 400 um gave 74,000 um2 and 0.7 ns less insertion.
+export CTS_BUF_LIST         = sg13g2_buf_8
 
 # Repair waits for the clock tree script, which sets the SRAM clock lead and
 # repairs each mode against its own constraints on the built tree.

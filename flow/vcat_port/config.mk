@@ -67,7 +67,7 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 export SCAN_CHAINS                = core_clk 4 rx_clk 1 tx_clk 1
 export SCAN_PORTS                 = scan_in scan_out
 export SETUP_SLACK_MARGIN         = 0.0
-export HOLD_SLACK_MARGIN          = 0.03
+export HOLD_SLACK_MARGIN          = 0.08
 export TNS_END_PERCENT            = 100
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,10 @@
 # Liberty views (max_clock_tree_path), which the tree builder balances.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 400
+# sg13g2_buf_16 throughout gave the partition a tree of 189,000 um2 (14% of
+# its cell area); buf_8 at 400 um gave 74,000 um2 and 0.7 ns less insertion.
+export CTS_BUF_LIST         = sg13g2_buf_8
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl

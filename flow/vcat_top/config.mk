@@ -77,7 +77,7 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 export SCAN_CHAINS                = core_clk 2
 export SCAN_PORTS                 = scan_in_top scan_out_top
 export SETUP_SLACK_MARGIN         = 0.0
-export HOLD_SLACK_MARGIN          = 0.03
+export HOLD_SLACK_MARGIN          = 0.08
 export TNS_END_PERCENT            = 100
 
 # ------------------------------------------------------------------------------
