@@ -58,7 +58,7 @@ PORT_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
                   $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 .PHONY: port-synth port-floorplan port-pdn port-place port-timing port-cts port-grt \
-        port-route port-final port-gds port-views port-check port-measure
+        port-route port-final port-gds port-views port-cts-views port-check port-measure
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -151,6 +151,13 @@ port-views: port-final
 	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh constraints/vcat_port_func.sdc -- \
 	  $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(FLOW_BUILD)/views
 
+# Views of the partition after its clock tree, from which the top is built
+# while the partition routes
+port-cts-views: port-cts
+	$(STAGE) $(PORT_STAMPS)/cts_views.stamp $(PORT_STAMPS)/cts.stamp \
+	  $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_SCRIPTS)/port_views.sh constraints/vcat_port_func.sdc -- \
+	  env VCAT_TREE_BUILT=1 $(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/4_cts.odb "" $(FLOW_BUILD)/views_cts
+
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets on the placed partition
 # ------------------------------------------------------------------------------
@@ -188,15 +195,17 @@ TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 TOP_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                  $(FLOW_BUILD)/views/vcat_port_fast.lib
+# The top is built against the partition's views after its clock tree
+TOP_BUILD_SLOW_LIBS := $(subst /views/,/views_cts/,$(TOP_SLOW_LIBS))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-timing top-cts top-grt top-route \
         top-final top-gds top-check top-measure
 
 # ------------------------------------------------------------------------------
-# Synthesis, partitions as the placed partition's views
+# Synthesis, partitions as the views after the partition's clock tree
 # ------------------------------------------------------------------------------
-top-synth: flow-libs port-views
-	$(STAGE) $(TOP_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_STAMPS)/views.stamp \
+top-synth: flow-libs port-cts-views
+	$(STAGE) $(TOP_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_STAMPS)/cts_views.stamp \
 	  $(TOP_RTL) $(TOP_SETTINGS) -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -207,7 +216,7 @@ top-synth: flow-libs port-views
 .PHONY: ci-top-synth
 ci-top-synth: flow-libs
 	$(FLOW_SCRIPTS)/port_views.sh $(PORT_RESULTS)/3_place.odb "" $(FLOW_BUILD)/views
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) VCAT_PARTITION=$(FLOW_BUILD)/views do-yosys-canonicalize do-yosys do-1_synth
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan replacement, partitions, SRAM, pins and rows
@@ -248,7 +257,7 @@ top-timing: top-place
 	  $(FLOW_SCRIPTS)/report_timing.tcl constraints/vcat_top_func.sdc -- \
 	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/3_place.odb \
 	    VCAT_SDC=constraints/vcat_top_func.sdc VCAT_REPORTS=$(TOP_WORK)/timing \
-	    VCAT_LIBS="$(TOP_SLOW_LIBS)" \
+	    VCAT_LIBS="$(TOP_BUILD_SLOW_LIBS)" \
 	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
 
 # ------------------------------------------------------------------------------

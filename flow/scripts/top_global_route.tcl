@@ -3,3 +3,9 @@
 # ==============================================================================
 source [file join [file dirname [info script]] partition_antennas.tcl]
 source [file join [file dirname [info script]] feedthrough_routing.tcl]
+
+# Horizontal routes in the strip pass the event SRAM on Metal3 and Metal5
+# only, and at the partition's adjustments six gcells there overflowed by one
+# track, so the top gives both layers more capacity.
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal5 0.10

@@ -22,14 +22,17 @@ rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
 # The routed partition's extracted parasitics, nominal RC at every corner.
-# A placed partition (for the early checks in CI) gets estimated wires and
-# ideal clocks instead.
+# A partition before routing gets estimated wires, and ideal clocks until
+# its tree is built.
 if {$::env(VCAT_SPEF) != ""} {
   read_spef $::env(VCAT_SPEF)
   set_propagated_clock [all_clocks]
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
+  if {[info exists ::env(VCAT_TREE_BUILT)] && $::env(VCAT_TREE_BUILT)} {
+    set_propagated_clock [all_clocks]
+  }
 }
 set_clock_latency -source 0 [all_clocks]
 

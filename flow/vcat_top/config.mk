@@ -13,14 +13,15 @@ export PLATFORM        = ihp-sg13g2
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# The partitions enter as the placed partition's abstract and timing views,
-# written one corner per session. The SRAM views are run-time copies. The
-# partition's SRAM is listed too, only so that the partition's own RTL,
-# which the top reads as a black box, still parses.
+# The partitions enter as abstract and timing views of the partition after its
+# clock tree, written one corner per session, so that the top is built while
+# the partition routes. Sign-off reads the routed partition's views. The SRAM
+# views are run-time copies. The partition's SRAM is listed too, only so that
+# the partition's own RTL, which the top reads as a black box, still parses.
 VCAT_SRAM              = RM_IHPSG13_1P_512x64_c2_bm_bist
 VCAT_LANE_SRAM         = RM_IHPSG13_1P_2048x64_c2_bm_bist
 VCAT_VIEWS             = $(VCAT_ROOT)/build/flow/lib
-VCAT_PARTITION         = $(VCAT_ROOT)/build/flow/views
+VCAT_PARTITION        ?= $(VCAT_ROOT)/build/flow/views_cts
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(VCAT_SRAM).lef $(VCAT_PARTITION)/vcat_port.lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(VCAT_SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(VCAT_VIEWS)/$(VCAT_SRAM)_slow_1p08V_125C.lib $(VCAT_PARTITION)/vcat_port_slow.lib \
