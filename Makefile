@@ -24,6 +24,8 @@ model-test:
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/stop_restart.mk
+-include scripts/flat_timing.mk
 
 # ----------------------------------------------------------------------------
 # Early sign-off: the placed partition and the synthesized top

@@ -57,7 +57,7 @@ set_input_delay  {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -max 7.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock core_clk -min -0.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  -clock core_clk -min -0.3 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max 7.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
@@ -72,12 +72,12 @@ set_input_delay {*}$rx -max 6.1 [get_ports {rx_data[*] rx_sof rx_par}]
 # registers: the top delivers the bus with its clock and no delay of its own,
 # so the partition delays each input past its own clock insertion, plus
 # 0.3 ns for the top's port buffer and stub.
-set_input_delay -clock rx_clk -min -0.3 [get_ports {rx_data[*] rx_sof rx_par}]
+set_input_delay -clock rx_clk -min -0.3 -add_delay [get_ports {rx_data[*] rx_sof rx_par}]
 
 set_input_delay  {*}$rx -max 7.0 [get_ports {scan_in[4]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock rx_clk -min -0.3 [get_ports {scan_in[4]}]
+set_input_delay  -clock rx_clk -min -0.3 -add_delay [get_ports {scan_in[4]}]
 set_output_delay {*}$rx -max 7.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx -min 0.0 [get_ports {scan_out[4]}]
 
@@ -90,12 +90,12 @@ set_output_delay {*}$tx -max 5.4 [get_ports {tx_data[*] tx_par}]
 set_output_delay {*}$tx -min 0.0 [get_ports {tx_data[*] tx_par}]
 set_input_delay  {*}$tx -max 6.1 [get_ports {tx_fsync}]
 # Hold counts from the clock edge at this pin, as for the receive bus.
-set_input_delay  -clock tx_clk -min -0.3 [get_ports {tx_fsync}]
+set_input_delay  -clock tx_clk -min -0.3 -add_delay [get_ports {tx_fsync}]
 
 set_input_delay  {*}$tx -max 7.0 [get_ports {scan_in[5]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock tx_clk -min -0.3 [get_ports {scan_in[5]}]
+set_input_delay  -clock tx_clk -min -0.3 -add_delay [get_ports {scan_in[5]}]
 set_output_delay {*}$tx -max 7.0 [get_ports {scan_out[5]}]
 set_output_delay {*}$tx -min 0.0 [get_ports {scan_out[5]}]
 

@@ -58,7 +58,7 @@ PORT_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
                   $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 .PHONY: port-synth port-floorplan port-pdn port-place port-timing port-cts port-grt \
-        port-route port-final port-gds port-views port-cts-views port-check port-measure
+        port-route port-eco port-final port-gds port-views port-cts-views port-check port-measure
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -133,10 +133,22 @@ port-route: port-grt
 	  $(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ------------------------------------------------------------------------------
+# Last repairs on the routed database: fanout, clock slew, port buffers, hold
+# and setup, then an incremental route
+# ------------------------------------------------------------------------------
+# The ECO starts from the router's output (5_3_fillcell.odb) every time and
+# writes 5_route.odb, which the final stage reads. The run target's pipe hides
+# the exit status, so the script's last act is to write a marker.
+port-eco: port-route
+	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl \
+	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
+	  $(FLOW_SCRIPTS)/run_eco.sh $(PORT_RESULTS) $(PORT_ORFS)
+
+# ------------------------------------------------------------------------------
 # Final database, extraction and GDS
 # ------------------------------------------------------------------------------
-port-final: port-route
-	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/route.stamp -- \
+port-final: port-eco
+	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/eco.stamp -- \
 	  $(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 port-gds: port-final

@@ -29,6 +29,41 @@ add_pdn_stripe  -grid core -layer TopMetal2 -width 4.00 -spacing 2.00 -pitch 75.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# The band of rows above the partitions meets the rest of the grid only
+# through TopMetal1 straps in the gaps between partitions. The regular pitch
+# puts a VSS strap in every gap but no VDD one, which left the band's VDD
+# rails an island, so each gap gets a VDD strap clear of the regular ones.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "vcat_port"} {
+    set box [$inst getBBox]
+    lappend partitions [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set partitions [lsort -real -index 0 $partitions]
+for {set i 1} {$i < [llength $partitions]} {incr i} {
+  set gap_left  [lindex $partitions [expr {$i - 1}] 1]
+  set gap_right [lindex $partitions $i 0]
+  set best_x ""
+  set best_clearance 0.0
+  for {set x [expr {$gap_left + 3.0}]} {$x <= $gap_right - 3.0} {set x [expr {$x + 0.48}]} {
+    set phase [expr {fmod($x - $core_x - 13.6, 37.8)}]
+    set clearance [expr {min($phase, 37.8 - $phase)}]
+    if {$clearance > $best_clearance} {
+      set best_x $x
+      set best_clearance $clearance
+    }
+  }
+  if {$best_x == "" || $best_clearance < 4.5} {
+    utl::error FLW 960 [format "no room for a VDD strap between partitions at %.2f um" $gap_left]
+  }
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 7000.0 -nets VDD \
+    -offset [expr {$best_x - $core_x}]
+}
+
 # ------------------------------------------------------------------------------
 # Partitions
 # ------------------------------------------------------------------------------

@@ -33,3 +33,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ------------------------------------------------------------------------------
 # Decap cells break M1.b next to some cells, so only plain fillers are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The ECO's settings live apart, so that changing them reruns only the ECO.
+include $(VCAT_FLOW)/vcat_port/eco.mk

@@ -1,0 +1,205 @@
+# ==============================================================================
+# eco.tcl : last timing and fanout repairs on the routed database
+# ==============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set eco_setup_margin $::env(VCAT_ECO_SETUP_MARGIN)
+set eco_hold_margin  $::env(VCAT_ECO_HOLD_MARGIN)
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics of the routed database
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Connections before the changes
+# ------------------------------------------------------------------------------
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc connection_map {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [connection_map $block]
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Scan output buffers
+# ------------------------------------------------------------------------------
+# Chains are stitched after placement straight to the scan_out pins, which
+# then meet a flop with no buffer between.
+set port_buffers 0
+foreach port [get_ports -quiet scan_out*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$loads == 0 && $driver != "" && ![string match "sg13g2_buf_*" $driver]} {
+    incr port_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $port \
+      -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout or slew limit
+# ------------------------------------------------------------------------------
+# The tree builder gives a gated clock with few sinks one buffer, whatever
+# its fanout, and leaves some leaves with sinks far apart. Liberty's fanout
+# limit of 8 holds on clock nets too, and sign-off allows 150 ps of clock slew
+# at the typical corner, about 220 ps at the slow one. Such sinks are split by
+# position into groups, each behind a buffer of its own.
+set split_nets 0
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" && ![string match "clknet*" [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {[llength $sinks] <= 8 && ($worst_slew <= $::env(VCAT_ECO_CLOCK_SLEW) || [llength $sinks] < 2)} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set groups [expr {max(2, ([llength $sinks] + 7) / 8)}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set pins [lmap sink $group {
+      sta::find_pin "[[lindex $sink 2] getName]/[lindex $sink 3]"
+    }]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set scale [expr {[llength $group] * double([$block getDbUnitsPerMicron])}]
+    incr clock_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+      -location [list [expr {$sum_x / $scale}] [expr {$sum_y / $scale}]] \
+      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  }
+  incr split_nets
+}
+utl::info FLW 970 "split $split_nets clock nets over the fanout or slew limit"
+
+# ------------------------------------------------------------------------------
+# Data nets, then hold and setup in each mode
+# ------------------------------------------------------------------------------
+repair_design_helper
+
+# Shift first, as after the clock tree. Margins cover the sign-off corners'
+# RC, 12% above and below the nominal extraction read here.
+set ::clock_tree_built 1
+read_sdc $::env(VCAT_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+
+unset_case_analysis [get_ports rst_n]
+read_sdc $::env(VCAT_FUNC_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reroute the nets whose pins changed or moved
+# ------------------------------------------------------------------------------
+set after [connection_map $block]
+set touched 0
+dict for {name signature} $after {
+  if {[dict exists $before $name] && [dict get $before $name] == $signature} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 971 "$touched nets rerouted"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  utl::error FLW 972 "nets left unrouted after the ECO"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_fanout -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
+puts $done "eco finished"
+close $done
