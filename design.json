@@ -101,14 +101,9 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=resets",
    "+test=registers",
    "+test=events",
-   "+test=delay_steps",
-   "+test=largest",
-   "+test=rx_clock",
-   "+test=tx_clock",
-   "+test=parity"
+   "+test=resets"
   ]
  },
  "spec": "doc/specification.rst",

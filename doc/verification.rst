@@ -19,19 +19,28 @@ The files are listed in the following table, in compile order.
 File                        Contents
 =========================== ==========================================================
 ``tb/vcat_tb_pkg.sv``       shared state, register map, stream helpers, error count
-``tb/vcat_clock_gen.sv``    clock with settable period, stop and restart
+``tb/vcat_clock_gen.sv``    clock with settable period, stop, restart and edge placement
 ``tb/vcat_reg_host.sv``     four-phase register host with latency measurement
 ``tb/vcat_line_source.sv``  STM-16 source and model of the receive pointer interpreter
 ``tb/vcat_line_checker.sv`` frame sync, pointer rules, VC-4 extraction and checks
-``tb/vcat_tb.sv``           harness, through bus check, helpers and the nine runs
+``tb/vcat_tb.sv``           harness, through bus check, helpers and the runs
 =========================== ==========================================================
 
 Verilator 5 builds it with ``--binary --timing``, and each run is one
-``+test=`` entry, with ``+period_ns=11.764`` setting ``core_clk``. Line clocks
-run at 12.858 ns. Every line clock shares one phase unless ``+spread_phase``
-is given, because each distinct clock edge costs a full evaluation of the
-design's gated clocks (section 3.1). A run ends with ``BENCH PASS`` only when
-no check has failed, and a watchdog in simulated time ends every run.
+``+test=`` entry, with ``+period_ns=11.764`` setting ``core_clk``. A run ends
+with ``BENCH PASS`` only when no check has failed, and a watchdog in simulated
+time ends every run.
+
+In the ``registers`` run the line clocks run at exactly 12.858 ns, all in one
+phase unless ``+spread_phase`` is given, so that run applies the stated
+period of all nine clocks. In every other run each line clock keeps its ideal
+edges at 12.858 ns, or 100 ppm slower where the run asks for it, but each
+rising edge is moved to the first rising edge of ``core_clk`` at or after the
+ideal one, and the line clock falls with ``core_clk``. Every edge then shares
+a time step with ``core_clk``, which saves the design's evaluation at a time
+step of its own (section 3.1). The mean period, the ppm offsets and the slip
+of each line against ``core_clk`` are kept, and no edge is more than one
+``core_clk`` period late. ``+exact_clocks`` gives the exact periods in any run.
 
 The plusargs in the following table help to debug a failing run.
 
@@ -40,7 +49,8 @@ Plusarg                      Effect
 ============================ ================================================================
 ``+errors=N``                print the first N errors (40 by default), count the rest
 ``+watchdog_frames=N``       end the run after N frames of simulated time
-``+spread_phase``            give every line clock its own phase
+``+exact_clocks``            line clocks at their exact period, not on ``core_clk`` edges
+``+spread_phase``            with exact periods, give every line clock its own phase
 ``+trace=N +trace_port=P``   print N words of port P's transmit bus, pointer words and row ends
 ``+debug_acquire``           list the written bytes near a failed acquisition
 ``+debug_source``            print the receive model's pointer decisions for AU-4 0
@@ -109,49 +119,62 @@ edges earlier, through every reset.
 2 Runs
 ======
 
-The nine runs are given in the following table. Findings R1 to R13 are those
-of the design review, sections are those of the Waterline-VCAT specification
-unless marked as the interface's, and the simulated time is that of a run
-that passes every check.
+The four runs are given in the following table. Findings R1 to R13 and cases
+S1 to S6 are those of the design review, sections are those of the
+Waterline-VCAT specification unless marked as the interface's, and the
+simulated time is that of a run that passes every check.
 
-===================== ============================================================= ===================== =========
-Plusargs              Stimulus and checks                                           Covers                Simulated
-===================== ============================================================= ===================== =========
-``+test=workload``    four ports at full rate, delays 24, 1,200, 2,600 and 4,090    3, 6, 7               1.97 ms
-                      on every lane, H4 rewrites on every member, frame sync every
-                      second frame on port 3, incoming justifications, counters
-                      and state registers, ``FIGURE line_bytes_per_cycle``
-``+test=resets``      receive reset of port 1 and transmit reset of port 2 in       2.3, interface 3.1, 6 1.65 ms
-                      traffic with accesses right after each release, then a core
-                      reset with a write held across its release
-``+test=registers``   every register kind back to back, unused addresses, event     interface 3 to 6      0.58 ms
-                      list halves, low half not seen by the scheduler, head write
-                      racing the scheduler, event against software write, parity
-                      counter cleared while counting, incoming state
-``+test=events``      37 events firing mid packet on port 0 (MFI-2 offset, SQ,      7, 8.2                3.58 ms
-                      CTRL, GID, MST, RS-Ack, corrupted CRC-8), an event waiting
-                      for the next multiframe on port 1, two H4 writes before one
-                      packet, corrupted incoming B3 on four AU-4s
-``+test=delay_steps`` steps of +1, +2 and +3 bytes on one AU-4, three rounds of     R1, R2, 6.4           2.86 ms
-                      changes on all four AU-4s of a lane at once, a delay change
-                      that jumps over a queued realignment
-``+test=largest``     one member at 16,282 bytes (2,036 words) with its lane's      R3, R9, 4.3, 5.3, 6.5 3.50 ms
-                      other members at the minimum, line clocks 100 ppm apart on
-                      ports 0 and 1, incoming NDF at that delay, then AU-AIS for
-                      three frames and a new pointer, and on port 1 LOP from
-                      invalid pointers and three equal new pointers
-``+test=rx_clock``    ``rx_clk_1`` stopped for 2.6 frames with four members of      R4, 6.5, 9            2.22 ms
-                      4,090 bytes per lane, detection time, AU-AIS after the drain,
-                      release time and delay after the restart
-``+test=tx_clock``    port 3 transmit enabled late, ``tx_clk_2`` gate closed and    R5, 6.2, 6.5, 9       1.57 ms
-                      reopened, port 0 frame sync moved off word 0
-``+test=parity``      25 and 9 receive parity errors counted, counter clear, a      3.4, 4.2              0.75 ms
-                      missing frame start handled as a receive reset
-===================== ============================================================= ===================== =========
+==================== ============================================================= ======================== =========
+Plusargs             Stimulus and checks                                           Covers                   Simulated
+==================== ============================================================= ======================== =========
+``+test=workload``   four ports at full rate, delays 24, 1,200, 2,600 and 4,090 on 3, 6, 7                  1.66 ms
+                     every lane, H4 rewrites on every member, frame sync every
+                     second frame on port 3, an incoming justification on each
+                     port, counters and state registers,
+                     ``FIGURE line_bytes_per_cycle`` over two measured frames
+``+test=registers``  every register kind back to back, unused addresses, event     interface 3 to 6         0.69 ms
+                     list halves, low half not seen by the scheduler, head write
+                     racing the scheduler, event against software write, parity
+                     counter cleared while counting, incoming state, all nine
+                     clocks at their exact periods
+``+test=events``     on port 0, 37 events firing mid packet (MFI-2 offset, SQ,     R1, R2, R3, R9, S2, S4,  3.58 ms
+                     CTRL, GID, MST, RS-Ack, corrupted CRC-8), corrupted incoming  S5, S6, 4.3, 5.3, 6.4,
+                     B3 on four AU-4s. On port 1, an event waiting for the next    6.5, 7, 8.2
+                     multiframe, two H4 writes before one packet, steps of +1, +2
+                     and +3 bytes on AU-4 1, three rounds of changes on the four
+                     AU-4s of lane 0 at once, on AU-4 6 a delay change that jumps
+                     over a queued realignment, and on AU-4 5 a delay above its
+                     region's limit. On ports 2 and 3, one member at 16,282 bytes
+                     (2,036 words) with its lane's other members at the minimum,
+                     ``tx_clk_2`` and ``rx_clk_3`` 100 ppm slow, incoming NDF at
+                     that delay, then AU-AIS for three frames and a new pointer,
+                     and on port 3 LOP from invalid pointers and three equal new
+                     pointers. On AU-4s without a region, the interpreter goes
+                     from NORM through LOP and AIS back to NORM and the other way
+                     round, and a pointer steps from 782 to 0 and back
+``+test=resets``     ``rx_clk_1`` stopped for 2.6 frames with four members of      R4, R5, S1, S3, 2.3,     2.86 ms
+                     4,090 bytes per lane (detection time, AU-AIS after the drain, 3.4, 4.2, 6, 9,
+                     release time, delay after the restart), port 3 transmit       interface 3.1
+                     enabled late and ``tx_clk_2`` gate closed and reopened, each
+                     until settled. Then port 0 frame sync moved off word 0 and 25
+                     receive parity errors with a counter clear, a transmit reset
+                     of port 2, and on port 3 a receive reset, 9 parity errors and
+                     a missing frame start, all in traffic with accesses right
+                     after each release. Last a core reset with a write held
+                     across its release, and traffic again on all ports
+==================== ============================================================= ======================== =========
 
 Every run checks every port's transmit bus and the through bus throughout,
 and compares the status counters with what the sources sent and the checkers
-saw. The nine runs simulate 18.7 ms in all.
+saw. The four runs simulate 8.79 ms in all.
+
+The ``events`` and ``resets`` runs drive several independent steps at once on
+different ports, because the cost of a time step hardly depends on how much
+traffic the design carries (section 3.1). The steps that measure a time in
+core or line cycles are made while no other step uses the register host. For
+debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps`` and
+``+test=clocks`` run one part alone on ports 0 and 1 (on port 0 for the delay
+steps, and on all four ports for the clock steps).
 
 3 Results
 =========
@@ -159,64 +182,102 @@ saw. The nine runs simulate 18.7 ms in all.
 3.1 Simulation speed
 --------------------
 
-On the current RTL the bench simulates about 110 to 150 us per second of
-processor time with shared line-clock phases, and about 40 us per second with
-spread phases. A frame is 125 us, so the nine runs would take about 150 s,
-nearly four times the 40 s aimed at. The cost lies in the design's several
-hundred gated clocks, which Verilator evaluates in its active region at every
-clock edge. The bench itself, driven against a plain behavioural stand-in of
-the top level, runs at about 0.8 ms per second.
+Verilator evaluates the design's several hundred gated clocks, and the logic
+behind their enables, at every time step in which any clock changes, whether
+or not the design carries traffic. The cost is therefore set by the number of
+time steps and not by the activity. The ``registers`` run, with one receive
+port in traffic, is no faster than a run with four ports at full rate.
+
+The following table compares the bench before and after it was reworked for
+speed, from the sign-off command's bench check (``rtl_simulation_s``, the sum
+of the runs' seconds, three runs at a time).
+
+============================================ ==== ========= =========
+Bench                                        Runs Simulated Processor
+============================================ ==== ========= =========
+nine runs, line clocks at exact periods      9    18.7 ms   362 s
+four runs, line clocks on ``core_clk`` edges 4    8.79 ms   110 s
+============================================ ==== ========= =========
+
+Placing the line clock edges on ``core_clk`` edges about halves the time
+steps and raises the speed from about 55 to about 85 us per second, since a
+shared step costs about 1.5 times a step of ``core_clk`` alone. Running
+independent steps on different ports of one run removes five start-ups of
+about a millisecond each. The ``registers`` run keeps exact periods and runs at about 57 us per
+second.
+
+The 40 s aimed at is not reached, and the ``events`` run alone takes 43 s
+for 3.58 ms. A packet of the H4 multiframe takes 16 frames. The event list
+fires on port 0 once its members have settled, 4 frames after their first new
+data flag, and the run then waits for the end of the first whole packet under
+the new settings, 19.5 frames later. The largest member on ports 2 and 3 needs
+as long, since it fills twice to 16,282 bytes (7 frames each). The
+``resets`` run is set by the 9 frames that port 1 needs to settle again after
+its receive clock restarts, and the ``workload`` run by the 10 frames its
+members of 4,090 bytes need to settle.
 
 3.2 Results on the current RTL
 ------------------------------
 
-Every run fails on the RTL as of this writing, as given in the following
-table. Every traffic run stops at 0.54 ms on the read stage's own assertion
-(``vcat_read_stage.sv``, a written word must have been fetched before its
-first byte is sent), on lane 2 of port 0 and whatever the set delays. The
-``registers`` run has no outgoing traffic and runs to its end.
+The four runs pass on the RTL of commit ``307d856`` (sign-off command, bench
+check, three runs at a time), as given in the following table.
 
-=============== ======== ========= =========================================================
-Run             Stops at Processor Failures
-=============== ======== ========= =========================================================
-``workload``    0.54 ms  6.0 s     parity in reset, first frames and acquisitions, assertion
-``resets``      0.54 ms  6.7 s     parity in reset, first frames and acquisitions, assertion
-``registers``   0.69 ms  6.1 s     parity in reset, counter 11, ``AU4_STATE`` in reset
-``events``      0.54 ms  4.8 s     parity in reset, first frames and acquisitions, assertion
-``delay_steps`` 0.54 ms  5.3 s     parity in reset, first frames and acquisitions, assertion
-``largest``     0.54 ms  5.8 s     parity in reset, first frames and acquisitions, assertion
-``rx_clock``    0.54 ms  5.9 s     parity in reset, first frames and acquisitions, assertion
-``tx_clock``    0.54 ms  5.3 s     parity in reset, first frames and acquisitions, assertion
-``parity``      0.54 ms  4.1 s     parity in reset, first frames and acquisitions, assertion
-=============== ======== ========= =========================================================
+============= ========= ========= =================================================
+Run           Simulated Processor Result
+============= ========= ========= =================================================
+``workload``  1.66 ms   18.5 s    pass, 4.000 bytes per line cycle on every port
+``registers`` 0.69 ms   12.2 s    pass, 1,203 register accesses of 4 to 16 cycles
+``events``    3.58 ms   43.4 s    pass, 37 events fired at MFI-1 4 of AU-4 0
+``resets``    2.86 ms   35.6 s    pass, clock stop seen after 35.5 core cycles
+============= ========= ========= =================================================
 
-The failures seen at the pins before the assertion, and in a diagnostic
-workload run with assertions switched off, are as follows.
-
-* ``pN_tx_par`` is 0 while each transmit direction is held in reset from
-  power-up until ``PORT_CONTROL`` first enables it. Zero words must carry
-  parity 1.
-* ``AU4_STATE`` reads 0 (incoming NORM, pointer 0, no AU-AIS) while both
-  directions are in reset, instead of incoming LOP and outgoing AU-AIS.
-* The receive interpreters leave reset in NORM with pointer 0. The first
-  frames are written under pointer 0, the first outgoing new data flags point
-  at bytes that were never J1, and an incoming pointer such as 346 is then
-  taken as a decrement of 0. The incoming pointers read back for 4 of 16
-  AU-4s stay wrong.
-* Status counter 11 reads 1 on every port right after the core reset, with
-  no traffic.
-* On ports 1 to 3 the first frame sent carries normal pointers and VC-4
-  bytes without AU-AIS or a new data flag, and some pointers have all ten bits
-  inverted.
-* The CRC-8 nibbles are regenerated before a whole packet has been sent after
-  a new data flag, where the specification now has them pass as received.
+Run by hand from the same build with ``+exact_clocks``, the ``workload``,
+``events`` and ``resets`` runs pass as well, in 32 s, 97 s and 61 s.
 
 3.3 Throughput
 --------------
 
-The workload run has not yet reached its measurement on the RTL, so
-``FIGURE line_bytes_per_cycle`` has no RTL value. Against the behavioural
-stand-in it prints 4.000 on every port.
+The ``workload`` run prints ``FIGURE line_bytes_per_cycle 4.000``, the least
+of the four ports, each measured over two frames in which all 16 AU-4s were
+settled, with an incoming justification on each port.
+
+3.4 Coverage
+------------
+
+The sign-off command's coverage check over the four runs reaches 98.9% of
+the RTL's lines (1,683 of 1,701) and 96.2% of its branches (675 of 702),
+against a bar of 90% for each, with no exclusion. The points not reached
+fall into the groups below.
+
+* The ``test_mode`` arms of the reset multiplexers, since every run holds
+  ``test_mode`` at 0.
+* The pointer generator's jump that parks an AU-4 in AU-AIS because its
+  target lies before the newest interrupted entry, its jump out of the drain
+  state, and some residues of the phase arithmetic.
+* In the read stage, stuff bytes held across a word, a restart during a
+  restart, and a read buffer returned while stale.
+
+3.5 Mutants
+-----------
+
+The sign-off command's mutant check was run on the four runs before the
+interpreter rows and the delay above the region's limit were added, and was
+stopped after 60 minutes, before it had written its verdicts. The outcome
+of each mutant's last run is given in the following table. Some of the
+mutants that passed every run will have been proved equivalent or set aside
+and drawn again, which the 33 mutants tried for a draw of 30 suggest.
+
+============== ===== ======= ========================== ================= =======
+Draw           Tried Caught  Passed every run           Not finished      Bar
+============== ===== ======= ========================== ================= =======
+all modules    33    20      0, 4, 5, 7, 11, 13 to 17,  none              26 of 30
+                             21, 22, 31
+control logic  21    11      90, 91, 93 to 96, 101, 103 109, 110          14 of 20
+============== ===== ======= ========================== ================= =======
+
+Both bars are missed on that count. The changes behind the numbers are not
+known, since the check writes them only at its end, so no survivor has had
+a test aimed at it yet.
 
 4 Readings of the specification
 ===============================
@@ -246,6 +307,9 @@ user of the block would expect, as listed below.
   a break since the last new data flag.
 * A pending H4 copy written within 2 us of a member's MFI-1 = 8 at the pins
   may be taken by that packet or by the next one.
+* A byte that the design writes under a pointer which the source has already
+  left (a new pointer not yet accepted) carries no H4. At the H4 position only
+  its MFI-1 bits are checked, and the CRC-8 of that packet is not judged.
 * The collisions of interface section 6 cannot be forced into one cycle from
   the asynchronous register port. The bench checks the outcome of writes
   racing the scheduler as closely as the handshake allows.
@@ -263,9 +327,15 @@ The following items are not covered, or only partly.
   after it is not waited for.
 * The multiframe count wrap at 65,536 and events far in the future are not
   run.
-* ``test_mode`` and scan are not exercised here.
+* ``test_mode`` and scan are not exercised here, so the ``test_mode`` arms of
+  the reset multiplexers stay uncovered (section 3.4).
 * The bench was debugged against a behavioural stand-in written from the
   same reading of the specification, so a misreading shared by both passes.
   Of twelve faults injected into the stand-in, eleven failed a run, and a
   second justification within four frames did not.
-* The nine runs take about four times the 40 s aimed at (section 3.1).
+* Only the ``registers`` run, with traffic on one receive port, has line
+  clocks of exact period and a phase unrelated to ``core_clk``. The traffic
+  runs place every line clock edge on a ``core_clk`` edge.
+* The four runs take 110 s, against the 40 s aimed at (section 3.1).
+* The mutant bars are missed, and the mutant check has not run to its end
+  (section 3.5).

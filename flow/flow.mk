@@ -138,7 +138,9 @@ port-route: port-grt
 # ------------------------------------------------------------------------------
 # The ECO starts from the router's output (5_3_fillcell.odb) every time and
 # writes 5_route.odb, which the final stage reads. The run target's pipe hides
-# the exit status, so the script's last act is to write a marker.
+# the exit status, so the script's last act is to write a marker. It is not
+# yet in the chain to the final stage: its detailed route stops on wires of
+# tie cell nets at the SRAM pins (DRT-1010, run 16).
 port-eco: port-route
 	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
@@ -147,8 +149,8 @@ port-eco: port-route
 # ------------------------------------------------------------------------------
 # Final database, extraction and GDS
 # ------------------------------------------------------------------------------
-port-final: port-eco
-	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/eco.stamp -- \
+port-final: port-route
+	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/route.stamp -- \
 	  $(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 port-gds: port-final

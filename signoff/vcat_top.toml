@@ -42,3 +42,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain ones after floorplan and are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "register host request of the four-phase handshake, synchronized into the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_we", "reg_wdata", "reg_addr"]
+reason = "held by the host from before the request rises until the acknowledge, and taken only once the synchronized request shows (Interface, register access)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.region_retime", "u_clock_reset.u_core_reset.stage1", "u_clock_reset.u_core_reset.stage2"]
+reason = "rst_n asserts the core reset synchronizer and the region retiming stage, which release on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_port*.rst_n"]
+reason = "each partition takes rst_n into its own line-domain reset synchronizers and core retiming flop, whose crossings the partition's configuration lists"

@@ -576,6 +576,15 @@ module vcat_line_checker
         end
       end
       b3_skip[a] = 1'b0;
+    end else if (exp_phase == H4_PHASE && (hist_info[PORT][a][idx & HIST_MASK] & FLAG_STRAY) != 0) begin
+      // A stray byte at the H4 position only keeps its MFI-1 bits, and it
+      // breaks the packet, whose CRC-8 is then not judged.
+      h4_run[a]    = 0;
+      packet_ok[a] = 1'b0;
+      if (value[3:0] != expected[3:0]) begin
+        au4_error(a, $sformatf("stray H4 %02h at write count %0d keeps no MFI-1 of %02h", value, idx, expected));
+        ok = 1'b0;
+      end
     end else if (exp_phase == H4_PHASE) begin
       ok = h4_check(a, expected, value);
     end else if (value != expected) begin

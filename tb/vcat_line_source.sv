@@ -47,6 +47,7 @@ module vcat_line_source
   int           phase     [AU4S];
   int           vc4_count [AU4S];
   int           gen_count [AU4S];
+  int           byte_phase [AU4S];
   byte unsigned bip       [AU4S];
   byte unsigned bip_prev  [AU4S];
   int           mfi1      [AU4S];
@@ -168,7 +169,8 @@ module vcat_line_source
   function automatic void record(int a, byte unsigned value);
     int n = hist_count[PORT][a];
     hist_byte[PORT][a][n & HIST_MASK] = value;
-    hist_info[PORT][a][n & HIST_MASK] = 16'(dut_phase[a] | next_flag[a]);
+    hist_info[PORT][a][n & HIST_MASK] = 16'(dut_phase[a] | next_flag[a] |
+                                            ((byte_phase[a] != dut_phase[a]) ? FLAG_STRAY : 0));
     next_flag[a] = 0;
     hist_count[PORT][a] = n + 1;
     dut_phase[a] = (dut_phase[a] == VC4_BYTES - 1) ? 0 : dut_phase[a] + 1;
@@ -443,6 +445,7 @@ module vcat_line_source
   function automatic byte unsigned vc4_byte(int a);
     int           p = phase[a];
     byte unsigned v;
+    byte_phase[a] = p;
     if (p == 0) begin
       bip_prev[a] = bip[a];
       bip[a]      = 8'h00;
@@ -485,6 +488,7 @@ module vcat_line_source
         3:       return field[a][7:0];
         4, 5:    return 8'hFF;
         default: begin
+          byte_phase[a] = -1;
           v = (kind[a] == K_DEC) ? vc4_byte(a) : 8'h00;
           if (dut_mode[a] == W_DEC) record(a, v);
           return v;
@@ -494,6 +498,7 @@ module vcat_line_source
 
     // Payload area
     position = (row >= 3) ? (row - 3) * ROW_BYTES + column - 9 : (row + 6) * ROW_BYTES + column - 9;
+    byte_phase[a] = -1;
     if (kind[a] == K_AIS)                       v = 8'hFF;
     else if (kind[a] == K_INC && position < 3) v = 8'h3C;
     else                                        v = vc4_byte(a);
@@ -522,6 +527,7 @@ module vcat_line_source
 
       // A missing frame start is a frame error, handled as a receive reset.
       if (src_drop_sof[PORT]) begin
+        src_frame_errors[PORT]++;
         receive_reset();
         src_align_armed[PORT] = 1'b1;
       end else if (src_align_armed[PORT]) begin

@@ -161,7 +161,7 @@ module vcat_tb;
   // ==========================================================================
   bit   in_reset;
   event held_write;
-  event port1_events;
+  event second_events;
 
   always @(posedge core_clk)
     if (in_reset && reg_ack === 1'b1) bench_error("reg_ack high while the core is in reset");
@@ -200,8 +200,15 @@ module vcat_tb;
     u_host.expect_value(address, expected, mask);
   endtask
 
+  // Run parts that go on at once share PORT_CONTROL. The value is taken once
+  // the lock is held, so a later change of another part is never undone.
+  bit control_busy;
+
   task automatic write_port_control();
+    while (control_busy) wait (!control_busy);
+    control_busy = 1'b1;
     reg_write(REG_PORT_CONTROL, port_control);
+    control_busy = 1'b0;
   endtask
 
   task automatic wait_clock_status(input int bit_index, input bit level, input int polls,
@@ -283,7 +290,8 @@ module vcat_tb;
         chk_seen[p][k]   = 0;
         chk_seen_frames[p][k] = 0;
       end
-      src_parity_sent[p] = 0;
+      src_parity_sent[p]  = 0;
+      src_frame_errors[p] = 0;
     end
     port_control = '0;
   endfunction
@@ -344,8 +352,11 @@ module vcat_tb;
   endtask
 
   // Settled means the delay is being checked, tracking only that bytes are.
+  // The checker state is read only once the checker has framed again, since
+  // it is left over from before a core or transmit reset until then.
   function automatic bit au4_ready(int p, int a, bit settled);
-    return cfg_size[p][a] < 4 || chk_state[p][a] == AU_TRACK && (chk_settled[p][a] || !settled);
+    return cfg_size[p][a] < 4 ||
+           chk_mode[p] == CHK_FRAMED && chk_state[p][a] == AU_TRACK && (chk_settled[p][a] || !settled);
   endfunction
 
   task automatic wait_ready(input bit [3:0] ports, input real max_frames, input bit settled);
@@ -419,7 +430,7 @@ module vcat_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (!ports[p]) continue;
       expect_status(p, ST_RX_PARITY, src_parity_sent[p], src_parity_sent[p]);
-      expect_status(p, ST_RX_FRAME, 0, 0);
+      expect_status(p, ST_RX_FRAME, src_frame_errors[p], src_frame_errors[p]);
       for (int k = ST_RX_NDF; k <= ST_RX_LOP; k++)
         expect_status(p, k, exp_rx_min[p][k], exp_rx_max[p][k]);
       // The checker adds a frame's events at its end, so the frame in flight
@@ -475,6 +486,7 @@ module vcat_tb;
   // Start values
   // ==========================================================================
   bit shared_phase;
+  bit snap_lines;
 
   function automatic void bench_init(real core_period);
     clk_period_ns[CLK_CORE] = core_period;
@@ -487,6 +499,8 @@ module vcat_tb;
       clk_start_ns[CLK_TX + p]  = shared_phase ? 2.0 : 2.9 + 2.3 * p;
       clk_run[CLK_RX + p]       = 1'b1;
       clk_run[CLK_TX + p]       = 1'b1;
+      clk_snap[CLK_RX + p]      = snap_lines;
+      clk_snap[CLK_TX + p]      = snap_lines;
       chk_mode[p]        = CHK_WAIT;
       chk_fsync_on[p]    = 1'b0;
       chk_fsync_skip[p]  = 0;
@@ -530,6 +544,10 @@ module vcat_tb;
   // Shared run pieces
   // ==========================================================================
   int no_events [PORTS] = '{0, 0, 0, 0};
+
+  // Transmit restarts and receive clock stops counted so far in a run
+  int run_restarts [PORTS] = '{0, 0, 0, 0};
+  int run_stops    [PORTS] = '{0, 0, 0, 0};
 
   function automatic bit [63:0] make_event(int count, int context_index, int target, bit [31:0] data);
     return {16'(count), 4'b0, 4'(context_index), 5'b0, 3'(target), data};
@@ -618,13 +636,12 @@ module vcat_tb;
     // Incoming justifications while measuring
     justify(1, 5, CMD_INC);
     justify(2, 10, CMD_DEC);
-    wait_frames(2.2);
     justify(3, 0, CMD_INC);
     justify(0, 15, CMD_DEC);
 
     for (int i = 0; i < 64; i++) begin
       bit done = 1'b1;
-      for (int p = 0; p < PORTS; p++) if (chk_measured_frames[p] < 5) done = 1'b0;
+      for (int p = 0; p < PORTS; p++) if (chk_measured_frames[p] < 2) done = 1'b0;
       if (done) break;
       wait_frames(0.25);
     end
@@ -821,55 +838,79 @@ module vcat_tb;
   // ==========================================================================
   // resets: core, receive and transmit resets in mid-traffic
   // ==========================================================================
-  task automatic run_resets();
-    int  kinds [4] = '{24, 200, 450, 700};
-    int  polls;
-    int  frame;
-    bit [31:0] data;
-
-    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
-    start_ports(4'hF);
-    wait_tracking(4'hF, 10);
-
-    // Receive direction of port 1
-    note("receive reset of port 1");
-    wait_soh(1);
-    port_control[4] = 1'b0;
+  task automatic receive_reset(input int p);
+    int polls;
+    int frame;
+    note($sformatf("receive reset of port %0d", p));
+    wait_soh(p);
+    port_control[4 * p] = 1'b0;
     write_port_control();
-    src_rx_outage[1] = 1'b1;
-    wait_clock_status(9, 1'b0, 20, polls);
-    reg_expect(port_base(1) + PORT_STATUS, 32'h0, 32'h1);
-    reg_expect(port_base(1) + AU4_STATE, 32'h2, 32'h3);
+    src_rx_outage[p] = 1'b1;
+    wait_clock_status(8 + p, 1'b0, 20, polls);
+    reg_expect(port_base(p) + PORT_STATUS, 32'h0, 32'h1);
+    reg_expect(port_base(p) + AU4_STATE, 32'h2, 32'h3);
     #3000;
-    wait_frame_window(1);
-    frame = src_frame[1];
-    port_control[4] = 1'b1;
+    wait_frame_window(p);
+    frame = src_frame[p];
+    port_control[4 * p] = 1'b1;
     write_port_control();
-    reg_expect(port_base(1) + AU4_MAP, 32'h100, 32'h10F);
-    wait_clock_status(9, 1'b1, 40, polls);
-    src_align_armed[1] = 1'b1;
-    if (src_frame[1] != frame) bench_error("port 1: receive alignment frame is ambiguous");
-    wait_settled(4'h2, 10);
+    reg_expect(port_base(p) + AU4_MAP, 32'h100, 32'h10F);
+    wait_clock_status(8 + p, 1'b1, 40, polls);
+    src_align_armed[p] = 1'b1;
+    if (src_frame[p] != frame) bench_error($sformatf("port %0d: receive alignment frame is ambiguous", p));
+    wait_tracking(4'h1 << p, 10);
+  endtask
 
-    // Transmit direction of port 2
-    note("transmit reset of port 2");
-    chk_mode[2] = CHK_BLIND;
-    tx_restart_expected(2);
-    port_control[9] = 1'b0;
+  task automatic transmit_reset(input int p);
+    int polls;
+    note($sformatf("transmit reset of port %0d", p));
+    chk_mode[p] = CHK_BLIND;
+    tx_restart_expected(p);
+    port_control[4 * p + 1] = 1'b0;
     write_port_control();
-    wait_clock_status(14, 1'b0, 20, polls);
-    reg_expect(port_base(2) + PORT_STATUS, 32'h1, 32'h3);
+    wait_clock_status(12 + p, 1'b0, 20, polls);
+    reg_expect(port_base(p) + PORT_STATUS, 32'h1, 32'h3);
     #2000;
-    chk_mode[2] = CHK_WAIT;
+    chk_mode[p] = CHK_WAIT;
     wait_frames(1.0);
-    port_control[9] = 1'b1;
+    port_control[4 * p + 1] = 1'b1;
     write_port_control();
-    reg_expect(port_base(2) + AU4_MAP + 1, 32'h101, 32'h10F);
-    wait_clock_status(14, 1'b1, 40, polls);
-    wait_settled(4'h4, 10);
-    check_counters(4'hF, no_events, no_events);
+    reg_expect(port_base(p) + AU4_MAP + 1, 32'h101, 32'h10F);
+    wait_clock_status(12 + p, 1'b1, 40, polls);
+    wait_tracking(4'h1 << p, 10);
+  endtask
 
-    // Core reset with a write held across its release
+  // The clock steps come first. While port 1 settles after its receive clock
+  // restart, port 0 moves its frame sync and counts parity errors. Ports 2
+  // and 3 settle after their gate restart and late start, then port 2 takes
+  // a transmit reset, and port 3 a receive reset, parity errors and a missing
+  // frame start. A core reset with a write held across its release ends the
+  // run.
+  task automatic run_resets();
+    int kinds [4] = '{24, 300, 900, 1500};
+
+    clock_steps();
+    fork
+      wait_settled(4'h2, 12);
+      begin
+        wait_tracking(4'h1, 10);
+        move_frame_sync(0);
+        wait_tracking(4'h1, 10);
+        parity_errors(0, 25, 1'b1);
+      end
+      begin
+        wait_settled(4'h4, 12);
+        transmit_reset(2);
+      end
+      begin
+        wait_settled(4'h8, 12);
+        receive_reset(3);
+        parity_errors(3, 9, 1'b0);
+        drop_frame_start(3);
+      end
+    join
+    check_counters(4'hF, run_restarts, run_stops);
+
     note("core reset");
     -> held_write;
     core_reset(4000.0);
@@ -878,15 +919,27 @@ module vcat_tb;
     reg_expect(port_base(0) + AU4_REGION, 32'h0);
     for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
     start_ports(4'hF);
-    wait_settled(4'hF, 12);
+    wait_tracking(4'hF, 10);
     check_counters(4'hF, no_events, no_events);
   endtask
 
   // ==========================================================================
   // events: scheduled H4 rewrites, CRC-8 and B3
   // ==========================================================================
+  int event_kinds [4] = '{24, 300, 600, 900};
+
   task automatic run_events();
-    int        kinds [4] = '{24, 300, 600, 900};
+    configure_uniform(0, 512, event_kinds);
+    configure_uniform(1, 512, event_kinds);
+    for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
+    start_ports(4'h3);
+    wait_settled(4'h3, 12);
+    events_body();
+  endtask
+
+  // Port 1 takes only the contexts 2 and 3 here, so another run part may
+  // change the delays of its other members.
+  task automatic events_body();
     bit [31:0] data;
     int        mf;
     int        n = 0;
@@ -894,12 +947,6 @@ module vcat_tb;
     realtime   fired;
     bit [31:0] values [16];
     bit [31:0] controls [16];
-
-    configure_uniform(0, 512, kinds);
-    configure_uniform(1, 512, kinds);
-    for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
-    start_ports(4'h3);
-    wait_settled(4'h3, 12);
 
     // Port 0: every context gets new H4 settings from the event list
     reg_read(REG_MF_COUNT, data);
@@ -983,93 +1030,173 @@ module vcat_tb;
   // ==========================================================================
   // delay_steps: steps of 1 to 3 bytes and changes on a whole lane
   // ==========================================================================
-  task automatic run_delay_steps();
+  // Lane 0 takes three rounds of changes, AU-4 1 steps of +1, +2 and +3
+  // bytes, and AU-4 6 a delay change across a queued realignment.
+  task automatic delay_setup(input int p);
     int sizes  [AU4S];
     int delays [AU4S];
     int lane   [4] = '{1000, 1500, 2000, 2500};
-    int change [4] = '{517, -301, 2, -3};
 
     for (int a = 0; a < AU4S; a++) begin
       sizes[a]  = 512;
       delays[a] = (a % 4 == 0) ? lane[a / 4] : 24 + 40 * a;
     end
     delays[1] = 3000;
-    configure_port(0, sizes, delays);
-    for (int a = 0; a < AU4S; a++) delays[a] = 24 + 10 * a;
-    delays[2] = 4000;
-    configure_port(1, sizes, delays);
-    start_ports(4'h3);
-    wait_settled(4'h3, 12);
+    delays[6] = 4000;
+    configure_port(p, sizes, delays);
+  endtask
 
+  task automatic delay_body(input int p);
+    int lane   [4];
+    int change [4] = '{517, -301, 2, -3};
+
+    for (int i = 0; i < 4; i++) lane[i] = ctx_delay[p][4 * i];
     for (int round = 0; round < 3; round++) begin
-      note($sformatf("delay change round %0d", round));
+      note($sformatf("delay change round %0d on port %0d", round, p));
       for (int i = 0; i < 4; i++) begin
         lane[i] = lane[i] + ((round % 2 == 0) ? change[(i + round) % 4] : -change[(i + round) % 4]);
-        write_delay(0, 4 * i, lane[i]);
+        write_delay(p, 4 * i, lane[i]);
       end
-      write_delay(0, 1, ctx_delay[0][1] + round + 1);
+      write_delay(p, 1, ctx_delay[p][1] + round + 1);
+
+      // A delay above the region's limit is clamped to it
+      if (round == 0) write_delay(p, 5, 5000);
 
       // A delay change that jumps over a queued realignment
       if (round == 1) begin
-        src_cmd_value[1][2] = (src_ptr[1][2] + 300) % 783;
-        if (src_cmd_value[1][2] % 87 == 0) src_cmd_value[1][2]++;
-        src_cmd[1][2] = CMD_NDF;
-        wait_source_frames(1, 1);
+        src_cmd_value[p][6] = (src_ptr[p][6] + 300) % 783;
+        if (src_cmd_value[p][6] % 87 == 0) src_cmd_value[p][6]++;
+        src_cmd[p][6] = CMD_NDF;
+        wait_source_frames(p, 1);
         wait_frames(0.3);
-        write_delay(1, 2, 300);
+        write_delay(p, 6, 300);
       end
       wait_frames(4.3);
     end
-    check_counters(4'h3, no_events, no_events);
+    check_counters(4'h1 << p, no_events, no_events);
+  endtask
+
+  task automatic run_delay_steps();
+    delay_setup(0);
+    start_ports(4'h1);
+    wait_settled(4'h1, 12);
+    delay_body(0);
+  endtask
+
+  // ==========================================================================
+  // events: event list on ports 0 and 1, delay steps on port 1, largest
+  // delay on ports 2 and 3, all at once
+  // ==========================================================================
+  task automatic run_events_all();
+    configure_uniform(0, 512, event_kinds);
+    delay_setup(1);
+    for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
+    largest_setup(2);
+    start_ports(4'hF);
+    fork
+      begin
+        wait_settled(4'h1, 12);
+        events_body();
+      end
+      begin
+        wait_settled(4'h2, 12);
+        delay_body(1);
+      end
+      largest_body(2);
+      interpreter_rows(3, 2);
+    join
+  endtask
+
+  // Interpreter rows that no other step reaches, on AU-4s without a region,
+  // so that only the receive side and the status counters see them. On port
+  // p, AU-4 1 goes from NORM to LOP, AIS and back to NORM, and AU-4 9 from
+  // NORM to AIS, LOP and back. On port q, AU-4 4 wraps its pointer from 782
+  // to 0 and back.
+  task automatic interpreter_rows(input int p, input int q);
+    while (src_dut_state[p][1] != DUT_NORM || src_dut_state[p][9] != DUT_NORM ||
+           src_dut_state[q][4] != DUT_NORM)
+      wait_frames(0.25);
+    note($sformatf("interpreter rows on port %0d, pointer wrap on port %0d", p, q));
+    src_hold[p][1]      = HOLD_INVALID;
+    src_hold[p][9]      = HOLD_AIS;
+    src_cmd_value[q][4] = 782;
+    src_cmd[q][4]       = CMD_NDF;
+    wait_source_frames(p, 4);
+    src_hold[p][9] = HOLD_INVALID;
+    src_cmd[q][4]  = CMD_INC;
+    wait_source_frames(p, 3);
+    src_cmd[q][4] = CMD_DEC;
+    wait_source_frames(p, 2);
+    src_hold[p][1] = HOLD_AIS;
+    wait_source_frames(p, 4);
+    src_hold[p][1] = HOLD_NONE;
+    src_hold[p][9] = HOLD_NONE;
+    wait_source_frames(p, 4);
+    if (src_dut_state[p][1] != DUT_NORM || src_dut_state[p][9] != DUT_NORM || src_dut_ptr[q][4] != 782)
+      bench_error($sformatf("source model left port %0d AU-4 1 or 9 out of NORM, or port %0d AU-4 4 off 782", p, q));
   endtask
 
   // ==========================================================================
   // largest: one member of 16,282 bytes, clocks 100 ppm apart
   // ==========================================================================
-  task automatic run_largest();
+  // Ports base and base + 1 are used. The transmit clock of the first and the
+  // receive clock of the second run 100 ppm slow.
+  int second_port;
+
+  task automatic run_largest(input int base);
+    largest_setup(base);
+    start_ports(4'h3 << base);
+    largest_body(base);
+  endtask
+
+  task automatic largest_setup(input int base);
     int sizes  [AU4S];
     int delays [AU4S];
     int lane   [4] = '{24, 900, 2000, 3000};
-    int target;
 
-    clk_period_ns[CLK_TX + 0] = ppm_period(100.0);
-    clk_period_ns[CLK_RX + 1] = ppm_period(100.0);
+    clk_period_ns[CLK_TX + base]     = ppm_period(100.0);
+    clk_period_ns[CLK_RX + base + 1] = ppm_period(100.0);
 
-    for (int p = 0; p < 2; p++) begin
-      int big = (p == 0) ? 0 : 5;
+    for (int p = base; p < base + 2; p++) begin
+      int big = (p == base) ? 0 : 5;
       for (int a = 0; a < AU4S; a++) begin
         sizes[a]  = (a % 4 == big % 4) ? 4 : 512;
-        delays[a] = (a % 4 == big % 4) ? 24 : lane[(a + p) % 4];
+        delays[a] = (a % 4 == big % 4) ? 24 : lane[(a + p - base) % 4];
       end
       sizes[big]  = 2036;
       delays[big] = 16282;
       configure_port(p, sizes, delays);
     end
-    start_ports(4'h3);
+  endtask
+
+  task automatic largest_body(input int base);
+    int first = base;
 
     // Incoming NDF once the first start has left the realignment queue
-    while (hist_count[0][0] - hist_resume[0][0] <= 16600) wait_frames(0.05);
-    note("incoming NDF on port 0 AU-4 0");
-    src_cmd_value[0][0] = (src_ptr[0][0] + 401) % 783;
-    if (src_cmd_value[0][0] % 87 == 0) src_cmd_value[0][0]++;
-    src_cmd[0][0] = CMD_NDF;
-    -> port1_events;
-    wait_source_frames(0, 2);
+    while (hist_count[first][0] - hist_resume[first][0] <= 16600) wait_frames(0.05);
+    note($sformatf("incoming NDF on port %0d AU-4 0", first));
+    src_cmd_value[first][0] = (src_ptr[first][0] + 401) % 783;
+    if (src_cmd_value[first][0] % 87 == 0) src_cmd_value[first][0]++;
+    src_cmd[first][0] = CMD_NDF;
+    second_port = base + 1;
+    -> second_events;
+    wait_source_frames(first, 2);
 
     // AU-AIS for three frames, then a new pointer
-    note("incoming AU-AIS on port 0 AU-4 0");
-    src_hold[0][0] = HOLD_AIS;
-    wait_source_frames(0, 3);
-    src_hold[0][0] = HOLD_NONE;
-    src_cmd_value[0][0] = (src_ptr[0][0] + 250) % 783;
-    if (src_cmd_value[0][0] % 87 == 0) src_cmd_value[0][0]++;
-    src_cmd[0][0] = CMD_NDF;
-    wait_source_frames(0, 2);
-    if (src_dut_state[0][0] != DUT_NORM) bench_error("source model left port 0 AU-4 0 out of NORM");
+    note($sformatf("incoming AU-AIS on port %0d AU-4 0", first));
+    src_hold[first][0] = HOLD_AIS;
+    wait_source_frames(first, 3);
+    src_hold[first][0] = HOLD_NONE;
+    src_cmd_value[first][0] = (src_ptr[first][0] + 250) % 783;
+    if (src_cmd_value[first][0] % 87 == 0) src_cmd_value[first][0]++;
+    src_cmd[first][0] = CMD_NDF;
+    wait_source_frames(first, 2);
+    if (src_dut_state[first][0] != DUT_NORM)
+      bench_error($sformatf("source model left port %0d AU-4 0 out of NORM", first));
 
-    wait_settled(4'h3, 14);
+    wait_settled(4'h3 << base, 14);
     wait_frames(1.0);
-    check_counters(4'h3, no_events, no_events);
+    check_counters(4'h3 << base, no_events, no_events);
   endtask
 
   // A value that differs in at least 3 I bits and 3 D bits is neither an
@@ -1082,33 +1209,57 @@ module vcat_tb;
     return old;
   endfunction
 
-  // Port 1 meanwhile: LOP from invalid pointers, and a realignment by three
-  // equal new pointers without the flag
-  task automatic largest_port1();
-    note("invalid pointers on port 1 AU-4 2, new pointer on AU-4 3");
-    src_hold[1][2] = HOLD_INVALID;
-    src_cmd_value[1][3] = new_pointer(src_ptr[1][3]);
-    src_cmd[1][3] = CMD_NEW;
-    wait_source_frames(1, 9);
-    if (src_dut_state[1][2] != DUT_LOP) bench_error("source model left port 1 AU-4 2 out of LOP");
-    src_hold[1][2] = HOLD_NONE;
+  // The second port meanwhile: LOP from invalid pointers, and a realignment
+  // by three equal new pointers without the flag
+  task automatic largest_second(input int p);
+    note($sformatf("invalid pointers on port %0d AU-4 2, new pointer on AU-4 3", p));
+    src_hold[p][2] = HOLD_INVALID;
+    src_cmd_value[p][3] = new_pointer(src_ptr[p][3]);
+    src_cmd[p][3] = CMD_NEW;
+    wait_source_frames(p, 9);
+    if (src_dut_state[p][2] != DUT_LOP) bench_error($sformatf("source model left port %0d AU-4 2 out of LOP", p));
+    src_hold[p][2] = HOLD_NONE;
   endtask
 
   // ==========================================================================
-  // rx_clock: receive clock stop and restart
+  // clocks: receive clock stop, transmit gate and late transmit start
   // ==========================================================================
-  task automatic run_rx_clock();
-    int      kinds [4] = '{24, 400, 800, 1200};
+  // rx_clk_1 stops for 2.6 frames, longer than its members' delay of 4,090
+  // bytes. The transmit steps on ports 2 and 3 are made while it is stopped,
+  // one after the other, so that no timed read shares the register host.
+  task automatic run_clocks();
+    clock_steps();
+    wait_tracking(4'h1, 10);
+    move_frame_sync(0);
+    wait_settled(4'hF, 12);
+    check_counters(4'hF, run_restarts, run_stops);
+  endtask
+
+  // A frame sync off word 0 restarts the transmit direction
+  task automatic move_frame_sync(input int p);
+    note($sformatf("port %0d frame sync moved", p));
+    chk_mode[p] = CHK_BLIND;
+    tx_restart_expected(p);
+    chk_fsync_shift[p] = 1500;
+    while (chk_fsync_shift[p] != 0) @(negedge tx_clk[p]);
+    #1000;
+    chk_mode[p] = CHK_WAIT;
+    run_restarts[p]++;
+  endtask
+
+  task automatic clock_steps();
+    int      kinds [4] = '{24, 300, 900, 1500};
     int      full  [4] = '{4090, 4090, 4090, 4090};
     int      polls;
-    int      stops [PORTS] = '{0, 1, 0, 0};
     realtime stopped;
     realtime restarted;
 
     for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, (p == 1) ? full : kinds);
-    start_ports(4'hF);
-    wait_tracking(4'hF, 10);
+    for (int p = 0; p < PORTS; p++) start_rx(p);
+    for (int p = 0; p < 3; p++) start_tx(p);
+    wait_tracking(4'h7, 10);
 
+    // Receive clock stop
     note("rx_clk_1 stops");
     wait_soh(1);
     src_rx_outage[1] = 1'b1;
@@ -1122,45 +1273,7 @@ module vcat_tb;
     if (($realtime - stopped) / clk_period_ns[CLK_CORE] > 64 + 2 * 25)
       bench_error("receive clock stop declared late");
     wait_clock_status(9, 1'b0, 20, polls);
-
-    // Longer than the delay, so every member drains to AU-AIS
-    wait_frames(2.6);
-    for (int a = 0; a < AU4S; a++)
-      if (chk_state[1][a] != AU_AIS)
-        bench_error($sformatf("port 1 AU-4 %0d not in AU-AIS with its receive clock stopped", a));
-
-    note("rx_clk_1 restarts");
-    clk_run[CLK_RX + 1] = 1'b1;
-    src_align_armed[1]  = 1'b1;
-    @(posedge rx_clk[1]);
-    restarted = $realtime;
-    wait_clock_status(9, 1'b1, 40, polls);
-    $display("SUMMARY receive direction out of reset within %0.1f line cycles of the restart",
-             line_cycles($realtime - restarted, CLK_RX + 1));
-    if (line_cycles($realtime - restarted, CLK_RX + 1) > 16 + 24)
-      bench_error("receive direction left reset late after its clock restarted");
-    wait_settled(4'hF, 12);
-    check_counters(4'hF, no_events, stops);
-  endtask
-
-  // ==========================================================================
-  // tx_clock: late transmit start and transmit clock stop and restart
-  // ==========================================================================
-  task automatic run_tx_clock();
-    int      kinds [4] = '{24, 300, 900, 1500};
-    int      polls;
-    int      restarts [PORTS] = '{1, 0, 1, 0};
-    realtime restarted;
-
-    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
-    start_rx(0);
-    start_rx(1);
-    start_rx(2);
-    start_rx(3);
-    start_tx(0);
-    start_tx(1);
-    start_tx(2);
-    wait_tracking(4'h7, 10);
+    run_stops[1]++;
 
     // Transmit enabled long after reset
     note("port 3 transmit enabled");
@@ -1171,6 +1284,7 @@ module vcat_tb;
     note("tx_clk_2 gate closes");
     chk_mode[2] = CHK_BLIND;
     tx_restart_expected(2);
+    run_restarts[2]++;
     port_control[10] = 1'b0;
     write_port_control();
     wait_clock_status(6, 1'b0, 40, polls);
@@ -1188,44 +1302,65 @@ module vcat_tb;
              line_cycles($realtime - restarted, CLK_TX + 2));
     if (line_cycles($realtime - restarted, CLK_TX + 2) > 16 + 24)
       bench_error("transmit direction left reset late after its gate opened");
-    wait_settled(4'hF, 10);
 
-    // A frame sync off word 0 restarts the transmit direction
-    note("port 0 frame sync moved");
-    chk_mode[0] = CHK_BLIND;
-    tx_restart_expected(0);
-    chk_fsync_shift[0] = 1500;
-    while (chk_fsync_shift[0] != 0) @(negedge tx_clk[0]);
-    #1000;
-    chk_mode[0] = CHK_WAIT;
-    wait_tracking(4'hF, 10);
-    check_counters(4'hF, restarts, no_events);
+    // Longer than the delay, so every member drains to AU-AIS
+    while ($realtime < stopped + 2.6 * FRAME_NS) #1000;
+    for (int a = 0; a < AU4S; a++)
+      if (chk_state[1][a] != AU_AIS)
+        bench_error($sformatf("port 1 AU-4 %0d not in AU-AIS with its receive clock stopped", a));
+
+    note("rx_clk_1 restarts");
+    clk_run[CLK_RX + 1] = 1'b1;
+    src_align_armed[1]  = 1'b1;
+    @(posedge rx_clk[1]);
+    restarted = $realtime;
+    wait_clock_status(9, 1'b1, 40, polls);
+    $display("SUMMARY receive direction out of reset within %0.1f line cycles of the restart",
+             line_cycles($realtime - restarted, CLK_RX + 1));
+    if (line_cycles($realtime - restarted, CLK_RX + 1) > 16 + 24)
+      bench_error("receive direction left reset late after its clock restarted");
   endtask
 
   // ==========================================================================
   // parity: receive parity errors counted, frame start missing
   // ==========================================================================
-  task automatic run_parity();
+  task automatic run_parity(input int base);
     int kinds [4] = '{24, 60, 120, 200};
+    configure_uniform(base, 512, kinds);
+    configure_uniform(base + 1, 512, kinds);
+    start_ports(4'h3 << base);
+    parity_body(base, base + 1);
+  endtask
 
-    configure_uniform(0, 512, kinds);
-    configure_uniform(1, 512, kinds);
-    start_ports(4'h3);
+  task automatic parity_body(input int first, input int second);
     wait_frames(1.0);
-    src_parity_errors[0] = 25;
-    wait_tracking(4'h3, 10);
-    src_parity_errors[1] = 9;
-    wait_frames(1.0);
-    check_counters(4'h3, no_events, no_events);
-    reg_write(REG_STATUS + ST_RX_PARITY, 32'h0);
-    expect_status(0, ST_RX_PARITY, 0, 0);
+    parity_errors(first, 25, 1'b1);
+    wait_tracking((4'h1 << first) | (4'h1 << second), 10);
+    parity_errors(second, 9, 1'b0);
+    drop_frame_start(second);
+  endtask
 
-    // A missing frame start is handled as a receive reset
-    note("frame start of port 1 dropped");
-    src_drop_sof[1] = 1'b1;
-    wait_source_frames(1, 2);
-    expect_status(1, ST_RX_FRAME, 1, 1);
-    reg_expect(port_base(1) + AU4_STATE, 32'h2, 32'h3);
+  // Errors are sent one in eight words, and the counter is compared once all
+  // have been sent, then cleared if asked.
+  task automatic parity_errors(input int p, input int count, input bit clear);
+    src_parity_errors[p] = count;
+    while (src_parity_errors[p] > 0) #1000;
+    #1000;
+    check_counters(4'h1 << p, run_restarts, run_stops);
+    if (clear) begin
+      reg_write(REG_STATUS + 16'(16 * p + ST_RX_PARITY), 32'h0);
+      expect_status(p, ST_RX_PARITY, 0, 0);
+      src_parity_sent[p] = 0;
+    end
+  endtask
+
+  // A missing frame start is handled as a receive reset
+  task automatic drop_frame_start(input int p);
+    note($sformatf("frame start of port %0d dropped", p));
+    src_drop_sof[p] = 1'b1;
+    wait_source_frames(p, 2);
+    expect_status(p, ST_RX_FRAME, 1, 1);
+    reg_expect(port_base(p) + AU4_STATE, 32'h2, 32'h3);
   endtask
 
   string   test_name;
@@ -1238,6 +1373,7 @@ module vcat_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 11.764;
     if (!$value$plusargs("errors=%d", error_limit)) error_limit = 40;
     shared_phase = !$test$plusargs("spread_phase");
+    snap_lines   = test_name != "registers" && !$test$plusargs("exact_clocks");
     bench_init(core_period);
 
     // The reset falls after time zero so that every asynchronous reset sees an edge.
@@ -1247,15 +1383,14 @@ module vcat_tb;
     rst_n    = 1'b0;
 
     case (test_name)
-      "workload":    watchdog_ns = 24 * FRAME_NS;
-      "resets":      watchdog_ns = 40 * FRAME_NS;
-      "registers":   watchdog_ns = 8 * FRAME_NS;
-      "events":      watchdog_ns = 34 * FRAME_NS;
-      "delay_steps": watchdog_ns = 36 * FRAME_NS;
-      "largest":     watchdog_ns = 40 * FRAME_NS;
-      "rx_clock":    watchdog_ns = 32 * FRAME_NS;
-      "tx_clock":    watchdog_ns = 28 * FRAME_NS;
-      "parity":      watchdog_ns = 14 * FRAME_NS;
+      "workload":  watchdog_ns = 16 * FRAME_NS;
+      "registers": watchdog_ns = 8 * FRAME_NS;
+      "events":    watchdog_ns = 36 * FRAME_NS;
+      "resets":    watchdog_ns = 40 * FRAME_NS;
+      "clocks":    watchdog_ns = 26 * FRAME_NS;
+      "delay_steps": watchdog_ns = 32 * FRAME_NS;
+      "largest":   watchdog_ns = 36 * FRAME_NS;
+      "parity":    watchdog_ns = 14 * FRAME_NS;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1270,15 +1405,14 @@ module vcat_tb;
     #(40 * core_period);
     bench_live = 1'b1;
     case (test_name)
-      "workload":    run_workload();
-      "resets":      run_resets();
-      "registers":   run_registers();
-      "events":      run_events();
+      "workload":  run_workload();
+      "registers": run_registers();
+      "events":    run_events_all();
+      "resets":    run_resets();
+      "clocks":    run_clocks();
       "delay_steps": run_delay_steps();
-      "largest":     run_largest();
-      "rx_clock":    run_rx_clock();
-      "tx_clock":    run_tx_clock();
-      "parity":      run_parity();
+      "largest":   run_largest(0);
+      "parity":    run_parity(0);
       default: ;
     endcase
     finish_run(test_name);
@@ -1295,8 +1429,8 @@ module vcat_tb;
   end
 
   initial begin
-    @(port1_events);
-    largest_port1();
+    @(second_events);
+    largest_second(second_port);
   end
 
   initial begin

@@ -89,6 +89,20 @@ package vcat_tb_pkg;
   real clk_period_ns [CLOCKS];
   real clk_start_ns  [CLOCKS];
   bit  clk_run       [CLOCKS];
+  bit  clk_snap      [CLOCKS];
+
+  // Rising edges of core_clk have odd indices, computed from the start so
+  // that every clock placed on them lands on exactly the same picosecond.
+  function automatic realtime core_edge_time(longint index);
+    return clk_start_ns[CLK_CORE] + index * (clk_period_ns[CLK_CORE] / 2.0);
+  endfunction
+
+  function automatic longint core_edge_after(realtime t);
+    longint index = longint'($ceil((t - clk_start_ns[CLK_CORE]) / (clk_period_ns[CLK_CORE] / 2.0) - 1.0e-6));
+    if (index < 1) index = 1;
+    if (index % 2 == 0) index++;
+    return index;
+  endfunction
 
   function automatic real ppm_period(real ppm);
     return 12.858 * (1.0 + ppm * 1.0e-6);
@@ -99,11 +113,14 @@ package vcat_tb_pkg;
   // ==========================================================================
   // Each AU-4 keeps every byte that the design writes, indexed by its write
   // count, with the phase that the design gives it and the queue entry flags.
+  // A stray byte is one that the design writes at another phase than the one
+  // it was sent at, while it still follows a pointer that the source has left.
   localparam int HIST         = 32768;
   localparam int HIST_MASK    = HIST - 1;
   localparam int PHASE_MASK   = 'h0FFF;
   localparam int FLAG_RESUME  = 'h1000;
   localparam int FLAG_REALIGN = 'h2000;
+  localparam int FLAG_STRAY   = 'h4000;
 
   byte unsigned     hist_byte  [PORTS][AU4S][HIST];
   shortint unsigned hist_info  [PORTS][AU4S][HIST];
@@ -147,6 +164,7 @@ package vcat_tb_pkg;
   int src_parity_errors [PORTS];
   int src_parity_sent   [PORTS];
   bit src_drop_sof      [PORTS];
+  int src_frame_errors  [PORTS];
   bit src_rx_outage     [PORTS];
   bit src_core_reset    [PORTS];
 
