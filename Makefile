@@ -14,7 +14,8 @@ SIGNOFF_J  ?= 8
 ci: lock-bench model-test four-state four-state-cases ci-flow early
 
 lock-bench:
-	signoff run signoff/vcat_top.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_bench
+	signoff run signoff/vcat_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
+	  --out build/signoff/ci_bench
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -228,9 +228,52 @@ class Level:
             elif cell.startswith("sg13g2_inv"):
                 inverted = not inverted
                 net = pins["A"][0]
+            elif re.match(r"sg13g2_n?(and|or)2_", cell):
+                passed = self.gated_by_scan_enable(cell, pins)
+                if passed is None:
+                    return flops[::-1], inverted, f"passes {cell} {name}"
+                net = passed
+                inverted ^= cell.startswith(("sg13g2_nand", "sg13g2_nor"))
             else:
                 return flops[::-1], inverted, f"passes {cell} {name}"
         return flops[::-1], inverted, None
+
+    def enable_level(self, net):
+        """Level of a net while scan_en is high, if buffers and inverters
+        alone lead to it from scan_en, else None."""
+        inverted, seen = False, set()
+        while net not in seen:
+            seen.add(net)
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "port":
+                return (not inverted) if re.sub(r"\[0\]$", "", net) == "scan_en" else None
+            if source[0] == "assign":
+                net = source[1]
+                continue
+            if source[0] != "cell":
+                return None
+            cell, _, pins = self.module.instances[source[1]]
+            if re.match(r"sg13g2_(buf|dlygate)", cell):
+                net = pins["A"][0]
+            elif cell.startswith("sg13g2_inv"):
+                inverted = not inverted
+                net = pins["A"][0]
+            else:
+                return None
+        return None
+
+    def gated_by_scan_enable(self, cell, pins):
+        """The other input of a two-input gate that scan_en holds open in
+        shift, or None. An AND or NAND needs the enable side high there, an
+        OR or NOR needs it low."""
+        open_level = "and2_" in cell
+        for enable_pin, data_pin in (("A", "B"), ("B", "A")):
+            if enable_pin in pins and data_pin in pins:
+                if self.enable_level(pins[enable_pin][0]) == open_level:
+                    return pins[data_pin][0]
+        return None
 
     def trace_all(self, level):
         setting = LEVELS[level]

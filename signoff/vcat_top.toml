@@ -67,3 +67,8 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_port*.rst_n"]
 reason = "each partition takes rst_n into its own line-domain reset synchronizers and core retiming flop, whose crossings the partition's configuration lists"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_port*.cfg_rdata[30]", "u_port*.cfg_rdata[31]"]
+reason = "tied low inside each partition, so the partition's timing view gives them no clock (Interface, section 4)"
