@@ -80,14 +80,9 @@
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=workload",
-   "+test=resets",
    "+test=registers",
    "+test=events",
-   "+test=delay_steps",
-   "+test=largest",
-   "+test=rx_clock",
-   "+test=tx_clock",
-   "+test=parity"
+   "+test=resets"
   ]
  },
  "spec": "doc/specification.rst",

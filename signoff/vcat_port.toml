@@ -132,3 +132,11 @@ reason = "transmit clock gate enable, synchronized on the ungated tx_clk so that
 scheme = "qualified"
 from   = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run puts line clock edges on core clock edges unless told
+# otherwise, which runs them at the core period.
+[power]
+workload = "test=workload +exact_clocks"

@@ -72,3 +72,11 @@ reason = "each partition takes rst_n into its own line-domain reset synchronizer
 scheme = "static"
 from   = ["u_port*.cfg_rdata[30]", "u_port*.cfg_rdata[31]"]
 reason = "tied low inside each partition, so the partition's timing view gives them no clock (Interface, section 4)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload run puts line clock edges on core clock edges unless told
+# otherwise, which runs them at the core period.
+[power]
+workload = "test=workload +exact_clocks"
