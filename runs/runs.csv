@@ -22,3 +22,12 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_top,global route (stopped),-,-,-,1528 gcells,-,-,-,9295447,807 diodes and 676 cells in the band above the partitions; record 12
 2026-12-22,vcat_top,global route (failed),-,-,-,17029,-,-,-,9295447,GRT-0116; diodes on nets over 100 um only (456); band still full; record 12
 2026-12-22,vcat_port,detailed placement,-,-,-,-,-,-,-,c8d296f,CI entry in a fresh clone; die 1638.7 x 3712.0 um at 52.06%; floorplan check 52 passed; early sign-off passed at both levels
+2026-12-22,vcat_port,detailed placement,+0.512,0.000,-0.376,-,-,1175354,-,307d856,second pass; 52.06%; 52 floorplan checks passed; record 14
+2026-12-22,vcat_port,clock tree,+0.47,0.000,+0.08,-,-,-,-,307d856,buf_8 every 400 um; 1384 shift hold buffers; record 13 and 14
+2026-12-22,vcat_port,global route,-,-,-,0,-,-,-,307d856,5 min 44 s; record 14
+2026-12-22,vcat_port,final and GDS,-0.195,-0.607,-0.022,0,0,1281006,64542,307d856,sign-off figures; routed 53.81%; drc and lvs pass; record 14 and 23
+2026-12-22,vcat_top,global route (failed),-,-,-,6,-,-,-,307d856,GRT-0116 beside the event SRAM; record 15
+2026-12-22,vcat_top,global route,-,-,-0.089,0,-,-,-,307d856,Metal3 0.35 and Metal5 0.10 at the top; record 15
+2026-12-22,vcat_top,final (failed),-,-,-,0,-,-,-,307d856,PSM-0069: north band cut off from VDD; record 15
+2026-12-22,vcat_top,final and GDS,-0.720,-13.89,-0.142,0,-,361695,19297,307d856,sign-off figures against the partition views; record 15 and 23
+2026-12-22,vcat_port,ECO (failed),-,-,-,-,-,-,-,1ccba0e,DRT-1010 on tie cell nets at SRAM pins; two attempts; record 16
