@@ -8,45 +8,43 @@ scheduled event list direct, recomputes B3, and sends the stream out with fresh
 AU-4 pointers. It is built in IHP SG13G2 at 85 MHz as a top level, `vcat_top`,
 with four hardened `vcat_port` partitions and 17 SRAMs.
 
-![The routed vcat_port partition, 1,638.7 x 3,708.2 um, four 2048x64 SRAMs at the north and south edges](runs/vcat_port_layout.png)
+![The routed top, 6,700 x 4,120 um, four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-The design is **not signed off**. The RTL and its testbench pass all nine
-bench runs, the partition is routed to GDS with no router or antenna marker,
-and the top is placed but not yet routed. No whole sign-off run has been made
-at either level, and the RTL is not frozen.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and have had one whole sign-off run each (run 23); every miss stands in
+`signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen as of commit `307d856`. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The partition
+outline is 1,638.72 x 3,711.96 um (52.06% placed), and the die outline that
+gives is 6,700 x 4,120 um (27.60 mm2), for the die area goal.
 
 ## Targets and measured results
 
-The following table gives each target of the requirements against the
-figure measured so far, with the commit and run that gave it. A dash means not
-measured yet.
+Each figure names its commit and run. Sign-off figures come from the
+sign-off command; the others from the project's own scripts.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `73f1eb3`, bench `+test=workload` (run 20) | met on RTL |
-| Bench runs on RTL | all pass | 9 of 9 (20 of 20 items) | `73f1eb3`, run 20 | met |
-| Bench run time (sign-off's wish) | 40 s | 335 s | `73f1eb3`, run 20 | open |
-| Setup, slow corner, partition (routed) | >= 0 | +0.764 ns core, +1.619 ns rx, +1.616 ns tx | `9295447`, run 11 | met, own report |
-| Hold, partition (routed) | >= 0 | -0.017 ns slow, -0.037 ns fast (core_clk) | `9295447`, run 11 | open |
-| Setup, slow corner, top (placed, ideal clocks) | >= 0 | +0.341 ns core, -0.136 ns rx_clk_3 | `b7f9335`, run 06 | placement goal met |
-| Setup, hold, recovery, removal at sign-off, both modes | >= 0 | - | - | not run |
-| Skew, core_clk | 0.8 ns | 0.948 ns slow, 0.394 ns fast (partition) | `9295447`, run 11 | open |
-| Skew, line clocks | 0.6 ns | 0.470 ns rx, 0.209 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
-| Insertion delay, core_clk | 5.1 ns | 3.331 ns (partition, slow) | `9295447`, run 11 | met in partition |
-| Insertion delay, line clocks | 2.7 ns | 2.288 ns rx, 2.001 ns tx (partition, slow) | `9295447`, run 11 | met in partition |
-| Partition utilization | 52% | 52.06% placed on 1,638.7 x 3,712.0 um; 55.09% routed | `c8d296f`, CI placement; `9295447`, run 11 | open after routing |
-| Plain channels | 30 um | none in the partition | `9295447`, run 11 | met in partition |
-| Static IR drop per rail | 2% partition, 1% top | 0.20% VDD, 0.44% VSS (flow's estimate, partition) | `9295447`, run 11 | estimate only |
-| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Partition cells (planned 18,000, limit 54,000 synthesized) | - | 57,128 placed, 63,009 routed | `9295447`, runs 08 and 11 | over plan |
-| Eight netlist stop/restart runs | all pass | - | - | not built |
-| DRC, LVS | clean | - | - | not run |
-| Four-state run, no control output unknown after reset | none unknown | 0 of 1,257 samples (RTL and both levels' netlists) | `262bd43`, `make four-state` | met |
-| Scan shift through every chain | all chains | 18 of 26 chains (netlists of `9295447`) | `262bd43`, `make scan-shift` | fix committed, not rerun |
-
-Each open item stands in `signoff/pending` with its figure and cause. The
-partition figures come from the project's own reports (runs 08 to 11), not
-from the sign-off command.
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `307d856`, bench `+test=workload` (run 22) | met on RTL |
+| Bench runs on RTL | all pass | 4 of 4, coverage 98.9% lines, 96.2% branches | `88796ef`, CI | met |
+| Bench run time | 40 s | 110 s | run 22 | open |
+| Mutants | 85% all, 70% control | 66.7%, 55% | `88796ef`, run 23 | open |
+| Setup, slow corner, sign-off | >= 0 | -0.195 ns partition, -0.720 ns top | run 23 | open |
+| Hold, sign-off | >= 0 | -0.022 ns partition, -0.142 ns top (fast) | run 23 | open |
+| Flat timing, all four modes and corners | >= 0 | setup +0.165, hold -0.256 ns, recovery +2.186, removal +0.234 | `c96ab45`, run 23 | hold open |
+| Skew, core_clk (partition) | 0.8 ns | 1.033 ns slow, 0.452 fast | run 14 | open |
+| Skew, line clocks (partition) | 0.6 ns | rx 0.534, tx 0.194 ns slow | run 14 | met |
+| Insertion, core_clk | 5.1 ns | 2.622 ns in the partition; top registers 4.864 ns | runs 14, 23 | flat figure open |
+| Insertion, line clocks (partition) | 2.7 ns | rx 1.761, tx 1.783 ns slow | run 14 | met |
+| Partition utilization | 52% | 52.06% placed, 53.81% routed | run 14 | routed open |
+| Plain channels | 30 um | none in the partition, 29.76 um at the top | run 23 | met |
+| DRC, LVS | clean | partition clean; top DRC killed by memory | run 23 | top open |
+| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | run 06 | open |
+| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `c96ab45`, `make stop-restart` | met (tx release only bounded) |
+| Scan shift, every chain | all chains | 26 of 26 | `c96ab45`, `make scan-shift` | met |
+| Four-state, no control output unknown | none | 0 unknown | `262bd43` | met |
+| Static IR drop | 2% partition, 1% top | not judged: workload period | run 23 | open |
 
 ## Layout of the repository
 
@@ -66,12 +64,14 @@ from the sign-off command.
 ## Commands
 
 The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
-command's lock, design and bench checks, the model tests, the partition flow
-through placement with its checks, and the early sign-off of both levels.
+command's lock, design, bench, coverage and mutant checks, the model tests,
+the four-state run and its bad cases, the partition flow through placement
+with its checks, and the early sign-off of both levels. It took 44 minutes in
+a fresh clone at commit `88796ef`.
 
-`make -f flow/flow.mk` builds both levels to GDS and measures them (the top
-stops at global route for now), `make four-state` and `make scan-shift` run
-the project's own simulations, and `make signoff` runs the sign-off command on
+`make -f flow/flow.mk` builds both levels to GDS and measures them.
+`make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
+run the project's own checks (each with a `-cases` target for its bad inputs), and `make signoff` runs the sign-off command on
 both levels. The installed tools
 the project needs are OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3
