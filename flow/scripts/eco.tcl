@@ -26,7 +26,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]:[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -37,7 +37,7 @@ proc net_signature {net} {
 proc connection_map {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     dict set signatures [$net getName] [net_signature $net]
@@ -171,6 +171,47 @@ dict for {name signature} $after {
 }
 utl::info FLW 971 "$touched nets rerouted"
 global_route -end_incremental
+
+# Some wires that keep their pins come out of the changes with a diagonal
+# step at a moved pin, which the router refuses (DRT-1010). Those are
+# rerouted too.
+proc wire_is_bent {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set bent 0
+  while {!$bent} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous != {} && [lindex $point 0] != [lindex $previous 0]
+          && [lindex $point 1] != [lindex $previous 1]} {
+        set bent 1
+      }
+      set previous $point
+    }
+  }
+  return $bent
+}
+
+set bent_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL" && [wire_is_bent $wire]} {
+    odb::dbWire_destroy $wire
+    incr bent_wires
+  }
+}
+utl::info FLW 973 "$bent_wires bent wires rerouted on their old guides"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
