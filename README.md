@@ -21,30 +21,30 @@ gives is 6,700 x 4,120 um (27.60 mm2), for the die area goal.
 
 ## Targets and measured results
 
-Each figure names its commit and run. Sign-off figures come from the
+Each figure names its commit and run. Sign-off excerpts of run 23 are in `runs/excerpts/`. Closed: throughput, bench runs and coverage, line clock skew and insertion, plain channels, partition DRC and LVS, scan shift, stop/restart, four-state. Open: everything else in the table, as `signoff/pending` lists. Sign-off figures come from the
 sign-off command; the others from the project's own scripts.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `307d856`, bench `+test=workload` (run 22) | met on RTL |
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `8119ec7`, bench `+test=workload` (run 22) | met on RTL |
 | Bench runs on RTL | all pass | 4 of 4, coverage 98.9% lines, 96.2% branches | `88796ef`, CI | met |
-| Bench run time | 40 s | 110 s | run 22 | open |
+| Bench run time | 40 s | 110 s | `8119ec7`, run 22 | open |
 | Mutants | 85% all, 70% control | 66.7%, 55% | `88796ef`, run 23 | open |
-| Setup, slow corner, sign-off | >= 0 | -0.195 ns partition, -0.720 ns top | run 23 | open |
-| Hold, sign-off | >= 0 | -0.022 ns partition, -0.142 ns top (fast) | run 23 | open |
+| Setup, slow corner, sign-off | >= 0 | -0.195 ns partition, -0.720 ns top | `c96ab45`, run 23 | open |
+| Hold, sign-off | >= 0 | -0.022 ns partition, -0.142 ns top (fast) | `c96ab45`, run 23 | open |
 | Flat timing, all four modes and corners | >= 0 | setup +0.165, hold -0.256 ns, recovery +2.186, removal +0.234 | `c96ab45`, run 23 | hold open |
-| Skew, core_clk (partition) | 0.8 ns | 1.033 ns slow, 0.452 fast | run 14 | open |
-| Skew, line clocks (partition) | 0.6 ns | rx 0.534, tx 0.194 ns slow | run 14 | met |
-| Insertion, core_clk | 5.1 ns | 2.622 ns in the partition; top registers 4.864 ns | runs 14, 23 | flat figure open |
-| Insertion, line clocks (partition) | 2.7 ns | rx 1.761, tx 1.783 ns slow | run 14 | met |
-| Partition utilization | 52% | 52.06% placed, 53.81% routed | run 14 | routed open |
-| Plain channels | 30 um | none in the partition, 29.76 um at the top | run 23 | met |
-| DRC, LVS | clean | partition clean; top DRC killed by memory | run 23 | top open |
-| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | run 06 | open |
+| Skew, core_clk (partition) | 0.8 ns | 1.033 ns slow, 0.452 fast | `1ccba0e`, run 14 | open |
+| Skew, line clocks (partition) | 0.6 ns | rx 0.534, tx 0.194 ns slow | `1ccba0e`, run 14 | met |
+| Insertion, core_clk | 5.1 ns | 2.622 ns in the partition; top registers 4.864 ns | `1ccba0e`, runs 14 and 23 | flat figure open |
+| Insertion, line clocks (partition) | 2.7 ns | rx 1.761, tx 1.783 ns slow | `1ccba0e`, run 14 | met |
+| Partition utilization | 52% | 52.06% placed, 53.81% routed | `1ccba0e`, run 14 | routed open |
+| Plain channels | 30 um | none in the partition, 29.76 um at the top | `c96ab45`, run 23 | met |
+| DRC, LVS | clean | partition clean; top DRC killed by memory | `c96ab45`, run 23 | top open |
+| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
 | Eight stop/restart runs on final netlists | all pass | 8 of 8 | `c96ab45`, `make stop-restart` | met (tx release only bounded) |
 | Scan shift, every chain | all chains | 26 of 26 | `c96ab45`, `make scan-shift` | met |
 | Four-state, no control output unknown | none | 0 unknown | `262bd43` | met |
-| Static IR drop | 2% partition, 1% top | not judged: workload period | run 23 | open |
+| Static IR drop | 2% partition, 1% top | not judged: workload period | `c96ab45`, run 23 | open |
 
 ## Layout of the repository
 
