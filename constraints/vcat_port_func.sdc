@@ -35,6 +35,26 @@ set_timing_derate -late  1.05
 
 source /opt/signoff/sdc.tcl
 
+# The earliest that a pin driven straight from a top pin may change, as a -min
+# delay against the mean arrival: OFFSET ns after the clock edge at the
+# partition's clock pin, that is OFFSET less the mean insertion. With one
+# corner loaded (sign-off) that is exact. With several (the flow) the fast
+# corner's mean is taken, where hold binds; the slow corner's would ask the
+# fast corner for 1.5 ns more delay than it needs.
+proc pin_edge_min {clock offset} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set earliest ""
+  dict for {corner seconds} $means {
+    if {$earliest == "" || $seconds < $earliest} {
+      set earliest $seconds
+    }
+  }
+  if {$earliest == ""} {
+    return $offset
+  }
+  return [expr {$offset - [sta::time_sta_ui $earliest]}]
+}
+
 # ------------------------------------------------------------------------------
 # core_clk interfaces
 # ------------------------------------------------------------------------------
@@ -57,9 +77,18 @@ set_input_delay  {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -max 7.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock core_clk -min -0.3 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core -min [pin_edge_min core_clk -0.3] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core -max 7.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+
+# With the test pins free (the flow), scan data is timed at the functional
+# period too, where the hold delay that scan_in needs behind its pin edge
+# does not fit the 7.0 ns budget, and setup repair then strips it again.
+# Functional mode never shifts, so setup from these pins is left to the
+# shift constraints there.
+if {[info exists ::vcat_test_pins_free] && $::vcat_test_pins_free} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # ------------------------------------------------------------------------------
 # rx_clk interfaces
@@ -72,12 +101,12 @@ set_input_delay {*}$rx -max 6.1 [get_ports {rx_data[*] rx_sof rx_par}]
 # registers: the top delivers the bus with its clock and no delay of its own,
 # so the partition delays each input past its own clock insertion, plus
 # 0.3 ns for the top's port buffer and stub.
-set_input_delay -clock rx_clk -min -0.3 -add_delay [get_ports {rx_data[*] rx_sof rx_par}]
+set_input_delay  {*}$rx -min [pin_edge_min rx_clk -0.3] [get_ports {rx_data[*] rx_sof rx_par}]
 
 set_input_delay  {*}$rx -max 7.0 [get_ports {scan_in[4]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock rx_clk -min -0.3 -add_delay [get_ports {scan_in[4]}]
+set_input_delay  {*}$rx -min [pin_edge_min rx_clk -0.3] [get_ports {scan_in[4]}]
 set_output_delay {*}$rx -max 7.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx -min 0.0 [get_ports {scan_out[4]}]
 
@@ -90,12 +119,12 @@ set_output_delay {*}$tx -max 5.4 [get_ports {tx_data[*] tx_par}]
 set_output_delay {*}$tx -min 0.0 [get_ports {tx_data[*] tx_par}]
 set_input_delay  {*}$tx -max 6.1 [get_ports {tx_fsync}]
 # Hold counts from the clock edge at this pin, as for the receive bus.
-set_input_delay  -clock tx_clk -min -0.3 -add_delay [get_ports {tx_fsync}]
+set_input_delay  {*}$tx -min [pin_edge_min tx_clk -0.3] [get_ports {tx_fsync}]
 
 set_input_delay  {*}$tx -max 7.0 [get_ports {scan_in[5]}]
 # Scan data comes straight from a top pin: hold counts from the clock edge
 # at this pin, as for the line buses.
-set_input_delay  -clock tx_clk -min -0.3 -add_delay [get_ports {scan_in[5]}]
+set_input_delay  {*}$tx -min [pin_edge_min tx_clk -0.3] [get_ports {scan_in[5]}]
 set_output_delay {*}$tx -max 7.0 [get_ports {scan_out[5]}]
 set_output_delay {*}$tx -min 0.0 [get_ports {scan_out[5]}]
 

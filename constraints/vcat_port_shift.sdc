@@ -35,6 +35,26 @@ set_timing_derate -late  1.05
 
 source /opt/signoff/sdc.tcl
 
+# The earliest that a pin driven straight from a top pin may change, as a -min
+# delay against the mean arrival: OFFSET ns after the clock edge at the
+# partition's clock pin, that is OFFSET less the mean insertion. With one
+# corner loaded (sign-off) that is exact. With several (the flow) the fast
+# corner's mean is taken, where hold binds; the slow corner's would ask the
+# fast corner for 1.5 ns more delay than it needs.
+proc pin_edge_min {clock offset} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set earliest ""
+  dict for {corner seconds} $means {
+    if {$earliest == "" || $seconds < $earliest} {
+      set earliest $seconds
+    }
+  }
+  if {$earliest == ""} {
+    return $offset
+  }
+  return [expr {$offset - [sta::time_sta_ui $earliest]}]
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -51,21 +71,21 @@ set_input_delay  {*}$core -min 0.0  $core_inputs
 set_input_delay  {*}$core -max 16.0 $core_scan_inputs
 # Inputs straight from top pins hold from the clock edge at this pin, as in
 # the functional constraints.
-set_input_delay  -clock core_clk -min -0.3 -add_delay $core_scan_inputs
+set_input_delay  {*}$core -min [pin_edge_min core_clk -0.3] $core_scan_inputs
 set_output_delay {*}$core -max 16.0 $core_outputs
 set_output_delay {*}$core -min 0.0  $core_outputs
 
 set rx [at_mean_arrival rx_clk]
 set_input_delay  {*}$rx -max 16.0 [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
 # Hold counts from the clock edge at this pin, as in the functional constraints.
-set_input_delay  -clock rx_clk -min -0.3 -add_delay [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
+set_input_delay  {*}$rx -min [pin_edge_min rx_clk -0.3] [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
 set_output_delay {*}$rx -max 16.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx -min 0.0  [get_ports {scan_out[4]}]
 
 set tx [at_mean_arrival tx_clk]
 set_input_delay  {*}$tx -max 16.0 [get_ports {tx_fsync scan_in[5]}]
 # Hold counts from the clock edge at this pin, as in the functional constraints.
-set_input_delay  -clock tx_clk -min -0.3 -add_delay [get_ports {tx_fsync scan_in[5]}]
+set_input_delay  {*}$tx -min [pin_edge_min tx_clk -0.3] [get_ports {tx_fsync scan_in[5]}]
 set_output_delay {*}$tx -max 16.0 [get_ports {tx_data[*] tx_par scan_out[5]}]
 set_output_delay {*}$tx -min 0.0  [get_ports {tx_data[*] tx_par scan_out[5]}]
 

@@ -114,7 +114,7 @@ port-timing: port-place
 # ------------------------------------------------------------------------------
 port-cts: port-place
 	$(STAGE) $(PORT_STAMPS)/cts.stamp $(PORT_STAMPS)/place.stamp $(PORT_BACKEND) \
-	  $(FLOW_SCRIPTS)/post_cts.tcl -- \
+	  $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_split.tcl -- \
 	  $(PORT_ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------
@@ -142,7 +142,7 @@ port-route: port-grt
 # yet in the chain to the final stage: its detailed route stops on wires of
 # tie cell nets at the SRAM pins (DRT-1010, run 16).
 port-eco: port-route
-	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl \
+	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
 	  $(FLOW_SCRIPTS)/run_eco.sh $(PORT_RESULTS) $(PORT_ORFS)
 
@@ -279,7 +279,7 @@ top-timing: top-place
 # ------------------------------------------------------------------------------
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_STAMPS)/place.stamp $(TOP_BACKEND) \
-	  $(FLOW_SCRIPTS)/post_cts.tcl -- \
+	  $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_split.tcl -- \
 	  $(TOP_ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------

@@ -47,6 +47,10 @@ proc connection_map {block} {
 
 remove_fillers
 set before [connection_map $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -80,57 +84,8 @@ foreach port [get_ports -quiet scan_out*] {
 # ------------------------------------------------------------------------------
 # Clock nets over the fanout or slew limit
 # ------------------------------------------------------------------------------
-# The tree builder gives a gated clock with few sinks one buffer, whatever
-# its fanout, and leaves some leaves with sinks far apart. Liberty's fanout
-# limit of 8 holds on clock nets too, and sign-off allows 150 ps of clock slew
-# at the typical corner, about 220 ps at the slow one. Such sinks are split by
-# position into groups, each behind a buffer of its own.
-set split_nets 0
-set clock_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" && ![string match "clknet*" [$net getName]]} {
-    continue
-  }
-  set sinks {}
-  set worst_slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-    }
-  }
-  if {[llength $sinks] <= 8 && ($worst_slew <= $::env(VCAT_ECO_CLOCK_SLEW) || [llength $sinks] < 2)} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set groups [expr {max(2, ([llength $sinks] + 7) / 8)}]
-  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-    set group [lrange $sinks $first [expr {$first + $size - 1}]]
-    set pins [lmap sink $group {
-      sta::find_pin "[[lindex $sink 2] getName]/[lindex $sink 3]"
-    }]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      incr sum_x [lindex $sink 0]
-      incr sum_y [lindex $sink 1]
-    }
-    set scale [expr {[llength $group] * double([$block getDbUnitsPerMicron])}]
-    incr clock_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
-      -location [list [expr {$sum_x / $scale}] [expr {$sum_y / $scale}]] \
-      -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
-  }
-  incr split_nets
-}
-utl::info FLW 970 "split $split_nets clock nets over the fanout or slew limit"
+source $::env(VCAT_ROOT)/flow/scripts/clock_split.tcl
+split_clock_nets $block $::env(VCAT_ECO_CLOCK_SLEW) eco 0
 
 # ------------------------------------------------------------------------------
 # Data nets, then hold and setup in each mode
@@ -150,7 +105,22 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -verbose
 
+# Only new and resized cells may move. Legalizing everything shifted tie
+# cells beside the SRAMs, and their rerouted wires came out with diagonal
+# steps that the router refuses (DRT-1010, run 16).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -156,6 +156,12 @@ foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock nets over the fanout or slew limit
+# ------------------------------------------------------------------------------
+source $::env(VCAT_ROOT)/flow/scripts/clock_split.tcl
+split_clock_nets $block $::env(VCAT_CLOCK_SLEW) cts_split
+
+# ------------------------------------------------------------------------------
 # Shift mode hold
 # ------------------------------------------------------------------------------
 # The modes are repaired one after the other, shift first. With the test pins

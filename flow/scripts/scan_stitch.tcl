@@ -78,6 +78,15 @@ proc scan_second_stage {flop} {
   return "NULL"
 }
 
+# Any stage of a synchronizer: a first stage, the flop that one drives, or a
+# flop named as a stage
+proc scan_is_sync_stage {flop first_stages} {
+  if {[scan_is_first_stage $flop] || [dict exists $first_stages [$flop getName]]} {
+    return 1
+  }
+  return [regexp {(^|\.)stage\d} [$flop getName]]
+}
+
 proc scan_is_first_stage {flop} {
   set q [[$flop findITerm Q] getNet]
   set names [list [$flop getName]]
@@ -164,16 +173,26 @@ proc scan_is_buffer {inst} {
 # scan_in buffer's output and ends on the scan_out buffer's input.
 proc scan_input_net {bterm block} {
   set net [$bterm getNet]
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_net_[$bterm getId]"]
-    $bterm connect $net
+  if {$net != "NULL"} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+      return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
     return $net
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
-    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
-  }
-  return $net
+
+  # An input that the RTL leaves unread has no net and no port buffer, so
+  # the chain starts behind a buffer of its own.
+  set net [odb::dbNet_create $block "scan_in_net_[$bterm getId]"]
+  $bterm connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_[$bterm getId]"]
+  set chain [odb::dbNet_create $block "scan_in_chain_[$bterm getId]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $chain
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return $chain
 }
 
 proc scan_connect_out {bterm net block} {
@@ -200,12 +219,13 @@ proc scan_connect_out {bterm net block} {
       odb::dbNet_destroy $old
     }
   }
-  if {$sink != $bterm || [llength [$net getBTerms]] == 0} {
+  if {$sink != $bterm} {
     $sink connect $net
     return
   }
-  # The last flop already drives a port: buffer the chain end
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_[$bterm getId]"]
+  # No port buffer from placement (the RTL tied the output low): every port
+  # that switches gets a buffer of its own, so the chain end drives one.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_[$bterm getId]"]
   set out [odb::dbNet_create $block "scan_out_net_[$bterm getId]"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out
@@ -265,6 +285,18 @@ foreach {clock flops} $chains {
   }
   if {[llength $ordered] == 0} {
     utl::error FLW 922 "Scan chain $index on $clock has no flops."
+  }
+  # A synchronizer's second stage sits on the tree's root branch, ahead of
+  # the other registers, so a chain that ends on one puts the scan_out path
+  # outside the port skew window. The last plain flop moves to the end.
+  if {[scan_is_sync_stage [lindex $ordered end] $first_stages]} {
+    for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
+      set flop [lindex $ordered $i]
+      if {![scan_is_sync_stage $flop $first_stages]} {
+        set ordered [concat [lreplace $ordered $i $i] [list $flop]]
+        break
+      }
+    }
   }
 
   set scan_in [$block findBTerm "$scan_in_bus\[$index\]"]

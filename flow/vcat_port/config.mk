@@ -66,8 +66,11 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 # Scan chains per clock, numbered in this order
 export SCAN_CHAINS                = core_clk 4 rx_clk 1 tx_clk 1
 export SCAN_PORTS                 = scan_in scan_out
-export SETUP_SLACK_MARGIN         = 0.0
-export HOLD_SLACK_MARGIN          = 0.08
+# Sign-off extracts with RC about 11% above and below the flow's nominal
+# rules; run 23 missed setup by 0.195 ns and hold by 0.022 ns at margins of
+# 0 and 0.08.
+export SETUP_SLACK_MARGIN         = 0.2
+export HOLD_SLACK_MARGIN          = 0.12
 export TNS_END_PERCENT            = 100
 
 # ------------------------------------------------------------------------------

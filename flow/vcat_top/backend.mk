@@ -13,12 +13,23 @@ export CTS_BUF_DISTANCE     = 400
 # sg13g2_buf_16 throughout gave the partition a tree of 189,000 um2 (14% of
 # its cell area); buf_8 at 400 um gave 74,000 um2 and 0.7 ns less insertion.
 export CTS_BUF_LIST         = sg13g2_buf_8
+# Status counters behind clock gates came 0.7 ns after the mean arrival of
+# the top's registers (run 23), so the builder balances levels across gates.
+# CTS_ARGS replaces the four settings above, which are repeated in it.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                              -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                              -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                              -buf_list $(CTS_BUF_LIST)
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
 export VCAT_FUNC_SDC          = $(VCAT_ROOT)/constraints/vcat_top_func.sdc
 export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_top_shift.sdc
 export VCAT_SRAM_LEAD         = 0.35
+# Clock nets are split where a pin's slew at the slow corner, on estimated
+# wires, passes this (sign-off: 150 ps at the typical corner).
+export VCAT_CLOCK_SLEW        = 0.18
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -77,8 +77,11 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 # Scan chains per clock, numbered in this order
 export SCAN_CHAINS                = core_clk 2
 export SCAN_PORTS                 = scan_in_top scan_out_top
-export SETUP_SLACK_MARGIN         = 0.0
-export HOLD_SLACK_MARGIN          = 0.08
+# The top is built on partition views written after their clock tree, and
+# flat timing of run 23 missed hold into the partitions by 0.256 ns; its
+# long strip wires lost 0.7 ns of setup to sign-off's extraction.
+export SETUP_SLACK_MARGIN         = 0.3
+export HOLD_SLACK_MARGIN          = 0.25
 export TNS_END_PERCENT            = 100
 
 # ------------------------------------------------------------------------------
