@@ -31,6 +31,10 @@ if {![info exists ::vcat_test_pins_free] || !$::vcat_test_pins_free} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 set_max_fanout 8 [current_design]
+# Strip and partition nets run for millimetres. Liberty's 2.5 ns limit let
+# a buffer_4 drive 0.49 pF into a partition pin at a 2.3 ns edge, so the
+# top holds every edge to 1.5 ns and repair buffers those wires.
+set_max_transition 1.5 [current_design]
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
@@ -55,6 +59,16 @@ set_input_delay  {*}$core -max 5.9 $core_inputs
 set_input_delay  {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 5.9 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
+
+# The top's own chains run from the west scan pins to the east ones, across
+# the die. With the test pins free (the flow), their ends are timed at the
+# functional period, which no repair across 6.7 mm can meet, and functional
+# mode blocks them at the scan enable. Setup from and to these pins is left
+# to the shift constraints there.
+if {[info exists ::vcat_test_pins_free] && $::vcat_test_pins_free} {
+  set_false_path -setup -from [get_ports {scan_in_top[*]}]
+  set_false_path -setup -to [get_ports {scan_out_top[*]}]
+}
 
 # ------------------------------------------------------------------------------
 # Line clock interfaces, one port at a time

@@ -31,6 +31,10 @@ set_case_analysis 1 [get_ports rst_n]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 set_max_fanout 8 [current_design]
+# Strip and partition nets run for millimetres. Liberty's 2.5 ns limit let
+# a buffer_4 drive 0.49 pF into a partition pin at a 2.3 ns edge, so the
+# top holds every edge to 1.5 ns and repair buffers those wires.
+set_max_transition 1.5 [current_design]
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

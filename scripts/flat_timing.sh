@@ -86,7 +86,7 @@ fail() {
 command -v sta > /dev/null || fail "sta is not installed"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out"/summary.txt "$out"/clocks.txt "$out"/crossings.txt "$out"/runtime.txt
+rm -f "$out"/summary.txt "$out"/clocks.txt "$out"/crossings.txt "$out"/runtime.txt "$out"/insertion.txt
 
 # ------------------------------------------------------------------------------
 # Sessions, one mode and corner each
@@ -126,7 +126,7 @@ for mode in $modes; do
     # with DONE and exit 0 or report its failure and exit 1
     parsed=$(awk -v mode="$mode" -v corner="$corner" \
                  -v summary="$out/summary.txt" -v crossings="$out/crossings.txt" \
-                 -v clocks="$out/clocks.txt" '
+                 -v clocks="$out/clocks.txt" -v insertion="$out/insertion.txt" '
       function shown(wns) { return wns == "none" ? "no path" : wns " ns" }
       function value(field, name) {
         if (index(field, name "=") != 1) { bad = 1; return "" }
@@ -176,6 +176,18 @@ for mode in $modes; do
             next
           }
         }
+        if (kind == "INSERTION" && NF == 9) {
+          if (value($3, "mode") != mode || value($4, "corner") != corner) bad = 1
+          clock = value($5, "clock"); count = value($6, "registers"); low = value($7, "min")
+          mean = value($8, "mean"); high = value($9, "max")
+          if (low !~ /^-?[0-9]+\.[0-9]+$/ || mean !~ /^-?[0-9]+\.[0-9]+$/ || high !~ /^-?[0-9]+\.[0-9]+$/) bad = 1
+          if (!bad) {
+            printf "%-6s %-5s %-10s registers %6d  min %7.3f ns  mean %7.3f ns  max %7.3f ns  skew %7.3f ns\n", \
+                   mode, corner, clock, count, low, mean, high, high - low >> insertion
+            insertions++
+            next
+          }
+        }
         print "unparsed line: " $0
         unparsed++
       }
@@ -183,6 +195,7 @@ for mode in $modes; do
         missing = ""
         split("setup hold recovery removal", checks, " ")
         for (i = 1; i <= 4; i++) if (!(checks[i] in seen)) missing = missing " " checks[i]
+        if (insertions == 0) missing = missing " insertion"
         printf "fails=%d done=%d unparsed=%d negative=%d missing=%s\n", fails, done, unparsed, negative, missing
       }' "$session/session.log")
     counts=$(echo "$parsed" | tail -n 1)
@@ -216,8 +229,9 @@ done
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-echo "FLAT-TIMING summary in $out/summary.txt, per clock in $out/clocks.txt, crossings in $out/crossings.txt"
+echo "FLAT-TIMING summary in $out/summary.txt, per clock in $out/clocks.txt, crossings in $out/crossings.txt, insertion in $out/insertion.txt"
 [ -f "$out/summary.txt" ] && cat "$out/summary.txt"
+[ -f "$out/insertion.txt" ] && cat "$out/insertion.txt"
 if [ ${#problems[@]} -gt 0 ]; then
   for problem in "${problems[@]}"; do
     echo "FLAT-TIMING FAIL $problem"

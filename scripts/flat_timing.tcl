@@ -830,6 +830,35 @@ foreach group [dict keys $groups] {
   }
 }
 write_file crossings.rpt $crossing_report
+
+# ------------------------------------------------------------------------------
+# Clock insertion at the registers
+# ------------------------------------------------------------------------------
+# Latency from each clock's source to the clock pins of its registers, the
+# partitions' own included, at this corner's late arrival.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "insertion: no register clock pin of $name has an arrival"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set line [format "FLAT-TIMING INSERTION mode=%s corner=%s clock=%s registers=%d min=%.3f mean=%.3f max=%.3f" \
+              $mode $corner $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean \
+              [tcl::mathfunc::max {*}$arrivals]]
+  puts $line
+  lappend figures $line
+}
 write_file figures.txt "[join $figures \n]\n"
 
 # ------------------------------------------------------------------------------

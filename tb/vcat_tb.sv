@@ -132,13 +132,11 @@ module vcat_tb;
   // Through bus
   // ==========================================================================
   logic [THROUGH_W-1:0] through_sent [4];
-  longint               through_edges;
-  longint               through_checked;
+  longint               through_edges   = 0;
+  longint               through_checked = 0;
 
   initial begin
     through_in      = '0;
-    through_edges   = 0;
-    through_checked = 0;
     for (int i = 0; i < 4; i++) through_sent[i] = '0;
   end
 
@@ -160,11 +158,17 @@ module vcat_tb;
   // Core reset and register acknowledge
   // ==========================================================================
   bit   in_reset;
+  bit   reset_clocked = 1'b0;
   event held_write;
   event second_events;
 
-  always @(posedge core_clk)
-    if (in_reset && reg_ack === 1'b1) bench_error("reg_ack high while the core is in reset");
+  // The acknowledge is judged from the second core_clk edge in reset. From a
+  // random start its flop can miss the asynchronous reset edge and then takes
+  // the reset only on the first clock edge.
+  always @(posedge core_clk) begin
+    if (reset_clocked && in_reset && reg_ack === 1'b1) bench_error("reg_ack high while the core is in reset");
+    if (in_reset) reset_clocked = 1'b1;
+  end
 
   // ==========================================================================
   // Register helpers
@@ -245,6 +249,16 @@ module vcat_tb;
     end
     reg_write(port_base(p) + CTX_DELAY + 16'(8 * c), 32'(delay));
     if (a >= 0) delay_pending_time[p][a] = $realtime;
+  endtask
+
+  // A map write makes a jump even with the same context
+  task automatic rewrite_map(input int p, input int a);
+    if (chk_state[p][a] != AU_AIS) begin
+      delay_pending[p][a]      = 1'b1;
+      delay_pending_time[p][a] = NEVER;
+    end
+    reg_write(port_base(p) + AU4_MAP + 16'(a), 32'h100 | 32'(cfg_ctx[p][a]));
+    delay_pending_time[p][a] = $realtime;
   endtask
 
   // A burst of H4 writes is seen by the checker as one change of the pending copy.
@@ -579,6 +593,20 @@ module vcat_tb;
     configure_port(p, sizes, values);
   endtask
 
+  // Lane 1 takes regions of 300, 724, 512 and 512 words. AU-4 1 is clamped
+  // to its limit of 2,394 bytes.
+  task automatic configure_lane_sizes(input int p, input int delays [4]);
+    int sizes  [AU4S];
+    int values [AU4S];
+    for (int a = 0; a < AU4S; a++) begin
+      sizes[a]  = 512;
+      values[a] = delays[(a / 4 + a % 4 + p) % 4];
+    end
+    sizes[1] = 300;
+    sizes[5] = 724;
+    configure_port(p, sizes, values);
+  endtask
+
   task automatic wait_soh(input int p);
     while (src_word[p] % ROW_WORDS < 2 || src_word[p] % ROW_WORDS > 6 || src_word[p] / ROW_WORDS == 3)
       @(negedge rx_clk[p]);
@@ -621,7 +649,8 @@ module vcat_tb;
     real figure = 4.0;
 
     for (int p = 0; p < PORTS; p++) begin
-      configure_uniform(p, 512, kinds);
+      if (p == 1) configure_lane_sizes(p, kinds);
+      else configure_uniform(p, 512, kinds);
       for (int c = 0; c < CONTEXTS; c++) begin
         write_h4(p, c, 2, {7'b0, 1'(c), 8'(c * 19 + p), 3'b0, 1'(c + p), 4'(c + 3), 8'(p * 16 + c)});
         write_h4(p, c, 3, 32'(c * 7 + p));
@@ -726,22 +755,33 @@ module vcat_tb;
         reg_write(b + AU4_REGION + 16'(a), 32'h0);
         reg_write(b + AU4_MAP + 16'(a), 32'h0);
       end
-      for (int c = 0; c < CONTEXTS; c += 3) begin
+      // Each context register takes its own value, and one of the four all ones
+      for (int c = 0; c < CONTEXTS; c++) begin
         bit [15:0] x = b + CTX_DELAY + 16'(8 * c);
-        reg_write(x, 32'hFFFF_FFFF);
-        reg_write(x + 1, 32'hFFFF_FFFF);
-        reg_write(x + 2, 32'hFFFF_FFFF);
-        reg_write(x + 3, 32'hFFFF_FFFF);
-        reg_expect(x, 32'h3FFF, 32'h3FFF);
-        reg_expect(x + 1, 32'h013F, 32'h013F);
-        reg_expect(x + 2, 32'h01FF_1FFF, 32'h01FF_1FFF);
-        reg_expect(x + 3, 32'hFF, 32'hFF);
-        reg_write(x, 32'h0);
-        reg_write(x + 1, 32'h0);
-        reg_write(x + 2, 32'h0);
-        reg_write(x + 3, 32'h0);
+        bit [31:0] written [4];
+        for (int r = 0; r < 4; r++) begin
+          written[r] = (r == (c + p) % 4) ? 32'hFFFF_FFFF : context_pattern(p, c, r);
+          reg_write(x + 16'(r), written[r]);
+        end
+        for (int r = 0; r < 4; r++) reg_expect(x + 16'(r), written[r], CONTEXT_MASK[r]);
       end
     end
+
+    // Receive clock stop seen by each port's monitor
+    for (int p = 0; p < PORTS; p++) begin
+      clk_run[CLK_RX + p] = 1'b0;
+      @(negedge rx_clk[p]);
+      wait_clock_status(p, 1'b0, 20, polls);
+      repeat (100) @(posedge core_clk);
+      reg_expect(REG_CLOCK_STATUS, 32'h000F & ~(32'h1 << p), 32'h000F);
+      clk_run[CLK_RX + p] = 1'b1;
+      wait_clock_status(p, 1'b1, 20, polls);
+      expect_status(p, ST_RX_STOPPED, 1, 1);
+    end
+
+    // Port 0 receive starts here, so its pointers are accepted during the event list steps
+    configure_uniform(0, 4, kinds);
+    start_rx(0);
 
     // Event list halves
     for (int i = 0; i < 512; i += 37) write_event(i, {32'(i * 977 + 5), 32'(~(i * 131))});
@@ -779,6 +819,7 @@ module vcat_tb;
     end
 
     // A head written while the scheduler advances wins
+    reg_write(port_base(3) + CTX_MFI, 32'h0);
     for (int i = 0; i < 100; i++) write_event(384 + i, make_event(0, 0, 3, 32'(i + 1)));
     reg_write(REG_EVENT_HEAD + 3, 32'd0);
     reg_write(REG_EVENT_END + 3, 32'd100);
@@ -807,9 +848,6 @@ module vcat_tb;
     end
 
     // Receive parity errors and a counter cleared while counting
-    kinds = '{24, 24, 24, 24};
-    configure_uniform(0, 4, kinds);
-    start_rx(0);
     wait_frames(0.2);
     src_parity_errors[0] = 12;
     wait_frames(0.2);
@@ -828,12 +866,25 @@ module vcat_tb;
       bench_error($sformatf("parity counter reads %0d after a clear at %0d of 60", value_c, value_a));
 
     // Incoming state read through the registers
-    wait_frames(3.5);
+    for (int i = 0; i < 48 && !source_norm(0); i++) wait_frames(0.125);
+    wait_frames(0.1);
     for (int a = 0; a < AU4S; a++)
       reg_expect(port_base(0) + AU4_STATE + 16'(a), 32'(src_dut_ptr[0][a] << 4), 32'h3FF3);
     reg_expect(port_base(0) + PORT_STATUS, 32'h1, 32'h3);
     reg_expect(REG_CLOCK_STATUS, 32'h010F, 32'h0F0F);
   endtask
+
+  localparam bit [31:0] CONTEXT_MASK [4] = '{32'h3FFF, 32'h013F, 32'h01FF_1FFF, 32'hFF};
+
+  function automatic bit [31:0] context_pattern(int p, int c, int r);
+    bit [31:0] x = 32'(p * 16 + c) * 32'h9E37_79B1 + 32'(r + 1) * 32'h85EB_CA6B;
+    return x ^ (x >> 13);
+  endfunction
+
+  function automatic bit source_norm(int p);
+    for (int a = 0; a < AU4S; a++) if (src_dut_state[p][a] != DUT_NORM) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // resets: core, receive and transmit resets in mid-traffic
@@ -916,7 +967,13 @@ module vcat_tb;
     core_reset(4000.0);
     reg_expect(REG_SCRATCH, 32'h600D_F00D);
     reg_expect(REG_PORT_CONTROL, 32'h0, 32'h7777);
-    reg_expect(port_base(0) + AU4_REGION, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < AU4S; a++) begin
+        reg_expect(port_base(p) + AU4_REGION + 16'(a), 32'h0);
+        reg_expect(port_base(p) + AU4_MAP + 16'(a), 32'h0);
+      end
+      for (int c = 0; c < CONTEXTS; c++) reg_expect(port_base(p) + CTX_DELAY + 16'(8 * c), 32'h0);
+    end
     for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, kinds);
     start_ports(4'hF);
     wait_tracking(4'hF, 10);
@@ -1061,6 +1118,8 @@ module vcat_tb;
 
       // A delay above the region's limit is clamped to it
       if (round == 0) write_delay(p, 5, 5000);
+
+      if (round == 2) rewrite_map(p, 2);
 
       // A delay change that jumps over a queued realignment
       if (round == 1) begin
@@ -1212,6 +1271,10 @@ module vcat_tb;
   // The second port meanwhile: LOP from invalid pointers, and a realignment
   // by three equal new pointers without the flag
   task automatic largest_second(input int p);
+    for (int i = 0; i < 40 && chk_state[p][6] != AU_TRACK; i++) wait_frames(0.125);
+    note($sformatf("map of port %0d AU-4 6 written again", p));
+    rewrite_map(p, 6);
+
     note($sformatf("invalid pointers on port %0d AU-4 2, new pointer on AU-4 3", p));
     src_hold[p][2] = HOLD_INVALID;
     src_cmd_value[p][3] = new_pointer(src_ptr[p][3]);

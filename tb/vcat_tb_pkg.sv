@@ -261,14 +261,14 @@ package vcat_tb_pkg;
   // ==========================================================================
   // Errors
   // ==========================================================================
-  int error_count;
+  int error_count = 0;
   int error_limit = 40;
-  bit bench_live;
+  bit bench_live  = 1'b0;
 
   // A simulator applies an asynchronous reset only on an event, so the flops
   // behind a transmit clock gate that has never opened keep their start
   // values. A port's transmit pins are judged once its gate has opened.
-  bit tx_gate_opened [4];
+  bit tx_gate_opened [4] = '{default: 1'b0};
 
   function automatic void bench_error(string message);
     error_count++;

@@ -87,6 +87,54 @@ proc scan_is_sync_stage {flop first_stages} {
   return [regexp {(^|\.)stage\d} [$flop getName]]
 }
 
+# Clock gates between a flop and its clock pin, before the tree is built
+proc scan_gate_depth {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set depth 0
+  for {set step 0} {$step < 16 && $net != "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "*lgcp*" $master]} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set input "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      set net $input
+    }
+  }
+  return $depth
+}
+
+proc scan_most_common {values} {
+  set counts [dict create]
+  foreach value $values {
+    dict incr counts $value
+  }
+  set best ""
+  dict for {value count} $counts {
+    if {$best == "" || $count > [dict get $counts $best]} {
+      set best $value
+    }
+  }
+  return $best
+}
+
 proc scan_is_first_stage {flop} {
   set q [[$flop findITerm Q] getNet]
   set names [list [$flop getName]]
@@ -227,11 +275,39 @@ proc scan_connect_out {bterm net block} {
   # that switches gets a buffer of its own, so the chain end drives one.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_[$bterm getId]"]
   set out [odb::dbNet_create $block "scan_out_net_[$bterm getId]"]
+  set end [[[lindex [$net getITerms] 0] getInst] getLocation]
+  set place $end
+  if {[info exists ::env(VCAT_SCAN_OUT_GATE)]} {
+    # At the top a chain ends millimetres from its pin, and in functional
+    # mode the last flop would drive the pin within the port budget. The
+    # chain end passes an AND with the scan enable beside the flop, and the
+    # buffer stands at the pin.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_[$bterm getId]"]
+    set gated [odb::dbNet_create $block "scan_out_gated_[$bterm getId]"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [scan_enable_net $::env(VCAT_SCAN_OUT_GATE) $block]
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}$end
+    $gate setPlacementStatus PLACED
+    set net $gated
+    set pin [$bterm getBBox]
+    set place [list [$pin xMin] [$pin yMin]]
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out
-  $buffer setLocation {*}[[[lindex [$net getITerms] 0] getInst] getLocation]
+  $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
   $bterm connect $out
+}
+
+# The scan enable behind its port buffer, if placement gave it one
+proc scan_enable_net {port block} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
 }
 
 
@@ -286,17 +362,39 @@ foreach {clock flops} $chains {
   if {[llength $ordered] == 0} {
     utl::error FLW 922 "Scan chain $index on $clock has no flops."
   }
-  # A synchronizer's second stage sits on the tree's root branch, ahead of
-  # the other registers, so a chain that ends on one puts the scan_out path
-  # outside the port skew window. The last plain flop moves to the end.
-  if {[scan_is_sync_stage [lindex $ordered end] $first_stages]} {
-    for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
-      set flop [lindex $ordered $i]
-      if {![scan_is_sync_stage $flop $first_stages]} {
-        set ordered [concat [lreplace $ordered $i $i] [list $flop]]
-        break
-      }
-    }
+  # Both ends of a chain are port registers, which must sit near the mean
+  # clock arrival. A synchronizer stage hangs on the tree's root branch and a
+  # flop behind a different number of clock gates than most of the chain
+  # arrives apart from them (run 23: rx 0.511 ns, top 0.701 ns), so the
+  # nearest plain flop takes each end.
+  # VCAT_SCAN_END_REACH bounds how far, in um, the new end may lie from the
+  # old one: at the top a plain flop from 2 mm away added 7 ns of wire to
+  # the scan output path.
+  set depths [lmap flop $ordered {scan_gate_depth $flop}]
+  set usual [scan_most_common $depths]
+  set reach 1e9
+  if {[info exists ::env(VCAT_SCAN_END_REACH)]} {
+    set reach [expr {$::env(VCAT_SCAN_END_REACH) * [$block getDbUnitsPerMicron]}]
+  }
+  lassign [[lindex $ordered 0] getLocation] start_x start_y
+  lassign [[lindex $ordered end] getLocation] end_x end_y
+  set near_start {}
+  set near_end {}
+  foreach flop $ordered depth $depths {
+    lassign [$flop getLocation] x y
+    set plain [expr {![scan_is_sync_stage $flop $first_stages] && $depth == $usual}]
+    lappend near_start [expr {$plain && abs($x - $start_x) + abs($y - $start_y) <= $reach}]
+    lappend near_end [expr {$plain && abs($x - $end_x) + abs($y - $end_y) <= $reach}]
+  }
+  set last [lsearch -all -exact $near_end 1]
+  if {[llength $last] > 0 && ![lindex $near_end end]} {
+    set i [lindex $last end]
+    set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
+    set near_start [concat [lreplace $near_start $i $i] [list [lindex $near_start $i]]]
+  }
+  set first [lsearch -exact $near_start 1]
+  if {$first > 0} {
+    set ordered [concat [list [lindex $ordered $first]] [lreplace $ordered $first $first]]
   }
 
   set scan_in [$block findBTerm "$scan_in_bus\[$index\]"]

@@ -77,6 +77,8 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 # Scan chains per clock, numbered in this order
 export SCAN_CHAINS                = core_clk 2
 export SCAN_PORTS                 = scan_in_top scan_out_top
+export VCAT_SCAN_END_REACH        = 200
+export VCAT_SCAN_OUT_GATE         = scan_en
 # The top is built on partition views written after their clock tree, and
 # flat timing of run 23 missed hold into the partitions by 0.256 ns; its
 # long strip wires lost 0.7 ns of setup to sign-off's extraction.
