@@ -546,7 +546,11 @@ the 64 required.
 The transmit clock gate takes its enable from a 2-stage synchronizer on the
 ungated ``tx_clk``, reset by ``rst_n`` alone, so the gate opens and closes only
 while the clock is low and no runt pulse can appear, and software can reopen a
-gate whose domain is held in reset. When the synchronized activity bit changes
+gate whose domain is held in reset. The gate is also held open while that
+synchronizer's own reset is asserted, so every flop behind it sees clock edges
+while ``rst_n`` holds it in reset. A simulator applies an asynchronous reset
+only on an event, and a flop behind a shut gate would otherwise keep its
+arbitrary start value through reset. When the synchronized activity bit changes
 again the core drops the reset request. The line synchronizer then releases
 the domain about 4 + 3 + 3 = 10 line cycles after the first restarted edge,
 within the 16 required. The FIFO is empty because both sides were cleared

@@ -235,8 +235,9 @@ module vcat_tb;
     cfg_size[p][a] = size;
   endtask
 
+  // An unmapped AU-4 keeps context 15 with the valid bit clear
   task automatic set_map(input int p, input int a, input int c);
-    reg_write(port_base(p) + AU4_MAP + 16'(a), (c >= 0) ? 32'h100 | 32'(c) : 32'h0);
+    reg_write(port_base(p) + AU4_MAP + 16'(a), (c >= 0) ? 32'h100 | 32'(c) : 32'h00F);
     cfg_ctx[p][a] = c;
   endtask
 
@@ -1119,8 +1120,6 @@ module vcat_tb;
       // A delay above the region's limit is clamped to it
       if (round == 0) write_delay(p, 5, 5000);
 
-      if (round == 2) rewrite_map(p, 2);
-
       // A delay change that jumps over a queued realignment
       if (round == 1) begin
         src_cmd_value[p][6] = (src_ptr[p][6] + 300) % 783;
@@ -1132,6 +1131,10 @@ module vcat_tb;
       end
       wait_frames(4.3);
     end
+
+    // Map writes alone, away from the delay writes
+    rewrite_settled_maps(p);
+    wait_frames(2.5);
     check_counters(4'h1 << p, no_events, no_events);
   endtask
 
@@ -1162,8 +1165,25 @@ module vcat_tb;
         delay_body(1);
       end
       largest_body(2);
-      interpreter_rows(3, 2);
+      begin
+        map_rewrites(3);
+        interpreter_rows(3, 2);
+      end
     join
+  endtask
+
+  // The maps of the settled AU-4s are written again once AU-4 1 has
+  // settled, ahead of the interpreter rows that take it out of NORM. A jump
+  // within three frames of a new data flag would move a pointer that must hold.
+  task automatic map_rewrites(input int p);
+    for (int i = 0; i < 96 && !(chk_state[p][1] == AU_TRACK && chk_settled[p][1]); i++) wait_frames(0.125);
+    rewrite_settled_maps(p);
+  endtask
+
+  task automatic rewrite_settled_maps(input int p);
+    note($sformatf("maps of port %0d written again", p));
+    for (int a = 0; a < AU4S; a++)
+      if (cfg_ctx[p][a] >= 0 && chk_state[p][a] == AU_TRACK && chk_settled[p][a]) rewrite_map(p, a);
   endtask
 
   // Interpreter rows that no other step reaches, on AU-4s without a region,
@@ -1271,10 +1291,6 @@ module vcat_tb;
   // The second port meanwhile: LOP from invalid pointers, and a realignment
   // by three equal new pointers without the flag
   task automatic largest_second(input int p);
-    for (int i = 0; i < 40 && chk_state[p][6] != AU_TRACK; i++) wait_frames(0.125);
-    note($sformatf("map of port %0d AU-4 6 written again", p));
-    rewrite_map(p, 6);
-
     note($sformatf("invalid pointers on port %0d AU-4 2, new pointer on AU-4 3", p));
     src_hold[p][2] = HOLD_INVALID;
     src_cmd_value[p][3] = new_pointer(src_ptr[p][3]);

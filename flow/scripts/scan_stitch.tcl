@@ -367,11 +367,17 @@ foreach {clock flops} $chains {
   # flop behind a different number of clock gates than most of the chain
   # arrives apart from them (run 23: rx 0.511 ns, top 0.701 ns), so the
   # nearest plain flop takes each end.
+  # VCAT_SCAN_END_DEPTH names the depth instead where the two kinds are about
+  # as many: the top's status counters, behind gates, came 0.54 ns after the
+  # mean, and its ungated flops at it.
   # VCAT_SCAN_END_REACH bounds how far, in um, the new end may lie from the
   # old one: at the top a plain flop from 2 mm away added 7 ns of wire to
   # the scan output path.
   set depths [lmap flop $ordered {scan_gate_depth $flop}]
   set usual [scan_most_common $depths]
+  if {[info exists ::env(VCAT_SCAN_END_DEPTH)]} {
+    set usual $::env(VCAT_SCAN_END_DEPTH)
+  }
   set reach 1e9
   if {[info exists ::env(VCAT_SCAN_END_REACH)]} {
     set reach [expr {$::env(VCAT_SCAN_END_REACH) * [$block getDbUnitsPerMicron]}]

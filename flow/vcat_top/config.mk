@@ -78,6 +78,7 @@ export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 export SCAN_CHAINS                = core_clk 2
 export SCAN_PORTS                 = scan_in_top scan_out_top
 export VCAT_SCAN_END_REACH        = 200
+export VCAT_SCAN_END_DEPTH        = 0
 export VCAT_SCAN_OUT_GATE         = scan_en
 # The top is built on partition views written after their clock tree, and
 # flat timing of run 23 missed hold into the partitions by 0.256 ns; its
