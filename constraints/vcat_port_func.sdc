@@ -21,6 +21,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks {rx_clk tx_clk}]
 # ::vcat_test_pins_free first, so that scan shift paths are repaired too.
 if {![info exists ::vcat_test_pins_free] || !$::vcat_test_pins_free} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # The top gates every scan_in of a partition with scan_en, so they hold 0
+  # in this mode too. Their hold delay behind the pin edge would otherwise
+  # be timed for setup into the scan flops at the functional period.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # ------------------------------------------------------------------------------

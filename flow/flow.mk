@@ -57,6 +57,7 @@ PORT_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 PORT_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(FLOW_BUILD)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+.PHONY: top-eco
 .PHONY: port-synth port-floorplan port-pdn port-place port-timing port-cts port-grt \
         port-route port-eco port-final port-gds port-views port-cts-views port-check port-measure
 
@@ -301,6 +302,22 @@ top-route: top-grt
 # ------------------------------------------------------------------------------
 # Final database, extraction and GDS with the partitions inside
 # ------------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
+# Last repairs on the routed top: slew of the long strip wires, hold, setup
+# ------------------------------------------------------------------------------
+# The same script as the partition's ECO. The top's margins are those of its
+# clock tree and global route stages. It is kept out of the chain to the
+# final stage: its detailed route stops on a diagonal step to a rerouted
+# port pin on the die edge (DRT-1010 on reg_rdata[2], run 25), and with the
+# port nets held, hold repair cannot buffer the through bus outputs
+# (RSZ-3009).
+TOP_ECO := env VCAT_ECO_SETUP_MARGIN=0.30 VCAT_ECO_HOLD_MARGIN=0.25 VCAT_ECO_CLOCK_SLEW=0.22
+
+top-eco: top-route
+	$(STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
+	  $(FLOW_SCRIPTS)/run_eco.sh constraints/vcat_top_func.sdc constraints/vcat_top_shift.sdc -- \
+	  $(TOP_ECO) $(FLOW_SCRIPTS)/run_eco.sh $(TOP_RESULTS) $(TOP_ORFS)
+
 top-final: top-route
 	$(STAGE) $(TOP_STAMPS)/final.stamp $(TOP_STAMPS)/route.stamp -- \
 	  $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
