@@ -221,7 +221,7 @@ proc scan_is_buffer {inst} {
 # scan_in buffer's output and ends on the scan_out buffer's input.
 proc scan_input_net {bterm block} {
   set net [$bterm getNet]
-  if {$net != "NULL"} {
+  if {$net != "NULL" && [llength [$net getITerms]] > 0} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
       return [[[[lindex $loads 0] getInst] findITerm X] getNet]
@@ -229,10 +229,12 @@ proc scan_input_net {bterm block} {
     return $net
   }
 
-  # An input that the RTL leaves unread has no net and no port buffer, so
+  # An input that the RTL leaves unread has no loads and no port buffer, so
   # the chain starts behind a buffer of its own.
-  set net [odb::dbNet_create $block "scan_in_net_[$bterm getId]"]
-  $bterm connect $net
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_net_[$bterm getId]"]
+    $bterm connect $net
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_[$bterm getId]"]
   set chain [odb::dbNet_create $block "scan_in_chain_[$bterm getId]"]
   [$buffer findITerm A] connect $net

@@ -86,6 +86,10 @@ export VCAT_SCAN_OUT_GATE         = scan_en
 export SETUP_SLACK_MARGIN         = 0.3
 export HOLD_SLACK_MARGIN          = 0.25
 export TNS_END_PERCENT            = 100
+# Sign-off's slow corner reads strip wires 12% above the flow's RC, and the
+# routed top of run 25 met 1.5 ns in the flow but reached 2.74 ns there.
+export SLEW_MARGIN                = 50
+export CAP_MARGIN                 = 20
 
 # ------------------------------------------------------------------------------
 # Routing
