@@ -31,3 +31,10 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_top,final (failed),-,-,-,0,-,-,-,307d856,PSM-0069: north band cut off from VDD; record 15
 2026-12-22,vcat_top,final and GDS,-0.720,-13.89,-0.142,0,-,361695,19297,307d856,sign-off figures against the partition views; record 15 and 23
 2026-12-22,vcat_port,ECO (failed),-,-,-,-,-,-,-,1ccba0e,DRT-1010 on tie cell nets at SRAM pins; two attempts; record 16
+2026-12-22,vcat_port,clock tree (stopped),-,-,-2.40,-,-,-,-,962ea81,pin-edge hold against the slow corner's mean; setup repair stripped scan_in hold buffers; record 24
+2026-12-22,vcat_port,final and GDS,0.906,0,0.018,0,0,1304880,65881,4d0ede0,repairs ahead of routing; flow's RC; record 24
+2026-12-22,vcat_top,global route (stopped),-1.67,-,-,0,-,-,-,e83a64e,scan_out_top[1] through 7 ns of wire; record 25
+2026-12-22,vcat_top,final and GDS,0.759,0,-0.120,0,0,405578,22297,4d0ede0,flow's RC; 56 pins over 1.5 ns; record 25
+2026-12-22,vcat_top,ECO (failed),-,-,-,-,-,-,-,4d0ede0,DRT-1010 on a port pin at the die edge; three attempts; record 25
+2026-12-22,vcat_port,sign-off,0.469,0,0.019,0,0,1304880,65881,4d0ede0,sign-off figures at all corners; DRC and LVS clean; record 26
+2026-12-22,vcat_top,sign-off (no drc),0.498,0,-0.117,0,-,405578,22297,4d0ede0,sign-off figures against the routed partition views; record 26

@@ -10,41 +10,51 @@ with four hardened `vcat_port` partitions and 17 SRAMs.
 
 ![The routed top, 6,700 x 4,120 um, four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and have had one whole sign-off run each (run 23); every miss stands in
+The design is **not signed off**. Both levels are routed to GDS at full size.
+In their latest sign-off (run 26) the partition meets setup and hold at every
+corner and passes DRC, LVS, crossings, equivalence, gate simulation, power and IR
+drop, and the top meets setup, clocks, gate simulation, power and IR drop. Every miss stands in
 `signoff/pending` with its figure.
 
-**RTL freeze.** The RTL is frozen as of commit `307d856`. After freeze an RTL
-change needs a reason from a report, a review or a failing test. The partition
-outline is 1,638.72 x 3,711.96 um (52.06% placed), and the die outline that
-gives is 6,700 x 4,120 um (27.60 mm2), for the die area goal.
+**RTL freeze.** The RTL was frozen as of commit `307d856`. After freeze an RTL
+change needs a reason from a report, a review or a failing test. One change
+followed, in `962ea81`: gate-level simulation from a random start counted a
+transmit restart that never happened, because the transmit clock gate stayed
+shut through reset, so the gate now opens while its reset is held (the
+read stage's assertions also wait for reset). The partition outline is
+1,638.72 x 3,711.96 um, and the die outline that gives is 6,700 x 4,120 um
+(27.60 mm2), for the die area goal.
 
 ## Targets and measured results
 
-Each figure names its commit and run. Sign-off excerpts of run 23 are in `runs/excerpts/`. Closed: throughput, bench runs and coverage, line clock skew and insertion, plain channels, partition DRC and LVS, scan shift, stop/restart, four-state. Open: everything else in the table, as `signoff/pending` lists. Sign-off figures come from the
-sign-off command; the others from the project's own scripts.
+Each figure names its commit and run. Sign-off excerpts of run 26 are in
+`runs/excerpts/`. Sign-off figures come from the sign-off command, the others
+from the project's own scripts. Figures of the routed levels come from the
+databases built at `4d0ede0`; later commits change the top's flow for its
+next pass and have not been run.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `8119ec7`, bench `+test=workload` (run 22) | met on RTL |
-| Bench runs on RTL | all pass | 4 of 4, coverage 98.9% lines, 96.2% branches | `88796ef`, CI | met |
-| Bench run time | 40 s | 110 s | `8119ec7`, run 22 | open |
-| Mutants | 85% all, 70% control | 66.7%, 55% | `88796ef`, run 23 | open |
-| Setup, slow corner, sign-off | >= 0 | -0.195 ns partition, -0.720 ns top | `c96ab45`, run 23 | open |
-| Hold, sign-off | >= 0 | -0.022 ns partition, -0.142 ns top (fast) | `c96ab45`, run 23 | open |
-| Flat timing, all four modes and corners | >= 0 | setup +0.165, hold -0.256 ns, recovery +2.186, removal +0.234 | `c96ab45`, run 23 | hold open |
-| Skew, core_clk (partition) | 0.8 ns | 1.033 ns slow, 0.452 fast | `1ccba0e`, run 14 | open |
-| Skew, line clocks (partition) | 0.6 ns | rx 0.534, tx 0.194 ns slow | `1ccba0e`, run 14 | met |
-| Insertion, core_clk | 5.1 ns | 2.622 ns in the partition; top registers 4.864 ns | `1ccba0e`, runs 14 and 23 | flat figure open |
-| Insertion, line clocks (partition) | 2.7 ns | rx 1.761, tx 1.783 ns slow | `1ccba0e`, run 14 | met |
-| Partition utilization | 52% | 52.06% placed, 53.81% routed | `1ccba0e`, run 14 | routed open |
-| Plain channels | 30 um | none in the partition, 29.76 um at the top | `c96ab45`, run 23 | met |
-| DRC, LVS | clean | partition clean; top DRC killed by memory | `c96ab45`, run 23 | top open |
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `4d0ede0`, sign-off bench (run 26) | met on RTL |
+| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from three random starts and all ones | `4d0ede0`, run 26 | met |
+| Coverage | 90% | 98.8% lines, 96.0% branches | `a5e53ad`, run 26 | met |
+| Bench run time | 40 s | 124 to 161 s | `a5e53ad`, run 26 | open |
+| Mutants | 85% all, 70% control | top 80% (24 of 30), 65% control (13 of 20); partition 90%, 65% control | `4d0ede0`, run 26 | open |
+| Setup, slow corner, sign-off | >= 0 | partition met; top met | `4d0ede0`, run 26 | met |
+| Hold, sign-off | >= 0 | partition met; top -0.117 ns slow (one scan input) | `4d0ede0`, run 26 | top open |
+| Flat timing, all four modes and corners | >= 0 | setup +0.911 ns; hold -0.093 slow, -0.184 fast; recovery -0.296 ns (rst_n to u_port3); removal +0.260 | `4d0ede0`, `make flat-timing` (run 26) | hold, recovery open |
+| Skew, core_clk (partition) | 0.8 ns | 1.197 ns slow, 0.491 fast | `4d0ede0`, port-measure (run 24) | open |
+| Skew, line clocks (partition) | 0.6 ns | rx 0.668, tx 0.159 ns slow | `4d0ede0`, port-measure (run 24) | rx open |
+| Insertion, core_clk, flat | 5.1 ns | 5.365 ns max, 4.652 mean, slow | `4d0ede0`, `make flat-timing` (run 26) | open |
+| Insertion, line clocks, flat | 2.7 ns | rx 1.946, tx 1.845 ns slow | `4d0ede0`, `make flat-timing` (run 26) | met |
+| Partition utilization | 52% | 54.21% routed | `4d0ede0`, run 24 | open |
+| Plain channels | 30 um | none in the partition | `4d0ede0`, run 24 | met |
+| DRC, LVS | clean | partition DRC and LVS clean; top: DRC not judged, LVS waits on the partition | `4d0ede0`, run 26 | open |
+| Static IR drop | 2% partition, 1% top | within both limits | `4d0ede0`, run 26 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `c96ab45`, `make stop-restart` | met (tx release only bounded) |
-| Scan shift, every chain | all chains | 26 of 26 | `c96ab45`, `make scan-shift` | met |
-| Four-state, no control output unknown | none | 0 unknown | `262bd43` | met |
-| Static IR drop | 2% partition, 1% top | not judged: workload period | `c96ab45`, run 23 | open |
+| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `4d0ede0`, `make stop-restart` (run 26) | met (tx release only bounded) |
+| Scan shift, every chain | all chains | 26 of 26 | `4d0ede0`, `make scan-shift` (run 26) | met |
+| Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
 
 ## Layout of the repository
 
@@ -69,7 +79,12 @@ the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It took 44 minutes in
 a fresh clone at commit `88796ef`.
 
-`make -f flow/flow.mk` builds both levels to GDS and measures them.
+`make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
+stages `port-eco` and `top-eco` stand outside the chain to the final stage,
+because their incremental detailed route stops on diagonal steps at SRAM and
+die-edge pins (runs 16 and 25). `make flat-timing` also reports the clock
+insertion at every register of the flat design; that report's own failure on
+a bad input has not been shown yet.
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
 run the project's own checks (each with a `-cases` target for its bad inputs), and `make signoff` runs the sign-off command on
 both levels. The installed tools
