@@ -76,8 +76,9 @@ next pass and have not been run.
 The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
-with its checks, and the early sign-off of both levels. It took 44 minutes in
-a fresh clone at commit `88796ef`.
+with its checks, and the early sign-off of both levels. It passed in a fresh
+clone with an empty HOME at commit `4a497a6`, in 58 minutes while two sign-off
+runs shared the machine.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
