@@ -231,6 +231,12 @@ Run           Simulated Processor Result
 ``resets``    2.86 ms   35.6 s    pass, clock stop seen after 35.5 core cycles
 ============= ========= ========= =================================================
 
+On the RTL and bench of commit ``4d0ede0`` the four runs pass again in both
+levels' sign-off (run 26), and on the gate-level netlists from three random
+starts and from all ones. The bench there judges nothing before reset has
+acted, and its added register, reset and event checks raise the runs' total
+to between 103 s and 161 s, depending on the machine's load.
+
 Run by hand from the same build with ``+exact_clocks``, the ``workload``,
 ``events`` and ``resets`` runs pass as well, in 32 s, 97 s and 61 s.
 
