@@ -33,6 +33,13 @@ from the project's own scripts. Figures of the routed levels come from the
 databases built at `4d0ede0`; later commits change the top's flow for its
 next pass and have not been run.
 
+Closed: throughput, bench runs on RTL and gates, coverage, setup at both
+levels, partition hold, DRC and LVS of the partition, IR drop, line clock
+insertion, plain channels, scan shift, stop/restart and four-state. Open, as
+`signoff/pending` lists with each figure: top hold, slew and load, top DRC
+and LVS, mutants, bench run time, flat hold, recovery and insertion,
+partition skew and utilization, the die outline and CI time.
+
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `4d0ede0`, sign-off bench (run 26) | met on RTL |
