@@ -121,5 +121,8 @@ set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 # rst_n asserts with no clock running and releases through a synchronizer in
 # every domain, so it gets 5 ns from the pin to each first register.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# Each partition's own constraints take 2.5 ns of the 5 ns from its rst_n pin
+# inward, so the top keeps the other 2.5 ns up to that pin.
+set_max_delay 2.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_port*/rst_n}]
 # No hold check on an asynchronous reset input.
 set_false_path -hold -from [get_ports rst_n]

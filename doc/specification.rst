@@ -608,6 +608,8 @@ SRAM input hold                     0.4 to 1.4 ns at the slow corner, so the SRA
                                     lead their input registers by 0.3 to 0.4 ns and delay
                                     cells cover the rest
 crossings, asynchronous inputs      at most 5 ns each, with no hold check
+``rst_n`` to a partition's first    5 ns, of which 2.5 ns from the pin to the partition's
+reset synchronizer                  ``rst_n`` pin and 2.5 ns inside the partition
 =================================== =========================================================
 
 12 Size

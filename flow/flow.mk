@@ -123,7 +123,8 @@ port-cts: port-place
 # ------------------------------------------------------------------------------
 port-grt: port-cts
 	$(STAGE) $(PORT_STAMPS)/grt.stamp $(PORT_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
-	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl flow/vcat_port/backend.mk -- \
+	  $(FLOW_SCRIPTS)/port_global_route.tcl $(FLOW_SCRIPTS)/feedthrough_routing.tcl \
+	  flow/vcat_port/backend.mk -- \
 	  $(PORT_ORFS) do-5_1_grt
 
 # ------------------------------------------------------------------------------
@@ -200,7 +201,8 @@ TOP_ORFS      := env VCAT_RTL_FILES="$(TOP_RTL)" \
                  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
 TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
-TOP_BACKEND   := flow/vcat_top/backend.mk constraints/vcat_top_func.sdc constraints/vcat_top_shift.sdc
+TOP_BACKEND   := flow/vcat_top/backend.mk flow/vcat_top/repair.sdc constraints/vcat_top_func.sdc \
+                 constraints/vcat_top_shift.sdc
 # The partition at 52% utilization is 3,708 um tall, so the die needs 20 um
 # above it, the 350 um strip below and the core margins: 4,120 um in all.
 TOP_DIE_HEIGHT ?= 4120
@@ -210,17 +212,17 @@ TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 TOP_FAST_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                  $(FLOW_BUILD)/views/vcat_port_fast.lib
-# The top is built against the partition's views after its clock tree
-TOP_BUILD_SLOW_LIBS := $(subst /views/,/views_cts/,$(TOP_SLOW_LIBS))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-timing top-cts top-grt top-route \
         top-final top-gds top-check top-measure
 
 # ------------------------------------------------------------------------------
-# Synthesis, partitions as the views after the partition's clock tree
+# Synthesis, partitions as the routed partition's views
 # ------------------------------------------------------------------------------
-top-synth: flow-libs port-cts-views
-	$(STAGE) $(TOP_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_STAMPS)/cts_views.stamp \
+# A top built on the views written after the partition's clock tree failed
+# sign-off's macro check, whose LEF is the routed partition's (run 26).
+top-synth: flow-libs port-views
+	$(STAGE) $(TOP_STAMPS)/synth.stamp $(FLOW_BUILD)/lib/views.stamp $(PORT_STAMPS)/views.stamp \
 	  $(TOP_RTL) $(TOP_SETTINGS) -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -272,7 +274,7 @@ top-timing: top-place
 	  $(FLOW_SCRIPTS)/report_timing.tcl constraints/vcat_top_func.sdc -- \
 	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/3_place.odb \
 	    VCAT_SDC=constraints/vcat_top_func.sdc VCAT_REPORTS=$(TOP_WORK)/timing \
-	    VCAT_LIBS="$(TOP_BUILD_SLOW_LIBS)" \
+	    VCAT_LIBS="$(TOP_SLOW_LIBS)" \
 	  $(OPENROAD_TCL) $(FLOW_SCRIPTS)/report_timing.tcl
 
 # ------------------------------------------------------------------------------

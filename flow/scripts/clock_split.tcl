@@ -6,7 +6,11 @@
 # of 8 holds on clock nets too, and sign-off allows 150 ps of clock slew at the
 # typical corner, about 220 ps at the slow one. Such sinks are split by
 # position into groups of 8 at most, each behind a buffer of its own, and the
-# new nets are checked again in the next pass.
+# new nets are checked again in the next pass. Groups come from halving the
+# sinks again and again across the wider side of their box until a group has
+# 8 sinks at most and spans at most VCAT_CLOCK_SPAN um (default 200): sorting
+# along one axis only once grouped two sinks 1.4 mm apart in y behind one
+# buffer, whose net then had 197 ps of slew at the typical corner (run 26).
 # Sourced by the clock tree script and by the ECO; slews are the session's
 # slow-corner values, from estimated or extracted parasitics. The clock tree
 # script estimates the new nets again after each pass; the ECO keeps its
@@ -25,7 +29,41 @@ proc clock_split_is_clock {net} {
   return 0
 }
 
+# Halve a list of sinks {x y inst pin} across the wider side of its box until
+# every part has at most max_count sinks and spans at most max_span (DBU). A
+# part too wide is cut at its widest gap, one with too many sinks in the middle.
+proc clock_split_groups {sinks max_count max_span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $max_count && max($dx, $dy) <= $max_span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  if {max($dx, $dy) > $max_span} {
+    # Too wide: cut at the widest gap between neighbours
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $i
+      }
+    }
+  }
+  return [concat [clock_split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+                 [clock_split_groups [lrange $sorted $half end] $max_count $max_span]]
+}
+
 proc split_clock_nets {block slew_limit prefix {reestimate 1}} {
+  set span_um 200.0
+  if {[info exists ::env(VCAT_CLOCK_SPAN)]} {
+    set span_um $::env(VCAT_CLOCK_SPAN)
+  }
+  set max_span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set split_nets 0
   set clock_buffers 0
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -56,15 +94,12 @@ proc split_clock_nets {block slew_limit prefix {reestimate 1}} {
       if {!$over_fanout && !$over_slew} {
         continue
       }
-      set xs [lmap sink $sinks {lindex $sink 0}]
-      set ys [lmap sink $sinks {lindex $sink 1}]
-      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                      >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-      set sinks [lsort -integer -index $axis $sinks]
-      set groups [expr {max(2, ([llength $sinks] + 7) / 8)}]
-      set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-      for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-        set group [lrange $sinks $first [expr {$first + $size - 1}]]
+      set groups [clock_split_groups $sinks 8 $max_span]
+      if {[llength $groups] < 2} {
+        # Four sinks or more within one span: halve them all the same
+        set groups [clock_split_groups $sinks [expr {([llength $sinks] + 1) / 2}] $max_span]
+      }
+      foreach group $groups {
         set pins [lmap sink $group {
           sta::find_pin "[[lindex $sink 2] getName]/[lindex $sink 3]"
         }]

@@ -13,15 +13,14 @@ export PLATFORM        = ihp-sg13g2
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# The partitions enter as abstract and timing views of the partition after its
-# clock tree, written one corner per session, so that the top is built while
-# the partition routes. Sign-off reads the routed partition's views. The SRAM
+# The partitions enter as abstract and timing views of the routed partition,
+# written one corner per session, the same views that sign-off reads. The SRAM
 # views are run-time copies. The partition's SRAM is listed too, only so that
 # the partition's own RTL, which the top reads as a black box, still parses.
 VCAT_SRAM              = RM_IHPSG13_1P_512x64_c2_bm_bist
 VCAT_LANE_SRAM         = RM_IHPSG13_1P_2048x64_c2_bm_bist
 VCAT_VIEWS             = $(VCAT_ROOT)/build/flow/lib
-VCAT_PARTITION        ?= $(VCAT_ROOT)/build/flow/views_cts
+VCAT_PARTITION        ?= $(VCAT_ROOT)/build/flow/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(VCAT_SRAM).lef $(VCAT_PARTITION)/vcat_port.lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(VCAT_SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(VCAT_VIEWS)/$(VCAT_SRAM)_slow_1p08V_125C.lib $(VCAT_PARTITION)/vcat_port_slow.lib \
@@ -80,8 +79,7 @@ export SCAN_PORTS                 = scan_in_top scan_out_top
 export VCAT_SCAN_END_REACH        = 200
 export VCAT_SCAN_END_DEPTH        = 0
 export VCAT_SCAN_OUT_GATE         = scan_en
-# The top is built on partition views written after their clock tree, and
-# flat timing of run 23 missed hold into the partitions by 0.256 ns; its
+# Flat timing of run 23 missed hold into the partitions by 0.256 ns, and the
 # long strip wires lost 0.7 ns of setup to sign-off's extraction.
 export SETUP_SLACK_MARGIN         = 0.3
 export HOLD_SLACK_MARGIN          = 0.25
