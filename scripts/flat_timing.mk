@@ -49,7 +49,8 @@ flat-timing-standin:
 # ------------------------------------------------------------------------------
 # Each case must fail in its first session, on the line that names its fault
 FLAT_CASES := cut_spef:parasitics:.[0-9]+.loaded.drivers.in.u_port0.unannotated \
-              rename_module:partition.netlist.*defines.no.module.vcat_port
+              rename_module:partition.netlist.*defines.no.module.vcat_port \
+              cut_clock:insertion:.no.register.clock.pin.of.tx_clk_0.has.an.arrival
 
 flat-timing-cases:
 	@for entry in $(FLAT_CASES); do \
@@ -60,6 +61,10 @@ flat-timing-cases:
 	  if [ $$name = cut_spef ]; then \
 	    spef=$$case/vcat_port_cut.spef; \
 	    $(PYTHON) tests/cases/flat_timing_cut_spef.py $(FLAT_PORT_SPEF) $$spef || exit 1; \
+	  elif [ $$name = cut_clock ]; then \
+	    netlist=$$case/vcat_port_cut_clock.v; spef=$$case/vcat_port_cut_clock.spef; \
+	    $(PYTHON) tests/cases/flat_timing_cut_clock.py $(FLAT_PORT_NETLIST) $$netlist \
+	      $(FLAT_PORT_SPEF) $$spef || exit 1; \
 	  else \
 	    netlist=$$case/vcat_port_renamed.v; \
 	    $(PYTHON) tests/cases/flat_timing_rename_module.py $(FLAT_PORT_NETLIST) $$netlist || exit 1; \

@@ -373,9 +373,20 @@ if {[blocked]} {
 # The top's SDC is read with the tree built, so that its port budgets count
 # from the mean clock arrival at this corner.
 set ::clock_tree_built 1
+# The top's budgets that end on a partition's pins are its share of a path
+# whose whole bound the same file also sets from the chip's pins. Flat, those
+# pins are hierarchical and no endpoint, so only those warnings are let pass.
 set sdc_log [captured { read_sdc $top_sdc }]
+set partition_budgets 0
 foreach line [warnings_in $sdc_log] {
+  if {[regexp {^Warning 1551: .* 'u_port[0-3]/[a-z_]+' is not a valid endpoint\.$} $line]} {
+    incr partition_budgets
+    continue
+  }
   fail "constraints: $line"
+}
+if {$partition_budgets} {
+  note "constraints: $partition_budgets budgets of the top that end on partition pins left out"
 }
 set_propagated_clock [all_clocks]
 
