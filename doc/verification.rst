@@ -127,11 +127,14 @@ simulated time is that of a run that passes every check.
 ==================== ============================================================= ======================== =========
 Plusargs             Stimulus and checks                                           Covers                   Simulated
 ==================== ============================================================= ======================== =========
-``+test=workload``   four ports at full rate, delays 24, 1,200, 2,600 and 4,090 on 3, 6, 7                  1.66 ms
+``+test=workload``   four ports at full rate, delays 24, 1,200, 2,600 and 4,090 on 3, 6, 6.4, 7             1.72 ms
                      every lane, H4 rewrites on every member, frame sync every
                      second frame on port 3, an incoming justification on each
-                     port, counters and state registers,
-                     ``FIGURE line_bytes_per_cycle`` over two measured frames
+                     port, and two in consecutive frames just after the first new
+                     data flag on port 1 AU-4 12 and port 3 AU-4 4 (hold-off and
+                     spacing of the outgoing ones, fill read back), counters and
+                     state registers, ``FIGURE line_bytes_per_cycle`` over two
+                     measured frames
 ``+test=registers``  every register kind back to back, unused addresses, event     interface 3 to 6         0.69 ms
                      list halves, low half not seen by the scheduler, head write
                      racing the scheduler, event against software write, parity
@@ -143,30 +146,35 @@ Plusargs             Stimulus and checks                                        
                      multiframe, two H4 writes before one packet, steps of +1, +2
                      and +3 bytes on AU-4 1, three rounds of changes on the four
                      AU-4s of lane 0 at once, on AU-4 6 a delay change that jumps
-                     over a queued realignment, and on AU-4 5 a delay above its
-                     region's limit. On ports 2 and 3, one member at 16,282 bytes
+                     over a queued realignment, on AU-4 5 a delay above its
+                     region's limit, and map writes, then map reads that must make
+                     no jump. On ports 2 and 3, one member at 16,282 bytes
                      (2,036 words) with its lane's other members at the minimum,
                      ``tx_clk_2`` and ``rx_clk_3`` 100 ppm slow, incoming NDF at
                      that delay, then AU-AIS for three frames and a new pointer,
-                     and on port 3 LOP from invalid pointers and three equal new
-                     pointers. On AU-4s without a region, the interpreter goes
-                     from NORM through LOP and AIS back to NORM and the other way
-                     round, and a pointer steps from 782 to 0 and back
+                     map writes on port 2, and on port 3 LOP from invalid pointers
+                     and three equal new pointers. On AU-4s without a region, the
+                     interpreter goes from NORM through LOP and AIS back to NORM
+                     and the other way round, and a pointer steps from 782 to 0
+                     and back
 ``+test=resets``     ``rx_clk_1`` stopped for 2.6 frames with four members of      R4, R5, S1, S3, 2.3,     2.86 ms
-                     4,090 bytes per lane (detection time, AU-AIS after the drain, 3.4, 4.2, 6, 9,
-                     release time, delay after the restart), port 3 transmit       interface 3.1
-                     enabled late and ``tx_clk_2`` gate closed and reopened, each
-                     until settled. Then port 0 frame sync moved off word 0 and 25
-                     receive parity errors with a counter clear, a transmit reset
-                     of port 2, and on port 3 a receive reset, 9 parity errors and
-                     a missing frame start, all in traffic with accesses right
-                     after each release. Last a core reset with a write held
-                     across its release, and traffic again on all ports
+                     4,090 bytes per lane (detection time, AU-AIS after the        3.4, 4.2, 4.5, 6, 9,
+                     drain, release time, delay after the restart), port 3         interface 3.1
+                     transmit enabled late and ``tx_clk_2`` gate closed and
+                     reopened, each until settled, and meanwhile on port 0 AU-4s 2
+                     and 3 (800 words) new data flags in three frames in a row, a
+                     realignment queue overflow that restarts each alone. Then 25
+                     receive parity errors with a counter clear and port 0 frame
+                     sync moved off word 0, a transmit reset of port 2, and on
+                     port 3 a receive reset, 9 parity errors and a missing frame
+                     start, all in traffic with accesses right after each release.
+                     Last a core reset with a write held across its release, and
+                     traffic again on all ports
 ==================== ============================================================= ======================== =========
 
 Every run checks every port's transmit bus and the through bus throughout,
 and compares the status counters with what the sources sent and the checkers
-saw. The four runs simulate 8.79 ms in all.
+saw. The four runs simulate 8.85 ms in all.
 
 The ``events`` and ``resets`` runs drive several independent steps at once on
 different ports, because the cost of a time step hardly depends on how much
@@ -285,6 +293,38 @@ Both bars are missed on that count. The changes behind the numbers are not
 known, since the check writes them only at its end, so no survivor has had
 a test aimed at it yet.
 
+The survivors of run 26 were then read from the check's list, and checks were
+aimed at those whose effect the specification defines. Each change in the
+following table, numbered as in the mutant list of the top or the port
+level, was applied by hand to a copy of the RTL, where it fails the run
+named, while the unmutated RTL passes all four runs.
+
+======== ====== =============================================== ============ ==============================================
+Level    Mutant Change                                          Run          Failing check
+======== ====== =============================================== ============ ==============================================
+top      0      port 3 AU-4 4 justification hold-off never ends ``workload`` ``AU4_FILL_4`` 30 against a set delay of 24
+top      14     port 1 lane 0 H1 slot also taken at H2          ``workload`` justification within three frames of a new
+                                                                             data flag, two within four frames
+top      90     port 1 map read or idle bus makes a jump of     ``events``   new data flag with no cause on AU-4 4
+                AU-4 4, map write does not
+port     25     port 0 AU-4 3 leaves RESTART at once after a    ``resets``   no byte near the delay matches the resumed
+                queue overflow                                               pointer
+port     102    port 0 AU-4 6 restarts on any lane 2 overflow   ``resets``   AU-AIS bytes on AU-4 6 while it had data
+======== ====== =============================================== ============ ==============================================
+
+The other survivors were left. The lost resets of the lane return flags, the
+activity history, the map context and the FIFO pointer stages are loaded from
+cleared flops on the first clock edge in reset, and the current read buffer
+after a jump (top 109) only names the two buffers. The lost reset of the
+transmit divider's synchronizer (top 17) shows only if ``tx_clk_3`` is held
+through the first reset. The divider then keeps its start value in simulation
+whenever that synchronizer starts at zero, since its reset sees no edge
+(section 9 of the specification), so from a random start the correct RTL
+counts a transmit restart as well, and the run was not kept. Top 91 needs two
+queued entries ahead of the read count, which section 5 lists as not run, and
+top 94 an AU-4 that loses its region outside a reset, which specification
+section 5.1 rules out.
+
 4 Readings of the specification
 ===============================
 
@@ -319,16 +359,26 @@ user of the block would expect, as listed below.
 * The collisions of interface section 6 cannot be forced into one cycle from
   the asynchronous register port. The bench checks the outcome of writes
   racing the scheduler as closely as the handshake allows.
+* Section 6.5 gives no boundary for the AU-AIS of a restart after a queue
+  overflow. The design restarts at once, so the checker accepts AU-AIS from
+  any payload byte of an AU-4 whose overflow the source predicts.
 
 5 Misses and weaknesses
 =======================
 
 The following items are not covered, or only partly.
 
-* No run forces back-to-back justifications, so the spacing rule is checked
-  only when the design justifies on its own.
-* A realignment queue overflow is not run, although the sources predict one
-  and the checkers then accept the restart.
+* Back-to-back justifications are forced on two AU-4s only, one each on
+  ports 1 and 3 of the ``workload`` run.
+* A realignment queue overflow is run only with the read side between the
+  two kept entries. Two entries ahead of the read count with the older one in
+  the second slot need new data flags four frames apart and a region of more
+  than 1,175 words, and are not run.
+* The ``resets`` run checks AU-AIS on port 1 a fixed 2.6 frames after
+  ``rx_clk_1`` stops. From section 6.5 the drain can take the fill of 1.75
+  frames plus up to one frame to the next pointer row, so the check holds
+  only for the frame phase that the run happens to have. Moving the steps
+  before it by a quarter of a frame makes it fail.
 * A misplaced frame start is not sent, only a missing one, and the recovery
   after it is not waited for.
 * The multiframe count wrap at 65,536 and events far in the future are not

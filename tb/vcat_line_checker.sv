@@ -671,6 +671,16 @@ module vcat_line_checker
     return ok;
   endfunction
 
+  function automatic void restart_inside(int a);
+    state[a]       = AU_AIS;
+    gkind[a]       = G_AIS;
+    active_ok[a]   = 1'b0;
+    from_outage[a] = 1'b1;
+    no_resend[a]   = 1'b1;
+    if (chk_floor[PORT][a] > floor_idx[a]) floor_idx[a] = chk_floor[PORT][a];
+    chk_out_ptr[PORT][a] = -1;
+  endfunction
+
   function automatic bit vc4_byte(int a, byte unsigned value);
     bit ok = 1'b1;
 
@@ -688,6 +698,15 @@ module vcat_line_checker
         state[a] = AU_LOST;
         phase[a] = expected_phase;
       end
+    end
+
+    // A queue overflow restarts the AU-4 at once, so its AU-AIS can begin
+    // inside a frame. Bytes at B3 and H4 are left to the checks below.
+    if (value == 8'hFF && restart_allowed(a) && (state[a] == AU_TRACK || state[a] == AU_REALIGN) &&
+        next_idx[a] < hist_count[PORT][a] && hist_byte[PORT][a][next_idx[a] & HIST_MASK] != 8'hFF &&
+        !((hist_info[PORT][a][next_idx[a] & HIST_MASK] & PHASE_MASK) inside {B3_PHASE, H4_PHASE})) begin
+      restart_inside(a);
+      return 1'b1;
     end
 
     case (state[a])

@@ -631,6 +631,22 @@ module vcat_tb;
     end
   endtask
 
+  // Two incoming justifications in consecutive frames, just after the first
+  // new data flag, need two outgoing ones, which the design must hold off for
+  // three frames and then space four frames apart. The fill is read back once
+  // both have been made.
+  realtime pressure_end [PORTS] = '{0.0, 0.0, 0.0, 0.0};
+
+  task automatic justify_twice(input int p, input int a, input int command);
+    while (chk_state[p][a] != AU_TRACK) wait_frames(0.125);
+    note($sformatf("two incoming justifications on port %0d AU-4 %0d", p, a));
+    repeat (2) begin
+      src_cmd[p][a] = command;
+      while (src_cmd[p][a] != CMD_NONE) @(negedge rx_clk[p]);
+    end
+    pressure_end[p] = $realtime + 8 * FRAME_NS;
+  endtask
+
   task automatic tx_restart_expected(input int p);
     for (int a = 0; a < AU4S; a++) begin
       chk_restart_ok[p][a] = 1'b1;
@@ -660,6 +676,10 @@ module vcat_tb;
     end
     chk_fsync_skip[3] = 2;
     start_ports(4'hF);
+    fork
+      justify_twice(1, 12, CMD_INC);
+      justify_twice(3, 4, CMD_DEC);
+    join_none
     for (int p = 0; p < PORTS; p++) chk_measure[p] = 1'b1;
     wait_settled(4'hF, 12);
 
@@ -687,6 +707,9 @@ module vcat_tb;
     $display("FIGURE line_bytes_per_cycle %0.3f", figure);
     if (figure < 4.0) bench_error($sformatf("line throughput %0.3f bytes per cycle, 4 required", figure));
 
+    // Ports 1 and 3 settle their justification pairs first
+    for (int p = 1; p < PORTS; p += 2)
+      while (pressure_end[p] == 0.0 || $realtime < pressure_end[p]) wait_frames(0.25);
     check_counters(4'hF, no_events, no_events);
     for (int p = 0; p < PORTS; p++) check_registers_state(p);
   endtask
@@ -932,23 +955,36 @@ module vcat_tb;
     wait_tracking(4'h1 << p, 10);
   endtask
 
-  // The clock steps come first. While port 1 settles after its receive clock
-  // restart, port 0 moves its frame sync and counts parity errors. Ports 2
-  // and 3 settle after their gate restart and late start, then port 2 takes
-  // a transmit reset, and port 3 a receive reset, parity errors and a missing
-  // frame start. A core reset with a write held across its release ends the
-  // run.
+  // The clock steps come first, while port 0 overflows two realignment
+  // queues. While port 1 settles after its receive clock restart, port 0
+  // counts parity errors and moves its frame sync. Ports 2 and 3 settle after
+  // their gate restart and late start, then port 2 takes a transmit reset, and
+  // port 3 a receive reset, parity errors and a missing frame start. A core
+  // reset with a write held across its release ends the run.
   task automatic run_resets();
     int kinds [4] = '{24, 300, 900, 1500};
+    bit overflow_done = 1'b0;
 
-    clock_steps();
+    // The overflows use no register access, which would move the clock steps
+    // against the frames.
+    fork
+      begin
+        fork
+          queue_overflow(0, 2);
+          queue_overflow(0, 3);
+        join
+        overflow_done = 1'b1;
+      end
+    join_none
+    clock_steps(1'b1);
     fork
       wait_settled(4'h2, 12);
       begin
         wait_tracking(4'h1, 10);
+        parity_errors(0, 25, 1'b1);
+        wait (overflow_done);
         move_frame_sync(0);
         wait_tracking(4'h1, 10);
-        parity_errors(0, 25, 1'b1);
       end
       begin
         wait_settled(4'h4, 12);
@@ -1132,8 +1168,10 @@ module vcat_tb;
       wait_frames(4.3);
     end
 
-    // Map writes alone, away from the delay writes
+    // Map writes alone, away from the delay writes, then reads that make no jump
     rewrite_settled_maps(p);
+    wait_frames(1.5);
+    read_maps(p);
     wait_frames(2.5);
     check_counters(4'h1 << p, no_events, no_events);
   endtask
@@ -1167,7 +1205,11 @@ module vcat_tb;
       largest_body(2);
       begin
         map_rewrites(3);
-        interpreter_rows(3, 2);
+        fork
+          interpreter_rows(3, 2);
+          // Port 2 leaves out its large member and the pointer wrap of AU-4 4
+          rewrite_settled_maps(2, 16'h0011);
+        join
       end
     join
   endtask
@@ -1180,10 +1222,15 @@ module vcat_tb;
     rewrite_settled_maps(p);
   endtask
 
-  task automatic rewrite_settled_maps(input int p);
+  task automatic read_maps(input int p);
+    for (int a = 0; a < AU4S; a++)
+      reg_expect(port_base(p) + AU4_MAP + 16'(a), (cfg_ctx[p][a] >= 0) ? 32'h100 | 32'(cfg_ctx[p][a]) : 32'h00F, 32'h10F);
+  endtask
+
+  task automatic rewrite_settled_maps(input int p, input bit [AU4S-1:0] skip = '0);
     note($sformatf("maps of port %0d written again", p));
     for (int a = 0; a < AU4S; a++)
-      if (cfg_ctx[p][a] >= 0 && chk_state[p][a] == AU_TRACK && chk_settled[p][a]) rewrite_map(p, a);
+      if (cfg_ctx[p][a] >= 0 && chk_state[p][a] == AU_TRACK && chk_settled[p][a] && !skip[a]) rewrite_map(p, a);
   endtask
 
   // Interpreter rows that no other step reaches, on AU-4s without a region,
@@ -1326,14 +1373,17 @@ module vcat_tb;
     run_restarts[p]++;
   endtask
 
-  task automatic clock_steps();
+  task automatic clock_steps(input bit wide_lanes = 1'b0);
     int      kinds [4] = '{24, 300, 900, 1500};
     int      full  [4] = '{4090, 4090, 4090, 4090};
     int      polls;
     realtime stopped;
     realtime restarted;
 
-    for (int p = 0; p < PORTS; p++) configure_uniform(p, 512, (p == 1) ? full : kinds);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 0 && wide_lanes) configure_wide_lanes(p, kinds);
+      else configure_uniform(p, 512, (p == 1) ? full : kinds);
+    end
     for (int p = 0; p < PORTS; p++) start_rx(p);
     for (int p = 0; p < 3; p++) start_tx(p);
     wait_tracking(4'h7, 10);
@@ -1398,6 +1448,46 @@ module vcat_tb;
              line_cycles($realtime - restarted, CLK_RX + 1));
     if (line_cycles($realtime - restarted, CLK_RX + 1) > 16 + 24)
       bench_error("receive direction left reset late after its clock restarted");
+  endtask
+
+  // Lanes 2 and 3 take regions of 800, 416, 416 and 416 words, so AU-4s 2
+  // and 3 keep an entry for 6,400 bytes, longer than two frames. Their delay
+  // of 2,500 bytes is longer than one frame.
+  task automatic configure_wide_lanes(input int p, input int delays [4]);
+    int sizes  [AU4S];
+    int values [AU4S];
+    for (int a = 0; a < AU4S; a++) begin
+      sizes[a]  = (a % 4 >= 2) ? ((a < 4) ? 800 : 416) : 512;
+      values[a] = (a == 2 || a == 3) ? 2500 : delays[(a / 4 + a % 4 + p) % 4];
+    end
+    configure_port(p, sizes, values);
+  endtask
+
+  // New data flags in three frames in a row leave two kept entries at the
+  // third, which empties the queue and restarts that AU-4 alone. The read
+  // side reaches only the first of them before the restart. The first flag
+  // goes out 2.5 frames after the AU-4 has acquired, so its realignment
+  // reaches the pins no sooner than four frames after the last new data flag.
+  task automatic queue_overflow(input int p, input int a);
+    int polls = 0;
+    while (chk_state[p][a] != AU_TRACK) wait_frames(0.125);
+    wait_frames(2.5);
+    note($sformatf("realignment queue overflow on port %0d AU-4 %0d", p, a));
+    repeat (3) begin
+      src_cmd_value[p][a] = (src_ptr[p][a] + 200) % 783;
+      if (src_cmd_value[p][a] % 87 == 0) src_cmd_value[p][a]++;
+      src_cmd[p][a] = CMD_NDF;
+      while (src_cmd[p][a] != CMD_NONE) @(negedge rx_clk[p]);
+    end
+    if (src_overflow[p][a] == 0)
+      bench_error($sformatf("source model of port %0d AU-4 %0d predicts no queue overflow", p, a));
+    while (src_overflow[p][a] > 0 && polls < 48) begin
+      wait_frames(0.125);
+      polls++;
+    end
+    if (src_overflow[p][a] > 0)
+      bench_error($sformatf("port %0d AU-4 %0d did not restart after its queue overflowed", p, a));
+    wait_tracking(4'h1 << p, 10);
   endtask
 
   // ==========================================================================
