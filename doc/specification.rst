@@ -408,7 +408,9 @@ that were sent before an outage are never sent again.
 
 An AU-4 restarts after a transmit reset, after a queue overflow and when its
 region appears: it sets ``R = W``, sends AU-AIS, and resumes as after an
-outage once the fill reaches ``D``. An AU-4 without a region sends AU-AIS.
+outage once the fill reaches ``D``. A restart takes effect in the next byte,
+so after a queue overflow the AU-AIS can begin inside a frame. An AU-4
+without a region sends AU-AIS.
 
 6.6 Delay measured at the ports
 -------------------------------

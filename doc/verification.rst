@@ -340,6 +340,12 @@ user of the block would expect, as listed below.
 * A delay write inside the three frames after a new data flag would either
   break the unchanged pointer or delay the write. The runs leave four frames
   after every new data flag before writing a delay.
+* A realignment is sent in the first pointer row after the read side reaches
+  it (section 6.4), and the pointer also holds for three frames after a new
+  data flag. Incoming new data flags sent just after acquisition made the
+  design send the realignment inside those three frames, and the checker
+  failed it. The runs now wait 2.5 frames after acquisition. The two rules
+  are not reconciled in the specification.
 * The delay is measured at the pins, so the receive and transmit latencies
   count against the 18-byte tolerance.
 * A clock that counts as stopped from the core reset is not a declaration,
@@ -359,9 +365,9 @@ user of the block would expect, as listed below.
 * The collisions of interface section 6 cannot be forced into one cycle from
   the asynchronous register port. The bench checks the outcome of writes
   racing the scheduler as closely as the handshake allows.
-* Section 6.5 gives no boundary for the AU-AIS of a restart after a queue
-  overflow. The design restarts at once, so the checker accepts AU-AIS from
-  any payload byte of an AU-4 whose overflow the source predicts.
+* A restart after a queue overflow takes effect in the next byte (section
+  6.5), so the checker accepts AU-AIS from any payload byte of an AU-4 whose
+  overflow the source predicts.
 
 5 Misses and weaknesses
 =======================
@@ -392,6 +398,6 @@ The following items are not covered, or only partly.
 * Only the ``registers`` run, with traffic on one receive port, has line
   clocks of exact period and a phase unrelated to ``core_clk``. The traffic
   runs place every line clock edge on a ``core_clk`` edge.
-* The four runs take 110 s, against the 40 s aimed at (section 3.1).
+* The four runs take 131 s alone, against the 40 s aimed at (section 3.1).
 * The mutant bars are missed, and the mutant check has not run to its end
   (section 3.5).
