@@ -38,3 +38,7 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_top,ECO (failed),-,-,-,-,-,-,-,4d0ede0,DRT-1010 on a port pin at the die edge; three attempts; record 25
 2026-12-22,vcat_port,sign-off,0.469,0,0.019,0,0,1304880,65881,4d0ede0,sign-off figures at all corners; DRC and LVS clean; record 26
 2026-12-22,vcat_top,sign-off (no drc),0.498,0,-0.117,0,-,405578,22297,4d0ede0,sign-off figures against the routed partition views; record 26
+2026-12-22,vcat_top,detailed route (trial),1.010,0,-,0,0,-,-,cd3fffe,trial on run 26 partition views; first global route overflowed 2 gcells (GRT-0116); sign-off slack and macros pass; 35 macro-driven nets over 1.5 ns; record 27
+2026-12-22,vcat_port,final and GDS,0.749,0,0.022,0,0,1308790,66062,c77b7a1,clock sinks halved into 200 um groups; load margin 20% at global route; record 27
+2026-12-23,vcat_port,sign-off,0.189,0,0.019,0,0,1308790,66062,c77b7a1,SIGNOFF PASS vcat_port; bench of 46e4c98; record 27
+2026-12-23,vcat_top,final and GDS,1.116,0,0.057,0,0,426712,23274,82e5cc9,routed partition views; 303 macro output buffers; 8 pins over 1.5 ns on cfg_rdata[29]; record 27

@@ -1,0 +1,77 @@
+===========================================================
+Run 27: partition signed off, top rebuilt on routed views
+===========================================================
+
+The partition was taken again from its clock tree to GDS with two flow
+changes, and the top was rebuilt from synthesis on the routed partition's
+views. A top trial on the views of run 26 came first and decided the top's
+changes. The partition's whole sign-off ran with ``--record``.
+
+Partition
+=========
+
+Clock nets were split into groups by sorting their sinks along one axis, so
+a group of two held sinks 1.4 mm apart in y, and its net had 197 ps of slew
+at the typical corner. The groups now come from halving the sinks across the
+wider side of their box until a group has eight sinks and spans 200 um at
+most. Global route's repair now aims 20% under the load limits. A margin
+given on the stage's make command line never reached ``repair_design``, so
+the partition's global-route hook sets it. The first global route was
+stopped for that reason and run again.
+
+.. table::
+
+   ==================  =========================  =========================
+   Figure              Run 26                     Run 27
+   ==================  =========================  =========================
+   sign-off verdict    not signed off             SIGNOFF PASS
+   setup, hold         +0.469 / +0.019 ns         +0.189 / +0.019 ns
+   clock slew          196.7 ps at 2 pins         met
+   load                3 pins over                met (worst 299.6 fF)
+   mutants             27 of 30, 13 of 20         28 of 30, 14 of 20
+   core skew (own)     1.197 ns                   1.160 ns (registers
+                                                  alone 0.859 ns)
+   rx skew (own)       0.668 ns                   0.586 ns
+   utilization (own)   54.21%                     54.27%
+   ==================  =========================  =========================
+
+The first sign-off run was stopped after 29 minutes, once electrical and
+clocks had passed and failed only on their stale pending rows. The rows were
+removed and the run started again. It passed 28 checks::
+
+   SIGNOFF PASS vcat_port: 28 passed; not applicable: frozen, rebuilt,
+   levels, goals, faults, record
+
+The mutants reached their limits exactly (14 of 20 in control logic).
+
+Top
+===
+
+The trial on run 26's views showed three things. The strip overflowed by one
+track in two gcells beside the event SRAM (GRT-0116), so its Metal3 and
+Metal5 adjustments went to 0.30 and 0.05. Hold, macros, clocks and SDC then
+passed in sign-off, and setup was +0.645 ns. Electrical still failed on 35
+nets driven by a macro::
+
+   slew/func/slow_1p08V_125C: 96 pins over; worst wire12702/A 2.07 ns
+   capacitance/func/slow_1p08V_125C: u_event_list.u_sram.u_macro/A_DOUT[3]
+   71.31 fF (at most 64)
+
+``repair_design`` leaves a net alone when a macro drives it. A partition's
+``cfg_rdata`` pin carries up to 241 fF of its own, and the first buffer stood
+400 um away in the strip. Before global route the top now puts an
+``sg13g2_buf_4`` beside every macro output whose loads lie over 50 um away
+(303 buffers). At the final stage the flow still reads 1.58 ns on
+``cfg_rdata[29]`` of each partition, whose own output buffer stands 1 mm
+from its pin and carries 241 fF before the top's buffer. Only the
+partition can mend that, by holding its outputs to the top's 1.5 ns limit.
+
+The top's global route ended with no overflow and its detailed route with no
+violation. The flow's last report gives setup +1.12 ns, hold met and 8 pins
+over the slew limit.
+
+Not run
+=======
+
+The partition's ECO stage stays out of the chain. The scan shift and
+stop/restart runs were not repeated on the new netlists.
