@@ -70,8 +70,27 @@ The top's global route ended with no overflow and its detailed route with no
 violation. The flow's last report gives setup +1.12 ns, hold met and 8 pins
 over the slew limit.
 
+Flat timing
+===========
+
+Flat timing of both final netlists (``make flat-timing``) now meets every
+functional check. Recovery went from -0.296 to +2.162 ns once the top kept
+rst_n within 2.5 ns of each partition pin. Shift-mode hold misses at the top's
+register inputs::
+
+   shift  slow  hold      wns    -0.353 ns  tns      -4.979 ns  violators     23
+   Startpoint: reg_wdata[29] (input port clocked by core_clk)
+   Endpoint: u_regport.request_wdata[29]$_DFFE_PN0P_
+
+The top's tree balanced its own registers to the routed partitions' latency
+with a chain of 30 delay buffers, so that register is clocked at 5.5 ns, and
+the flat core insertion rose from 5.365 to 6.366 ns (skew 2.581 ns). The
+top's own sign-off, which sees the partitions through their views, meets hold.
+A shorter trunk to the partitions, and a top tree balanced to it, is the next
+step.
+
 Not run
 =======
 
-The partition's ECO stage stays out of the chain. The scan shift and
-stop/restart runs were not repeated on the new netlists.
+The partition's ECO stage stays out of the chain. Scan shift passed on the
+new netlists (26 chains, the longest of 2,833 flops).

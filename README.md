@@ -14,7 +14,7 @@ The partition `vcat_port` is **signed off**: its whole sign-off run of run 27
 (databases of `c77b7a1`, bench of `46e4c98`) ends in `SIGNOFF PASS vcat_port`
 with 28 checks passed. The top `vcat_top` is **not signed off**. Rebuilt on the
 routed partition's views, it meets setup and hold at every corner and passes
-macros, clocks and SDC, and 8 pins on the partitions' `cfg_rdata[29]` outputs
+macros, clocks, SDC, gate simulation, power and IR drop, and 8 pins on the partitions' `cfg_rdata[29]` outputs
 stay over its 1.5 ns edge limit (worst 1.592 ns). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -37,16 +37,15 @@ partition built at `c77b7a1` and the top built at `82e5cc9`.
 Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
 coverage, setup and hold at both levels, partition mutants, DRC and LVS of the
 partition, IR drop, line clock skew and insertion, flat functional timing,
-plain channels and four-state. Open, as `signoff/pending` lists with each
+plain channels, scan shift and four-state. Open, as `signoff/pending` lists with each
 figure: top slew, top DRC, LVS and mutants (their run had not ended when this
 was written), bench run time, flat shift-mode hold, core insertion and skew,
-partition utilization, the die outline and CI time. Scan shift and
-stop/restart were last run on run 26's netlists.
+partition utilization, the die outline and CI time.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `46e4c98`, sign-off bench (run 27) | met on RTL |
-| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on the partition's netlist from random starts and all ones | `46e4c98`, run 27 | met |
+| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from random starts and all ones | `46e4c98`, run 27 | met |
 | Coverage | 90% | passes at both levels | `46e4c98`, run 27 | met |
 | Bench run time | 40 s | 131 s alone, 113 to 144 s in sign-off runs | `46e4c98`, run 27 | open |
 | Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top projected 26 of 30 and 14 of 20 from mutants applied by hand, sign-off run not ended | `46e4c98`, run 27 | partition met, top open |
@@ -61,10 +60,10 @@ stop/restart were last run on run 26's netlists.
 | Partition utilization | 52% | 54.27% routed | `c77b7a1`, run 27 | open |
 | Plain channels | 30 um | none in the partition | `c77b7a1`, run 27 | met |
 | DRC, LVS | clean | partition DRC and LVS clean; top in its run 27 sign-off, not ended | `c77b7a1`, run 27 | top open |
-| Static IR drop | 2% partition, 1% top | partition within its limit | `c77b7a1`, run 27 | met |
+| Static IR drop | 2% partition, 1% top | within both limits | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
 | Eight stop/restart runs on final netlists | all pass | 8 of 8 | `4d0ede0`, `make stop-restart` (run 26) | met on run 26's netlists |
-| Scan shift, every chain | all chains | 26 of 26 | `4d0ede0`, `make scan-shift` (run 26) | met on run 26's netlists |
+| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `82e5cc9`, `make scan-shift` (run 27) | met |
 | Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
 
 ## Layout of the repository
