@@ -93,4 +93,5 @@ Not run
 =======
 
 The partition's ECO stage stays out of the chain. Scan shift passed on the
-new netlists (26 chains, the longest of 2,833 flops).
+new netlists (26 chains, the longest of 2,833 flops), and so did the eight
+stop/restart runs (transmit release still only bounded).

@@ -36,9 +36,9 @@ partition built at `c77b7a1` and the top built at `82e5cc9`.
 
 Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
 coverage, setup and hold at both levels, partition mutants, DRC and LVS of the
-partition, IR drop, line clock skew and insertion, flat functional timing,
-plain channels, scan shift and four-state. Open, as `signoff/pending` lists with each
-figure: top slew, top DRC, LVS and mutants (their run had not ended when this
+partition, LVS of the top, IR drop, line clock skew and insertion, flat functional timing,
+plain channels, scan shift, stop/restart and four-state. Open, as `signoff/pending` lists with each
+figure: top slew, top DRC and mutants (their run had not ended when this
 was written), bench run time, flat shift-mode hold, core insertion and skew,
 partition utilization, the die outline and CI time.
 
@@ -59,10 +59,10 @@ partition utilization, the die outline and CI time.
 | Insertion, line clocks, flat | 2.7 ns | rx 1.877, tx 1.826 ns slow | `82e5cc9`, `make flat-timing` (run 27) | met |
 | Partition utilization | 52% | 54.27% routed | `c77b7a1`, run 27 | open |
 | Plain channels | 30 um | none in the partition | `c77b7a1`, run 27 | met |
-| DRC, LVS | clean | partition DRC and LVS clean; top in its run 27 sign-off, not ended | `c77b7a1`, run 27 | top open |
+| DRC, LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC in its run 27 sign-off, not ended | `c77b7a1`, `82e5cc9`, run 27 | top DRC open |
 | Static IR drop | 2% partition, 1% top | within both limits | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `4d0ede0`, `make stop-restart` (run 26) | met on run 26's netlists |
+| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `82e5cc9`, `make stop-restart` (run 27) | met (tx release only bounded) |
 | Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `82e5cc9`, `make scan-shift` (run 27) | met |
 | Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
 
