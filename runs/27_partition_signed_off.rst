@@ -89,6 +89,16 @@ top's own sign-off, which sees the partitions through their views, meets hold.
 A shorter trunk to the partitions, and a top tree balanced to it, is the next
 step.
 
+In CI's sign-off stage at ``80de2bd`` the top's mutants reached 26 of 30
+(met) and 13 of 20 in control logic, one short. The draw differs from run
+26's, so mutant 90, which the new map read-back aims at, is caught, and a new
+survivor (107, a status counter's clear taken by every index) needs a check
+that clearing one counter leaves the others.
+
+The top's whole sign-off of run 27 had passed slack apart from its stale
+pending row, and clocks, SDC, macros, LVS, gate simulation, power and IR
+drop, when this was written. Its drc, mutants and levels had not ended.
+
 Not run
 =======
 

@@ -38,8 +38,8 @@ Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
 coverage, setup and hold at both levels, partition mutants, DRC and LVS of the
 partition, LVS of the top, IR drop, line clock skew and insertion, flat functional timing,
 plain channels, scan shift, stop/restart and four-state. Open, as `signoff/pending` lists with each
-figure: top slew, top DRC and mutants (their run had not ended when this
-was written), bench run time, flat shift-mode hold, core insertion and skew,
+figure: top slew, top control mutants, top DRC (its run had not ended when
+this was written), bench run time, flat shift-mode hold, core insertion and skew,
 partition utilization, the die outline and CI time.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -48,7 +48,7 @@ partition utilization, the die outline and CI time.
 | Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from random starts and all ones | `46e4c98`, run 27 | met |
 | Coverage | 90% | passes at both levels | `46e4c98`, run 27 | met |
 | Bench run time | 40 s | 131 s alone, 113 to 144 s in sign-off runs | `46e4c98`, run 27 | open |
-| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top projected 26 of 30 and 14 of 20 from mutants applied by hand, sign-off run not ended | `46e4c98`, run 27 | partition met, top open |
+| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top 87% (26 of 30), 65% control (13 of 20) | `46e4c98`, run 27 and CI at `80de2bd` | partition met, top control open |
 | Setup, slow corner, sign-off | >= 0 | partition +0.189 ns; top met | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Hold, sign-off | >= 0 | partition +0.019 ns; top met | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Slew and load, sign-off | limits | partition met; top 8 pins at up to 1.592 ns against its 1.5 ns | `82e5cc9`, run 27 | top open |
@@ -88,7 +88,9 @@ command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
 clone with an empty HOME at commit `4a497a6`, in 58 minutes while two sign-off
-runs shared the machine.
+runs shared the machine. A fresh-clone run at `80de2bd` had passed its sign-off
+stage (top mutants open under their pending row) and was in the partition
+flow when this was written.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
