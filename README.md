@@ -97,7 +97,7 @@ stages `port-eco` and `top-eco` stand outside the chain to the final stage,
 because their incremental detailed route stops on diagonal steps at SRAM and
 die-edge pins (runs 16 and 25). `make flat-timing` also reports the clock
 insertion at every register of the flat design; its bad input `cut_clock`
-failed on that report on run 26's netlists.
+failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
 run the project's own checks (each with a `-cases` target for its bad inputs), and `make signoff` runs the sign-off command on
 both levels. The installed tools
