@@ -95,9 +95,16 @@ In CI's sign-off stage at ``80de2bd`` the top's mutants reached 26 of 30
 survivor (107, a status counter's clear taken by every index) needs a check
 that clearing one counter leaves the others.
 
-The top's whole sign-off of run 27 had passed slack apart from its stale
-pending row, and clocks, SDC, macros, LVS, gate simulation, power and IR
-drop, when this was written. Its drc, mutants and levels had not ended.
+The top's whole sign-off of run 27 (``--record``) took about 78 minutes, drc
+included, and ended::
+
+   SIGNOFF FAIL vcat_top (not signed off): 23 passed; failed: macros, drc,
+   lvs, slack, levels, record; open: mutants, electrical
+
+Macros, drc, lvs, slack, levels and record failed only on pending rows that
+nothing failed under any more, and those rows were removed. The top's real
+misses are the 8 slew pins and the control mutants (13 of 20, the same as
+in CI).
 
 Not run
 =======

@@ -42,3 +42,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-22,vcat_port,final and GDS,0.749,0,0.022,0,0,1308790,66062,c77b7a1,clock sinks halved into 200 um groups; load margin 20% at global route; record 27
 2026-12-23,vcat_port,sign-off,0.189,0,0.019,0,0,1308790,66062,c77b7a1,SIGNOFF PASS vcat_port; bench of 46e4c98; record 27
 2026-12-23,vcat_top,final and GDS,1.116,0,0.057,0,0,426712,23274,82e5cc9,routed partition views; 303 macro output buffers; 8 pins over 1.5 ns on cfg_rdata[29]; record 27
+2026-12-23,vcat_top,sign-off,1.032,0,0.039,0,0,426712,23274,82e5cc9,whole run with --record; DRC and LVS clean; 8 slew pins over 1.5 ns; control mutants 13 of 20; record 27

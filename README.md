@@ -13,8 +13,9 @@ with four hardened `vcat_port` partitions and 17 SRAMs.
 The partition `vcat_port` is **signed off**: its whole sign-off run of run 27
 (databases of `c77b7a1`, bench of `46e4c98`) ends in `SIGNOFF PASS vcat_port`
 with 28 checks passed. The top `vcat_top` is **not signed off**. Rebuilt on the
-routed partition's views, it meets setup and hold at every corner and passes
-macros, clocks, SDC, gate simulation, power and IR drop, and 8 pins on the partitions' `cfg_rdata[29]` outputs
+routed partition's views, its whole sign-off of run 27 passes setup and hold
+at every corner, DRC, LVS, levels, macros, clocks, SDC, gate simulation, power
+and IR drop. It misses on 13 of 20 control mutants (14 needed), and 8 pins on the partitions' `cfg_rdata[29]` outputs
 stay over its 1.5 ns edge limit (worst 1.592 ns). Every miss stands in
 `signoff/pending` with its figure.
 
@@ -36,10 +37,9 @@ partition built at `c77b7a1` and the top built at `82e5cc9`.
 
 Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
 coverage, setup and hold at both levels, partition mutants, DRC and LVS of the
-partition, LVS of the top, IR drop, line clock skew and insertion, flat functional timing,
+partition and the top, IR drop, line clock skew and insertion, flat functional timing,
 plain channels, scan shift, stop/restart and four-state. Open, as `signoff/pending` lists with each
-figure: top slew, top control mutants, top DRC (its run had not ended when
-this was written), bench run time, flat shift-mode hold, core insertion and skew,
+figure: top slew, top control mutants, bench run time, flat shift-mode hold, core insertion and skew,
 partition utilization, the die outline and CI time.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -59,7 +59,7 @@ partition utilization, the die outline and CI time.
 | Insertion, line clocks, flat | 2.7 ns | rx 1.877, tx 1.826 ns slow | `82e5cc9`, `make flat-timing` (run 27) | met |
 | Partition utilization | 52% | 54.27% routed | `c77b7a1`, run 27 | open |
 | Plain channels | 30 um | none in the partition | `c77b7a1`, run 27 | met |
-| DRC, LVS | clean | partition DRC and LVS clean; top LVS clean, top DRC in its run 27 sign-off, not ended | `c77b7a1`, `82e5cc9`, run 27 | top DRC open |
+| DRC, LVS | clean | both levels clean | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Static IR drop | 2% partition, 1% top | within both limits | `c77b7a1`, `82e5cc9`, run 27 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
 | Eight stop/restart runs on final netlists | all pass | 8 of 8 | `82e5cc9`, `make stop-restart` (run 27) | met (tx release only bounded) |
@@ -88,9 +88,8 @@ command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
 clone with an empty HOME at commit `4a497a6`, in 58 minutes while two sign-off
-runs shared the machine. A fresh-clone run at `80de2bd` had passed its sign-off
-stage (top mutants open under their pending row) and was in the partition
-flow when this was written.
+runs shared the machine. It passed again in a fresh clone at `80de2bd`, in 68 minutes with
+SIGNOFF_J=4 beside the top's sign-off.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
