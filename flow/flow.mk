@@ -141,8 +141,12 @@ port-route: port-grt
 # The ECO starts from the router's output (5_3_fillcell.odb) every time and
 # writes 5_route.odb, which the final stage reads. The run target's pipe hides
 # the exit status, so the script's last act is to write a marker. It is not
-# yet in the chain to the final stage: its detailed route stops on wires of
-# tie cell nets at the SRAM pins (DRT-1010, run 16).
+# in the chain to the final stage. Its detailed route stops on wires that
+# begin with an extended point at SRAM and port pins (DRT-1010, runs 16 and
+# 28). A trial that removed those wires first found that a detailed route in
+# a new session takes up every net again (381,000 violations halfway through
+# its first pass, run 28), so the partition's output buffers are sized before
+# global route instead.
 port-eco: port-route
 	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
@@ -201,7 +205,7 @@ TOP_ORFS      := env VCAT_RTL_FILES="$(TOP_RTL)" \
                  $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
 TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
-TOP_BACKEND   := flow/vcat_top/backend.mk flow/vcat_top/repair.sdc constraints/vcat_top_func.sdc \
+TOP_BACKEND   := flow/vcat_top/backend.mk flow/vcat_top/repair.sdc flow/vcat_top/repair_shift.sdc constraints/vcat_top_func.sdc \
                  constraints/vcat_top_shift.sdc
 # The partition at 52% utilization is 3,708 um tall, so the die needs 20 um
 # above it, the 350 um strip below and the core margins: 4,120 um in all.

@@ -9,3 +9,31 @@
 set ::env(CAP_MARGIN) 20
 
 source [file join [file dirname [info script]] feedthrough_routing.tcl]
+
+# ------------------------------------------------------------------------------
+# Output buffers of distant pins
+# ------------------------------------------------------------------------------
+# The core pins' registers are placed above the south SRAM pair, up to 1.1 mm
+# from their pins, and the port buffers there were buf_1. At the top that gave
+# a 1.59 ns edge on cfg_rdata[29] against its 1.5 ns limit (run 27), so every
+# output buffer that drives a pin more than 300 um away becomes a buf_4.
+set block [ord::get_db_block]
+set pin_distance [expr {300 * [$block getDbUnitsPerMicron]}]
+set upsized 0
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {[$iterm isOutputSignal] && [string match "sg13g2_buf_*" $master]
+        && $master != "sg13g2_buf_4" && $distance > $pin_distance} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr upsized
+    }
+  }
+}
+utl::info FLW 974 "$upsized output buffers of distant pins upsized to sg13g2_buf_4"
+detailed_placement

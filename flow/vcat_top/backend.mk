@@ -25,7 +25,7 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -balanc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
 export VCAT_FUNC_SDC          = $(VCAT_ROOT)/flow/vcat_top/repair.sdc
-export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_top_shift.sdc
+export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/flow/vcat_top/repair_shift.sdc
 export VCAT_SRAM_LEAD         = 0.35
 # Clock nets are split where a pin's slew at the slow corner, on estimated
 # wires, passes this (sign-off: 150 ps at the typical corner).
