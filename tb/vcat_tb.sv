@@ -374,7 +374,8 @@ module vcat_tb;
            chk_mode[p] == CHK_FRAMED && chk_state[p][a] == AU_TRACK && (chk_settled[p][a] || !settled);
   endfunction
 
-  task automatic wait_ready(input bit [3:0] ports, input real max_frames, input bit settled);
+  task automatic wait_ready(input bit [3:0] ports, input real max_frames, input bit settled,
+                            input bit [AU4S-1:0] skip = '0);
     realtime limit = $realtime + max_frames * FRAME_NS;
     bit done;
     do begin
@@ -382,18 +383,18 @@ module vcat_tb;
       done = 1'b1;
       for (int p = 0; p < PORTS; p++)
         for (int a = 0; a < AU4S; a++)
-          if (ports[p] && !au4_ready(p, a, settled)) done = 1'b0;
+          if (ports[p] && !skip[a] && !au4_ready(p, a, settled)) done = 1'b0;
     end while (!done && $realtime < limit);
     if (!done)
       for (int p = 0; p < PORTS; p++)
         for (int a = 0; a < AU4S; a++)
-          if (ports[p] && !au4_ready(p, a, settled))
+          if (ports[p] && !skip[a] && !au4_ready(p, a, settled))
             bench_error($sformatf("port %0d AU-4 %0d not carrying traffic after %0.1f frames (checker state %0d)",
                                   p, a, max_frames, chk_state[p][a]));
   endtask
 
-  task automatic wait_settled(input bit [3:0] ports, input real max_frames);
-    wait_ready(ports, max_frames, 1'b1);
+  task automatic wait_settled(input bit [3:0] ports, input real max_frames, input bit [AU4S-1:0] skip = '0);
+    wait_ready(ports, max_frames, 1'b1, skip);
   endtask
 
   task automatic wait_tracking(input bit [3:0] ports, input real max_frames);
@@ -454,6 +455,34 @@ module vcat_tb;
         expect_status(p, k, chk_seen_frames[p][k], chk_seen[p][k] + AU4S);
       expect_status(p, ST_RX_STOPPED, rx_stops[p], rx_stops[p]);
       expect_status(p, ST_TX_RESTART, tx_restarts[p], tx_restarts[p]);
+    end
+  endtask
+
+  // Counter k of each port given is cleared, with every counter read before
+  // and after. A counter falls only when it is cleared, so every other one
+  // must read at least its earlier value. Counter k must be one whose events
+  // have stopped, since it is expected to read zero.
+  task automatic clear_counters(input bit [3:0] ports, input int k);
+    bit [31:0] earlier [PORTS][STATUS_COUNT];
+    bit [31:0] value;
+
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < STATUS_COUNT; i++) reg_read(REG_STATUS + 16'(16 * p + i), earlier[p][i]);
+
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) reg_write(REG_STATUS + 16'(16 * p + k), 32'h0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < STATUS_COUNT; i++) begin
+        reg_read(REG_STATUS + 16'(16 * p + i), value);
+        if (ports[p] && i == k) begin
+          if (value != 0)
+            bench_error($sformatf("port %0d status counter %0d reads %0d after its clear", p, i, value));
+        end else if (value < earlier[p][i]) begin
+          bench_error($sformatf("port %0d status counter %0d fell from %0d to %0d when counter %0d was cleared",
+                                p, i, earlier[p][i], value, k));
+        end
+      end
     end
   endtask
 
@@ -712,6 +741,9 @@ module vcat_tb;
       while (pressure_end[p] == 0.0 || $realtime < pressure_end[p]) wait_frames(0.25);
     check_counters(4'hF, no_events, no_events);
     for (int p = 0; p < PORTS; p++) check_registers_state(p);
+
+    // Every port has counted new data events, which have stopped by now
+    clear_counters(4'hF, ST_RX_NDF);
   endtask
 
   // ==========================================================================
@@ -876,8 +908,7 @@ module vcat_tb;
     src_parity_errors[0] = 12;
     wait_frames(0.2);
     expect_status(0, ST_RX_PARITY, 12, 12);
-    reg_write(REG_STATUS + ST_RX_PARITY, 32'h0);
-    expect_status(0, ST_RX_PARITY, 0, 0);
+    clear_counters(4'h1, ST_RX_PARITY);
     src_parity_sent[0]   = 0;
     src_parity_errors[0] = 60;
     wait_frames(0.02);
@@ -1124,9 +1155,14 @@ module vcat_tb;
   // ==========================================================================
   // delay_steps: steps of 1 to 3 bytes and changes on a whole lane
   // ==========================================================================
+  localparam int LONG_SIZE  = 2000;
+  localparam int LONG_DELAY = 12200;
+
   // Lane 0 takes three rounds of changes, AU-4 1 steps of +1, +2 and +3
-  // bytes, and AU-4 6 a delay change across a queued realignment.
-  task automatic delay_setup(input int p);
+  // bytes, and AU-4 6 a delay change across a queued realignment. A long
+  // member, if asked for, takes 2,000 words of its lane and leaves 16 to
+  // each of the lane's other AU-4s.
+  task automatic delay_setup(input int p, input int long_member = -1);
     int sizes  [AU4S];
     int delays [AU4S];
     int lane   [4] = '{1000, 1500, 2000, 2500};
@@ -1137,10 +1173,18 @@ module vcat_tb;
     end
     delays[1] = 3000;
     delays[6] = 4000;
+    if (long_member >= 0) begin
+      for (int a = long_member % 4; a < AU4S; a += 4) begin
+        sizes[a]  = 16;
+        delays[a] = 96;
+      end
+      sizes[long_member]  = LONG_SIZE;
+      delays[long_member] = LONG_DELAY;
+    end
     configure_port(p, sizes, delays);
   endtask
 
-  task automatic delay_body(input int p);
+  task automatic delay_body(input int p, input bit [AU4S-1:0] skip = '0);
     int lane   [4];
     int change [4] = '{517, -301, 2, -3};
 
@@ -1169,7 +1213,7 @@ module vcat_tb;
     end
 
     // Map writes alone, away from the delay writes, then reads that make no jump
-    rewrite_settled_maps(p);
+    rewrite_settled_maps(p, skip);
     wait_frames(1.5);
     read_maps(p);
     wait_frames(2.5);
@@ -1184,12 +1228,12 @@ module vcat_tb;
   endtask
 
   // ==========================================================================
-  // events: event list on ports 0 and 1, delay steps on port 1, largest
-  // delay on ports 2 and 3, all at once
+  // events: event list on ports 0 and 1, delay steps and a long member on
+  // port 1, largest delay on ports 2 and 3, all at once
   // ==========================================================================
   task automatic run_events_all();
     configure_uniform(0, 512, event_kinds);
-    delay_setup(1);
+    delay_setup(1, 7);
     for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
     largest_setup(2);
     start_ports(4'hF);
@@ -1199,9 +1243,10 @@ module vcat_tb;
         events_body();
       end
       begin
-        wait_settled(4'h2, 12);
-        delay_body(1);
+        wait_settled(4'h2, 12, 16'h0080);
+        delay_body(1, 16'h0080);
       end
+      long_member_entries(1, 7);
       largest_body(2);
       begin
         map_rewrites(3);
@@ -1212,6 +1257,45 @@ module vcat_tb;
         join
       end
     join
+  endtask
+
+  // ==========================================================================
+  // Long member: a queue entry taken after the oldest has been overwritten
+  // ==========================================================================
+  task automatic send_ndf(input int p, input int a);
+    src_cmd_value[p][a] = (src_ptr[p][a] + 200) % 783;
+    if (src_cmd_value[p][a] % 87 == 0) src_cmd_value[p][a]++;
+    src_cmd[p][a] = CMD_NDF;
+    while (src_cmd[p][a] != CMD_NONE) @(negedge rx_clk[p]);
+  endtask
+
+  // The long member's resumption entry is overwritten before its third
+  // entry arrives, while the second still waits for the read side, so the
+  // second must be realigned first. New data flags come 6 and 11 frames
+  // after the resumption. The realignments then leave at least four frames
+  // apart, and the third flag comes 11,745 bytes after the second, inside
+  // the delay of 12,200.
+  task automatic long_member_entries(input int p, input int a);
+    int resumed;
+    int second;
+
+    while (src_dut_state[p][a] != DUT_NORM) wait_frames(0.05);
+    resumed = hist_resume[p][a];
+
+    while (hist_count[p][a] - resumed < 11 * VC4_BYTES / 2) wait_frames(0.05);
+    note($sformatf("second queue entry on port %0d AU-4 %0d", p, a));
+    send_ndf(p, a);
+    second = hist_count[p][a];
+
+    while (hist_count[p][a] - second < 9 * VC4_BYTES / 2) wait_frames(0.05);
+    note($sformatf("third queue entry on port %0d AU-4 %0d", p, a));
+    send_ndf(p, a);
+
+    // Both realignments have reached the pins a delay and two frames later
+    wait_frames(real'(LONG_DELAY) / VC4_BYTES + 2.0);
+    if (chk_state[p][a] != AU_TRACK)
+      bench_error($sformatf("port %0d AU-4 %0d not carrying traffic after its queued realignments (checker state %0d)",
+                            p, a, chk_state[p][a]));
   endtask
 
   // The maps of the settled AU-4s are written again once AU-4 1 has
