@@ -6,6 +6,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Top tree delay to the partitions
+# ------------------------------------------------------------------------------
+if {[info exists ::env(VCAT_CLOCK_ALIGN)] && $::env(VCAT_CLOCK_ALIGN)} {
+  source $::env(VCAT_ROOT)/flow/scripts/clock_align.tcl
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock lead
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin must rise VCAT_SRAM_LEAD ahead of the mean clock arrival

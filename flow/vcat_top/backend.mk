@@ -5,8 +5,6 @@
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The partitions' clock pins are sinks with the insertion delay of their
-# Liberty views (max_clock_tree_path), which the tree builder balances.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 400
@@ -21,6 +19,16 @@ export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -balanc
                               -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                               -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                               -buf_list $(CTS_BUF_LIST)
+
+# The partitions take core_clk from an H-tree of buf_16 along the strip,
+# with a repeater at least every VCAT_TRUNK_STAGE um, and the builder makes
+# only the top's own trees, which are then delayed to the partitions' mean.
+# Routed, a 560 um stage took 0.13 to 0.22 ns, mostly the buffer's own delay
+# (run 28 trial), so the stages are made longer.
+export PRE_CTS_TCL          = $(VCAT_SCRIPTS)/clock_trunk.tcl
+export VCAT_TRUNK_STAGE     = 900
+export VCAT_TRUNK_OFFSET    = 20
+export VCAT_CLOCK_ALIGN     = 1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,84 @@
+# ==============================================================================
+# clock_align.tcl : top's tree delayed to the partitions' mean latency
+# ==============================================================================
+# The trunk of clock_trunk.tcl reaches the partitions' clock pins, and their
+# registers follow after the latency that the partition's view gives. The
+# tree builder knows nothing of that, so buffers are added ahead of its tree
+# until the top's registers arrive, on average, with the partitions'.
+set block [ord::get_db_block]
+set clock core_clk
+
+# ------------------------------------------------------------------------------
+# Partitions' mean arrival at the slow corner
+# ------------------------------------------------------------------------------
+# The view gives the earliest and latest register behind its clock pin
+# (min_clock_tree_path and max_clock_tree_path); their mean stands for the
+# partition.
+set view ""
+foreach liberty $::env(ADDITIONAL_SLOW_LIBS) {
+  if {[string match "*vcat_port_slow.lib" $liberty]} {
+    set view $liberty
+  }
+}
+if {$view == ""} {
+  utl::error FLW 984 "clock align: no slow view of the partition among ADDITIONAL_SLOW_LIBS"
+}
+set file [open $view]
+set text [read $file]
+close $file
+set pin_text [string range $text [string first "pin(\"$clock\")" $text] end]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $pin_text -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $pin_text -> latest]} {
+  utl::error FLW 985 "clock align: no clock tree path of $clock in $view"
+}
+set partition_latency [expr {($earliest + $latest) / 2.0}]
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == vcat_port"] -filter "name == $clock"]
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match "sg13g2_*" $reference] && ![string match "sg13g2_*lgcp*" $reference]} {
+    lappend registers $pin
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Delay ahead of the tree
+# ------------------------------------------------------------------------------
+# Buffers are added ahead of the root of the top's tree one at a time, each
+# placed beside the root, which the tree builder has moved to the middle of
+# its sinks, until the mean arrival reaches the target.
+set roots [get_cells -quiet clock_top_root*]
+if {[llength $roots] != 1} {
+  utl::error FLW 987 "clock align: [llength $roots] roots of the top's tree, 1 expected"
+}
+set root_input [get_pins [get_full_name $roots]/A]
+lassign [[sta::sta_to_db_inst $roots] getLocation] root_x root_y
+set location [list [expr {$root_x / double([$block getDbUnitsPerMicron])}] \
+                   [expr {$root_y / double([$block getDbUnitsPerMicron])}]]
+estimate_parasitics -placement
+set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
+set before [mean_arrival $registers]
+set added 0
+while {$added < 64} {
+  set arrival [mean_arrival $registers]
+  set step [expr {$added == 0 ? 0.1 : ($arrival - $before) / $added}]
+  if {$arrival + $step / 2.0 >= $target} {
+    break
+  }
+  incr added
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_input -location $location \
+                -buffer_name clock_align -net_name clock_align_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns and %.3f ns in the partition)" \
+                     $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency]
