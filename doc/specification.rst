@@ -585,6 +585,12 @@ flops and 550,000 um2 of cells would give the planned 2,950 um and a 2:1 die.
 Most of the difference is per-AU-4 state (two realignment entries, fill,
 pointer and phase registers, and the pipelines of the pointer generator).
 
+The core clock enters on the west edge and reaches the four partitions'
+clock pins through an H-tree of buffers along the top of the strip, with the
+same wire length and number of stages to every pin. The top's own registers
+and SRAM take a separate tree from the same pin, delayed at its root so that
+they arrive, on average, with the partitions' registers.
+
 Partitions route Metal1 to Metal5, with Metal5 straps crossing the SRAMs'
 Metal4 supply pins and TopMetal1 straps as their supply pins. The top routes
 signals on Metal1 to Metal5 and adds TopMetal2 straps. The 3% static IR-drop
