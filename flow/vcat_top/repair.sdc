@@ -8,3 +8,8 @@ source [file join $::env(VCAT_ROOT) constraints vcat_top_func.sdc]
 # tree is repaired, and sign-off's reference in run 26 was 0.5 ns earlier
 # than the flow's, which left scan_in_top[1] 0.117 ns short of hold.
 set_input_delay {*}[at_mean_arrival core_clk] -min -0.4 [get_ports {scan_in_top[*]}]
+
+# Sign-off extracts the strip's long wires 12% above the flow's RC, and a
+# scan net the flow held to 1.5 ns reached 1.541 ns there (run 28), so the
+# repair holds every edge to 1.3 ns.
+set_max_transition 1.3 [current_design]
