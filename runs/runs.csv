@@ -43,3 +43,9 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-23,vcat_port,sign-off,0.189,0,0.019,0,0,1308790,66062,c77b7a1,SIGNOFF PASS vcat_port; bench of 46e4c98; record 27
 2026-12-23,vcat_top,final and GDS,1.116,0,0.057,0,0,426712,23274,82e5cc9,routed partition views; 303 macro output buffers; 8 pins over 1.5 ns on cfg_rdata[29]; record 27
 2026-12-23,vcat_top,sign-off,1.032,0,0.039,0,0,426712,23274,82e5cc9,whole run with --record; DRC and LVS clean; 8 slew pins over 1.5 ns; control mutants 13 of 20; record 27
+2026-12-23,vcat_port,ECO on the routed database (stopped),-,-,-,-,-,-,-,0584751,uncommitted output-buffer ECO trial; DRT-1010 on wires with extended points; with those rerouted the router took up every net (380967 violations at 60% of its first pass); record 28
+2026-12-23,vcat_top,clock tree (trials),-,-,-,-,-,-,-,7c61e2d,run 27 placement with uncommitted tree settings and trunk; estimated wires; record 28
+2026-12-23,vcat_top,final and GDS (trial),1.02,0,-,0,0,-,-,7c61e2d,trial of the clock trunk (600 um stages) on run 27's views; pins 2.16 to 2.21 ns and top registers 3.83 to 4.81 ns extracted; 8 slew pins from the old views; record 28
+2026-12-23,vcat_port,final and GDS,0.723,0,0.020,0,0,1309460,66101,7c61e2d,44 distant output buffers upsized to buf_4 before global route; worst output edge 0.578 ns; record 28
+2026-12-23,vcat_top,final and GDS,0.843,0,0.102,0,0,414289,22611,6ea60af,clock trunk of 900 um stages and root delay of 16 buffers; no slew violation; record 28
+2026-12-23,vcat_port,sign-off,0.152,0,0.014,0,0,1309460,66101,7c61e2d,SIGNOFF PASS vcat_port; bench of a65d84b; control mutants 14 of 20; record 28
