@@ -296,7 +296,7 @@ top-cts: top-place
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
 	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl $(FLOW_SCRIPTS)/partition_antennas.tcl \
-	  $(FLOW_SCRIPTS)/top_global_route.tcl flow/vcat_top/backend.mk -- \
+	  $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl flow/vcat_top/backend.mk -- \
 	  $(TOP_ORFS) do-5_1_grt
 
 # ------------------------------------------------------------------------------
