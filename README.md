@@ -10,13 +10,17 @@ with four hardened `vcat_port` partitions and 17 SRAMs.
 
 ![The routed top, 6,700 x 4,120 um, four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-The partition `vcat_port` is **signed off**: its whole sign-off run of run 27
-(databases of `c77b7a1`, bench of `46e4c98`) ends in `SIGNOFF PASS vcat_port`
-with 28 checks passed. The top `vcat_top` is **not signed off**. Rebuilt on the
-routed partition's views, its whole sign-off of run 27 passes setup and hold
-at every corner, DRC, LVS, levels, macros, clocks, SDC, gate simulation, power
-and IR drop. It misses on 13 of 20 control mutants (14 needed), and 8 pins on the partitions' `cfg_rdata[29]` outputs
-stay over its 1.5 ns edge limit (worst 1.592 ns). Every miss stands in
+The partition `vcat_port` is **signed off**: its whole sign-off run of run 28
+(databases of `7c61e2d`, bench of `a65d84b`) ends in `SIGNOFF PASS vcat_port`
+with 28 checks passed. The top `vcat_top` is **not signed off**. Its whole
+sign-off of run 28 (top of `6ea60af`) passes setup, the control mutants (15
+of 20), clocks, macros, gate simulation, power and IR drop. It misses on one
+shift-mode hold endpoint (`reg_wdata[21]`, -0.007 ns at the fast corner) and
+three pins of one strip net at 1.541 ns against its 1.5 ns edge limit. Its
+DRC was killed for want of memory, and its LVS and levels checks ran before
+the partition's passing run was recorded, so those three need a run of their
+own after the partition's. The flow's fixes for both misses (`a0b2220`,
+`cc6c363`) are in a top run that is not yet signed off. Every miss stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL was frozen as of commit `307d856`. After freeze an RTL
@@ -30,40 +34,41 @@ read stage's assertions also wait for reset). The partition outline is
 
 ## Targets and measured results
 
-Each figure names its commit and run. Sign-off excerpts of runs 26 and 27
+Each figure names its commit and run. Sign-off excerpts of runs 26 to 28
 are in `runs/excerpts/`. Sign-off figures come from the sign-off command, the
-others from the project's own scripts. Figures of run 27 come from the
-partition built at `c77b7a1` and the top built at `82e5cc9`.
+others from the project's own scripts. Figures of run 28 come from the
+partition built at `7c61e2d` and the top built at `6ea60af`.
 
 Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
-coverage, setup and hold at both levels, partition mutants, DRC and LVS of the
-partition and the top, IR drop, line clock skew and insertion, flat functional timing,
-plain channels, scan shift, stop/restart and four-state. Open, as `signoff/pending` lists with each
-figure: top slew, top control mutants, bench run time, flat shift-mode hold, core insertion and skew,
-partition utilization, the die outline and CI time.
+coverage, setup at both levels, mutants at both levels, DRC and LVS of the
+partition, IR drop, flat timing in both modes, core and line clock
+insertion, tx skew, plain channels, scan shift, stop/restart and four-state.
+Open, as `signoff/pending` lists with each figure: the top's shift-mode hold
+and slew, the top's DRC, LVS and levels in run 28, core skew, rx skew, bench
+run time, partition utilization, the die outline and CI time.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `46e4c98`, sign-off bench (run 27) | met on RTL |
-| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from random starts and all ones | `46e4c98`, run 27 | met |
-| Coverage | 90% | passes at both levels | `46e4c98`, run 27 | met |
-| Bench run time | 40 s | 131 s alone, 113 to 144 s in sign-off runs | `46e4c98`, run 27 | open |
-| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top 87% (26 of 30), 65% control (13 of 20) | `46e4c98`, run 27 and CI at `80de2bd` | partition met, top control open |
-| Setup, slow corner, sign-off | >= 0 | partition +0.189 ns; top met | `c77b7a1`, `82e5cc9`, run 27 | met |
-| Hold, sign-off | >= 0 | partition +0.019 ns; top met | `c77b7a1`, `82e5cc9`, run 27 | met |
-| Slew and load, sign-off | limits | partition met; top 8 pins at up to 1.592 ns against its 1.5 ns | `82e5cc9`, run 27 | top open |
-| Flat timing, all four modes and corners | >= 0 | functional setup +0.749, hold +0.053 slow and +0.022 fast, recovery +2.162, removal +0.262 ns; shift hold -0.353 ns slow, -0.090 fast | `82e5cc9`, `make flat-timing` (run 27) | shift hold open |
-| Skew, core_clk (partition) | 0.8 ns | 1.160 ns slow (registers alone 0.859), 0.482 fast | `c77b7a1`, port-measure (run 27) | open |
-| Skew, line clocks (partition) | 0.6 ns | rx 0.586, tx 0.138 ns slow | `c77b7a1`, port-measure (run 27) | met |
-| Insertion, core_clk, flat | 5.1 ns | 6.366 ns max, 4.900 mean, slow | `82e5cc9`, `make flat-timing` (run 27) | open |
-| Insertion, line clocks, flat | 2.7 ns | rx 1.877, tx 1.826 ns slow | `82e5cc9`, `make flat-timing` (run 27) | met |
-| Partition utilization | 52% | 54.27% routed | `c77b7a1`, run 27 | open |
-| Plain channels | 30 um | none in the partition | `c77b7a1`, run 27 | met |
-| DRC, LVS | clean | both levels clean | `c77b7a1`, `82e5cc9`, run 27 | met |
-| Static IR drop | 2% partition, 1% top | within both limits | `c77b7a1`, `82e5cc9`, run 27 | met |
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `a65d84b`, sign-off bench (run 28) | met on RTL |
+| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from random starts and all ones | `a65d84b`, run 28 | met |
+| Coverage | 90% | passes at both levels | `a65d84b`, run 28 | met |
+| Bench run time | 40 s | 146 s alone, 109 to 144 s in sign-off runs | `a65d84b`, run 28 | open |
+| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top 87% (26 of 30), 75% control (15 of 20) | `a65d84b`, run 28 | met |
+| Setup, slow corner, sign-off | >= 0 | partition +0.152 ns; top met | `7c61e2d`, `6ea60af`, run 28 | met |
+| Hold, sign-off | >= 0 | partition +0.014 ns; top -0.007 ns at one shift-mode endpoint, fast corner | `7c61e2d`, `6ea60af`, run 28 | top open |
+| Slew and load, sign-off | limits | partition met; top 3 pins at 1.541 ns against its 1.5 ns | `6ea60af`, run 28 | top open |
+| Flat timing, all four modes and corners | >= 0 | functional setup +0.723, hold +0.046 slow and +0.032 fast, recovery +1.881, removal +0.257 ns; shift hold +0.020 slow, +0.025 fast | `6ea60af`, `make flat-timing` (run 28) | met |
+| Skew, core_clk | 0.8 ns | partition 1.160 ns slow (registers alone 0.859); flat 1.389 ns slow, 0.613 fast | `7c61e2d`, `6ea60af`, port-measure and flat timing (run 28) | open |
+| Skew, line clocks | 0.6 ns | rx 0.629 ns in the partition and 0.661 flat, tx 0.223 flat, slow | `7c61e2d`, `6ea60af`, run 28 | rx open |
+| Insertion, core_clk, flat | 5.1 ns | 5.046 ns max, 4.397 mean, slow | `6ea60af`, `make flat-timing` (run 28) | met |
+| Insertion, line clocks, flat | 2.7 ns | rx 1.889, tx 1.889 ns slow | `6ea60af`, `make flat-timing` (run 28) | met |
+| Partition utilization | 52% | 54.28% routed | `7c61e2d`, run 28 | open |
+| Plain channels | 30 um | none in the partition | `7c61e2d`, run 28 | met |
+| DRC, LVS | clean | partition clean (run 28); top clean in run 27, not judged in run 28 (DRC killed for memory, LVS before the partition's record) | `7c61e2d`, `82e5cc9`, runs 27 and 28 | top open |
+| Static IR drop | 2% partition, 1% top | within both limits | `7c61e2d`, `6ea60af`, run 28 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `82e5cc9`, `make stop-restart` (run 27) | met (tx release only bounded) |
-| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `82e5cc9`, `make scan-shift` (run 27) | met |
+| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `7c61e2d`, `6ea60af`, `make stop-restart` (run 28) | met (tx release only bounded) |
+| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `7c61e2d`, `6ea60af`, `make scan-shift` (run 28) | met |
 | Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
 
 ## Layout of the repository
@@ -93,8 +98,9 @@ SIGNOFF_J=4 beside the top's sign-off.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
-because their incremental detailed route stops on diagonal steps at SRAM and
-die-edge pins (runs 16 and 25). `make flat-timing` also reports the clock
+because their incremental detailed route stops on wires that begin with an
+extended point at SRAM and die-edge pins, and with those wires removed, a
+detailed route in a new session took up every net again (runs 16, 25 and 28). `make flat-timing` also reports the clock
 insertion at every register of the flat design; its bad input `cut_clock`
 failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
