@@ -93,8 +93,9 @@ command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
 clone with an empty HOME at commit `4a497a6`, in 58 minutes while two sign-off
-runs shared the machine. It passed again in a fresh clone at `80de2bd`, in 68 minutes with
-SIGNOFF_J=4 beside the top's sign-off.
+runs shared the machine. It passed again in a fresh clone at `b1ff595`, in 70
+minutes with SIGNOFF_J=3 and FLOW_CORES=4 beside the top's sign-off and a top
+trial, the mutants taking 57 of them.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
