@@ -19,7 +19,7 @@ partition's own extraction of run 27 gave::
    cfg_rdata[24]   1015.2 um   1.328 ns   output952 sg13g2_buf_1
    cfg_rdata[27]   1093.7 um   1.302 ns   output955 sg13g2_buf_1
 
-with 34 more outputs between 0.8 and 1.2 ns. An ECO on the routed database
+with 29 more outputs between 0.8 and 1.3 ns. An ECO on the routed database
 came first and failed three times:
 
 .. table::
