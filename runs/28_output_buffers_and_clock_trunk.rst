@@ -197,3 +197,22 @@ Scan shift (26 chains, the longest of 2,833 flops) and the eight stop/restart
 runs passed on run 28's final netlists (``make scan-shift``,
 ``make stop-restart``). Four-state was not run again, since the RTL did not
 change.
+
+Third top trial
+===============
+
+The third trial (``a0b2220``, with ``cc6c363``) ended after this record was
+first written. Its shift-mode hold repair at the clock tree now reached
++0.250 ns on every endpoint with 2,969 hold buffers (2,828 before), and the
+flow's last report gives setup +0.93 ns and no slew miss. A partial sign-off
+(``signoff run --only slack,electrical,clocks``) passed all three::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=11.764 setup_slack_ns=0.75199 hold_slack_ns=0.13768
+
+The through bus's port skew of the second trial is gone. The trial's whole
+sign-off was not run, since it takes about 75 minutes and would not have
+ended within this session, so the top stays not signed off and the pending
+rows for slack and electrical stand for run 28's databases.

@@ -19,8 +19,9 @@ shift-mode hold endpoint (`reg_wdata[21]`, -0.007 ns at the fast corner) and
 three pins of one strip net at 1.541 ns against its 1.5 ns edge limit. Its
 DRC was killed for want of memory, and its LVS and levels checks ran before
 the partition's passing run was recorded, so those three need a run of their
-own after the partition's. The flow's fixes for both misses (`a0b2220`,
-`cc6c363`) are in a top run that is not yet signed off. Every miss stands in
+own after the partition's. A third top trial with the flow's fixes for both misses (`a0b2220`,
+`cc6c363`) passes slack (setup +0.752, hold +0.138 ns), electrical and clocks
+in a partial sign-off run; its whole sign-off has not been run. Every miss stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL was frozen as of commit `307d856`. After freeze an RTL
