@@ -84,7 +84,7 @@ run time, partition utilization, the die outline and CI time.
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator |
 | `scripts/` | own checks: floorplan and scan targets, four-state and scan-shift simulations |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification plan, model |
+| `doc/` | specification, interface, design review, verification plan, model, integration notes |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Commands
@@ -106,8 +106,14 @@ detailed route in a new session took up every net again (runs 16, 25 and 28). `m
 insertion at every register of the flat design; its bad input `cut_clock`
 failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
-run the project's own checks (each with a `-cases` target for its bad inputs), and `make signoff` runs the sign-off command on
-both levels. The installed tools
+run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
+GDS, runs the sign-off command with `--record` on the partition and then the top, and then every one of those checks and
+the floorplan, scan, clock tree and utilization checks of both levels on the same build. It goes on past a failed step
+and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
+`SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). `make handoff
+HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, and `make handoff-views
+HANDOFF_ROOT=DIR HANDOFF_RUN=N` does the same for another build folder without running the flow (`make handoff-cases`
+for its bad inputs). The installed tools
 the project needs are OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 PDK
 (`$PDK_ROOT/ihp-sg13g2`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest, and the sign-off command `signoff`.
