@@ -95,6 +95,7 @@ port-pdn: port-floorplan
 port-place: port-pdn
 	$(STAGE) $(PORT_STAMPS)/place.stamp $(PORT_STAMPS)/pdn.stamp \
 	  $(PORT_SETTINGS) $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/synchronizers.tcl \
+	  $(FLOW_SCRIPTS)/line_monitors.tcl \
 	  $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/global_connect.tcl -- \
 	  $(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -115,7 +116,7 @@ port-timing: port-place
 # ------------------------------------------------------------------------------
 port-cts: port-place
 	$(STAGE) $(PORT_STAMPS)/cts.stamp $(PORT_STAMPS)/place.stamp $(PORT_BACKEND) \
-	  $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_split.tcl -- \
+	  $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/clock_gates.tcl -- \
 	  $(PORT_ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------
@@ -207,9 +208,6 @@ TOP_SDC       := flow/vcat_top/flow.sdc constraints/vcat_top_func.sdc
 TOP_SETTINGS  := $(TOP_CONFIG) $(TOP_SDC)
 TOP_BACKEND   := flow/vcat_top/backend.mk flow/vcat_top/repair.sdc flow/vcat_top/repair_shift.sdc constraints/vcat_top_func.sdc \
                  constraints/vcat_top_shift.sdc
-# The partition at 52% utilization is 3,708 um tall, so the die needs 20 um
-# above it, the 350 um strip below and the core margins: 4,120 um in all.
-TOP_DIE_HEIGHT ?= 4120
 TOP_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                  $(FLOW_BUILD)/views/vcat_port_slow.lib
@@ -245,7 +243,7 @@ ci-top-synth: flow-libs
 top-floorplan: top-synth
 	$(STAGE) $(TOP_STAMPS)/generate.stamp $(TOP_STAMPS)/synth.stamp \
 	  $(FLOW_SCRIPTS)/floorplan.py -- \
-	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/1_synth.odb VCAT_DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
+	  env VCAT_LEVEL=vcat_top VCAT_DB=$(TOP_RESULTS)/1_synth.odb \
 	    VCAT_GENERATED=$(TOP_WORK)/generated $(OPENROAD_PY) $(FLOW_SCRIPTS)/floorplan.py
 	$(STAGE) $(TOP_STAMPS)/floorplan.stamp $(TOP_STAMPS)/generate.stamp \
 	  $(TOP_SETTINGS) $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \

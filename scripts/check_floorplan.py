@@ -17,8 +17,9 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-PORT_UTILIZATION     = 52.0
-UTILIZATION_WINDOW   = 2.0
+PORT_UTILIZATION     = (50.0, 52.0)
+DIE_ASPECT           = (1.9, 2.1)
+DIE_AREA_LIMIT       = {"vcat_port": 6.35e6, "vcat_top": 2.90e7}
 MAX_PLAIN_CHANNEL    = 30.0
 MIN_KEEPOUT          = 2.0
 PORT_SRAM            = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -538,13 +539,25 @@ def judge_pins(figures, verdict):
         verdict.check("north pins over their partition", not stray, ", ".join(stray[:6]) or "in port order")
 
 
-def judge_layout(figures, verdict):
+def judge_layout(figures, verdict, stage):
     level = figures["level"]
+    die = figures["die_um"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    verdict.check("die area", width * height <= DIE_AREA_LIMIT[level],
+                  f"{width:.1f} x {height:.1f} um, {width * height:.4g} um2, at most {DIE_AREA_LIMIT[level]:.4g}")
+    if level == "vcat_top":
+        aspect = width / height
+        verdict.check("die aspect ratio", DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
+                      f"{aspect:.3f}:1, from {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+
+    # Utilization counts the routed partition, with its tree, hold and repair
+    # buffers. Before them the placed partition can only be held below the top.
     if level == "vcat_port":
-        low = PORT_UTILIZATION - UTILIZATION_WINDOW
-        high = PORT_UTILIZATION + UTILIZATION_WINDOW
+        low, high = PORT_UTILIZATION
+        if stage == "placed":
+            low = 0.0
         verdict.check("utilization", low <= figures["utilization_pct"] <= high,
-                      f"{figures['utilization_pct']:.2f}% of the core, target {PORT_UTILIZATION:.0f}%")
+                      f"{figures['utilization_pct']:.2f}% of the core, from {low:.0f}% to {high:.0f}%")
 
     setting = min(figures["keepout_setting_um"])
     verdict.check("macro keep-out setting", setting >= MIN_KEEPOUT, f"{setting:.1f} um")
@@ -600,7 +613,7 @@ def print_figures(figures, stage):
 
 def judge(figures, stage):
     verdict = Verdict()
-    judge_layout(figures, verdict)
+    judge_layout(figures, verdict, stage)
     judge_macros(figures, verdict)
     judge_pins(figures, verdict)
     judge_scan(figures, verdict)

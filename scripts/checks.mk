@@ -4,7 +4,7 @@
 PYTHON       ?= python3
 CHECKS_BUILD := build/checks
 
-.PHONY: four-state four-state-cases scan-shift scan-shift-cases
+.PHONY: four-state four-state-cases scan-shift scan-shift-cases floorplan-check-cases
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
@@ -61,3 +61,24 @@ scan-shift-cases: $(SCAN_PORT_NETLIST)
 	  grep -m 1 "SCAN-SHIFT FAIL chain $$expected" $$case.log \
 	    || { echo "SCAN-SHIFT CASE FAIL $$mode failed for another reason, see $$case.log"; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# Floorplan check on run 28's outline
+# ------------------------------------------------------------------------------
+# Figures of run 28's routed levels: the partition must fail on utilization
+# (54.28%) and the top on its aspect ratio (1.63:1)
+FLOORPLAN_CASES := port:utilization..54.28% top:die.aspect.ratio..1.626:1
+
+floorplan-check-cases:
+	@mkdir -p $(CHECKS_BUILD)/floorplan
+	@for entry in $(FLOORPLAN_CASES); do \
+	  level=$${entry%%:*}; expected=$${entry#*:}; \
+	  log=$(CHECKS_BUILD)/floorplan/case_run28_$$level.log; \
+	  if $(PYTHON) scripts/check_floorplan.py --level vcat_$$level --stage routed \
+	       --figures tests/cases/check_floorplan_run28_$$level.json > $$log 2>&1; then \
+	    echo "FLOORPLAN CASE FAIL run28_$$level passed, see $$log"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL $$expected" $$log \
+	    || { echo "FLOORPLAN CASE FAIL run28_$$level failed for another reason, see $$log"; exit 1; }; \
+	done
+	@echo "FLOORPLAN CASE PASS run 28's outline fails"

@@ -16,16 +16,19 @@ import odb
 # Targets
 # ------------------------------------------------------------------------------
 PORT_UTILIZATION   = 0.52
-REPAIR_GROWTH      = 1.08
-PORT_FEEDTHROUGH   = 60.0
+ROUTED_GROWTH      = 1.21
+PORT_CORE_WIDTH    = 1870.0
+PORT_DIE_AREA      = 6.35e6
+AREA_MARGIN        = 0.999
 PORT_MARGIN_X      = 4.8
 PORT_MARGIN_Y      = 3.78
 PORT_SRAM          = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
-# A trial can raise the die height (TOP_DIE_HEIGHT in flow.mk) while the
-# partition is taller than planned.
-TOP_DIE            = (6700.0, float(os.environ.get("VCAT_DIE_HEIGHT", 3350.0)))
+TOP_DIE_AREA       = 2.90e7
+TOP_STRIP_HEIGHT   = 360.0
+TOP_ASPECT         = (1.9, 2.1)
 TOP_MARGIN         = 10.0
+TOP_SIDE_CLEARANCE = 25.0
 TOP_MARGIN_NORTH   = 2.0
 TOP_STRAP_WIDTH    = 4.0
 TOP_STRAP_SPACING  = 2.0
@@ -203,11 +206,12 @@ def floorplan_port():
     sram_width = microns(sram.getWidth())
     sram_height = microns(sram.getHeight())
 
-    # Area at placement: the synthesized cells less ABC's buffers, which the
-    # floorplan step removes, with every flop as its scan twin, plus what
-    # repair adds back. ABC's buffers vary too much with the RTL to stand in
-    # for repair: at RTL 73f1eb3 they were 480,000 um2 and the partition
-    # placed at 46.2%. Repair then added 8% to the other cells.
+    # Area when routed: the synthesized cells less ABC's buffers, which the
+    # floorplan step removes, with every flop as its scan twin, times the
+    # growth from clock tree, hold and repair buffers. ABC's buffers vary too
+    # much with the RTL to stand in for repair: at RTL 73f1eb3 they were
+    # 480,000 um2. In run 28 the routed cells were 1,309,460 um2 against
+    # 1,084,445 um2 so counted, a growth of 1.21.
     cell_area = 0.0
     scan_growth = 0.0
     flops = 0
@@ -221,10 +225,16 @@ def floorplan_port():
             flops += 1
             scan_growth += master_area(find_master(twin)) - master_area(master)
     macro_area = sum(master_area(inst.getMaster()) for inst in macros)
-    placed_area = REPAIR_GROWTH * (cell_area + scan_growth) + macro_area
+    routed_area = ROUTED_GROWTH * (cell_area + scan_growth) + macro_area
 
-    core_width = snap_up(2 * sram_width + PORT_FEEDTHROUGH, site_width)
-    core_height = snap_up(placed_area / (PORT_UTILIZATION * core_width), row_height)
+    # The width is set for a 2:1 die of four partitions in a row. The height
+    # gives the target utilization, unless the die would then exceed its
+    # area limit, which then sets it.
+    core_width = snap_up(PORT_CORE_WIDTH, site_width)
+    height_for_target = snap_up(routed_area / (PORT_UTILIZATION * core_width), row_height)
+    height_for_limit = snap_down(AREA_MARGIN * PORT_DIE_AREA / (core_width + 2 * PORT_MARGIN_X)
+                                 - 2 * PORT_MARGIN_Y, row_height)
+    core_height = min(height_for_target, height_for_limit)
     if core_height < 2 * sram_height + 20 * row_height:
         fail(f"core height {core_height:.1f} um leaves no room between the SRAM pairs")
 
@@ -282,6 +292,8 @@ def floorplan_port():
         "flops": flops,
         "macro_area_um2": round(macro_area, 1),
         "target_utilization": PORT_UTILIZATION,
+        "expected_routed_utilization": round(routed_area / (core_width * core_height), 4),
+        "height_set_by": "utilization" if height_for_target <= height_for_limit else "die area limit",
         "north_pins": north,
         "south_pins": south,
         "macros": {srams[lane].getName(): placement[lane] for lane in placement},
@@ -315,29 +327,40 @@ def floorplan_top():
     sram = find_master(TOP_SRAM)
     sram_width = microns(sram.getWidth())
 
+    # Die from the partitions: their row with side clearance across, and the
+    # north gap, the partitions and the strip upright. It must stay a 2:1
+    # rectangle within the die area limit.
+    gap = snap_down(TOP_PARTITION_GAP, site_width)
+    top_die = (math.ceil(4 * part_width + 3 * gap + 2 * TOP_SIDE_CLEARANCE),
+               math.ceil(TOP_NORTH_GAP + part_height + TOP_STRIP_HEIGHT + TOP_MARGIN))
+    aspect = top_die[0] / top_die[1]
+    if not TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1]:
+        fail(f"die {top_die[0]} x {top_die[1]} um has an aspect ratio of {aspect:.2f}")
+    if top_die[0] * top_die[1] > TOP_DIE_AREA:
+        fail(f"die {top_die[0]} x {top_die[1]} um exceeds {TOP_DIE_AREA:.3g} um2")
+
     # Core on the site and row grid. The north margin is kept small, so that a
     # band of rows above the partitions holds the north pins' port buffers.
-    die = (0.0, 0.0) + TOP_DIE
+    die = (0.0, 0.0) + top_die
     core_x0 = snap_up(TOP_MARGIN, site_width)
     core_y0 = snap_up(TOP_MARGIN, row_height)
-    core_x1 = core_x0 + snap_down(TOP_DIE[0] - TOP_MARGIN - core_x0, site_width)
-    core_y1 = core_y0 + snap_down(TOP_DIE[1] - TOP_MARGIN_NORTH - core_y0, row_height)
+    core_x1 = core_x0 + snap_down(top_die[0] - TOP_MARGIN - core_x0, site_width)
+    core_y1 = core_y0 + snap_down(top_die[1] - TOP_MARGIN_NORTH - core_y0, row_height)
     core = (core_x0, core_y0, core_x1, core_y1)
     row_width = 4 * part_width + 3 * TOP_PARTITION_GAP
     if row_width > core[2] - core[0]:
         fail(f"four partitions need {row_width:.1f} um, the core has {core[2] - core[0]:.1f}")
 
-    strip_height = TOP_DIE[1] - TOP_NORTH_GAP - part_height - core_y0
+    strip_height = top_die[1] - TOP_NORTH_GAP - part_height - core_y0
     if strip_height < 300.0:
         fail(f"a {part_height:.1f} um partition leaves a {strip_height:.1f} um strip on a "
-             f"{TOP_DIE[1]:.0f} um die, below the 300 um that the strip's logic needs")
+             f"{top_die[1]:.0f} um die, below the 300 um that the strip's logic needs")
 
     # Partitions along the north edge in port order, the row centred. The gap
     # is rounded down to the site grid, so that every partition's pins stay
     # on the routing tracks and no channel exceeds 30 um.
-    gap = snap_down(TOP_PARTITION_GAP, site_width)
-    part_y = TOP_DIE[1] - TOP_NORTH_GAP - part_height
-    part_x0 = snap_down((TOP_DIE[0] - 4 * part_width - 3 * gap) / 2, site_width)
+    part_y = top_die[1] - TOP_NORTH_GAP - part_height
+    part_x0 = snap_down((top_die[0] - 4 * part_width - 3 * gap) / 2, site_width)
     placement = {}
     for port in range(4):
         x = part_x0 + port * (part_width + gap)
@@ -383,7 +406,7 @@ def floorplan_top():
                     layer = geometry.getTechLayer().getName()
             located.append((origin_x + microns((box.xMin() + box.xMax()) / 2), name, layer))
         for x, name, layer in sorted(located):
-            pin_lines.append(pin_line(name, layer, x, TOP_DIE[1] - PIN_DEPTH / 2, layer_width(layer), PIN_DEPTH))
+            pin_lines.append(pin_line(name, layer, x, top_die[1] - PIN_DEPTH / 2, layer_width(layer), PIN_DEPTH))
             north.append(name)
 
     # West and east pins lie along the strip: through bus in its south half,
@@ -400,7 +423,7 @@ def floorplan_top():
     if remaining:
         fail(f"no side for pins {remaining}")
     pin_lines += horizontal_pins(west, low, high, PIN_DEPTH / 2, pitch)
-    pin_lines += horizontal_pins(east, low, high, TOP_DIE[0] - PIN_DEPTH / 2, pitch)
+    pin_lines += horizontal_pins(east, low, high, top_die[0] - PIN_DEPTH / 2, pitch)
 
     figures = {
         "level": "vcat_top",

@@ -5,13 +5,20 @@
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Liberty's fanout limit of 8 holds on the clock nets too.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 400
-# sg13g2_buf_16 throughout gave the partition a tree of 189,000 um2 (14% of
-# its cell area); buf_8 at 400 um gave 74,000 um2 and 0.7 ns less insertion.
-export CTS_BUF_LIST         = sg13g2_buf_8
+# Liberty's fanout limit of 8 holds on the clock nets too. sg13g2_buf_16
+# throughout gave the partition a tree of 189,000 um2 (14% of its cell area);
+# buf_8 at 400 um gave 74,000 um2 and 0.7 ns less insertion.
+#
+# The builder takes clock gates and SRAMs as macro sinks and, left to itself,
+# clustered up to four of them within 1,569 um behind one buffer. Clusters of
+# eight gates within 100 um took the register spread from 0.72 to 0.55 ns on
+# run 28's placement, and gates moved beside their registers (clock_gates.tcl)
+# to 0.54 ns, both on estimated wires at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+                  -distance_between_buffers 400 -buf_list sg13g2_buf_8
+export PRE_CTS_TCL = $(VCAT_SCRIPTS)/clock_gates.tcl
 
 # Repair waits for the clock tree script, which sets the SRAM clock lead and
 # repairs each mode against its own constraints on the built tree.

@@ -60,7 +60,11 @@ export PDN_TCL             = $(VCAT_SCRIPTS)/pdn_port.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY              = 0.60
+# The logic needs about a quarter of the region between the SRAM pairs. At
+# a density of 0.60 it gathered in a column 900 um wide in the middle of the
+# 1,870 um partition, away from the SRAM lanes at both sides.
+export PLACE_DENSITY              = 0.35
+export PRE_GLOBAL_PLACE_TCL       = $(VCAT_SCRIPTS)/line_monitors.tcl
 export POST_GLOBAL_PLACE_TCL      = $(VCAT_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL      = $(VCAT_SCRIPTS)/global_connect.tcl
 # Scan chains per clock, numbered in this order
