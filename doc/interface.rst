@@ -173,7 +173,9 @@ Address      Name               Access Fields
 ============ ================== ====== ================================================================
 
 A write to ``CTX_DELAY_c`` applies at the mapped AU-4's next pointer decision,
-as a jump with the new data flag. Writes to ``CTX_H4_CTRL_c``,
+as a jump with the new data flag. In the three frames after a new data flag it
+waits for the first decision after them (the pointer hold, Waterline-VCAT
+specification, section 6.4). Writes to ``CTX_H4_CTRL_c``,
 ``CTX_H4_VALUE_c`` and ``CTX_MFI_c`` go to the pending copy, which reads back
 at once and takes effect at the start of the member's next outgoing control
 packet (H4 with ``MFI-1 = 8``).

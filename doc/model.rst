@@ -48,7 +48,10 @@ It makes a decrement frame when the sampled fill plus 6 is at least ``D + 3``
 and an increment frame when it is at most ``D - 3``. A jump moves the read
 count to ``W - D``, rounded to the nearest count whose phase is a multiple of
 3, and a jump whose target lies before the start of the newest stream sends
-AU-AIS until that stream holds ``D`` bytes.
+AU-AIS until that stream holds ``D`` bytes. The three decisions after a new
+data flag make no jump and no justification. A delay write that falls due in
+them waits for the fourth, and a realignment that one of them would announce
+ends the stream at its entry, as an interrupted entry does.
 
 A register write is seen by the logic strictly after its time, so a delay
 write in the same instant as a pointer decision applies at the next one. An
@@ -113,12 +116,13 @@ values          every byte is the source byte it stands for, or a zero between a
 delay           the fill at sending, ``W - R``, is within the tolerance of the
                 specification, section 6.6, from the first new data flag plus four frames
 phase           every source byte keeps its phase, so J1 falls on ``3P``
-justification   no two justifications within four frames, none in the three frames after
-                a new data flag
+justification   no two justifications within four frames, and neither a justification
+                nor a new data flag in the three frames after a new data flag
 ndf             a jump of the read count or a change of source phase is followed by a new
                 data flag in the same or the next pointer row
 no resend       no source byte sent before an AU-AIS period or a transmit reset is sent
-                after it, unless a delay write opened that AU-AIS period
+                after it, unless a delay write opened that AU-AIS period (a write
+                inside the pointer hold opens the period that starts when it ends)
 b3              B3 is the parity of the previous VC-4 as sent
 h4              MFI-1 passes, each packet carries the settings active at its first H4,
                 other fields pass, the CRC-8 is right and inverted under the corrupt bit,
@@ -155,8 +159,9 @@ Each rule is shown to fail once on a bad input. The values, phase, B3, ndf,
 no resend and justification rules are given a corrupted stream, the delay
 rule a set delay 19 bytes off, the H4 rule a wrong polynomial, wrong
 settings, settings taken mid packet and altered early nibbles, and the
-receiver a wrong Y byte. The no resend rule also fails when the delay write
-behind a jump into AU-AIS is hidden from it. Inside a realignment window the
+receiver a wrong Y byte. The justification rule also fails on a second new
+data flag inside the pointer hold, even after AU-AIS. The no resend rule also
+fails when the delay write behind a jump into AU-AIS is hidden from it. Inside a realignment window the
 values rule fails on an altered payload byte but accepts an altered J1 of the
 old pointer. A read side that jumps without rounding is caught by the phase
 rule.
@@ -214,6 +219,7 @@ AIS then a new pointer         24     727,499   -6 to +10   32             18   
 receive outage, then a jump    25     713,764   -6 to +9    46             33       0
 into AU-AIS
 transmit restart               17     482,418   -5 to +10   30             32       0
+pointer hold                   14     398,496   -6 to +10   27             22       0
 16,282 bytes, 100 ppm apart    34     1,169,217 -6 to +9    66             16       16
 16,282 bytes, 200 ppm apart,   34     1,174,005 -6 to +14   96             16       17
 incoming decrements
@@ -222,11 +228,17 @@ incoming decrements
 The fixed delay run also carries incoming increments and decrements,
 including an increment from pointer 85 and a decrement from pointer 682. The
 AIS run also carries a member without a region, which is checked to send
-AU-AIS only. In the outage run one member is given a delay of 4,000 bytes one
-frame after it resumes, and it sends AU-AIS until the new stream holds 4,000
-bytes. Bytes, justifications, new data flags and packets are summed over the
-16 AU-4s. Justifications and new data flags are those sent, and packets are
-the control packets checked whole.
+AU-AIS only. In the outage run one member, with a region of 1,528 words, is
+given a delay of 12,000 bytes just after it resumes. The write waits for the
+pointer hold to end, and the member then sends AU-AIS until the new stream
+holds 12,000 bytes. In the pointer hold run, four members take an incoming
+new data flag one or two frames after acquisition. The realignment falls
+inside the hold of the resumption's new data flag, so each member sends
+AU-AIS and resumes four frames after that flag. A fifth member takes two delay
+writes inside its hold and makes one jump, to the second value. Bytes,
+justifications, new data flags and packets are summed over the 16 AU-4s.
+Justifications and new data flags are those sent, and packets are the control
+packets checked whole.
 
 5.2 Fill and delay error
 ------------------------
@@ -293,6 +305,10 @@ Section   Reading taken by the model
 6.4, 6.5  The start of the newest stream is the latest interrupted entry, or the read count
           at an outage or a restart if that is later. A jump before it sends AU-AIS. Among
           counts at the same distance from ``W - D`` the lower one is taken.
+6.4       A realignment whose entry sits at the read count when a decision is taken is
+          announced at that decision, so it falls inside the pointer hold when that
+          decision is one of the three after a new data flag. A transmit reset ends the
+          hold.
 6.5       A queue overflow drains with stuff bytes up to the next pointer row, as an outage
           does. After a transmit reset the AU-4 sends AU-AIS from its first frame.
 7.1, 7.3  An AU-4 without a context passes every field and regenerates the CRC-8

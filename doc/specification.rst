@@ -349,7 +349,9 @@ Each AU-4 has two 8-byte read buffers. The read side keeps the next word of the
 region fetched while the current one is being sent. Each byte sent advances
 the read count ``R`` and the phase of the next byte. When ``R`` reaches a
 realignment entry that was not interrupted, the byte there takes the entry's
-new phase, and the next outgoing pointer carries the new data flag.
+new phase, and the next outgoing pointer carries the new data flag. If that
+pointer falls inside the pointer hold (section 6.4), the entry ends the valid
+bytes instead (section 6.5).
 
 J1 must fall on a payload position that a pointer can address (``3P``).
 Entries are made at payload position 0, where both the old and the new phase
@@ -392,19 +394,40 @@ the new stream and are undefined.
 The value sent is the one that places the next J1 at ``3P``. A jump sends
 the new data flag in the pointer row that follows its decision, and a
 realignment or a resumption in the first pointer row after the read side has
-reached it. The pointer keeps its value for the three frames after a new data
-flag.
+reached it.
+
+The pointer is held in the three frames that follow a pointer row with a new
+data flag (the pointer hold). No pointer operation (a jump, a realignment, a
+resumption or a justification) is made in them. Their decisions make no jump
+and no justification, and their three pointer rows carry the value sent with
+the flag and the normal new data flag bits, or AU-AIS. The hold is applied as
+follows.
+
+* A delay or map write made after the decision that sent the new data flag
+  stays pending through the hold and is applied as a jump, with the new data
+  flag, at the first decision after it (that of the fourth frame). Several
+  writes in that time make one jump, to the value of the last.
+* A realignment whose new data flag would fall inside the hold ends the valid
+  bytes at its entry, as an interrupted entry does (section 6.5). This happens
+  when an incoming new data flag follows soon after acquisition.
+* AU-AIS is not a pointer operation, so an outage or a restart may begin
+  sending it inside the hold. The jump that ends it is made no earlier than
+  the first decision after the hold.
+
+Outside the hold the rules above apply unchanged.
 
 6.5 Outage, drain and restart
 -----------------------------
 
 An AU-4 whose read count reaches its write count, or reaches an interrupted
-entry, has no more valid bytes. It sends stuff bytes up to its next pointer
-row and AU-AIS from that row on. It waits in AU-AIS until the bytes written after the
-entry number at least ``D``. At that frame's decision it jumps to ``W - D`` as
-on a delay change, inside the new stream, and sends the new data flag. An
-outage shorter than the delay therefore leaves the delay correct, and bytes
-that were sent before an outage are never sent again.
+entry, has no more valid bytes. The same holds at a realignment entry whose
+new data flag would fall inside the pointer hold (section 6.4). It sends stuff
+bytes up to its next pointer row and AU-AIS from that row on. It waits in
+AU-AIS until the bytes written after the entry number at least ``D`` and the
+pointer hold has ended. At that frame's decision it jumps to ``W - D`` as on a
+delay change, inside the new stream, and sends the new data flag. An outage
+shorter than the delay therefore leaves the delay correct, and bytes that were
+sent before an outage are never sent again.
 
 An AU-4 restarts after a transmit reset, after a queue overflow and when its
 region appears: it sets ``R = W``, sends AU-AIS, and resumes as after an
@@ -430,10 +453,10 @@ it, because the write stream is stopped.
 A port has ``NUM_CONTEXTS`` member contexts (16). Each AU-4 maps to at most
 one context, and each context must serve at most one AU-4. A context holds the
 set delay and the H4 rewrite settings. A delay write applies at the AU-4's next
-pointer decision. Writes of the H4 settings go to a pending copy, which is
-loaded into the active copy at the start of that member's next outgoing
-control packet (the H4 whose multiframe indicator is 8). An event therefore
-never splits a field.
+pointer decision outside the pointer hold (section 6.4). Writes of the H4
+settings go to a pending copy, which is loaded into the active copy at the
+start of that member's next outgoing control packet (the H4 whose multiframe
+indicator is 8). An event therefore never splits a field.
 
 7.2 H4 rewrite
 --------------

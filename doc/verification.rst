@@ -337,15 +337,16 @@ user of the block would expect, as listed below.
 * The payload of an AU-AIS frame, through rows 0 to 2 of the next frame, is
   0xFF, except row 2 of a frame whose pointer row carries a new data flag
   after a jump.
-* A delay write inside the three frames after a new data flag would either
-  break the unchanged pointer or delay the write. The runs leave four frames
-  after every new data flag before writing a delay.
-* A realignment is sent in the first pointer row after the read side reaches
-  it (section 6.4), and the pointer also holds for three frames after a new
-  data flag. Incoming new data flags sent just after acquisition made the
-  design send the realignment inside those three frames, and the checker
-  failed it. The runs now wait 2.5 frames after acquisition. The two rules
-  are not reconciled in the specification.
+* A delay or map write inside the three frames after a new data flag (the
+  pointer hold of section 6.4) stays pending. It is applied as one jump, with
+  the new data flag, at the first pointer decision after the hold, to the
+  value of the last write made inside it.
+* A realignment whose new data flag would fall inside the pointer hold, as
+  after an incoming new data flag just after acquisition, ends the valid bytes
+  at its entry as an interrupted entry does (sections 6.4 and 6.5). The AU-4
+  sends stuff bytes up to its next pointer row and AU-AIS from that row, and
+  resumes with a jump to ``W - D`` and the new data flag at the first decision
+  after the hold at which ``D`` bytes of the new stream exist.
 * The delay is measured at the pins, so the receive and transmit latencies
   count against the 18-byte tolerance.
 * A clock that counts as stopped from the core reset is not a declaration,

@@ -224,8 +224,9 @@ def check_phase(stream):
 
 
 def check_justification(stream):
-    """At most one justification in four frames, none in the three frames
-    after a new data flag."""
+    """At most one justification in four frames. In the three frames after a
+    new data flag neither a justification nor another new data flag, even
+    after AU-AIS. A transmit reset ends the hold."""
     failures = []
     last_justification = None
     last_ndf = None
@@ -239,7 +240,12 @@ def check_justification(stream):
                                 f"frames after a new data flag")
             last_justification = frame
         elif kind == "ndf":
+            if last_ndf is not None and frame - last_ndf < JUSTIFY_FRAMES:
+                failures.append(f"pointer frame {frame}: new data flag {frame - last_ndf} "
+                                f"frames after the previous one")
             last_ndf = frame
+        elif kind == "cut":
+            last_ndf = None
     return failures, len(stream.pointers)
 
 
@@ -279,12 +285,19 @@ def check_no_resend(stream, expectation):
     ais_frames = []
     jumped = False
     previous_time, previous_kind = -float("inf"), None
+    last_ndf = None
     for frame, time, kind, _ in stream.pointers:
         if kind in ("ais", "cut"):
             if previous_kind not in ("ais", "cut"):
-                jumped = any(previous_time <= write < time for write in writes)
+                # a write inside the pointer hold waits for its end
+                first = previous_time
+                if last_ndf is not None and frame - last_ndf[0] <= JUSTIFY_FRAMES:
+                    first = min(first, last_ndf[1])
+                jumped = any(first <= write < time for write in writes)
             if not jumped:
                 ais_frames.append(frame)
+        elif kind == "ndf":
+            last_ndf = (frame, time)
         previous_time, previous_kind = time, kind
     matched = stream.kind == MATCHED
     checked = 0

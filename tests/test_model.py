@@ -368,14 +368,18 @@ def test_short_ais_passes_as_data(ais_run):
     assert "ais" not in kinds[kinds.index("ndf"):]
 
 
-OUTAGE_JUMP = 4000
+OUTAGE_JUMP = 12000
 
 
 @pytest.fixture(scope="module")
 def outage_run():
     delays = {0: 12000, 1: 3000, 2: 600, 5: 100}
+    regions = lone_regions()
+    regions[5] = (512, 1528)
+    regions[9] = (2040, 4)
+    regions[13] = (2044, 4)
     late = 13 * FRAME_WORDS * line_period(0)
-    return PortRun(27, lone_regions(), delays, rx_stop=(9, 4000, 10),
+    return PortRun(27, regions, delays, rx_stop=(9, 4000, 10),
                    writes=[(late, 5, OUTAGE_JUMP)])
 
 
@@ -391,13 +395,18 @@ def test_receive_outage_shorter_than_delay(outage_run):
 
 
 def test_jump_before_new_stream_sends_ais(outage_run):
-    """A delay write soon after the resumption targets bytes from before the
-    outage, so the member sends AU-AIS until the new stream holds D bytes."""
+    """A delay write just after the resumption waits for the pointer hold to
+    end. Its target still lies before the outage, so the member then sends
+    AU-AIS until the new stream holds D bytes."""
     run = outage_run
     write = run.writes[0][0]
     pointers = run.pointers(5)
+    before = [pointer for pointer in pointers if pointer[1] < write]
     after = [pointer for pointer in pointers if pointer[1] > write]
-    assert after[0][2] == "ais"
+    assert before[-1][2] == "ndf"
+    held = before[-1][0]
+    assert [kind for _, _, kind, _ in after[:3]] == ["normal"] * 3
+    assert after[3][2] == "ais" and after[3][0] == held + 4
     resumed = next(pointer for pointer in after if pointer[2] == "ndf")
     entry = run.port.writers[5].log.entries[-1]
     assert entry.interrupted and entry.created > run.rx_stopped
@@ -409,6 +418,74 @@ def test_jump_before_new_stream_sends_ais(outage_run):
     assert not portcheck.check_no_resend(stream_of(run, 5), expectation)[0]
     expectation.delays = expectation.delays[:1]
     assert portcheck.check_no_resend(stream_of(run, 5), expectation)[0]
+
+
+HOLD_WRITES = ((3.0, 700), (4.0, 800))
+
+
+@pytest.fixture(scope="module")
+def hold_run():
+    """Incoming new data flags one and two frames after acquisition, an
+    incoming flag long after it, and two delay writes inside the pointer hold
+    of a member's first new data flag."""
+    actions = {0: {3: ("ndf", 100)}, 1: {3: ("ndf", 200)}, 2: {4: ("ndf", 300)},
+               3: {3: ("ndf", 400)}, 4: {9: ("ndf", 500)}}
+    delays = {0: 24, 1: 1000, 2: 3000, 3: 4000, 4: 24, 5: 500}
+    frame = FRAME_WORDS * line_period(0)
+    writes = [(int(at * frame), 5, delay) for at, delay in HOLD_WRITES]
+    return PortRun(16, equal_regions(), delays, actions=actions, writes=writes)
+
+
+def flags(run, au4):
+    return [frame for frame, _, kind, _ in run.pointers(au4) if kind == "ndf"]
+
+
+def test_realignment_inside_pointer_hold_ends_stream(hold_run):
+    """A realignment whose new data flag would fall inside the pointer hold
+    ends the stream there. The member sends AU-AIS from its next pointer row
+    and resumes at the first decision after the hold."""
+    run = hold_run
+    assert_clean(run, minimum={"no resend": 4, "delay": 100_000})
+    for au4 in (0, 1, 2, 3):
+        entries = run.port.writers[au4].log.entries
+        assert [entry.interrupted for entry in entries] == [True, False]
+        first, second = flags(run, au4)[:2]
+        assert second == first + 4, au4
+        kinds = {frame: kind for frame, _, kind, _ in run.pointers(au4)}
+        assert kinds[second - 1] == "ais", au4
+
+        # resumed inside the new alignment at the set delay
+        reader = run.port.readers[au4]
+        resumed = next(decision for decision in reader.decisions
+                       if decision.frame >= second - 1 and decision.kind == "ndf")
+        assert abs(resumed.fill - run.effective(au4, run.delays[au4])) <= 2
+
+    # a realignment long after acquisition is announced at once
+    assert "ais" not in [kind for _, _, kind, _ in run.pointers(4)][3:]
+    assert len(flags(run, 4)) == 2
+
+
+def test_delay_writes_inside_pointer_hold_make_one_jump(hold_run):
+    run = hold_run
+    first, second = flags(run, 5)[:2]
+    times = {number: time for number, time, _, _ in run.pointers(5)}
+    assert all(times[first] < write < times[first + 3] for write, _, _ in run.writes)
+    assert second == first + 4
+    assert len(flags(run, 5)) == 2
+    decision = next(decision for decision in run.port.readers[5].decisions
+                    if decision.frame >= second - 1 and decision.kind == "ndf")
+    assert decision.delay == HOLD_WRITES[-1][1]
+
+
+def test_check_pointer_hold_fails():
+    """A second new data flag inside the pointer hold fails the
+    justification rule, even after AU-AIS."""
+    class Held:
+        pointers = [(0, 0, "ndf", 10), (1, 1, "normal", 10), (2, 2, "ais", None),
+                    (3, 3, "ndf", 20)]
+    assert portcheck.check_justification(Held)[0]
+    Held.pointers = Held.pointers[:3] + [(4, 4, "ndf", 20)]
+    assert not portcheck.check_justification(Held)[0]
 
 
 @pytest.fixture(scope="module")

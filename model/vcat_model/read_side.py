@@ -50,6 +50,7 @@ class ReadSide:
         self.overflow_index = 0
         self.pointer = None
         self.ndf_due = False
+        self.delay_pending = False
         self.since_ndf = NDF_HOLD
         self.since_justification = JUSTIFY_SPACING
         self.last_decision = -NEVER
@@ -122,6 +123,8 @@ class ReadSide:
         self.floor = self.read
         self._seek_entries(self.read - 1, time)
         self.mode = DRAIN if (drain and self.mode == RUN) else WAIT
+        if not drain:
+            self.since_ndf = NDF_HOLD
         self.poh.restart()
 
     def _check_overflow(self, time):
@@ -154,9 +157,10 @@ class ReadSide:
         if self.mode == DRAIN:
             return 0x00
 
+        # A realignment due inside the pointer hold ends the stream there
         entry = self._entry_at_read(time)
         if entry is not None:
-            if entry.interrupted:
+            if entry.interrupted or self.since_ndf < NDF_HOLD - 1:
                 self._outage()
                 return 0x00
             self._realign(entry)
@@ -215,13 +219,13 @@ class ReadSide:
         self.mode = RUN
         return "ndf"
 
-    def _exhausted(self, time):
-        """No valid byte at the read count: it reached W or an interrupted
-        entry."""
+    def _exhausted(self, time, held):
+        """No valid byte at the read count: it reached W, an interrupted
+        entry, or a realignment inside the pointer hold."""
         if not self.log.written_by(self.read, time):
             return True
         entry = self._entry_at_read(time)
-        return entry is not None and entry.interrupted
+        return entry is not None and (entry.interrupted or held)
 
     def _justify(self, time, fill, delay):
         entry = self._entry_at_read(time)
@@ -244,7 +248,9 @@ class ReadSide:
         self._check_overflow(time)
         self.since_ndf += 1
         self.since_justification += 1
-        changed = self.port.delay_written(self.au4, self.last_decision, time)
+        held = self.since_ndf < NDF_HOLD
+        if self.port.delay_written(self.au4, self.last_decision, time):
+            self.delay_pending = True
         self.last_decision = time
         if not self.region_bytes:
             self.mode = WAIT
@@ -252,18 +258,22 @@ class ReadSide:
 
         delay = self._delay(time)
         written = self.log.count_at(time)
-        if self.mode == RUN and self._exhausted(time):
+        if self.mode == RUN and self._exhausted(time, held):
             self._outage()
         if self.mode == DRAIN:
             self.mode = WAIT
 
+        # No jump inside the pointer hold, a delay change waits for its end
         if self.mode == WAIT:
             base = self._stream_base(time)
-            kind = self._jump(time, delay, base) if written - base >= delay else "ais"
-        elif changed:
+            ready = written - base >= delay and not held
+            kind = self._jump(time, delay, base) if ready else "ais"
+        elif self.delay_pending and not held:
             kind = self._jump(time, delay, self._stream_base(time))
         else:
             kind = self._justify(time, written - self.read, delay)
+        if not held:
+            self.delay_pending = False
         return self._send(frame, time, kind, delay, written - self.read)
 
     def _send(self, frame, time, kind, delay, fill):
