@@ -584,35 +584,87 @@ together.
 10 Floorplan
 ============
 
-The die is 6,700 by 4,120 um. The four partitions stand in a row along the
-north edge, 20 um from it and 30 um apart, in port order west to east. The
-top's strip, about 350 um tall, runs along the south edge. The plan's die of
-about 6,700 by 3,350 um (2:1) assumed partitions of about 2,950 um, which the
-present RTL does not fit (see below).
+10.1 Outline
+------------
 
-A partition is about 1,640 um wide, two SRAMs (784.48 um each) and a 60 um
-feed-through. Its north SRAM pair (lanes 0 and 1) is R0, touching the north
-edge with its pins facing south. Its south pair (lanes 2 and 3) is MX, touching
-the south edge with its pins facing north. The logic fills the region between
-them. The 60 um feed-through between the SRAMs of each pair has standard-cell
-rows. The north one holds the receive input and transmit output registers, and
-the south one the registers of every core pin and the reset retiming flop.
-Macros stay R0 or MX.
+The die is a 2:1 rectangle. The four partitions stand in a row along the
+north edge, 20 um from it and about 30 um apart, in port order west to east.
+The top's strip, 360 um tall, runs along the south edge. The partition sets
+the die, so the floorplan generator sizes the partition first and the top's
+die from it.
 
-The partition height follows from 52% utilization, counted as standard cells
-and macros over the core area. The four SRAMs take 1,966,530 um2, so the
-height is ``(1,966,530 + A) / (0.52 x 1,640)`` for a cell area ``A``. The
-placed partition has 11,549 flops and 1,141,789 um2 of cells, so it is
-3,708 um tall at 51.6%, and the die is 4,120 um tall (1.63:1). About 6,000
-flops and 550,000 um2 of cells would give the planned 2,950 um and a 2:1 die.
-Most of the difference is per-AU-4 state (two realignment entries, fill,
-pointer and phase registers, and the pipelines of the pointer generator).
+The partition's cells grew from 1,084,445 um2 as synthesized (ABC's buffers
+removed, every flop counted as its scan twin) to 1,309,460 um2 when routed in
+run 28, a factor of 1.21, with the clock tree, hold and repair buffers. With
+the four SRAMs (1,966,534 um2), 52% utilization needs a core of 6.30 mm2. A
+core 1,870 um wide (two SRAMs of 784.48 um and a 301 um feed-through between
+them) is then 3,369 um tall. The partition's die area is limited to 6.35 mm2,
+which with the 4.8 and 3.78 um core margins allows 891 rows (3,367.98 um), so
+that limit sets the height. The partition is 1,879.68 by 3,375.54 um, and
+its routed utilization must lie between 50% and 52%.
 
-The core clock enters on the west edge and reaches the four partitions'
-clock pins through an H-tree of buffers along the top of the strip, with the
-same wire length and number of stages to every pin. The top's own registers
-and SRAM take a separate tree from the same pin, delayed at its root so that
-they arrive, on average, with the partitions' registers.
+The top's die is four partitions and three 29.76 um gaps wide with 25 um at
+each side (7,658 um), and the north gap, a partition, the strip and the
+10 um south margin tall (3,766 um). That is 28.84 mm2 at 2.03:1, within the
+limit of 29.0 mm2.
+
+10.2 Partition
+--------------
+
+The partition's north SRAM pair (lanes 0 and 1) is R0, touching the north
+core edge with its pins facing south. Its south pair (lanes 2 and 3) is MX,
+touching the south core edge with its pins facing north. Lanes 0 and 2 are at
+the west edge. The logic fills the region between the pairs. The 301 um
+feed-through between the SRAMs of each pair has standard-cell rows. The north
+one holds the receive input and transmit output registers and the line clock
+monitors, and the south one the registers of every core pin and the reset
+retiming flop. Macros stay R0 or MX.
+
+The logic needs about a quarter of the region between the pairs, so it is
+placed at a target density of 0.35. At 0.60 it gathered in a column 900 um
+wide in the middle, away from the SRAM lanes at both sides.
+
+10.3 Clock trees
+----------------
+
+Every clock enters a partition from its edge: ``core_clk`` at the south
+feed-through, the line clocks at the north one. The ``core_clk`` tree of a
+partition reaches 11,292 registers, 292 clock gates and four SRAMs. It is
+built of ``sg13g2_buf_8`` with at most 8 sinks on a net, since the kit's
+fanout limit holds on clock nets too, as follows.
+
+* Each clock gate is placed at the centre of the registers that it clocks
+  before the tree is built. Global placement had drawn the gates toward the
+  logic of their enables, 208 um from their registers on the median gate
+  and 645 um at the 90th percentile.
+* Registers are clustered by 8 within 60 um. Clock gates and SRAMs, which
+  the tree builder takes as macro sinks, are clustered by 8 within 100 um.
+  Left to itself the builder put up to four of them within 1,569 um behind
+  one buffer, and that spread the gated registers' arrivals most.
+* Each SRAM clock pin is moved to the ungated tree net whose arrival leads
+  the mean of the SRAM's input registers by 0.35 ns, within 300 um.
+* A clock net over the fanout limit, or with a slew over 0.18 ns at the slow
+  corner on estimated wires, is split by position behind buffers of its own.
+
+On run 28's placement, on estimated wires at the slow corner, the clustering
+of clock gates took the registers' spread from 0.72 to 0.55 ns and the gates'
+placement to 0.54 ns.
+
+The activity divider, its reset synchronizer and the monitor's line reset
+synchronizer of each line clock are reset from ``rst_n``, whose pin is on the
+south edge, and placement drew them 2.6 mm from their line clock's pin. They
+are held beside that pin during global placement. In run 28 those seven
+receive registers set the ``rx_clk`` skew (0.63 ns against 0.21 ns over the
+other 357 sinks).
+
+The core clock enters the top on the west edge and reaches the four
+partitions' clock pins through an H-tree of buffers along the top of the
+strip, with the same wire length and number of stages to every pin. The top's
+own registers and SRAM take a separate tree from the same pin, delayed at its
+root so that they arrive, on average, with the partitions' registers.
+
+10.4 Power
+----------
 
 Partitions route Metal1 to Metal5, with Metal5 straps crossing the SRAMs'
 Metal4 supply pins and TopMetal1 straps as their supply pins. The top routes
