@@ -19,6 +19,8 @@ if {[info exists ::env(VCAT_CLOCK_ALIGN)] && $::env(VCAT_CLOCK_ALIGN)} {
 # at the registers that drive its inputs, so that their hold shrinks and the
 # read gains the same time. The tree builder puts the SRAMs on a tree of their
 # own, so each A_CLK is moved to the tree net whose driver gives that lead.
+# Only a net that gives a lead from 0 to 0.1 ns over it qualifies: the
+# nearest net to lane 0 once gave 0.69 ns, which the core skew counts.
 # Arrivals are the slow corner's late ones.
 proc sram_input_registers {macro} {
   set pins [get_pins -of_objects $macro -filter "direction==input"]
@@ -143,6 +145,9 @@ foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
     if {$arrival == "" || abs($arrival - $target) >= $best_error} {
       continue
     }
+    if {$mean - $arrival < 0.0 || $mean - $arrival > $lead + 0.1} {
+      continue
+    }
     if {![ungated_tree_net $net $port]} {
       continue
     }
@@ -150,7 +155,7 @@ foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
     set best_error [expr {abs($arrival - $target)}]
   }
   if {$best == "NULL"} {
-    utl::warn FLW 952 "$name: no ungated $port net with room within 300 um, clock left as built."
+    utl::warn FLW 952 "$name: no ungated $port net with room within 300 um gives a lead of 0 to [expr {$lead + 0.1}] ns, clock left as built."
     continue
   }
   $clock_iterm disconnect
