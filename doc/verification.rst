@@ -184,6 +184,115 @@ debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps`` and
 ``+test=clocks`` run one part alone on ports 0 and 1 (on port 0 for the delay
 steps, and on all four ports for the clock steps).
 
+2.1 Line clock stop and restart on the netlists
+-----------------------------------------------
+
+The testbench ``stop_restart_tb`` (``tests/stop_restart``) shows the line
+clock requirements of specification section 9 on the routed netlists. It
+holds the top netlist with the partition netlist in all four places, uses the
+kit's cell models without their timing, and reuses the sources, checkers and
+register host of section 1 with every clock at its exact period.
+``scripts/stop_restart.py`` builds it in Verilator and runs one case for each
+of the eight line clocks. Each case brings all four ports into traffic with
+the minimum delay of 24 bytes on every AU-4, stops one clock for 4 us in
+traffic, restarts it and runs to 48,000 line cycles, under a watchdog at
+50,000. A receive clock stops at its pin in the section overhead of row 8. A
+transmit clock is stopped at the partition's gate by clearing its clock
+enable in ``PORT_CONTROL`` inside a row's payload, and started again by
+setting it.
+
+The figures and checks of a case are listed in the following table. The
+synchronizer is the direction's line reset synchronizer, and its clock pin is
+that of its last stage.
+
+=========================== ================================================================ ========================
+Figure                      Measured as                                                      Limit
+=========================== ================================================================ ========================
+Detection                   last edge of the stopped clock to the acknowledge of the first   64 core cycles
+                            ``CLOCK_STATUS`` read that shows it stopped (an upper bound)
+Reset asserted              last edge at the synchronizer's clock pin to the fall of its     64 core cycles
+                            output
+Held in reset               synchronizer output low, with no rising edge, from that fall to  no rise
+                            the restart
+Release                     rising edges at the synchronizer's clock pin, the first edge     16 own cycles
+                            after the restart counted as 1, to the edge on which the output
+                            rises, less one. For a transmit clock the first edge is the
+                            first gated edge after the gate opens.
+FIFO at release             Gray write and read pointers of the direction's FIFO in the      equal
+                            time step in which the synchronizer output rises
+Gated phases (transmit)     least high and least low time of the gated clock at the          12.858 / 2 - 0.40 =
+                            synchronizer's clock pin and at the ``tx_par`` output register,  6.029 ns
+                            over the whole run
+Other ports, through bus    checker errors on the three other ports, and ``through_out``     0
+                            compare errors
+Restarted port              every AU-4 acquired anew and tracked, ``PORT_STATUS`` and        tracked within the run
+                            ``AU4_STATE`` as the source and the checker expect, and the      (transmit), delay within
+                            delay at the pins to the end of the run                          18 bytes
+=========================== ================================================================ ========================
+
+The script finds the probed nets in the partition netlist by name, and
+writes them, behind the partition instances ``u_port0`` to ``u_port3``, into
+a file that the testbench includes. The synchronizer's stages are the flops
+named ``u_clock_monitor.g_direction[d].u_line_reset.*`` (``d`` 0 for receive
+and 1 for transmit). They must form one chain from D to Q, and the output is
+the Q net of the last, so a stage added or removed moves the probe with it.
+Each pointer bit is the Q net of the flop ``u_rx_fifo.write_gray[i]`` and so
+on. Synthesis keeps one flop for the top Gray bit and the equal top binary
+bit, so bit 3 may come from ``write_binary[3]`` or ``read_binary[3]``. A name
+that matches no flop or more than one, stages that are not one chain, or a
+pointer flop whose name does not show a reset to 0 fail the run before the
+build. The other side of the FIFO is still in reset at the release, so a
+pointer that leaves reset at a value other than 0 fails the comparison. The
+script writes the figures of every case as a reStructuredText table,
+``stop_restart.rst`` in its output folder.
+
+A receive case also counts the words with inverted parity that the port
+takes from the first 24 restarted edges. The input register takes its first
+word on the edge after the release, so the words refused must equal the edge
+of the release. The register bound of the release, the status counters, the
+state registers in reset and the transmit pins (reset to a zero word, no
+change off a rising ``tx_clk`` edge, the first frame after a transmit
+restart) are checked as well.
+
+The cell models carry no delays, so every clock edge reaches all flops of
+its tree in the time step of the tree's root, and the phases measured are
+those of the testbench clock after the gate's logic. The phase check finds a
+runt made by that logic, such as a gate without its latch, but not one made
+by cell delays alone. The delay of the restarted port is sampled on each
+rising ``tx_clk`` edge, between the checker's steps, and may be one byte off
+the checker's own figure.
+
+A port whose receive clock restarts cannot track again within the run. The
+ports track from about 27,000 line cycles, the clock stops at about 30,900
+and restarts at about 31,200, and the port tracks again about 34,600 line
+cycles after the release, at about 65,900 in all (section 3.6). A receive
+case therefore reports its own port without judging it, unless the run is
+lengthened with ``--run-cycles`` (``+run_cycles``), which moves the watchdog
+with it.
+
+The bad inputs of the following table each fail the check named
+(``make -f scripts/stop_restart.mk stop-restart-cases``). Each but the last
+is an edited copy of the partition netlist, made by
+``tests/cases/stop_restart_<name>.py`` with the target's name in
+underscores.
+
+=============================== ============================================================ ======== ===========================
+Target (``stop-restart-case-``) Bad input                                                    Case     Failing check
+=============================== ============================================================ ======== ===========================
+``no-detect``                   top bit of the receive idle counter held at 0                rx_clk_0 ``detect``, ``held_reset``,
+                                                                                                      ``reset_sync_limit``,
+                                                                                                      ``release_words``
+``long-sync``                   12 flops added behind the transmit line reset synchronizer   tx_clk_0 ``release_limit``
+``fifo-reset``                  bit 0 of the receive FIFO's Gray write pointer set to 1 by   rx_clk_0 ``fifo_empty_release``
+                                its reset
+``plain-gate``                  both transmit clock gate cells replaced by an AND of clock   tx_clk_0 ``gated_phases``
+                                and enable
+``no-probe``                    line reset synchronizers renamed                             none     no probe found, before the
+                                                                                                      build
+``own-traffic``                 the netlist as built, with the receive port judged at        rx_clk_0 ``own_traffic``
+                                50,000 line cycles
+=============================== ============================================================ ======== ===========================
+
 3 Results
 =========
 
@@ -325,6 +434,43 @@ queued entries ahead of the read count, which section 5 lists as not run, and
 top 94 an AU-4 that loses its region outside a reset, which specification
 section 5.1 rules out.
 
+3.6 Line clock stop and restart
+-------------------------------
+
+The eight cases pass on the final netlists of run 28, as given in the
+following table, which the script writes (``make -f scripts/stop_restart.mk
+stop-restart`` with the partition and top netlists of run 28). Detection is
+the register bound, while the reset and the release are taken at the
+synchronizer. The delay is that of the restarted port at its pins, from its
+tracking to the end of the run, against the set delay.
+
+============ ======================= ============================ ==== =============== ==================== ===================== ====================== =============================== ================== ======
+Case         Detection (core cycles) Reset asserted (core cycles) Held High / low (ns) Release (own cycles) FIFO at release (W/R) Errors other / through Port tracks again (line cycles) Delay then (bytes) Result
+============ ======================= ============================ ==== =============== ==================== ===================== ====================== =============================== ================== ======
+``rx_clk_0`` 33.1                    26.1                         yes  n/a             6                    empty (0000/0000)     0 / 0                  not within the run              -                  pass
+``rx_clk_1`` 33.1                    26.1                         yes  n/a             6                    empty (0000/0000)     0 / 0                  not within the run              -                  pass
+``rx_clk_2`` 33.1                    26.1                         yes  n/a             6                    empty (0000/0000)     0 / 0                  not within the run              -                  pass
+``rx_clk_3`` 42.1                    26.1                         yes  n/a             6                    empty (0000/0000)     0 / 0                  not within the run              -                  pass
+``tx_clk_0`` 32.9                    24.9                         yes  6.429 / 6.429   6                    empty (0000/0000)     0 / 0                  13,098, registers agree         -4 to +6           pass
+``tx_clk_1`` 32.9                    26.9                         yes  6.429 / 6.429   7                    empty (0000/0000)     0 / 0                  13,106, registers agree         -6 to +7           pass
+``tx_clk_2`` 40.8                    25.8                         yes  6.429 / 6.429   6                    empty (0000/0000)     0 / 0                  13,107, registers agree         -5 to +8           pass
+``tx_clk_3`` 39.7                    25.7                         yes  6.429 / 6.429   6                    empty (0000/0000)     0 / 0                  13,109, registers agree         -4 to +6           pass
+============ ======================= ============================ ==== =============== ==================== ===================== ====================== =============================== ================== ======
+
+Every direction leaves reset 6 or 7 of its own cycles after the first
+restarted edge, against 16, so no release needs a change. Each receive port
+refused the words of the first 7 restarted edges, which agrees with a
+release on edge 7. Every other port checked at least 81,572 bytes with no
+error, and ``through_out`` showed no error. The gated transmit clocks kept
+their full 6.429 ns phases, above the 6.029 ns limit. Before these checks
+the transmit release was bounded only from the register port, at 16.5 to
+24.7 line cycles from the write that opened the gate.
+
+The four receive cases were run again with the same bench to 70,000 line
+cycles (``--run-cycles 70000``), beyond the budget, and pass. Their ports
+track again 34,633 to 34,638 line cycles after the release, with the
+registers as expected and a delay of -6 to +3 bytes from the set delay.
+
 4 Readings of the specification
 ===============================
 
@@ -402,3 +548,12 @@ The following items are not covered, or only partly.
 * The four runs take 131 s alone, against the 40 s aimed at (section 3.1).
 * The mutant bars are missed, and the mutant check has not run to its end
   (section 3.5).
+* A port whose receive clock restarts is not seen tracking again within the
+  budget of 50,000 line cycles, only in the longer runs of section 3.6.
+* The stop and restart cases use cell models without delays, so a runt made
+  by cell delays at the transmit clock gate is not seen. The phases are timed
+  at one leaf of each of the two gate cells' trees.
+* The checks ``own_registers`` and ``own_delay`` have no bad input that makes
+  them fail. ``AU4_FILL`` is not read after a restart, because it holds the
+  fill from before the resumption jump until the next decision.
+* Each clock is stopped once, for 4 us, at one place in the frame.

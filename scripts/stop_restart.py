@@ -3,7 +3,8 @@
 # stop_restart.py : line clock stop and restart runs on the netlists
 # ==============================================================================
 """Builds the stop and restart bench in Verilator with the partition and top
-netlists, or the RTL, and runs one case for each of the eight line clocks."""
+netlists, or the RTL, runs one case for each of the eight line clocks and
+writes their figures as a reStructuredText table."""
 
 import argparse
 import json
@@ -26,6 +27,8 @@ CASES      = [f"rx_clk_{n}" for n in range(4)] + [f"tx_clk_{n}" for n in range(4
 BUILD_JOBS = 3
 CASE_LIMIT = 600
 LOG_LIMIT  = 256 << 20
+PROBES     = "stop_restart_probes.svh"
+TABLE      = "stop_restart.rst"
 
 # Kit primitives replaced by the bench's own modules, by their include guards
 REPLACED = {"ihp_dff_r": "_udp_def_ihp_dff_r_", "ihp_dff_sr_1": "_udp_def_ihp_dff_sr_1",
@@ -129,17 +132,134 @@ def check_netlists(port_netlist, top_netlist):
             fail(f"{top_netlist} has no pin {pin}")
         if top[pin][1] != width:
             fail(f"{top_netlist} pin {pin} is {top[pin][1]} bits wide, the bench drives {width}")
-    if not re.search(r"^\s*vcat_port\s+\S+\s*\(", top_netlist.read_text(), re.MULTILINE):
-        fail(f"{top_netlist} does not instantiate vcat_port")
+    text = top_netlist.read_text()
+    for number in range(4):
+        if not re.search(rf"^\s*vcat_port\s+u_port{number}\s*\(", text, re.MULTILINE):
+            fail(f"{top_netlist} does not instantiate vcat_port as u_port{number}")
     if module_ports(port_netlist, "vcat_port") is None:
         fail(f"no module vcat_port in {port_netlist}")
 
 
 # ------------------------------------------------------------------------------
+# Probes
+# ------------------------------------------------------------------------------
+class Cell:
+    def __init__(self, kind, name, body):
+        self.kind = kind
+        self.name = name
+        self.pins = {pin: net.strip() for pin, net in
+                     re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)", body)}
+
+
+def cells(text, pattern):
+    """Kit cells whose instance name matches the pattern in full."""
+    found = re.finditer(rf"^\s*(?P<kind>sg13g2_\w+)\s+\\?(?P<name>{pattern})\s*\((?P<body>.*?)\);", text,
+                        re.MULTILINE | re.DOTALL)
+    return [Cell(match["kind"], match["name"], match["body"]) for match in found]
+
+
+def flops(text, pattern):
+    return [cell for cell in cells(text, pattern) if "CLK" in cell.pins and "Q" in cell.pins]
+
+
+def one_flop(text, pattern, what):
+    found = flops(text, pattern)
+    if len(found) != 1:
+        fail(f"{len(found)} flops match {pattern} ({what}) in the partition netlist, one expected")
+    return found[0]
+
+
+def sync_output(text, direction):
+    """Last stage of a line reset synchronizer, found by following its chain.
+
+    Every flop under the synchronizer's name must lie on one chain from D to
+    Q, so an added or missing stage moves the probe with it."""
+    pattern = rf"u_clock_monitor\.g_direction\[{direction}\]\.u_line_reset\.\S+"
+    stages = flops(text, pattern)
+    if not stages:
+        fail(f"no flop matches {pattern} in the partition netlist")
+    driven = {cell.pins["Q"]: cell for cell in stages}
+    loads = {cell.pins.get("D") for cell in stages}
+    last = [cell for cell in stages if cell.pins["Q"] not in loads]
+    if len(last) != 1:
+        fail(f"{len(last)} flops end the chain of {pattern} ({', '.join(c.name for c in last)}), one expected")
+    chain = last
+    while chain[-1].pins.get("D") in driven and len(chain) <= len(stages):
+        chain.append(driven[chain[-1].pins["D"]])
+    if len(chain) != len(stages):
+        fail(f"the {len(stages)} flops of {pattern} do not form one chain")
+    return last[0], len(chain)
+
+
+def fifo_pointer(text, fifo, side):
+    """Q nets of a FIFO's Gray pointer, bit 0 first.
+
+    Synthesis keeps one flop for the top Gray bit and the top binary bit,
+    which are equal, so bit 3 may carry either name."""
+    nets = []
+    for bit in range(4):
+        pattern = rf"{fifo}\.{side}_gray\[{bit}\](\$\S*)?"
+        found = flops(text, pattern)
+        if not found and bit == 3:
+            pattern = rf"{fifo}\.{side}_binary\[3\](\$\S*)?"
+            found = flops(text, pattern)
+        if len(found) != 1:
+            fail(f"{len(found)} flops match {pattern} in the partition netlist, one expected")
+        if "_PN0" not in found[0].name:
+            fail(f"{found[0].name} does not show a reset to 0, so its Q pin may hold the bit inverted")
+        nets.append(found[0].pins["Q"])
+    return nets
+
+
+def escaped(net):
+    return f"{net} " if net.startswith("\\") else net
+
+
+def netlist_probes(port_netlist):
+    text = port_netlist.read_text()
+    lines = []
+    for direction, name, fifo, clock in ((0, "receive", "u_rx_fifo", "rx_clk"),
+                                         (1, "transmit", "u_tx_fifo", "gated tx_clk")):
+        last, stages = sync_output(text, direction)
+        write = fifo_pointer(text, fifo, "write")
+        read = fifo_pointer(text, fifo, "read")
+        print(f"STOP-RESTART {name} line reset synchronizer: {stages} stages, output {last.pins['Q']}"
+              f" of {last.name}, {clock} at {last.pins['CLK']}")
+        for port in range(4):
+            hierarchy = f"dut.u_port{port}."
+            lines.append(f"assign sync_out[{direction}][{port}] = {hierarchy}{escaped(last.pins['Q'])};")
+            lines.append(f"assign sync_clock[{direction}][{port}] = {hierarchy}{escaped(last.pins['CLK'])};")
+            pointers = {"write_pointer": write, "read_pointer": read}
+            for vector, nets in pointers.items():
+                bits = ", ".join(hierarchy + escaped(net) for net in reversed(nets))
+                lines.append(f"assign {vector}[{direction}][{port}] = {{{bits}}};")
+    output = one_flop(text, r"u_tx_shell\.tx_par(\$\S*)?", "transmit parity output register")
+    print(f"STOP-RESTART transmit output register {output.name}, gated tx_clk at {output.pins['CLK']}")
+    for port in range(4):
+        lines.append(f"assign output_clock[{port}] = dut.u_port{port}.{escaped(output.pins['CLK'])};")
+    return lines
+
+
+def rtl_probes():
+    lines = []
+    for direction, fifo in ((0, "u_rx_fifo"), (1, "u_tx_fifo")):
+        for port in range(4):
+            hierarchy = f"dut.u_port{port}."
+            monitor = f"{hierarchy}u_clock_monitor."
+            lines += [f"assign sync_out[{direction}][{port}] = {monitor}g_direction[{direction}].u_line_reset.stage2;",
+                      f"assign sync_clock[{direction}][{port}] = {monitor}line_clock[{direction}];",
+                      f"assign write_pointer[{direction}][{port}] = {hierarchy}{fifo}.write_gray;",
+                      f"assign read_pointer[{direction}][{port}] = {hierarchy}{fifo}.read_gray;"]
+    lines += [f"assign output_clock[{port}] = dut.u_port{port}.tx_gated_clk;" for port in range(4)]
+    return lines
+
+
+# ------------------------------------------------------------------------------
 # Log of one case
 # ------------------------------------------------------------------------------
-def read_case(name, log, status, seconds):
+def read_case(name, log, status, seconds, long_run):
     line_number = int(name[-1])
+    transmit = name.startswith("tx")
     text = ""
     if log.is_file() and log.stat().st_size < LOG_LIMIT:
         text = log.read_text(errors="replace")
@@ -148,6 +268,9 @@ def read_case(name, log, status, seconds):
         lines = [f"STOP-RESTART BENCH log reached the limit of {LOG_LIMIT >> 20} MB"]
     checks = [re.match(r"CHECK (\S+) (PASS|FAIL) (.*)", line) for line in lines]
     checks = [match.groups() for match in checks if match]
+    verdicts = {}
+    for check, verdict, _ in checks:
+        verdicts[check] = verdicts.get(check, True) and verdict == "PASS"
     measures = {}
     for line in lines:
         match = re.match(r"MEASURE (\S+) (-?[\d.]+) (.*)", line)
@@ -187,23 +310,107 @@ def read_case(name, log, status, seconds):
     for kind, count in errors.items():
         if count:
             problems.append(f"{count} bench errors on {places[kind]}")
-    for needed in ("detect_core_cycles", "release_register_line_cycles", "run_line_cycles"):
-        if needed not in measures:
-            problems.append(f"no figure {needed}")
+    needed = ["detect_core_cycles", "reset_sync_core_cycles", "release_register_line_cycles", "release_own_cycles",
+              "release_write_pointer", "release_read_pointer", "own_port_tracking", "run_line_cycles"]
+    needed += ["least_high_ns", "least_low_ns"] if transmit else ["release_refused_words"]
+    for key in needed:
+        if key not in measures:
+            problems.append(f"no figure {key}")
+    wanted = ["held_reset", "release_limit", "fifo_empty_release"]
+    wanted += ["gated_phases"] if transmit else ["release_words"]
+    wanted += ["own_traffic"] if transmit or long_run else []
+    wanted += ["own_registers", "own_delay"] if measures.get("own_port_tracking", -1.0) >= 0 else []
+    for key in wanted:
+        if key not in verdicts:
+            problems.append(f"no check {key}")
     if len(others) != 3:
         problems.append(f"bytes checked reported for {len(others)} of the 3 other ports")
 
     def figure(key, form="{:.1f}"):
         return form.format(measures[key]) if key in measures else "-"
 
-    release = figure("release_line_cycles", "{:.0f}") if name.startswith("rx") else \
-        f"not observable, register bound {figure('release_register_line_cycles')}"
-    summary = (f"detection <= {figure('detect_core_cycles')} core cycles, reset <= {figure('reset_core_cycles')},"
-               f" release {release} own cycles, byte errors {errors['other']} other ports"
+    def passed(key, yes="yes", no="no"):
+        return "-" if key not in verdicts else yes if verdicts[key] else no
+
+    pointers = f"{int(measures.get('release_write_pointer', 0)):04b}/{int(measures.get('release_read_pointer', 0)):04b}"
+    fifo = passed("fifo_empty_release", f"empty ({pointers})", f"not empty ({pointers})")
+    if "release_write_pointer" not in measures:
+        fifo = "-"
+    phases = f"{figure('least_high_ns', '{:.3f}')} / {figure('least_low_ns', '{:.3f}')}" if transmit else "n/a"
+    tracking = measures.get("own_port_tracking", -1.0)
+    own = "not within the run"
+    delay = "-"
+    if tracking >= 0:
+        own = f"{tracking:,.0f}, registers {passed('own_registers', 'agree', 'differ')}"
+        delay = f"{figure('own_delay_low', '{:+.0f}')} to {figure('own_delay_high', '{:+.0f}')}"
+    row = {
+        "Case": f"``{name}``",
+        "Detection (core cycles)": figure("detect_core_cycles"),
+        "Reset asserted (core cycles)": figure("reset_sync_core_cycles"),
+        "Held": passed("held_reset"),
+        "High / low (ns)": phases,
+        "Release (own cycles)": figure("release_own_cycles", "{:.0f}"),
+        "FIFO at release (W/R)": fifo,
+        "Errors other / through": f"{errors['other']} / {errors['through']}",
+        "Port tracks again (line cycles)": own,
+        "Delay then (bytes)": delay,
+        "Result": "fail" if problems else "pass",
+    }
+    summary = (f"detection <= {figure('detect_core_cycles')} core cycles, reset at the synchronizer after"
+               f" {figure('reset_sync_core_cycles')}, held {passed('held_reset')},"
+               f" release {figure('release_own_cycles', '{:.0f}')} own cycles after the first edge, FIFO {fifo},"
+               + (f" least high/low {phases} ns," if transmit else "")
+               + f" byte errors {errors['other']} other ports"
                f" (at least {min(others) if others else 0} bytes checked on each),"
-               f" {errors['through']} through bus, {errors['own']} own port,"
+               f" {errors['through']} through bus, {errors['own']} own port, own port tracking {own}, delay {delay},"
                f" {figure('run_line_cycles', '{:.0f}')} line cycles, {seconds:.0f} s")
-    return problems, summary
+    return problems, summary, row
+
+
+# ------------------------------------------------------------------------------
+# Table of results
+# ------------------------------------------------------------------------------
+def write_table(rows, path):
+    """Simple reStructuredText table, one row for each case."""
+    if not rows:
+        return
+    columns = list(rows[0])
+    widths = [max(len(column), *(len(row[column]) for row in rows)) for column in columns]
+    rule = " ".join("=" * width for width in widths)
+    text = [rule, " ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip(), rule]
+    text += [" ".join(row[column].ljust(width) for column, width in zip(columns, widths)).rstrip() for row in rows]
+    text.append(rule)
+    path.write_text("\n".join(text) + "\n")
+
+
+# ------------------------------------------------------------------------------
+# Bench build
+# ------------------------------------------------------------------------------
+def build_bench(args, cells, udp, srams, design, out):
+    untimed = cell_models(cells, out)
+    build = out / "obj"
+    if build.exists():
+        shutil.rmtree(build)
+    binary = build / "stop_restart"
+    command = ["verilator", "--binary", "--timing", "--threads", "1", "--build-jobs", str(args.build_jobs),
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+               "--top-module", "stop_restart_tb", "-Mdir", str(build), "-o", "stop_restart",
+               f"-I{out}", "+define+FUNCTIONAL"]
+    command += [f"+define+{guard}" for guard in REPLACED.values()]
+    if not args.rtl:
+        # Large netlists compile in a fraction of the time at -O1
+        command += ["-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"]
+    command += [str(udp), str(PRIMITIVES), str(untimed), *map(str, srams), *map(str, design)]
+    command += [str(REPO / name) for name in TB_FILES] + [str(BENCH)]
+    build_log = out / "verilator.log"
+    built = time.monotonic()
+    status = run(command, build_log, timeout=3600)
+    if status != 0 or not binary.is_file():
+        for line in [line for line in build_log.read_text().splitlines() if line.startswith("%Error")][:10]:
+            print(line)
+        fail(f"Verilator could not build the bench, see {build_log}")
+    print(f"STOP-RESTART Verilator build {time.monotonic() - built:.0f} s")
+    return binary
 
 
 # ------------------------------------------------------------------------------
@@ -216,6 +423,9 @@ def main():
     parser.add_argument("--rtl", action="store_true", help="the RTL of design.json instead of netlists")
     parser.add_argument("--case", action="append", choices=CASES, help="one case, repeatable, default all")
     parser.add_argument("--out", type=Path, default=REPO / "build" / "checks" / "stop_restart" / "run")
+    parser.add_argument("--build-jobs", type=int, default=BUILD_JOBS)
+    parser.add_argument("--run-cycles", type=int, help="longer runs, beyond the budget of 50,000 line cycles")
+    parser.add_argument("--binary", type=Path, help="bench built by an earlier run of the same design")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -243,6 +453,7 @@ def main():
         with open(REPO / "design.json") as handle:
             design = [need_file(REPO / name) for name in json.load(handle)["files"]]
         print("STOP-RESTART design from the RTL of design.json")
+        probes = rtl_probes()
     else:
         port_netlist = need_file(args.port_netlist).resolve()
         top_netlist = need_file(args.top_netlist).resolve()
@@ -251,40 +462,29 @@ def main():
         for level, path in (("vcat_port", port_netlist), ("vcat_top", top_netlist)):
             stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
             print(f"STOP-RESTART {level} netlist {path}, written {stamp}")
+        probes = netlist_probes(port_netlist)
+    source = "the RTL" if args.rtl else port_netlist
+    (out / PROBES).write_text(f"// {PROBES} : generated by scripts/stop_restart.py from {source}\n"
+                              + "\n".join(probes) + "\n")
 
     # Build
-    untimed = cell_models(cells, out)
-    build = out / "obj"
-    if build.exists():
-        shutil.rmtree(build)
-    binary = build / "stop_restart"
-    command = ["verilator", "--binary", "--timing", "--threads", "1", "--build-jobs", str(BUILD_JOBS),
-               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--top-module", "stop_restart_tb", "-Mdir", str(build), "-o", "stop_restart",
-               "+define+FUNCTIONAL"]
-    command += [f"+define+{guard}" for guard in REPLACED.values()]
-    if not args.rtl:
-        # Large netlists compile in a fraction of the time at -O1
-        command += ["-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"]
-    command += [str(udp), str(PRIMITIVES), str(untimed), *map(str, srams), *map(str, design)]
-    command += [str(REPO / name) for name in TB_FILES] + [str(BENCH)]
-    build_log = out / "verilator.log"
-    built = time.monotonic()
-    status = run(command, build_log, timeout=3600)
-    if status != 0 or not binary.is_file():
-        for line in [line for line in build_log.read_text().splitlines() if line.startswith("%Error")][:10]:
-            print(line)
-        fail(f"Verilator could not build the bench, see {build_log}")
-    print(f"STOP-RESTART Verilator build {time.monotonic() - built:.0f} s")
-
+    if args.binary:
+        binary = need_file(args.binary).resolve()
+        stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(binary.stat().st_mtime))
+        print(f"STOP-RESTART bench {binary} from an earlier build, written {stamp}")
+    else:
+        binary = build_bench(args, cells, udp, srams, design, out)
     # Cases
     failed = []
+    rows = []
     for name in cases:
         log = out / f"{name}.log"
         begun = time.monotonic()
-        status = run([str(binary), f"+case={name}", "+verilator+rand+reset+0", "+verilator+seed+1"], log,
-                     timeout=CASE_LIMIT, limit=limit_log)
-        problems, summary = read_case(name, log, status, time.monotonic() - begun)
+        command = [str(binary), f"+case={name}", "+verilator+rand+reset+0", "+verilator+seed+1"]
+        command += [f"+run_cycles={args.run_cycles}"] if args.run_cycles else []
+        status = run(command, log, timeout=CASE_LIMIT, limit=limit_log)
+        problems, summary, row = read_case(name, log, status, time.monotonic() - begun, bool(args.run_cycles))
+        rows.append(row)
         verdict = "FAIL" if problems else "PASS"
         print(f"STOP-RESTART {verdict} {name}: {summary}")
         for problem in problems:
@@ -292,6 +492,8 @@ def main():
         if problems:
             failed.append(name)
 
+    write_table(rows, out / TABLE)
+    print(f"STOP-RESTART table of figures in {out / TABLE}")
     print(f"STOP-RESTART {len(cases) - len(failed)} of {len(cases)} cases pass, whole run"
           f" {time.monotonic() - started:.0f} s, logs in {out}")
     if failed:

@@ -16,6 +16,12 @@ module stop_restart_tb;
   localparam int      RELEASE_LIMIT = 16;
   localparam int      PROBE_WORDS   = 24;
   localparam realtime STOP_NS       = 4000.0;
+  localparam realtime PHASE_LIMIT   = LINE_NS / 2.0 - 0.40;
+
+  // A port whose receive clock restarts tracks again only about 65,900 line
+  // cycles from reset, beyond the budget. +run_cycles=N lengthens the run and
+  // the budget by the same amount, and then judges that port too.
+  int run_cycles;
 
   // The sources start this many words before a frame start, so that the
   // receive directions are released inside the first frame. The checkers
@@ -122,6 +128,22 @@ module stop_restart_tb;
   );
 
   // ==========================================================================
+  // Netlist probes
+  // ==========================================================================
+  // The script finds these nets in the netlist and assigns them in the
+  // included file. Direction 0 is receive and 1 transmit. The synchronizer
+  // clock is the net at the clock pin of the line reset synchronizer's last
+  // stage, the output clock the net at the transmit parity output register,
+  // and the pointers are the Gray pointers of the direction's FIFO.
+  logic [1:0][PORTS-1:0]      sync_out;
+  logic [1:0][PORTS-1:0]      sync_clock;
+  logic [PORTS-1:0]           output_clock;
+  logic [1:0][PORTS-1:0][3:0] write_pointer;
+  logic [1:0][PORTS-1:0][3:0] read_pointer;
+
+  `include "stop_restart_probes.svh"
+
+  // ==========================================================================
   // Sources, checkers and register host
   // ==========================================================================
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -217,7 +239,7 @@ module stop_restart_tb;
   endfunction
 
   function automatic void measure(string name, real value, string unit);
-    $display("MEASURE %s %0.1f %s", name, value, unit);
+    $display("MEASURE %s %0.3f %s", name, value, unit);
   endfunction
 
   // ==========================================================================
@@ -291,6 +313,89 @@ module stop_restart_tb;
           if (tx_off_edge[p] <= 5)
             $display("%0.3f us: port %0d transmit pins changed at %0.3f us, not on a rising edge of tx_clk_%0d",
                      $realtime / 1000.0, p, t / 1000.0, p);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Line reset at the synchronizer
+  // ==========================================================================
+  // Edges of the stopped clock are counted at the synchronizer's last stage
+  // once the restart is armed, so the first edge after the restart is edge 1.
+  // The pointers are sampled in the time step in which the output rises.
+  int         probe_line      = -1;
+  int         probe_direction = -1;
+  bit         restart_armed;
+  int         restart_edges;
+  realtime    sync_last_edge;
+  realtime    sync_fall;
+  int         sync_rises;
+  bit         release_taken;
+  int         release_edge;
+  realtime    release_time;
+  logic [3:0] release_write;
+  logic [3:0] release_read;
+
+  for (genvar d = 0; d < 2; d++) begin : g_sync
+    for (genvar p = 0; p < PORTS; p++) begin : g_line
+      always @(posedge sync_clock[d][p])
+        if (d == probe_direction && p == probe_line) begin
+          sync_last_edge = $realtime;
+          if (restart_armed) restart_edges++;
+        end
+
+      always @(negedge sync_out[d][p])
+        if (d == probe_direction && p == probe_line) sync_fall = $realtime;
+
+      always @(posedge sync_out[d][p])
+        if (d == probe_direction && p == probe_line) begin
+          sync_rises++;
+          if (restart_armed && !release_taken) begin
+            release_taken = 1'b1;
+            release_edge  = restart_edges;
+            release_time  = $realtime;
+            release_write = write_pointer[d][p];
+            release_read  = read_pointer[d][p];
+          end
+        end
+    end
+  end
+
+  // ==========================================================================
+  // Gated transmit clock at the flops
+  // ==========================================================================
+  // Every high and low phase of the gated clock is timed at two flops, from
+  // the first edge of the run. A runt at the gate shows as a short phase.
+  logic [PORTS-1:0][1:0] gated_clock;
+  realtime               phase_rise [PORTS][2];
+  realtime               phase_fall [PORTS][2];
+  realtime               least_high [PORTS];
+  realtime               least_low  [PORTS];
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      least_high[p] = 1.0e9;
+      least_low[p]  = 1.0e9;
+      for (int k = 0; k < 2; k++) begin
+        phase_rise[p][k] = -1.0;
+        phase_fall[p][k] = -1.0;
+      end
+    end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_gated
+    assign gated_clock[p] = {output_clock[p], sync_clock[1][p]};
+
+    for (genvar k = 0; k < 2; k++) begin : g_flop
+      always @(gated_clock[p][k]) begin
+        if (gated_clock[p][k]) begin
+          if (phase_fall[p][k] >= 0.0 && $realtime - phase_fall[p][k] < least_low[p])
+            least_low[p] = $realtime - phase_fall[p][k];
+          phase_rise[p][k] = $realtime;
+        end else begin
+          if (phase_rise[p][k] >= 0.0 && $realtime - phase_rise[p][k] < least_high[p])
+            least_high[p] = $realtime - phase_rise[p][k];
+          phase_fall[p][k] = $realtime;
         end
       end
     end
@@ -559,6 +664,111 @@ module stop_restart_tb;
   endtask
 
   // ==========================================================================
+  // Reset and release at the synchronizer
+  // ==========================================================================
+  // While the clock is stopped the output must have fallen after the last
+  // edge and stayed low. The edge count is then armed for the restart.
+  task automatic held_at_sync(input int rises_before, input string clock);
+    bit fell = sync_fall > sync_last_edge;
+    bit low  = sync_out[probe_direction][probe_line] == 1'b0;
+    check(fell && low && sync_rises == rises_before, "held_reset",
+          $sformatf("line reset synchronizer output fell after the last %s edge and stayed low to the restart: fell %0d, low %0d, %0d rises",
+                    clock, fell, low, sync_rises - rises_before));
+    if (fell) measure("reset_sync_core_cycles", core_cycles(sync_fall - sync_last_edge), "exact");
+    check(fell && core_cycles(sync_fall - sync_last_edge) <= DETECT_LIMIT, "reset_sync_limit",
+          $sformatf("line reset synchronizer output fell %0.1f core cycles after the last %s edge",
+                    fell ? core_cycles(sync_fall - sync_last_edge) : -1.0, clock));
+    release_taken = 1'b0;
+    restart_edges = 0;
+    restart_armed = 1'b1;
+  endtask
+
+  // Called once software has seen the direction out of reset
+  task automatic released_at_sync(input string clock);
+    restart_armed = 1'b0;
+    check(release_taken, "sync_release", $sformatf("line reset synchronizer output rose after the restart of %s: %0d",
+                                                   clock, release_taken));
+    if (!release_taken) return;
+    measure("release_own_cycles", release_edge - 1, "exact");
+    measure("release_write_pointer", release_write, "gray");
+    measure("release_read_pointer", release_read, "gray");
+    check(release_edge - 1 <= RELEASE_LIMIT, "release_limit",
+          $sformatf("line reset synchronizer released on restarted %s edge %0d, %0d own cycles after the first",
+                    clock, release_edge, release_edge - 1));
+    check(release_write == release_read, "fifo_empty_release",
+          $sformatf("FIFO Gray pointers at the release, write %04b, read %04b", release_write, release_read));
+  endtask
+
+  // ==========================================================================
+  // Restarted port in traffic again
+  // ==========================================================================
+  // Every AU-4 must be acquired anew and tracked. The status and pointer
+  // registers must then agree with the source's and the checker's view.
+  // AU4_FILL is not read, because until the next decision it holds the fill
+  // sampled before the resumption jump.
+  task automatic own_registers(input int n);
+    bit [31:0] data;
+    int        wrong = 0;
+    string     first = "";
+    reg_read(port_base(n) + PORT_STATUS, data);
+    if (data[1:0] != 2'b11) begin
+      wrong++;
+      first = $sformatf("PORT_STATUS %08h", data);
+    end
+    for (int a = 0; a < AU4S; a++) begin
+      reg_read(port_base(n) + AU4_STATE + 16'(a), data);
+      if (data[1:0] != 2'(src_dut_state[n][a]) ||
+          (src_dut_state[n][a] == DUT_NORM && int'(data[13:4]) != src_dut_ptr[n][a]) || data[16] ||
+          (chk_out_ptr[n][a] >= 0 && int'(data[29:20]) != chk_out_ptr[n][a] &&
+           int'(data[29:20]) != (chk_out_ptr[n][a] + 1) % 783 && int'(data[29:20]) != (chk_out_ptr[n][a] + 782) % 783)) begin
+        if (wrong == 0)
+          first = $sformatf("AU4_STATE_%0d %08h, incoming state %0d pointer %0d, outgoing pointer %0d expected",
+                            a, data, src_dut_state[n][a], src_dut_ptr[n][a], chk_out_ptr[n][a]);
+        wrong++;
+      end
+    end
+    check(wrong == 0, "own_registers", $sformatf("port %0d status and pointer registers after the restart: %0d wrong%s",
+                                                 n, wrong, wrong > 0 ? $sformatf(", first %s", first) : ""));
+  endtask
+
+  // Delay at the pins of the restarted port, from its tracking to the end.
+  // Sampled on the rising edge, between the checker's steps, so a figure may
+  // be one byte off the checker's own.
+  bit      own_delay_on;
+  int      own_delay_low  = 1 << 30;
+  int      own_delay_high = -(1 << 30);
+  longint  own_delay_samples;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_own_delay
+    always @(posedge tx_clk[p])
+      if (own_delay_on && p == probe_line)
+        for (int a = 0; a < AU4S; a++)
+          if (chk_state[p][a] == AU_TRACK) begin
+            automatic int deviation = hist_count[p][a] - g_port[p].u_checker.next_idx[a] - set_delay(p, a);
+            if (deviation < own_delay_low)  own_delay_low  = deviation;
+            if (deviation > own_delay_high) own_delay_high = deviation;
+            own_delay_samples++;
+          end
+  end
+
+  task automatic own_traffic(input int n, input int acquired, input bit judged);
+    bit done = 1'b0;
+    while (!done && line_cycles($realtime) < run_cycles - 200) begin
+      #(100 * LINE_NS);
+      done = tracking(n) && chk_acquired[n] >= acquired + AU4S;
+    end
+    measure("own_port_tracking", done ? line_cycles($realtime - release_time) : -1.0, "line cycles");
+    if (judged || done)
+      check(done, "own_traffic", $sformatf("every AU-4 of port %0d acquired anew and tracked within the run: %0d", n, done));
+    else
+      $display("NOTE own_traffic not judged, port %0d does not track again within %0d line cycles", n, run_cycles);
+    if (done) begin
+      own_registers(n);
+      own_delay_on = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
   // Receive clock stop and restart
   // ==========================================================================
   realtime rx_rise      [PORTS];
@@ -587,6 +797,8 @@ module stop_restart_tb;
     int        parity_after;
     int        frame_errors;
     int        taken;
+    int        rises;
+    int        acquired;
     longint    checked [PORTS];
 
     // Stop in the section overhead of row 8, so that no payload byte is in
@@ -594,6 +806,7 @@ module stop_restart_tb;
     while (src_word[n] < 8 * ROW_WORDS + 2 || src_word[n] > 8 * ROW_WORDS + 6) @(negedge rx_clk[n]);
     for (int p = 0; p < PORTS; p++) checked[p] = chk_bytes_checked[p];
     note($sformatf("rx_clk_%0d stops", n));
+    rises                = sync_rises;
     src_rx_outage[n]     = 1'b1;
     clk_run[CLK_RX + n]  = 1'b0;
     @(negedge rx_clk[n]);
@@ -610,6 +823,7 @@ module stop_restart_tb;
     check(data[0] == 1'b0, "held_aligned", $sformatf("PORT_STATUS of port %0d reads %08h in reset", n, data));
     read_counter(n, ST_RX_PARITY, parity_before);
     held(16'hFFFF & ~(16'(1) << n) & ~(16'(1) << (8 + n)), last_edge, $sformatf("rx_clk_%0d is stopped", n));
+    held_at_sync(rises, $sformatf("rx_clk_%0d", n));
 
     // Restart with inverted parity on the first words
     note($sformatf("rx_clk_%0d restarts", n));
@@ -617,23 +831,27 @@ module stop_restart_tb;
     rx_restarted[n]     = 0;
     rx_counting[n]      = 1'b1;
     src_align_armed[n]  = 1'b1;
+    acquired            = chk_acquired[n];
     clk_run[CLK_RX + n] = 1'b1;
     @(posedge rx_clk[n]);
     restart_edge = $realtime;
     release_seen(n, 8 + n, restart_edge, $sformatf("rx_clk_%0d", n), released);
+    released_at_sync($sformatf("rx_clk_%0d", n));
     while (rx_restarted[n] < PROBE_WORDS + 40) @(posedge rx_clk[n]);
     rx_counting[n] = 1'b0;
 
-    // Every inverted word taken is counted once, so the words refused in
-    // reset give the release in own cycles. A word beyond those sent would
-    // have come out of a FIFO that was not empty.
+    // Every inverted word taken is counted once. The input register takes
+    // its first word on the edge after the synchronizer's release, so the
+    // words refused must equal the edge of that release. A word beyond those
+    // sent would have come out of a FIFO that was not empty.
     read_counter(n, ST_RX_PARITY, parity_after);
     taken = parity_after - parity_before;
-    measure("release_line_cycles", PROBE_WORDS - taken, "exact");
-    check(taken >= 0 && taken <= PROBE_WORDS, "fifo_empty",
+    measure("release_refused_words", PROBE_WORDS - taken, "exact");
+    check(taken >= 0 && taken <= PROBE_WORDS, "words_taken",
           $sformatf("%0d of %0d words with inverted parity counted after the restart", taken, PROBE_WORDS));
-    check(PROBE_WORDS - taken <= RELEASE_LIMIT, "release_limit",
-          $sformatf("receive direction %0d took its first word on restarted edge %0d", n, PROBE_WORDS - taken + 1));
+    check(release_taken && PROBE_WORDS - taken == release_edge, "release_words",
+          $sformatf("receive direction %0d took its first word on restarted edge %0d, the synchronizer released on edge %0d",
+                    n, PROBE_WORDS - taken + 1, release_edge));
 
     // Aligned again on the first frame start after the restart
     while (src_word[n] < 40 || src_word[n] > 8000) @(negedge rx_clk[n]);
@@ -645,6 +863,8 @@ module stop_restart_tb;
     for (int p = 0; p < PORTS; p++)
       if (p != n) check(chk_bytes_checked[p] > checked[p], "traffic",
                         $sformatf("port %0d checked %0d bytes from the stop on", p, chk_bytes_checked[p] - checked[p]));
+
+    own_traffic(n, acquired, run_cycles > RUN_CYCLES);
   endtask
 
   // ==========================================================================
@@ -660,7 +880,8 @@ module stop_restart_tb;
     int        restarts;
     int        word;
     int        shift;
-    bit        done;
+    int        rises;
+    int        acquired;
     longint    checked [PORTS];
 
     // Close inside a row's payload, where consecutive words differ, so the
@@ -674,6 +895,7 @@ module stop_restart_tb;
       chk_floor[n][a]      = hist_count[n][a] - 8;
     end
     tx_reset_open[n] = 1'b1;
+    rises            = sync_rises;
     port_control[4 * n + 2] = 1'b0;
     reg_write(REG_PORT_CONTROL, port_control);
     closed = acknowledge_time;
@@ -703,6 +925,7 @@ module stop_restart_tb;
     check(data[15:0] == 16'd0, "held_fill", $sformatf("AU4_FILL_0 of port %0d reads %08h in reset", n, data));
     chk_mode[n] = CHK_WAIT;
     held(16'hFFFF & ~(16'(1) << (4 + n)) & ~(16'(1) << (12 + n)), last_edge, $sformatf("the tx_clk_%0d gate is closed", n));
+    held_at_sync(rises, $sformatf("gated tx_clk_%0d", n));
     check(tx_quiet_errors[n] == 0, "held_pins",
           $sformatf("port %0d transmit pins changed %0d times with the gate closed", n, tx_quiet_errors[n]));
     tx_quiet[n] = 1'b0;
@@ -711,10 +934,12 @@ module stop_restart_tb;
     // acknowledge, including the gate enable path and the synchronizer back
     // to core_clk.
     note($sformatf("tx_clk_%0d gate opens", n));
+    acquired = chk_acquired[n];
     port_control[4 * n + 2] = 1'b1;
     reg_write(REG_PORT_CONTROL, port_control);
     opened = acknowledge_time;
     release_seen(4 + n, 12 + n, opened, $sformatf("gated tx_clk_%0d", n), released);
+    released_at_sync($sformatf("gated tx_clk_%0d", n));
     tx_reset_open[n] = 1'b0;
 
     // The first frame sync after the release must start a frame, which needs
@@ -726,7 +951,7 @@ module stop_restart_tb;
     sync_time = $realtime;
     while (chk_mode[n] != CHK_FRAMED && $realtime - sync_time < (3 * ROW_WORDS + 40) * LINE_NS)
       @(negedge tx_clk[n]);
-    check(chk_mode[n] == CHK_FRAMED, "fifo_empty",
+    check(chk_mode[n] == CHK_FRAMED, "first_frame",
           $sformatf("port %0d sent the pointer row of the frame started by the first sync after the restart: %0d",
                     n, chk_mode[n] == CHK_FRAMED));
     reg_read(port_base(n) + PORT_STATUS, data);
@@ -736,9 +961,7 @@ module stop_restart_tb;
       if (p != n) check(chk_bytes_checked[p] > checked[p], "traffic",
                         $sformatf("port %0d checked %0d bytes from the stop on", p, chk_bytes_checked[p] - checked[p]));
 
-    // Own traffic again, not required within the run
-    wait_tracking(4'(1 << n), RUN_CYCLES - 1000, done);
-    measure("own_port_tracking", done ? line_cycles($realtime - released) : -1.0, "line cycles");
+    own_traffic(n, acquired, 1'b1);
   endtask
 
   // ==========================================================================
@@ -763,6 +986,8 @@ module stop_restart_tb;
       $display("STOP-RESTART BENCH unknown case %s", case_name);
       $finish;
     end
+    probe_line      = line;
+    probe_direction = receive ? 0 : 1;
 
     // The reset falls after time zero so that every asynchronous reset sees an edge
     rst_n = 1'b1;
@@ -786,7 +1011,7 @@ module stop_restart_tb;
       else         run_tx(line);
     end
 
-    while (line_cycles($realtime) < RUN_CYCLES) #(100 * LINE_NS);
+    while (line_cycles($realtime) < run_cycles) #(100 * LINE_NS);
     for (int p = 0; p < PORTS; p++) begin
       check(tx_off_edge[p] == 0, "runt", $sformatf("port %0d transmit pins changed %0d times off a tx_clk_%0d rising edge",
                                                   p, tx_off_edge[p], p));
@@ -795,6 +1020,24 @@ module stop_restart_tb;
       $display("BYTES port %0d %0d", p, chk_bytes_checked[p]);
     end
     $display("THROUGH %0d", through_checked);
+
+    // Delay of the restarted port once it tracks again
+    if (own_delay_on) begin
+      measure("own_delay_low", own_delay_low, "bytes");
+      measure("own_delay_high", own_delay_high, "bytes");
+      check(own_delay_samples > 0 && own_delay_low >= -TOLERANCE && own_delay_high <= TOLERANCE, "own_delay",
+            $sformatf("port %0d delay at the pins %0d to %0d bytes from the set delay over %0d samples, limit %0d",
+                      line, own_delay_low, own_delay_high, own_delay_samples, TOLERANCE));
+    end
+
+    // Gated clock phases over the whole run
+    if (!receive) begin
+      measure("least_high_ns", least_high[line], "ns");
+      measure("least_low_ns", least_low[line], "ns");
+      check(least_high[line] >= PHASE_LIMIT && least_low[line] >= PHASE_LIMIT, "gated_phases",
+            $sformatf("gated tx_clk_%0d at the flops, least high %0.3f ns, least low %0.3f ns, limit %0.3f ns",
+                      line, least_high[line], least_low[line], PHASE_LIMIT));
+    end
     measure("run_line_cycles", line_cycles($realtime), "simulated");
     $display("STOP-RESTART BENCH DONE %0d own failures, %0d bench errors", failures, error_count);
     $finish;
@@ -802,8 +1045,9 @@ module stop_restart_tb;
 
   // The run may not pass its line-cycle budget
   initial begin
-    #(BUDGET * LINE_NS);
-    $display("STOP-RESTART BENCH budget of %0d line cycles exceeded", BUDGET);
+    if (!$value$plusargs("run_cycles=%d", run_cycles)) run_cycles = RUN_CYCLES;
+    #((run_cycles + BUDGET - RUN_CYCLES) * LINE_NS);
+    $display("STOP-RESTART BENCH budget of %0d line cycles exceeded", run_cycles + BUDGET - RUN_CYCLES);
     $finish;
   end
 

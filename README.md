@@ -68,7 +68,7 @@ run time, partition utilization, the die outline and CI time.
 | DRC, LVS | clean | partition clean (run 28); top clean in run 27, not judged in run 28 (DRC killed for memory, LVS before the partition's record) | `7c61e2d`, `82e5cc9`, runs 27 and 28 | top open |
 | Static IR drop | 2% partition, 1% top | within both limits | `7c61e2d`, `6ea60af`, run 28 | met |
 | Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Eight stop/restart runs on final netlists | all pass | 8 of 8 | `7c61e2d`, `6ea60af`, `make stop-restart` (run 28) | met (tx release only bounded) |
+| Eight stop/restart runs on final netlists | all pass | 8 of 8, release 6 to 7 own cycles at the synchronizer, reset asserted 24.9 to 26.9 core cycles after the last edge | `7c61e2d`, `6ea60af`, `make stop-restart` (run 28) | met |
 | Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `7c61e2d`, `6ea60af`, `make scan-shift` (run 28) | met |
 | Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
 
