@@ -51,3 +51,5 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-23,vcat_port,sign-off,0.152,0,0.014,0,0,1309460,66101,7c61e2d,SIGNOFF PASS vcat_port; bench of a65d84b; control mutants 14 of 20; record 28
 2026-12-23,vcat_top,sign-off,0.732,0,-0.007,0,-,414289,22611,6ea60af,whole run with --record; hold -0.007 ns at reg_wdata[21] shift fast; 3 slew pins at 1.541 ns; drc killed for memory; lvs and levels ran before the partition's pass was recorded; record 28
 2026-12-23,vcat_top,final and GDS (trial),0.93,0,-,0,0,-,-,a0b2220,third trial from the clock tree; shift hold repaired on the register port; slew repaired on placement's estimate; partial sign-off passes slack (setup +0.752 hold +0.138 ns) electrical and clocks; record 28
+2026-12-23,vcat_port,sign-off,0.152,0,0.014,0,0,1309460,66101,7c61e2d,SIGNOFF PASS vcat_port with the limits copied again (7367928); bench of a65d84b; mutants 28 of 30 and 14 of 20 in control; run 29
+2026-12-23,vcat_top,sign-off,0.752,0,0.138,0,0,421313,22736,a0b2220,SIGNOFF PASS vcat_top on run 28's third top trial (a0b2220 with cc6c363) after the partition's pass; DRC alone; mutants 26 of 30 and 15 of 20 in control; run 29
