@@ -87,8 +87,8 @@ its first frame must carry 0x00 or 0xFF in rows 0 to 2.
 For every AU-4 the checker reads the whole pointer row (H1 with SS = 10, Y =
 0x9B twice, H2, 1* = 0xFF twice, H3) and follows the outgoing pointer as a
 downstream receiver would. It enforces the justification spacing, the new
-data flag after AU-AIS, a jump or a realignment, and the unchanged pointer in
-the three frames after a new data flag. Section overhead bytes must be zero,
+data flag after AU-AIS, a jump or a realignment, and the pointer hold of
+section 1.3. Section overhead bytes must be zero,
 AU-AIS must be 0xFF in the pointer row and payload, and increment stuff must
 be zero.
 
@@ -107,7 +107,42 @@ and D + 18 bytes before the byte entering the receive pins at the moment it
 leaves the transmit pins. The check pauses from an incoming outage to the new
 data flag that ends it.
 
-1.3 Registers, clocks and through bus
+1.3 Pointer hold after a new data flag
+--------------------------------------
+
+The bench holds the outgoing pointer of an AU-4 for the three frames after
+each new data flag. The rules it checks at the transmit pins are given in the
+following table. A frame is counted from the pointer row that carried the
+flag, and the hold ends at the pointer decision in row 2 of the fourth frame.
+
+==== =================================================================== ====================================================
+Rule Behaviour                                                           Checked as
+==== =================================================================== ====================================================
+1    No pointer operation is made in the three frames after a new data   any new data flag, justification or pointer change
+     flag: no jump, realignment or resumption with its new data flag,    in those three pointer rows fails, AU-AIS is allowed
+     and no justification. The pointer value and the new data flag
+     bits stay as they were sent.
+2    A delay change or map write made inside the hold stays pending and  the jump and its new data flag come in the pointer
+     is applied as a jump, with its new data flag, at the first pointer  row of the fourth frame, to the last value written,
+     decision after the hold. Several writes make one jump, to the last  and the delay measured from then on is within 18
+     value.                                                              bytes of it
+3    A realignment that the read side reaches inside the hold ends the   the byte at the entry and up to the next pointer row
+     valid bytes there, as an interrupted entry does. The AU-4 sends     must be stuff, AU-AIS follows, and the resumption
+     stuff bytes up to its next pointer row and AU-AIS from that row,    must come at the first decision after the hold at
+     then resumes by a jump to W - D with a new data flag at the first   which D bytes of the new stream had been written
+     decision that is both after the hold and has D bytes of the new     (allowing two rows for the pins)
+     stream. AU-AIS may start inside the hold.
+4    Outside the hold nothing changes.                                   the checks of section 1.2
+==== =================================================================== ====================================================
+
+A write acknowledged within 3.5 frames of the flag is judged under rule 2,
+and the deadline of two decisions for any other write is counted from the
+end of the hold. A realignment counts as reached inside the hold when its
+byte falls before the third pointer row after the flag, since it would
+otherwise be announced in one of the three rows that must hold. Each error
+names the rule it breaks.
+
+1.4 Registers, clocks and through bus
 -------------------------------------
 
 The register host raises its request on its own time base, so requests land
@@ -142,13 +177,18 @@ Plusargs             Stimulus and checks                                        
                      clocks at their exact periods
 ``+test=events``     on port 0, 37 events firing mid packet (MFI-2 offset, SQ,     R1, R2, R3, R9, S2, S4,  3.58 ms
                      CTRL, GID, MST, RS-Ack, corrupted CRC-8), corrupted incoming  S5, S6, 4.3, 5.3, 6.4,
-                     B3 on four AU-4s. On port 1, an event waiting for the next    6.5, 7, 8.2
-                     multiframe, two H4 writes before one packet, steps of +1, +2
+                     B3 on four AU-4s. On port 1, an event waiting for the next    6.5, 7, 8.2, pointer
+                     multiframe, two H4 writes before one packet, steps of +1, +2  hold (section 1.3)
                      and +3 bytes on AU-4 1, three rounds of changes on the four
                      AU-4s of lane 0 at once, on AU-4 6 a delay change that jumps
                      over a queued realignment, on AU-4 5 a delay above its
                      region's limit, and map writes, then map reads that must make
-                     no jump. On ports 2 and 3, one member at 16,282 bytes
+                     no jump. On port 1 AU-4 11 (2,000 words, 12,200 bytes), two
+                     realignments queued ahead of the read side with the older
+                     entry in the second slot. The pointer hold case: within three
+                     frames of the first new data flag, a delay write, a map write
+                     and a second delay write on port 1 AU-4 9, and an incoming
+                     NDF on AU-4 14. On ports 2 and 3, one member at 16,282 bytes
                      (2,036 words) with its lane's other members at the minimum,
                      ``tx_clk_2`` and ``rx_clk_3`` 100 ppm slow, incoming NDF at
                      that delay, then AU-AIS for three frames and a new pointer,
@@ -180,9 +220,22 @@ The ``events`` and ``resets`` runs drive several independent steps at once on
 different ports, because the cost of a time step hardly depends on how much
 traffic the design carries (section 3.1). The steps that measure a time in
 core or line cycles are made while no other step uses the register host. For
-debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps`` and
-``+test=clocks`` run one part alone on ports 0 and 1 (on port 0 for the delay
-steps, and on all four ports for the clock steps).
+debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps``,
+``+test=clocks`` and ``+test=pointer_hold`` run one part alone on ports 0 and
+1 (on port 0 for the delay steps, on all four ports for the clock steps, and
+on port 1 for the pointer hold case).
+
+The pointer hold case takes 8.5 frames from the first new data flag of its
+two AU-4s, in parallel with the other steps on port 1. AU-4 14 has no context,
+so its delay is 24 bytes. Its incoming new data flag is sent at the source's
+next pointer row, at most one frame after that first flag, and the read side
+reaches the realignment 24 bytes later, inside the hold. AU-4 14 has 24
+bytes of the new stream long before the hold ends, so both AU-4s must make
+their one pointer operation in the pointer row four frames after the first
+flag. Each must then carry its stream at the set delay within the 4 frames of
+settling that follow (specification section 6.6), which bounds the case at
+8 frames. It is checked at 8.5 frames, with the AU-4 tracked, settled and its
+``AU4_FILL`` within 3 bytes of the set delay.
 
 2.1 Line clock stop and restart on the netlists
 -----------------------------------------------
@@ -333,8 +386,8 @@ as long, since it fills twice to 16,282 bytes (7 frames each). The
 its receive clock restarts, and the ``workload`` run by the 10 frames its
 members of 4,090 bytes need to settle.
 
-3.2 Results on the current RTL
-------------------------------
+3.2 Results on RTL
+------------------
 
 The four runs pass on the RTL of commit ``307d856`` (sign-off command, bench
 check, three runs at a time), as given in the following table.
@@ -356,6 +409,54 @@ to between 103 s and 161 s, depending on the machine's load.
 
 Run by hand from the same build with ``+exact_clocks``, the ``workload``,
 ``events`` and ``resets`` runs pass as well, in 32 s, 97 s and 61 s.
+
+The pointer hold case and the checks of section 1.3 were then added to the
+bench, and the AU-4 with two queued realignments on port 1 moved from 7 to
+11. The sign-off command's bench check, two runs at a time, gives the
+results in the following table on the RTL of commit ``962ea81``, before
+and after that change of the bench.
+
+============= ========= ====== ====== =================================================
+Run           Simulated Before After  Result after
+============= ========= ====== ====== =================================================
+``workload``  1.73 ms   23.9 s 22.3 s pass
+``registers`` 0.56 ms   18.6 s 17.8 s pass
+``events``    3.58 ms   52.6 s 55.1 s fail, 7 errors, all of the pointer hold case
+``resets``    2.86 ms   39.1 s 39.7 s fail, rule 1 on port 0 AU-4s 2 and 3
+============= ========= ====== ====== =================================================
+
+The four runs take 134 s before and 135 s after. The case runs beside the
+other steps of port 1, so the simulated time does not change. In the
+``events`` run, AU-4 9 jumps 1, 2 and 3 frames after its first new data flag
+for the three writes, and AU-4 14 sends the realignment reached at once as
+valid bytes, with its new data flag one frame later.
+
+::
+
+  ERROR 543.192 us: port 1 AU-4 14: pointer hold rule 3: realignment at write count 2349 reached 0 frame(s) after a new data flag sent on as valid bytes, stuff bytes then AU-AIS expected
+  ERROR 579.696 us: port 1 AU-4 9: pointer hold rule 1: new data flag with pointer 21 sent 1 frame(s) after the previous one, the pointer must hold for three frames
+  ERROR 1017.215 us: pointer hold rule 2: port 1 AU-4 9 sent 3 new data flag(s) in 4.5 frames after writes inside the hold, the last 3.00 frames after the first, one jump 4 frames after expected
+
+In the ``resets`` run the AU-4s that overflow their queues resume after the
+restart with a new data flag 3 frames after that of the realignment before
+it, which rule 1 forbids.
+
+With the RTL of commit ``9c869de``, which holds pointer operations for the
+three frames after a new data flag, the four runs pass with this bench (the
+sign-off command's bench check, four runs at a time, 155 s in all, run 29).
+
+::
+
+  ERROR 1611.116 us: port 0 AU-4 2: pointer hold rule 1: new data flag with pointer 325 sent 3 frame(s) after the previous one, the pointer must hold for three frames
+
+Both failures stand until the RTL holds the pointer. To see that the checks
+pass a design that keeps the rules, the bench was also run on a copy of the
+RTL changed by hand to make no pointer operation while a three-frame count
+after each new data flag runs, and to drain a realignment that the read side
+reaches meanwhile. All four runs and ``+test=pointer_hold`` pass on it. With
+the count made one frame longer, ``+test=pointer_hold`` fails rules 2 and 3 on
+both AU-4s at the pointer row four frames after the first flag. That copy is
+not part of the project.
 
 3.3 Throughput
 --------------
@@ -416,6 +517,8 @@ top      14     port 1 lane 0 H1 slot also taken at H2          ``workload`` jus
                                                                              data flag, two within four frames
 top      90     port 1 map read or idle bus makes a jump of     ``events``   new data flag with no cause on AU-4 4
                 AU-4 4, map write does not
+top      91     port 1 AU-4 11 takes its newer entry as the     ``events``   realigned bytes sent without a new data
+                oldest when it fills slot 0 beside slot 1                    flag on AU-4 11 (1829.492 us)
 port     25     port 0 AU-4 3 leaves RESTART at once after a    ``resets``   no byte near the delay matches the resumed
                 queue overflow                                               pointer
 port     102    port 0 AU-4 6 restarts on any lane 2 overflow   ``resets``   AU-AIS bytes on AU-4 6 while it had data
@@ -429,10 +532,21 @@ transmit divider's synchronizer (top 17) shows only if ``tx_clk_3`` is held
 through the first reset. The divider then keeps its start value in simulation
 whenever that synchronizer starts at zero, since its reset sees no edge
 (section 9 of the specification), so from a random start the correct RTL
-counts a transmit restart as well, and the run was not kept. Top 91 needs two
-queued entries ahead of the read count, which section 5 lists as not run, and
-top 94 an AU-4 that loses its region outside a reset, which specification
-section 5.1 rules out.
+counts a transmit restart as well, and the run was not kept. Top 94 needs
+an AU-4 that loses its region outside a reset, which specification section
+5.1 rules out.
+
+Top 91 survived run 28 although the ``events`` run queued two realignments
+with the older in slot 1 on port 1. The change sits in the netlist's copy of
+that logic for lane group 2 of lane 3 alone, that is AU-4 11, while the run
+used AU-4 7. With the two queued realignments on AU-4 11, the read side
+looks only for the newer entry and passes the older one. Applied by hand to
+port 1 AU-4 11 of a copy of the RTL, the change passes the ``events`` run of
+the bench before the move, as in run 28, and fails the run after it on AU-4
+11. On the RTL of ``962ea81`` the unmutated run fails the pointer hold case
+as well, so the mutant was also applied to a copy that keeps the hold rules,
+where AU-4 11 gives the only error. The sign-off command's mutation run has
+not been repeated with this bench.
 
 3.6 Line clock stop and restart
 -------------------------------
@@ -493,6 +607,10 @@ user of the block would expect, as listed below.
   sends stuff bytes up to its next pointer row and AU-AIS from that row, and
   resumes with a jump to ``W - D`` and the new data flag at the first decision
   after the hold at which ``D`` bytes of the new stream exist.
+* The pointer hold case of section 1.3 drives both of the cases above. The
+  other runs keep their waits of four frames after a new data flag before a
+  delay write, and of 2.5 frames after acquisition before an incoming new
+  data flag.
 * The delay is measured at the pins, so the receive and transmit latencies
   count against the 18-byte tolerance.
 * A clock that counts as stopped from the core reset is not a declaration,
@@ -526,7 +644,11 @@ The following items are not covered, or only partly.
 * A realignment queue overflow is run only with the read side between the
   two kept entries. Two entries ahead of the read count with the older one in
   the second slot need new data flags four frames apart and a region of more
-  than 1,175 words, and are not run.
+  than 1,175 words. They are run on port 1 AU-4 11 alone, so the same logic
+  of the other 63 AU-4s is not reached that way.
+* No bad input of the project's own is kept for the pointer hold checks. The
+  RTL before the hold (``962ea81``) is the input that was seen to fail them
+  (section 3.2).
 * The ``resets`` run checks AU-AIS on port 1 a fixed 2.6 frames after
   ``rx_clk_1`` stops. From section 6.5 the drain can take the fill of 1.75
   frames plus up to one frame to the next pointer row, so the check holds

@@ -25,6 +25,10 @@ module vcat_line_checker
   localparam realtime COPY_WINDOW = 2000.0;
   localparam realtime FRAME_NS    = 125000.0;
 
+  // A write acknowledged within this time of a new data flag lies inside
+  // the hold, which ends at the decision in row 2 of the fourth frame.
+  localparam realtime HOLD_WRITE_NS = 3.5 * FRAME_NS;
+
   int word_index;
   int last_mode;
   int frame_count;
@@ -54,6 +58,9 @@ module vcat_line_checker
   int           since_just    [AU4S];
   int           since_ndf     [AU4S];
   int           since_acq     [AU4S];
+  realtime      ndf_time      [AU4S];
+  bit           hold_drain    [AU4S];
+  int           drain_entry   [AU4S];
   int           max_sent      [AU4S];
   int           floor_idx     [AU4S];
   bit           no_resend     [AU4S];
@@ -143,6 +150,9 @@ module vcat_line_checker
     delay[a]        = MIN_DELAY;
     since_just[a]   = 4;
     since_ndf[a]    = 4;
+    ndf_time[a]     = -1.0e18;
+    hold_drain[a]   = 1'b0;
+    drain_entry[a]  = 0;
     since_acq[a]    = 0;
     max_sent[a]     = -1;
     floor_idx[a]    = 0;
@@ -188,6 +198,11 @@ module vcat_line_checker
       return;
     end
     bench_error($sformatf("port %0d AU-4 %0d: %s", PORT, a, message));
+  endfunction
+
+  function automatic realtime pending_start(int a);
+    realtime hold_end = ndf_time[a] + 3.0 * FRAME_NS;
+    return (delay_pending_time[PORT][a] < hold_end) ? hold_end : delay_pending_time[PORT][a];
   endfunction
 
   function automatic bit jump_possible(int a);
@@ -246,10 +261,21 @@ module vcat_line_checker
       au4_error(a, "data in row 2 of the first frame without a new data flag");
     early_data[a] = 1'b0;
 
+    // A write inside the hold waits for the first decision after it
     if (delay_pending[PORT][a] && state[a] != AU_AIS && state[a] != AU_DRAIN &&
-        $realtime - delay_pending_time[PORT][a] > 2.2 * FRAME_NS) begin
+        $realtime - pending_start(a) > 2.2 * FRAME_NS) begin
       au4_error(a, "delay write not applied by the second pointer decision");
       delay_pending[PORT][a] = 1'b0;
+    end
+    if (delay_pending[PORT][a] && state[a] != AU_AIS && state[a] != AU_DRAIN && since_ndf[a] == 4 &&
+        delay_pending_time[PORT][a] < ndf_time[a] + HOLD_WRITE_NS && (all_ones || flags != 4'b1001))
+      au4_error(a, "pointer hold rule 2: a delay or map write made within three frames of a new data flag was not applied as a jump at the first decision after them");
+
+    // Resumption after a realignment drained inside the hold
+    if (hold_drain[a] && state[a] == AU_AIS && since_ndf[a] >= 4 && (all_ones || flags != 4'b1001) &&
+        hist_count[PORT][a] - drain_entry[a] >= set_delay(PORT, a) + 2 * ROW_BYTES) begin
+      au4_error(a, "pointer hold rule 3: no resumption with a new data flag at the first decision after the hold that has the set delay of the new stream");
+      hold_drain[a] = 1'b0;
     end
 
     // AU-AIS
@@ -286,9 +312,14 @@ module vcat_line_checker
                      (int'(hist_info[PORT][a][next_idx[a] & HIST_MASK]) & FLAG_REALIGN) != 0;
       if (value > 782) au4_error(a, $sformatf("NDF pointer %0d out of range", value));
       if (!cause && !boundary) au4_error(a, $sformatf("new data flag with pointer %0d and no cause", value));
-      if (since_ndf[a] < 4 && active_ok[a] && value != active[a])
-        au4_error(a, "pointer changed within three frames of a new data flag");
+      if (since_ndf[a] < 4)
+        au4_error(a, $sformatf("pointer hold rule 1: new data flag with pointer %0d sent %0d frame(s) after the previous one, the pointer must hold for three frames",
+                               value, since_ndf[a]));
       frame_seen[ST_TX_NDF]++;
+      ndf_time[a]    = $realtime;
+      hold_drain[a]  = 1'b0;
+      chk_ndf_time[PORT][a] = $realtime;
+      chk_ndf_count[PORT][a]++;
       if (state[a] == AU_REALIGN) begin
         state[a] = AU_TRACK;
       end else if (boundary) begin
@@ -630,7 +661,22 @@ module vcat_line_checker
       return 1'b0;
     end
 
+    // A realignment reached before the third pointer row after a new data
+    // flag would be announced inside the hold, so the stream ends there.
     if ((info & FLAG_REALIGN) != 0 && idx != acq_idx[a] && idx != realign_done[a] && state[a] == AU_TRACK) begin
+      if (since_ndf[a] < 3) begin
+        if (value == 8'h00 && hist_byte[PORT][a][idx & HIST_MASK] != 8'h00) begin
+          state[a]       = AU_DRAIN;
+          floor_idx[a]   = idx;
+          no_resend[a]   = 1'b1;
+          from_outage[a] = 1'b1;
+          hold_drain[a]  = 1'b1;
+          drain_entry[a] = idx;
+          return 1'b1;
+        end
+        au4_error(a, $sformatf("pointer hold rule 3: realignment at write count %0d reached %0d frame(s) after a new data flag sent on as valid bytes, stuff bytes then AU-AIS expected",
+                               idx, since_ndf[a]));
+      end
       state[a]        = AU_REALIGN;
       realign_done[a] = idx;
     end

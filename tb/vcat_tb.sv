@@ -574,6 +574,8 @@ module vcat_tb;
         chk_last_mfi1[p][a]  = -1;
         chk_settled[p][a]    = 0;
         delay_pending_time[p][a]  = 0.0;
+        chk_ndf_time[p][a]   = -1.0;
+        chk_ndf_count[p][a]  = 0;
       end
     end
     error_count = 0;
@@ -588,6 +590,11 @@ module vcat_tb;
   // Shared run pieces
   // ==========================================================================
   int no_events [PORTS] = '{0, 0, 0, 0};
+
+  // AU-4s of the pointer hold case, and their mask
+  localparam int        HOLD_CASE_WRITE   = 9;
+  localparam int        HOLD_CASE_REALIGN = 14;
+  localparam bit [15:0] HOLD_CASE_MASK    = 16'h4200;
 
   // Transmit restarts and receive clock stops counted so far in a run
   int run_restarts [PORTS] = '{0, 0, 0, 0};
@@ -1233,7 +1240,7 @@ module vcat_tb;
   // ==========================================================================
   task automatic run_events_all();
     configure_uniform(0, 512, event_kinds);
-    delay_setup(1, 7);
+    delay_setup(1, 11);
     for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
     largest_setup(2);
     start_ports(4'hF);
@@ -1243,10 +1250,11 @@ module vcat_tb;
         events_body();
       end
       begin
-        wait_settled(4'h2, 12, 16'h0080);
-        delay_body(1, 16'h0080);
+        wait_settled(4'h2, 12, 16'h0800 | HOLD_CASE_MASK);
+        delay_body(1, 16'h0800 | HOLD_CASE_MASK);
       end
-      long_member_entries(1, 7);
+      long_member_entries(1, 11);
+      pointer_hold(1);
       largest_body(2);
       begin
         map_rewrites(3);
@@ -1257,6 +1265,100 @@ module vcat_tb;
         join
       end
     join
+  endtask
+
+  // ==========================================================================
+  // Pointer hold: writes and a realignment inside the three frames after a
+  // new data flag
+  // ==========================================================================
+  // Both AU-4s start from their first new data flag N. AU-4 9 takes a delay
+  // write, a map write and a second delay write inside the hold, which must
+  // give one jump, to the last delay, in the pointer row of N + 4. AU-4 14
+  // (no context, 24 bytes) takes an incoming new data flag at once, so its
+  // read side reaches the realignment within about one frame of N, at the
+  // source's next pointer row. It must send stuff and AU-AIS, then resume at
+  // the decision of N + 4, which already has 24 bytes of the new stream, and
+  // be settled by N + 8.
+  task automatic pointer_hold(input int p);
+    fork
+      hold_writes(p, HOLD_CASE_WRITE);
+      hold_realignment(p, HOLD_CASE_REALIGN);
+    join
+  endtask
+
+  task automatic wait_first_ndf(input int p, input int a, output realtime ndf, output int count);
+    while (chk_ndf_count[p][a] == 0) wait_frames(0.02);
+    ndf   = chk_ndf_time[p][a];
+    count = chk_ndf_count[p][a];
+  endtask
+
+  task automatic wait_until(input realtime t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // Exactly one new data flag since the first, in the pointer row of N + 4
+  function automatic bit one_flag_at_fourth(int p, int a, realtime ndf, int count);
+    return chk_ndf_count[p][a] == count + 1 &&
+           chk_ndf_time[p][a] > ndf + 3.9 * FRAME_NS && chk_ndf_time[p][a] < ndf + 4.1 * FRAME_NS;
+  endfunction
+
+  task automatic hold_settled(input int p, input int a, input string rule);
+    bit [31:0] data;
+    if (chk_state[p][a] != AU_TRACK || !chk_settled[p][a])
+      bench_error($sformatf("pointer hold rule %s: port %0d AU-4 %0d not settled 8.5 frames after its first new data flag (checker state %0d)",
+                            rule, p, a, chk_state[p][a]));
+    reg_read(port_base(p) + AU4_FILL + 16'(a), data);
+    if (int'(data[15:0]) > set_delay(p, a) + 3 || int'(data[15:0]) < set_delay(p, a) - 3)
+      bench_error($sformatf("pointer hold rule %s: port %0d AU4_FILL_%0d is %0d against a set delay of %0d",
+                            rule, p, a, data[15:0], set_delay(p, a)));
+  endtask
+
+  task automatic hold_writes(input int p, input int a);
+    realtime ndf;
+    int      count;
+    int      c = cfg_ctx[p][a];
+
+    wait_first_ndf(p, a, ndf, count);
+    note($sformatf("delay and map writes within three frames of a new data flag on port %0d AU-4 %0d", p, a));
+    wait_until(ndf + 0.5 * FRAME_NS);
+    write_delay(p, c, 1500);
+    wait_until(ndf + 1.3 * FRAME_NS);
+    rewrite_map(p, a);
+    wait_until(ndf + 2.2 * FRAME_NS);
+    write_delay(p, c, 1000);
+
+    wait_until(ndf + 4.5 * FRAME_NS);
+    if (!one_flag_at_fourth(p, a, ndf, count))
+      bench_error($sformatf("pointer hold rule 2: port %0d AU-4 %0d sent %0d new data flag(s) in 4.5 frames after writes inside the hold, the last %0.2f frames after the first, one jump 4 frames after expected",
+                            p, a, chk_ndf_count[p][a] - count, (chk_ndf_time[p][a] - ndf) / FRAME_NS));
+    wait_until(ndf + 8.5 * FRAME_NS);
+    hold_settled(p, a, "2");
+  endtask
+
+  task automatic hold_realignment(input int p, input int a);
+    realtime ndf;
+    int      count;
+
+    wait_first_ndf(p, a, ndf, count);
+    note($sformatf("incoming new data flag just after the first new data flag on port %0d AU-4 %0d", p, a));
+    src_cmd_value[p][a] = (src_ptr[p][a] + 300) % 783;
+    if (src_cmd_value[p][a] % 87 == 0) src_cmd_value[p][a]++;
+    src_cmd[p][a] = CMD_NDF;
+    while (src_cmd[p][a] != CMD_NONE) @(negedge rx_clk[p]);
+
+    wait_until(ndf + 4.5 * FRAME_NS);
+    if (!one_flag_at_fourth(p, a, ndf, count))
+      bench_error($sformatf("pointer hold rule 3: port %0d AU-4 %0d sent %0d new data flag(s) in 4.5 frames after a realignment inside the hold, the last %0.2f frames after the first, one resumption 4 frames after expected",
+                            p, a, chk_ndf_count[p][a] - count, (chk_ndf_time[p][a] - ndf) / FRAME_NS));
+    wait_until(ndf + 8.5 * FRAME_NS);
+    hold_settled(p, a, "3");
+  endtask
+
+  task automatic run_pointer_hold();
+    delay_setup(1);
+    start_ports(4'h2);
+    pointer_hold(1);
+    check_counters(4'h2, no_events, no_events);
   endtask
 
   // ==========================================================================
@@ -1644,6 +1746,7 @@ module vcat_tb;
       "delay_steps": watchdog_ns = 32 * FRAME_NS;
       "largest":   watchdog_ns = 36 * FRAME_NS;
       "parity":    watchdog_ns = 14 * FRAME_NS;
+      "pointer_hold": watchdog_ns = 18 * FRAME_NS;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1666,6 +1769,7 @@ module vcat_tb;
       "delay_steps": run_delay_steps();
       "largest":   run_largest(0);
       "parity":    run_parity(0);
+      "pointer_hold": run_pointer_hold();
       default: ;
     endcase
     finish_run(test_name);

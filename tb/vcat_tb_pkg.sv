@@ -250,6 +250,10 @@ package vcat_tb_pkg;
   int      chk_crc_checked [PORTS];
   int      chk_acquired    [PORTS];
 
+  // Pointer rows with a new data flag, as seen at the transmit pins
+  realtime chk_ndf_time    [PORTS][AU4S];
+  int      chk_ndf_count   [PORTS][AU4S];
+
   // Checker states of an AU-4
   localparam int AU_AIS     = 0;
   localparam int AU_TRACK   = 1;
