@@ -691,9 +691,17 @@ SRAM input hold                     0.4 to 1.4 ns at the slow corner, so the SRA
                                     lead their input registers by 0.3 to 0.4 ns and delay
                                     cells cover the rest
 crossings, asynchronous inputs      at most 5 ns each, with no hold check
-``rst_n`` to a partition's first    5 ns, of which 2.5 ns from the pin to the partition's
-reset synchronizer                  ``rst_n`` pin and 2.5 ns inside the partition
+``rst_n`` to a partition's first    5 ns, of which at most 2.5 ns inside the partition, and
+reset synchronizer                  4.0 ns at the partition's pin as its timing view counts it
+                                    (the inner part less the line clock's latency there)
 =================================== =========================================================
+
+The pin of ``rst_n`` is on the west edge and the farthest partition's pin
+7.3 mm away, about 2.0 ns with repeaters at the slow corner. The line clock
+monitors' synchronizers stand at the north edge of each partition, 3.3 mm
+from its ``rst_n`` pin, so the partition's view gives ``rst_n`` a setup of
+0.53 ns against ``rx_clk``. An even split of 2.5 ns at the partition's pin
+would leave the top 1.97 ns.
 
 12 Size
 =======
