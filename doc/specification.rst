@@ -589,7 +589,7 @@ together.
 
 The die is a 2:1 rectangle. The four partitions stand in a row along the
 north edge, 20 um from it and about 30 um apart, in port order west to east.
-The top's strip, 360 um tall, runs along the south edge. The partition sets
+The top's strip, 380 um tall, runs along the south edge. The partition sets
 the die, so the floorplan generator sizes the partition first and the top's
 die from it.
 
@@ -605,8 +605,10 @@ its routed utilization must lie between 50% and 52%.
 
 The top's die is four partitions and three 29.76 um gaps wide with 25 um at
 each side (7,658 um), and the north gap, a partition, the strip and the
-10 um south margin tall (3,766 um). That is 28.84 mm2 at 2.03:1, within the
-limit of 29.0 mm2.
+10 um south margin tall (3,786 um). That is 28.99 mm2 at 2.02:1, within the
+limit of 29.0 mm2. A 360 um strip overflowed global routing above the event
+SRAM by 29 edges in the final build, so the strip is 380 um, about as in
+run 28 (378 um).
 
 10.2 Partition
 --------------
