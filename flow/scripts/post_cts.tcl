@@ -117,6 +117,25 @@ foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
   set old_net [$clock_iterm getNet]
   set port [get_name [lindex [get_property [get_pins $name/A_CLK] clocks] 0]]
   lassign [$clock_iterm getAvgXY] found pin_x pin_y
+
+  # Nets up the SRAM's own chain of buffers qualify at any distance. The tree
+  # builder's latency balancing can put ten delay buffers ahead of an SRAM
+  # (lane 0 of the final build of run 29), far from it.
+  set chain {}
+  set net $old_net
+  while {$net != "NULL" && [llength $chain] < 32} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend chain $net
+  }
   set target [expr {$mean - $lead}]
   set best "NULL"
   set best_error 1e9
@@ -137,7 +156,7 @@ foreach macro [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach && $net ni $chain} {
       continue
     }
     set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
