@@ -13,13 +13,11 @@ status counters, the event list and the through bus. It contains 17 SRAMs and
 runs from one supply pair (``VDD``, ``VSS``) at 1.2 V, with the core at
 85 MHz.
 
-The partition is signed off (run 28, databases of ``7c61e2d``). The top is
-not. Its whole sign-off of run 28 (top of ``6ea60af``) missed on one
-shift-mode hold endpoint and one slew, and did not judge DRC, LVS and levels.
-The build of run 28 holds a later top, the third trial of run 28
-(``a0b2220``), whose partial sign-off passes slack, electrical and clocks
-(setup +0.752 ns, hold +0.138 ns) and whose whole sign-off has not been run.
-The views of section 10 come from that build, so their top is that trial.
+Both levels of this build are signed off: the partition (databases of
+``7c61e2d``) and then the top, the third trial of run 28 (``a0b2220`` with
+``cc6c363``), each by a whole sign-off run with ``--record`` in run 29. The
+views of section 10 come from that build. A later build on a 2:1 outline
+(7,658 x 3,786 um) is not signed off yet, and these notes do not describe it.
 
 2 Pins
 ======
@@ -351,14 +349,6 @@ figure.
 ========================================= =========================================================== ===============================
 Item                                      Figure                                                      Run
 ========================================= =========================================================== ===============================
-Top sign-off                              not signed off, and the handed-off top (third trial) has    run 28
-                                          only a partial sign-off (slack, electrical, clocks passed)
-Top shift-mode hold                       -0.007 ns at ``reg_wdata[21]``, fast corner (``6ea60af``),   run 28
-                                          and +0.138 ns in the third trial's partial run
-Top slew                                  3 pins at 1.541 ns against 1.5 ns (``6ea60af``), met in      run 28
-                                          the third trial's partial run
-Top DRC, LVS and levels                   not judged (DRC killed for memory, LVS and levels ran        run 28
-                                          before the partition's record), top DRC clean in run 27
 Core clock skew                           1.389 ns flat and 1.160 ns in the partition, slow corner,    run 28
                                           against 0.8 ns
 Receive clock skew                        0.661 ns flat and 0.629 ns in the partition, slow corner,    run 28

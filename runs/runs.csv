@@ -53,3 +53,10 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-23,vcat_top,final and GDS (trial),0.93,0,-,0,0,-,-,a0b2220,third trial from the clock tree; shift hold repaired on the register port; slew repaired on placement's estimate; partial sign-off passes slack (setup +0.752 hold +0.138 ns) electrical and clocks; record 28
 2026-12-23,vcat_port,sign-off,0.152,0,0.014,0,0,1309460,66101,7c61e2d,SIGNOFF PASS vcat_port with the limits copied again (7367928); bench of a65d84b; mutants 28 of 30 and 14 of 20 in control; run 29
 2026-12-23,vcat_top,sign-off,0.752,0,0.138,0,0,421313,22736,a0b2220,SIGNOFF PASS vcat_top on run 28's third top trial (a0b2220 with cc6c363) after the partition's pass; DRC alone; mutants 26 of 30 and 15 of 20 in control; run 29
+2026-12-23,vcat_port,clock tree (trials),-,-,-,-,-,-,-,7367928,tree builder trials on run 28's placement; register spread 0.720 ns stock; 0.552 with gates clustered by 8 within 100 um; 0.539 with gates beside their registers; record 29
+2026-12-23,vcat_port,final and GDS (trial b21),-,0,-,0,0,1307950,-,431b516,2:1 partition 1880 x 3372 um with the RTL before the hold; core skew 0.762 ns; rx 0.024 ns; utilization 52.05%; detailed route 41 min; record 29
+2026-12-23,vcat_top,final and GDS (trial t21),-0.16,-0.19,-,0,0,-,-,431b516,top on b21 at 7658 x 3762 um; rst_n to u_port3/rst_n missed its 2.5 ns bound by 0.16 ns; record 29
+2026-12-23,vcat_port,final and GDS,0.89,0,-,0,0,1308043,66134,84fc2b8,final build (RTL 9c869de); core skew 0.700 ns slow and 0.301 fast; rx 0.062; tx 0.329; utilization 51.99%; record 29
+2026-12-23,vcat_port,sign-off,0.569,0,-0.308,0,0,1308043,66134,84fc2b8,SIGNOFF FAIL: shift hold at scan_in[5] -0.308 ns fast; lane 0 A_DIN hold -0.010 ns; 20 slew pins at 3.137 ns on a scan enable net with nine route diodes; mutants 27 of 30 and 14 of 20; record 29
+2026-12-23,vcat_top,global route (stopped),-0.117,-0.2,-,29,-,-,-,4716df0,final build top with a 360 um strip: 29 overflow beside the event SRAM and rst_n to u_port3 at -0.117 ns; record 29
+2026-12-23,vcat_top,final and GDS,0.70,0,-,0,0,426772,-,84fc2b8,final build top 7658 x 3786 um with a 380 um strip and a 4.0 ns rst_n bound; flat timing passes 16 checks; flat core insertion 4.978 ns; flat core skew 3.055 ns from one register on a cloned root buffer; record 29

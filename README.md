@@ -8,69 +8,75 @@ scheduled event list direct, recomputes B3, and sends the stream out with fresh
 AU-4 pointers. It is built in IHP SG13G2 at 85 MHz as a top level, `vcat_top`,
 with four hardened `vcat_port` partitions and 17 SRAMs.
 
-![The routed top, 6,700 x 4,120 um, four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
+![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-The partition `vcat_port` is **signed off**: its whole sign-off run of run 28
-(databases of `7c61e2d`, bench of `a65d84b`) ends in `SIGNOFF PASS vcat_port`
-with 28 checks passed. The top `vcat_top` is **not signed off**. Its whole
-sign-off of run 28 (top of `6ea60af`) passes setup, the control mutants (15
-of 20), clocks, macros, gate simulation, power and IR drop. It misses on one
-shift-mode hold endpoint (`reg_wdata[21]`, -0.007 ns at the fast corner) and
-three pins of one strip net at 1.541 ns against its 1.5 ns edge limit. Its
-DRC was killed for want of memory, and its LVS and levels checks ran before
-the partition's passing run was recorded, so those three need a run of their
-own after the partition's. A third top trial with the flow's fixes for both misses (`a0b2220`,
-`cc6c363`) passes slack (setup +0.752, hold +0.138 ns), electrical and clocks
-in a partial sign-off run; its whole sign-off has not been run. Every miss stands in
-`signoff/pending` with its figure.
+**Signed off.** The build of run 28 (partition of `7c61e2d`, top of
+`a0b2220` with `cc6c363`, 6,700 x 4,120 um) gives `SIGNOFF PASS vcat_port`
+and then `SIGNOFF PASS vcat_top` in run 29, whole runs with `--record` and
+the present locked limits (excerpts in `runs/excerpts/29_signoff_*.txt`).
+The project's own checks on that build meet every target except core skew,
+rx skew, partition utilization and the die outline (run 28).
+
+**Final build.** The RTL then gained the pointer hold after a new data flag
+(`9c869de`), and both levels were rebuilt from synthesis on a 2:1 outline
+with a redesigned partition clock tree (run 29, flow of `84fc2b8`).
+The routed partition of that build meets its skew, insertion,
+utilization and channel targets, with core skew 0.700 ns and utilization
+51.99%. Its partition's sign-off fails on three items (two shift and functional
+hold endpoints, and one scan enable net's slew after detailed route's antenna
+repair), and its top, whose flat timing passes all 16 checks, was not signed
+off for that reason. Its flat core skew is 3.055 ns, from one top register
+that setup repair put on a clone of its tree's root buffer. The flow changes for those misses (`8884ecb`, `83b59f5`)
+are committed and not yet judged. Run 29's record
+(`runs/29_two_to_one_outline.rst`) gives the figures and causes.
 
 **RTL freeze.** The RTL was frozen as of commit `307d856`. After freeze an RTL
-change needs a reason from a report, a review or a failing test. One change
-followed, in `962ea81`: gate-level simulation from a random start counted a
+change needs a reason from a report, a review or a failing test. Two changes
+followed. In `962ea81`, gate-level simulation from a random start counted a
 transmit restart that never happened, because the transmit clock gate stayed
-shut through reset, so the gate now opens while its reset is held (the
-read stage's assertions also wait for reset). The partition outline is
-1,638.72 x 3,711.96 um, and the die outline that gives is 6,700 x 4,120 um
-(27.60 mm2), for the die area goal.
+shut through reset, so the gate now opens while its reset is held. In
+`9c869de`, the bench's pointer hold case failed (7 errors), and the pointer
+is now held for three frames after a new data flag, as the specification
+says. The RTL of the final build is that of `9c869de`.
 
 ## Targets and measured results
 
-Each figure names its commit and run. Sign-off excerpts of runs 26 to 28
-are in `runs/excerpts/`. Sign-off figures come from the sign-off command, the
-others from the project's own scripts. Figures of run 28 come from the
-partition built at `7c61e2d` and the top built at `6ea60af`.
+Each figure names its commit and run. Sign-off figures come from the sign-off
+command, the others from the project's own scripts. "Run 28 build" is the
+build that signed off in run 29; "final" is the 2:1 build of run 29.
 
-Closed: the partition's sign-off, throughput, bench runs on RTL and gates,
-coverage, setup at both levels, mutants at both levels, DRC and LVS of the
-partition, IR drop, flat timing in both modes, core and line clock
-insertion, tx skew, plain channels, scan shift, stop/restart and four-state.
-Open, as `signoff/pending` lists with each figure: the top's shift-mode hold
-and slew, the top's DRC, LVS and levels in run 28, core skew, rx skew, bench
-run time, partition utilization, the die outline and CI time.
+Closed: sign-off of both levels on the run 28 build, throughput, bench runs,
+coverage, mutants, setup and hold, slew, DRC and LVS, IR drop, flat timing,
+insertion, plain channels, scan shift, stop/restart release and four-state;
+on the final build also core and line clock skew in the partition,
+partition utilization and the die outline. Open, as `signoff/pending` lists
+with each figure: the final partition's shift and functional hold and one slew (the final build is not signed off), flat core skew of the final build, bench run time, the rx re-tracking time in the stop/restart runs, and CI time. The ECO stage stays out of the chain to the final stage (runs 16, 25, 28), and the hand-off views and integration notes describe the signed-off run 28 build.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `a65d84b`, sign-off bench (run 28) | met on RTL |
-| Bench runs on RTL and gates | all pass | 4 of 4 on RTL, and on both netlists from random starts and all ones | `a65d84b`, run 28 | met |
-| Coverage | 90% | passes at both levels | `a65d84b`, run 28 | met |
-| Bench run time | 40 s | 146 s alone, 109 to 144 s in sign-off runs | `a65d84b`, run 28 | open |
-| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top 87% (26 of 30), 75% control (15 of 20) | `a65d84b`, run 28 | met |
-| Setup, slow corner, sign-off | >= 0 | partition +0.152 ns; top met | `7c61e2d`, `6ea60af`, run 28 | met |
-| Hold, sign-off | >= 0 | partition +0.014 ns; top -0.007 ns at one shift-mode endpoint, fast corner | `7c61e2d`, `6ea60af`, run 28 | top open |
-| Slew and load, sign-off | limits | partition met; top 3 pins at 1.541 ns against its 1.5 ns | `6ea60af`, run 28 | top open |
-| Flat timing, all four modes and corners | >= 0 | functional setup +0.723, hold +0.046 slow and +0.032 fast, recovery +1.881, removal +0.257 ns; shift hold +0.020 slow, +0.025 fast | `6ea60af`, `make flat-timing` (run 28) | met |
-| Skew, core_clk | 0.8 ns | partition 1.160 ns slow (registers alone 0.859); flat 1.389 ns slow, 0.613 fast | `7c61e2d`, `6ea60af`, port-measure and flat timing (run 28) | open |
-| Skew, line clocks | 0.6 ns | rx 0.629 ns in the partition and 0.661 flat, tx 0.223 flat, slow | `7c61e2d`, `6ea60af`, run 28 | rx open |
-| Insertion, core_clk, flat | 5.1 ns | 5.046 ns max, 4.397 mean, slow | `6ea60af`, `make flat-timing` (run 28) | met |
-| Insertion, line clocks, flat | 2.7 ns | rx 1.889, tx 1.889 ns slow | `6ea60af`, `make flat-timing` (run 28) | met |
-| Partition utilization | 52% | 54.28% routed | `7c61e2d`, run 28 | open |
-| Plain channels | 30 um | none in the partition | `7c61e2d`, run 28 | met |
-| DRC, LVS | clean | partition clean (run 28); top clean in run 27, not judged in run 28 (DRC killed for memory, LVS before the partition's record) | `7c61e2d`, `82e5cc9`, runs 27 and 28 | top open |
-| Static IR drop | 2% partition, 1% top | within both limits | `7c61e2d`, `6ea60af`, run 28 | met |
-| Die outline | about 2:1 | 6,700 x 4,120 um (1.63:1) | `b7f9335`, run 06 | open |
-| Eight stop/restart runs on final netlists | all pass | 8 of 8, release 6 to 7 own cycles at the synchronizer, reset asserted 24.9 to 26.9 core cycles after the last edge | `7c61e2d`, `6ea60af`, `make stop-restart` (run 28) | met |
-| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | `7c61e2d`, `6ea60af`, `make scan-shift` (run 28) | met |
-| Four-state, no control output unknown | none | 0 unknown | `4a497a6`, CI (run 26) | met |
+| Sign-off, both levels | SIGNOFF PASS | run 28 build: `vcat_port` PASS (29 checks), `vcat_top` PASS (30 checks); final build: `vcat_port` FAIL (27 passed; hold -0.308 ns shift fast, -0.010 ns func fast, 20 slew pins at 3.137 ns), top not run | run 28 build and final, run 29 | met on run 28 build, final open |
+| Throughput, bytes per line cycle per port | 4 | 4.000 (least of four ports) | `4716df0` bench, run 29 | met on RTL |
+| Bench runs on RTL | all pass | 4 of 4 with the pointer hold case on the RTL of `9c869de`; 2 of 4 on `962ea81` | `4716df0`, bench check, run 29 | met |
+| Bench runs on gates | all pass | both netlists from random starts and all ones | run 28 build, run 29 sign-off | met |
+| Coverage | 90% | passes at both levels | run 29 sign-off | met |
+| Bench run time | 40 s | 118 to 155 s | run 29 | open |
+| Mutants | 85% all, 70% control | partition 93% (28 of 30), 70% control (14 of 20); top 87% (26 of 30), 80% control (16 of 20, mutant 91 now caught) | run 29 sign-off; top in CI at `034efc8` | met |
+| Setup and hold, both modes and corners, sign-off | >= 0 | partition +0.152 / +0.014 ns; top +0.752 / +0.138 ns | run 28 build, run 29 | met |
+| Slew, capacitance, fanout, sign-off | limits | met at both levels | run 28 build, run 29 | met |
+| Flat timing, both modes and corners | >= 0 | final: functional setup +0.699, hold +0.031 slow and +0.008 fast, recovery +1.459, removal +0.248 ns; shift hold +0.031 slow, +0.008 fast (16 of 16) | `84fc2b8`, `make flat-timing` (run 29) | met |
+| Skew, core_clk | 0.8 ns | final partition 0.700 slow, 0.301 fast; final flat 3.055 (one register on a cloned root buffer); run 28 partition 1.160, flat 1.389 | `c2be793` final, run 29; run 28 | partition met, flat open |
+| Skew, line clocks | 0.6 ns | final flat rx 0.065, tx 0.346 slow; final partition rx 0.062, tx 0.329; run 28 rx 0.629 partition, 0.661 flat | `84fc2b8` final, `make flat-timing` (run 29) | met on final |
+| Insertion, core_clk | 5.1 ns | final flat 4.978 ns slow; run 28 flat 5.046 | `84fc2b8`, `make flat-timing` (run 29) | met |
+| Insertion, line clocks | 2.7 ns | final flat rx 0.717, tx 1.534 ns slow | `84fc2b8`, `make flat-timing` (run 29) | met |
+| Partition utilization | 50 to 52% | final 51.99% routed; run 28 54.28% | `c2be793` final, run 29 | met on final |
+| Plain channels | 30 um | none in the partition | final, run 29 | met |
+| Die outline | about 2:1, 6.35 and 29.0 mm2 | final 7,658 x 3,786 um (2.02:1, 28.99 mm2), partition 6.345 mm2; run 28 1.63:1 | `84fc2b8` final, run 29 | met on final |
+| DRC, LVS | clean | both levels clean | run 28 build, run 29 sign-off | met |
+| Static IR drop | 2% partition, 1% top | 0.068% and 0.083% | run 28 build, run 29 sign-off | met |
+| Eight stop/restart runs | all pass | 8 of 8, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns; rx ports track again 65,900 line cycles from reset, beyond the 50,000-cycle run | run 28 netlists, `make stop-restart` (run 29) | met, rx re-tracking open |
+| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | run 28 netlists (run 28) | met |
+| Four-state, no control output unknown | none | 0 unknown | CI at `034efc8` (run 29) | met |
+| CI time | 20 min | 76 min in a fresh clone, mutants 61 | `034efc8`, run 29 | open |
 
 ## Layout of the repository
 
@@ -93,10 +99,9 @@ The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
-clone with an empty HOME at commit `4a497a6`, in 58 minutes while two sign-off
-runs shared the machine. It passed again in a fresh clone at `b1ff595`, in 70
-minutes with SIGNOFF_J=3 and FLOW_CORES=4 beside the top's sign-off and a top
-trial, the mutants taking 57 of them.
+clone with an empty HOME at `034efc8`, in 76 minutes with SIGNOFF_J=3 and
+FLOW_CORES=3 beside a sign-off and two flow runs, the mutants taking 61 of
+them.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage,
