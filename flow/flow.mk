@@ -125,7 +125,7 @@ port-cts: port-place
 port-grt: port-cts
 	$(STAGE) $(PORT_STAMPS)/grt.stamp $(PORT_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
 	  $(FLOW_SCRIPTS)/port_global_route.tcl $(FLOW_SCRIPTS)/feedthrough_routing.tcl \
-	  $(FLOW_SCRIPTS)/port_route_repair.tcl flow/vcat_port/backend.mk -- \
+	  flow/vcat_port/backend.mk -- \
 	  $(PORT_ORFS) do-5_1_grt
 
 # ------------------------------------------------------------------------------

@@ -83,15 +83,3 @@ while {$added < 64} {
 utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns and %.3f ns in the partition)" \
                      $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency]
 
-# Clock nets out of repair's reach
-# Setup repair after the tree cloned the root buffer of the top's register
-# tree for one strip register, which then took its clock 2.7 ns before the
-# other registers (flat core skew 3.055 ns in the final build of run 29).
-set held 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] == "CLOCK"} {
-    $net setDoNotTouch 1
-    incr held
-  }
-}
-utl::info FLW 987 "Held $held clock nets from repair."

@@ -193,6 +193,23 @@ source $::env(VCAT_ROOT)/flow/scripts/clock_split.tcl
 split_clock_nets $block $::env(VCAT_CLOCK_SLEW) cts_split
 
 # ------------------------------------------------------------------------------
+# Clock nets out of repair's reach
+# ------------------------------------------------------------------------------
+# Setup repair after the top's tree cloned the root buffer of its register
+# tree for one strip register, which then took its clock 2.7 ns before the
+# other registers (flat core skew 3.055 ns in the final build of run 29). The
+# nets are held only for the repairs below, since the SRAM lead and the splits
+# above move pins, and diodes are put on them later.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK"} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 987 "Held $held clock nets from repair."
+
+# ------------------------------------------------------------------------------
 # Shift mode hold
 # ------------------------------------------------------------------------------
 # The modes are repaired one after the other, shift first. With the test pins
@@ -219,3 +236,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock nets released, so that later stages can put antenna diodes on them
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}

@@ -36,7 +36,6 @@ export VCAT_CLOCK_SLEW        = 0.18
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL         = $(VCAT_SCRIPTS)/port_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(VCAT_SCRIPTS)/port_route_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
