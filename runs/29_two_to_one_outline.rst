@@ -176,12 +176,26 @@ among them DRC, LVS, IR drop (0.050%), the bench on gates and mutants (27 of
   on placement's estimate; the routed wire (339 fF behind a buf_2) arrives
   0.31 ns too soon at the fast corner.
 
-``8884ecb`` takes the first two at their cause: the SRAM lead may take a net
-up the SRAM's own chain at any distance (lane 0 then got a lead of 0.255 ns
-at the tree stage), and a global-route hook repairs shift-mode hold on the
-global routes, repairs antennas there with a 20% margin and repairs slew
-after it. That second iteration was started from the tree stage and had not
-finished routing when this record was written.
+``8884ecb`` let the SRAM lead take a net up the SRAM's own chain at any
+distance (lane 0 then got a lead of 0.255 ns at the tree stage), and added a
+global-route hook that repaired shift-mode hold on the global routes,
+repaired antennas there with a 20% margin and repaired slew after it. The
+second iteration, from the tree stage, measured 0.671 ns of core skew and
+51.95% in ``port-measure``, and its sign-off (stopped after the timing
+checks) gave::
+
+   fail slew/func/slow_1p08V_125C: 24 pins over; worst ANTENNA_234/A 3.091 ns (at most 2.507)
+   fail setup/func/slow_1p08V_125C: -0.21585 ns, u_rx_engine.lane_group[0]$_DFF_PN0_/Q to u_write_pack.g_au4[7].phase_r[9]$_DFF_PN0_/D; 26 of 24197 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.38025 ns, scan_in[5] to u_tx_shell.send_data[2]$_DFF_PN0_/SCD
+
+Lane 0's hold was mended. The hook's shift-mode repair on the global routes
+did not see the ``scan_in[5]`` miss (14 buffers, worst +0.120 ns there),
+detailed route still put diodes on the scan enable net (59 and 2), and the
+setup loss came with the hook's repair on placement's estimate. ``b2012f9``
+removes the hook and keeps the SRAM lead change. The two remaining misses
+are the next work: the input path of ``scan_in[5]`` needs hold delay judged
+on its routed wire, and the scan enable net needs a stronger driver or
+fewer diodes.
 
 Flat timing and the top's clock
 ===============================
@@ -199,9 +213,15 @@ Core skew is 3.055 ns, set by one register::
 Setup repair after the top's tree had cloned the root buffer of the top's
 register tree (``clone_1_clock_top_root``) to drive that one register, ahead
 of the tree and of its alignment delay. The next earliest top cells are the
-status counters' clock gates at 3.99 ns. ``83b59f5`` sets every clock net
-do-not-touch once the top's tree is aligned. The top has not been built again
-with it.
+status counters' clock gates at 3.99 ns. ``83b59f5`` set every clock net
+do-not-touch at the end of the top's alignment, which stopped the next top
+run at its SRAM lead::
+
+   [ERROR ODB-0372] Attempt to disconnect iterm u_event_list.u_sram.u_macro/A_CLK of dont_touch net clknet_leaf_7_clock_top_root_net14076
+
+``b2012f9`` holds the clock nets only during the repairs after the tree,
+after the SRAM lead and the splits, at both levels. A top trial on the second
+partition iteration (``t22``) was started with it.
 
 CI
 ==

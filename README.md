@@ -26,8 +26,10 @@ utilization and channel targets, with core skew 0.700 ns and utilization
 hold endpoints, and one scan enable net's slew after detailed route's antenna
 repair), and its top, whose flat timing passes all 16 checks, was not signed
 off for that reason. Its flat core skew is 3.055 ns, from one top register
-that setup repair put on a clone of its tree's root buffer. The flow changes for those misses (`8884ecb`, `83b59f5`)
-are committed and not yet judged. Run 29's record
+that setup repair put on a clone of its tree's root buffer; `b2012f9` holds
+clock nets from that repair, not yet judged. A second partition iteration (`8884ecb`) mended
+the lane 0 hold but not the other two, and lost setup, so its repair hook was
+removed again (`b2012f9`). Run 29's record
 (`runs/29_two_to_one_outline.rst`) gives the figures and causes.
 
 **RTL freeze.** The RTL was frozen as of commit `307d856`. After freeze an RTL
