@@ -82,4 +82,3 @@ while {$added < 64} {
 }
 utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns and %.3f ns in the partition)" \
                      $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency]
-

@@ -193,41 +193,6 @@ source $::env(VCAT_ROOT)/flow/scripts/clock_split.tcl
 split_clock_nets $block $::env(VCAT_CLOCK_SLEW) cts_split
 
 # ------------------------------------------------------------------------------
-# Clock nets out of repair's reach
-# ------------------------------------------------------------------------------
-# Setup repair after the top's tree cloned the root buffer of its register
-# tree for one strip register, which then took its clock 2.7 ns before the
-# other registers (flat core skew 3.055 ns in the final build of run 29). The
-# nets are held only for the repairs below, since the SRAM lead and the splits
-# above move pins, and diodes are put on them later.
-# Held too are the cells that drive them and the buffers ahead of the trees,
-# whose input nets are not typed as clock.
-set held 0
-set held_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK"} {
-    continue
-  }
-  $net setDoNotTouch 1
-  incr held
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend held_cells [$iterm getInst]
-    }
-  }
-}
-foreach pattern {clock_top_root* clock_trunk* clock_align*} {
-  foreach cell [get_cells -quiet $pattern] {
-    lappend held_cells [sta::sta_to_db_inst $cell]
-  }
-}
-set held_cells [lsort -unique $held_cells]
-foreach cell $held_cells {
-  $cell setDoNotTouch 1
-}
-utl::info FLW 987 "Held $held clock nets and [llength $held_cells] clock cells from repair."
-
-# ------------------------------------------------------------------------------
 # Shift mode hold
 # ------------------------------------------------------------------------------
 # The modes are repaired one after the other, shift first. With the test pins
@@ -254,13 +219,3 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-
-# Clock nets released, so that later stages can put antenna diodes on them
-foreach net [$block getNets] {
-  if {[$net getSigType] == "CLOCK"} {
-    $net setDoNotTouch 0
-  }
-}
-foreach cell $held_cells {
-  $cell setDoNotTouch 0
-}
