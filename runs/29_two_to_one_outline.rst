@@ -219,9 +219,18 @@ run at its SRAM lead::
 
    [ERROR ODB-0372] Attempt to disconnect iterm u_event_list.u_sram.u_macro/A_CLK of dont_touch net clknet_leaf_7_clock_top_root_net14076
 
-``b2012f9`` holds the clock nets only during the repairs after the tree,
-after the SRAM lead and the splits, at both levels. A top trial on the second
-partition iteration (``t22``) was started with it.
+``b2012f9`` held the clock nets only during the repairs after the tree, and
+``1fc22ea`` the cells driving them and the trunk, root and alignment buffers
+too. A top trial on the second partition iteration (``t22``) still had the
+clone after its tree stage, though its placement had none and the repairs
+reported 807 nets and 798 cells held::
+
+   clone_1_clock_top_root14077 sg13g2_buf_16 in net14096 out clonenet_1_clock_top_root_net14076 loads ['g_strip\\[3\\].cfg_req$_DFF_PN0_']
+
+So the clone comes from an earlier step of the tree stage (the trunk, the
+builder or its clock net repair, or the alignment), which was not found in
+this run. The holds were taken out again (``759d044``). The trial was
+stopped at global route.
 
 CI
 ==

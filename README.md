@@ -26,8 +26,8 @@ utilization and channel targets, with core skew 0.700 ns and utilization
 hold endpoints, and one scan enable net's slew after detailed route's antenna
 repair), and its top, whose flat timing passes all 16 checks, was not signed
 off for that reason. Its flat core skew is 3.055 ns, from one top register
-that setup repair put on a clone of its tree's root buffer; `b2012f9` holds
-clock nets from that repair, not yet judged. A second partition iteration (`8884ecb`) mended
+that sits on a clone of its tree's root buffer, made in the top's tree stage
+by a step not yet found. A second partition iteration (`8884ecb`) mended
 the lane 0 hold but not the other two, and lost setup, so its repair hook was
 removed again (`b2012f9`). Run 29's record
 (`runs/29_two_to_one_outline.rst`) gives the figures and causes.
@@ -66,7 +66,7 @@ with each figure: the final partition's shift and functional hold and one slew (
 | Setup and hold, both modes and corners, sign-off | >= 0 | partition +0.152 / +0.014 ns; top +0.752 / +0.138 ns | run 28 build, run 29 | met |
 | Slew, capacitance, fanout, sign-off | limits | met at both levels | run 28 build, run 29 | met |
 | Flat timing, both modes and corners | >= 0 | final: functional setup +0.699, hold +0.031 slow and +0.008 fast, recovery +1.459, removal +0.248 ns; shift hold +0.031 slow, +0.008 fast (16 of 16) | `84fc2b8`, `make flat-timing` (run 29) | met |
-| Skew, core_clk | 0.8 ns | final partition 0.700 slow, 0.301 fast; final flat 3.055 (one register on a cloned root buffer); run 28 partition 1.160, flat 1.389 | `c2be793` final, run 29; run 28 | partition met, flat open |
+| Skew, core_clk | 0.8 ns | final partition 0.700 slow, 0.301 fast, second iteration 0.671; final flat 3.055 (one register on a cloned root buffer); run 28 partition 1.160, flat 1.389 | `c2be793` final, run 29; run 28 | partition met, flat open |
 | Skew, line clocks | 0.6 ns | final flat rx 0.065, tx 0.346 slow; final partition rx 0.062, tx 0.329; run 28 rx 0.629 partition, 0.661 flat | `84fc2b8` final, `make flat-timing` (run 29) | met on final |
 | Insertion, core_clk | 5.1 ns | final flat 4.978 ns slow; run 28 flat 5.046 | `84fc2b8`, `make flat-timing` (run 29) | met |
 | Insertion, line clocks | 2.7 ns | final flat rx 0.717, tx 1.534 ns slow | `84fc2b8`, `make flat-timing` (run 29) | met |
