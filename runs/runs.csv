@@ -61,3 +61,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-23,vcat_top,global route (stopped),-0.117,-0.2,-,29,-,-,-,4716df0,final build top with a 360 um strip: 29 overflow beside the event SRAM and rst_n to u_port3 at -0.117 ns; record 29
 2026-12-23,vcat_top,final and GDS,0.70,0,-,0,0,426772,-,84fc2b8,final build top 7658 x 3786 um with a 380 um strip and a 4.0 ns rst_n bound; flat timing passes 16 checks; flat core insertion 4.978 ns; flat core skew 3.055 ns from one register on a cloned root buffer; record 29
 2026-12-23,vcat_port,sign-off (second iteration stopped),-0.216,-1.339,-0.380,0,-,1305626,-,8884ecb,SRAM lead up its own chain mends lane 0 hold; post-global-route hook lost setup and left scan_in[5] shift hold; 24 slew pins at 3.091 ns; core skew 0.671 ns; utilization 51.95%; record 29
+2026-12-23,vcat_top,clock tree (trial t22),0.37,-,0.23,-,-,-,-,1fc22ea,top on the second partition iteration with clock nets and cells held during post-tree repairs; the clone of clock_top_root still made in the tree stage; stopped at global route; record 29
