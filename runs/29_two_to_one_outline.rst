@@ -210,9 +210,9 @@ Core skew is 3.055 ns, set by one register::
    func   slow  core_clk   registers  48319  min   1.923 ns  mean   4.667 ns  max   4.978 ns  skew   3.055 ns
    EARLY 1.923470 {g_strip\[3\].cfg_req$_DFF_PN0_} sg13g2_sdfrbpq_2
 
-Setup repair after the top's tree had cloned the root buffer of the top's
-register tree (``clone_1_clock_top_root``) to drive that one register, ahead
-of the tree and of its alignment delay. The next earliest top cells are the
+That register hangs on a clone of the root buffer of the top's register tree
+(``clone_1_clock_top_root``), ahead of the tree and of its alignment delay.
+It was first taken for the work of setup repair after the tree. The next earliest top cells are the
 status counters' clock gates at 3.99 ns. ``83b59f5`` set every clock net
 do-not-touch at the end of the top's alignment, which stopped the next top
 run at its SRAM lead::
@@ -227,10 +227,19 @@ reported 807 nets and 798 cells held::
 
    clone_1_clock_top_root14077 sg13g2_buf_16 in net14096 out clonenet_1_clock_top_root_net14076 loads ['g_strip\\[3\\].cfg_req$_DFF_PN0_']
 
-So the clone comes from an earlier step of the tree stage (the trunk, the
-builder or its clock net repair, or the alignment), which was not found in
-this run. The holds were taken out again (``759d044``). The trial was
-stopped at global route.
+The holds were taken out again (``759d044``) and the trial stopped at global
+route. The tree stage was then replayed by hand on t22's placement: after the
+trunk and ``repair_clock_inverters`` no clone exists and the register hangs
+on ``clock_top_root``'s net, and ``clock_tree_synthesis`` with the flow's
+arguments makes the clone::
+
+   CLONES after repair_clock_inverters: 0
+   CLONES after clock_tree_synthesis: 1
+   cfg_req CLK net after CTS clonenet_1_clock_top_root_net14076
+
+The tree builder, which the trunk hands ``clock_top_root``'s net as a root,
+leaves that one register behind a clone of the root buffer instead of in its
+tree. Why that register is left out was not found in this run.
 
 CI
 ==

@@ -26,8 +26,8 @@ utilization and channel targets, with core skew 0.700 ns and utilization
 hold endpoints, and one scan enable net's slew after detailed route's antenna
 repair), and its top, whose flat timing passes all 16 checks, was not signed
 off for that reason. Its flat core skew is 3.055 ns, from one top register
-that sits on a clone of its tree's root buffer, made in the top's tree stage
-by a step not yet found. A second partition iteration (`8884ecb`) mended
+that the tree builder leaves behind a clone of the root buffer of the top's
+register tree, for a reason not yet found. A second partition iteration (`8884ecb`) mended
 the lane 0 hold but not the other two, and lost setup, so its repair hook was
 removed again (`b2012f9`). Run 29's record
 (`runs/29_two_to_one_outline.rst`) gives the figures and causes.
