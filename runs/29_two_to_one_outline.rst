@@ -181,7 +181,8 @@ distance (lane 0 then got a lead of 0.255 ns at the tree stage), and added a
 global-route hook that repaired shift-mode hold on the global routes,
 repaired antennas there with a 20% margin and repaired slew after it. The
 second iteration, from the tree stage, measured 0.671 ns of core skew and
-51.95% in ``port-measure``, and its sign-off (stopped after the timing
+51.95% in ``port-measure``, and its sign-off (excerpt
+``excerpts/29_second_iteration_vcat_port.txt``, stopped after the timing
 checks) gave::
 
    fail slew/func/slow_1p08V_125C: 24 pins over; worst ANTENNA_234/A 3.091 ns (at most 2.507)
