@@ -75,17 +75,30 @@ set_input_delay  {*}$core -min [pin_edge_min core_clk -0.3] $core_scan_inputs
 set_output_delay {*}$core -max 16.0 $core_outputs
 set_output_delay {*}$core -min 0.0  $core_outputs
 
+# The line domains' chains start at the north edge, about 3 mm from their
+# scan inputs at the south edge. Repair on estimated wires met the hold of
+# that wire while the routed one came 0.31 ns short (scan_in[5], final build
+# of run 29), so the flow alone asks these two inputs for more delay. Sign-off
+# leaves ::vcat_scan_hold_margin unset.
+set scan_margin 0.0
+if {[info exists ::vcat_scan_hold_margin]} {
+  set scan_margin $::vcat_scan_hold_margin
+}
+set line_scan_offset [expr {-0.3 - $scan_margin}]
+
 set rx [at_mean_arrival rx_clk]
 set_input_delay  {*}$rx -max 16.0 [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
 # Hold counts from the clock edge at this pin, as in the functional constraints.
-set_input_delay  {*}$rx -min [pin_edge_min rx_clk -0.3] [get_ports {rx_data[*] rx_sof rx_par scan_in[4]}]
+set_input_delay  {*}$rx -min [pin_edge_min rx_clk -0.3] [get_ports {rx_data[*] rx_sof rx_par}]
+set_input_delay  {*}$rx -min [pin_edge_min rx_clk $line_scan_offset] [get_ports {scan_in[4]}]
 set_output_delay {*}$rx -max 16.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx -min 0.0  [get_ports {scan_out[4]}]
 
 set tx [at_mean_arrival tx_clk]
 set_input_delay  {*}$tx -max 16.0 [get_ports {tx_fsync scan_in[5]}]
 # Hold counts from the clock edge at this pin, as in the functional constraints.
-set_input_delay  {*}$tx -min [pin_edge_min tx_clk -0.3] [get_ports {tx_fsync scan_in[5]}]
+set_input_delay  {*}$tx -min [pin_edge_min tx_clk -0.3] [get_ports {tx_fsync}]
+set_input_delay  {*}$tx -min [pin_edge_min tx_clk $line_scan_offset] [get_ports {scan_in[5]}]
 set_output_delay {*}$tx -max 16.0 [get_ports {tx_data[*] tx_par scan_out[5]}]
 set_output_delay {*}$tx -min 0.0  [get_ports {tx_data[*] tx_par scan_out[5]}]
 

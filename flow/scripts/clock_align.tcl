@@ -5,6 +5,8 @@
 # registers follow after the latency that the partition's view gives. The
 # tree builder knows nothing of that, so buffers are added ahead of its tree
 # until the top's registers arrive, on average, with the partitions'.
+source [file join $::env(VCAT_ROOT) flow scripts clock_clones.tcl]
+
 set block [ord::get_db_block]
 set clock core_clk
 

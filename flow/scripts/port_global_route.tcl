@@ -37,3 +37,53 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
 }
 utl::info FLW 974 "$upsized output buffers of distant pins upsized to sg13g2_buf_4"
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Scan enable drivers
+# ------------------------------------------------------------------------------
+# Detailed route's antenna repair hung nine diodes on a long scan enable net
+# after the last slew repair, and that net's pins then switched in 3.14 ns
+# against the 2.51 ns limit (final build of run 29). Every buffer of the scan
+# enable tree whose net switches slower than half the limit on estimated
+# wires at the slow corner is made stronger.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set slew_limit 2.5074
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set nets [list [[$block findBTerm scan_en] getNet]]
+set visited 0
+set strengthened 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  incr visited
+  set worst 0.0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew == ""} {
+      utl::error FLW 976 "scan enable drivers: no slew at [$inst getName]"
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  if {$driver == "NULL" || $worst <= $slew_limit / 2.0} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    replace_cell [$driver getName] [dict get $stronger $master]
+    incr strengthened
+    utl::info FLW 977 [format "scan enable drivers: %s %s to %s, %.3f ns" \
+                         [$driver getName] $master [dict get $stronger $master] $worst]
+  }
+}
+utl::info FLW 978 "scan enable drivers: $strengthened of $visited nets strengthened"
+detailed_placement

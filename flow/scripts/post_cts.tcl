@@ -199,6 +199,9 @@ split_clock_nets $block $::env(VCAT_CLOCK_SLEW) cts_split
 # free in one SDC, test_mode reaches the line clocks' gates through the 5 ns
 # crossing bound after its 7 ns input budget, which no repair can meet.
 set ::clock_tree_built 1
+if {[info exists ::env(VCAT_SCAN_HOLD_MARGIN)]} {
+  set ::vcat_scan_hold_margin $::env(VCAT_SCAN_HOLD_MARGIN)
+}
 read_sdc $::env(VCAT_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -27,6 +27,10 @@ export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
 export VCAT_FUNC_SDC          = $(VCAT_ROOT)/constraints/vcat_port_func.sdc
 export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_port_shift.sdc
 export VCAT_SRAM_LEAD         = 0.35
+# Extra hold asked of the line domains' scan inputs in shift mode, whose
+# routed wire to the chain start, 3 mm north, came 0.43 ns faster than the
+# estimate that repair saw (run 29, margin 0.12 included).
+export VCAT_SCAN_HOLD_MARGIN  = 0.6
 # Clock nets are split where a pin's slew at the slow corner, on estimated
 # wires, passes this: sign-off allows 150 ps at the typical corner, about
 # 0.21 ns at the slow one, and routed wires add to the estimate.
