@@ -217,6 +217,70 @@ read_sdc $::env(VCAT_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# ------------------------------------------------------------------------------
+# Scan enable drivers
+# ------------------------------------------------------------------------------
+# The tree builder clones clock gates and places a clone among the registers
+# it takes, up to 2 mm from the original, whose scan enable net then reaches
+# the clone too. The functional constraints hold scan_en at 0 from here on,
+# so no later repair buffered such a net, which kept a buf_1 and switched in
+# 3.14 ns against the 2.51 ns limit (final build of run 29). Every driver of
+# the scan enable tree is made stronger until its net switches within half
+# the limit on estimated wires at the slow corner.
+set slew_limit 2.5074
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+              sg13g2_buf_8 sg13g2_buf_16}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew == ""} {
+      utl::error FLW 976 "scan enable drivers: no slew at $name"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+set nets [list [[$block findBTerm scan_en] getNet]]
+set visited 0
+set strengthened 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  incr visited
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  if {$driver == "NULL"} {
+    continue
+  }
+  set before [[$driver getMaster] getName]
+  set slew [worst_load_slew $net]
+  while {$slew > $slew_limit / 2.0 && [dict exists $stronger [[$driver getMaster] getName]]} {
+    replace_cell [$driver getName] [dict get $stronger [[$driver getMaster] getName]]
+    set slew [worst_load_slew $net]
+  }
+  if {[[$driver getMaster] getName] != $before} {
+    incr strengthened
+    utl::info FLW 977 [format "scan enable drivers: %s %s to %s, %.3f ns" \
+                         [$driver getName] $before [[$driver getMaster] getName] $slew]
+  }
+}
+utl::info FLW 978 "scan enable drivers: $strengthened of $visited nets strengthened"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
