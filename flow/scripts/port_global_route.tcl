@@ -4,9 +4,12 @@
 # Repair after global route aims 20% under the load limits. On global-route
 # wires it met 300 fF and the SRAM's 64 fF, and the extracted routing then
 # gave 333.6 fF on a scan chain end and 72.2 fF on an A_DOUT pin (run 26).
-# The margin is set here, not in the configuration, so that the placement
-# stage keeps its own repair.
-set ::env(CAP_MARGIN) 20
+# It aims 10% under the slew limits too: the SRAM inputs allow 0.595 ns at
+# the slow corner, and an address pin met on global-route wires switched in
+# 0.600 ns once extracted (run 30). The margins are set here, not in the
+# configuration, so that the placement stage keeps its own repair.
+set ::env(CAP_MARGIN)  20
+set ::env(SLEW_MARGIN) 10
 
 source [file join [file dirname [info script]] feedthrough_routing.tcl]
 
