@@ -224,6 +224,9 @@ class Netlist:
         master = self.master(inst)
         return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
 
+    def is_scan_out_gate(self, inst):
+        return inst.startswith("scan_out_gate_") and self.master(inst).startswith("sg13g2_and2_")
+
     def scan_loads(self, net, scan_out):
         """Scan data pins and scan output ports reached from a net through buffers."""
         found = []
@@ -241,6 +244,11 @@ class Netlist:
                 elif pin == "SCD":
                     found.append((inst, pin))
                 elif self.is_buffer(inst) and not self.is_output(inst, pin):
+                    output = self.pin_net.get((inst, "X"))
+                    if output:
+                        pending.append(output)
+                elif self.is_scan_out_gate(inst) and pin == "A":
+                    # The top gates its scan outputs with scan_en on pin B
                     output = self.pin_net.get((inst, "X"))
                     if output:
                         pending.append(output)
