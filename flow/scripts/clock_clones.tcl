@@ -5,9 +5,9 @@
 # apart from the rest, and builds no tree behind the clone, whose net is not
 # in that list. In the final build of run 29 one strip register
 # (g_strip[3].cfg_req) hung on such a clone of clock_top_root, 2.7 ns ahead
-# of the top's tree. Each sink of such a clone is moved to the nearest leaf
-# net of the tree that the builder made behind the original, and the clone is
-# removed.
+# of the top's tree. Each such clone is moved under the parent of the
+# nearest leaf of the tree that the builder made behind the original, and
+# takes that leaf's buffer cell, since every leaf already drives eight sinks.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -19,34 +19,34 @@ proc net_driver {net} {
   return "NULL"
 }
 
-# A leaf net is driven by a buffer and drives registers only.
+# A leaf net is driven by a buffer and drives registers only, no clock
+# gates or partitions.
 proc leaf_net {net} {
   set driver [net_driver $net]
   if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {$iterm != $driver && ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {$iterm != $driver && (![$master isSequential] || [$master isBlock] || [string match "*lgcp*" [$master getName]])} {
       return 0
     }
   }
   return 1
 }
 
-# The net at the input of the first buffer of the chain above this net, if
-# that chain starts at a buffer whose input is the clone's input net
-proc reaches {net root_input} {
+# Nets up a chain of buffers from a net, the net itself included
+proc buffer_ancestors {net} {
+  set nets [list $net]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
-      return 0
+      break
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    if {$net == $root_input} {
-      return 1
-    }
+    lappend nets $net
   }
-  return 0
+  return $nets
 }
 
 set moved 0
@@ -61,49 +61,51 @@ foreach clone [$block getInsts] {
     continue
   }
 
-  # Leaf nets of the original's tree, with room for one more sink
-  set leaves {}
+  # Leaf nets of the original's tree. The clone and the original can hang on
+  # different repeaters of the same wire, so a leaf qualifies when buffers
+  # alone lead from it to any net above the clone.
+  set above [buffer_ancestors $input]
+  lassign [$clone getLocation] clone_x clone_y
+  set best "NULL"
+  set best_distance 0
   foreach net [$block getNets] {
-    if {$net == $output || [$net getSigType] != "CLOCK" || [llength [$net getITerms]] > 8} {
+    if {$net == $output || [$net getSigType] != "CLOCK" || ![leaf_net $net]} {
       continue
     }
-    if {[leaf_net $net] && [reaches $net $input]} {
-      lappend leaves $net
+    set ancestors [buffer_ancestors $net]
+    set qualifies 0
+    foreach ancestor [lrange $ancestors 1 end] {
+      if {$ancestor in $above} {
+        set qualifies 1
+        break
+      }
+    }
+    set parent [lindex $ancestors 1]
+    if {!$qualifies || $parent == "" || [llength [$parent getITerms]] > 8} {
+      continue
+    }
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set distance [expr {abs($x - $clone_x) + abs($y - $clone_y)}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  if {[llength $leaves] == 0} {
-    utl::error FLW 990 "clock clones: no leaf of the tree beside [$clone getName] takes its sinks"
+  if {$best == "NULL"} {
+    utl::error FLW 990 "clock clones: no leaf of the tree beside [$clone getName] has a parent with room"
   }
 
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set best "NULL"
-    set best_distance 0
-    foreach net $leaves {
-      if {[llength [$net getITerms]] > 8} {
-        continue
-      }
-      lassign [[[net_driver $net] getInst] getLocation] x y
-      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-      if {$best == "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best == "NULL"} {
-      utl::error FLW 991 "clock clones: every leaf beside [$clone getName] is full"
-    }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    utl::info FLW 992 [format "clock clones: %s from %s to %s, %.0f um from its driver" \
-                         [[$iterm getInst] getName] [$clone getName] [$best getName] \
-                         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  }
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $output
+  # The clone becomes one more leaf buffer under the nearest leaf's parent,
+  # where it stands, so its sinks arrive with that leaf's.
+  set leaf_buffer [[net_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  [$clone findITerm A] disconnect
+  [$clone findITerm A] connect $parent
+  $clone swapMaster [$leaf_buffer getMaster]
+  set sinks [expr {[llength [$output getITerms]] - 1}]
+  incr moved $sinks
+  utl::info FLW 992 [format "clock clones: %s with %d sinks now beside %s on %s, %.0f um apart" \
+                       [$clone getName] $sinks [$leaf_buffer getName] [$parent getName] \
+                       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
-utl::info FLW 993 "clock clones: $moved sinks moved to the built tree"
+utl::info FLW 993 "clock clones: $moved sinks joined the built tree"

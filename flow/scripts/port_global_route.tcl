@@ -39,5 +39,38 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   }
 }
 utl::info FLW 974 "$upsized output buffers of distant pins upsized to sg13g2_buf_4"
+
+# ------------------------------------------------------------------------------
+# SRAM input drivers
+# ------------------------------------------------------------------------------
+# The SRAM inputs allow 0.595 ns edges at the slow corner. A buf_1 300 um
+# from lane 1's A_ADDR[7] met that on global-route wires and gave 0.600 and
+# then, with a 10% slew margin, 0.608 ns once extracted (run 30). Every
+# buf_1 or buf_2 that drives an SRAM input from over 150 um becomes a buf_4.
+set sram_distance [expr {150 * [$block getDbUnitsPerMicron]}]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net == "NULL" || ![$pin isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      lassign [$driver getLocation] x y
+      if {[$iterm isOutputSignal] && $master in {sg13g2_buf_1 sg13g2_buf_2}
+          && abs($x - $pin_x) + abs($y - $pin_y) > $sram_distance} {
+        replace_cell [$driver getName] sg13g2_buf_4
+        incr upsized
+      }
+    }
+  }
+}
+utl::info FLW 975 "$upsized drivers of distant SRAM inputs upsized to sg13g2_buf_4"
 detailed_placement
 
