@@ -5,9 +5,9 @@
 # apart from the rest, and builds no tree behind the clone, whose net is not
 # in that list. In the final build of run 29 one strip register
 # (g_strip[3].cfg_req) hung on such a clone of clock_top_root, 2.7 ns ahead
-# of the top's tree. Each such clone is moved under the parent of the
-# nearest leaf of the tree that the builder made behind the original, and
-# takes that leaf's buffer cell, since every leaf already drives eight sinks.
+# of the top's tree. Each such clone joins the tree that the builder made
+# behind the original, as one more buffer with the leaf buffers' cell, since
+# every leaf already drives eight sinks.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -33,6 +33,14 @@ proc leaf_net {net} {
     }
   }
   return 1
+}
+
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # Nets up a chain of buffers from a net, the net itself included
@@ -80,8 +88,7 @@ foreach clone [$block getInsts] {
         break
       }
     }
-    set parent [lindex $ancestors 1]
-    if {!$qualifies || $parent == "" || [llength [$parent getITerms]] > 8} {
+    if {!$qualifies} {
       continue
     }
     lassign [[[net_driver $net] getInst] getLocation] x y
@@ -92,20 +99,61 @@ foreach clone [$block getInsts] {
     }
   }
   if {$best == "NULL"} {
-    utl::error FLW 990 "clock clones: no leaf of the tree beside [$clone getName] has a parent with room"
+    utl::error FLW 990 "clock clones: no leaf of the tree behind the original of [$clone getName]"
   }
 
-  # The clone becomes one more leaf buffer under the nearest leaf's parent,
-  # where it stands, so its sinks arrive with that leaf's.
+  # The clone becomes one more buffer of the tree, where it stands, under the
+  # builder's buffer above the nearest leaf that brings its sinks nearest
+  # that leaf's arrival while the leaf keeps it. Under the leaf's parent the
+  # long wire made the sinks 0.5 ns late, and on a repeater above the root it
+  # delayed the whole tree by 1.7 ns (run 30).
   set leaf_buffer [[net_driver $best] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  [$clone findITerm A] disconnect
-  [$clone findITerm A] connect $parent
   $clone swapMaster [$leaf_buffer getMaster]
-  set sinks [expr {[llength [$output getITerms]] - 1}]
+  set leaf_pins {}
+  foreach iterm [$best getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend leaf_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set clone_pins {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend clone_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_pin_arrival $leaf_pins]
+  set chosen "NULL"
+  set chosen_error 0
+  foreach candidate [lrange [buffer_ancestors $best] 1 end] {
+    set driver [net_driver $candidate]
+    if {$driver == "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
+      break
+    }
+    if {[llength [$candidate getITerms]] > 8} {
+      continue
+    }
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set error [expr {max(abs([mean_pin_arrival $clone_pins] - $target),
+                         abs([mean_pin_arrival $leaf_pins] - $target))}]
+    if {$chosen == "NULL" || $error < $chosen_error} {
+      set chosen $candidate
+      set chosen_error $error
+    }
+  }
+  if {$chosen == "NULL"} {
+    utl::error FLW 991 "clock clones: no net above [$best getName] has room for [$clone getName]"
+  }
+  [$clone findITerm A] disconnect
+  [$clone findITerm A] connect $chosen
+  estimate_parasitics -placement
+  set sinks [llength $clone_pins]
   incr moved $sinks
-  utl::info FLW 992 [format "clock clones: %s with %d sinks now beside %s on %s, %.0f um apart" \
-                       [$clone getName] $sinks [$leaf_buffer getName] [$parent getName] \
-                       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 992 [format "clock clones: %s with %d sinks now on %s, %.0f um from %s, %.3f ns from its arrival" \
+                       [$clone getName] $sinks [$chosen getName] \
+                       [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+                       [$leaf_buffer getName] $chosen_error]
 }
 utl::info FLW 993 "clock clones: $moved sinks joined the built tree"

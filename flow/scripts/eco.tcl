@@ -132,56 +132,30 @@ dict for {name signature} $after {
   if {[dict exists $before $name] && [dict get $before $name] == $signature} {
     continue
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr touched
 }
-utl::info FLW 971 "$touched nets rerouted"
-global_route -end_incremental
+utl::info FLW 971 "$touched nets changed"
 
-# Some wires that keep their pins come out of the changes with a diagonal
-# step at a moved pin, which the router refuses (DRT-1010). Those are
-# rerouted too.
-proc wire_is_bent {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  set bent 0
-  while {!$bent} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set previous {}
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous != {} && [lindex $point 0] != [lindex $previous 0]
-          && [lindex $point 1] != [lindex $previous 1]} {
-        set bent 1
-      }
-      set previous $point
-    }
-  }
-  return $bent
-}
-
-set bent_wires 0
+# The router reads a wire with an extended point, as at SRAM and die-edge
+# pins, as a diagonal step joined to the next path and stops (DRT-1010 on
+# untouched nets, runs 16, 25, 28 and 30). With those 1,590 wires taken up
+# as well, it still routed every net from the guides over the old wires,
+# with 655,124 violations in its first pass against 22,812 in the flow's own
+# detailed route (run 30). Every signal wire is therefore taken up, and the
+# router works from the incremental global route's guides.
+set taken_up 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire != "NULL" && [wire_is_bent $wire]} {
+  if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
-    incr bent_wires
+    incr taken_up
   }
 }
-utl::info FLW 973 "$bent_wires bent wires rerouted on their old guides"
+utl::info FLW 973 "$taken_up signal wires taken up for detailed route"
+global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
