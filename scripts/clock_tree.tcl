@@ -93,10 +93,17 @@ if {$clock_nets == 0} {
 # Sinks: register clock pins and SRAM clock pins
 # ------------------------------------------------------------------------------
 # Clock gates are latches to the timer, but they are nodes of the tree, not
-# sinks, so they are left out.
+# sinks, so they are left out. So are a hardened partition's clock pins,
+# whose registers lie behind them: the flat figures come from flat timing.
 set sinks {}
+set partition_clocks {}
 foreach pin [all_registers -clock_pins] {
-  if {![string match "sg13g2_*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {$reference == "vcat_port"} {
+    foreach clock [get_property $pin clocks] {
+      dict set partition_clocks [get_name $clock] 1
+    }
+  } elseif {![string match "sg13g2_*lgcp*" $reference]} {
     lappend sinks $pin
   }
 }
@@ -163,8 +170,14 @@ foreach clock [lsort [dict keys $arrivals]] {
   }
 }
 foreach clock [all_clocks] {
-  if {![dict exists $arrivals [get_name $clock]]} {
-    fail "[get_name $clock]: no sink reached"
+  set name [get_name $clock]
+  if {[dict exists $arrivals $name]} {
+    continue
+  }
+  if {[dict exists $partition_clocks $name]} {
+    puts "$name: partition clock pins only, measured by flat timing"
+  } else {
+    fail "$name: no sink reached"
   }
 }
 
