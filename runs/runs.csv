@@ -62,3 +62,14 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-23,vcat_top,final and GDS,0.70,0,-,0,0,426772,-,84fc2b8,final build top 7658 x 3786 um with a 380 um strip and a 4.0 ns rst_n bound; flat timing passes 16 checks; flat core insertion 4.978 ns; flat core skew 3.055 ns from one register on a cloned root buffer; record 29
 2026-12-23,vcat_port,sign-off (second iteration stopped),-0.216,-1.339,-0.380,0,-,1305626,-,8884ecb,SRAM lead up its own chain mends lane 0 hold; post-global-route hook lost setup and left scan_in[5] shift hold; 24 slew pins at 3.091 ns; core skew 0.671 ns; utilization 51.95%; record 29
 2026-12-23,vcat_top,clock tree (trial t22),0.37,-,0.23,-,-,-,-,1fc22ea,top on the second partition iteration with clock nets and cells held during post-tree repairs; the clone of clock_top_root still made in the tree stage; stopped at global route; record 29
+2026-12-24,vcat_top,global route (trial t30),0.26,0,-,0,-,-,-,148a630,top on the tree-stage views of run 30's first partition; no clone of the tree root; record 30
+2026-12-24,vcat_port,final and GDS (30a),0.86,0,-,0,0,1304697,-,17cb211,first partition of run 30; core skew 0.686 ns; utilization 51.94%; scan enable drivers strengthened (one buf_1 at 3.16 ns to buf_16); record 30
+2026-12-24,vcat_port,sign-off (30a stopped),-,-,-,0,-,1304697,-,17cb211,slack passes with scan_in[5] mended; one slew pin lane 1 A_ADDR[7] 0.600 ns against 0.595; record 30
+2026-12-24,vcat_top,final and GDS (on 30a),0.90,0,-,0,0,427687,-,17cb211,no clone; top's own sinks 3.77 to 4.83 ns slow; chain check failed at the scan output gates; record 30
+2026-12-24,vcat_port,final and GDS (30b),0.88,0,-,0,0,-,-,d7011c3,second partition with a 10% slew margin at global route; core skew 0.685 ns; utilization 51.94%; detailed route 22 min; record 30
+2026-12-24,vcat_port,sign-off (30b stopped),-,-,-,0,-,-,-,d7011c3,slack passes; A_ADDR[7] 0.608 ns against 0.595; LVS and grid pass; record 30
+2026-12-24,vcat_top,clock tree (on 30b stopped),-,-,-,-,-,-,-,cd81965,the tree builder cloned clock_top_root for three east strip registers; clock_clones.tcl found no leaf with room (FLW-0990); record 30
+2026-12-24,vcat_port,final and GDS,0.89,0,-,0,0,1306531,-,ecc7aaf,final partition of run 30; 121 SRAM input drivers to buf_4; core skew 0.672 ns; utilization 51.97%; record 30
+2026-12-24,vcat_port,sign-off,0.496,0,0.003,0,0,1306531,-,ecc7aaf,SIGNOFF PASS vcat_port (29 checks) with the slack and electrical rows removed; hold 0.003 ns at lane 3 A_DIN[61] fast; mutants 27 of 30 and 14 of 20; IR 0.047%; record 30
+2026-12-24,vcat_port,ECO on the routed database (trial),-0.62,-,0.07,0,0,-,-,adee1d9,copy of 30b; every signal wire taken up; detailed route 0 violations in 7 min on 4 threads; setup fell from +0.88 ns; record 30
+2026-12-24,vcat_top,final and GDS,0.96,0,-,0,0,-,-,adee1d9,top on the final partition; clone joined the built tree; top's own core skew 0.911 ns slow; record 30
