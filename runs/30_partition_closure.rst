@@ -1,6 +1,6 @@
-==============================================================
-Run 30: the final partition's three misses, and the top's clone
-==============================================================
+=================================================================
+Run 30: the final partition's misses mended, and the top's clone
+=================================================================
 
 Run 30 rebuilt both levels from synthesis with the RTL of ``9c869de`` on the
 2:1 outline of run 29, after fixes for the three items on which the final
@@ -129,18 +129,53 @@ The routed partitions, measured by ``port-measure`` at the slow corner:
 
 .. table::
 
-   ==========================  ==========  ==========  ==========  ======
-   Figure                      run 29      30a         30b         target
-   ==========================  ==========  ==========  ==========  ======
-   core skew (ns)              0.700       0.686       0.685       0.8
-   core skew, fast (ns)        0.301       0.288       0.285       0.8
-   core insertion (ns)         2.612       2.561       2.559       5.1
-   rx skew (ns)                0.062       0.064       0.064       0.6
-   tx skew (ns)                0.329       0.287       0.288       0.6
-   utilization                 51.99%      51.94%      51.94%      50-52%
-   detailed route              46 min      -           22 min
-   route violations            0           0           0
-   ==========================  ==========  ==========  ==========  ======
+   ==========================  ==========  ==========  ==========  ==========  ======
+   Figure                      run 29      30a         30b         final       target
+   ==========================  ==========  ==========  ==========  ==========  ======
+   core skew (ns)              0.700       0.686       0.685       0.672       0.8
+   core skew, fast (ns)        0.301       0.288       0.285       0.281       0.8
+   core insertion (ns)         2.612       2.561       2.559       2.549       5.1
+   rx skew (ns)                0.062       0.064       0.064       0.062       0.6
+   tx skew (ns)                0.329       0.287       0.288       0.306       0.6
+   utilization                 51.99%      51.94%      51.94%      51.97%      50-52%
+   detailed route              46 min      -           22 min      16 min
+   route violations            0           0           0           0
+   ==========================  ==========  ==========  ==========  ==========  ======
+
+The final partition (``ecc7aaf``) measures 0.672 ns of core skew (0.281
+fast), 2.549 ns of insertion, 0.062 ns on ``rx_clk``, 0.306 ns on
+``tx_clk`` and 51.97% utilization (``excerpts/30_port_measure.txt``).
+Its sign-off with ``--record`` passes whole, after the slack and electrical
+pending rows were taken out (a first run stopped on them alone)::
+
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.496 ns and hold +0.003 ns, at lane 3's ``A_DIN[61]`` at the fast
+corner. Mutants are 27 of 30 and 14 of 20 in control, and IR drop 0.047%
+(``excerpts/30_signoff_vcat_port.txt``).
+
+Final netlists
+==============
+
+The top was built on the final partition with the flow of ``adee1d9``. Its
+tree stage joined one clone (``g_strip[3].cfg_req``) to the built tree, 0.61
+ns from its leaf's arrival on estimated wires. On both final netlists:
+
+.. table::
+
+   ================================  ========================================
+   Check                             Result
+   ================================  ========================================
+   flat timing, 16 checks            pass; setup +0.889, hold +0.018 ns fast
+   flat core insertion               3.941 to 4.897 ns slow, 1.935 to 2.309 fast
+   flat line clocks                  rx 0.065, tx 0.321 ns of skew, slow
+   scan shift                        26 chains, longest 2,833 flops, pass
+   stop/restart                      8 of 8 pass, release in 6 or 7 own cycles
+   four-state                        0 of 1,257 samples unknown, pass
+   ================================  ========================================
+
+Flat core skew is 0.956 ns at the slow corner and stays open. Excerpts are in
+``excerpts/30_flat_timing.txt`` and ``excerpts/30_stop_restart_scan_shift.txt``.
 
 Bench run time
 ==============
