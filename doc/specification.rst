@@ -659,11 +659,40 @@ are held beside that pin during global placement. In run 28 those seven
 receive registers set the ``rx_clk`` skew (0.63 ns against 0.21 ns over the
 other 357 sinks).
 
+The tree builder also clones a clock gate for the registers that lie apart
+from the rest and places the clone among them, up to 2 mm from the original.
+The clone's scan enable input extends the original's scan enable net, which
+no repair after the tree stage sees, since the functional constraints hold
+``scan_en`` at 0 there. Every driver of the scan enable tree is therefore
+made stronger at the tree stage until its net switches within half of the
+2.51 ns limit.
+
 The core clock enters the top on the west edge and reaches the four
 partitions' clock pins through an H-tree of buffers along the top of the
 strip, with the same wire length and number of stages to every pin. The top's
 own registers and SRAM take a separate tree from the same pin, delayed at its
-root so that they arrive, on average, with the partitions' registers.
+root so that they arrive, on average, with the partitions' registers. When
+the builder clones that tree's root for registers at the east end of the
+strip, it builds no tree behind the clone, so the clone is joined to the
+built tree under the buffer that brings its registers nearest their
+neighbours' arrival.
+
+The built figures are given in the following table, for the final build of
+run 30 at the slow corner.
+
+==============================  ==========  ==========  ======
+Figure                          Partition   Flat        Target
+==============================  ==========  ==========  ======
+``core_clk`` skew (ns)          0.672       0.956       0.8
+``core_clk`` insertion (ns)     2.549       4.897       5.1
+``rx_clk`` skew (ns)            0.062       0.065       0.6
+``tx_clk`` skew (ns)            0.306       0.321       0.6
+==============================  ==========  ==========  ======
+
+The flat ``core_clk`` skew misses its target. The partition's registers
+arrive from 4.1 to 4.9 ns, and the top's own sinks from 3.75 ns (status
+counters behind their gates) to 4.66 ns (east strip registers), a spread of
+0.91 ns that the builder's tree over the 7.6 mm strip leaves.
 
 10.4 Power
 ----------
