@@ -5,19 +5,18 @@ Waterline-VCAT integration
 1 Design
 ========
 
-``vcat_top`` is a hard macro of 6,700 x 4,120 um (27.60 mm2) in IHP SG13G2.
+``vcat_top`` is a hard macro of 7,658 x 3,786 um (28.99 mm2) in IHP SG13G2.
 It holds four copies of the hardened partition ``vcat_port`` (``u_port0`` to
-``u_port3``, 1,638.72 x 3,711.96 um each) in a row along the north edge, and
-a strip about 350 um tall along the south edge with the register port, the
+``u_port3``, 1,879.68 x 3,375.54 um each) in a row along the north edge, and
+a strip 380 um tall along the south edge with the register port, the
 status counters, the event list and the through bus. It contains 17 SRAMs and
 runs from one supply pair (``VDD``, ``VSS``) at 1.2 V, with the core at
 85 MHz.
 
-Both levels of this build are signed off: the partition (databases of
-``7c61e2d``) and then the top, the third trial of run 28 (``a0b2220`` with
-``cc6c363``), each by a whole sign-off run with ``--record`` in run 29. The
-views of section 10 come from that build. A later build on a 2:1 outline
-(7,658 x 3,786 um) is not signed off yet, and these notes do not describe it.
+These notes describe the final build of run 30: the partition of
+``ecc7aaf``, signed off by a whole sign-off run with ``--record``, and the
+top of ``adee1d9`` on it, whose own sign-off is given in section 11. The
+views of section 10 come from that build.
 
 2 Pins
 ======
@@ -60,13 +59,14 @@ Supply                 ``VDD``, ``VSS``         inout both  TopMetal2           
 In ``shift`` mode every signal pin other than ``rst_n``, ``test_mode`` and
 ``scan_en`` has 16 ns (40% of the 40 ns period) as input or output delay on
 the clock of its registers. ``rst_n`` is timed 5.0 ns from the pin to each
-first register, of which 2.5 ns reach the partitions' ``rst_n`` pins.
+first register, of which 4.0 ns reach the partitions' ``rst_n`` pins as the
+partition's view counts them.
 
-The west pins lie between y = 38 and 361 um and the east pins between
-y = 22 and 377 um, beside the strip. Each port's 70 north pins stand within
-50 um of each other, straight above the partition pins that they feed, from
-x = 822 um for port 0, 2,491 um for port 1, 4,159 um for port 2 and
-5,828 um for port 3. Every signal pin is 1 um deep and as wide as its layer's
+The west pins lie between y = 39 and 363 um and the east pins between
+y = 23 and 378 um, beside the strip. Each port's 70 north pins stand within
+282 um of each other, straight above the partition pins that they feed, from
+x = 824 um for port 0, 2,733 um for port 1, 4,643 um for port 2 and
+6,552 um for port 3. Every signal pin is 1 um deep and as wide as its layer's
 minimum wire. The line interface, the handshake of the register port and the
 address map are given in the Waterline-VCAT interface description, sections 2
 and 3.
@@ -77,38 +77,32 @@ and 3.
 The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over every register of the flat design, both levels
-together, from ``make flat-timing`` on the final netlists of run 28
-(partition ``7c61e2d``, top ``6ea60af``).
+together, from ``make flat-timing`` on the final netlists of run 30.
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    3.657 / 4.397 / 5.046      1.389       0.613       insertion 5.1, skew 0.8
-rx_clk_N     north        12.858 / 40    1.226 / 1.361 / 1.889      0.661       0.351       insertion 2.7, skew 0.6
-tx_clk_N     north        12.858 / 40    1.666 / 1.694 / 1.889      0.223       0.108       insertion 2.7, skew 0.6
+core_clk     west         11.764 / 40    3.941 / 4.537 / 4.897      0.956       0.374       insertion 5.1, skew 0.8
+rx_clk_N     north        12.858 / 40    0.650 / 0.687 / 0.715      0.065       0.029       insertion 2.7, skew 0.6
+tx_clk_N     north        12.858 / 40    1.194 / 1.232 / 1.515      0.321       0.163       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. Core skew
-and receive skew miss their targets (section 11). Most of the core skew lies
-inside the partition, whose own tree gives 1.160 ns at the slow corner
-(0.859 ns over its registers alone, the rest from SRAM clock pins that lead
-by design) in ``port-measure`` of run 28.
+misses its target (section 11). The partition's own tree gives 0.672 ns at
+the slow corner (0.500 ns over its registers alone, the rest from SRAM clock
+pins that lead by design) in ``port-measure`` of run 30, and the top's own
+sinks spread over 0.911 ns.
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the
 top of the strip drives the four partitions' clock pins with equal wire and
-stages, and they arrive within 20 ps of each other (run 28). The top's own
+stages. The top's own
 registers and the event SRAM hang from a separate root buffer, delayed so
 that they arrive, on average, with the partitions' registers. Each line clock
 enters on the north edge above its partition and clocks only that partition.
 ``tx_clk_N`` passes a clock gate inside the partition. Software opens and
 closes it, and it switches only while the clock is low.
-
-The insertion of the top in the handed-off build (the third trial) was not
-measured by flat timing. Its sign-off clock check passed, with the top's
-registers on port paths within 0.5 ns of their mean arrival (run 28, third
-trial).
 
 4 Modes
 =======
@@ -138,18 +132,18 @@ The design has 26 scan chains. None crosses a clock domain or a level. The
 flow stitches them after placement, as the flow settings give them (two on
 ``core_clk`` at the top, and four on ``core_clk``, one on ``rx_clk`` and one
 on ``tx_clk`` in each partition). The lengths in the following table are from
-``make scan-shift`` on the final netlists of run 28, where every chain
+``make scan-shift`` on the final netlists of run 30, where every chain
 returned 2,961 shifted bits unchanged and uninverted.
 
 ============================= ======================= ============== ===============
 Scan in                       Scan out                Clock          Flops
 ============================= ======================= ============== ===============
-``scan_in_top[0]``            ``scan_out_top[0]``     ``core_clk``   1,532
-``scan_in_top[1]``            ``scan_out_top[1]``     ``core_clk``   1,530
-``scan_in_pN[0]``             ``scan_out_pN[0]``      ``core_clk``   2,819
-``scan_in_pN[1]``             ``scan_out_pN[1]``      ``core_clk``   2,820
+``scan_in_top[0]``            ``scan_out_top[0]``     ``core_clk``   1,531
+``scan_in_top[1]``            ``scan_out_top[1]``     ``core_clk``   1,531
+``scan_in_pN[0]``             ``scan_out_pN[0]``      ``core_clk``   2,824
+``scan_in_pN[1]``             ``scan_out_pN[1]``      ``core_clk``   2,829
 ``scan_in_pN[2]``             ``scan_out_pN[2]``      ``core_clk``   2,833
-``scan_in_pN[3]``             ``scan_out_pN[3]``      ``core_clk``   2,820
+``scan_in_pN[3]``             ``scan_out_pN[3]``      ``core_clk``   2,824
 ``scan_in_pN[4]``             ``scan_out_pN[4]``      ``rx_clk_N``   364
 ``scan_in_pN[5]``             ``scan_out_pN[5]``      ``tx_clk_N``   129
 ============================= ======================= ============== ===============
@@ -172,29 +166,38 @@ at its gate. The port's clock monitor then declares the clock stopped within
 holds that direction in reset. Once the clock runs again, the direction
 leaves reset within 16 of its own cycles with both FIFOs empty, and the other
 ports carry on undisturbed. ``make stop-restart`` passed all eight cases on
-the final netlists of run 28. The figures of each case are produced by a
-separate script and are not yet entered in the following table.
+the final netlists of run 30, each a netlist simulation of at most 50,000
+line cycles, with the figures in the following table. Release counts own
+clock cycles from the first edge after restart to the release at the
+domain's reset synchronizer, whose FIFOs were empty every time. Every
+transmit case showed 6.429 ns as the least high and low time of the gated
+clock. Every case checked at least 81,572 bytes on each other port, with no
+error there or on the through bus.
 
-============ ====================== ======================== ==============
-Case         Declared stopped       Direction released       Result
-             (``core_clk`` cycles)  (line cycles)
-============ ====================== ======================== ==============
-rx_clk_0     not yet run            not yet run              not yet run
-rx_clk_1     not yet run            not yet run              not yet run
-rx_clk_2     not yet run            not yet run              not yet run
-rx_clk_3     not yet run            not yet run              not yet run
-tx_clk_0     not yet run            not yet run              not yet run
-tx_clk_1     not yet run            not yet run              not yet run
-tx_clk_2     not yet run            not yet run              not yet run
-tx_clk_3     not yet run            not yet run              not yet run
-============ ====================== ======================== ==============
+============ ====================== ============== ============================= ==============
+Case         Declared stopped       Released       Own port tracks again         Result
+             (``core_clk`` cycles)  (own cycles)   (line cycles after release)
+============ ====================== ============== ============================= ==============
+rx_clk_0     33.1                   6              not within the run            pass
+rx_clk_1     33.1                   6              not within the run            pass
+rx_clk_2     33.1                   6              not within the run            pass
+rx_clk_3     42.1                   6              not within the run            pass
+tx_clk_0     32.9                   6              13,098, delay -4 to +6 bytes  pass
+tx_clk_1     32.9                   7              13,106, delay -6 to +7 bytes  pass
+tx_clk_2     40.8                   6              13,107, delay -5 to +8 bytes  pass
+tx_clk_3     39.7                   6              13,109, delay -4 to +6 bytes  pass
+============ ====================== ============== ============================= ==============
+
+A restarted receive direction acquires its pointers anew over three frames
+(29,160 line cycles), as it did after reset, so it does not track again
+within a 50,000-cycle run.
 
 7 Power
 =======
 
 The design has one rail pair, ``VDD`` and ``VSS`` at 1.2 V, shared by cells
-and SRAMs. The top's supply pins are 55 ``VDD`` and 55 ``VSS`` TopMetal2
-straps across the whole core width (x = 10.08 to 6,689.76 um), 4.0 um wide
+and SRAMs. The top's supply pins are 50 ``VDD`` and 50 ``VSS`` TopMetal2
+straps across the whole core width (x = 10.08 to 7,647.84 um), 4.0 um wide
 in pairs at a 75.6 um pitch. The chip grid lands on them. The grid layers are
 given in the following table.
 
@@ -219,15 +222,14 @@ power of its workload run. The results are given in the following table.
 ============ ======================= ============ ============= ====================================
 Level        Worst drop              Share        Power (mW)    Run
 ============ ======================= ============ ============= ====================================
-vcat_port    0.068% (0.811 mV), VDD  2%           47.1 each     sign-off, run 28 (``7c61e2d``)
-vcat_top     0.083% (0.999 mV), VDD  1%           18.6          sign-off, run 28 (``6ea60af``)
+vcat_port    0.047% (0.561 mV), VSS  2%           47.7 each     sign-off, run 30 (``ecc7aaf``)
+vcat_top     0.167% (2.01 mV), VDD   1%           18.8          sign-off, run 30 (``adee1d9``)
 ============ ======================= ============ ============= ====================================
 
-Partition and top together use 0.151% of the 3%, before the chip grid's own
+Partition and top together use 0.214% of the 3%, before the chip grid's own
 drop to the TopMetal2 straps. The top's power leaves out the partitions,
-which it reads as timing views, so the design draws about 207 mW in all
-(18.6 + 4 x 47.1), a sum that no single run has measured. The third trial's
-drop and power were not measured.
+which it reads as timing views, so the design draws about 209 mW in all (18.8 + 4 x 47.7),
+a sum that no single run has measured.
 
 8 SRAMs
 =======
@@ -263,13 +265,14 @@ Pin                                                     Tied to
 A change is made in the sources and the flow is run again. Each stage reruns
 when the content of its inputs changes, and every stage after it follows.
 
-1. The change enters at the earliest stage it touches. In run 28 a change to
-   the partition's global route settings took the partition again from
-   global route.
-2. The stages ``port-eco`` and ``top-eco`` repair the routed database in
-   place, but their incremental detailed route stops on wires that begin at
-   SRAM and die-edge pins (DRT-1010, runs 16, 25 and 28), so they stay out of
-   the chain to the final stage and a change is routed again instead.
+1. The change enters at the earliest stage it touches. In run 30 a change to
+   the partition's global route hook took the partition again from global
+   route, in 40 minutes to GDS.
+2. The stages ``port-eco`` and ``top-eco`` repair the routed database and
+   route every signal net again from the incremental global route's guides.
+   On a copy of run 30's second partition that routed clean, but setup fell
+   from +0.88 to -0.62 ns, so the stages stay out of the chain to the final
+   stage and a change is built again instead.
 3. A new partition gives new partition views (``port-views``), and the top is
    then built again from synthesis on them.
 4. The partition's sign-off runs first and the top's after it, each with
@@ -316,9 +319,7 @@ File                                         Contents                           
 
 The manifest is written only when every view is present and not empty and
 every check above passes. It also records whether the databases and views
-are the ones that each level's last sign-off report judged. For the build of
-run 28 the partition's are, and the top's database and GDS are not, since
-that report judged ``6ea60af`` and the build holds the third trial.
+are the ones that each level's last sign-off report judged.
 
 The netlists leave out fillers, decaps, antenna diodes and every other cell
 with supply pins alone, as the flow's own final netlist does. The top's
@@ -328,7 +329,7 @@ partition's netlists.
 The SPEF files are extracted with the platform's OpenRCX rules
 (``rcx_patterns.rules``, the kit's ``IHP_rcx_patterns.rules``), its only set,
 so both corners carry the same nominal RC. For the run 28 partition they
-equal the flow's final extraction and sign-off's typical one. Sign-off
+equalled the flow's final extraction and sign-off's typical one. Sign-off
 extracts its own parasitics and, in the partition's run 28, read the slow
 corner with capacitance scaled by 1.12 and the fast corner by 0.88. Chip timing that wants those
 corners must scale the handed-off files likewise.
@@ -349,13 +350,11 @@ figure.
 ========================================= =========================================================== ===============================
 Item                                      Figure                                                      Run
 ========================================= =========================================================== ===============================
-Core clock skew                           1.389 ns flat and 1.160 ns in the partition, slow corner,    run 28
-                                          against 0.8 ns
-Receive clock skew                        0.661 ns flat and 0.629 ns in the partition, slow corner,    run 28
-                                          against 0.6 ns
-Die outline                               6,700 x 4,120 um (1.63:1) against about 2:1                  run 06
-Flat timing, scan shift, stop/restart     run on the top of ``6ea60af``, not on the handed-off third   run 28
-                                          trial
+Core clock skew                           0.956 ns flat at the slow corner against 0.8 ns, the top's  run 30
+                                          own sinks spread over 0.911 ns
+Top sign-off                              fails on port skew, 0.561 ns against 0.5 ns at the east     run 30
+                                          through bus registers, 29 of 30 checks pass
+Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 30
 Scan capture                              not constrained and not simulated                            not measured
 SPEF corners                              nominal RC at both corners (section 10)                      run 28
 ========================================= =========================================================== ===============================

@@ -174,7 +174,24 @@ ns from its leaf's arrival on estimated wires. On both final netlists:
    four-state                        0 of 1,257 samples unknown, pass
    ================================  ========================================
 
-Flat core skew is 0.956 ns at the slow corner and stays open. Excerpts are in
+Flat core skew is 0.956 ns at the slow corner and stays open.
+
+Top sign-off
+============
+
+The top's whole sign-off with ``--record``, run after the partition's pass,
+passes 29 of 30 checks (setup +0.801 ns, hold +0.164 ns, DRC and LVS clean,
+IR drop 0.167%) and fails on port skew::
+
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.56138 ns (at most 0.5), u_through.through_out[109]$_DFF_P_/CLK at 4.822, mean 4.26; 39 of 290 port registers over
+
+The through bus's second stage stands at the east edge, at the far end of the
+top's own tree, whose sinks spread over 0.911 ns along the 7.6 mm strip. It
+is the same cause as the flat core skew, and the build of run 28, whose strip
+was 958 um shorter, passed this check. A top tree of another shape, for
+example a tree for each region of the strip from taps of the trunk, is the
+next work. The top was not rebuilt in this run (excerpt
+``excerpts/30_signoff_vcat_top.txt``). Excerpts are in
 ``excerpts/30_flat_timing.txt`` and ``excerpts/30_stop_restart_scan_shift.txt``.
 
 Bench run time

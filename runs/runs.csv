@@ -73,3 +73,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-24,vcat_port,sign-off,0.496,0,0.003,0,0,1306531,-,ecc7aaf,SIGNOFF PASS vcat_port (29 checks) with the slack and electrical rows removed; hold 0.003 ns at lane 3 A_DIN[61] fast; mutants 27 of 30 and 14 of 20; IR 0.047%; record 30
 2026-12-24,vcat_port,ECO on the routed database (trial),-0.62,-,0.07,0,0,-,-,adee1d9,copy of 30b; every signal wire taken up; detailed route 0 violations in 7 min on 4 threads; setup fell from +0.88 ns; record 30
 2026-12-24,vcat_top,final and GDS,0.96,0,-,0,0,-,-,adee1d9,top on the final partition; clone joined the built tree; top's own core skew 0.911 ns slow; record 30
+2026-12-24,vcat_top,sign-off,0.801,0,0.164,0,0,426370,-,adee1d9,SIGNOFF FAIL vcat_top on clocks alone: port skew 0.561 ns against 0.5 at through_out[109]; DRC and LVS clean; IR 0.167%; mutants pass; record 30
