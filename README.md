@@ -81,7 +81,7 @@ to the final stage, since it lost setup (run 30).
 | Eight stop/restart runs | all pass | 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns, 0 byte errors; rx ports do not track again within the 48,080-cycle run | final, `make stop-restart` (run 30) | met, rx re-tracking open |
 | Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | final, `make scan-shift` (run 30) | met |
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 30) | met |
-| CI time | 20 min | 76 min in a fresh clone, mutants 61 | `034efc8`, run 29 | open |
+| CI time | 20 min | 42 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 18 min; 76 min at 3 and 3 beside other runs | `afc7577`, run 30; `034efc8`, run 29 | open |
 
 ## Layout of the repository
 
@@ -104,9 +104,9 @@ The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
-clone with an empty HOME at `034efc8`, in 76 minutes with SIGNOFF_J=3 and
-FLOW_CORES=3 beside a sign-off and two flow runs, the mutants taking 61 of
-them.
+clone with an empty HOME at `afc7577` in 42 minutes with SIGNOFF_J=12 and
+FLOW_CORES=12 on an otherwise idle machine, the mutants taking 18 of them,
+and at `034efc8` in 76 minutes with 3 and 3 beside other runs.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage.
