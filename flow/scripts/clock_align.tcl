@@ -7,6 +7,12 @@
 # until the top's registers arrive, on average, with the partitions'.
 source [file join $::env(VCAT_ROOT) flow scripts clock_clones.tcl]
 
+# Nets over the fanout or slew limit are split ahead of the balancing, since
+# a split adds a buffer to some groups only.
+source [file join $::env(VCAT_ROOT) flow scripts clock_split.tcl]
+split_clock_nets [ord::get_db_block] $::env(VCAT_CLOCK_SLEW) cts_split
+source [file join $::env(VCAT_ROOT) flow scripts clock_balance.tcl]
+
 set block [ord::get_db_block]
 set clock core_clk
 
