@@ -90,3 +90,33 @@ while {$added < 64} {
 }
 utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns and %.3f ns in the partition)" \
                      $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency]
+
+# ------------------------------------------------------------------------------
+# Clones fed from the trunk
+# ------------------------------------------------------------------------------
+# Each is padded ahead of it, where it stands, until its registers arrive
+# with the top's mean.
+set target [mean_arrival $registers]
+foreach name $::trunk_fed_clones {
+  set clone [sta::sta_to_db_inst [get_cells $name]]
+  set sinks {}
+  foreach iterm [[[$clone findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$clone getLocation] x y
+  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+                     [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  set before [mean_arrival $sinks]
+  set added 0
+  while {$added < 64 && [mean_arrival $sinks] + 0.05 < $target} {
+    incr added
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A] -location $location \
+                  -buffer_name clock_align -net_name clock_align_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+  }
+  utl::info FLW 988 [format "clock align: %s %d buffers, its registers %.3f to %.3f ns against %.3f ns" \
+                       $name $added $before [mean_arrival $sinks] $target]
+}

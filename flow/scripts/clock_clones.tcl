@@ -58,6 +58,7 @@ proc buffer_ancestors {net} {
 }
 
 set moved 0
+set ::trunk_fed_clones {}
 foreach clone [$block getInsts] {
   if {![string match "clone_*" [$clone getName]]
       || ![string match "sg13g2_buf_*" [[$clone getMaster] getName]]} {
@@ -100,6 +101,43 @@ foreach clone [$block getInsts] {
   }
   if {$best == "NULL"} {
     utl::error FLW 990 "clock clones: no leaf of the tree behind the original of [$clone getName]"
+  }
+
+  # A clone whose nearest leaf is far away takes the clock from the nearest
+  # leaf of the partitions' trunk instead, through a tap buffer beside it,
+  # and clock_align.tcl pads it to the top's registers. Joined to the tree
+  # 2.4 mm away, g_strip[3].cfg_req at the east end came 1.1 ns ahead of the
+  # top's other registers once routed, since the placement estimate had put
+  # 1.6 ns on the long wire that the router made 0.4 ns (run 31).
+  if {$best_distance > $::env(VCAT_CLONE_REACH) * [$block getDbUnitsPerMicron]} {
+    set tap_leaf "NULL"
+    set tap_distance 0
+    foreach leaf [get_cells clock_trunk_leaf_*] {
+      lassign [[sta::sta_to_db_inst $leaf] getLocation] x y
+      set distance [expr {abs($x - $clone_x) + abs($y - $clone_y)}]
+      if {$tap_leaf == "NULL" || $distance < $tap_distance} {
+        set tap_leaf [sta::sta_to_db_inst $leaf]
+        set tap_distance $distance
+      }
+    }
+    if {$tap_leaf == "NULL"} {
+      utl::error FLW 994 "clock clones: no trunk leaf for [$clone getName]"
+    }
+    $clone swapMaster [[[net_driver $best] getInst] getMaster]
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect [[$tap_leaf findITerm X] getNet]
+    estimate_parasitics -placement
+    lassign [$tap_leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set tap [insert_buffer -buffer_cell [[$clone getMaster] getName] -load_pins [get_pins [$clone getName]/A] \
+               -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+               -buffer_name clock_trunk_tap -net_name clock_trunk_tap_net]
+    [[[sta::sta_to_db_inst $tap] findITerm X] getNet] setSigType CLOCK
+    lappend ::trunk_fed_clones [$clone getName]
+    utl::info FLW 995 [format "clock clones: %s fed from %s, %.0f um away, its nearest leaf %.0f um" \
+                         [$clone getName] [$tap_leaf getName] [expr {$tap_distance / double($dbu)}] \
+                         [expr {$best_distance / double($dbu)}]]
+    continue
   }
 
   # The clone becomes one more buffer of the tree, where it stands, under the

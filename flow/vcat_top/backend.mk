@@ -29,6 +29,9 @@ export PRE_CTS_TCL          = $(VCAT_SCRIPTS)/clock_trunk.tcl
 export VCAT_TRUNK_STAGE     = 900
 export VCAT_TRUNK_OFFSET    = 20
 export VCAT_CLOCK_ALIGN     = 1
+# A clone of the root farther than this from the built tree takes the clock
+# from the trunk (um).
+export VCAT_CLONE_REACH     = 1000
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
