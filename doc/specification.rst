@@ -670,29 +670,49 @@ made stronger at the tree stage until its net switches within half of the
 The core clock enters the top on the west edge and reaches the four
 partitions' clock pins through an H-tree of buffers along the top of the
 strip, with the same wire length and number of stages to every pin. The top's
-own registers and SRAM take a separate tree from the same pin, delayed at its
-root so that they arrive, on average, with the partitions' registers. When
-the builder clones that tree's root for registers at the east end of the
-strip, it builds no tree behind the clone, so the clone is joined to the
-built tree under the buffer that brings its registers nearest their
-neighbours' arrival.
+own registers and SRAM take a separate tree from the same pin, built in four
+steps.
 
-The built figures are given in the following table, for the final build of
-run 30 at the slow corner.
+* The tree builder makes a tree for the top's registers and one behind each
+  of its clock gates. Left so, the status counters behind their gates
+  arrived 0.43 ns ahead of the other registers, and the east end of the
+  strip 0.5 ns behind its middle.
+* The builder clones the tree's root for a register far from the rest and
+  builds nothing behind the clone. A clone within 1,000 um of the built tree
+  is joined to it under the buffer that brings its registers nearest their
+  neighbours' arrival. A clone farther away (``g_strip[3].cfg_req``, 2.4 mm
+  east of the nearest leaf) takes the clock from the nearest partition's
+  trunk leaf through a tap buffer beside it, since the placement estimate
+  put 1.6 ns on the long wire that the router made 0.4 ns.
+* Every branch is padded with ``sg13g2_buf_8`` at its input until its latest
+  register group (the registers on one net) arrives with the tree's latest
+  group, at the highest buffer that its groups share. A clock gate takes no
+  pad, because its enable's hold would grow by the same amount, so its pad
+  goes to the buffers behind it. Pads are rounded down to whole buffers of
+  about 0.1 ns, and the shortfall passes to the branches below, in three
+  rounds on estimated wires.
+* Buffers ahead of the root then delay the whole tree until the top's
+  registers arrive, on average, with the partitions' registers, whose mean
+  is the clock pin's arrival plus the mean of the earliest and latest clock
+  paths in the partition's timing view. The trunk-fed clone is padded to
+  the same mean.
 
-==============================  ==========  ==========  ======
-Figure                          Partition   Flat        Target
-==============================  ==========  ==========  ======
-``core_clk`` skew (ns)          0.672       0.956       0.8
-``core_clk`` insertion (ns)     2.549       4.897       5.1
-``rx_clk`` skew (ns)            0.062       0.065       0.6
-``tx_clk`` skew (ns)            0.306       0.321       0.6
-==============================  ==========  ==========  ======
+The built figures are given in the following table, for the final build at
+the slow corner (partition of run 30, top of run 31).
 
-The flat ``core_clk`` skew misses its target. The partition's registers
-arrive from 4.1 to 4.9 ns, and the top's own sinks from 3.75 ns (status
-counters behind their gates) to 4.66 ns (east strip registers), a spread of
-0.91 ns that the builder's tree over the 7.6 mm strip leaves.
+==============================  ==========  ==========  ==========  ======
+Figure                          Partition   Top's own   Flat        Target
+==============================  ==========  ==========  ==========  ======
+``core_clk`` skew (ns)          0.672       0.412       0.776       0.8
+``core_clk`` insertion (ns)     2.549       4.307       4.827       5.1
+``rx_clk`` skew (ns)            0.062                   0.065       0.6
+``tx_clk`` skew (ns)            0.306                   0.321       0.6
+==============================  ==========  ==========  ==========  ======
+
+At the fast corner the flat ``core_clk`` skew is 0.348 ns. Since the
+partition alone spreads 0.672 ns, the top's own registers must stay within
+0.8 ns of both ends of the partition's spread, which leaves them a window of
+about 0.93 ns. Of the 0.8 ns, 0.024 ns remain in the final build.
 
 10.4 Power
 ----------
