@@ -74,3 +74,6 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-24,vcat_port,ECO on the routed database (trial),-0.62,-,0.07,0,0,-,-,adee1d9,copy of 30b; every signal wire taken up; detailed route 0 violations in 7 min on 4 threads; setup fell from +0.88 ns; record 30
 2026-12-24,vcat_top,final and GDS,0.96,0,-,0,0,-,-,adee1d9,top on the final partition; clone joined the built tree; top's own core skew 0.911 ns slow; record 30
 2026-12-24,vcat_top,sign-off,0.801,0,0.164,0,0,426370,-,adee1d9,SIGNOFF FAIL vcat_top on clocks alone: port skew 0.561 ns against 0.5 at through_out[109]; DRC and LVS clean; IR 0.167%; mutants pass; record 30
+2026-12-24,vcat_top,final and GDS (31a),0.90,0,-,0,0,-,-,a22ba9c,branches padded to the latest group; g_strip[3].cfg_req on a clone 2.4 mm from the tree 1.1 ns early; top's own core skew 1.174 ns slow; record 31
+2026-12-24,vcat_top,final and GDS (31b),0.89,0,-,0,0,-,-,053a449,far clone fed from the trunk; top's own core skew 0.412 ns slow; flat 0.776 ns; record 31
+2026-12-24,vcat_top,sign-off,0.718,0,0.087,0,0,432495,-,053a449,SIGNOFF PASS vcat_top (30 checks) with --record; port skew 0.180 ns; IR 0.142%; release runs of both levels pass; record 31

@@ -14,16 +14,16 @@ vcat_port,synth_cells,99274
 vcat_port,timed_endpoints,60404
 vcat_port,wire_length_um,5.2132e+06
 vcat_top,bench_line_bytes_per_cycle,4
-vcat_top,cell_area_um2,426369
+vcat_top,cell_area_um2,432495
 vcat_top,core_area_um2,2.8813e+07
 vcat_top,die_area_um2,2.89932e+07
 vcat_top,excepted_endpoints,194
 vcat_top,exceptions,10
-vcat_top,hold_slack_ns,0.163917
+vcat_top,hold_slack_ns,0.086607
 vcat_top,max_delays_ns,9
 vcat_top,period_ns,11.764
-vcat_top,power_mw,209.464
-vcat_top,setup_slack_ns,0.800648
+vcat_top,power_mw,210.327
+vcat_top,setup_slack_ns,0.717955
 vcat_top,synth_cells,14776
 vcat_top,timed_endpoints,16540
-vcat_top,wire_length_um,3.44955e+06
+vcat_top,wire_length_um,3.44875e+06
