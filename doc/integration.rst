@@ -13,10 +13,10 @@ status counters, the event list and the through bus. It contains 17 SRAMs and
 runs from one supply pair (``VDD``, ``VSS``) at 1.2 V, with the core at
 85 MHz.
 
-These notes describe the final build of run 30: the partition of
-``ecc7aaf``, signed off by a whole sign-off run with ``--record``, and the
-top of ``adee1d9`` on it, whose own sign-off is given in section 11. The
-views of section 10 come from that build.
+These notes describe the final build: the partition of ``ecc7aaf`` (run
+30) and the top of ``053a449`` on it (run 31), each signed off by a whole
+sign-off run with ``--record`` and by a release run. The views of section 10
+come from that build (``make handoff-views HANDOFF_RUN=31``).
 
 2 Pins
 ======
@@ -77,28 +77,30 @@ and 3.
 The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over every register of the flat design, both levels
-together, from ``make flat-timing`` on the final netlists of run 30.
+together, from ``make flat-timing`` on the final netlists of run 31.
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    3.941 / 4.537 / 4.897      0.956       0.374       insertion 5.1, skew 0.8
+core_clk     west         11.764 / 40    4.051 / 4.546 / 4.827      0.776       0.348       insertion 5.1, skew 0.8
 rx_clk_N     north        12.858 / 40    0.650 / 0.687 / 0.715      0.065       0.029       insertion 2.7, skew 0.6
 tx_clk_N     north        12.858 / 40    1.194 / 1.232 / 1.515      0.321       0.163       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
-(hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. Core skew
-misses its target (section 11). The partition's own tree gives 0.672 ns at
-the slow corner (0.500 ns over its registers alone, the rest from SRAM clock
-pins that lead by design) in ``port-measure`` of run 30, and the top's own
-sinks spread over 0.911 ns.
+(hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
+partition's own tree gives 0.672 ns at the slow corner (0.500 ns over its
+registers alone, the rest from SRAM clock pins that lead by design) in
+``port-measure`` of run 30, and the top's own sinks spread over 0.412 ns in
+``top-measure`` of run 31. Port skew at the top is 0.180 ns at the slow
+corner (sign-off, run 31).
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the
 top of the strip drives the four partitions' clock pins with equal wire and
 stages. The top's own
-registers and the event SRAM hang from a separate root buffer, delayed so
+registers and the event SRAM hang from a separate root buffer, whose early
+branches are padded with buffers to its latest, and which is delayed so
 that they arrive, on average, with the partitions' registers. Each line clock
 enters on the north edge above its partition and clocks only that partition.
 ``tx_clk_N`` passes a clock gate inside the partition. Software opens and
@@ -132,7 +134,7 @@ The design has 26 scan chains. None crosses a clock domain or a level. The
 flow stitches them after placement, as the flow settings give them (two on
 ``core_clk`` at the top, and four on ``core_clk``, one on ``rx_clk`` and one
 on ``tx_clk`` in each partition). The lengths in the following table are from
-``make scan-shift`` on the final netlists of run 30, where every chain
+``make scan-shift`` on the final netlists of run 31, where every chain
 returned 2,961 shifted bits unchanged and uninverted.
 
 ============================= ======================= ============== ===============
@@ -166,7 +168,7 @@ at its gate. The port's clock monitor then declares the clock stopped within
 holds that direction in reset. Once the clock runs again, the direction
 leaves reset within 16 of its own cycles with both FIFOs empty, and the other
 ports carry on undisturbed. ``make stop-restart`` passed all eight cases on
-the final netlists of run 30, each a netlist simulation of at most 50,000
+the final netlists of run 31, each a netlist simulation of at most 50,000
 line cycles, with the figures in the following table. Release counts own
 clock cycles from the first edge after restart to the release at the
 domain's reset synchronizer, whose FIFOs were empty every time. Every
@@ -223,10 +225,10 @@ power of its workload run. The results are given in the following table.
 Level        Worst drop              Share        Power (mW)    Run
 ============ ======================= ============ ============= ====================================
 vcat_port    0.047% (0.561 mV), VSS  2%           47.7 each     sign-off, run 30 (``ecc7aaf``)
-vcat_top     0.167% (2.01 mV), VDD   1%           18.8          sign-off, run 30 (``adee1d9``)
+vcat_top     0.142% (1.71 mV), VDD   1%           19.7          sign-off, run 31 (``053a449``)
 ============ ======================= ============ ============= ====================================
 
-Partition and top together use 0.214% of the 3%, before the chip grid's own
+Partition and top together use 0.189% of the 3%, before the chip grid's own
 drop to the TopMetal2 straps. The top's power leaves out the partitions,
 which it reads as timing views, so the design draws about 209 mW in all (18.8 + 4 x 47.7),
 a sum that no single run has measured.
@@ -350,11 +352,7 @@ figure.
 ========================================= =========================================================== ===============================
 Item                                      Figure                                                      Run
 ========================================= =========================================================== ===============================
-Core clock skew                           0.956 ns flat at the slow corner against 0.8 ns, the top's  run 30
-                                          own sinks spread over 0.911 ns
-Top sign-off                              fails on port skew, 0.561 ns against 0.5 ns at the east     run 30
-                                          through bus registers, 29 of 30 checks pass
-Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 30
+Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 31
 Scan capture                              not constrained and not simulated                            not measured
 SPEF corners                              nominal RC at both corners (section 10)                      run 28
 ========================================= =========================================================== ===============================

@@ -10,22 +10,21 @@ with four hardened `vcat_port` partitions and 17 SRAMs.
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-**Final build (run 30).** Both levels were rebuilt from synthesis with the
-RTL of `9c869de` on the 2:1 outline (7,658 x 3,786 um). The partition,
-built with the flow of `ecc7aaf`, gives `SIGNOFF PASS vcat_port` in a whole
-run with `--record` (excerpt `runs/excerpts/30_signoff_vcat_port.txt`). The
-top, built with the flow of `adee1d9` on that partition, passes 29 of its 30
-sign-off checks, DRC and LVS among them, and fails on port skew (0.561 ns
-against 0.5 ns at the east through bus registers), so the final build is
-not signed off (excerpt `runs/excerpts/30_signoff_vcat_top.txt`). The hand-off
-views of run 30 (19 views with a checked manifest, `make handoff-views`) and
-the integration notes describe this build. On the final netlists the project's own checks pass:
-flat timing in both modes at both corners, scan shift through all 26
-chains, the eight stop/restart runs and four-state. Core skew misses its
-target flat (0.956 ns at the slow corner), set by the top's own tree, as
-does the top's port skew, and
-a restarted rx port does not track again within the 50,000-cycle run. Run
-30's record (`runs/30_partition_closure.rst`) gives the causes and fixes.
+**Final build (runs 30 and 31), signed off.** Both levels were rebuilt
+from synthesis with the RTL of `9c869de` on the 2:1 outline (7,658 x 3,786
+um). The partition, built with the flow of `ecc7aaf` (run 30), gives
+`SIGNOFF PASS vcat_port` (excerpt `runs/excerpts/30_signoff_vcat_port.txt`).
+The top, rebuilt from its clock tree stage with the flow of `053a449` (run
+31) on that partition, gives `SIGNOFF PASS vcat_top` in a whole run with
+`--record` (excerpt `runs/excerpts/31_signoff_vcat_top.txt`), and the
+release runs (`signoff run --release`) of both levels pass on the same build
+(`runs/excerpts/31_release_vcat_*.txt`). On the final netlists the
+project's own checks pass: flat timing in both modes at both corners with
+flat core skew 0.776 ns, scan shift through all 26 chains, the eight
+stop/restart runs and four-state. A restarted rx port does not track again
+within the 50,000-cycle run, and bench and CI run times miss what is aimed
+at; these stay listed in `signoff/pending`. Run 31's record
+(`runs/31_top_clock_balance.rst`) gives the top's clock tree fix.
 
 **Earlier sign-off.** The build of run 28 (partition of `7c61e2d`, top of
 `a0b2220` with `cc6c363`, 6,700 x 4,120 um, 1.63:1) gave `SIGNOFF PASS
@@ -46,42 +45,57 @@ says. The RTL of the final build is that of `9c869de`.
 
 Each figure names its commit and run. Sign-off figures come from the sign-off
 command, the others from the project's own scripts. "Final" is the build of
-run 30 (partition `ecc7aaf`, top `adee1d9`).
+runs 30 and 31 (partition `ecc7aaf`, top `053a449`).
 
-Closed on the final build: partition sign-off, throughput, bench runs,
+Closed on the final build: sign-off of both levels, throughput, bench runs,
 coverage, mutants, setup, hold, recovery and removal flat in both modes,
-slew, partition DRC and LVS, IR drop, insertion, line clock skew, partition
-core skew, utilization, plain channels, die outline, scan shift,
-stop/restart and four-state. Open, as `signoff/pending` lists with each
-figure: the top's port skew (its sign-off), flat core skew, the rx re-tracking time in the stop/restart runs,
-bench run time and CI time. The ECO stage routes but stays out of the chain
-to the final stage, since it lost setup (run 30).
+slew, DRC and LVS, IR drop, core and line clock skew, insertion,
+utilization, plain channels, die outline, scan shift, stop/restart and
+four-state. Open, as `signoff/pending` lists with each figure: the rx
+re-tracking time in the stop/restart runs, bench run time and CI time. The
+ECO stage routes but stays out of the chain to the final stage, since it
+lost setup (run 30).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS | final: `vcat_port` PASS (29 checks); `vcat_top` FAIL on clocks alone (29 of 30, port skew 0.561 ns against 0.5); run 28 build: both PASS | `ecc7aaf` / `adee1d9`, run 30; run 28 build, run 29 | partition met, top open |
-| Throughput, bytes per line cycle per port | 4 | 4 (least of four ports) | final, run 30 sign-off | met |
-| Bench runs on RTL | all pass | 4 of 4 | final, run 30 sign-off | met |
-| Bench runs on gates | all pass | partition netlist from random starts and all ones | final, run 30 sign-off | met |
-| Coverage | 90% | passes | final, run 30 sign-off | met |
+| Sign-off, both levels | SIGNOFF PASS | `vcat_port` PASS (29 checks, `--record`); `vcat_top` PASS (30 checks, `--record`); both PASS with `--release` | `ecc7aaf`, run 30; `053a449`, run 31 | met |
+| Throughput, bytes per line cycle per port | 4 | 4 (least of four ports) | final, run 31 sign-off | met |
+| Bench runs on RTL | all pass | 4 of 4 | final, run 31 sign-off | met |
+| Bench runs on gates | all pass | passes at both levels | final, runs 30 and 31 sign-off | met |
+| Coverage | 90% | lines 99.1%, branches 96.9% | final, run 31 sign-off | met |
 | Bench run time | 40 s | 103 to 155 s | runs 29 and 30 | open |
-| Mutants | 85% all, 70% control | partition 90% (27 of 30), 70% control (14 of 20) | final, run 30 sign-off | met |
-| Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.801, hold +0.164 ns | `ecc7aaf` / `adee1d9`, run 30 | met |
-| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.254, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 30) | met |
-| Slew, capacitance, fanout, sign-off | limits | met at both levels | final, run 30 | met |
-| Skew, core_clk | 0.8 ns | flat 0.956 slow, 0.374 fast; partition 0.672 slow, 0.281 fast; top's own sinks 0.911 slow | final, `make flat-timing`, `port-measure`, `top-measure` (run 30) | partition met, flat open |
-| Skew, line clocks | 0.6 ns | flat rx 0.065, tx 0.321 slow | final, `make flat-timing` (run 30) | met |
-| Insertion, core_clk | 5.1 ns | flat 4.897 slow, 2.309 fast | final, `make flat-timing` (run 30) | met |
-| Insertion, line clocks | 2.7 ns | flat rx 0.715, tx 1.515 slow | final, `make flat-timing` (run 30) | met |
+| Mutants | 85% all, 70% control | partition 90% (27 of 30), 70% control (14 of 20); top 86.7%, 80% control | final, runs 30 and 31 sign-off | met |
+| Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
+| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 31) | met |
+| Slew, capacitance, fanout, sign-off | limits | met at both levels | final, runs 30 and 31 | met |
+| Port skew, sign-off | 0.5 ns | top 0.180 ns slow, 0.056 fast | `053a449`, run 31 | met |
+| Skew, core_clk | 0.8 ns | flat 0.776 slow, 0.348 fast; partition 0.672 slow, 0.281 fast; top's own sinks 0.412 slow, 0.182 fast | final, `make flat-timing`, `port-measure`, `top-measure` (runs 30, 31) | met |
+| Skew, line clocks | 0.6 ns | flat rx 0.065, tx 0.321 slow | final, `make flat-timing` (run 31) | met |
+| Insertion, core_clk | 5.1 ns | flat 4.827 slow, 2.319 fast | final, `make flat-timing` (run 31) | met |
+| Insertion, line clocks | 2.7 ns | flat rx 0.715, tx 1.515 slow | final, `make flat-timing` (run 31) | met |
 | Partition utilization | 50 to 52% | 51.97% routed | `ecc7aaf`, `port-measure` (run 30) | met |
-| Plain channels | 30 um | none in the partition | `ecc7aaf`, run 30 | met |
-| Die outline | about 2:1, 6.35 and 29.0 mm2 | 7,658 x 3,786 um (2.02:1, 28.99 mm2), partition 6.345 mm2 | final, run 30 | met |
-| DRC, LVS | clean | both levels clean | final, run 30 sign-off | met |
-| Static IR drop | 2% partition, 1% top | partition 0.047%, top 0.167% | final, run 30 sign-off | met |
-| Eight stop/restart runs | all pass | 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns, 0 byte errors; rx ports do not track again within the 48,080-cycle run | final, `make stop-restart` (run 30) | met, rx re-tracking open |
-| Scan shift, every chain | all chains | 26 of 26, longest 2,833 flops | final, `make scan-shift` (run 30) | met |
-| Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 30) | met |
+| Plain channels | 30 um | none in the partition, widest at the top 29.76 um | final, runs 30 and 31 | met |
+| Die outline | about 2:1, 6.35 and 29.0 mm2 | 7,658 x 3,786 um (2.02:1, 28.99 mm2), partition 6.345 mm2 | final, runs 30 and 31 | met |
+| DRC, LVS | clean | both levels clean | final, runs 30 and 31 sign-off | met |
+| Static IR drop | 2% partition, 1% top | partition 0.047%, top 0.142% | final, runs 30 and 31 sign-off | met |
+| Eight stop/restart runs | all pass | 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns, 0 byte errors; rx ports do not track again within the 48,089-cycle run | final, `make stop-restart` (run 31) | met, rx re-tracking open |
+| Scan shift, every chain | all chains | 26 of 26 | final, `make scan-shift` (run 31) | met |
+| Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
 | CI time | 20 min | 42 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 18 min; 76 min at 3 and 3 beside other runs | `afc7577`, run 30; `034efc8`, run 29 | open |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on the commit that carries these notes. Both
+levels are signed off on the final build: `SIGNOFF PASS vcat_port` (run 30)
+and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`. The
+project's own checks pass on the same netlists. Not met: the restarted rx
+port's return to tracking within the 50,000-cycle stop/restart run (pointer
+acquisition takes three frames after reset and again after the restart),
+the bench run time and the CI time, each listed with its figure in
+`signoff/pending`. The ECO stage is not in the chain to the final stage. The
+hand-off views come from `make handoff-views HANDOFF_RUN=31` on this build,
+which writes a manifest with each view's checksum; the integration notes
+(`doc/integration.rst`) describe it.
 
 ## Layout of the repository
 
