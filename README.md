@@ -81,7 +81,7 @@ lost setup (run 30).
 | Eight stop/restart runs | all pass | 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns, 0 byte errors; rx ports do not track again within the 48,089-cycle run | final, `make stop-restart` (run 31) | met, rx re-tracking open |
 | Scan shift, every chain | all chains | 26 of 26 | final, `make scan-shift` (run 31) | met |
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
-| CI time | 20 min | 42 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 18 min; 76 min at 3 and 3 beside other runs | `afc7577`, run 30; `034efc8`, run 29 | open |
+| CI time | 20 min | 36 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine; 76 min at 3 and 3 beside other runs | `8e1b531` (v1.0); `034efc8`, run 29 | open |
 
 ## Release 1.0
 
