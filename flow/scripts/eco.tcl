@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : last timing and fanout repairs on the routed database
+# eco.tcl : last timing and electrical repairs on the routed database
 # ==============================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -90,7 +90,17 @@ split_clock_nets $block $::env(VCAT_ECO_CLOCK_SLEW) eco 0
 # ------------------------------------------------------------------------------
 # Data nets, then hold and setup in each mode
 # ------------------------------------------------------------------------------
-repair_design_helper
+# The resizer counts antenna diodes as loads, and sign-off does not, so on
+# the routed partition it finds fanout over 8 on 21 nets that sign-off
+# passes. Split with no wire estimate on a routed net, they got sg13g2_buf_1
+# drivers onto 0.27 pF and lost 1.7 ns of setup (run 32). The nets are
+# therefore repaired only for slew or capacitance.
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+utl::info FLW 996 "$slew_misses slew and $capacitance_misses capacitance violations"
+if {$slew_misses + $capacitance_misses > 0} {
+  repair_design_helper
+}
 
 # Shift first, as after the clock tree. Margins cover the sign-off corners'
 # RC, 12% above and below the nominal extraction read here.
