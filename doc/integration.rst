@@ -270,11 +270,15 @@ when the content of its inputs changes, and every stage after it follows.
 1. The change enters at the earliest stage it touches. In run 30 a change to
    the partition's global route hook took the partition again from global
    route, in 40 minutes to GDS.
-2. The stages ``port-eco`` and ``top-eco`` repair the routed database and
-   route every signal net again from the incremental global route's guides.
-   On a copy of run 30's second partition that routed clean, but setup fell
-   from +0.88 to -0.62 ns, so the stages stay out of the chain to the final
-   stage and a change is built again instead.
+2. The stages ``port-eco`` and ``top-eco`` repair hold, setup, slew and
+   capacitance on the routed database and route every signal net again from
+   the incremental global route's guides. Fanout is left as the flow built
+   it, since the resizer counts antenna diodes as loads and sign-off does
+   not. On copies of the final databases (run 32) setup stayed at +0.90 ns
+   on the partition and +0.91 ns on the top, hold rose to +0.08 and
+   +0.23 ns on the flow's extraction, and both routed with no DRC or antenna
+   violation. Neither was signed off, and the stages stay out of the chain
+   to the final stage, so the signed-off build has no ECO applied.
 3. A new partition gives new partition views (``port-views``), and the top is
    then built again from synthesis on them.
 4. The partition's sign-off runs first and the top's after it, each with
@@ -283,7 +287,9 @@ when the content of its inputs changes, and every stage after it follows.
 5. ``make signoff`` runs the flow, both sign-offs and every own check in that
    order, goes on past a failed step, and ends with one line for each step
    (name, PASS or FAIL, log). A sign-off step passes only on
-   ``SIGNOFF PASS``.
+   ``SIGNOFF PASS``. From a clean checkout it passed all 12 steps in 4 h 16
+   min with 12 threads (run 32), and rebuilt the netlists of runs 30 and 31
+   unchanged.
 6. ``make handoff HANDOFF_RUN=N`` writes the new views with a new run name.
    The manifest's SHA-256 figures show which views changed. The SPEF files
    carry the date of their extraction, so their figures change on every
@@ -354,5 +360,6 @@ Item                                      Figure                                
 ========================================= =========================================================== ===============================
 Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 31
 Scan capture                              not constrained and not simulated                            not measured
+ECO stages                                outside the final chain, not signed off (section 9)         run 32
 SPEF corners                              nominal RC at both corners (section 10)                      run 28
 ========================================= =========================================================== ===============================

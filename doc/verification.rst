@@ -484,6 +484,24 @@ fall into the groups below.
 3.5 Mutants
 -----------
 
+On the final build the mutant check runs to its end at both levels and
+passes both bars, as given in the following table (``make signoff`` from a
+clean checkout, run 32, the same figures as runs 30 and 31).
+
+========== ============================ ============================ =========================================
+Level      All modules                  Control logic                Survivors
+========== ============================ ============================ =========================================
+partition  27 of 30 (90%), bar 85%      14 of 20 (70%), bar 70%      2, 22, 25; 91, 92, 98, 99, 108, 109
+top        26 of 30 (86.7%), bar 85%    16 of 20 (80%), bar 70%      7, 15, 17, 22; 93, 94, 101, 109
+========== ============================ ============================ =========================================
+
+The survivors of these draws have had no test aimed at them yet, and stay
+listed here. Those that drop a reset (partition 98, 99, 109, top 15, 17,
+22) resemble the lost resets that were left after run 26, as described
+below, which was not checked one by one. The numbers are those of
+each level's mutant list in that run, and differ from the earlier draws
+below.
+
 The sign-off command's mutant check was run on the four runs before the
 interpreter rows and the delay above the region's limit were added, and was
 stopped after 60 minutes, before it had written its verdicts. The outcome
@@ -667,9 +685,10 @@ The following items are not covered, or only partly.
 * Only the ``registers`` run, with traffic on one receive port, has line
   clocks of exact period and a phase unrelated to ``core_clk``. The traffic
   runs place every line clock edge on a ``core_clk`` edge.
-* The four runs take 131 s alone, against the 40 s aimed at (section 3.1).
-* The mutant bars are missed, and the mutant check has not run to its end
-  (section 3.5).
+* The four runs take 132 s in the top's sign-off and 145 s in the
+  partition's (run 32), against the 40 s aimed at (section 3.1).
+* Nine survivors of the partition's mutant draw and eight of the top's have
+  had no test aimed at them (section 3.5).
 * A port whose receive clock restarts is not seen tracking again within the
   budget of 50,000 line cycles, only in the longer runs of section 3.6.
 * The stop and restart cases use cell models without delays, so a runt made

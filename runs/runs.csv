@@ -77,3 +77,6 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-24,vcat_top,final and GDS (31a),0.90,0,-,0,0,-,-,a22ba9c,branches padded to the latest group; g_strip[3].cfg_req on a clone 2.4 mm from the tree 1.1 ns early; top's own core skew 1.174 ns slow; record 31
 2026-12-24,vcat_top,final and GDS (31b),0.89,0,-,0,0,-,-,053a449,far clone fed from the trunk; top's own core skew 0.412 ns slow; flat 0.776 ns; record 31
 2026-12-24,vcat_top,sign-off,0.718,0,0.087,0,0,432495,-,053a449,SIGNOFF PASS vcat_top (30 checks) with --record; port skew 0.180 ns; IR 0.142%; release runs of both levels pass; record 31
+2026-12-24,vcat_port,ECO trial,0.90,0,0.08,0,0,-,-,8bee532,port-eco on a copy of run 30's partition; repair_design only on slew or capacitance; before the fix setup -0.82 (diodes counted as fanout); not signed off; record 32
+2026-12-24,vcat_top,ECO trial,0.91,0,0.23,0,0,-,-,8bee532,top-eco on a copy of run 31's top; 41 hold buffers; not signed off; record 32
+2026-12-24,both,make signoff (clean checkout),0.718,0,0.087,0,0,432495,-,731bd24,STEPS PASS 12 of 12 in 4 h 16 min; netlists equal to runs 30 and 31; SIGNOFF PASS both levels with --record; figures of the top; record 32

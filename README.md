@@ -26,6 +26,14 @@ within the 50,000-cycle run, and bench and CI run times miss what is aimed
 at; these stay listed in `signoff/pending`. Run 31's record
 (`runs/31_top_clock_balance.rst`) gives the top's clock tree fix.
 
+**Clean checkout (run 32).** `make signoff` in a fresh clone of `731bd24`
+with an empty build folder, FLOW_CORES=12 and SIGNOFF_J=12, rebuilt both
+levels from synthesis to the same netlists as runs 30 and 31 (equal MD5
+sums), gave `SIGNOFF PASS` on both levels with `--record` and passed every
+own check, `STEPS PASS 12 of 12`, in 4 h 16 min (excerpt
+`runs/excerpts/32_make_signoff.txt`, record
+`runs/32_clean_signoff_and_eco.rst`).
+
 **Earlier sign-off.** The build of run 28 (partition of `7c61e2d`, top of
 `a0b2220` with `cc6c363`, 6,700 x 4,120 um, 1.63:1) gave `SIGNOFF PASS
 vcat_port` and then `SIGNOFF PASS vcat_top` in run 29 (excerpts in
@@ -51,10 +59,11 @@ Closed on the final build: sign-off of both levels, throughput, bench runs,
 coverage, mutants, setup, hold, recovery and removal flat in both modes,
 slew, DRC and LVS, IR drop, core and line clock skew, insertion,
 utilization, plain channels, die outline, scan shift, stop/restart and
-four-state. Open, as `signoff/pending` lists with each figure: the rx
-re-tracking time in the stop/restart runs, bench run time and CI time. The
-ECO stage routes but stays out of the chain to the final stage, since it
-lost setup (run 30).
+four-state, and `make signoff` from a clean checkout. Open, as
+`signoff/pending` lists with each figure: the rx re-tracking time in the
+stop/restart runs, bench run time and CI time. The ECO stages keep setup
+since `8bee532` (run 32) but stay out of the chain to the final stage, so
+the signed-off build has no ECO applied.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -63,7 +72,7 @@ lost setup (run 30).
 | Bench runs on RTL | all pass | 4 of 4 | final, run 31 sign-off | met |
 | Bench runs on gates | all pass | passes at both levels | final, runs 30 and 31 sign-off | met |
 | Coverage | 90% | lines 99.1%, branches 96.9% | final, run 31 sign-off | met |
-| Bench run time | 40 s | 103 to 155 s | runs 29 and 30 | open |
+| Bench run time | 40 s | 132 s (top's sign-off), 145 s (partition's) | `731bd24`, run 32 | open |
 | Mutants | 85% all, 70% control | partition 90% (27 of 30), 70% control (14 of 20); top 86.7%, 80% control | final, runs 30 and 31 sign-off | met |
 | Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
 | Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 31) | met |
@@ -81,6 +90,7 @@ lost setup (run 30).
 | Eight stop/restart runs | all pass | 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles with FIFOs empty, least high and low 6.429 ns, 0 byte errors; rx ports do not track again within the 48,089-cycle run | final, `make stop-restart` (run 31) | met, rx re-tracking open |
 | Scan shift, every chain | all chains | 26 of 26 | final, `make scan-shift` (run 31) | met |
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
+| `make signoff` from a clean checkout | 12 of 12 steps pass | `STEPS PASS 12 of 12` in 4 h 16 min, FLOW_CORES=12, SIGNOFF_J=12 | `731bd24`, run 32 | met |
 | CI time | 20 min | 36 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine; 76 min at 3 and 3 beside other runs | `8e1b531` (v1.0); `034efc8`, run 29 | open |
 
 ## Release 1.0
@@ -124,9 +134,12 @@ and at `034efc8` in 76 minutes with 3 and 3 beside other runs.
 
 `make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
 stages `port-eco` and `top-eco` stand outside the chain to the final stage.
-They now take up every signal wire and route again from the incremental
-global route's guides, which on a copy of run 30's second partition routed
-clean, but the repaired partition lost 1.5 ns of setup (run 30). `make flat-timing` also reports the clock
+They take up every signal wire and route again from the incremental global
+route's guides. Since `8bee532` they repair nets only for slew and
+capacitance, because the resizer counts antenna diodes as loads, and on
+copies of the final databases setup then stayed at +0.90 ns (partition) and
++0.91 ns (top) with DRC and antennas clean, where the partition had fallen
+to -0.82 ns before (run 32). Neither ECO'd database was signed off. `make flat-timing` also reports the clock
 insertion at every register of the flat design; its bad input `cut_clock`
 failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
@@ -134,7 +147,9 @@ run the project's own checks (each with a `-cases` target for its bad inputs). `
 GDS, runs the sign-off command with `--record` on the partition and then the top, and then every one of those checks and
 the floorplan, scan, clock tree and utilization checks of both levels on the same build. It goes on past a failed step
 and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
-`SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). `make handoff
+`SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). From a clean
+checkout it took 4 h 16 min with FLOW_CORES=12 and SIGNOFF_J=12 (run 32): 76 minutes of flow, 143 of sign-off and 37
+of own checks. `make handoff
 HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, and `make handoff-views
 HANDOFF_ROOT=DIR HANDOFF_RUN=N` does the same for another build folder without running the flow (`make handoff-cases`
 for its bad inputs). The installed tools
