@@ -91,7 +91,7 @@ the signed-off build has no ECO applied.
 | Scan shift, every chain | all chains | 26 of 26 | final, `make scan-shift` (run 31) | met |
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
 | `make signoff` from a clean checkout | 12 of 12 steps pass | `STEPS PASS 12 of 12` in 4 h 16 min, FLOW_CORES=12, SIGNOFF_J=12 | `731bd24`, run 32 | met |
-| CI time | 20 min | 36 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine; 76 min at 3 and 3 beside other runs | `8e1b531` (v1.0); `034efc8`, run 29 | open |
+| CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs | `49e1516`; `034efc8`, run 29 | open |
 
 ## Release 1.0
 
