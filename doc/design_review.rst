@@ -82,3 +82,52 @@ Case S5 changes the plan's minimum region from 2 to 4 words and its largest
 single-member delay from 16,352 to 16,282 bytes. Both still meet the
 requirement of 0.87 ms for one member (to two figures) and 0.21 ms each for
 four.
+
+3 Release 1.1 review
+====================
+
+Release 1.1 adds clear on read to the status counters (8.4) and is made as a
+functional ECO on the routed top of release 1.0. Its plan was reviewed ahead
+of the ECO and gave the five cases below, each with its fix and the test or
+run that must show it. A case stays open until that test or run has passed.
+
+==== ========= ====================================================== ====================================================== ========================================== ===========
+ID   Severity  Failing case                                           Fix                                                    Covered by                                 Final state
+==== ========= ====================================================== ====================================================== ========================================== ===========
+E1   serious   The plan gave the read clear a one-bit next value. A   A read with the bit set widens each counter's existing equivalence of the ECO'd netlist with the  open
+               counter at 5 that is read with the bit set and no      clear term, which enables its clock gate and clears    patched RTL in the ECO's sign-off, the
+               event loads 0 into bit 0 and bits 31:1 of 5 + 1 into   all 32 bits, and bit 0 takes the event on a read       cells-added goal of its frozen check, and
+               bits 31:1, so it holds 6, and every later read returns (8.4). The edit is made at those nets with a predecode the unit test's read-clear case
+               6. Made correct by copying the fan-in cone of each     and fanout buffers, about 200 to 300 cells, and is
+               changed register, the ECO would copy all 48 counters,  proved by equivalence with the resynthesized patched
+               about 5,800 cells against 150 to 300.                  RTL.
+E2   serious   Routing only the changed nets stopped with DRT-1010 in Clock nets keep their wires. The changed nets are      the nets-rerouted goal of the frozen       open
+               runs 16, 25, 28 and 30. With the wires that hold an    routed in a scratch session with every other net held  check, and flat timing and skew on the
+               extended point also taken up, the router rerouted      as special wiring, and the new wires are spliced into  ECO'd netlists
+               every net over the old wires (380,967 violations at    the database. If that fails as well, every signal net
+               60% of its first pass in run 28, 655,124 in its first  is rerouted with the clock nets held, and the targets
+               pass in run 30, both on copies of the partition). The  and the run record say so.
+               ECO stage now takes up every signal wire, clock nets
+               included (24,220 on the top in run 32), so it reroutes
+               the whole top and its ``core_clk`` tree, whose flat
+               skew has 0.024 ns of margin (10.3).
+E3   serious   The new flop, copied from the resynthesized netlist,   The flop is clocked from an ungated leaf beside the    flat timing and skew on the ECO'd          open
+               would hang on the ``core_clk`` pin net ahead of the    register port that has room under the fanout limit and netlists, and the slack and electrical
+               trunk and the buffers that align the top's tree, about an arrival inside the skew window, and is placed       checks of the ECO's sign-off
+               4 ns earlier than every other register (the top's own  beside that leaf's sinks. It is listed as an exception
+               insertion is 4.307 ns in run 31). Flat skew would be   to the frozen clock tree, with its reason (8.4).
+               about 4.5 ns against 0.8 ns, with a hold miss into the
+               enables of the 48 counter clock gates. A leaf that
+               already drives 8 sinks, the fanout limit, cannot take
+               it.
+E4   moderate  The top-level testbench cannot reach saturation (2^32  A unit test of the patched ``vcat_status`` drives      the unit test, which must fail on the      open
+               events, 9 to 10 days of simulation at the rate of the  requests and events in chosen cycles and starts a      ``vcat_status`` of release 1.0, and the
+               bench runs in run 32), cannot place an access and an   counter near saturation. The top-level testbench keeps top-level testbench's sum check
+               event in one cycle through the request synchronizer,   its check that the values read add up to the events,
+               and cannot preload a counter in the netlist runs.      with the phase of the request swept. Cases that
+                                                                      neither reaches are listed.
+E5   minor     A core reset during a read held with the bit set       The specification states that a core reset clears the  bench case of a read held across a core    open
+               clears the bit, so the read is served after the        bit and that software sets it again (8.4). The         reset with the bit set
+               release without a clear. Software that does not expect Waterline-VCAT interface description gives the case in
+               this adds that value twice.                            its section 6.
+==== ========= ====================================================== ====================================================== ========================================== ===========

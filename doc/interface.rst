@@ -110,6 +110,7 @@ Address  Name               Access Fields
                                    [8+N] receive direction N out of reset, [12+N] transmit
                                    direction N out of reset
 0x0004   ``EVENT_ENABLE``   RW     [N] scheduler of port N enabled
+0x0005   ``STATUS_CONTROL`` RW     [0] clear on read of the status counters (release 1.1)
 0x0008+N ``EVENT_HEAD_N``   RW     [7:0] index of port N's next event, 0 to 128
 0x000C+N ``EVENT_END_N``    RW     [7:0] index after port N's last event, 0 to 128
 0x0010+N ``MF_COUNT_N``     RO     [15:0] port N's outgoing multiframe count
@@ -125,11 +126,28 @@ own clock cycles with both FIFOs empty.
 -------------------
 
 Each port has 12 status counters at ``0x0100 + 16 N + k``. A counter counts
-the ``core_clk`` cycles in which its event occurred, saturates at
-0xFFFFFFFF, and is cleared by a write of any value. A read returns the value
-before any increment in the same cycle. A clear in the same cycle as an
-increment leaves zero. The events are listed in the following table. An event
-on several AU-4s in the same cycle counts once.
+the ``core_clk`` cycles in which its event occurred and saturates at
+0xFFFFFFFF. Every access samples the counter in one cycle, and a read returns
+the value in that cycle, before any increment in it. Addresses with ``k`` of
+12 to 15 read as zero. What an access does to the counter depends on bit 0 of
+``STATUS_CONTROL``, as given in the following table. Setting 0 is the
+behaviour of release 1.0.
+
+================= ========================================= =========================================
+Access            Bit 0 at 0                                Bit 0 at 1 (release 1.1)
+================= ========================================= =========================================
+read, k 0 to 11   no change                                 cleared, or 1 with an event in that cycle
+read, k 12 to 15  no change                                 no change
+write, k 0 to 11  cleared, also with an event in that cycle cleared, also with an event in that cycle
+================= ========================================= =========================================
+
+With bit 0 set, the values read from a counter between two core resets add up
+to the events that it counted. The core reset clears the counters and
+``STATUS_CONTROL`` together, so software must set bit 0 again after every core
+reset.
+
+The events are listed in the following table. An event on several AU-4s in
+the same cycle counts once.
 
 ==== ==================================================================
 k    Event
@@ -226,7 +244,20 @@ scheduler reads it                              next cycle. The scheduler uses t
                                                 reads it, so a write of only the low half is not seen.
 Software writes ``EVENT_HEAD_N`` while the      The written value wins and the pending firing is dropped.
 scheduler advances it in the same cycle
-A status counter is cleared as it increments    It reads zero afterwards.
+A status counter is written as it increments    It reads zero afterwards, with ``STATUS_CONTROL`` bit 0 at
+                                                0 or 1.
+A status counter is read as it increments, with The read returns the value before the increment, and the
+``STATUS_CONTROL`` bit 0 set (release 1.1)      counter reads 1 afterwards.
+A saturated status counter is read with         The read returns 0xFFFFFFFF, and the counter reads 0
+``STATUS_CONTROL`` bit 0 set (release 1.1)      afterwards, or 1 with an event in that cycle.
+A status counter index 12 to 15 is read with    Reads zero and clears nothing.
+``STATUS_CONTROL`` bit 0 set (release 1.1)
+``STATUS_CONTROL`` is written and a status      They take effect in the order of their handshakes, since
+counter is read (release 1.1)                   the port serves one access at a time. A read after the
+                                                write uses the new setting.
+A status counter read is held across the        Served after the release with bit 0 at 0, so it returns
+release of a core reset with ``STATUS_CONTROL`` the count since the release and clears nothing. Software
+bit 0 set (release 1.1)                         sets bit 0 again.
 A register access while the core is in reset    No acknowledge until the reset ends, then served.
 A port register access while that port's        Served, as in section 4.
 directions are in reset

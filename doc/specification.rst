@@ -521,9 +521,10 @@ The top holds the units in the following table.
 Unit                   Function
 ====================== ===================================================================
 ``vcat_regport``       four-phase request and acknowledge, ``reg_req`` synchronized, held
-                       address and data captured, register read multiplexer
+                       address and data captured, register read multiplexer, ``ID``,
+                       ``SCRATCH`` and ``STATUS_CONTROL``
 ``vcat_event_list``    512x64 SRAM of events, 128 for each port, scheduler
-``vcat_status``        per-port 32-bit status counters
+``vcat_status``        per-port 32-bit status counters, clear on read (release 1.1)
 ``vcat_clock_reset``   core reset synchronizer and retiming, transmit clock enables,
                        direction enables, test bypass
 ``vcat_through``       144-bit through bus, exactly two flop stages on ``core_clk``, no reset
@@ -553,6 +554,51 @@ acknowledge strobe that carries the read data. A port has at most one request
 in flight. Every signal between the top and a partition is
 registered in the strip below that partition and again just inside the
 partition, so each hop is short.
+
+8.4 Status counters
+-------------------
+
+``vcat_status`` holds 12 counters for each port, 48 in all. Each counter
+counts the ``core_clk`` cycles in which its event occurs and loads through its
+own clock gate. The gate's enable is the counter's clear term, or its event
+while the count is below 0xFFFFFFFF, so a saturated counter is not clocked by
+its events. On an edge with the clear term asserted all 32 bits are cleared,
+and on any other enabled edge the count increments. The register port raises
+its internal request for one cycle per handshake, so every access samples a
+counter once, and a read returns the value in that cycle, before any
+increment in it.
+
+The clear-on-read bit of ``STATUS_CONTROL`` (release 1.1) selects the clear
+term. At 0 the block behaves as release 1.0. The clear term is a write to the
+counter, and a read leaves the counter as it is. At 1 the clear term is a
+write to the counter or a read of it. On a clear, bit 0 takes the counter's
+event when the access is a read and 0 when it is a write. The outcomes are as
+follows.
+
+* A read clears the counter in the cycle in which it samples it. An event in
+  that cycle leaves the counter at 1 and is returned by the next read. The
+  values read from a counter between two core resets therefore add up to the
+  events that it counted.
+* A write clears the counter in either setting, and leaves zero even with an
+  event in the same cycle, as in release 1.0.
+* A read of index 12 to 15, or of any other address, clears nothing.
+* Saturation is unchanged. A saturated counter returns 0xFFFFFFFF and a read
+  with the bit set leaves 0, or 1 with an event in that cycle.
+
+The bit is held in ``vcat_regport`` beside ``SCRATCH`` and is cleared by the
+core reset together with the counters. A read held across the release of a
+core reset is served after it with the bit at 0, so it clears nothing.
+Software must set the bit again after every core reset.
+
+Release 1.1 is made as a functional ECO on the routed top of release 1.0.
+Each counter's existing clear term, which drives its clock gate's enable and
+the clear of all 32 bits, is widened from a write to a write or a read with
+the bit set, and bit 0's clear value is gated by the event on a read. The
+edit is made at those nets, with a predecode of the port and index and fanout
+buffers, and adds about 200 to 300 cells, no pin and no clock. The bit's flop
+takes its clock from an ungated leaf of the top's tree beside the register
+port, not from the ``core_clk`` pin net, to keep it inside the skew window of
+section 10.3.
 
 9 Line clock stop and restart
 =============================

@@ -354,3 +354,4 @@ top-measure: top-final
 .PHONY: ci-flow
 ci-flow:
 	flow/ci_place.sh
+include flow/eco.mk

@@ -1,0 +1,33 @@
+# ==============================================================================
+# eco.mk : release 1.1 status ECO on the routed top
+# ==============================================================================
+# Included by flow.mk. Release 1.0's stages stay as they are, so its databases
+# rebuild unchanged. The patch is applied to a copy of the sources, the copy
+# is synthesized into a variant of its own for the equivalence proof, and the
+# ECO script edits the routed top of release 1.0 in that variant's folder.
+
+ECO_PATCH   := eco/status_clear_on_read.patch
+ECO_SOURCES := build/eco/src
+ECO_STAMPS  := $(TOP_WORK)/stamps/eco
+ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/vcat_top/eco
+ECO_RTL     := $(call design_files,eco/design.json)
+ECO_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_ORFS    := env VCAT_RTL_FILES="$(ECO_RTL)" \
+               $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco
+
+.PHONY: eco-sources eco-synth eco-edit eco-final eco-gds
+
+# ------------------------------------------------------------------------------
+# Patched copy of the RTL and bench
+# ------------------------------------------------------------------------------
+eco-sources:
+	$(STAGE) $(ECO_STAMPS)/sources.stamp $(ECO_PATCH) $(TOP_RTL) $(ECO_BENCH) scripts/eco_sources.sh -- \
+	  scripts/eco_sources.sh $(ECO_PATCH) $(ECO_SOURCES)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched top, the reference of the equivalence proof
+# ------------------------------------------------------------------------------
+eco-synth: eco-sources flow-libs port-views
+	$(STAGE) $(ECO_STAMPS)/synth.stamp $(ECO_STAMPS)/sources.stamp $(FLOW_BUILD)/lib/views.stamp \
+	  $(PORT_STAMPS)/views.stamp $(TOP_SETTINGS) -- \
+	  $(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
