@@ -31,3 +31,26 @@ eco-synth: eco-sources flow-libs port-views
 	$(STAGE) $(ECO_STAMPS)/synth.stamp $(ECO_STAMPS)/sources.stamp $(FLOW_BUILD)/lib/views.stamp \
 	  $(PORT_STAMPS)/views.stamp $(TOP_SETTINGS) -- \
 	  $(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ------------------------------------------------------------------------------
+# Netlist edit, placement and route of the changed nets on the routed top
+# ------------------------------------------------------------------------------
+ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco_status.sh $(FLOW_SCRIPTS)/eco_status_edit.py \
+               $(FLOW_SCRIPTS)/eco_scratch_route.py $(FLOW_SCRIPTS)/eco_splice.py $(FLOW_SCRIPTS)/eco_assemble.py
+
+eco-edit: top-final
+	$(STAGE) $(ECO_STAMPS)/edit.stamp $(TOP_STAMPS)/final.stamp $(ECO_SCRIPTS) -- \
+	  env MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(FLOW_SCRIPTS)/eco_status.sh $(TOP_RESULTS) $(ECO_RESULTS) $(TOP_WORK)/eco_work
+
+# ------------------------------------------------------------------------------
+# Final database, extraction and GDS of the ECO'd top
+# ------------------------------------------------------------------------------
+# The SDC is release 1.0's, which the ECO leaves as it is.
+eco-final: eco-edit eco-synth
+	$(STAGE) $(ECO_STAMPS)/final.stamp $(ECO_STAMPS)/edit.stamp $(ECO_STAMPS)/synth.stamp -- \
+	  $(ECO_ORFS) do-6_report
+
+eco-gds: eco-final port-gds
+	$(STAGE) $(ECO_STAMPS)/gds.stamp $(ECO_STAMPS)/final.stamp $(PORT_STAMPS)/gds.stamp -- \
+	  $(ECO_ORFS) do-gds

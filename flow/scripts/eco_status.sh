@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# eco_status.sh : status ECO from release 1.0's routed top
+# ==============================================================================
+# Usage: eco_status.sh START_RESULTS ECO_RESULTS WORK_DIR
+# Writes ECO_RESULTS/6_1_fill.odb and its SDC, which the flow's final report
+# and GDS steps then read as those of any run.
+set -euo pipefail
+
+start=$1
+results=$2
+work=$3
+threads=${NUM_CORES:-4}
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+scripts=$(dirname "$(readlink -f "$0")")
+
+rm -rf "${work:?}"
+mkdir -p "$work" "$results"
+
+lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+$platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $VCAT_ROOT/build/flow/views/vcat_port.lef"
+
+run_python() {
+  local log=$1
+  shift
+  if ! openroad -no_splash -exit -threads "$threads" -python "$@" > "$log" 2>&1; then
+    tail -30 "$log"
+    echo "eco_status.sh: $(basename "$log" .log) failed, see $log" >&2
+    exit 1
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Netlist edit and placement
+# ------------------------------------------------------------------------------
+VCAT_ECO_START=$start/6_final.odb VCAT_ECO_OUT=$work \
+  run_python "$work/edit.log" "$scripts/eco_status_edit.py"
+grep -q "^ECO-EDIT PASS" "$work/edit.log" || { echo "eco_status.sh: the edit did not finish" >&2; exit 1; }
+grep "^eco_status_edit:" "$work/edit.log"
+
+# ------------------------------------------------------------------------------
+# Changed nets routed alone, every other net held as special wiring
+# ------------------------------------------------------------------------------
+VCAT_ECO_LEFS=$lefs VCAT_ECO_DEF=$work/eco_placed.def VCAT_ECO_NETS=$work/eco_nets.txt \
+  VCAT_ECO_ROUTED_DEF=$work/eco_routed.def VCAT_ECO_DRC_REPORT=$work/eco_route_drc.rpt \
+  run_python "$work/route.log" "$scripts/eco_scratch_route.py"
+grep "^eco_scratch_route:\|DRT-0199\|Number of violations" "$work/route.log" | tail -5
+
+# ------------------------------------------------------------------------------
+# Splice and final database
+# ------------------------------------------------------------------------------
+python3 "$scripts/eco_splice.py" --patched "$work/eco_placed.def" --routed "$work/eco_routed.def" \
+  --nets "$work/eco_nets.txt" --out "$work/eco_spliced.def"
+VCAT_ECO_LEFS=$lefs VCAT_ECO_PLACED=$work/eco_placed.odb VCAT_ECO_SPLICED=$work/eco_spliced.def \
+  VCAT_ECO_NETS=$work/eco_nets.txt VCAT_ECO_DB=$results/6_1_fill.odb \
+  run_python "$work/assemble.log" "$scripts/eco_assemble.py"
+grep "^eco_assemble:" "$work/assemble.log"
+cp "$start/6_final.sdc" "$results/6_1_fill.sdc"
+cp "$start/6_final.sdc" "$results/6_final.sdc"

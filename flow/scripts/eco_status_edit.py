@@ -1,0 +1,529 @@
+# ==============================================================================
+# eco_status_edit.py : clear-on-read netlist edit of the routed top
+# ==============================================================================
+# Run by openroad -python on release 1.0's final database. The edit is made at
+# the nets, in the order of the patched RTL:
+#   STATUS_CONTROL flop, its write enable and read-back in the register port
+#   write widened to (write or clear on read) in the counters' clear terms
+#   bit 0 of each counter takes its event on a read clear
+# New cells are placed beside their loads with every other cell locked, and
+# the nets whose pins changed lose their wires for the scratch route.
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+start_db = os.environ["VCAT_ECO_START"]
+out_dir = os.environ["VCAT_ECO_OUT"]
+logic_only = os.environ.get("VCAT_ECO_LOGIC_ONLY", "0") == "1"
+max_fanout = 8
+
+tech = Tech()
+design = Design(tech)
+design.readDb(start_db)
+block = design.getBlock()
+db = block.getDataBase()
+
+
+def fail(message):
+    print(f"ECO-EDIT FAIL {message}")
+    sys.exit(1)
+
+
+def escaped(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def instance(name):
+    inst = block.findInst(escaped(name))
+    if inst is None:
+        fail(f"no instance {name}")
+    return inst
+
+
+def master(name):
+    cell = db.findMaster(name)
+    if cell is None:
+        fail(f"no cell {name}")
+    return cell
+
+
+def pin(inst, name):
+    iterm = inst.findITerm(name)
+    if iterm is None:
+        fail(f"no pin {name} on {inst.getName()}")
+    return iterm
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    return None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def flop_q(name):
+    net = pin(instance(name), "Q").getNet()
+    if net is None:
+        fail(f"{name} has no Q net")
+    return net
+
+
+# ------------------------------------------------------------------------------
+# New cells and nets
+# ------------------------------------------------------------------------------
+new_cells = []
+new_nets = []
+touched_nets = set()
+
+
+def new_net(name):
+    net = odb.dbNet.create(block, name)
+    if net is None:
+        fail(f"net {name} exists")
+    new_nets.append(net)
+    return net
+
+
+def add_cell(cell, name, inputs, output_pin, out_name=None):
+    inst = odb.dbInst.create(block, master(cell), name)
+    if inst is None:
+        fail(f"instance {name} exists")
+    for pin_name, net in inputs.items():
+        pin(inst, pin_name).connect(net)
+        touched_nets.add(net.getName())
+    out = new_net(out_name or f"{name}_out")
+    pin(inst, output_pin).connect(out)
+    new_cells.append(inst)
+    return out
+
+
+def move_load(iterm, net):
+    old = iterm.getNet()
+    if old is not None:
+        touched_nets.add(old.getName())
+    iterm.disconnect()
+    iterm.connect(net)
+    touched_nets.add(net.getName())
+
+
+def is_sequential(inst):
+    cell = inst.getMaster()
+    if cell.isBlock():
+        return True
+    name = cell.getName()
+    return bool(re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)", name))
+
+
+def signal_loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def tap(net, name):
+    """A buffer off an existing net, so that new loads add only one to it."""
+    return add_cell("sg13g2_buf_2", name, {"A": net}, "X")
+
+
+# ------------------------------------------------------------------------------
+# Register port: STATUS_CONTROL at 0x0005
+# ------------------------------------------------------------------------------
+# The one-hot state register gives DECODE on state[2]. A local access is
+# decided there, so the flop loads in that state and the read data takes its
+# value there.
+regport_write = flop_q("u_regport.request_write$_DFFE_PN0P_")
+regport_wdata0 = flop_q("u_regport.request_wdata[0]$_DFFE_PN0P_")
+regport_decode = flop_q("u_regport.state[2]$_DFF_PN0_")
+regport_address = [flop_q(f"u_regport.request_address[{bit}]$_DFFE_PN0P_") for bit in range(16)]
+
+address_high = add_cell("sg13g2_nor4_1", "eco_control_zero_high",
+                        dict(zip("ABCD", regport_address[12:16])), "Y")
+address_middle = add_cell("sg13g2_nor4_1", "eco_control_zero_middle",
+                          dict(zip("ABCD", regport_address[8:12])), "Y")
+address_low = add_cell("sg13g2_nor4_1", "eco_control_zero_low",
+                       dict(zip("ABCD", regport_address[4:8])), "Y")
+address_odd = add_cell("sg13g2_nor2_1", "eco_control_zero_odd",
+                       {"A": regport_address[1], "B": regport_address[3]}, "Y")
+address_upper = add_cell("sg13g2_and3_1", "eco_control_upper",
+                         {"A": address_high, "B": address_middle, "C": address_low}, "X")
+address_lower = add_cell("sg13g2_and3_1", "eco_control_lower",
+                         {"A": address_odd, "B": regport_address[0], "C": regport_address[2]}, "X")
+control_address = add_cell("sg13g2_and2_1", "eco_control_address",
+                           {"A": address_upper, "B": address_lower}, "X")
+
+control_load = add_cell("sg13g2_and3_1", "eco_control_load",
+                        {"A": regport_decode, "B": regport_write, "C": control_address}, "X")
+
+# Flop, named as synthesis names it in the patched netlist. It stays out of
+# scan: a place in a chain would move every later flop of that chain by one.
+clear_on_read = new_net("clear_on_read")
+control_next = new_net("eco_control_next")
+mux = odb.dbInst.create(block, master("sg13g2_mux2_1"), "eco_control_mux")
+pin(mux, "A0").connect(clear_on_read)
+pin(mux, "A1").connect(regport_wdata0)
+pin(mux, "S").connect(control_load)
+pin(mux, "X").connect(control_next)
+new_cells.append(mux)
+touched_nets.add(regport_wdata0.getName())
+
+scratch = instance("u_regport.scratch[0]$_DFFE_PN0P_")
+control_flop = odb.dbInst.create(block, master("sg13g2_dfrbpq_1"), "u_regport.clear_on_read$_DFFE_PN0P_")
+pin(control_flop, "D").connect(control_next)
+pin(control_flop, "RESET_B").connect(pin(scratch, "RESET_B").getNet())
+pin(control_flop, "Q").connect(clear_on_read)
+new_cells.append(control_flop)
+touched_nets.add(pin(scratch, "RESET_B").getNet().getName())
+
+# Read-back: in DECODE a local read of 1.0 loads zero into bit 0 at 0x0005
+regport_read = add_cell("sg13g2_inv_1", "eco_control_read", {"A": regport_write}, "Y")
+readback = add_cell("sg13g2_and4_1", "eco_control_readback",
+                    {"A": regport_decode, "B": regport_read, "C": control_address, "D": clear_on_read}, "X")
+rdata_flop = instance("u_regport.reg_rdata[0]$_DFFE_PN0P_")
+rdata_d = pin(rdata_flop, "D")
+old_rdata = rdata_d.getNet()
+rdata_next = add_cell("sg13g2_or2_1", "eco_control_rdata", {"A": old_rdata, "B": readback}, "X")
+move_load(rdata_d, rdata_next)
+
+# ------------------------------------------------------------------------------
+# Counter clear terms: write becomes (write or clear on read)
+# ------------------------------------------------------------------------------
+# The status unit uses the write bit only in its clear terms and in the read
+# data, so every cell whose loads reach only counter flops and clock gates
+# takes the widened write. A cell whose loads reach both is copied, and only
+# its counter loads move to the copy.
+status_write = flop_q("g_region[0].g_forward.forward_write$_DFF_PN0_")
+
+
+def is_counter(inst):
+    return inst.getName().startswith("u_status.g_port\\[")
+
+
+sink_memo = {}
+
+
+def sinks(inst):
+    key = inst.getName()
+    if key in sink_memo:
+        return sink_memo[key]
+    if is_sequential(inst):
+        result = {"counter" if is_counter(inst) else "other"}
+        sink_memo[key] = result
+        return result
+    sink_memo[key] = set()
+    result = set()
+    out = output_net(inst)
+    if out is not None:
+        for iterm in signal_loads(out):
+            result |= sinks(iterm.getInst())
+        if out.getBTerms():
+            result.add("other")
+    sink_memo[key] = result
+    return result
+
+
+# Combinational cone of the write bit, in topological order
+order = []
+state = {}
+
+
+def visit(inst):
+    key = inst.getName()
+    if state.get(key) == 2 or is_sequential(inst):
+        return
+    if state.get(key) == 1:
+        fail(f"combinational loop at {key}")
+    state[key] = 1
+    out = output_net(inst)
+    if out is not None:
+        for iterm in signal_loads(out):
+            visit(iterm.getInst())
+    state[key] = 2
+    order.append(inst)
+
+
+for iterm in signal_loads(status_write):
+    visit(iterm.getInst())
+order.reverse()
+
+widened_write = add_cell("sg13g2_or2_1", "eco_status_write",
+                         {"A": status_write, "B": clear_on_read}, "X")
+primed = {status_write.getName(): widened_write}
+rewired = 0
+copied = 0
+for inst in order:
+    kinds = sinks(inst)
+    if "counter" not in kinds:
+        continue
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getNet() is not None
+              and iterm.getNet().getName() in primed]
+    if not inputs:
+        continue
+    if kinds == {"counter"}:
+        for iterm in inputs:
+            move_load(iterm, primed[iterm.getNet().getName()])
+            rewired += 1
+        continue
+    copy = odb.dbInst.create(block, inst.getMaster(), f"eco_status_copy_{copied}")
+    copied += 1
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or not iterm.isInputSignal():
+            continue
+        pin(copy, iterm.getMTerm().getName()).connect(primed.get(net.getName(), net))
+        touched_nets.add(net.getName())
+    out = output_net(inst)
+    copy_out = new_net(f"eco_status_copy_{copied - 1}_out")
+    pin(copy, [t for t in inst.getITerms() if t.isOutputSignal()][0].getMTerm().getName()).connect(copy_out)
+    new_cells.append(copy)
+    primed[out.getName()] = copy_out
+print(f"eco_status_edit: write cone {len(order)} cells, {rewired} pins moved to the widened write, "
+      f"{copied} cells copied")
+if rewired == 0:
+    fail("no counter cell took the widened write")
+
+# ------------------------------------------------------------------------------
+# Read-clear predecode for bit 0
+# ------------------------------------------------------------------------------
+# On a read clear, bit 0 loads the event of that cycle instead of zero. The
+# widened clear already zeroes it, so the event is ORed in at its D pin by the
+# read clear of that one counter.
+status_valid = flop_q("g_region[0].g_forward.forward_valid$_DFF_PN0_")
+status_address = [flop_q(f"g_region[0].g_forward.forward_address[{bit}]$_DFF_PN0_") for bit in range(16)]
+
+select_high = add_cell("sg13g2_nor4_1", "eco_read_zero_high",
+                       dict(zip("ABCD", status_address[12:16])), "Y")
+select_middle = add_cell("sg13g2_nor4_1", "eco_read_zero_middle",
+                         dict(zip("ABCD", [status_address[9], status_address[10], status_address[11],
+                                           status_address[7]])), "Y")
+select_write = add_cell("sg13g2_nor2_1", "eco_read_not_write",
+                        {"A": status_address[6], "B": status_write}, "Y")
+select_enable = add_cell("sg13g2_and4_1", "eco_read_enable",
+                         {"A": status_valid, "B": clear_on_read, "C": status_address[8], "D": select_high}, "X")
+read_select = add_cell("sg13g2_and3_1", "eco_read_select",
+                       {"A": select_enable, "B": select_middle, "C": select_write}, "X")
+
+address_true = [tap(status_address[bit], f"eco_read_address_{bit}") for bit in range(6)]
+address_false = [add_cell("sg13g2_inv_1", f"eco_read_address_n{bit}", {"A": address_true[bit]}, "Y")
+                 for bit in range(6)]
+
+
+def address_term(bit, value):
+    return address_true[bit] if value else address_false[bit]
+
+
+# Two copies of each port's select, six counters each, to stay under the
+# fanout limit
+port_select = {}
+for port in range(4):
+    for half in range(2):
+        port_select[port, half] = add_cell(
+            "sg13g2_and3_1", f"eco_read_port_{port}_{half}",
+            {"A": read_select, "B": address_term(5, port >> 1), "C": address_term(4, port & 1)}, "X")
+
+index_select = {}
+for index in range(12):
+    index_select[index] = add_cell(
+        "sg13g2_and4_1", f"eco_read_index_{index}",
+        {"A": address_term(3, (index >> 3) & 1), "B": address_term(2, (index >> 2) & 1),
+         "C": address_term(1, (index >> 1) & 1), "D": address_term(0, index & 1)}, "X")
+
+for port in range(4):
+    stage = 0 if port == 0 else port - 1
+    for index in range(12):
+        pulse = flop_q(f"g_strip[{port}].g_pulse[{stage}].value[{index}]$_DFF_PN0_")
+        event = add_cell("sg13g2_and3_1", f"eco_read_event_{port}_{index}",
+                         {"A": port_select[port, index // 6], "B": index_select[index], "C": pulse}, "X")
+        flop = instance(f"u_status.g_port[{port}].g_counter[{index}].count[0]$_DFF_PN0_")
+        d_pin = pin(flop, "D")
+        bit_next = add_cell("sg13g2_or2_1", f"eco_read_bit_{port}_{index}",
+                            {"A": d_pin.getNet(), "B": event}, "X")
+        move_load(d_pin, bit_next)
+
+# ------------------------------------------------------------------------------
+# Fanout of every touched net
+# ------------------------------------------------------------------------------
+over = []
+for name in sorted(touched_nets | {net.getName() for net in new_nets}):
+    net = block.findNet(name)
+    if net is None:
+        continue
+    if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        continue
+    count = len(signal_loads(net))
+    if count > max_fanout:
+        over.append(f"{name}:{count}")
+print(f"eco_status_edit: {len(new_cells)} cells added, {len(new_nets)} nets added, "
+      f"{len(touched_nets)} existing nets touched")
+if over:
+    print(f"eco_status_edit: nets over the fanout limit of {max_fanout}: {' '.join(over)}")
+
+with open(os.path.join(out_dir, "eco_cells.txt"), "w") as handle:
+    for inst in new_cells:
+        handle.write(f"{inst.getName()} {inst.getMaster().getName()}\n")
+
+if logic_only:
+    pin(control_flop, "CLK").connect(pin(scratch, "CLK").getNet())
+    odb.write_db(db, os.path.join(out_dir, "eco_logic.odb"))
+    design.evalTclString(f"write_verilog {os.path.join(out_dir, 'eco_logic.v')}")
+    print("eco_status_edit: logic written, placement skipped")
+    sys.exit(0)
+
+# ------------------------------------------------------------------------------
+# Clock and reset of the new flop
+# ------------------------------------------------------------------------------
+# The flop takes an ungated leaf of the built tree that already clocks the
+# register port and has room under the fanout limit, so that it arrives with
+# that leaf's other sinks. The reset comes the same way from a reset net of
+# the register port with room.
+regport_flops = [inst for inst in block.getInsts()
+                 if inst.getName().startswith("u_regport.") and is_sequential(inst)
+                 and inst.findITerm("CLK") is not None and inst not in new_cells]
+if not regport_flops:
+    fail("no register port flops")
+centre_x = sum(centre(inst)[0] for inst in regport_flops) // len(regport_flops)
+centre_y = sum(centre(inst)[1] for inst in regport_flops) // len(regport_flops)
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def net_choice(pin_name, want_buffer):
+    choices = {}
+    for inst in regport_flops:
+        net = pin(inst, pin_name).getNet()
+        if net is None or net.getName() in choices:
+            continue
+        source = driver(net)
+        if want_buffer and (source is None or not re.match(r"sg13g2_(buf|inv)_", source.getMaster().getName())):
+            continue
+        loads = signal_loads(net) if pin_name != "CLK" else [t for t in net.getITerms() if t.isInputSignal()]
+        if len(loads) >= max_fanout:
+            continue
+        sinks_x = sum(centre(t.getInst())[0] for t in loads) // len(loads)
+        sinks_y = sum(centre(t.getInst())[1] for t in loads) // len(loads)
+        choices[net.getName()] = (abs(sinks_x - centre_x) + abs(sinks_y - centre_y), net, len(loads))
+    if not choices:
+        fail(f"no {pin_name} net of the register port has room under the fanout limit")
+    return min(choices.values(), key=lambda entry: entry[0])
+
+
+_, clock_leaf, clock_sinks = net_choice("CLK", True)
+pin(control_flop, "CLK").connect(clock_leaf)
+touched_nets.add(clock_leaf.getName())
+print(f"eco_status_edit: flop clocked from {clock_leaf.getName()} ({clock_sinks} sinks before, "
+      f"driven by {driver(clock_leaf).getName()})")
+
+reset_net = pin(control_flop, "RESET_B").getNet()
+if len(signal_loads(reset_net)) > max_fanout:
+    pin(control_flop, "RESET_B").disconnect()
+    _, reset_net, reset_sinks = net_choice("RESET_B", False)
+    pin(control_flop, "RESET_B").connect(reset_net)
+    touched_nets.add(reset_net.getName())
+    print(f"eco_status_edit: flop reset from {reset_net.getName()} ({reset_sinks} loads before)")
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells, every other cell locked
+# ------------------------------------------------------------------------------
+def pin_centre(iterm):
+    return centre(iterm.getInst())
+
+
+placed = {inst.getName(): None for inst in new_cells}
+for inst in new_cells:
+    inst.setPlacementStatus("NONE")
+for sweep in range(8):
+    for inst in new_cells:
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            for other in net.getITerms():
+                other_inst = other.getInst()
+                if other_inst == inst:
+                    continue
+                if other_inst.getName() in placed:
+                    if placed[other_inst.getName()] is not None:
+                        points.append(placed[other_inst.getName()])
+                else:
+                    points.append(pin_centre(other))
+        if points:
+            placed[inst.getName()] = (sum(p[0] for p in points) // len(points),
+                                      sum(p[1] for p in points) // len(points))
+if any(point is None for point in placed.values()):
+    fail("a new cell has no placed neighbour")
+
+# Fillers give way under each new cell's spot, and fill the rest again later
+row_height = block.getRows()[0].getSite().getHeight()
+margin_x = 8 * block.getDbUnitsPerMicron()
+fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_fill_")]
+removed_fillers = set()
+for x, y in placed.values():
+    for filler in fillers:
+        box = filler.getBBox()
+        if box.xMax() >= x - margin_x and box.xMin() <= x + margin_x and \
+                box.yMax() >= y - row_height and box.yMin() <= y + row_height:
+            removed_fillers.add(filler.getName())
+for name in removed_fillers:
+    odb.dbInst.destroy(block.findInst(name))
+print(f"eco_status_edit: {len(removed_fillers)} fillers removed under the new cells")
+
+status_before = {}
+for inst in block.getInsts():
+    if inst.getName() in placed:
+        continue
+    status_before[inst.getName()] = inst.getPlacementStatus()
+    inst.setPlacementStatus("LOCKED")
+for inst in new_cells:
+    x, y = placed[inst.getName()]
+    inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+    inst.setPlacementStatus("PLACED")
+
+design.evalTclString("detailed_placement")
+design.evalTclString("check_placement -verbose")
+fill_cells = os.environ.get("FILL_CELLS", "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
+design.evalTclString(f"filler_placement -prefix ECO_FILLER_ {{{fill_cells}}}")
+for name, status in status_before.items():
+    inst = block.findInst(name)
+    if inst is not None:
+        inst.setPlacementStatus(status)
+design.evalTclString("global_connect")
+
+moved = []
+for inst in new_cells:
+    x, y = placed[inst.getName()]
+    cx, cy = centre(inst)
+    moved.append(abs(cx - x) + abs(cy - y))
+print(f"eco_status_edit: new cells legalized, largest move "
+      f"{max(moved) / block.getDbUnitsPerMicron():.1f} um from the neighbours' centre")
+
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+route_nets = sorted({name for name in touched_nets | {net.getName() for net in new_nets}
+                     if block.findNet(name) is not None
+                     and block.findNet(name).getSigType() not in ("POWER", "GROUND")})
+for name in route_nets:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+with open(os.path.join(out_dir, "eco_nets.txt"), "w") as handle:
+    handle.write("\n".join(route_nets) + "\n")
+clock_nets = [name for name in route_nets if block.findNet(name).getSigType() == "CLOCK"]
+print(f"eco_status_edit: {len(route_nets)} nets to route, clock nets among them: {' '.join(clock_nets) or 'none'}")
+
+odb.write_db(db, os.path.join(out_dir, "eco_placed.odb"))
+design.evalTclString(f"write_def {os.path.join(out_dir, 'eco_placed.def')}")
+print("ECO-EDIT PASS")
