@@ -11,11 +11,34 @@ SIGNOFF_J  ?= 8
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock-bench model-test four-state four-state-cases ci-flow early
+ci: lock-bench eco-lock-bench eco-unit eco-unit-cases model-test four-state four-state-cases ci-flow early
 
 lock-bench:
 	signoff run signoff/vcat_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
 	  --out build/signoff/ci_bench
+
+# Release 1.1: the patched copy's lock, design and bench checks
+eco-lock-bench:
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-sources
+	signoff run signoff/vcat_top_eco.toml --only lock,design,bench -j $(SIGNOFF_J) \
+	  --out build/signoff/ci_eco_bench
+
+# Unit test of the patched status counters, which must fail on release 1.0's
+ECO_UNIT_CELL := tests/scan_shift/sg13g2_slgcp_1.v
+
+.PHONY: eco-lock-bench eco-unit eco-unit-cases
+eco-unit:
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-sources
+	CELL_MODEL=$(ECO_UNIT_CELL) bash build/eco/src/tb/run_status_unit.sh build/eco/src/rtl build/eco/unit
+
+eco-unit-cases:
+	$(MAKE) --no-print-directory -f flow/flow.mk eco-sources
+	@if CELL_MODEL=$(ECO_UNIT_CELL) bash build/eco/src/tb/run_status_unit.sh rtl build/eco/unit_release_1_0 \
+	     +define+RELEASE_1_0 > build/eco/unit_release_1_0.log 2>&1; then \
+	  echo "STATUS-UNIT CASE FAIL the unit test passed on release 1.0's counters"; exit 1; \
+	fi
+	@grep -m 1 "FAIL" build/eco/unit_release_1_0.log
+	@echo "STATUS-UNIT CASE PASS the unit test fails on release 1.0's counters"
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -49,37 +72,67 @@ signoff-top: signoff-port
 	signoff run signoff/vcat_top.toml -j $(SIGNOFF_J)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: both levels to GDS, sign-off, then every own check
+# Whole sign-off: both levels to GDS, the ECO, sign-off, then every own check
 # ----------------------------------------------------------------------------
 # Each step runs whatever the steps before it gave, and the summary fails if
 # any step failed or left no result. The steps reach make through variables
 # rather than a bare $(MAKE), so that make -n prints them and runs none.
-# The ECO stages stay out, as they are out of the chain to the final stage.
+# Release 1.0's databases are built first and their netlists compared with
+# those that were signed off, then the status ECO (release 1.1) is made on
+# the routed top, and the top is signed off and checked as ECO'd. make
+# signoff-top signs off release 1.0's top.
 SIGNOFF_STEPS  := build/signoff/steps
 FLOW_MAKE      := $(MAKE) --no-print-directory -f flow/flow.mk
 CHECK_MAKE     := $(MAKE) --no-print-directory
 RUN_STEP       := scripts/run_step.sh $(SIGNOFF_STEPS)
-FINAL_NETLISTS := --port $(PORT_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v
-STEP_NAMES     := flow-port flow-top signoff-port signoff-top port-check top-check four-state \
-                  scan-shift stop-restart flat-timing port-measure top-measure
+ECO_RESULTS    := build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco
+FINAL_NETLISTS := --port $(PORT_RESULTS)/6_final.v --top $(ECO_RESULTS)/6_final.v
+ECO_CHECKS     := STOP_RESTART_TOP=$(ECO_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+                  FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_SHIFT_OPTIONS="--top-db $(ECO_RESULTS)/6_final.odb"
+STEP_NAMES     := flow-port flow-top release-1.0 flow-eco eco-unit signoff-port signoff-top-eco port-check top-check \
+                  four-state scan-shift stop-restart flat-timing port-measure top-measure
 
-.PHONY: signoff-summary-cases
+.PHONY: release-netlists release-netlists-cases
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
-	$(RUN_STEP) flow-port    -                         $(FLOW_MAKE) port-gds port-views
-	$(RUN_STEP) flow-top     -                         $(FLOW_MAKE) top-gds
-	$(RUN_STEP) signoff-port '^SIGNOFF PASS vcat_port' signoff run signoff/vcat_port.toml --record -j $(SIGNOFF_J)
-	$(RUN_STEP) signoff-top  '^SIGNOFF PASS vcat_top'  signoff run signoff/vcat_top.toml --record -j $(SIGNOFF_J)
-	$(RUN_STEP) port-check   -                         $(FLOW_MAKE) port-check
-	$(RUN_STEP) top-check    -                         $(FLOW_MAKE) top-check
-	$(RUN_STEP) four-state   '^FOUR-STATE PASS'        $(CHECK_MAKE) four-state FOUR_STATE_NETLISTS="$(FINAL_NETLISTS)"
-	$(RUN_STEP) scan-shift   '^SCAN-SHIFT PASS'        $(CHECK_MAKE) scan-shift
-	$(RUN_STEP) stop-restart '^STOP-RESTART PASS'      $(CHECK_MAKE) stop-restart
-	$(RUN_STEP) flat-timing  '^FLAT-TIMING PASS'       $(CHECK_MAKE) flat-timing
-	$(RUN_STEP) port-measure -                         $(FLOW_MAKE) port-measure
-	$(RUN_STEP) top-measure  -                         $(FLOW_MAKE) top-measure
+	$(RUN_STEP) flow-port       -                             $(FLOW_MAKE) port-gds port-views
+	$(RUN_STEP) flow-top        -                             $(FLOW_MAKE) top-gds
+	$(RUN_STEP) release-1.0     '^RELEASE-NETLISTS PASS'      $(CHECK_MAKE) release-netlists
+	$(RUN_STEP) flow-eco        -                             $(FLOW_MAKE) eco-gds
+	$(RUN_STEP) eco-unit        '^STATUS-UNIT PASS'           $(CHECK_MAKE) eco-unit
+	$(RUN_STEP) signoff-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --record -j $(SIGNOFF_J)
+	$(RUN_STEP) signoff-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --record -j $(SIGNOFF_J)
+	$(RUN_STEP) port-check      -                             $(FLOW_MAKE) port-check
+	$(RUN_STEP) top-check       -                             $(FLOW_MAKE) top-check
+	$(RUN_STEP) four-state      '^FOUR-STATE PASS'            $(CHECK_MAKE) four-state FOUR_STATE_NETLISTS="$(FINAL_NETLISTS)"
+	$(RUN_STEP) scan-shift      '^SCAN-SHIFT PASS'            $(CHECK_MAKE) scan-shift $(ECO_CHECKS)
+	$(RUN_STEP) stop-restart    '^STOP-RESTART PASS'          $(CHECK_MAKE) stop-restart $(ECO_CHECKS)
+	$(RUN_STEP) flat-timing     '^FLAT-TIMING PASS'           $(CHECK_MAKE) flat-timing $(ECO_CHECKS)
+	$(RUN_STEP) port-measure    -                             $(FLOW_MAKE) port-measure
+	$(RUN_STEP) top-measure     -                             $(FLOW_MAKE) eco-measure
 	$(PYTHON) scripts/step_summary.py $(SIGNOFF_STEPS) $(STEP_NAMES)
+
+# Release 1.0's final netlists against those that were signed off
+RELEASE_NETLISTS := signoff/release_1.0_netlists.md5
+
+release-netlists:
+	@md5sum --quiet -c $(RELEASE_NETLISTS) && echo "RELEASE-NETLISTS PASS release 1.0's netlists are those signed off" \
+	  || { echo "RELEASE-NETLISTS FAIL a netlist differs from $(RELEASE_NETLISTS)"; exit 1; }
+
+# A netlist with one cell name changed must fail
+release-netlists-cases:
+	@rm -rf build/checks/release_case && mkdir -p build/checks/release_case
+	@sed '0,/sg13g2_buf_1/s//sg13g2_buf_2/' $(PORT_RESULTS)/6_final.v > build/checks/release_case/6_final.v
+	@sed 's|$(PORT_RESULTS)/6_final.v|build/checks/release_case/6_final.v|' $(RELEASE_NETLISTS) > build/checks/release_case/case.md5
+	@if $(MAKE) --no-print-directory release-netlists RELEASE_NETLISTS=build/checks/release_case/case.md5 \
+	     > build/checks/release_case/case.log 2>&1; then \
+	  echo "RELEASE-NETLISTS CASE FAIL a changed netlist passed"; exit 1; \
+	fi
+	@grep -m 1 "RELEASE-NETLISTS FAIL" build/checks/release_case/case.log
+	@echo "RELEASE-NETLISTS CASE PASS a changed netlist fails"
+
+.PHONY: signoff-summary-cases
 
 # Fake step results: the summary must pass on the passing steps alone and
 # fail on the whole list, naming the failing step
@@ -101,7 +154,7 @@ signoff-summary-cases:
 	  cat $(STEP_CASE_DIR)/all.log; echo "STEPS CASE FAIL one_fail passed"; exit 1; \
 	fi; \
 	cat $(STEP_CASE_DIR)/all.log; \
-	grep -q "^STEPS FAIL 1 of 12: stop-restart$$" $(STEP_CASE_DIR)/all.log \
+	grep -q "^STEPS FAIL 1 of 15: stop-restart$$" $(STEP_CASE_DIR)/all.log \
 	  || { echo "STEPS CASE FAIL one_fail failed for another reason"; exit 1; }; \
 	echo "STEPS CASE PASS one_fail failed as expected"
 

@@ -15,7 +15,7 @@ ECO_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ECO_ORFS    := env VCAT_RTL_FILES="$(ECO_RTL)" \
                $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco
 
-.PHONY: eco-sources eco-synth eco-edit eco-final eco-gds
+.PHONY: eco-sources eco-synth eco-edit eco-final eco-gds eco-measure
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL and bench
@@ -54,3 +54,12 @@ eco-final: eco-edit eco-synth
 eco-gds: eco-final port-gds
 	$(STAGE) $(ECO_STAMPS)/gds.stamp $(ECO_STAMPS)/final.stamp $(PORT_STAMPS)/gds.stamp -- \
 	  $(ECO_ORFS) do-gds
+
+# ------------------------------------------------------------------------------
+# Clock tree and floorplan figures of the ECO'd top
+# ------------------------------------------------------------------------------
+eco-measure: eco-final
+	$(STAGE) $(ECO_STAMPS)/measure.stamp $(ECO_STAMPS)/final.stamp \
+	  scripts/check_floorplan.py scripts/clock_tree.tcl $(FLOW_SCRIPTS)/measure_level.sh -- \
+	  $(FLOW_SCRIPTS)/measure_level.sh vcat_top $(ECO_RESULTS) $(TOP_WORK)/eco_measure $(TOP_CONFIG) \
+	    constraints/vcat_top_func.sdc "$(TOP_SLOW_LIBS)" "$(TOP_FAST_LIBS)"
