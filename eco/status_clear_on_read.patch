@@ -530,7 +530,7 @@ diff -ruN a/tb/vcat_status_tb.sv b/tb/vcat_status_tb.sv
 diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
 --- a/tb/vcat_tb.sv
 +++ b/tb/vcat_tb.sv
-@@ -760,7 +760,7 @@
+@@ -785,7 +785,7 @@
      bit [31:0] data;
      bit [31:0] previous;
      bit [31:0] patterns [6] = '{32'h0, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567, 32'hFEDC_BA98};
@@ -539,7 +539,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
                                 16'h1001, 16'h1050, 16'h1104, 16'h2180, 16'h5000, 16'h7FFF, 16'h8400};
      int        value_a;
      int        value_b;
-@@ -1718,6 +1718,196 @@
+@@ -1743,6 +1743,196 @@
      reg_expect(port_base(p) + AU4_STATE, 32'h2, 32'h3);
    endtask
  
@@ -736,7 +736,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
    string   test_name;
    real     core_period;
    realtime watchdog_ns;
-@@ -1747,6 +1937,7 @@
+@@ -1773,6 +1963,7 @@
        "largest":   watchdog_ns = 36 * FRAME_NS;
        "parity":    watchdog_ns = 14 * FRAME_NS;
        "pointer_hold": watchdog_ns = 18 * FRAME_NS;
@@ -744,7 +744,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -1770,6 +1961,7 @@
+@@ -1796,6 +1987,7 @@
        "largest":   run_largest(0);
        "parity":    run_parity(0);
        "pointer_hold": run_pointer_hold();

@@ -136,7 +136,6 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The workload run puts line clock edges on core clock edges unless told
-# otherwise, which runs them at the core period.
+# The workload run drives every line clock free at its own rate and phase.
 [power]
-workload = "test=workload +exact_clocks"
+workload = "test=workload"

@@ -76,7 +76,6 @@ reason = "tied low inside each partition, so the partition's timing view gives t
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The workload run puts line clock edges on core clock edges unless told
-# otherwise, which runs them at the core period.
+# The workload run drives every line clock free at its own rate and phase.
 [power]
-workload = "test=workload +exact_clocks"
+workload = "test=workload"

@@ -695,6 +695,31 @@ module vcat_tb;
   endfunction
 
   // ==========================================================================
+  // Free-running line clocks of the workload run
+  // ==========================================================================
+  // Offsets from 77.76 MHz and start phases, receive then transmit clock of
+  // each port. The fill of ports 0 and 2 falls by 0.47 and 0.39 bytes a
+  // frame, against their incoming decrement. That of ports 1 and 3 rises by
+  // 0.07 and 0.19 bytes a frame, so that each justification pair still needs
+  // two outgoing justifications four frames apart. A faster drift in the
+  // direction of a pair can leave its AU-4 held by the four-frame spacing
+  // when AU4_FILL is read back, 4 bytes off the delay.
+  localparam real LINE_PPM      [2][PORTS] = '{'{-100.0, 52.0, -79.0,  63.0},
+                                              '{ 100.0, 22.0,  88.0, -17.0}};
+  localparam real LINE_START_NS [2][PORTS] = '{'{0.457, 3.689, 6.913, 10.141},
+                                              '{2.071, 5.303, 8.527, 11.759}};
+
+  function automatic void free_line_clocks();
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < 2; d++) begin
+        int slot = (d == 0) ? CLK_RX + p : CLK_TX + p;
+        clk_period_ns[slot] = 1000.0 / (77.76 * (1.0 + LINE_PPM[d][p] * 1.0e-6));
+        clk_start_ns[slot]  = LINE_START_NS[d][p];
+        clk_snap[slot]      = 1'b0;
+      end
+  endfunction
+
+  // ==========================================================================
   // workload: four ports at full rate with mixed delays
   // ==========================================================================
   task automatic run_workload();
@@ -1730,6 +1755,7 @@ module vcat_tb;
     shared_phase = !$test$plusargs("spread_phase");
     snap_lines   = test_name != "registers" && !$test$plusargs("exact_clocks");
     bench_init(core_period);
+    if (test_name == "workload") free_line_clocks();
 
     // The reset falls after time zero so that every asynchronous reset sees an edge.
     rst_n    = 1'b1;
