@@ -115,6 +115,7 @@ signoff:
 
 # Release 1.0's final netlists against those that were signed off
 RELEASE_NETLISTS := signoff/release_1.0_netlists.md5
+RELEASE_PORT     := build/flow/vcat_port/results/ihp-sg13g2/vcat_port/base/6_final.v
 
 release-netlists:
 	@md5sum --quiet -c $(RELEASE_NETLISTS) && echo "RELEASE-NETLISTS PASS release 1.0's netlists are those signed off" \
@@ -123,8 +124,8 @@ release-netlists:
 # A netlist with one cell name changed must fail
 release-netlists-cases:
 	@rm -rf build/checks/release_case && mkdir -p build/checks/release_case
-	@sed '0,/sg13g2_buf_1/s//sg13g2_buf_2/' $(PORT_RESULTS)/6_final.v > build/checks/release_case/6_final.v
-	@sed 's|$(PORT_RESULTS)/6_final.v|build/checks/release_case/6_final.v|' $(RELEASE_NETLISTS) > build/checks/release_case/case.md5
+	@sed '0,/sg13g2_buf_1/s//sg13g2_buf_2/' $(RELEASE_PORT) > build/checks/release_case/6_final.v
+	@sed 's|$(RELEASE_PORT)|build/checks/release_case/6_final.v|' $(RELEASE_NETLISTS) > build/checks/release_case/case.md5
 	@if $(MAKE) --no-print-directory release-netlists RELEASE_NETLISTS=build/checks/release_case/case.md5 \
 	     > build/checks/release_case/case.log 2>&1; then \
 	  echo "RELEASE-NETLISTS CASE FAIL a changed netlist passed"; exit 1; \
@@ -163,31 +164,41 @@ signoff-summary-cases:
 # ----------------------------------------------------------------------------
 # HANDOFF_ROOT is the build folder that holds flow/ and signoff/. Another
 # build is handed off with make handoff-views HANDOFF_ROOT=DIR, which runs no
-# flow stage. The platform has one set of extraction rules, nominal, for
-# every corner.
-HANDOFF_ROOT     ?= build
-HANDOFF_OUT      ?= build/handoff
-HANDOFF_LOGS     ?= build/handoff_logs
-HANDOFF_RUN      ?=
-HANDOFF_REPORTS  ?= --report vcat_port=$(HANDOFF_ROOT)/signoff/vcat_port/report.json \
-                    --report vcat_top=$(HANDOFF_ROOT)/signoff/vcat_top/report.json
-HANDOFF_RCX_SLOW ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-HANDOFF_RCX_FAST ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# flow stage, and a top from another results folder with HANDOFF_TOP_RESULTS.
+# The platform has one set of extraction rules, nominal, for every corner.
+# Sign-off scales their capacitance by 1.12 at the slow corner and 0.88 at the
+# fast one, and so does the hand-off.
+HANDOFF_ROOT        ?= build
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/flow/vcat_top/results/ihp-sg13g2/vcat_top/base
+HANDOFF_OUT         ?= build/handoff
+HANDOFF_LOGS        ?= build/handoff_logs
+HANDOFF_CHECK       ?= build/handoff_check
+HANDOFF_RUN         ?=
+HANDOFF_REPORTS     ?= --report vcat_port=$(HANDOFF_ROOT)/signoff/vcat_port/report.json \
+                       --report vcat_top=$(HANDOFF_ROOT)/signoff/vcat_top/report.json
+HANDOFF_RCX_SLOW    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_RCX_FAST    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_CAP_SLOW    ?= 1.12
+HANDOFF_CAP_FAST    ?= 0.88
 
-.PHONY: handoff-views handoff-cases
+.PHONY: handoff-views handoff-cases handoff-check handoff-check-cases handoff-model-table
 
 handoff: port-gds port-views top-gds
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 handoff-views:
 	@test -n "$(HANDOFF_RUN)" || { echo "HANDOFF FAIL no run name, give HANDOFF_RUN=NAME"; exit 1; }
-	VCAT_RCX_SLOW=$(HANDOFF_RCX_SLOW) VCAT_RCX_FAST=$(HANDOFF_RCX_FAST) \
+	VCAT_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) \
+	  VCAT_RCX_SLOW=$(HANDOFF_RCX_SLOW) VCAT_RCX_FAST=$(HANDOFF_RCX_FAST) \
+	  VCAT_CAP_SLOW=$(HANDOFF_CAP_SLOW) VCAT_CAP_FAST=$(HANDOFF_CAP_FAST) \
 	  flow/scripts/handoff.sh $(HANDOFF_ROOT) $(HANDOFF_OUT) $(HANDOFF_LOGS)
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF_ROOT) --out $(HANDOFF_OUT) --logs $(HANDOFF_LOGS) \
 	  --run "$(HANDOFF_RUN)" $(HANDOFF_REPORTS)
 
 # Each bad folder must fail on the line that names its view
-HANDOFF_CASES := empty:spef/vcat_top_fast.spef missing:lib/vcat_port_fast.lib
+HANDOFF_CASES := empty:spef/vcat_top_fast.spef missing:lib/vcat_port_fast.lib missing:lib/vcat_top_slow.lib \
+                 unresolved:sdc/vcat_top_func_slow.sdc unscaled:spef/vcat_port_slow.spef
 
 handoff-cases:
 	@for entry in $(HANDOFF_CASES); do \
@@ -203,5 +214,36 @@ handoff-cases:
 	done
 	@echo "HANDOFF CASE PASS every bad folder failed on its view"
 
+# ----------------------------------------------------------------------------
+# Hand-off views in bare sta sessions
+# ----------------------------------------------------------------------------
+# Each level, mode and corner is timed from the hand-off folder and the
+# kit's Liberty alone. The model table sets the top's Liberty model beside
+# the flat netlists of both levels.
+handoff-check:
+	scripts/handoff_check.sh --handoff $(HANDOFF_OUT) --out $(HANDOFF_CHECK)/run
+
+handoff-model-table:
+	$(PYTHON) scripts/handoff_model_table.py --handoff $(HANDOFF_OUT) --out $(HANDOFF_CHECK)/model_table
+
+# Each bad input must fail its session, on the line that names its fault
+HANDOFF_CHECK_CASES := drop_clock:sdc/vcat_top_func_slow.sdc:unconstrained.endpoints \
+                       rename_net:spef/vcat_top_slow.spef:parasitics:.*not.found
+
+handoff-check-cases:
+	@for entry in $(HANDOFF_CHECK_CASES); do \
+	  mode=$${entry%%:*}; rest=$${entry#*:}; view=$${rest%%:*}; expected=$${rest#*:}; \
+	  case=$(HANDOFF_CHECK)/cases/$$mode; \
+	  $(PYTHON) tests/cases/handoff_check_break.py --mode $$mode --view $$view $(HANDOFF_OUT) $$case/handoff \
+	    || exit 1; \
+	  if scripts/handoff_check.sh --handoff $$case/handoff --out $$case/run --levels vcat_top --modes func \
+	       --corners slow > $$case.log 2>&1; then \
+	    echo "HANDOFF-CHECK CASE FAIL $$mode passed, see $$case.log"; exit 1; \
+	  fi; \
+	  grep -m 1 -E "HANDOFF-CHECK FAIL .*$$expected" $$case.log \
+	    || { echo "HANDOFF-CHECK CASE FAIL $$mode failed for another reason, see $$case.log"; exit 1; }; \
+	done
+	@echo "HANDOFF-CHECK CASE PASS every bad input failed its session"
+
 clean:
-	rm -rf build/signoff build/flow build/handoff build/handoff_logs build/handoff_cases
+	rm -rf build/signoff build/flow build/handoff build/handoff_logs build/handoff_cases build/handoff_check

@@ -299,12 +299,15 @@ when the content of its inputs changes, and every stage after it follows.
 =================
 
 ``make handoff HANDOFF_RUN=N`` brings the flow's final stages (``port-gds``,
-``port-views``, ``top-gds``) up to date and writes the views to
-``build/handoff``. ``make handoff-views HANDOFF_ROOT=DIR HANDOFF_RUN=N`` hands
-off another build folder without running any flow stage. Both compare the
-build with each level's sign-off report under ``signoff/`` in that folder
-and fail without it, unless ``HANDOFF_REPORTS`` names other reports or is
-set empty. The views are given in the following table.
+``port-views``, ``top-gds``) up to date, writes the views to
+``build/handoff`` and times them in bare sessions (section 10.5).
+``make handoff-views HANDOFF_ROOT=DIR HANDOFF_RUN=N`` hands off another
+build folder without running any flow stage, and ``HANDOFF_TOP_RESULTS=DIR``
+takes the top from a results folder of its own, such as that of an ECO.
+Both compare the build with each level's sign-off report under
+``signoff/`` in that folder and fail without it, unless ``HANDOFF_REPORTS``
+names other reports or is set empty. The views are given in the following
+table.
 
 ============================================ ============================================== ======================================
 File                                         Contents                                       Made by, checked against
@@ -317,37 +320,195 @@ File                                         Contents                           
                                                                                             count equal to the database's
 ``lef/vcat_port.lef``                        partition abstract                             copy of what sign-off reads
 ``lib/vcat_port_{slow,typ,fast}.lib``        partition timing views                         copies of what sign-off reads
+``lib/vcat_top_{slow,fast}.lib``             top timing model (section 10.4)                ``write_timing_model``, pins equal to
+                                                                                            the netlist's ports, corner's
+                                                                                            conditions
 ``verilog/vcat_{top,port}.v``                final netlists                                 ``write_verilog``, instance count
                                                                                             equal to the database's
 ``verilog/vcat_{top,port}_pg.v``             final netlists with supply pins                ``write_verilog -include_pwr_gnd``
-``spef/vcat_{top,port}_{slow,fast}.spef``    extracted parasitics                           ``extract_parasitics``
-``sdc/vcat_{top,port}_{func,shift}.sdc``     constraints of both modes                      copies of what sign-off reads
+``spef/vcat_{top,port}_{slow,fast}.spef``    extracted parasitics of each corner            ``extract_parasitics``, capacitance
+                                             (section 10.3)                                 unit of the corner
+``sdc/vcat_{top,port}_{MODE}_{CORNER}.sdc``  resolved constraints of each mode and corner   ``write_sdc``, timed as the committed
+                                             (section 10.2)                                 SDC (section 10.2)
 ``manifest.json``                            file, size, SHA-256, run, commit, build root   ``handoff_manifest.py``
 ============================================ ============================================== ======================================
 
 The manifest is written only when every view is present and not empty and
 every check above passes. It also records whether the databases and views
-are the ones that each level's last sign-off report judged.
+are the ones that each level's last sign-off report judged, and the
+committed SDC that each written one comes from.
 
-The netlists leave out fillers, decaps, antenna diodes and every other cell
-with supply pins alone, as the flow's own final netlist does. The top's
-netlists hold the partitions as instances of ``vcat_port``, defined in the
-partition's netlists.
+The figures of this section come from the rebuild of run 32's netlists
+(``make handoff-views HANDOFF_ROOT=DIR HANDOFF_REPORTS=``, with no sign-off
+report of that build to compare).
 
-The SPEF files are extracted with the platform's OpenRCX rules
-(``rcx_patterns.rules``, the kit's ``IHP_rcx_patterns.rules``), its only set,
-so both corners carry the same nominal RC. For the run 28 partition they
-equalled the flow's final extraction and sign-off's typical one. Sign-off
-extracts its own parasitics and, in the partition's run 28, read the slow
-corner with capacitance scaled by 1.12 and the fast corner by 0.88. Chip timing that wants those
-corners must scale the handed-off files likewise.
+10.1 Netlists and abstract
+--------------------------
 
-The SDC files source the sign-off command's ``sdc.tcl`` for the mean clock
-arrival, so a chip-level timer needs that file or its own replacement for
-``at_mean_arrival``.
+The netlists leave out fillers, decaps, taps and every other cell with
+supply pins alone. Unlike the flow's own final netlist, they keep the
+antenna diodes (``sg13g2_antennanp``), because the SPEF files name the
+diodes' pins as nodes of the nets they protect. Without them a timer reads
+the SPEF with warnings and drops part of those RC trees (1,502 SPEF lines
+and 106 drivers of the partition). The top's netlists hold the partitions
+as instances of ``vcat_port``, defined in the partition's netlists.
 
 The top abstract blocks Metal1 to TopMetal2 over the whole macro except a
 1.1 um band along the south edge, where no shape of the top lies.
+
+10.2 Constraints
+----------------
+
+The committed SDC files count port budgets from the mean clock arrival at
+the registers through a helper of the sign-off tool (``at_mean_arrival``),
+and the partition's hold budgets subtract that mean insertion from a fixed
+offset. The handed-off files hold the resolved values instead. For each
+level, mode and corner, an OpenROAD session loads the final database, the
+corner's Liberty and the handed-off SPEF of that corner as sign-off loads
+them, sources the committed SDC with the clock tree marked as built,
+propagates every clock and writes the constraints with ``write_sdc``. Each
+port delay on ``core_clk`` then names the register clock pin nearest the
+mean (``-reference_pin``), and each partition hold budget is a number. The
+helper finds no register of a line clock outside the partitions, so the
+top's line ports carry no reference pin. The chosen pin and the partition's budgets depend on the
+corner (the partition's receive hold budget is -0.970 ns at the slow corner
+and -0.570 ns at the fast one), so each mode has a file for each corner.
+``write_sdc`` leaves out the analysis type, so
+``set_operating_conditions -analysis_type on_chip_variation`` is added at
+the end. No file sources another.
+
+A second session reads each written file alone in the same environment. The
+hand-off fails unless both sessions give the same check_setup warnings
+(none), the same clocks and the same worst setup and hold slack within
+0.5 ps. The following table gives the figures of both sessions.
+
+================ ======= ======== ================= ======================== ========================
+Level            Mode    Corner   check_setup       Setup slack (ns)         Hold slack (ns)
+                                  warnings          committed / written      committed / written
+================ ======= ======== ================= ======================== ========================
+vcat_port        func    slow     0 / 0             0.496 / 0.496            0.066 / 0.066
+vcat_port        func    fast     0 / 0             1.920 / 1.920            0.003 / 0.003
+vcat_port        shift   slow     0 / 0             0.759 / 0.759            0.066 / 0.066
+vcat_port        shift   fast     0 / 0             3.375 / 3.375            0.003 / 0.003
+vcat_top         func    slow     0 / 0             0.718 / 0.718            0.376 / 0.376
+vcat_top         func    fast     0 / 0             2.378 / 2.378            0.087 / 0.087
+vcat_top         shift   slow     0 / 0             17.015 / 17.015          0.376 / 0.376
+vcat_top         shift   fast     0 / 0             20.774 / 20.774          0.087 / 0.087
+================ ======= ======== ================= ======================== ========================
+
+10.3 Parasitics
+---------------
+
+The platform has one set of OpenRCX rules (``rcx_patterns.rules``, the
+kit's ``IHP_rcx_patterns.rules``), and its RC is nominal. Sign-off times
+the slow corner with the capacitance of these rules scaled by 1.12 and the
+fast corner with it scaled by 0.88, the spread of the kit's other rule
+sets, and leaves resistance nominal. The hand-off extracts each level once
+with these rules and writes each corner's SPEF with its capacitance unit
+scaled in the same way (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). A
+timer that reads the files therefore applies sign-off's corner RC,
+coupling capacitance included. The slow and fast files differ in that line
+alone, which the manifest check verifies.
+
+For both levels the nominal extraction equals the flow's final SPEF apart
+from its date and capacitance unit. With nominal capacitance at both corners, the partition's worst
+setup slack in functional mode read 0.889 ns at the slow corner instead of
+0.496 ns, and its worst hold slack 0.018 ns at the fast corner instead of
+0.003 ns (written SDC of the scaled corner in both cases).
+
+10.4 Timing model of the top
+----------------------------
+
+``lib/vcat_top_slow.lib`` and ``lib/vcat_top_fast.lib`` are OpenSTA
+``write_timing_model`` views of the routed top, written as the partition's
+views are: one corner for each session, the handed-off functional SDC of
+that corner, the handed-off SPEF, propagated clocks, no source latency and
+no driving cell, since the tool counts the clock port's driving cell into
+every arc. The partitions enter the model through their own views. Scan
+paths are not in the model, because functional mode holds ``test_mode``
+and ``scan_en`` low.
+
+The model holds no derate, so a chip timer must apply its own (5% early and
+late in these constraints). Each output has a single clock-to-output arc,
+taken from the latest path, so a hold check at a receiver of ``vcat_top``
+sees no earlier path than that one.
+
+The following table sets the model's arcs beside the handed-off netlists of
+both levels, timed flat in ``sta`` with both SPEF files in the way the
+model measures its arcs (``make handoff-model-table``): no derate, setup
+and hold at an input relative to the clock edge at its pin, clock to output
+at 30 fF, and the clock insertion over every register of ``core_clk``. All
+figures are in ns, for a rising data edge. The falling edge differs from
+the flat figures by amounts within 10 ps of these, the insertion arcs
+aside. ``reg_wdata`` has no hold arc, since its hold check is false
+by design, and at the three outputs the earliest and latest flat arrivals
+are equal.
+
+================== ================= ============== ============== ============== ==============
+Port               Arc               Slow model     Slow flat      Fast model     Fast flat
+================== ================= ============== ============== ============== ==============
+``reg_wdata[0]``   setup             -0.402         -0.402         -0.505         -0.505
+``p0_rx_data[0]``  setup             1.645          1.660          0.703          0.711
+``p0_rx_data[0]``  hold              -1.568         -1.583         -0.673         -0.681
+``p0_tx_data[0]``  clock to output   2.412          2.513          1.038          0.999
+``through_in[0]``  setup             -1.957         -1.957         -0.998         -0.998
+``through_in[0]``  hold              2.036          2.036          1.026          1.026
+``through_out[0]`` clock to output   5.805          5.906          2.498          2.536
+``reg_rdata[0]``   clock to output   6.184          6.256          2.648          2.672
+``core_clk``       insertion, least  2.084          3.843          0.970          1.732
+``core_clk``       insertion, most   2.158          4.611          1.015          2.055
+================== ================= ============== ============== ============== ==============
+
+Setup and hold at the top's own inputs equal the flat figures. At the
+receive bus, whose registers lie in the partition, the model is within
+15 ps. Clock to output is 72 to 101 ps early at the slow corner and 24 to
+39 ps off at the fast one, at the partition's transmit bus and at the top's
+own outputs alike. The same top netlist, SPEF and SDC in ``sta``, with the
+partitions as their views, put ``through_out[0]`` at 5.906 ns like the flat
+netlists, so that offset lies in the model's clock-to-output arcs, and its
+cause was not found. The insertion arcs (2.08 to 2.16 ns at the slow corner)
+are far below the flat insertion of every ``core_clk`` register (3.84 to
+4.61 ns), so they must not be used to balance the chip's clock tree.
+
+10.5 Check in a bare timer
+--------------------------
+
+``make handoff-check`` times each level, mode and corner in its own ``sta``
+session that reads only the hand-off folder and the kit's timing views: the
+standard cells of the corner as the flow and sign-off read them, the kit's
+SRAM views and, for the top, the partition's handed-off view. The session
+fails on any file that is missing or empty, any warning while linking or
+reading Liberty, SPEF or SDC, any loaded driver without full parasitics, any
+check_setup warning (unconstrained endpoints included) and any negative
+slack, and prints a ``HANDOFF-CHECK FAIL`` line for each. ``make
+handoff-check-cases`` runs it on two bad inputs written by a script of the
+test cases: the top's functional SDC of the slow corner without
+``tx_clk_2`` and every command that names it, and the top's slow SPEF with
+one driven net renamed. Both must fail on their own fault. The following
+table gives the worst slack of each session.
+
+================ ======= ================== ================== ================== ==================
+Level            Mode    Setup, slow (ns)   Hold, slow (ns)    Setup, fast (ns)   Hold, fast (ns)
+================ ======= ================== ================== ================== ==================
+vcat_port        func    0.496              0.066              1.920              0.003
+vcat_port        shift   0.759              0.066              3.375              0.003
+vcat_top         func    0.718              0.376              2.378              0.087
+vcat_top         shift   17.015             0.376              20.774             0.087
+================ ======= ================== ================== ================== ==================
+
+Every session passed (``HANDOFF-CHECK PASS 8 sessions``), and each slack
+equals that of the OpenROAD session of section 10.2. The partition's hold
+at the fast corner is 2.7 ps. In the two bad inputs the session failed with
+35 unconstrained endpoints for the missing clock, and with the renamed net
+not found in the SPEF.
+
+The kit ships a later revision of the standard-cell views (0.1.4) in its
+own library folder than the flow's copy (0.1.3) that the flow and sign-off
+read, with different tables. With the later views the partition's hold at
+the fast corner read -0.014 ns into an SRAM and its setup at the slow
+corner 0.103 ns, while the top read 0.708 ns of setup and 0.065 ns of hold
+in functional mode. The hand-off therefore holds for the flow's copy
+alone.
 
 11 Open items
 =============

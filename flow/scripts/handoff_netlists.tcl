@@ -11,8 +11,10 @@ set dbu [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Physical-only masters
 # ------------------------------------------------------------------------------
-# The same masters as the flow's final netlist leaves out: fillers, taps,
-# end caps, antenna diodes and any cell with supply pins alone.
+# Fillers, taps, end caps and any cell with supply pins alone. Antenna diodes
+# stay, unlike in the flow's final netlist, because the extracted SPEF names
+# their pins as nodes of the nets they protect and a timer that lacks them
+# drops those RC trees in part.
 set physical [dict create]
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -24,7 +26,7 @@ foreach library [[ord::get_db] getLibs] {
     }
     set type [$master getType]
     if {!$signal || $type in {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER
-                              CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* $type]} {
+                              CORE_WELLTAP} || [string match ENDCAP* $type]} {
       dict set physical [$master getName] 1
     }
   }
