@@ -31,16 +31,26 @@ Verilator 5 builds it with ``--binary --timing``, and each run is one
 with ``BENCH PASS`` only when no check has failed, and a watchdog in simulated
 time ends every run.
 
-In the ``registers`` run the line clocks run at exactly 12.858 ns, all in one
-phase unless ``+spread_phase`` is given, so that run applies the stated
-period of all nine clocks. In every other run each line clock keeps its ideal
-edges at 12.858 ns, or 100 ppm slower where the run asks for it, but each
-rising edge is moved to the first rising edge of ``core_clk`` at or after the
-ideal one, and the line clock falls with ``core_clk``. Every edge then shares
-a time step with ``core_clk``, which saves the design's evaluation at a time
-step of its own (section 3.1). The mean period, the ppm offsets and the slip
-of each line against ``core_clk`` are kept, and no edge is more than one
-``core_clk`` period late. ``+exact_clocks`` gives the exact periods in any run.
+In the ``workload`` run every line clock runs free from its own start phase,
+with offsets from 77.76 MHz of -100, +52, -79 and +63 ppm on ``rx_clk_0`` to
+3 and +100, +22, +88 and -17 ppm on ``tx_clk_0`` to 3. Its edges are placed
+on a 1 ps time line, so they slip across those of ``core_clk`` throughout the
+run, and the FIFOs, synchronizers and clock monitors see every phase. The
+fill of ports 0 and 2 falls by up to 0.47 bytes a frame, so the transmit side
+makes its own justifications, while each justification pair on ports 1 and 3
+still needs two outgoing justifications four frames apart. The offsets were
+chosen to drift against each port's incoming justification, because a faster
+drift in the direction of a pair can leave the AU-4 held by the four-frame
+spacing when ``AU4_FILL`` is read at the end of the run, 4 bytes off the
+delay. In the ``registers`` run the line clocks run at exactly 12.858 ns, all
+in one phase unless ``+spread_phase`` is given, so that run applies the
+stated period of all nine clocks. In the other runs each line clock keeps its
+ideal edges at 12.858 ns, or 100 ppm slower where the run asks for it, but
+each rising edge is moved to the first rising edge of ``core_clk`` at or
+after the ideal one, and the line clock falls with ``core_clk``. Every edge
+then shares a time step with ``core_clk``, which saves the design's
+evaluation at a time step of its own (section 3.1). ``+exact_clocks`` gives
+the exact periods in those runs.
 
 The plusargs in the following table help to debug a failing run.
 
@@ -169,7 +179,8 @@ Plusargs             Stimulus and checks                                        
                      data flag on port 1 AU-4 12 and port 3 AU-4 4 (hold-off and
                      spacing of the outgoing ones, fill read back), counters and
                      state registers, ``FIGURE line_bytes_per_cycle`` over two
-                     measured frames
+                     measured frames, all eight line clocks free-running at
+                     their own offsets and phases (section 1)
 ``+test=registers``  every register kind back to back, unused addresses, event     interface 3 to 6         0.69 ms
                      list halves, low half not seen by the scheduler, head write
                      racing the scheduler, event against software write, parity
@@ -318,7 +329,7 @@ the checker's own figure.
 A port whose receive clock restarts cannot track again within the run. The
 ports track from about 27,000 line cycles, the clock stops at about 30,900
 and restarts at about 31,200, and the port tracks again about 34,600 line
-cycles after the release, at about 65,900 in all (section 3.6). A receive
+cycles after the release, at about 65,900 in all (section 3.7). A receive
 case therefore reports its own port without judging it, unless the run is
 lengthened with ``--run-cycles`` (``+run_cycles``), which moves the watchdog
 with it.
@@ -375,6 +386,12 @@ shared step costs about 1.5 times a step of ``core_clk`` alone. Running
 independent steps on different ports of one run removes five start-ups of
 about a millisecond each. The ``registers`` run keeps exact periods and runs at about 57 us per
 second.
+
+With free-running line clocks in the ``workload`` run, each line clock edge
+is a time step of its own again. That run then takes 72.2 s for 1.73 ms of
+simulated time instead of 21.3 s, and the four runs take 165 s instead of
+124 s (sign-off command's bench check, three runs at a time, on a loaded
+machine).
 
 The 40 s aimed at is not reached, and the ``events`` run alone takes 43 s
 for 3.58 ms. A packet of the H4 multiframe takes 16 frames. The event list
@@ -566,7 +583,48 @@ as well, so the mutant was also applied to a copy that keeps the hold rules,
 where AU-4 11 gives the only error. The sign-off command's mutation run has
 not been repeated with this bench.
 
-3.6 Line clock stop and restart
+3.6 Clear on read (release 1.1)
+-------------------------------
+
+The release 1.1 patch adds the ``clear_on_read`` run to the top-level
+testbench and a unit test of the patched ``vcat_status``. Both were written
+from the function in specification section 8.4 and interface sections 3.4
+and 6, and both fail on the RTL of release 1.0, as given in the following
+table (``make eco-unit``, ``make eco-unit-cases`` and the patched bench).
+
+======================= ========================= ===================================================
+Check                   Patched RTL               Release 1.0 RTL
+======================= ========================= ===================================================
+``+test=clear_on_read`` BENCH PASS, 0.137 ms      BENCH FAIL, 14 errors (``STATUS_CONTROL`` reads 0,
+                                                  reads add up to 260,724 against 800 events sent)
+unit test               STATUS-UNIT PASS,         STATUS-UNIT FAIL, 313 errors (read clear, event in
+                        3,755 cycles, 881 reads   the same cycle, saturated read clear)
+======================= ========================= ===================================================
+
+The run sets the bit, reads it back, and sends 800 receive parity errors on
+port 0 while reading counter 0 back to back with the request phase swept over
+eight eighths of ``core_clk`` (641 reads, the values read add up to 800). It
+then holds a read across a core reset with the bit set (served 691 core
+cycles after the release, the bit reads 0 and later reads do not clear),
+checks that setting 0 keeps counts across reads and that a write clears, and
+reads indices 12 to 15 and another address with the bit set, which clear
+nothing. The unit test compares all 48 counters with a model in every cycle,
+with requests and events in chosen cycles: an event in the cycle of a read
+clear (1) and of a write clear (0), read clears of values with many bits set
+(all 32 bits clear), a counter started at 0xFFFFFFFD that saturates and is
+then read clear, and unused indices and addresses.
+
+The following cases are not reached at the pins and rest on the unit test
+alone: saturation, a write clear with an event in the same cycle, and a read
+clear in the same cycle as an event, which the sweep reaches only through
+the sum (about 66 of its 800 events fall in a read's cycle). The sweep uses
+one counter. With the bit at 0, the writes and the unused indices behave as
+in release 1.0, so those checks cannot fail on release 1.0, and were seen to
+fail on deliberately broken copies of the patched RTL instead (five for the
+run, six for the unit test). A core reset clears the counter as well as the
+bit, so a clear by the held read cannot be told at the pins from the reset.
+
+3.7 Line clock stop and restart
 -------------------------------
 
 The eight cases pass on the final netlists of run 28, as given in the
@@ -682,15 +740,22 @@ The following items are not covered, or only partly.
   same reading of the specification, so a misreading shared by both passes.
   Of twelve faults injected into the stand-in, eleven failed a run, and a
   second justification within four frames did not.
-* Only the ``registers`` run, with traffic on one receive port, has line
-  clocks of exact period and a phase unrelated to ``core_clk``. The traffic
-  runs place every line clock edge on a ``core_clk`` edge.
-* The four runs take 132 s in the top's sign-off and 145 s in the
-  partition's (run 32), against the 40 s aimed at (section 3.1).
+* The ``events`` and ``resets`` runs place every line clock edge on a
+  ``core_clk`` edge. Only the ``workload`` and ``registers`` runs have line
+  clocks with phases unrelated to ``core_clk``.
+* The ``workload`` run's offsets were chosen so that no AU-4 is held by the
+  four-frame justification spacing when ``AU4_FILL`` is read back. A readback
+  window after the last outgoing justification would allow any offsets. With
+  the first offsets tried, each justification pair needed only one outgoing
+  justification and the spacing check lost its case without failing. No
+  outgoing decrement comes from drift alone.
+* The four runs take 165 s in the sign-off command's bench check with the
+  free-running ``workload`` run (132 s in the top's sign-off of run 32),
+  against the 40 s aimed at (section 3.1).
 * Nine survivors of the partition's mutant draw and eight of the top's have
   had no test aimed at them (section 3.5).
 * A port whose receive clock restarts is not seen tracking again within the
-  budget of 50,000 line cycles, only in the longer runs of section 3.6.
+  budget of 50,000 line cycles, only in the longer runs of section 3.7.
 * The stop and restart cases use cell models without delays, so a runt made
   by cell delays at the transmit clock gate is not seen. The phases are timed
   at one leaf of each of the two gate cells' trees.

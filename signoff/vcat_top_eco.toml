@@ -11,6 +11,15 @@ synth = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/1_2_yosys.v"
 odb   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.odb"
 gds   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.gds"
 
+# ----------------------------------------------------------------------------
+# What the ECO must leave as release 1.0 routed it
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_regport.clear_on_read*"]
+reason = "FILLER_*: fillers under the new cells' spots are removed and the gaps filled again after legalization, since every row of the strip is full; u_regport.clear_on_read: the STATUS_CONTROL flop is the one new sink of the clock tree, on a register port leaf that had 3 sinks"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 

@@ -35,6 +35,13 @@ if missing:
 # ------------------------------------------------------------------------------
 # Held nets become special wiring
 # ------------------------------------------------------------------------------
+# A held net that an earlier round named in a violation comes in the list as
+# well, with its old wires, which go first.
+for name in eco_nets:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+
 held_nets = 0
 held_shapes = 0
 for net in block.getNets():
@@ -82,8 +89,12 @@ if unrouted:
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
 design.evalTclString("global_route -verbose")
-design.evalTclString(
-    f"detailed_route -output_drc {os.environ['VCAT_ECO_DRC_REPORT']} -droute_end_iter 64 -verbose 1")
+drc_report = os.environ["VCAT_ECO_DRC_REPORT"]
+end_iteration = os.environ.get("VCAT_ECO_DRT_ITER", "64")
+design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1")
+with open(drc_report) as handle:
+    violations = sum(1 for line in handle if line.startswith("violation type"))
+print(f"eco_scratch_route: {violations} violations after the detailed route")
 
 # ------------------------------------------------------------------------------
 # Every ECO net must now have wires
@@ -93,6 +104,10 @@ open_nets = [name for name in sorted(eco_nets)
              and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
 if open_nets:
     print(f"ECO-ROUTE FAIL {len(open_nets)} ECO nets left unrouted: {' '.join(open_nets[:10])}")
+    sys.exit(1)
+
+if violations and os.environ.get("VCAT_ECO_ALLOW_VIOLATIONS", "0") != "1":
+    print(f"ECO-ROUTE FAIL {violations} violations remain, see {drc_report}")
     sys.exit(1)
 
 odb.write_def(block, routed_def)

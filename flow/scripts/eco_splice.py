@@ -69,8 +69,6 @@ def main():
             sys.exit(f"ECO-SPLICE FAIL net {name} is missing from the patched or the routed DEF")
         if "ROUTED" not in "".join(routed[key]):
             sys.exit(f"ECO-SPLICE FAIL net {name} has no routing in the routed DEF")
-        if "ROUTED" in "".join(patched[key]):
-            sys.exit(f"ECO-SPLICE FAIL net {name} still has wires in the patched DEF")
         patched[key] = routed[key]
         spliced += 1
 

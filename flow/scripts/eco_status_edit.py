@@ -277,8 +277,9 @@ for inst in order:
         net = iterm.getNet()
         if net is None or not iterm.isInputSignal():
             continue
-        pin(copy, iterm.getMTerm().getName()).connect(primed.get(net.getName(), net))
-        touched_nets.add(net.getName())
+        source = primed.get(net.getName(), net)
+        pin(copy, iterm.getMTerm().getName()).connect(source)
+        touched_nets.add(source.getName())
     out = output_net(inst)
     copy_out = new_net(f"eco_status_copy_{copied - 1}_out")
     pin(copy, [t for t in inst.getITerms() if t.isOutputSignal()][0].getMTerm().getName()).connect(copy_out)
@@ -465,17 +466,65 @@ for sweep in range(8):
 if any(point is None for point in placed.values()):
     fail("a new cell has no placed neighbour")
 
-# Fillers give way under each new cell's spot, and fill the rest again later
+# Fillers give way under each new cell's spot, and fill the rest again later.
+# A filler under a clock net's Metal1 or Metal2 wire stays, since clock nets
+# keep their wires and such a wire would block the new cell's pins.
 row_height = block.getRows()[0].getSite().getHeight()
 margin_x = 8 * block.getDbUnitsPerMicron()
+grid = 20 * block.getDbUnitsPerMicron()
+
+
+def low_layer(shape):
+    if shape.isVia():
+        via = shape.getTechVia() or shape.getVia()
+        return via.getBottomLayer().getName() in ("Metal1", "Metal2")
+    return shape.getTechLayer().getName() in ("Metal1", "Metal2")
+
+
+def low_shapes(net):
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            if low_layer(path_shape.shape):
+                box = path_shape.shape.getBox()
+                yield box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def binned(boxes):
+    bins = defaultdict(list)
+    for box in boxes:
+        for column in range(box[0] // grid, box[2] // grid + 1):
+            bins[column].append(box)
+    return bins
+
+
+def overlaps(box, bins):
+    for column in range(box[0] // grid, box[2] // grid + 1):
+        for x1, y1, x2, y2 in bins.get(column, ()):
+            if box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
+                return True
+    return False
+
+
+clock_bins = binned(box for net in block.getNets()
+                    if net.getSigType() == "CLOCK" and net.getWire() is not None
+                    for box in low_shapes(net))
 fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_fill_")]
 removed_fillers = set()
+kept_fillers = set()
 for x, y in placed.values():
     for filler in fillers:
         box = filler.getBBox()
         if box.xMax() >= x - margin_x and box.xMin() <= x + margin_x and \
                 box.yMax() >= y - row_height and box.yMin() <= y + row_height:
-            removed_fillers.add(filler.getName())
+            if overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), clock_bins):
+                kept_fillers.add(filler.getName())
+            else:
+                removed_fillers.add(filler.getName())
+print(f"eco_status_edit: {len(kept_fillers)} fillers kept under clock wires")
 for name in removed_fillers:
     odb.dbInst.destroy(block.findInst(name))
 print(f"eco_status_edit: {len(removed_fillers)} fillers removed under the new cells")
@@ -512,15 +561,48 @@ print(f"eco_status_edit: new cells legalized, largest move "
 # ------------------------------------------------------------------------------
 # Nets to route
 # ------------------------------------------------------------------------------
-route_nets = sorted({name for name in touched_nets | {net.getName() for net in new_nets}
-                     if block.findNet(name) is not None
-                     and block.findNet(name).getSigType() not in ("POWER", "GROUND")})
+route_nets = {name for name in touched_nets | {net.getName() for net in new_nets}
+              if block.findNet(name) is not None
+              and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
+
+# A new cell sits where a filler was, often under another net's Metal2 wire,
+# which then blocks the way into its pins: the first scratch route of the top
+# ended at 300 shorts on Metal2. Signal nets whose Metal1 or Metal2 shapes
+# cross a new cell, or pass within 0.6 um of its sides, are routed again with the ECO's nets. Clock nets keep
+# their wires, and are only counted.
+halo = block.getDbUnitsPerMicron() * 6 // 10
+cell_bins = binned((inst.getBBox().xMin() - halo, inst.getBBox().yMin(),
+                    inst.getBBox().xMax() + halo, inst.getBBox().yMax()) for inst in new_cells)
+
+
+def crosses_new_cell(net):
+    return any(overlaps(box, cell_bins) for box in low_shapes(net))
+
+
+crossing_signal = []
+crossing_clock = []
+for net in block.getNets():
+    if net.getName() in route_nets or net.isSpecial() or net.getWire() is None:
+        continue
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    if crosses_new_cell(net):
+        if net.getSigType() == "CLOCK":
+            crossing_clock.append(net.getName())
+        else:
+            crossing_signal.append(net.getName())
+route_nets |= set(crossing_signal)
+route_nets = sorted(route_nets)
+print(f"eco_status_edit: {len(crossing_signal)} signal nets cross a new cell on Metal1 or Metal2 and are "
+      f"routed again, {len(crossing_clock)} clock nets cross one and keep their wires")
 for name in route_nets:
     wire = block.findNet(name).getWire()
     if wire is not None:
         odb.dbWire.destroy(wire)
 with open(os.path.join(out_dir, "eco_nets.txt"), "w") as handle:
     handle.write("\n".join(route_nets) + "\n")
+with open(os.path.join(out_dir, "clock_nets.txt"), "w") as handle:
+    handle.write("\n".join(net.getName() for net in block.getNets() if net.getSigType() == "CLOCK") + "\n")
 clock_nets = [name for name in route_nets if block.findNet(name).getSigType() == "CLOCK"]
 print(f"eco_status_edit: {len(route_nets)} nets to route, clock nets among them: {' '.join(clock_nets) or 'none'}")
 
