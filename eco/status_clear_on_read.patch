@@ -539,8 +539,8 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
                                 16'h1001, 16'h1050, 16'h1104, 16'h2180, 16'h5000, 16'h7FFF, 16'h8400};
      int        value_a;
      int        value_b;
-@@ -1743,6 +1743,196 @@
-     reg_expect(port_base(p) + AU4_STATE, 32'h2, 32'h3);
+@@ -1881,6 +1881,196 @@
+     clk_run[CLK_TX + p] = 1'b1;
    endtask
  
 +  // ==========================================================================
@@ -736,7 +736,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
    string   test_name;
    real     core_period;
    realtime watchdog_ns;
-@@ -1773,6 +1963,7 @@
+@@ -1911,6 +2101,7 @@
        "largest":   watchdog_ns = 36 * FRAME_NS;
        "parity":    watchdog_ns = 14 * FRAME_NS;
        "pointer_hold": watchdog_ns = 18 * FRAME_NS;
@@ -744,7 +744,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -1796,6 +1987,7 @@
+@@ -1934,6 +2125,7 @@
        "largest":   run_largest(0);
        "parity":    run_parity(0);
        "pointer_hold": run_pointer_hold();

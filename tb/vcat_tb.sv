@@ -866,6 +866,7 @@ module vcat_tb;
       wait_clock_status(p, 1'b1, 20, polls);
       expect_status(p, ST_RX_STOPPED, 1, 1);
     end
+    slow_receive_clock(1);
 
     // Port 0 receive starts here, so its pointers are accepted during the event list steps
     configure_uniform(0, 4, kinds);
@@ -1078,6 +1079,7 @@ module vcat_tb;
     start_ports(4'hF);
     wait_tracking(4'hF, 10);
     check_counters(4'hF, no_events, no_events);
+    divider_reset_held(3);
   endtask
 
   // ==========================================================================
@@ -1268,12 +1270,23 @@ module vcat_tb;
     delay_setup(1, 11);
     for (int a = 0; a < 4; a++) src_b3_corrupt[0][a] = 1'b1;
     largest_setup(2);
+    // Port 2 lane 3 makes room for 5,000 bytes on AU-4 3, and AU-4 15 shares
+    // context 11 and its 3,000 bytes
+    set_region(2, 3, 0, 640);
+    set_region(2, 7, 640, 448);
+    set_region(2, 11, 1088, 480);
+    set_region(2, 15, 1568, 480);
+    write_delay(2, 3, 5000);
+    set_map(2, 15, 11);
     start_ports(4'hF);
     fork
       begin
         wait_settled(4'h1, 12);
         events_body();
       end
+      packed_six_realignment(0, 15);
+      queued_realignments(2, 15);
+      long_queue_overflow(2, 3);
       begin
         wait_settled(4'h2, 12, 16'h0800 | HOLD_CASE_MASK);
         delay_body(1, 16'h0800 | HOLD_CASE_MASK);
@@ -1285,8 +1298,9 @@ module vcat_tb;
         map_rewrites(3);
         fork
           interpreter_rows(3, 2);
-          // Port 2 leaves out its large member and the pointer wrap of AU-4 4
-          rewrite_settled_maps(2, 16'h0011);
+          // Port 2 leaves out its large member, the pointer wrap of AU-4 4,
+          // and the queue steps of AU-4s 3 and 15
+          rewrite_settled_maps(2, 16'h8019);
         join
       end
     join
@@ -1741,6 +1755,130 @@ module vcat_tb;
     wait_source_frames(p, 2);
     expect_status(p, ST_RX_FRAME, 1, 1);
     reg_expect(port_base(p) + AU4_STATE, 32'h2, 32'h3);
+  endtask
+
+  // ==========================================================================
+  // Realignment phase, queue order and line clock monitor
+  // ==========================================================================
+  // A realignment taken with 6 bytes of a word packed, then a jump that
+  // takes its phase from the write side. The write count at a pointer row
+  // grows by 2,349 bytes, 5 mod 8, in a frame without justification, so the
+  // flag is sent in the first frame whose count is 6 mod 8. The map write of
+  // an AU-4 without a context jumps to the same delay.
+  task automatic packed_six_realignment(input int p, input int a);
+    int count;
+
+    while (!(chk_state[p][a] == AU_TRACK && chk_settled[p][a])) wait_frames(0.125);
+    for (int i = 0; i < 8; i++) begin
+      while (src_word[p] < 3 * ROW_WORDS + 8 || src_word[p] > 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+      if ((hist_count[p][a] + VC4_BYTES) % 8 == 6) break;
+      while (src_word[p] <= 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+    end
+    note($sformatf("realignment with 6 bytes of a word packed on port %0d AU-4 %0d", p, a));
+    count = chk_ndf_count[p][a];
+    send_ndf(p, a);
+    if (hist_count[p][a] % 8 != 6)
+      bench_error($sformatf("port %0d AU-4 %0d: realignment taken at write count %0d, 6 mod 8 intended",
+                            p, a, hist_count[p][a]));
+
+    for (int i = 0; i < 40 && chk_ndf_count[p][a] == count; i++) wait_frames(0.05);
+    wait_frames(4.2);
+    note($sformatf("map of port %0d AU-4 %0d written again after its realignment", p, a));
+    delay_pending[p][a]      = 1'b1;
+    delay_pending_time[p][a] = NEVER;
+    set_map(p, a, -1);
+    delay_pending_time[p][a] = $realtime;
+    wait_frames(2.0);
+  endtask
+
+  // Two new data flags in consecutive frames leave two entries ahead of the
+  // read side, the older in slot 0. The read side must realign at the older
+  // one first. The newer one then falls inside the pointer hold and drains.
+  task automatic queued_realignments(input int p, input int a);
+    while (!(chk_state[p][a] == AU_TRACK && chk_settled[p][a])) wait_frames(0.125);
+    note($sformatf("two realignments queued ahead of the read side on port %0d AU-4 %0d", p, a));
+    send_ndf(p, a);
+    send_ndf(p, a);
+    wait_frames(real'(set_delay(p, a)) / VC4_BYTES + 2.0);
+  endtask
+
+  // Three new data flags in consecutive frames overflow the queue of an
+  // AU-4 whose delay exceeds the 4,698 bytes between the first and the
+  // third. Its read side reaches none of them before the restart, so no new
+  // data flag holds its pointer, and a resumption before D bytes of the new
+  // stream exist would fall in an older one. Only the AU-4 itself is waited
+  // for, since its port carries other steps.
+  task automatic long_queue_overflow(input int p, input int a);
+    while (!(chk_state[p][a] == AU_TRACK && chk_settled[p][a])) wait_frames(0.125);
+    note($sformatf("realignment queue overflow with the read side behind it on port %0d AU-4 %0d", p, a));
+    repeat (3) send_ndf(p, a);
+    if (src_overflow[p][a] == 0)
+      bench_error($sformatf("source model of port %0d AU-4 %0d predicts no queue overflow", p, a));
+    for (int i = 0; i < 48 && src_overflow[p][a] > 0; i++) wait_frames(0.125);
+    if (src_overflow[p][a] > 0)
+      bench_error($sformatf("port %0d AU-4 %0d did not restart after its queue overflowed", p, a));
+  endtask
+
+  // At one eighth of its rate a receive clock changes its activity bit
+  // every 35 core cycles, so its monitor must declare it stopped between
+  // changes. Eight line periods keep the clock on its phase afterwards.
+  task automatic slow_receive_clock(input int p);
+    int earlier;
+    int later;
+
+    read_status(p, ST_RX_STOPPED, earlier);
+    @(posedge rx_clk[p]);
+    clk_period_ns[CLK_RX + p] = 8 * 12.858;
+    #2000;
+    @(posedge rx_clk[p]);
+    clk_period_ns[CLK_RX + p] = 12.858;
+    #500;
+    read_status(p, ST_RX_STOPPED, later);
+    if (later == earlier)
+      bench_error($sformatf("rx_clk_%0d at %0.3f ns never declared stopped", p, 8 * 12.858));
+  endtask
+
+  // The transmit activity divider of port p is left at 6 by exactly ten
+  // edges of a stopped tx_clk_p after a reset, then a core reset is made
+  // with the clock still stopped. The reset clears the divider, so the
+  // monitor must not see the clock run once the reset is released.
+  task automatic divider_reset_held(input int p);
+    bit [31:0] status;
+
+    note($sformatf("tx_clk_%0d stopped through a core reset", p));
+    fork
+      core_reset(400.0);
+      begin
+        #300;
+        clk_run[CLK_TX + p] = 1'b0;
+      end
+    join
+
+    // The gate passes edges 1 and 2 while its own reset is held, and opens
+    // again from edge 5, from which the divider counts
+    port_control[4 * p + 2] = 1'b1;
+    write_port_control();
+    clk_run[CLK_TX + p] = 1'b1;
+    repeat (10) @(posedge tx_clk[p]);
+    clk_run[CLK_TX + p] = 1'b0;
+    #1000;
+
+    fork
+      core_reset(400.0);
+      begin
+        // Waiting on rst_n itself keeps Verilator 5.046 from applying the
+        // asynchronous reset on its falling edge, so in_reset is waited on.
+        wait (in_reset);
+        wait (!in_reset);
+        repeat (10) @(posedge core_clk);
+        repeat (6) begin
+          reg_read(REG_CLOCK_STATUS, status);
+          if (status[4 + p])
+            bench_error($sformatf("CLOCK_STATUS shows tx_clk_%0d running while it is stopped after a core reset", p));
+        end
+      end
+    join
+    clk_run[CLK_TX + p] = 1'b1;
   endtask
 
   string   test_name;
