@@ -264,8 +264,12 @@ Pin                                                     Tied to
 9 ECO procedure
 ===============
 
-A change is made in the sources and the flow is run again. Each stage reruns
-when the content of its inputs changes, and every stage after it follows.
+9.1 Changes by the flow
+-----------------------
+
+A change that may move every cell is made in the sources, and the flow is run
+again. Each stage reruns when the content of its inputs changes, and every
+stage after it follows.
 
 1. The change enters at the earliest stage it touches. In run 30 a change to
    the partition's global route hook took the partition again from global
@@ -275,25 +279,60 @@ when the content of its inputs changes, and every stage after it follows.
    the incremental global route's guides. Fanout is left as the flow built
    it, since the resizer counts antenna diodes as loads and sign-off does
    not. On copies of the final databases (run 32) setup stayed at +0.90 ns
-   on the partition and +0.91 ns on the top, hold rose to +0.08 and
-   +0.23 ns on the flow's extraction, and both routed with no DRC or antenna
-   violation. Neither was signed off, and the stages stay out of the chain
-   to the final stage, so the signed-off build has no ECO applied.
+   on the partition and +0.91 ns on the top. Neither was signed off, and the
+   stages stay out of the chain to the final stage.
 3. A new partition gives new partition views (``port-views``), and the top is
    then built again from synthesis on them.
 4. The partition's sign-off runs first and the top's after it, each with
    ``--record``, because the top's LVS and levels checks need the
    partition's passing run of the same GDS.
-5. ``make signoff`` runs the flow, both sign-offs and every own check in that
-   order, goes on past a failed step, and ends with one line for each step
-   (name, PASS or FAIL, log). A sign-off step passes only on
-   ``SIGNOFF PASS``. From a clean checkout it passed all 12 steps in 4 h 16
-   min with 12 threads (run 32), and rebuilt the netlists of runs 30 and 31
-   unchanged.
-6. ``make handoff HANDOFF_RUN=N`` writes the new views with a new run name.
-   The manifest's SHA-256 figures show which views changed. The SPEF files
-   carry the date of their extraction, so their figures change on every
-   hand-off.
+
+9.2 Functional ECO on the routed top (release 1.1)
+--------------------------------------------------
+
+Release 1.1 adds clear on read to the status counters (specification section
+8.4) as a functional ECO on release 1.0's routed top. The RTL and scripts of
+release 1.0 stay as they are, and ``make`` still rebuilds its databases,
+whose final netlists ``make release-netlists`` compares with those signed off
+(MD5). The steps below are those of ``make -f flow/flow.mk eco-gds``.
+
+1. ``eco-sources`` applies the patch ``eco/status_clear_on_read.patch`` (RTL
+   and bench) to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``, and
+   stops on any hunk that does not apply exactly.
+2. ``eco-synth`` synthesizes the patched copy as the flow variant ``eco`` of
+   the top. Its netlist is the reference of the sign-off command's
+   equivalence check.
+3. ``eco-edit`` (``flow/scripts/eco_status.sh``) starts from release 1.0's
+   ``6_final.odb`` of the top and edits the netlist at its nets
+   (``eco_status_edit.py``). The ``STATUS_CONTROL`` flop, its write enable
+   and its read-back are added in the register port. In the status counters
+   the write bit is replaced by (write or clear on read) in every cell whose
+   loads reach only counter flops and clock gates, and the few cells whose
+   loads reach the read data as well are copied. Each counter's bit 0 takes
+   its event on a read clear through a predecode of the address. No fan-in
+   cone is copied.
+4. The new flop takes its clock from an ungated leaf of the built tree that
+   clocks register port flops, has room under the fanout limit of 8, and has
+   its sinks closest to the register port, so it arrives with that leaf's
+   other sinks. It stays out of scan, since a place in a
+   chain would shift every later flop of the chain.
+5. Fillers give way under each new cell's spot, except under a clock net's
+   Metal1 or Metal2 wire. The new cells are legalized with every other cell
+   locked, and the gaps are filled again.
+6. The nets whose pins changed lose their wires, and so do the signal nets
+   whose Metal1 or Metal2 shapes cross a new cell. In a scratch session from
+   the DEF, every other net becomes a special net with its shapes as special
+   wires, and the changed nets are routed alone (``eco_scratch_route.py``).
+   A held signal net that meets a new wire in a router violation is routed
+   again with them in the next round, for up to three rounds. Clock nets keep
+   their wires throughout. The routed nets are spliced into the patched DEF
+   (``eco_splice.py``), which is read into a new database, and every other
+   net's wires and every cell's place are compared with the patched database
+   shape for shape (``eco_assemble.py``).
+7. ``eco-final`` and ``eco-gds`` run the flow's final report and GDS steps on
+   the result, which is then signed off as ``vcat_top_eco``
+   (``signoff/vcat_top_eco.toml``) with a ``[frozen]`` table against release
+   1.0's routed top.
 
 10 Hand-off views
 =================

@@ -512,12 +512,210 @@ partition  27 of 30 (90%), bar 85%      14 of 20 (70%), bar 70%      2, 22, 25; 
 top        26 of 30 (86.7%), bar 85%    16 of 20 (80%), bar 70%      7, 15, 17, 22; 93, 94, 101, 109
 ========== ============================ ============================ =========================================
 
-The survivors of these draws have had no test aimed at them yet, and stay
-listed here. Those that drop a reset (partition 98, 99, 109, top 15, 17,
-22) resemble the lost resets that were left after run 26, as described
-below, which was not checked one by one. The numbers are those of
-each level's mutant list in that run, and differ from the earlier draws
-below.
+The numbers are those of each level's mutant list in that run, and differ
+from the earlier draws below. The mutant check repeated on the same RTL and
+bench, before the checks below were added, drew the same mutants at both
+levels, with the same figures and the same seventeen survivors.
+
+Each of the seventeen now has a check aimed at it, or has none for the
+reason given after the following table. Each change with a check was written
+by hand into a copy of the RTL, behind a plusarg of its own so that one copy
+served all five, and the run named fails on that check there. The mutant
+check's own mutants fail the same checks at the same times. The unchanged
+RTL passes all four runs with the new checks (the sign-off command's bench
+check, four runs at a time).
+
+========= ====== ============================================== =====================================================
+Level     Mutant Change                                         Outcome
+========= ====== ============================================== =====================================================
+partition 2      lane 3 counts 7 bytes packed, not 6, in the    ``events``, port 0 AU-4 15: no byte of the jump's
+                 boundary phase of a realignment                phase near the delay of 24 matches the pointer
+                                                                (1861.325 us)
+partition 22     lane 1 fetch round robin goes on from another  no test: changes the order of fetches only
+                 group after each pick
+partition 25     AU-4 3 goes to AU-AIS, not RESTART, on a       ``events``, port 2 AU-4 3: no byte near the delay
+                 queue overflow                                 of 5,000 matches the resumed pointer (1798.235 us)
+partition 91     a realignment that overflows the queue also    no test: equivalent
+                 loads slot 1
+partition 92     transmit gate's reset synchronizer reads as    no test: releases the direction two line cycles
+                 released                                       later, within the specification
+partition 98     lane 3 return flag loses its reset             no test: equivalent
+partition 99     lane 2 return buffer bit loses its reset       no test: equivalent
+partition 108    a draining lane 1 AU-4 reads as AU-AIS at      no test: equivalent
+                 every slot, not only at H1
+partition 109    monitor's activity history loses its reset     no test: equivalent
+top       7      port 2 AU-4 15 always names slot 1 as its      ``events``, port 2 AU-4 15: realigned bytes sent
+                 oldest entry                                   without a new data flag (1548.073 us)
+top       15     port 1 AU-4 14 map context loses its reset     no test: equivalent
+top       17     port 3 transmit divider's reset synchronizer   ``resets``, port 3: ``CLOCK_STATUS`` shows
+                 output loses its reset                         ``tx_clk_3`` running while it is stopped after a core
+                                                                reset (2979.358 us)
+top       22     port 0 receive FIFO write pointer's first      no test: equivalent at the stated clock periods
+                 synchronizer stage loses its reset
+top       93     port 0 counter 8 increments as if bit 28       no test: needs 2\ :sup:`28` counted events
+                 were 0
+top       94     port 2 restart action makes no decision        no test: needs a region change outside reset
+top       101    port 1 receive activity divider bit 1 stuck    ``registers``, port 1: ``rx_clk_1`` at 102.864 ns
+                 at 1                                           never declared stopped (133.352 us)
+top       109    port 2 lane 0 current buffer after a decision  no test: the two buffers swapped
+                 is the held slot's, not buffer 0
+========= ====== ============================================== =====================================================
+
+The checks run beside the other steps of their runs. On port 0 AU-4 15 of
+the ``events`` run (delay 24, lane 3), a new data flag is sent in the first
+frame whose write count at the pointer row is 6 mod 8, which the source
+model predicts, since the count grows by 2,349 bytes (5 mod 8) in a frame
+without justification. The AU-4's map is written again 4.2 frames after the
+realignment has gone out, which makes a jump to the same delay that takes
+its phase from the write side. On port 2 of the same run, lane 3 is laid out
+again (640, 448, 480 and 480 words), AU-4 3 takes a delay of 5,000 bytes,
+longer than the 4,698 bytes between the first and third of three flags in
+consecutive frames, and AU-4 15 shares context 11 and its 3,000 bytes. AU-4
+3 then overflows its queue before its read side reaches any entry, so no
+new data flag holds its pointer at the next decision, where the change
+resumes it on bytes of an older stream. AU-4 15 takes two flags in
+consecutive frames, which leave two realignments ahead of its read side with
+the older in slot 0. In the ``registers`` run, ``rx_clk_1`` runs at eight
+times its period for 2 us, where its activity bit changes every 35 core
+cycles (every 17.5 with the change), and its stop counter must rise. At the
+end of the ``resets`` run, ``tx_clk_3`` is stopped during a core reset,
+opened at its gate and run for exactly ten edges, which leave its divider at
+6, and held stopped through a second core reset, after which six reads of
+``CLOCK_STATUS`` must show it stopped.
+
+Partition 25 was caught in the ``resets`` run before the pointer hold was
+added (survivors of run 26, below), but not in run 32. On port 0 AU-4 3 of
+that run the delay of 2,500 bytes lets the read side reach the first entry
+before the overflow, and the hold that its new data flag starts lasts until
+the new stream holds more than the delay, so the early resumption lands on
+the right bytes.
+
+Partition 98, 99 and 109 and top 15 drop the reset of a flop that is loaded
+from flops which the same reset clears. These are the return flag of lane 3
+(loaded from ``access_read``), the return buffer bit of lane 2
+(``access_buffer``), the monitor's activity history (the synchronized
+activity bit) and port 1 AU-4 14's map context (the pin register of
+``cfg_wdata``, through the map gate that the reset holds open). The port's
+core reset falls with ``rst_n``, or on a ``core_clk`` edge through the
+retiming flop, and rises only on a ``core_clk`` edge through that flop, so
+every core reset holds over at least one ``core_clk`` edge. On the first
+such edge each of these flops loads 0, its reset value. Before that edge it
+is read only by logic in reset, namely the read stage and pointer generator
+through the transmit core reset, which the port's core reset clears at
+once, the monitor's idle counter and the register read flop. From then on
+the mutant and the RTL hold the same values in every cycle.
+
+Top 22 drops the reset of the first stage of the write pointer synchronizer
+in port 0's receive FIFO, which ``core_clk`` loads from the write pointer.
+The core side of the receive direction and its line reset assert together,
+on the ``core_clk`` edge where the line run request falls, and the line
+reset clears the write pointer at once, so from the next edge the stage
+holds zero as in reset. The core side is released on the third ``core_clk``
+edge after the line release, at most 35.3 ns later, and the second stage
+first takes the first stage on the edge after that. The first word enters
+the FIFO on the third ``rx_clk_0`` edge after the line release, at least
+38.6 ns later, so the first stage still holds zero then, and both designs
+read the FIFO from the same cycle. This holds while ``rx_clk_0`` is slower
+than ``core_clk``, as stated.
+
+With ``test_mode`` high each reset tree root takes ``rst_n`` directly, and a
+reset pulse with no clock edge would show these five lost resets. The
+interface raises ``test_mode`` only in scan shift, with ``rst_n`` held high,
+so no stated mode reaches them.
+
+Partition 91 adds an entry also when both entries are kept, which happens
+only with the realignment that overflows the queue. The overflow clears both
+valid flags in the same cycle, with priority over the add, so slot 1 takes
+the new fields while invalid. Every reader of a slot (the read side's
+lookup, the pointer generator's reference entry, retirement and the pending
+flags) is gated by its valid flag, and the next two realignments write slot
+0 and then slot 1. No output changes.
+
+Partition 108 makes a draining lane 1 AU-4 read as AU-AIS at every slot of
+its lane, not only at its H1 slot. The pointer row flags reach the pins only
+at the pointer row's overhead bytes, and at H1 both designs agree. An AU-4
+enters the drain state only at one of its payload slots and leaves it for
+AU-AIS at its next H1 slot, and that update lands two cycles before its next
+slot. In the pointer row no payload slot of the AU-4 lies between H1 and its
+last overhead byte, since H3 carries payload only in a decrement frame,
+after the Y, H2 and 1* bytes, and the stuff bytes of an increment frame come
+before any payload. Decisions, which could set the state in between, land
+in row 2. So the state is never the drain state at those bytes, and they
+are the same.
+
+Partition 22 only changes the order in which lane 1's waiting AU-4s are
+picked for a fetch. Which word a buffer fetches, and which buffer a byte is
+read from, follow from the read count and the current buffer, not from the
+order. The AU-4 held in the arbiter's first stage is left out of its scan,
+and urgent fetches come first in both designs, so a waiting AU-4 is picked
+within six cycles in the mutant as in the RTL, against the 32 line cycles in
+which a buffer's eight bytes are sent. A byte needed before its word returns
+would also fail the read stage's own assertion. This was reasoned from the
+RTL and not proved.
+
+Top 109 sets port 2's lane 0 current buffer after a decision to the value
+that the lane's held slot carries, not to buffer 0. A decision invalidates
+both of the AU-4's buffers, and the fetch, the byte select and the release
+all name a buffer through that bit, so the mutant is the RTL with the two
+buffers swapped. The swap can only delay the first fetch when the named
+buffer still waits for a stale return, and the RTL meets the same case when
+that buffer is buffer 0. This was reasoned from the RTL and not proved.
+
+Top 94 drops the decision of port 2's restart action, which the pointer
+generator takes for an AU-4 with no region. Such an AU-4 stays in RESTART
+from its transmit reset on and sends AU-AIS with a fill of zero in both
+designs. The decision only moves its read count to the write count, which
+nothing reads while the AU-4 has no region. Specification section 5.1 lets a
+region change only while both directions of the port are held in reset,
+which clears the read side, so the change shows only if a region is taken
+from a running AU-4.
+
+Top 93 makes bit 28 read as 0 in the increment of port 0's counter 8
+(outgoing decrements), which shows only once the counter reaches
+2\ :sup:`28`. Software can only clear a counter, and a port counts at most
+four outgoing decrements a frame, one for each group of four AU-4s, so the
+first wrong count comes after at least 2.3 hours of line time, about
+10\ :sup:`8` s of simulation.
+
+Partition 92 makes the transmit gate's reset synchronizer read as released.
+The RTL holds the gate open while ``rst_n`` is low and for two edges after,
+which releases the activity divider's own reset synchronizer. The mutant
+leaves the gate to its enable synchronizer, which ``rst_n`` no longer clears
+and which follows the cleared enable within two edges. Every flop behind the
+gate has an asynchronous reset, so nothing differs in reset. Only at the
+first opening of the gate after a reset does the divider count two gated
+edges later, and the direction then leaves reset about 12 rather than 10
+line cycles after the gate opens, within the 16 of specification section 9.
+A check would have to time that release to a line cycle against a figure
+that the specification does not give, so none was added. By the same
+reasoning, a check of the idle transmit pins before the gate first opens
+would see the change only from a start of zeros, where the shut gate leaves
+``tx_par`` at its start value, while the mutant check starts every flop at
+one, so it was not added either.
+
+The checks add 3 us of simulated time to the ``registers`` run, 2 us to the
+``events`` run and 4 us to the ``resets`` run, and none to the ``workload``
+run. The sign-off command's bench check, four runs at a time on a machine
+shared with other jobs, took 280 s before them and 307 s after, the runs
+104 s and 111 s in all. Run in pairs under the same load, the ``registers``
+run took 14.3 s before and 14.7 s after, the ``events`` run 44.9 s and
+43.1 s, and the ``resets`` run 34.6 s and 34.8 s.
+
+The mutant check on the bench with these checks, before the ``workload`` run
+took free-running line clocks (run 33), gives the results in the following
+table.
+
+========== ============================ ============================ =========================================
+Level      All modules                  Control logic                Survivors
+========== ============================ ============================ =========================================
+partition  29 of 30 (96.7%), bar 85%    14 of 20 (70%), bar 70%      22; 91, 92, 98, 99, 108, 109
+top        28 of 30 (93.3%), bar 85%    17 of 20 (85%), bar 70%      15, 22; 93, 94, 109
+========== ============================ ============================ =========================================
+
+The draws are those of run 32. Partition 2 and 25 and top 7 and 17 are now
+caught among all modules, and top 101 in control logic, each by the check
+and run of the table above. The check took 3,382 s for the partition and
+4,034 s for the top, two runs at a time each.
 
 The sign-off command's mutant check was run on the four runs before the
 interpreter rows and the delay above the region's limit were added, and was
@@ -569,7 +767,8 @@ whenever that synchronizer starts at zero, since its reset sees no edge
 (section 9 of the specification), so from a random start the correct RTL
 counts a transmit restart as well, and the run was not kept. Top 94 needs
 an AU-4 that loses its region outside a reset, which specification section
-5.1 rules out.
+5.1 rules out. Those of them that survived again in run 32 are taken up in
+the table of its survivors above.
 
 Top 91 survived run 28 although the ``events`` run queued two realignments
 with the older in slot 1 on port 1. The change sits in the netlist's copy of
@@ -752,8 +951,17 @@ The following items are not covered, or only partly.
 * The four runs take 165 s in the sign-off command's bench check with the
   free-running ``workload`` run (132 s in the top's sign-off of run 32),
   against the 40 s aimed at (section 3.1).
-* Nine survivors of the partition's mutant draw and eight of the top's have
-  had no test aimed at them (section 3.5).
+* Twelve of the seventeen survivors of run 32's mutant draws have no check
+  (section 3.5). The cases of partition 22 and top 109 were reasoned from the
+  RTL and not proved, partition 92 shows only as a transmit release two line
+  cycles later, which no check times, and top 93 needs 2\ :sup:`28` counted
+  events.
+* The checks aimed at the survivors were not run on the gate netlists, and
+  they shrink the regions of port 2 AU-4s 7, 11 and 15 in the ``events`` run
+  and take AU-4s 3 and 15 out of its map rewrites.
+* A bench process that waits on ``rst_n`` with ``wait (rst_n === 1'b0)``
+  keeps the design's asynchronous resets from acting on that edge in
+  Verilator 5.046, so the bench waits on its own reset flag instead.
 * A port whose receive clock restarts is not seen tracking again within the
   budget of 50,000 line cycles, only in the longer runs of section 3.7.
 * The stop and restart cases use cell models without delays, so a runt made
