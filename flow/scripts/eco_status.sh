@@ -43,12 +43,16 @@ grep "^eco_status_edit:" "$work/edit.log"
 # ------------------------------------------------------------------------------
 # A held net that meets a new wire in a violation is routed again with the
 # ECO's nets in the next round. The first rounds stop early, since their
-# only use is the list of such nets. Clock nets stay held throughout, and a
+# main use is the list of such nets. Clock nets stay held throughout, and a
 # violation against one can outlast every round: the router then reports it
 # and the sign-off DRC of the GDS decides.
 cp "$work/eco_nets.txt" "$work/eco_nets_1.txt"
-for round in 1 2 3; do
-  if [ "$round" -lt 3 ]; then iterations=8; else iterations=32; fi
+for round in 1 2 3 4; do
+  case $round in
+    1 | 2) iterations=8 ;;
+    3) iterations=32 ;;
+    4) iterations=64 ;;
+  esac
   allow=1
   VCAT_ECO_LEFS=$lefs VCAT_ECO_DEF=$work/eco_placed.def VCAT_ECO_NETS=$work/eco_nets_$round.txt \
     VCAT_ECO_ROUTED_DEF=$work/eco_routed.def VCAT_ECO_DRC_REPORT=$work/eco_route_drc_$round.rpt \
@@ -59,14 +63,14 @@ for round in 1 2 3; do
   if ! grep -q "^violation type" "$work/eco_route_drc_$round.rpt"; then
     break
   fi
-  if [ "$round" -eq 3 ]; then
-    echo "eco_status.sh: $(grep -c '^violation type' "$work/eco_route_drc_$round.rpt") router violations remain" \
-      "against held clock wires, see eco_route_drc_3.rpt"
-    python3 "$scripts/eco_expand_nets.py" --nets "$work/eco_nets_3.txt" --report "$work/eco_route_drc_3.rpt" \
-      --clock-nets "$work/clock_nets.txt" --out "$work/eco_nets_left.txt" | grep -q "0 held signal nets added" \
+  if [ "$round" -eq 4 ]; then
+    echo "eco_status.sh: $(grep -c '^violation type' "$work/eco_route_drc_$round.rpt") router violations remain," \
+      "see eco_route_drc_4.rpt"
+    python3 "$scripts/eco_expand_nets.py" --nets "$work/eco_nets_4.txt" --report "$work/eco_route_drc_4.rpt" \
+      --clock-nets "$work/clock_nets.txt" --out "$work/eco_nets_left.txt" | grep -q " 0 held signal nets added" \
       || { echo "eco_status.sh: violations remain against held signal nets" >&2; exit 1; }
   fi
-  if [ "$round" -lt 3 ]; then
+  if [ "$round" -lt 4 ]; then
     python3 "$scripts/eco_expand_nets.py" --nets "$work/eco_nets_$round.txt" \
       --report "$work/eco_route_drc_$round.rpt" --clock-nets "$work/clock_nets.txt" \
       --out "$work/eco_nets_$((round + 1)).txt"
