@@ -17,8 +17,32 @@ gds   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.gds"
 [frozen]
 start  = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_regport.clear_on_read*"]
-reason = "FILLER_*: fillers under the new cells' spots are removed and the gaps filled again after legalization, since every row of the strip is full; u_regport.clear_on_read: the STATUS_CONTROL flop is the one new sink of the clock tree, on a register port leaf that had 3 sinks"
+except = ["u_regport.clear_on_read*"]
+reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on an ungated register port leaf that had 3 sinks"
+
+# Bounds of the ECO, derived in the run record from the edit's own lists: 149
+# cells of the edit, none removed, resized or moved, and at most the 739 nets
+# that the scratch route took up (287 with changed pins, 381 crossing a new
+# cell, 71 named in the router's violations)
+[[goal]]
+figure = "cells_added"
+max    = 149
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 739
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
