@@ -111,7 +111,7 @@ E2   serious   Routing only the changed nets stopped with DRT-1010 in Clock nets
                included (24,220 on the top in run 32), so it reroutes
                the whole top and its ``core_clk`` tree, whose flat
                skew has 0.024 ns of margin (10.3).
-E3   serious   The new flop, copied from the resynthesized netlist,   The flop is clocked from an ungated leaf beside the    flat timing and skew on the ECO'd          open
+E3   serious   The new flop, copied from the resynthesized netlist,   The flop is clocked from an ungated leaf beside the    flat timing and skew on the ECO'd          closed
                would hang on the ``core_clk`` pin net ahead of the    register port that has room under the fanout limit and netlists, and the slack and electrical
                trunk and the buffers that align the top's tree, about an arrival inside the skew window, and is placed       checks of the ECO's sign-off
                4 ns earlier than every other register (the top's own  beside that leaf's sinks. It is listed as an exception
@@ -120,14 +120,30 @@ E3   serious   The new flop, copied from the resynthesized netlist,   The flop i
                enables of the 48 counter clock gates. A leaf that
                already drives 8 sinks, the fanout limit, cannot take
                it.
-E4   moderate  The top-level testbench cannot reach saturation (2^32  A unit test of the patched ``vcat_status`` drives      the unit test, which must fail on the      open
+E4   moderate  The top-level testbench cannot reach saturation (2^32  A unit test of the patched ``vcat_status`` drives      the unit test, which must fail on the      closed
                events, 9 to 10 days of simulation at the rate of the  requests and events in chosen cycles and starts a      ``vcat_status`` of release 1.0, and the
                bench runs in run 32), cannot place an access and an   counter near saturation. The top-level testbench keeps top-level testbench's sum check
                event in one cycle through the request synchronizer,   its check that the values read add up to the events,
                and cannot preload a counter in the netlist runs.      with the phase of the request swept. Cases that
                                                                       neither reaches are listed.
-E5   minor     A core reset during a read held with the bit set       The specification states that a core reset clears the  bench case of a read held across a core    open
+E5   minor     A core reset during a read held with the bit set       The specification states that a core reset clears the  bench case of a read held across a core    closed
                clears the bit, so the read is served after the        bit and that software sets it again (8.4). The         reset with the bit set
                release without a clear. Software that does not expect Waterline-VCAT interface description gives the case in
                this adds that value twice.                            its section 6.
 ==== ========= ====================================================== ====================================================== ========================================== ===========
+
+The states are those of run 33. E3 is closed by the ECO'd netlists of that
+run: the new flop hangs on a register port leaf that had 3 sinks, the frozen
+clock tree check passes with that one sink excepted, sign-off slack passes in
+both modes at every corner, and flat core skew stays at 0.776 ns over 48,320
+registers. E4 and E5 are closed by the unit test and the ``clear_on_read``
+run, which pass on the patched RTL and fail on release 1.0's. E1 is open: the
+equivalence check proved the next state of all 48 counters and of the new
+flop, but found that of ``reg_rdata[0]`` different from the patched
+synthesis, because the read-back was ORed into the old D pin with a state
+decode that differs in state codes that the register port never reaches.
+The script now copies that one bit's cone from the patched synthesis. E2 is
+open: the scratch route left 1 violation by its own count, but the held nets
+had lost the router's patches (RECT shapes that the wire iterator does not
+return), and the sign-off routing check of the spliced top found 12 shorts
+and 119 spacing violations. The script now reads the patches from the DEF.

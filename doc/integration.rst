@@ -560,6 +560,12 @@ Item                                      Figure                                
 ========================================= =========================================================== ===============================
 Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 31
 Scan capture                              not constrained and not simulated                            not measured
-ECO stages                                outside the final chain, not signed off (section 9)         run 32
-SPEF corners                              nominal RC at both corners (section 10)                      run 28
+Repair ECO stages                         outside the final chain, not signed off (section 9.1)       run 32
+Release 1.1 ECO                           not signed off: 12 shorts and 119 spacing violations, 21    run 33
+                                          antenna and 14 slew misses, ``reg_rdata[0]`` not equal to
+                                          the patched synthesis (section 9.2)
+Release 1.1 hand-off                      not written, since the ECO'd top is not signed off           run 33
+Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
+                                          insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
+                                          flat (section 10.4)
 ========================================= =========================================================== ===============================

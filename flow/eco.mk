@@ -38,8 +38,8 @@ eco-synth: eco-sources flow-libs port-views
 ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco_status.sh $(FLOW_SCRIPTS)/eco_status_edit.py \
                $(FLOW_SCRIPTS)/eco_scratch_route.py $(FLOW_SCRIPTS)/eco_splice.py $(FLOW_SCRIPTS)/eco_assemble.py $(FLOW_SCRIPTS)/eco_expand_nets.py
 
-eco-edit: top-final
-	$(STAGE) $(ECO_STAMPS)/edit.stamp $(TOP_STAMPS)/final.stamp $(ECO_SCRIPTS) -- \
+eco-edit: top-final eco-synth
+	$(STAGE) $(ECO_STAMPS)/edit.stamp $(TOP_STAMPS)/final.stamp $(ECO_STAMPS)/synth.stamp $(ECO_SCRIPTS) -- \
 	  env MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(FLOW_SCRIPTS)/eco_status.sh $(TOP_RESULTS) $(ECO_RESULTS) $(TOP_WORK)/eco_work
 
@@ -47,8 +47,8 @@ eco-edit: top-final
 # Final database, extraction and GDS of the ECO'd top
 # ------------------------------------------------------------------------------
 # The SDC is release 1.0's, which the ECO leaves as it is.
-eco-final: eco-edit eco-synth
-	$(STAGE) $(ECO_STAMPS)/final.stamp $(ECO_STAMPS)/edit.stamp $(ECO_STAMPS)/synth.stamp -- \
+eco-final: eco-edit
+	$(STAGE) $(ECO_STAMPS)/final.stamp $(ECO_STAMPS)/edit.stamp -- \
 	  $(ECO_ORFS) do-6_report
 
 eco-gds: eco-final port-gds
@@ -61,5 +61,6 @@ eco-gds: eco-final port-gds
 eco-measure: eco-final
 	$(STAGE) $(ECO_STAMPS)/measure.stamp $(ECO_STAMPS)/final.stamp \
 	  scripts/check_floorplan.py scripts/clock_tree.tcl $(FLOW_SCRIPTS)/measure_level.sh -- \
+	  env VCAT_GENERATED=$(TOP_WORK)/generated \
 	  $(FLOW_SCRIPTS)/measure_level.sh vcat_top $(ECO_RESULTS) $(TOP_WORK)/eco_measure $(TOP_CONFIG) \
 	    constraints/vcat_top_func.sdc "$(TOP_SLOW_LIBS)" "$(TOP_FAST_LIBS)"

@@ -7,6 +7,7 @@
 # A routed database read as .odb crashed the router in this mode, so the
 # session starts from DEF.
 import os
+import re
 import sys
 
 import odb
@@ -42,6 +43,35 @@ for name in eco_nets:
     if wire is not None:
         odb.dbWire.destroy(wire)
 
+# The router's patches stand in the DEF as RECT on a wire's point, and the
+# wire path iterator does not return them, so they are read from the text.
+patches = {}
+in_nets = False
+current = None
+patch = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+with open(patched_def) as handle:
+    for line in handle:
+        if not in_nets:
+            in_nets = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            break
+        start = re.match(r"^\s*-\s+(\S+)", line)
+        if start:
+            current = start.group(1)
+        if "RECT" in line:
+            found = patch.search(line)
+            if found is None:
+                print(f"ECO-ROUTE FAIL unparsed patch of {current}: {line.strip()}")
+                sys.exit(1)
+            layer, x, y, x1, y1, x2, y2 = found.groups()
+            x, y = int(x), int(y)
+            patches.setdefault(current, []).append(
+                (layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+print(f"eco_scratch_route: {sum(len(v) for v in patches.values())} patches read from the DEF")
+
 held_nets = 0
 held_shapes = 0
 for net in block.getNets():
@@ -71,6 +101,9 @@ for net in block.getNets():
                 odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
                                   box.xMax(), box.yMax(), "NONE")
             held_shapes += 1
+    for layer, x1, y1, x2, y2 in patches.get(net.getName(), ()):
+        odb.dbSBox.create(swire, block.getDataBase().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+        held_shapes += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held_nets += 1

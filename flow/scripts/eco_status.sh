@@ -33,7 +33,7 @@ run_python() {
 # ------------------------------------------------------------------------------
 # Netlist edit and placement
 # ------------------------------------------------------------------------------
-VCAT_ECO_START=$start/6_final.odb VCAT_ECO_OUT=$work \
+VCAT_ECO_START=$start/6_final.odb VCAT_ECO_OUT=$work VCAT_ECO_SYNTH=${VCAT_ECO_SYNTH:-$results/1_2_yosys.v} \
   run_python "$work/edit.log" "$scripts/eco_status_edit.py"
 grep -q "^ECO-EDIT PASS" "$work/edit.log" || { echo "eco_status.sh: the edit did not finish" >&2; exit 1; }
 grep "^eco_status_edit:" "$work/edit.log"

@@ -93,8 +93,17 @@ def new_net(name):
     return net
 
 
+# New logic drives wires of up to a millimetre across the strip, so it takes
+# the cells of twice the smallest drive.
+STRONGER = {"sg13g2_and2_1": "sg13g2_and2_2", "sg13g2_and3_1": "sg13g2_and3_2",
+            "sg13g2_and4_1": "sg13g2_and4_2", "sg13g2_or2_1": "sg13g2_or2_2",
+            "sg13g2_nor2_1": "sg13g2_nor2_2", "sg13g2_nor4_1": "sg13g2_nor4_2",
+            "sg13g2_inv_1": "sg13g2_inv_2", "sg13g2_mux2_1": "sg13g2_mux2_2",
+            "sg13g2_buf_2": "sg13g2_buf_4"}
+
+
 def add_cell(cell, name, inputs, output_pin, out_name=None):
-    inst = odb.dbInst.create(block, master(cell), name)
+    inst = odb.dbInst.create(block, master(STRONGER.get(cell, cell)), name)
     if inst is None:
         fail(f"instance {name} exists")
     for pin_name, net in inputs.items():
@@ -165,7 +174,7 @@ control_load = add_cell("sg13g2_and3_1", "eco_control_load",
 # scan: a place in a chain would move every later flop of that chain by one.
 clear_on_read = new_net("clear_on_read")
 control_next = new_net("eco_control_next")
-mux = odb.dbInst.create(block, master("sg13g2_mux2_1"), "eco_control_mux")
+mux = odb.dbInst.create(block, master(STRONGER["sg13g2_mux2_1"]), "eco_control_mux")
 pin(mux, "A0").connect(clear_on_read)
 pin(mux, "A1").connect(regport_wdata0)
 pin(mux, "S").connect(control_load)
@@ -181,15 +190,91 @@ pin(control_flop, "Q").connect(clear_on_read)
 new_cells.append(control_flop)
 touched_nets.add(pin(scratch, "RESET_B").getNet().getName())
 
-# Read-back: in DECODE a local read of 1.0 loads zero into bit 0 at 0x0005
-regport_read = add_cell("sg13g2_inv_1", "eco_control_read", {"A": regport_write}, "Y")
-readback = add_cell("sg13g2_and4_1", "eco_control_readback",
-                    {"A": regport_decode, "B": regport_read, "C": control_address, "D": clear_on_read}, "X")
-rdata_flop = instance("u_regport.reg_rdata[0]$_DFFE_PN0P_")
-rdata_d = pin(rdata_flop, "D")
+# Read-back: the next state of reg_rdata[0] is copied from the patched
+# synthesis, whose state decode also gives values in state codes that the
+# register port never reaches, and the equivalence check compares those too.
+# A read-back ORed into the old D pin differed there (first routed ECO). The
+# cone ends at flops and ports, which are the same in both netlists.
+synth_path = os.environ["VCAT_ECO_SYNTH"]
+synth_cells = {}
+synth_driver = {}
+with open(synth_path) as handle:
+    text = handle.read()
+for found in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+    cell, name, body = found.group(1), found.group(2).lstrip("\\"), found.group(3)
+    pins = {}
+    for connection in re.finditer(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S):
+        pins[connection.group(1)] = connection.group(2).lstrip("\\").strip()
+    synth_cells[name] = (cell, pins)
+    for pin_name, net in pins.items():
+        if pin_name in ("Y", "X", "Q", "Q_N", "L_HI", "L_LO", "GCLK"):
+            synth_driver[net] = (name, pin_name)
+
+rdata_name = "u_regport.reg_rdata[0]$_DFFE_PN0P_"
+if rdata_name not in synth_cells:
+    fail(f"no {rdata_name} in {synth_path}")
+copied_cone = {}
+cone_taps = {}
+cone_uses = {}
+
+
+def cone_net(net_name):
+    """The routed database's net for a net of the patched synthesis."""
+    if net_name not in synth_driver:
+        bterm = block.findBTerm(net_name)
+        if bterm is None:
+            fail(f"read-back cone: {net_name} has no driver and is no port")
+        return bterm.getNet()
+    source, source_pin = synth_driver[net_name]
+    cell, pins = synth_cells[source]
+    if re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)", cell):
+        if source == "u_regport.clear_on_read$_DFFE_PN0P_":
+            return clear_on_read
+        q = flop_q(source)
+        # Loads are connected once every input of a copied cell is known,
+        # so the uses handed out so far count as loads already
+        if len(signal_loads(q)) + cone_uses.get(q.getName(), 0) < max_fanout:
+            cone_uses[q.getName()] = cone_uses.get(q.getName(), 0) + 1
+            return q
+        if q.getName() not in cone_taps:
+            cone_taps[q.getName()] = tap(q, f"eco_rdata_tap_{len(cone_taps)}")
+        return cone_taps[q.getName()]
+    if source not in copied_cone:
+        inputs = {pin_name: cone_net(net) for pin_name, net in pins.items() if pin_name != source_pin}
+        copied_cone[source] = add_cell(cell, f"eco_rdata_{len(copied_cone)}", inputs, source_pin)
+    return copied_cone[source]
+
+
+rdata_next = cone_net(synth_cells[rdata_name][1]["D"])
+rdata_d = pin(instance(rdata_name), "D")
 old_rdata = rdata_d.getNet()
-rdata_next = add_cell("sg13g2_or2_1", "eco_control_rdata", {"A": old_rdata, "B": readback}, "X")
 move_load(rdata_d, rdata_next)
+print(f"eco_status_edit: reg_rdata[0] takes a copy of the patched synthesis' cone, {len(copied_cone)} cells")
+
+# Cells that fed only the old D pin are swept
+removed_cells = []
+sweep = [old_rdata]
+while sweep:
+    net = sweep.pop()
+    if signal_loads(net) or net.getBTerms():
+        continue
+    source = [t for t in net.getITerms() if t.isOutputSignal()]
+    if not source:
+        continue
+    inst = source[0].getInst()
+    if is_sequential(inst):
+        continue
+    for iterm in inst.getITerms():
+        input_net = iterm.getNet()
+        if iterm.isInputSignal() and input_net is not None:
+            touched_nets.add(input_net.getName())
+            iterm.disconnect()
+            sweep.append(input_net)
+    removed_cells.append(inst.getName())
+    odb.dbInst.destroy(inst)
+    touched_nets.discard(net.getName())
+    odb.dbNet.destroy(net)
+print(f"eco_status_edit: {len(removed_cells)} cells of the old read data cone swept")
 
 # ------------------------------------------------------------------------------
 # Counter clear terms: write becomes (write or clear on read)
@@ -465,6 +550,31 @@ for sweep in range(8):
                                       sum(p[1] for p in points) // len(points))
 if any(point is None for point in placed.values()):
     fail("a new cell has no placed neighbour")
+
+# A new cell's input on a net whose driver lies over 200 um away gets an
+# antenna diode beside it, since the first routed ECO left 21 such inputs
+# over the antenna ratio on Metal3.
+diode_reach = 200 * block.getDbUnitsPerMicron()
+diodes = []
+for inst in list(new_cells):
+    here = placed[inst.getName()]
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or not iterm.isInputSignal() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        source = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not source:
+            continue
+        source_inst = source[0].getInst()
+        there = placed.get(source_inst.getName()) or centre(source_inst)
+        if abs(there[0] - here[0]) + abs(there[1] - here[1]) <= diode_reach:
+            continue
+        diode = odb.dbInst.create(block, master("sg13g2_antennanp"), f"eco_diode_{len(diodes)}")
+        pin(diode, "A").connect(net)
+        diodes.append(diode)
+        placed[diode.getName()] = here
+new_cells.extend(diodes)
+print(f"eco_status_edit: {len(diodes)} antenna diodes beside inputs more than 200 um from their driver")
 
 # Fillers give way under each new cell's spot, and fill the rest again later.
 # A filler under a clock net's Metal1 or Metal2 wire stays, since clock nets

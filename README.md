@@ -93,19 +93,35 @@ the signed-off build has no ECO applied.
 | `make signoff` from a clean checkout | 12 of 12 steps pass | `STEPS PASS 12 of 12` in 4 h 16 min, FLOW_CORES=12, SIGNOFF_J=12 | `731bd24`, run 32 | met |
 | CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs | `49e1516`; `034efc8`, run 29 | open |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0` on the commit that carries these notes. Both
-levels are signed off on the final build: `SIGNOFF PASS vcat_port` (run 30)
-and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`. The
-project's own checks pass on the same netlists. Not met: the restarted rx
-port's return to tracking within the 50,000-cycle stop/restart run (pointer
-acquisition takes three frames after reset and again after the restart),
-the bench run time and the CI time, each listed with its figure in
-`signoff/pending`. The ECO stage is not in the chain to the final stage. The
-hand-off views come from `make handoff-views HANDOFF_RUN=31` on this build,
-which writes a manifest with each view's checksum; the integration notes
-(`doc/integration.rst`) describe it.
+Tags do not reach the landed repository, so each release is given by its
+commit in the following table.
+
+| Release | Commit | Runs | Signed off |
+|---|---|---|---|
+| 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
+| 1.1 | not released | 33 | not signed off: the ECO'd top fails routing, antenna, slew and LVS shorts, and the read data bit 0 of its netlist differs from the patched synthesis (run 33, section below) |
+
+Release 1.0's own open items are the restarted rx port's return to tracking
+within the 50,000-cycle stop/restart run, the bench run time and the CI
+time, each listed with its figure in `signoff/pending`.
+
+### Release 1.1
+
+Release 1.1 adds clear on read to the status counters (specification
+section 8.4, interface sections 3.3, 3.4 and 6) as a functional ECO on
+release 1.0's routed top. The RTL and bench change is the patch
+`eco/status_clear_on_read.patch`, which `make` applies to a copy in
+`build/eco/src`. The ECO script (`make -f flow/flow.mk eco-gds`, integration
+notes section 9.2) edits release 1.0's `6_final.odb` at its nets, places the
+new cells with every other cell locked, and routes the changed nets in a
+scratch session with every other net held as special wiring. The
+configuration `signoff/vcat_top_eco.toml` signs it off against the patched
+synthesis, with a `[frozen]` table against release 1.0's routed top and goals
+on the ECO's own figures.
+
+RUN33_SUMMARY
 
 ## Layout of the repository
 
