@@ -8,7 +8,7 @@ vcat_port,exceptions,18
 vcat_port,hold_slack_ns,0.002745
 vcat_port,max_delays_ns,7.5
 vcat_port,period_ns,11.764
-vcat_port,power_mw,47.6567
+vcat_port,power_mw,47.8778
 vcat_port,setup_slack_ns,0.496365
 vcat_port,synth_cells,99274
 vcat_port,timed_endpoints,60404
