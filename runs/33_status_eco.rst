@@ -97,7 +97,68 @@ again. Every other clock net kept its wires.
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+The partition, rebuilt with the bench of this release (free-running
+``workload`` clocks and the checks aimed at the mutant survivors), gives
+``SIGNOFF PASS vcat_port`` with ``--record``
+(``excerpts/33_signoff_vcat_port.txt``)::
+
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.496 and hold +0.003 ns, mutants 29 of 30 and 14 of 20, and
+bench runs of 184 s. The ECO'd top was signed off as ``vcat_top_eco`` with
+``--record`` while the partition's run was still going, and fails, as
+given in the following table (``excerpts/33_signoff_vcat_top_eco.txt``).
+
+.. table::
+
+   ===========  ======  ==========================================================
+   Check        Result  Figure
+   ===========  ======  ==========================================================
+   frozen       PASS    ports, pins, pin order, outline, placement and clock tree
+                        kept; 149 cells added, 0 removed, resized or moved, 719
+                        nets rerouted
+   slack        PASS    36 of 36, both modes, every corner
+   bench        PASS    5 runs on the patched RTL, ``clear_on_read`` included
+   gatesim      PASS    every run on the patched synthesis and the ECO'd netlist
+   rtl          PASS    ECO'd netlist against the patched RTL
+   mutants      PASS    28 of 30 and 16 of 20; survivor 96 is a bit of the new
+                        read-clear value
+   equiv        FAIL    3,062 of 3,063 registers proved; ``reg_rdata[0]`` differs
+   routing      FAIL    12 shorts on Metal3, 119 spacing violations on Metal2 to 4
+   lvs          FAIL    the same 12 shorts; the partition's passing run was not
+                        yet recorded when it ran
+   antenna      FAIL    21 new nets over the ratio of 200 (up to 263.6)
+   electrical   FAIL    slew of 14 pins at the slow corner, worst 2.769 ns at
+                        ``eco_read_select/B`` against 1.5
+   ===========  ======  ==========================================================
+
+The shorts and spacing violations lie where held nets had router patches
+(RECT shapes at a wire's point, for example 0.57 um on Metal3 at
+``u_status.g_port[1].g_counter[11].u_gate.enable``). The wire path iterator
+that turned held wires into special wires does not return them, so the
+scratch route saw no metal there. ``reg_rdata[0]`` differs because the
+read-back was ORed into the old D pin with the DECODE state taken from
+``state[2]``, while the patched synthesis decodes it as neither WAIT nor
+DONE. The two agree in every state the register port reaches (the ``rtl``
+and ``gatesim`` checks pass) but not in the other state codes, which the
+equivalence check also compares. The antenna and slew misses come from the
+smallest cells driving wires of up to a millimetre, since each new cell was
+placed at the centre of its neighbours.
+
+Fixes and trial
+===============
+
+The script was changed in three places: the scratch route reads the held
+nets' patches from the DEF (34,865 of them), ``reg_rdata[0]`` takes a copy of
+its cone from the patched synthesis (60 cells, 6 cells of the old cone
+swept), and the new logic takes cells of twice the smallest drive, with an
+antenna diode beside every input that is over 200 um from its driver (168).
+The trial was run from the same release 1.0 database into a folder of its
+own, with the script's settings, and gave::
+
+TRIAL_LINES
+
+TRIAL_RESULTS
 
 Unchecked
 =========

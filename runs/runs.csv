@@ -80,3 +80,5 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-24,vcat_port,ECO trial,0.90,0,0.08,0,0,-,-,8bee532,port-eco on a copy of run 30's partition; repair_design only on slew or capacitance; before the fix setup -0.82 (diodes counted as fanout); not signed off; record 32
 2026-12-24,vcat_top,ECO trial,0.91,0,0.23,0,0,-,-,8bee532,top-eco on a copy of run 31's top; 41 hold buffers; not signed off; record 32
 2026-12-24,both,make signoff (clean checkout),0.718,0,0.087,0,0,432495,-,731bd24,STEPS PASS 12 of 12 in 4 h 16 min; netlists equal to runs 30 and 31; SIGNOFF PASS both levels with --record; figures of the top; record 32
+2026-12-25,vcat_port,sign-off,0.496,0,0.003,0,0,-,-,28b073d,rebuilt from synthesis (netlist MD5 equal to run 32); SIGNOFF PASS vcat_port with --record and the bench of this release; record 33
+2026-12-25,vcat_top,ECO (release 1.1),0.89,0,-,0,119,-,-,c3ae058,status ECO on release 1.0's routed top: 149 cells; scratch route left 1 violation by its count but held nets lacked the router's patches: 12 shorts and 119 spacing in sign-off routing; equiv differs on reg_rdata[0]; not signed off; record 33

@@ -274,7 +274,7 @@ while sweep:
     odb.dbInst.destroy(inst)
     touched_nets.discard(net.getName())
     odb.dbNet.destroy(net)
-print(f"eco_status_edit: {len(removed_cells)} cells of the old read data cone swept")
+print(f"eco_status_edit: {len(removed_cells)} cells of the old read data cone swept: {' '.join(removed_cells)}")
 
 # ------------------------------------------------------------------------------
 # Counter clear terms: write becomes (write or clear on read)
