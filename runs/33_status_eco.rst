@@ -156,9 +156,46 @@ antenna diode beside every input that is over 200 um from its driver (168).
 The trial was run from the same release 1.0 database into a folder of its
 own, with the script's settings, and gave::
 
-TRIAL_LINES
+   eco_status_edit: reg_rdata[0] takes a copy of the patched synthesis' cone, 60 cells
+   eco_status_edit: 6 cells of the old read data cone swept
+   eco_status_edit: 208 cells added, 208 nets added, 356 existing nets touched
+   eco_status_edit: 168 antenna diodes beside inputs more than 200 um from their driver
+   eco_scratch_route: 34865 patches read from the DEF
+   eco_scratch_route: 1 violations after the detailed route
+   eco_assemble: 1073 of 1073 ECO nets have wires, 0 other nets changed, 0 instances moved, 199651 instances in all against 199651
 
-TRIAL_RESULTS
+The rounds took 982, 1,060, 1,072 and 1,073 nets to 86, 13, 4 and 1
+violation. The last is the same spacing against the held clock wire as
+before. The trial database went through the flow's final report and GDS
+steps and the sign-off command's checks named in the following table, with
+the trial's files in a copy of the configuration
+(``excerpts/33_trial_vcat_top_eco.txt``). The other checks were not run on
+it.
+
+.. table::
+
+   ===========  ======  ==========================================================
+   Check        Result  Figure
+   ===========  ======  ==========================================================
+   equiv        PASS    every register, ``reg_rdata[0]`` included
+   routing      PASS    no short and no spacing violation
+   slack        PASS    36 of 36
+   frozen       FAIL    the six swept cells count as removed; every other item
+                        passes
+   antenna      FAIL    7 nets, all held nets routed again, ratio up to 360 on
+                        Metal3 at cells that the edit did not add
+   electrical   FAIL    slew of 10 pins, worst 1.727 ns at
+                        ``eco_read_event_2_4/C`` (a status pulse with a new far
+                        load); fanout 9 on two register port address flops
+   LVS_ROW
+   ===========  ======  ==========================================================
+
+The fanout was fixed in the script after the trial (the uses that the cone
+copy hands out now count as loads). Still to do: name the six swept cells
+under the frozen table's ``except``, with the goals of the trial's figures;
+tap each status pulse with a buffer beside its flop for the far event cell;
+and give the rerouted held nets diodes where their new route breaks the
+antenna ratio, or keep them out of the reroute.
 
 Unchecked
 =========

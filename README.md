@@ -26,6 +26,12 @@ within the 50,000-cycle run, and bench and CI run times miss what is aimed
 at; these stay listed in `signoff/pending`. Run 31's record
 (`runs/31_top_clock_balance.rst`) gives the top's clock tree fix.
 
+**Release 1.1 (run 33), not signed off.** Clear on read of the status
+counters is made as a functional ECO on release 1.0's routed top, with
+`SIGNOFF PASS vcat_port` on the rebuilt partition, but the ECO'd top fails
+routing, LVS, antenna and slew checks of its sign-off, and a fixed script
+has been tried but not signed off (section Releases below).
+
 **Clean checkout (run 32).** `make signoff` in a fresh clone of `731bd24`
 with an empty build folder, FLOW_CORES=12 and SIGNOFF_J=12, rebuilt both
 levels from synthesis to the same netlists as runs 30 and 31 (equal MD5
@@ -72,8 +78,8 @@ the signed-off build has no ECO applied.
 | Bench runs on RTL | all pass | 4 of 4 | final, run 31 sign-off | met |
 | Bench runs on gates | all pass | passes at both levels | final, runs 30 and 31 sign-off | met |
 | Coverage | 90% | lines 99.1%, branches 96.9% | final, run 31 sign-off | met |
-| Bench run time | 40 s | 132 s (top's sign-off), 145 s (partition's) | `731bd24`, run 32 | open |
-| Mutants | 85% all, 70% control | partition 90% (27 of 30), 70% control (14 of 20); top 86.7%, 80% control | final, runs 30 and 31 sign-off | met |
+| Bench run time | 40 s | 184 s (partition's sign-off, free-running workload clocks), 132 s (top's sign-off of run 32) | run 33; `731bd24`, run 32 | open |
+| Mutants | 85% all, 70% control | partition 96.7% (29 of 30), 70% control (14 of 20) with the checks aimed at survivors; top 86.7%, 80% control (run 31), 93.3% and 85% with those checks on the bench of run 33's mutant check | run 33; final, run 31 sign-off | met |
 | Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
 | Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 31) | met |
 | Slew, capacitance, fanout, sign-off | limits | met at both levels | final, runs 30 and 31 | met |
@@ -92,6 +98,22 @@ the signed-off build has no ECO applied.
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
 | `make signoff` from a clean checkout | 12 of 12 steps pass | `STEPS PASS 12 of 12` in 4 h 16 min, FLOW_CORES=12, SIGNOFF_J=12 | `731bd24`, run 32 | met |
 | CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs | `49e1516`; `034efc8`, run 29 | open |
+
+The targets of release 1.1 and their measured figures are given in the
+following table (run 33, ECO'd top of commit `c3ae058`).
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| `SIGNOFF PASS vcat_port` with this release's bench | PASS | PASS, 29 checks, `--record` | `aaec76d`, run 33 | met |
+| `SIGNOFF PASS vcat_top_eco` with `--record` and `--release` | PASS | FAIL: routing, LVS, DRC, antenna, electrical, equiv, levels | `c3ae058`, run 33 | open |
+| Frozen goals | cells added 149, removed, resized and moved 0, nets rerouted 739 | 149, 0, 0, 0, 719 | `c3ae058`, run 33 | met |
+| Equivalence with the patched synthesis | every register | 3,062 of 3,063 (run 33); every register on the trial of the fixed script | `c3ae058`, run 33; `afd932e`, trial | open |
+| Routing of the ECO'd top, sign-off | clean | 12 shorts, 119 spacing (run 33); clean on the trial | `c3ae058`, run 33; `afd932e`, trial | open |
+| Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16; core skew 0.776 ns slow, insertion 4.825 ns | run 33 | met |
+| Scan shift, four-state, stop/restart on the ECO'd netlists | pass | pass, 8 of 8 stop/restart | run 33 | met |
+| Clear-on-read run and unit test, failing on release 1.0 | fail on 1.0, pass on 1.1 | 14 and 313 errors on 1.0; pass on 1.1 | run 33 | met |
+| Release 1.0 netlists rebuilt unchanged | equal MD5 | equal (`make release-netlists`) | run 33 | met |
+| `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | not run | none | open |
 
 ## Releases
 
@@ -121,7 +143,25 @@ configuration `signoff/vcat_top_eco.toml` signs it off against the patched
 synthesis, with a `[frozen]` table against release 1.0's routed top and goals
 on the ECO's own figures.
 
-RUN33_SUMMARY
+Run 33 rebuilt release 1.0 from synthesis (both final netlists equal by
+MD5 to those that run 32 signed off), gave `SIGNOFF PASS vcat_port` with
+`--record` on it with this release's bench (excerpt
+`runs/excerpts/33_signoff_vcat_port.txt`), and made the ECO: 149 cells,
+none removed, resized or moved, 719 nets rerouted, every other net's wires
+and every cell's place unchanged. Its sign-off as `vcat_top_eco` fails
+(excerpt `runs/excerpts/33_signoff_vcat_top_eco.txt`): frozen, slack, bench,
+gatesim, rtl, mutants and IR pass, but the spliced routes make 12 shorts and
+119 spacing violations where held nets had router patches that the scratch
+route did not see, 21 new nets break the antenna ratio, 14 pins miss the
+slew limit, and `reg_rdata[0]`'s next state differs from the patched
+synthesis in state codes the register port never reaches. The own checks
+pass on the ECO'd netlists: flat timing 16 of 16 with core skew 0.776 ns over
+48,320 registers, scan shift, four-state and the eight stop/restart runs.
+The script was fixed for the patches, the read data bit, the drive and the
+antennas, and a trial from the same database (run 33 record) then passes
+equivalence, routing and slack, keeps every frozen item but the six swept
+cells, and misses antenna (7 held nets routed again, up to a ratio of 360), slew (10 pins, worst 1.727 ns) and fanout (two register port flops at 9, fixed in the script since), with LVS given in the run record. Release 1.1 is therefore not signed off, and no clean `make
+signoff` with the ECO in its chain was run; both stay in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -141,15 +181,23 @@ RUN33_SUMMARY
 ## Commands
 
 The test command, which `.ci/run` calls, is `make ci`. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the model tests,
+command's lock, design, bench, coverage and mutant checks, the lock, design
+and bench checks of the ECO configuration on the patched copy, the unit test
+of the patched counters and its failing case, the model tests,
 the four-state run and its bad cases, the partition flow through placement
 with its checks, and the early sign-off of both levels. It passed in a fresh
 clone with an empty HOME at `afc7577` in 42 minutes with SIGNOFF_J=12 and
 FLOW_CORES=12 on an otherwise idle machine, the mutants taking 18 of them,
 and at `034efc8` in 76 minutes with 3 and 3 beside other runs.
 
-`make -f flow/flow.mk` builds both levels to GDS and measures them. The ECO
-stages `port-eco` and `top-eco` stand outside the chain to the final stage.
+`make -f flow/flow.mk` builds both levels to GDS and measures them, and
+`make -f flow/flow.mk eco-gds` applies the release 1.1 patch to a copy of the
+sources, synthesizes it and makes the status ECO on release 1.0's routed top
+(integration notes section 9.2). `make eco-unit` runs the unit test of the
+patched status counters, `make eco-unit-cases` shows it failing on release
+1.0's, and `make release-netlists` compares release 1.0's final netlists
+with those signed off. The repair ECO stages `port-eco` and `top-eco` stand
+outside the chain to the final stage.
 They take up every signal wire and route again from the incremental global
 route's guides. Since `8bee532` they repair nets only for slew and
 capacitance, because the resizer counts antenna diodes as loads, and on
@@ -160,12 +208,14 @@ insertion at every register of the flat design; its bad input `cut_clock`
 failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
 run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
-GDS, runs the sign-off command with `--record` on the partition and then the top, and then every one of those checks and
-the floorplan, scan, clock tree and utilization checks of both levels on the same build. It goes on past a failed step
+GDS, compares release 1.0's netlists with those signed off, makes the status ECO, runs the unit test, runs the sign-off
+command with `--record` on the partition and then on the ECO'd top (`vcat_top_eco`), and then every one of those checks
+and the floorplan, scan, clock tree and utilization checks on the partition and the ECO'd top. `make signoff-top` signs
+off release 1.0's top. It goes on past a failed step
 and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
 `SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). From a clean
-checkout it took 4 h 16 min with FLOW_CORES=12 and SIGNOFF_J=12 (run 32): 76 minutes of flow, 143 of sign-off and 37
-of own checks. `make handoff
+checkout it took 4 h 16 min with FLOW_CORES=12 and SIGNOFF_J=12 (run 32, before the ECO joined it): 76 minutes of flow,
+143 of sign-off and 37 of own checks. With the ECO it has not been run from a clean checkout. `make handoff
 HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, and `make handoff-views
 HANDOFF_ROOT=DIR HANDOFF_RUN=N` does the same for another build folder without running the flow (`make handoff-cases`
 for its bad inputs). The installed tools
