@@ -142,8 +142,12 @@ equivalence check proved the next state of all 48 counters and of the new
 flop, but found that of ``reg_rdata[0]`` different from the patched
 synthesis, because the read-back was ORed into the old D pin with a state
 decode that differs in state codes that the register port never reaches.
-The script now copies that one bit's cone from the patched synthesis. E2 is
-open: the scratch route left 1 violation by its own count, but the held nets
-had lost the router's patches (RECT shapes that the wire iterator does not
-return), and the sign-off routing check of the spliced top found 12 shorts
-and 119 spacing violations. The script now reads the patches from the DEF.
+The script now copies that one bit's cone from the patched synthesis, and
+its trial database passes the equivalence check. E2 is open: the scratch
+route left 1 violation by its own count, but the held nets had lost the
+router's patches (RECT shapes that the wire iterator does not return), and
+the sign-off routing check of the spliced top found 12 shorts and 119
+spacing violations. With the patches read from the DEF the trial routes
+clean in the sign-off routing check, and every clock net but the new sink's
+leaf keeps its wires, but 7 held nets that were routed again break the
+antenna ratio, so the trial is not signed off either.

@@ -342,8 +342,8 @@ router patches, which the scratch session had not seen, on the read data
 bit 0's equivalence, on antennas and on slew. The script was then changed
 (``reg_rdata[0]``'s cone copied from the patched synthesis, patches read
 from the DEF, new logic at twice the smallest drive, antenna diodes beside
-far inputs), and a trial from the same database passed equivalence, slack
-and every frozen item but the six swept cells. Its misses are given in the
+far inputs), and a trial from the same database passed equivalence, routing
+and slack and every frozen item but the six swept cells. Its misses are given in the
 run record of run 33. No ECO'd top has been signed off, so release 1.1 has
 no hand-off yet. For release 1.0, ``make handoff-views`` and ``make
 handoff-check`` write and check the views described in section 10.

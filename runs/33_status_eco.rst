@@ -130,6 +130,9 @@ given in the following table (``excerpts/33_signoff_vcat_top_eco.txt``).
    antenna      FAIL    21 new nets over the ratio of 200 (up to 263.6)
    electrical   FAIL    slew of 14 pins at the slow corner, worst 2.769 ns at
                         ``eco_read_select/B`` against 1.5
+   drc          ERROR   one KLayout deck killed (exit -9) with three other runs
+                        on the machine, so not judged
+   levels       FAIL    no run of the partition had judged its GDS yet
    ===========  ======  ==========================================================
 
 The shorts and spacing violations lie where held nets had router patches
@@ -201,6 +204,16 @@ Unchecked
 =========
 
 * No ``make signoff`` from a clean checkout was run with the ECO in its
-  chain, so its time is not known.
-* The own checks ran on the ECO'd netlists by hand with the same targets
-  that ``make signoff`` calls.
+  chain, so its time is not known, and no ``--release`` run of
+  ``vcat_top_eco`` was made.
+* The own checks ran on run 33's ECO'd netlists by hand with the same
+  targets that ``make signoff`` calls, and gave: flat timing 16 of 16 (setup
+  +0.889, hold +0.030 ns, core skew 0.776 ns slow over 48,320 registers,
+  insertion 4.825 ns), scan shift through every chain, four-state, and the
+  eight stop/restart runs. ``make -f flow/flow.mk eco-measure`` stopped on a
+  missing floorplan setting, fixed since, and was not run again. None of
+  these ran on the trial.
+* The trial was checked by part of the sign-off command's checks only, and
+  its own checks, DRC, IR and bench on gates were not run.
+* The hand-off views of release 1.1 were not written, since no ECO'd top is
+  signed off.
