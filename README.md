@@ -123,7 +123,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | not released | 33 | not signed off: the ECO'd top fails routing, antenna, slew and LVS shorts, and the read data bit 0 of its netlist differs from the patched synthesis (run 33, section below) |
+| 1.1 | not released (ECO script of `afd932e` tried, not signed off) | 33 | not signed off: the ECO'd top of run 33 fails routing, LVS (shorts), antenna, slew and equivalence of one read data bit, and its DRC was not judged; the fixed script's trial still misses antenna and slew (section below) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -160,8 +160,11 @@ pass on the ECO'd netlists: flat timing 16 of 16 with core skew 0.776 ns over
 The script was fixed for the patches, the read data bit, the drive and the
 antennas, and a trial from the same database (run 33 record) then passes
 equivalence, routing and slack, keeps every frozen item but the six swept
-cells, and misses antenna (7 held nets routed again, up to a ratio of 360), slew (10 pins, worst 1.727 ns) and fanout (two register port flops at 9, fixed in the script since), with LVS given in the run record. Release 1.1 is therefore not signed off, and no clean `make
-signoff` with the ECO in its chain was run; both stay in `signoff/pending`.
+cells, and misses antenna (7 held nets routed again, up to a ratio of 360),
+slew (10 pins, worst 1.727 ns) and fanout (two register port flops at 9,
+fixed in the script since), with LVS given in the run record. Release 1.1 is
+therefore not signed off, and no clean `make signoff` with the ECO in its
+chain was run. Both stay in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -175,6 +178,7 @@ signoff` with the ECO in its chain was run; both stay in `signoff/pending`.
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator |
 | `scripts/` | own checks: floorplan and scan targets, four-state and scan-shift simulations |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | release 1.1 patch of the RTL and bench, and the design file of the patched copy |
 | `doc/` | specification, interface, design review, verification plan, model, integration notes |
 | `runs/` | table of runs, run records and layout pictures |
 
