@@ -190,7 +190,7 @@ it.
    electrical   FAIL    slew of 10 pins, worst 1.727 ns at
                         ``eco_read_event_2_4/C`` (a status pulse with a new far
                         load); fanout 9 on two register port address flops
-   LVS_ROW
+   lvs          PASS    11 of 11, the partition's run of run 33 recorded
    ===========  ======  ==========================================================
 
 The fanout was fixed in the script after the trial (the uses that the cone

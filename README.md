@@ -162,7 +162,7 @@ antennas, and a trial from the same database (run 33 record) then passes
 equivalence, routing and slack, keeps every frozen item but the six swept
 cells, and misses antenna (7 held nets routed again, up to a ratio of 360),
 slew (10 pins, worst 1.727 ns) and fanout (two register port flops at 9,
-fixed in the script since), with LVS given in the run record. Release 1.1 is
+fixed in the script since), while LVS passes. Release 1.1 is
 therefore not signed off, and no clean `make signoff` with the ECO in its
 chain was run. Both stay in `signoff/pending`.
 
