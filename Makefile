@@ -234,7 +234,7 @@ handoff-check-cases:
 	@for entry in $(HANDOFF_CHECK_CASES); do \
 	  mode=$${entry%%:*}; rest=$${entry#*:}; view=$${rest%%:*}; expected=$${rest#*:}; \
 	  case=$(HANDOFF_CHECK)/cases/$$mode; \
-	  $(PYTHON) tests/cases/handoff_check_break.py --mode $$mode --view $$view $(HANDOFF_OUT) $$case/handoff \
+	  $(PYTHON) tests/cases/handoff_break.py --mode $$mode --view $$view $(HANDOFF_OUT) $$case/handoff \
 	    || exit 1; \
 	  if scripts/handoff_check.sh --handoff $$case/handoff --out $$case/run --levels vcat_top --modes func \
 	       --corners slow > $$case.log 2>&1; then \
