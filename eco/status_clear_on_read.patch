@@ -539,7 +539,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
                                 16'h1001, 16'h1050, 16'h1104, 16'h2180, 16'h5000, 16'h7FFF, 16'h8400};
      int        value_a;
      int        value_b;
-@@ -1881,6 +1881,196 @@
+@@ -1881,6 +1881,207 @@
      clk_run[CLK_TX + p] = 1'b1;
    endtask
  
@@ -729,6 +729,17 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
 +    src_parity_sent[1] = 0;
 +    run_stops[0] = 0;
 +
++    // Bit at 1: every counter read twice. The second read holds only the
++    // events between the two reads, far fewer than 2^16, so any other bit
++    // that a read clear leaves set shows.
++    for (int p = 0; p < PORTS; p++)
++      for (int k = 0; k < STATUS_COUNT; k++) begin
++        reg_read(REG_STATUS + 16'(16 * p + k), data);
++        reg_read(REG_STATUS + 16'(16 * p + k), data);
++        if (data >= 32'h10000)
++          bench_error($sformatf("port %0d status counter %0d reads %08h right after a read clear", p, k, data));
++      end
++
 +    held_read_reset();
 +    check_counters(4'hF, no_events, no_events);
 +  endtask
@@ -736,7 +747,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
    string   test_name;
    real     core_period;
    realtime watchdog_ns;
-@@ -1911,6 +2101,7 @@
+@@ -1911,6 +2112,7 @@
        "largest":   watchdog_ns = 36 * FRAME_NS;
        "parity":    watchdog_ns = 14 * FRAME_NS;
        "pointer_hold": watchdog_ns = 18 * FRAME_NS;
@@ -744,7 +755,7 @@ diff -ruN a/tb/vcat_tb.sv b/tb/vcat_tb.sv
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -1934,6 +2125,7 @@
+@@ -1934,6 +2136,7 @@
        "largest":   run_largest(0);
        "parity":    run_parity(0);
        "pointer_hold": run_pointer_hold();
