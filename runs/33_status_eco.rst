@@ -156,8 +156,9 @@ nets' patches from the DEF (34,865 of them), ``reg_rdata[0]`` takes a copy of
 its cone from the patched synthesis (60 cells, 6 cells of the old cone
 swept), and the new logic takes cells of twice the smallest drive, with an
 antenna diode beside every input that is over 200 um from its driver (168).
-The trial was run from the same release 1.0 database into a folder of its
-own, with the script's settings, and gave::
+The trial was run with the script of ``30ce3f0``, before the fanout
+change of ``afd932e``, from the same release 1.0 database into a folder of
+its own, with the script's settings, and gave::
 
    eco_status_edit: reg_rdata[0] takes a copy of the patched synthesis' cone, 60 cells
    eco_status_edit: 6 cells of the old read data cone swept

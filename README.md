@@ -107,8 +107,8 @@ following table (run 33, ECO'd top of commit `c3ae058`).
 | `SIGNOFF PASS vcat_port` with this release's bench | PASS | PASS, 29 checks, `--record` | `aaec76d`, run 33 | met |
 | `SIGNOFF PASS vcat_top_eco` with `--record` and `--release` | PASS | FAIL: routing, LVS, DRC, antenna, electrical, equiv, levels | `c3ae058`, run 33 | open |
 | Frozen goals | cells added 149, removed, resized and moved 0, nets rerouted 739 | 149, 0, 0, 0, 719 | `c3ae058`, run 33 | met |
-| Equivalence with the patched synthesis | every register | 3,062 of 3,063 (run 33); every register on the trial of the fixed script | `c3ae058`, run 33; `afd932e`, trial | open |
-| Routing of the ECO'd top, sign-off | clean | 12 shorts, 119 spacing (run 33); clean on the trial | `c3ae058`, run 33; `afd932e`, trial | open |
+| Equivalence with the patched synthesis | every register | 3,062 of 3,063 (run 33); every register on the trial of the fixed script | `c3ae058`, run 33; `30ce3f0` before its fanout fix, trial | open |
+| Routing of the ECO'd top, sign-off | clean | 12 shorts, 119 spacing (run 33); clean on the trial | `c3ae058`, run 33; `30ce3f0` before its fanout fix, trial | open |
 | Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16; core skew 0.776 ns slow, insertion 4.825 ns | run 33 | met |
 | Scan shift, four-state, stop/restart on the ECO'd netlists | pass | pass, 8 of 8 stop/restart | run 33 | met |
 | Clear-on-read run and unit test, failing on release 1.0 | fail on 1.0, pass on 1.1 | 14 and 313 errors on 1.0; pass on 1.1 | run 33 | met |
@@ -123,7 +123,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | not released (ECO script of `afd932e` tried, not signed off) | 33 | not signed off: the ECO'd top of run 33 fails routing, LVS (shorts), antenna, slew and equivalence of one read data bit, and its DRC was not judged; the fixed script's trial still misses antenna and slew (section below) |
+| 1.1 | not released (ECO script of `30ce3f0` tried, not signed off) | 33 | not signed off: the ECO'd top of run 33 fails routing, LVS (shorts), antenna, slew and equivalence of one read data bit, and its DRC was not judged; the fixed script's trial still misses antenna and slew (section below) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
