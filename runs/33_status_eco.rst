@@ -97,6 +97,10 @@ again. Every other clock net kept its wires.
 Sign-off
 ========
 
+The ECO'd top of run 33 is drawn in ``33_vcat_top_eco_layout.png``. At that
+scale it is the routed top of release 1.0, since the 149 cells lie in the
+strip's rows among fillers that gave way.
+
 The partition, rebuilt with the bench of this release (free-running
 ``workload`` clocks and the checks aimed at the mutant survivors), gives
 ``SIGNOFF PASS vcat_port`` with ``--record``

@@ -141,7 +141,9 @@ new cells with every other cell locked, and routes the changed nets in a
 scratch session with every other net held as special wiring. The
 configuration `signoff/vcat_top_eco.toml` signs it off against the patched
 synthesis, with a `[frozen]` table against release 1.0's routed top and goals
-on the ECO's own figures.
+on the ECO's own figures. Its layout picture (`runs/33_vcat_top_eco_layout.png`,
+run 33) shows release 1.0's top, since the new cells sit among the strip's
+fillers.
 
 Run 33 rebuilt release 1.0 from synthesis (both final netlists equal by
 MD5 to those that run 32 signed off), gave `SIGNOFF PASS vcat_port` with
