@@ -36,7 +36,8 @@ eco-synth: eco-sources flow-libs port-views
 # Netlist edit, placement and route of the changed nets on the routed top
 # ------------------------------------------------------------------------------
 ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco_status.sh $(FLOW_SCRIPTS)/eco_status_edit.py \
-               $(FLOW_SCRIPTS)/eco_scratch_route.py $(FLOW_SCRIPTS)/eco_splice.py $(FLOW_SCRIPTS)/eco_assemble.py $(FLOW_SCRIPTS)/eco_expand_nets.py
+               $(FLOW_SCRIPTS)/eco_scratch_route.py $(FLOW_SCRIPTS)/eco_splice.py $(FLOW_SCRIPTS)/eco_assemble.py $(FLOW_SCRIPTS)/eco_expand_nets.py \
+               $(FLOW_SCRIPTS)/eco_place.py $(FLOW_SCRIPTS)/eco_antenna_edit.py
 
 eco-edit: top-final eco-synth
 	$(STAGE) $(ECO_STAMPS)/edit.stamp $(TOP_STAMPS)/final.stamp $(ECO_STAMPS)/synth.stamp $(ECO_SCRIPTS) -- \

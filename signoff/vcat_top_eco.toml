@@ -17,20 +17,23 @@ gds   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.gds"
 [frozen]
 start  = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regport.clear_on_read*"]
-reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on an ungated register port leaf that had 3 sinks"
+except = ["u_regport.clear_on_read*", "_22625_", "_22626_", "_22627_", "_22628_", "_22629_", "_22630_"]
+reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on an ungated register port leaf that had 3 sinks; _22625_ to _22630_ were the old next-state cone of reg_rdata[0], removed when the patched synthesis' cone replaced it"
 
-# Bounds of the ECO, derived in the run record from the edit's own lists: 149
-# cells of the edit, none removed, resized or moved, and at most the 739 nets
-# that the scratch route took up (287 with changed pins, 381 crossing a new
-# cell, 71 named in the router's violations)
+# Bounds of the ECO, derived in the run record from the edit's own lists
+# before the run: the 262 logic cells of the edit (antenna diodes and fillers
+# are not counted), the 6 cells of the old read data cone, none resized or
+# moved, and at most 1,371 nets rerouted: the 1,192 that the edit frees (413
+# with changed pins, 779 crossing a new cell) and 15% more for the held nets
+# that the router's violations and the antenna rounds add (9% in the trial of
+# run 33)
 [[goal]]
 figure = "cells_added"
-max    = 149
+max    = 262
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 6
 
 [[goal]]
 figure = "cells_resized"
@@ -42,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 739
+max    = 1371
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

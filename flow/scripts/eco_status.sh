@@ -31,60 +31,89 @@ run_python() {
 }
 
 # ------------------------------------------------------------------------------
-# Netlist edit and placement
+# Changed nets routed alone, every other net held as special wiring
+# ------------------------------------------------------------------------------
+# route_and_assemble DIR: routes DIR/eco_nets.txt on DIR/eco_placed.def and
+# writes DIR/assembled.odb. A held net that meets a new wire in a violation
+# is routed again with the ECO's nets in the next round. The first rounds
+# stop early, since their main use is the list of such nets. Clock nets stay
+# held throughout, and a violation against one can outlast every round: the
+# router then reports it and the sign-off DRC of the GDS decides.
+route_and_assemble() {
+  local dir=$1 round iterations
+  cp "$dir/eco_nets.txt" "$dir/eco_nets_1.txt"
+  for round in 1 2 3 4; do
+    case $round in
+      1 | 2) iterations=8 ;;
+      3) iterations=32 ;;
+      4) iterations=64 ;;
+    esac
+    VCAT_ECO_LEFS=$lefs VCAT_ECO_DEF=$dir/eco_placed.def VCAT_ECO_NETS=$dir/eco_nets_$round.txt \
+      VCAT_ECO_ROUTED_DEF=$dir/eco_routed.def VCAT_ECO_DRC_REPORT=$dir/eco_route_drc_$round.rpt \
+      VCAT_ECO_DRT_ITER=$iterations VCAT_ECO_ALLOW_VIOLATIONS=1 \
+      run_python "$dir/route_$round.log" "$scripts/eco_scratch_route.py"
+    grep "^eco_scratch_route:" "$dir/route_$round.log"
+    cp "$dir/eco_nets_$round.txt" "$dir/eco_nets.txt"
+    if ! grep -q "^violation type" "$dir/eco_route_drc_$round.rpt"; then
+      break
+    fi
+    if [ "$round" -eq 4 ]; then
+      echo "eco_status.sh: $(grep -c '^violation type' "$dir/eco_route_drc_$round.rpt") router violations remain," \
+        "see eco_route_drc_4.rpt"
+      python3 "$scripts/eco_expand_nets.py" --nets "$dir/eco_nets_4.txt" --report "$dir/eco_route_drc_4.rpt" \
+        --clock-nets "$dir/clock_nets.txt" --out "$dir/eco_nets_left.txt" | grep -q " 0 held signal nets added" \
+        || { echo "eco_status.sh: violations remain against held signal nets" >&2; exit 1; }
+    else
+      python3 "$scripts/eco_expand_nets.py" --nets "$dir/eco_nets_$round.txt" \
+        --report "$dir/eco_route_drc_$round.rpt" --clock-nets "$dir/clock_nets.txt" \
+        --out "$dir/eco_nets_$((round + 1)).txt"
+    fi
+  done
+  python3 "$scripts/eco_splice.py" --patched "$dir/eco_placed.def" --routed "$dir/eco_routed.def" \
+    --nets "$dir/eco_nets.txt" --out "$dir/eco_spliced.def"
+  VCAT_ECO_LEFS=$lefs VCAT_ECO_PLACED=$dir/eco_placed.odb VCAT_ECO_SPLICED=$dir/eco_spliced.def \
+    VCAT_ECO_NETS=$dir/eco_nets.txt VCAT_ECO_DB=$dir/assembled.odb \
+    run_python "$dir/assemble.log" "$scripts/eco_assemble.py"
+  grep "^eco_assemble:" "$dir/assemble.log"
+}
+
+# ------------------------------------------------------------------------------
+# Netlist edit and placement, then its route
 # ------------------------------------------------------------------------------
 VCAT_ECO_START=$start/6_final.odb VCAT_ECO_OUT=$work VCAT_ECO_SYNTH=${VCAT_ECO_SYNTH:-$results/1_2_yosys.v} \
   run_python "$work/edit.log" "$scripts/eco_status_edit.py"
 grep -q "^ECO-EDIT PASS" "$work/edit.log" || { echo "eco_status.sh: the edit did not finish" >&2; exit 1; }
-grep "^eco_status_edit:" "$work/edit.log"
+grep "^eco_status_edit:\|^eco_place:" "$work/edit.log"
+route_and_assemble "$work"
+assembled=$work/assembled.odb
 
 # ------------------------------------------------------------------------------
-# Changed nets routed alone, every other net held as special wiring
+# Antenna rounds
 # ------------------------------------------------------------------------------
-# A held net that meets a new wire in a violation is routed again with the
-# ECO's nets in the next round. The first rounds stop early, since their
-# main use is the list of such nets. Clock nets stay held throughout, and a
-# violation against one can outlast every round: the router then reports it
-# and the sign-off DRC of the GDS decides.
-cp "$work/eco_nets.txt" "$work/eco_nets_1.txt"
-for round in 1 2 3 4; do
-  case $round in
-    1 | 2) iterations=8 ;;
-    3) iterations=32 ;;
-    4) iterations=64 ;;
-  esac
-  allow=1
-  VCAT_ECO_LEFS=$lefs VCAT_ECO_DEF=$work/eco_placed.def VCAT_ECO_NETS=$work/eco_nets_$round.txt \
-    VCAT_ECO_ROUTED_DEF=$work/eco_routed.def VCAT_ECO_DRC_REPORT=$work/eco_route_drc_$round.rpt \
-    VCAT_ECO_DRT_ITER=$iterations VCAT_ECO_ALLOW_VIOLATIONS=$allow \
-    run_python "$work/route_$round.log" "$scripts/eco_scratch_route.py"
-  grep "^eco_scratch_route:" "$work/route_$round.log"
-  cp "$work/eco_nets_$round.txt" "$work/eco_nets.txt"
-  if ! grep -q "^violation type" "$work/eco_route_drc_$round.rpt"; then
+# Each round puts a diode beside every pin that check_antennas names and
+# routes those nets again. Whatever still breaks the rule after three rounds
+# is reported here and judged by the sign-off antenna check.
+clean=0
+for round in a1 a2 a3 a4; do
+  mkdir -p "$work/$round"
+  VCAT_ECO_IN=$assembled VCAT_ECO_OUT=$work/$round VCAT_ECO_ROUND=$round \
+    run_python "$work/$round/edit.log" "$scripts/eco_antenna_edit.py"
+  grep "^eco_antenna_edit:\|^eco_place:" "$work/$round/edit.log"
+  if grep -q "^ECO-ANTENNA CLEAN" "$work/$round/edit.log"; then
+    clean=1
     break
   fi
-  if [ "$round" -eq 4 ]; then
-    echo "eco_status.sh: $(grep -c '^violation type' "$work/eco_route_drc_$round.rpt") router violations remain," \
-      "see eco_route_drc_4.rpt"
-    python3 "$scripts/eco_expand_nets.py" --nets "$work/eco_nets_4.txt" --report "$work/eco_route_drc_4.rpt" \
-      --clock-nets "$work/clock_nets.txt" --out "$work/eco_nets_left.txt" | grep -q " 0 held signal nets added" \
-      || { echo "eco_status.sh: violations remain against held signal nets" >&2; exit 1; }
+  if grep -q "^ECO-ANTENNA LEFT" "$work/$round/edit.log" || [ "$round" = a4 ]; then
+    break
   fi
-  if [ "$round" -lt 4 ]; then
-    python3 "$scripts/eco_expand_nets.py" --nets "$work/eco_nets_$round.txt" \
-      --report "$work/eco_route_drc_$round.rpt" --clock-nets "$work/clock_nets.txt" \
-      --out "$work/eco_nets_$((round + 1)).txt"
-  fi
+  grep -q "^ECO-ANTENNA EDIT" "$work/$round/edit.log" || { echo "eco_status.sh: antenna round $round did not finish" >&2; exit 1; }
+  route_and_assemble "$work/$round"
+  assembled=$work/$round/assembled.odb
 done
+if [ "$clean" -ne 1 ]; then
+  echo "eco_status.sh: antenna violations remain after three rounds, see $work/a4/antenna.rpt"
+fi
 
-# ------------------------------------------------------------------------------
-# Splice and final database
-# ------------------------------------------------------------------------------
-python3 "$scripts/eco_splice.py" --patched "$work/eco_placed.def" --routed "$work/eco_routed.def" \
-  --nets "$work/eco_nets.txt" --out "$work/eco_spliced.def"
-VCAT_ECO_LEFS=$lefs VCAT_ECO_PLACED=$work/eco_placed.odb VCAT_ECO_SPLICED=$work/eco_spliced.def \
-  VCAT_ECO_NETS=$work/eco_nets.txt VCAT_ECO_DB=$results/6_1_fill.odb \
-  run_python "$work/assemble.log" "$scripts/eco_assemble.py"
-grep "^eco_assemble:" "$work/assemble.log"
+cp "$assembled" "$results/6_1_fill.odb"
 cp "$start/6_final.sdc" "$results/6_1_fill.sdc"
 cp "$start/6_final.sdc" "$results/6_final.sdc"

@@ -11,10 +11,13 @@
 import os
 import re
 import sys
-from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_place  # noqa: E402
+from eco_place import centre  # noqa: E402
 
 start_db = os.environ["VCAT_ECO_START"]
 out_dir = os.environ["VCAT_ECO_OUT"]
@@ -63,11 +66,6 @@ def output_net(inst):
         if iterm.isOutputSignal() and iterm.getNet() is not None:
             return iterm.getNet()
     return None
-
-
-def centre(inst):
-    box = inst.getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
 def flop_q(name):
@@ -393,8 +391,9 @@ select_write = add_cell("sg13g2_nor2_1", "eco_read_not_write",
                         {"A": status_address[6], "B": status_write}, "Y")
 select_enable = add_cell("sg13g2_and4_1", "eco_read_enable",
                          {"A": status_valid, "B": clear_on_read, "C": status_address[8], "D": select_high}, "X")
-read_select = add_cell("sg13g2_and3_1", "eco_read_select",
-                       {"A": select_enable, "B": select_middle, "C": select_write}, "X")
+# One select for ports 0 and 1 and one for ports 2 and 3, six port selects each
+read_select = [add_cell("sg13g2_and3_1", f"eco_read_select_{pair}",
+                        {"A": select_enable, "B": select_middle, "C": select_write}, "X") for pair in range(2)]
 
 address_true = [tap(status_address[bit], f"eco_read_address_{bit}") for bit in range(6)]
 address_false = [add_cell("sg13g2_inv_1", f"eco_read_address_n{bit}", {"A": address_true[bit]}, "Y")
@@ -405,14 +404,14 @@ def address_term(bit, value):
     return address_true[bit] if value else address_false[bit]
 
 
-# Two copies of each port's select, six counters each, to stay under the
-# fanout limit
+# Three copies of each port's select, four counters each, so that the event
+# cells and a diode beside each far one stay under the fanout limit
 port_select = {}
 for port in range(4):
-    for half in range(2):
-        port_select[port, half] = add_cell(
-            "sg13g2_and3_1", f"eco_read_port_{port}_{half}",
-            {"A": read_select, "B": address_term(5, port >> 1), "C": address_term(4, port & 1)}, "X")
+    for part in range(3):
+        port_select[port, part] = add_cell(
+            "sg13g2_and3_1", f"eco_read_port_{port}_{part}",
+            {"A": read_select[port >> 1], "B": address_term(5, port >> 1), "C": address_term(4, port & 1)}, "X")
 
 index_select = {}
 for index in range(12):
@@ -421,12 +420,19 @@ for index in range(12):
         {"A": address_term(3, (index >> 3) & 1), "B": address_term(2, (index >> 2) & 1),
          "C": address_term(1, (index >> 1) & 1), "D": address_term(0, index & 1)}, "X")
 
+# The pulse flops sit in the strips, up to a millimetre from the counters,
+# and their smallest-drive outputs then broke the slew limit on the new
+# branch (trial of run 33: 1.727 ns against 1.5). Each pulse is therefore
+# tapped by a buffer placed beside its flop, which drives the branch.
+anchors = {}
 for port in range(4):
     stage = 0 if port == 0 else port - 1
     for index in range(12):
-        pulse = flop_q(f"g_strip[{port}].g_pulse[{stage}].value[{index}]$_DFF_PN0_")
+        pulse_name = f"g_strip[{port}].g_pulse[{stage}].value[{index}]$_DFF_PN0_"
+        pulse = tap(flop_q(pulse_name), f"eco_read_pulse_{port}_{index}")
+        anchors[f"eco_read_pulse_{port}_{index}"] = centre(instance(pulse_name))
         event = add_cell("sg13g2_and3_1", f"eco_read_event_{port}_{index}",
-                         {"A": port_select[port, index // 6], "B": index_select[index], "C": pulse}, "X")
+                         {"A": port_select[port, index // 4], "B": index_select[index], "C": pulse}, "X")
         flop = instance(f"u_status.g_port[{port}].g_counter[{index}].count[0]$_DFF_PN0_")
         d_pin = pin(flop, "D")
         bit_next = add_cell("sg13g2_or2_1", f"eco_read_bit_{port}_{index}",
@@ -436,6 +442,31 @@ for port in range(4):
 # ------------------------------------------------------------------------------
 # Fanout of every touched net
 # ------------------------------------------------------------------------------
+# The read-back cone can need a tap on a net that the control decode has
+# filled already, and the tap is a load itself (trial of run 33: nine loads on
+# two register port address nets). The new loads of a net over the limit
+# therefore share one buffer, a tap of the edit's where there is one.
+new_cell_names = {inst.getName() for inst in new_cells}
+fanout_taps = 0
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        continue
+    loads = signal_loads(net)
+    if len(loads) <= max_fanout:
+        continue
+    fresh = [iterm for iterm in loads if iterm.getInst().getName() in new_cell_names]
+    buffers = [iterm for iterm in fresh if iterm.getInst().getMaster().getName().startswith("sg13g2_buf_")]
+    if buffers:
+        shared = output_net(buffers[0].getInst())
+        fresh = [iterm for iterm in fresh if iterm.getInst().getName() != buffers[0].getInst().getName()]
+    else:
+        shared = tap(net, f"eco_fanout_tap_{fanout_taps}")
+        fanout_taps += 1
+    for iterm in fresh:
+        move_load(iterm, shared)
+    print(f"eco_status_edit: {name} had {len(loads)} loads, {len(fresh)} new ones moved to "
+          f"{shared.getName()}, {len(signal_loads(net))} left")
 over = []
 for name in sorted(touched_nets | {net.getName() for net in new_nets}):
     net = block.findNet(name)
@@ -449,7 +480,7 @@ for name in sorted(touched_nets | {net.getName() for net in new_nets}):
 print(f"eco_status_edit: {len(new_cells)} cells added, {len(new_nets)} nets added, "
       f"{len(touched_nets)} existing nets touched")
 if over:
-    print(f"eco_status_edit: nets over the fanout limit of {max_fanout}: {' '.join(over)}")
+    fail(f"nets over the fanout limit of {max_fanout}: {' '.join(over)}")
 
 with open(os.path.join(out_dir, "eco_cells.txt"), "w") as handle:
     for inst in new_cells:
@@ -526,11 +557,13 @@ def pin_centre(iterm):
     return centre(iterm.getInst())
 
 
-placed = {inst.getName(): None for inst in new_cells}
+placed = {inst.getName(): anchors.get(inst.getName()) for inst in new_cells}
 for inst in new_cells:
     inst.setPlacementStatus("NONE")
 for sweep in range(8):
     for inst in new_cells:
+        if inst.getName() in anchors:
+            continue
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -556,6 +589,7 @@ if any(point is None for point in placed.values()):
 # over the antenna ratio on Metal3.
 diode_reach = 200 * block.getDbUnitsPerMicron()
 diodes = []
+full_nets = []
 for inst in list(new_cells):
     here = placed[inst.getName()]
     for iterm in inst.getITerms():
@@ -569,153 +603,20 @@ for inst in list(new_cells):
         there = placed.get(source_inst.getName()) or centre(source_inst)
         if abs(there[0] - here[0]) + abs(there[1] - here[1]) <= diode_reach:
             continue
+        # A diode is a load too, and the sign-off counts it against the limit
+        if len(signal_loads(net)) >= max_fanout:
+            full_nets.append(net.getName())
+            continue
         diode = odb.dbInst.create(block, master("sg13g2_antennanp"), f"eco_diode_{len(diodes)}")
         pin(diode, "A").connect(net)
         diodes.append(diode)
         placed[diode.getName()] = here
 new_cells.extend(diodes)
-print(f"eco_status_edit: {len(diodes)} antenna diodes beside inputs more than 200 um from their driver")
+print(f"eco_status_edit: {len(diodes)} antenna diodes beside inputs more than 200 um from their driver, "
+      f"none on {len(full_nets)} nets at the fanout limit: {' '.join(full_nets) or 'none'}")
 
-# Fillers give way under each new cell's spot, and fill the rest again later.
-# A filler under a clock net's Metal1 or Metal2 wire stays, since clock nets
-# keep their wires and such a wire would block the new cell's pins.
-row_height = block.getRows()[0].getSite().getHeight()
-margin_x = 8 * block.getDbUnitsPerMicron()
-grid = 20 * block.getDbUnitsPerMicron()
-
-
-def low_layer(shape):
-    if shape.isVia():
-        via = shape.getTechVia() or shape.getVia()
-        return via.getBottomLayer().getName() in ("Metal1", "Metal2")
-    return shape.getTechLayer().getName() in ("Metal1", "Metal2")
-
-
-def low_shapes(net):
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            if low_layer(path_shape.shape):
-                box = path_shape.shape.getBox()
-                yield box.xMin(), box.yMin(), box.xMax(), box.yMax()
-
-
-def binned(boxes):
-    bins = defaultdict(list)
-    for box in boxes:
-        for column in range(box[0] // grid, box[2] // grid + 1):
-            bins[column].append(box)
-    return bins
-
-
-def overlaps(box, bins):
-    for column in range(box[0] // grid, box[2] // grid + 1):
-        for x1, y1, x2, y2 in bins.get(column, ()):
-            if box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
-                return True
-    return False
-
-
-clock_bins = binned(box for net in block.getNets()
-                    if net.getSigType() == "CLOCK" and net.getWire() is not None
-                    for box in low_shapes(net))
-fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_fill_")]
-removed_fillers = set()
-kept_fillers = set()
-for x, y in placed.values():
-    for filler in fillers:
-        box = filler.getBBox()
-        if box.xMax() >= x - margin_x and box.xMin() <= x + margin_x and \
-                box.yMax() >= y - row_height and box.yMin() <= y + row_height:
-            if overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), clock_bins):
-                kept_fillers.add(filler.getName())
-            else:
-                removed_fillers.add(filler.getName())
-print(f"eco_status_edit: {len(kept_fillers)} fillers kept under clock wires")
-for name in removed_fillers:
-    odb.dbInst.destroy(block.findInst(name))
-print(f"eco_status_edit: {len(removed_fillers)} fillers removed under the new cells")
-
-status_before = {}
-for inst in block.getInsts():
-    if inst.getName() in placed:
-        continue
-    status_before[inst.getName()] = inst.getPlacementStatus()
-    inst.setPlacementStatus("LOCKED")
-for inst in new_cells:
-    x, y = placed[inst.getName()]
-    inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
-    inst.setPlacementStatus("PLACED")
-
-design.evalTclString("detailed_placement")
-design.evalTclString("check_placement -verbose")
-fill_cells = os.environ.get("FILL_CELLS", "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
-design.evalTclString(f"filler_placement -prefix ECO_FILLER_ {{{fill_cells}}}")
-for name, status in status_before.items():
-    inst = block.findInst(name)
-    if inst is not None:
-        inst.setPlacementStatus(status)
-design.evalTclString("global_connect")
-
-moved = []
-for inst in new_cells:
-    x, y = placed[inst.getName()]
-    cx, cy = centre(inst)
-    moved.append(abs(cx - x) + abs(cy - y))
-print(f"eco_status_edit: new cells legalized, largest move "
-      f"{max(moved) / block.getDbUnitsPerMicron():.1f} um from the neighbours' centre")
-
-# ------------------------------------------------------------------------------
-# Nets to route
-# ------------------------------------------------------------------------------
-route_nets = {name for name in touched_nets | {net.getName() for net in new_nets}
-              if block.findNet(name) is not None
-              and block.findNet(name).getSigType() not in ("POWER", "GROUND")}
-
-# A new cell sits where a filler was, often under another net's Metal2 wire,
-# which then blocks the way into its pins: the first scratch route of the top
-# ended at 300 shorts on Metal2. Signal nets whose Metal1 or Metal2 shapes
-# cross a new cell, or pass within 0.6 um of its sides, are routed again with the ECO's nets. Clock nets keep
-# their wires, and are only counted.
-halo = block.getDbUnitsPerMicron() * 6 // 10
-cell_bins = binned((inst.getBBox().xMin() - halo, inst.getBBox().yMin(),
-                    inst.getBBox().xMax() + halo, inst.getBBox().yMax()) for inst in new_cells)
-
-
-def crosses_new_cell(net):
-    return any(overlaps(box, cell_bins) for box in low_shapes(net))
-
-
-crossing_signal = []
-crossing_clock = []
-for net in block.getNets():
-    if net.getName() in route_nets or net.isSpecial() or net.getWire() is None:
-        continue
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    if crosses_new_cell(net):
-        if net.getSigType() == "CLOCK":
-            crossing_clock.append(net.getName())
-        else:
-            crossing_signal.append(net.getName())
-route_nets |= set(crossing_signal)
-route_nets = sorted(route_nets)
-print(f"eco_status_edit: {len(crossing_signal)} signal nets cross a new cell on Metal1 or Metal2 and are "
-      f"routed again, {len(crossing_clock)} clock nets cross one and keep their wires")
-for name in route_nets:
-    wire = block.findNet(name).getWire()
-    if wire is not None:
-        odb.dbWire.destroy(wire)
-with open(os.path.join(out_dir, "eco_nets.txt"), "w") as handle:
-    handle.write("\n".join(route_nets) + "\n")
-with open(os.path.join(out_dir, "clock_nets.txt"), "w") as handle:
-    handle.write("\n".join(net.getName() for net in block.getNets() if net.getSigType() == "CLOCK") + "\n")
-clock_nets = [name for name in route_nets if block.findNet(name).getSigType() == "CLOCK"]
-print(f"eco_status_edit: {len(route_nets)} nets to route, clock nets among them: {' '.join(clock_nets) or 'none'}")
-
-odb.write_db(db, os.path.join(out_dir, "eco_placed.odb"))
-design.evalTclString(f"write_def {os.path.join(out_dir, 'eco_placed.def')}")
+largest = eco_place.place(design, block, new_cells, placed, "ECO_FILLER_")
+print(f"eco_status_edit: new cells legalized, largest move {largest:.1f} um from the neighbours' centre")
+eco_place.route_set(block, new_cells, touched_nets | {net.getName() for net in new_nets}, out_dir)
+eco_place.write(design, block, out_dir, "eco_placed")
 print("ECO-EDIT PASS")
