@@ -181,7 +181,7 @@ HANDOFF_RCX_FAST    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_CAP_SLOW    ?= 1.12
 HANDOFF_CAP_FAST    ?= 0.88
 
-.PHONY: handoff-views handoff-cases handoff-check handoff-check-cases handoff-model-table
+.PHONY: handoff-eco handoff-views handoff-cases handoff-check handoff-check-cases handoff-model-table
 
 handoff: port-gds port-views top-gds
 	$(MAKE) --no-print-directory handoff-views
@@ -195,6 +195,15 @@ handoff-views:
 	  flow/scripts/handoff.sh $(HANDOFF_ROOT) $(HANDOFF_OUT) $(HANDOFF_LOGS)
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF_ROOT) --out $(HANDOFF_OUT) --logs $(HANDOFF_LOGS) \
 	  --run "$(HANDOFF_RUN)" $(HANDOFF_REPORTS)
+
+# Release 1.1: the partition of release 1.0 and the ECO'd top, each compared
+# with its own sign-off report
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-views \
+	  HANDOFF_TOP_RESULTS=$(HANDOFF_ROOT)/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco \
+	  HANDOFF_REPORTS="--report vcat_port=$(HANDOFF_ROOT)/signoff/vcat_port/report.json \
+	                   --report vcat_top=$(HANDOFF_ROOT)/signoff/vcat_top_eco/report.json"
+	$(MAKE) --no-print-directory handoff-check
 
 # Each bad folder must fail on the line that names its view
 HANDOFF_CASES := empty:spef/vcat_top_fast.spef missing:lib/vcat_port_fast.lib missing:lib/vcat_top_slow.lib \

@@ -309,27 +309,42 @@ whose final netlists ``make release-netlists`` compares with those signed off
    the write bit is replaced by (write or clear on read) in every cell whose
    loads reach only counter flops and clock gates, and the few cells whose
    loads reach the read data as well are copied. Each counter's bit 0 takes
-   its event on a read clear through a predecode of the address. No fan-in
-   cone is copied.
+   its event on a read clear through a predecode of the address, and each
+   status pulse reaches its event cell through a buffer placed beside the
+   pulse flop. The next state of ``reg_rdata[0]`` is a copy of the patched
+   synthesis' cone, and the six cells of its old cone are swept. No fan-in
+   cone of a counter is copied. New loads of a net over the fanout limit of
+   8 share one buffer, and the edit stops on any net still over it.
 4. The new flop takes its clock from an ungated leaf of the built tree that
    clocks register port flops, has room under the fanout limit of 8, and has
    its sinks closest to the register port, so it arrives with that leaf's
    other sinks. It stays out of scan, since a place in a
    chain would shift every later flop of the chain.
-5. Fillers give way under each new cell's spot, except under a clock net's
-   Metal1 or Metal2 wire. The new cells are legalized with every other cell
-   locked, and the gaps are filled again.
+5. Each new cell goes to the centre of its neighbours (a pulse buffer to its
+   flop), and an input whose driver lies over 200 um away gets an antenna
+   diode beside it unless its net is at the fanout limit. Fillers give way
+   under each spot, except under a clock net's Metal1 or Metal2 wire. The
+   new cells are legalized with every other cell locked; a cell moved over
+   20 um goes back to its spot with fillers cleared further, twice at most.
+   The gaps are filled again and the new cells' supply pins tied.
 6. The nets whose pins changed lose their wires, and so do the signal nets
    whose Metal1 or Metal2 shapes cross a new cell. In a scratch session from
-   the DEF, every other net becomes a special net with its shapes as special
-   wires, and the changed nets are routed alone (``eco_scratch_route.py``).
-   A held signal net that meets a new wire in a router violation is routed
-   again with them in the next round, for up to three rounds. Clock nets keep
-   their wires throughout. The routed nets are spliced into the patched DEF
-   (``eco_splice.py``), which is read into a new database, and every other
-   net's wires and every cell's place are compared with the patched database
-   shape for shape (``eco_assemble.py``).
-7. ``eco-final`` and ``eco-gds`` run the flow's final report and GDS steps on
+   the DEF, every other net becomes a special net with its shapes, the
+   router's patches included, as special wires, and the changed nets are
+   routed alone (``eco_scratch_route.py``). A held signal net that meets a
+   new wire in a router violation is routed again with them in the next
+   round, for up to three rounds. Clock nets keep their wires throughout.
+   The routed nets are spliced into the patched DEF (``eco_splice.py``),
+   which is read into a new database, and every other net's wires and every
+   cell's place are compared with the patched database shape for shape
+   (``eco_assemble.py``).
+7. Antenna rounds (``eco_antenna_edit.py``): ``check_antennas`` judges the
+   assembled database, each pin that it names gets a diode beside it, placed
+   as in step 5, and those nets and the nets crossing the diodes are routed,
+   spliced and compared again as in step 6. The rounds end when no net
+   breaks the rule, after three edits, or when the only pins left lie on
+   nets at the fanout limit.
+8. ``eco-final`` and ``eco-gds`` run the flow's final report and GDS steps on
    the result, which is then signed off as ``vcat_top_eco``
    (``signoff/vcat_top_eco.toml``) with a ``[frozen]`` table against release
    1.0's routed top.

@@ -33,20 +33,22 @@ run_python() {
 # ------------------------------------------------------------------------------
 # Changed nets routed alone, every other net held as special wiring
 # ------------------------------------------------------------------------------
-# route_and_assemble DIR: routes DIR/eco_nets.txt on DIR/eco_placed.def and
-# writes DIR/assembled.odb. A held net that meets a new wire in a violation
-# is routed again with the ECO's nets in the next round. The first rounds
-# stop early, since their main use is the list of such nets. Clock nets stay
-# held throughout, and a violation against one can outlast every round: the
-# router then reports it and the sign-off DRC of the GDS decides.
+# route_and_assemble DIR [ROUND]: routes DIR/eco_nets.txt on DIR/eco_placed.def
+# and writes DIR/assembled.odb. A held signal net that meets a new wire in a
+# violation is routed again with the ECO's nets in the next round. The first
+# rounds stop early, since their main use is the list of such nets. Clock
+# nets stay held throughout, and a violation against one can outlast every
+# round: the router then reports it and the sign-off DRC of the GDS decides.
+# The rounds end when only such violations are left, or fail after eight.
+# ROUND starts at a later round, on the lists that the earlier ones wrote.
 route_and_assemble() {
-  local dir=$1 round iterations
-  cp "$dir/eco_nets.txt" "$dir/eco_nets_1.txt"
-  for round in 1 2 3 4; do
+  local dir=$1 first=${2:-1} round iterations added
+  [ "$first" -eq 1 ] && cp "$dir/eco_nets.txt" "$dir/eco_nets_1.txt"
+  for round in $(seq "$first" 8); do
     case $round in
       1 | 2) iterations=8 ;;
       3) iterations=32 ;;
-      4) iterations=64 ;;
+      *) iterations=64 ;;
     esac
     VCAT_ECO_LEFS=$lefs VCAT_ECO_DEF=$dir/eco_placed.def VCAT_ECO_NETS=$dir/eco_nets_$round.txt \
       VCAT_ECO_ROUTED_DEF=$dir/eco_routed.def VCAT_ECO_DRC_REPORT=$dir/eco_route_drc_$round.rpt \
@@ -57,16 +59,18 @@ route_and_assemble() {
     if ! grep -q "^violation type" "$dir/eco_route_drc_$round.rpt"; then
       break
     fi
-    if [ "$round" -eq 4 ]; then
-      echo "eco_status.sh: $(grep -c '^violation type' "$dir/eco_route_drc_$round.rpt") router violations remain," \
-        "see eco_route_drc_4.rpt"
-      python3 "$scripts/eco_expand_nets.py" --nets "$dir/eco_nets_4.txt" --report "$dir/eco_route_drc_4.rpt" \
-        --clock-nets "$dir/clock_nets.txt" --out "$dir/eco_nets_left.txt" | grep -q " 0 held signal nets added" \
-        || { echo "eco_status.sh: violations remain against held signal nets" >&2; exit 1; }
-    else
-      python3 "$scripts/eco_expand_nets.py" --nets "$dir/eco_nets_$round.txt" \
-        --report "$dir/eco_route_drc_$round.rpt" --clock-nets "$dir/clock_nets.txt" \
-        --out "$dir/eco_nets_$((round + 1)).txt"
+    added=$(python3 "$scripts/eco_expand_nets.py" --nets "$dir/eco_nets_$round.txt" \
+      --report "$dir/eco_route_drc_$round.rpt" --clock-nets "$dir/clock_nets.txt" \
+      --out "$dir/eco_nets_$((round + 1)).txt")
+    echo "$added"
+    if echo "$added" | grep -q " 0 held signal nets added"; then
+      echo "eco_status.sh: $(grep -c '^violation type' "$dir/eco_route_drc_$round.rpt") router violations" \
+        "against held clock wires remain, see eco_route_drc_$round.rpt"
+      break
+    fi
+    if [ "$round" -eq 8 ]; then
+      echo "eco_status.sh: violations remain against held signal nets after eight rounds" >&2
+      exit 1
     fi
   done
   python3 "$scripts/eco_splice.py" --patched "$dir/eco_placed.def" --routed "$dir/eco_routed.def" \
