@@ -72,3 +72,57 @@ lines before the sign-off ran::
                           held nets that router violations and antenna rounds
                           add (the trial of run 33 grew by 9%)
    ==============  =====  ======================================================
+
+Edit and route
+==============
+
+The ECO stage ran in the main build folder with ``FLOW_CORES=8``. The edit
+gave the lines above and::
+
+   eco_status_edit: reg_rdata[0] takes a copy of the patched synthesis' cone, 60 cells
+   eco_status_edit: write cone 2079 cells, 4 pins moved to the widened write, 2 cells copied
+   eco_status_edit: g_region\[0\].arrived_address\[15\] had 9 loads, 1 new ones moved to eco_rdata_tap_0_out, 8 left
+   eco_status_edit: g_region\[0\].arrived_address\[2\] had 9 loads, 2 new ones moved to eco_rdata_tap_1_out, 7 left
+   eco_status_edit: flop clocked from clknet_leaf_0_clock_top_root_net14082_regs (3 sinks before, driven by clkbuf_leaf_0_clock_top_root_net14082_regs)
+   eco_place: 1313 fillers removed within 8 um and 1 rows of 393 spots, 156 kept under clock wires
+   eco_place: 40 cells moved over 20 um, placed again: u_regport.clear_on_read$_DFFE_PN0P_ eco_rdata_1 ...
+   eco_place: 12 cells moved over 20 um, placed again: eco_rdata_7 eco_rdata_19 ...
+   eco_status_edit: new cells legalized, largest move 29.0 um from the neighbours' centre
+
+The route rounds in the scratch session are given in the following table.
+
+.. table::
+
+   =====  ==========  =====  ==========  =======================================
+   Round  Iterations  Nets   Violations  Ended
+   =====  ==========  =====  ==========  =======================================
+   1      8           1,192  82          67 held signal nets added
+   2      8           1,259  7           5 added
+   3      32          1,264  2           1 added
+   4      64          1,265  2           1 added (``_04656_``, beside
+                                         ``_04655_`` at (2895.5, 183.6) um)
+   5      64          1,266  1           only a held clock wire left
+   =====  ==========  =====  ==========  =======================================
+
+The script of ``91e4433`` allowed four rounds and stopped the stage after
+the fourth, since its violation still named a held signal net. The script
+was changed to go on for up to eight rounds (``6e40dda``), and the fifth
+round and everything after it were run by hand in the same folder with that
+script's functions and commands; the stage's stamp was then written for the
+new script's content. The violation left is the Metal2 spacing between the
+rerouted ``net12278`` and the held clock net
+``clknet_0_u_status.g_port[2].g_counter[4].counter_clk`` at (2717.18,
+254.72) um, the same as in both routes of run 33, and is left to the
+sign-off DRC of the GDS. The assembly found every other net's wires and
+every cell's place unchanged::
+
+   eco_assemble: 1266 of 1266 ECO nets have wires, 0 other nets changed, 0 instances moved, 199590 instances in all against 199590
+
+The first antenna round found 9 nets over the rule at 9 pins, all of them
+held nets that the route took up, and put a diode beside each. Its route
+took 21 nets to 2 violations and then 23 nets to none, and the second round
+found no net over the rule::
+
+   eco_antenna_edit: round a1: 9 nets break the antenna rule at 9 pins
+   eco_assemble: 23 of 23 ECO nets have wires, 0 other nets changed, 0 instances moved, 199595 instances in all against 199595
+   eco_antenna_edit: round a2: 0 nets break the antenna rule at 0 pins
