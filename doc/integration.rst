@@ -153,6 +153,14 @@ Scan in                       Scan out                Clock          Flops
 The longest chain holds 2,833 flops, so a full load takes 2,833 shift cycles
 (113 us at 40 ns). The SRAMs are not in any chain.
 
+From release 1.1 the top has one flop without a scan input, the
+``STATUS_CONTROL`` flop that the ECO adds (``u_regport.clear_on_read``). A
+place in a chain would shift every later flop of that chain by one, so it
+stays out, and its stuck-at faults are seen only through ``reg_rdata[0]``
+and the counters' read clear. The floorplan check of the routed level counts
+every flop without a scan input and fails on any that its run does not name
+with ``--allow-plain``; the top's measure after the ECO names this one.
+
 6 Resets and line clock stop
 ============================
 

@@ -59,9 +59,12 @@ eco-gds: eco-final port-gds
 # ------------------------------------------------------------------------------
 # Clock tree and floorplan figures of the ECO'd top
 # ------------------------------------------------------------------------------
+# The STATUS_CONTROL flop is the one flop without a scan input: a place in a
+# chain would shift every later flop of that chain by one (integration notes,
+# section 9.2).
 eco-measure: eco-final
 	$(STAGE) $(ECO_STAMPS)/measure.stamp $(ECO_STAMPS)/final.stamp \
 	  scripts/check_floorplan.py scripts/clock_tree.tcl $(FLOW_SCRIPTS)/measure_level.sh -- \
-	  env VCAT_GENERATED=$(TOP_WORK)/generated \
+	  env VCAT_GENERATED=$(TOP_WORK)/generated VCAT_ALLOW_PLAIN_FLOPS='u_regport.clear_on_read*' \
 	  $(FLOW_SCRIPTS)/measure_level.sh vcat_top $(ECO_RESULTS) $(TOP_WORK)/eco_measure $(TOP_CONFIG) \
 	    constraints/vcat_top_func.sdc "$(TOP_SLOW_LIBS)" "$(TOP_FAST_LIBS)"

@@ -6,6 +6,7 @@
 JSON file written by an earlier run with --figures-out."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -265,6 +266,9 @@ def trace_chains(level, design, netlist):
     flops = {name for name, component in design["components"].items()
              if (name, "SCD") in netlist.pin_net or
              "SCD" in netlist.masters.get(component["master"], {}).get("pins", {})}
+    # Flops without a scan input can be on no chain at all
+    plain = sorted(name for name, component in design["components"].items()
+                   if re.match(r"sg13g2_df", component["master"]) and name not in flops)
     chains = []
     visited = set()
     index = 0
@@ -299,7 +303,7 @@ def trace_chains(level, design, netlist):
             chain["end_first_stage"] = first_stage(last, netlist.pin_net.get((last, "Q")))
         chains.append(chain)
         index += 1
-    return chains, len(flops), len(flops - visited)
+    return chains, len(flops), len(flops - visited), plain
 
 
 def extract(level, design_path, vars_path):
@@ -393,7 +397,7 @@ def extract(level, design_path, vars_path):
                           "x": round(x, 3), "y": round(y, 3)}
 
     netlist = Netlist(design, masters)
-    chains, scan_flops, unchained = trace_chains(level, design, netlist)
+    chains, scan_flops, unchained, plain_flops = trace_chains(level, design, netlist)
 
     return {
         "level": level,
@@ -414,6 +418,7 @@ def extract(level, design_path, vars_path):
         "routing_layers": [settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")],
         "scan_flops": scan_flops,
         "unchained_flops": unchained,
+        "plain_flops": plain_flops,
         "chains": chains,
     }
 
@@ -595,12 +600,21 @@ def judge_layout(figures, verdict, stage):
                       and SUPPLY_PIN_LAYER[level] in grid, ", ".join(sorted(grid)) or "no grid")
 
 
-def judge_scan(figures, verdict):
+def judge_scan(figures, verdict, allowed):
     expected = CHAINS[figures["level"]]
     chains = figures["chains"]
     verdict.check("scan chain count", len(chains) == len(expected), f"{len(chains)} of {len(expected)}")
     verdict.check("every flop on a chain", figures["unchained_flops"] == 0 and figures["scan_flops"] > 0,
                   f"{figures['unchained_flops']} of {figures['scan_flops']} off the chains")
+    plain = figures.get("plain_flops")
+    if plain is None:
+        verdict.check("no flop without scan", False, "not measured in these figures")
+    else:
+        unlisted = [name for name in plain if not any(fnmatch.fnmatchcase(name, p) for p in allowed)]
+        verdict.check("no flop without scan", not unlisted,
+                      f"{len(plain)} without a scan input, {len(unlisted)} not allowed"
+                      + (f": {' '.join(unlisted[:5])}" if unlisted else "")
+                      + (f" (allowed: {' '.join(allowed)})" if allowed else ""))
     for chain, clock in zip(chains, expected):
         index = chain["index"]
         scan_out = SCAN_PORTS[figures["level"]][1]
@@ -619,12 +633,12 @@ def print_figures(figures, stage):
     print(f"FIGURE widest_plain_channel_{stage}_um {max(plain, default=0.0):.2f}")
 
 
-def judge(figures, stage):
+def judge(figures, stage, allowed=()):
     verdict = Verdict()
     judge_layout(figures, verdict, stage)
     judge_macros(figures, verdict)
     judge_pins(figures, verdict)
-    judge_scan(figures, verdict)
+    judge_scan(figures, verdict, allowed)
     print_figures(figures, stage)
     print(f"{verdict.passed} passed, {verdict.failed} failed")
     return verdict.failed == 0
@@ -638,6 +652,8 @@ def main():
     parser.add_argument("--figures")
     parser.add_argument("--figures-out")
     parser.add_argument("--stage", default="placed", choices=["placed", "routed"])
+    parser.add_argument("--allow-plain", action="append", default=[], metavar="PATTERN",
+                        help="flop names that may lack a scan input, each with its reason where it is given")
     arguments = parser.parse_args()
 
     if arguments.figures:
@@ -653,7 +669,7 @@ def main():
     if arguments.figures_out:
         with open(arguments.figures_out, "w") as handle:
             json.dump(figures, handle, indent=1)
-    return 0 if judge(figures, arguments.stage) else 1
+    return 0 if judge(figures, arguments.stage, arguments.allow_plain) else 1
 
 
 if __name__ == "__main__":

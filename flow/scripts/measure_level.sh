@@ -24,6 +24,7 @@ VCAT_DB=$results/6_final.odb VCAT_DEF=$measure/6_final.def \
   openroad -no_splash -exit flow/scripts/write_def.tcl > "$measure/write_def.log" 2>&1
 python3 scripts/check_floorplan.py --level "$level" --stage routed \
   --def "$measure/6_final.def" --vars "$vars" \
+  ${VCAT_ALLOW_PLAIN_FLOPS:+--allow-plain "$VCAT_ALLOW_PLAIN_FLOPS"} \
   --figures-out "$measure/figures.json" > "$measure/check_floorplan.txt" || status=1
 cat "$measure/check_floorplan.txt"
 rm -f "$measure/6_final.def"
