@@ -94,14 +94,14 @@ run that must show it. A case stays open until that test or run has passed.
 ==== ========= ====================================================== ====================================================== ========================================== ===========
 ID   Severity  Failing case                                           Fix                                                    Covered by                                 Final state
 ==== ========= ====================================================== ====================================================== ========================================== ===========
-E1   serious   The plan gave the read clear a one-bit next value. A   A read with the bit set widens each counter's existing equivalence of the ECO'd netlist with the  open
+E1   serious   The plan gave the read clear a one-bit next value. A   A read with the bit set widens each counter's existing equivalence of the ECO'd netlist with the  closed
                counter at 5 that is read with the bit set and no      clear term, which enables its clock gate and clears    patched RTL in the ECO's sign-off, the
                event loads 0 into bit 0 and bits 31:1 of 5 + 1 into   all 32 bits, and bit 0 takes the event on a read       cells-added goal of its frozen check, and
                bits 31:1, so it holds 6, and every later read returns (8.4). The edit is made at those nets with a predecode the unit test's read-clear case
                6. Made correct by copying the fan-in cone of each     and fanout buffers, about 200 to 300 cells, and is
                changed register, the ECO would copy all 48 counters,  proved by equivalence with the resynthesized patched
                about 5,800 cells against 150 to 300.                  RTL.
-E2   serious   Routing only the changed nets stopped with DRT-1010 in Clock nets keep their wires. The changed nets are      the nets-rerouted goal of the frozen       open
+E2   serious   Routing only the changed nets stopped with DRT-1010 in Clock nets keep their wires. The changed nets are      the nets-rerouted goal of the frozen       closed
                runs 16, 25, 28 and 30. With the wires that hold an    routed in a scratch session with every other net held  check, and flat timing and skew on the
                extended point also taken up, the router rerouted      as special wiring, and the new wires are spliced into  ECO'd netlists
                every net over the old wires (380,967 violations at    the database. If that fails as well, every signal net
@@ -132,22 +132,23 @@ E5   minor     A core reset during a read held with the bit set       The specif
                this adds that value twice.                            its section 6.
 ==== ========= ====================================================== ====================================================== ========================================== ===========
 
-The states are those of run 33. E3 is closed by the ECO'd netlists of that
-run: the new flop hangs on a register port leaf that had 3 sinks, the frozen
-clock tree check passes with that one sink excepted, sign-off slack passes in
-both modes at every corner, and flat core skew stays at 0.776 ns over 48,320
-registers. E4 and E5 are closed by the unit test and the ``clear_on_read``
-run, which pass on the patched RTL and fail on release 1.0's. E1 is open: the
-equivalence check proved the next state of all 48 counters and of the new
-flop, but found that of ``reg_rdata[0]`` different from the patched
-synthesis, because the read-back was ORed into the old D pin with a state
-decode that differs in state codes that the register port never reaches.
-The script now copies that one bit's cone from the patched synthesis, and
-its trial database passes the equivalence check. E2 is open: the scratch
-route left 1 violation by its own count, but the held nets had lost the
-router's patches (RECT shapes that the wire iterator does not return), and
-the sign-off routing check of the spliced top found 12 shorts and 119
-spacing violations. With the patches read from the DEF the trial routes
-clean in the sign-off routing check, and every clock net but the new sink's
-leaf keeps its wires, but 7 held nets that were routed again break the
-antenna ratio, so the trial is not signed off either.
+The states are those of run 34. E3 is closed by the ECO'd netlists: the new
+flop hangs on a register port leaf that had 3 sinks, the frozen clock tree
+check passes with that one sink excepted, sign-off slack passes in both modes
+at every corner, and flat core skew stays at 0.776 ns over 48,320 registers
+(runs 33 and 34). E4 and E5 are closed by the unit test and the
+``clear_on_read`` run, which pass on the patched RTL and fail on release
+1.0's. E1 is closed by run 34's sign-off of ``vcat_top_eco``: the
+equivalence check proves the next state of all 3,063 registers against the
+patched synthesis, the 48 counters and ``reg_rdata[0]`` included, with 262
+cells added against a bound of 262. In run 33 ``reg_rdata[0]`` had differed,
+because its read-back was ORed into the old D pin with a state decode that
+differs in state codes that the register port never reaches; the script now
+copies that one bit's cone from the patched synthesis. E2 is closed by the
+same run: the changed nets were routed in the scratch session with every
+other net held (five rounds, 1,266 nets, and one antenna round of 23 nets),
+every clock net but the new sink's leaf kept its wires, the sign-off routing,
+LVS, DRC and antenna checks pass, 1,235 nets count as rerouted against a bound
+of 1,371, and flat timing passes 16 of 16 with core skew 0.776 ns. In run 33
+the held nets had lost the router's patches, which gave 12 shorts and 119
+spacing violations, and rerouted held nets broke the antenna ratio.

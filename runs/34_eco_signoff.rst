@@ -126,3 +126,64 @@ found no net over the rule::
    eco_antenna_edit: round a1: 9 nets break the antenna rule at 9 pins
    eco_assemble: 23 of 23 ECO nets have wires, 0 other nets changed, 0 instances moved, 199595 instances in all against 199595
    eco_antenna_edit: round a2: 0 nets break the antenna rule at 0 pins
+
+Sign-off
+========
+
+The final report and GDS steps ran on the result, and the ECO'd top was
+signed off with ``--record`` in the main build, on the partition that run 33
+recorded (``excerpts/34_signoff_vcat_top_eco.txt``)::
+
+   SIGNOFF PASS vcat_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The run took 2 h 10 min with ``-j 6`` beside the clean ``make signoff``
+below. Its figures against run 33's are given in the following table.
+
+.. table::
+
+   ===========  ===========================  ===========================  ==================
+   Check        Run 33                       Run 34                       Bound
+   ===========  ===========================  ===========================  ==================
+   frozen       149 added, 0 removed, 719    262 added, 6 removed (the    262, 6, 0, 0 and
+                nets rerouted                except's cells), 0 resized   1,371
+                                             or moved, 1,235 rerouted
+   equiv        3,062 of 3,063 registers     3,063 of 3,063, 309 of 309
+                                             outputs
+   routing      12 shorts, 119 spacing       0 violations, 0 opens of
+                                             24,667 nets
+   lvs          the same 12 shorts           11 of 11, 199,595 instances
+   drc          killed (exit -9)             862 rules, no marker
+   antenna      21 nets over 200             none
+   electrical   14 pins over the slew limit  none; worst fanout 8 of 8
+   slack        pass                         setup +0.722 ns, hold +0.147
+                                             ns (fast, shift and func)
+   mutants      28 of 30, 16 of 20           28 of 30, 17 of 20
+   levels       partition not yet recorded   pass
+   ===========  ===========================  ===========================  ==================
+
+Every other check passes as in run 33. The bench's five runs took 215 s. The
+recorded power is 211.3 mW at the typical corner with the free-running
+``workload`` run, 191.5 mW of it in the macros, against 210.3 mW for release
+1.0's top; run 33 had recorded 19.7 mW for the ECO'd top, and its report is
+no longer at hand to tell why. The first start of this run was stopped after
+its antenna check, which failed only because the pending list still named
+``vcat_top_eco:antenna`` ("nothing fails under the pending row ... remove
+the row"); the rows of ``vcat_top_eco`` were then dropped.
+
+The router's last violation, the Metal2 spacing against the held clock
+wire, is not in the sign-off routing check's count and the DRC deck finds no
+marker there.
+
+Own checks
+==========
+
+On the ECO'd netlists of the main build the project's own checks pass
+(``excerpts/34_own_checks.txt``): four-state (1,257 samples, none unknown),
+scan shift through all 26 chains, flat timing 16 of 16 (setup +0.889 ns,
+hold +0.030 slow and +0.018 fast, core skew 0.776 ns slow and 0.349 fast over
+48,320 registers, insertion 4.824 ns slow), the eight stop/restart runs, and
+the floorplan and clock tree measure of the top (core skew 0.378 ns slow over
+the top's 3,065 sinks). The floorplan check now also counts flops without a
+scan input: on the ECO'd top it fails without its allowance
+("1 without a scan input, 1 not allowed: u_regport.clear_on_read$_DFFE_PN0P_")
+and passes with it, and both levels of release 1.0 have none.
