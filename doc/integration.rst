@@ -358,18 +358,21 @@ whose final netlists ``make release-netlists`` compares with those signed off
    1.0's routed top.
 
 In run 33 the route took four rounds, of 668, 722, 737 and 739 nets, and
-ended with one router violation against a held clock wire. The fourth round
-was run by hand with the script's settings after the third had stopped the
-stage. The sign-off of the result failed on shorts where held nets had
-router patches, which the scratch session had not seen, on the read data
-bit 0's equivalence, on antennas and on slew. The script was then changed
-(``reg_rdata[0]``'s cone copied from the patched synthesis, patches read
-from the DEF, new logic at twice the smallest drive, antenna diodes beside
-far inputs), and a trial from the same database passed equivalence, routing
-and slack and every frozen item but the six swept cells. Its misses are given in the
-run record of run 33. No ECO'd top has been signed off, so release 1.1 has
-no hand-off yet. For release 1.0, ``make handoff-views`` and ``make
-handoff-check`` write and check the views described in section 10.
+the sign-off of the result failed on shorts where held nets had router
+patches, which the scratch session had not seen, on the read data bit 0's
+equivalence, on antennas and on slew. In run 34 the fixed script's route took
+five rounds, of 1,192, 1,259, 1,264, 1,265 and 1,266 nets, to 82, 7, 2, 2
+and 1 router violations; the last is a Metal2 spacing against a held clock
+wire, which neither the sign-off routing check nor the DRC deck finds. The
+script of ``91e4433`` stopped after four rounds, so the fifth round and the
+rest of the stage were run by hand with the functions of ``6e40dda``, which
+goes on to eight; the clean ``make signoff`` of run 34 ran the whole stage
+with that script and gave the same netlist and DEF (equal MD5). One antenna
+round put diodes beside 9 pins and routed 23 nets, and the second found no
+net over the rule. ``SIGNOFF PASS vcat_top_eco`` holds with ``--record`` on
+the result: 262 cells added, 6 removed, 1,235 nets rerouted, and every other
+cell's place and every clock net's wires but those of the new sink's leaf
+unchanged (run 34 record).
 
 10 Hand-off views
 =================
@@ -586,6 +589,37 @@ corner 0.103 ns, while the top read 0.708 ns of setup and 0.065 ns of hold
 in functional mode. The hand-off therefore holds for the flow's copy
 alone.
 
+10.6 Hand-off of release 1.1
+----------------------------
+
+``make handoff-eco HANDOFF_RUN=N`` writes the views of release 1.1: the
+partition of release 1.0 and the ECO'd top, each compared with its own
+sign-off report (``vcat_port`` and ``vcat_top_eco``), and then runs the bare
+timer check of section 10.5. Run 34 wrote 25 views in the main build
+(``HANDOFF PASS 25 views of run 34``); the manifest records that every build
+file that both reports judged is unchanged, and the top's GDS and the
+partition's GDS, LEF and timing views equal the files that sign-off read
+(``runs/excerpts/34_handoff.txt`` gives each view's size and SHA-256). The
+bare sessions gave the following slack, and every session passed
+(``HANDOFF-CHECK PASS 8 sessions``).
+
+================ ======= ================== ================== ================== ==================
+Level            Mode    Setup, slow (ns)   Hold, slow (ns)    Setup, fast (ns)   Hold, fast (ns)
+================ ======= ================== ================== ================== ==================
+vcat_port        func    0.496              0.066              1.920              0.003
+vcat_port        shift   0.759              0.066              3.375              0.003
+vcat_top         func    0.722              0.450              2.380              0.147
+vcat_top         shift   17.018             0.450              20.775             0.147
+================ ======= ================== ================== ================== ==================
+
+The top's figures equal run 34's sign-off of ``vcat_top_eco`` (setup 0.722
+ns, hold 0.147 ns), and the partition's those of release 1.0. The manifest
+names the commit ``a9e9ce4`` with a modified working copy, since the README
+and these notes were not yet committed when the views were written; no file
+that the views come from differed from that commit. The top's timing model
+was written the same way as release 1.0's, and its open item (section 11)
+stands for it too.
+
 11 Open items
 =============
 
@@ -598,10 +632,6 @@ Item                                      Figure                                
 Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 31
 Scan capture                              not constrained and not simulated                            not measured
 Repair ECO stages                         outside the final chain, not signed off (section 9.1)       run 32
-Release 1.1 ECO                           not signed off: 12 shorts and 119 spacing violations, 21    run 33
-                                          antenna and 14 slew misses, ``reg_rdata[0]`` not equal to
-                                          the patched synthesis (section 9.2)
-Release 1.1 hand-off                      not written, since the ECO'd top is not signed off           run 33
 Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
                                           insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
                                           flat (section 10.4)
