@@ -26,11 +26,14 @@ within the 50,000-cycle run, and bench and CI run times miss what is aimed
 at; these stay listed in `signoff/pending`. Run 31's record
 (`runs/31_top_clock_balance.rst`) gives the top's clock tree fix.
 
-**Release 1.1 (run 33), not signed off.** Clear on read of the status
-counters is made as a functional ECO on release 1.0's routed top, with
-`SIGNOFF PASS vcat_port` on the rebuilt partition, but the ECO'd top fails
-routing, LVS, antenna and slew checks of its sign-off, and a fixed script
-has been tried but not signed off (section Releases below).
+**Release 1.1 (run 34), signed off.** Clear on read of the status
+counters is made as a functional ECO on release 1.0's routed top: 262 cells
+added, 6 removed, no other cell moved or resized, 1,235 nets rerouted with
+every other net held and every clock net but the new sink's leaf keeping its
+wires. `SIGNOFF PASS vcat_top_eco` holds with `--record` (excerpt
+`runs/excerpts/34_signoff_vcat_top_eco.txt`) on the partition that run 33
+signed off with this release's bench, and the own checks pass on the ECO'd
+netlists (section Releases below).
 
 **Clean checkout (run 32).** `make signoff` in a fresh clone of `731bd24`
 with an empty build folder, FLOW_CORES=12 and SIGNOFF_J=12, rebuilt both
@@ -100,20 +103,25 @@ the signed-off build has no ECO applied.
 | CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs | `49e1516`; `034efc8`, run 29 | open |
 
 The targets of release 1.1 and their measured figures are given in the
-following table (run 33, ECO'd top of commit `c3ae058`).
+following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` with this release's bench | PASS | PASS, 29 checks, `--record` | `aaec76d`, run 33 | met |
-| `SIGNOFF PASS vcat_top_eco` with `--record` and `--release` | PASS | FAIL: routing, LVS, DRC, antenna, electrical, equiv, levels | `c3ae058`, run 33 | open |
-| Frozen goals | cells added 149, removed, resized and moved 0, nets rerouted 739 | 149, 0, 0, 0, 719 | `c3ae058`, run 33 | met |
-| Equivalence with the patched synthesis | every register | 3,062 of 3,063 (run 33); every register on the trial of the fixed script | `c3ae058`, run 33; `30ce3f0` before its fanout fix, trial | open |
-| Routing of the ECO'd top, sign-off | clean | 12 shorts, 119 spacing (run 33); clean on the trial | `c3ae058`, run 33; `30ce3f0` before its fanout fix, trial | open |
-| Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16; core skew 0.776 ns slow, insertion 4.825 ns | run 33 | met |
-| Scan shift, four-state, stop/restart on the ECO'd netlists | pass | pass, 8 of 8 stop/restart | run 33 | met |
+| `SIGNOFF PASS vcat_top_eco` with `--record` | PASS | PASS, 31 checks | `9c911f6`, run 34 | met |
+| `SIGNOFF PASS vcat_top_eco` with `--release` | PASS | running in the main build at the time of this commit | `fa116d4`, run 34 | open |
+| Frozen goals | cells added 262, removed 6, resized and moved 0, nets rerouted 1,371 | 262, 6, 0, 0, 1,235 | `9c911f6`, run 34 | met |
+| Equivalence with the patched synthesis | every register | 3,063 of 3,063, 309 of 309 outputs | `9c911f6`, run 34 | met |
+| Routing, LVS, DRC, antenna of the ECO'd top | clean | clean | `9c911f6`, run 34 | met |
+| Setup and hold, sign-off | >= 0 | setup +0.722, hold +0.147 ns | `9c911f6`, run 34 | met |
+| Slew, capacitance, fanout, sign-off | limits | met; worst fanout 8 of 8 | `9c911f6`, run 34 | met |
+| Mutants of the patched design | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `9c911f6`, run 34 | met |
+| Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16, setup +0.889, hold +0.018 ns; core skew 0.776 ns slow; insertion 4.824 ns | run 34, `make flat-timing` | met |
+| Scan shift, four-state, stop/restart on the ECO'd netlists | pass | 26 of 26 chains, 0 of 1,257 samples unknown, 8 of 8 | run 34 | met |
 | Clear-on-read run and unit test, failing on release 1.0 | fail on 1.0, pass on 1.1 | 14 and 313 errors on 1.0; pass on 1.1 | run 33 | met |
-| Release 1.0 netlists rebuilt unchanged | equal MD5 | equal (`make release-netlists`) | run 33 | met |
-| `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | not run | none | open |
+| Release 1.0 netlists rebuilt unchanged | equal MD5 | equal (`make release-netlists`), runs 33 and 34 | run 34 | met |
+| Hand-off of release 1.1 | views checked in a bare timer | 25 views with manifest; 8 of 8 bare `sta` sessions pass, top setup +0.722 and hold +0.147 ns (`runs/excerpts/34_handoff.txt`) | `a9e9ce4`, run 34 | met |
+| `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | running at the time of this commit: flow of both levels, release 1.0 netlists (equal MD5), ECO (netlist and DEF equal to the main build's), unit test and `SIGNOFF PASS vcat_port` passed within 3 h 36 min; `vcat_top_eco` and the own checks not yet ended | `91e4433` to `9c911f6`, run 34 | open |
 
 ## Releases
 
@@ -123,7 +131,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | not released (ECO script of `30ce3f0` tried, not signed off) | 33 | not signed off: the ECO'd top of run 33 fails routing, LVS (shorts), antenna, slew and equivalence of one read data bit, and its DRC was not judged; the fixed script's trial still misses antenna and slew (section below) |
+| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record`; `--release` running at the time of this commit) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -141,32 +149,32 @@ new cells with every other cell locked, and routes the changed nets in a
 scratch session with every other net held as special wiring. The
 configuration `signoff/vcat_top_eco.toml` signs it off against the patched
 synthesis, with a `[frozen]` table against release 1.0's routed top and goals
-on the ECO's own figures. Its layout picture (`runs/33_vcat_top_eco_layout.png`,
-run 33) shows release 1.0's top, since the new cells sit among the strip's
-fillers.
+on the ECO's own figures.
 
 Run 33 rebuilt release 1.0 from synthesis (both final netlists equal by
 MD5 to those that run 32 signed off), gave `SIGNOFF PASS vcat_port` with
 `--record` on it with this release's bench (excerpt
-`runs/excerpts/33_signoff_vcat_port.txt`), and made the ECO: 149 cells,
-none removed, resized or moved, 719 nets rerouted, every other net's wires
-and every cell's place unchanged. Its sign-off as `vcat_top_eco` fails
-(excerpt `runs/excerpts/33_signoff_vcat_top_eco.txt`): frozen, slack, bench,
-gatesim, rtl, mutants and IR pass, but the spliced routes make 12 shorts and
-119 spacing violations where held nets had router patches that the scratch
-route did not see, 21 new nets break the antenna ratio, 14 pins miss the
-slew limit, and `reg_rdata[0]`'s next state differs from the patched
-synthesis in state codes the register port never reaches. The own checks
-pass on the ECO'd netlists: flat timing 16 of 16 with core skew 0.776 ns over
-48,320 registers, scan shift, four-state and the eight stop/restart runs.
-The script was fixed for the patches, the read data bit, the drive and the
-antennas, and a trial from the same database (run 33 record) then passes
-equivalence, routing and slack, keeps every frozen item but the six swept
-cells, and misses antenna (7 held nets routed again, up to a ratio of 360),
-slew (10 pins, worst 1.727 ns) and fanout (two register port flops at 9,
-fixed in the script since), while LVS passes. Release 1.1 is
-therefore not signed off, and no clean `make signoff` with the ECO in its
-chain was run. Both stay in `signoff/pending`.
+`runs/excerpts/33_signoff_vcat_port.txt`), and made a first ECO, whose
+sign-off failed on shorts where held nets had router patches that the
+scratch route did not see, on antennas, slew and one read data bit's
+equivalence (run 33 record).
+
+Run 34 made the ECO again with the fixed script (run 34 record): each status
+pulse drives its new branch through a buffer beside its flop, new loads of a
+net at the fanout limit share a buffer, and antenna rounds put a diode beside
+each pin that `check_antennas` names on the assembled database and route its
+net again. The route took five rounds of 1,192 to 1,266 nets and one antenna
+round of 23 nets, and left one router violation against a held clock wire,
+which the sign-off routing and DRC checks do not find. `SIGNOFF PASS
+vcat_top_eco` holds with `--record` (31 checks, excerpt
+`runs/excerpts/34_signoff_vcat_top_eco.txt`): the frozen check keeps ports,
+pins, their order, the outline, every other cell's place and the clock tree
+but the new sink, with 262 cells added, the 6 cells of the old read data
+cone removed and 1,235 nets rerouted, each within its goal; equivalence,
+routing, LVS, DRC, antenna and slew pass. The own checks pass on the ECO'd
+netlists (`runs/excerpts/34_own_checks.txt`). The ECO'd top is drawn in
+`runs/34_vcat_top_eco_layout.png`; at that scale it is release 1.0's top,
+since the new cells sit among the strip's fillers.
 
 ## Layout of the repository
 
@@ -221,8 +229,9 @@ off release 1.0's top. It goes on past a failed step
 and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
 `SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). From a clean
 checkout it took 4 h 16 min with FLOW_CORES=12 and SIGNOFF_J=12 (run 32, before the ECO joined it): 76 minutes of flow,
-143 of sign-off and 37 of own checks. With the ECO it has not been run from a clean checkout. `make handoff
-HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, and `make handoff-views
+143 of sign-off and 37 of own checks. With the ECO in its chain it ran from a clean checkout in run 34 (README table above). `make handoff
+HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, `make handoff-eco
+HANDOFF_RUN=N` those of release 1.1 with the ECO'd top, and `make handoff-views
 HANDOFF_ROOT=DIR HANDOFF_RUN=N` does the same for another build folder without running the flow (`make handoff-cases`
 for its bad inputs). The installed tools
 the project needs are OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 PDK
