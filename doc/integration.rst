@@ -547,7 +547,16 @@ partitions as their views, put ``through_out[0]`` at 5.906 ns like the flat
 netlists, so that offset lies in the model's clock-to-output arcs, and its
 cause was not found. The insertion arcs (2.08 to 2.16 ns at the slow corner)
 are far below the flat insertion of every ``core_clk`` register (3.84 to
-4.61 ns), so they must not be used to balance the chip's clock tree.
+4.61 ns), so they must not be used to balance the chip's clock tree. They lie
+near the latency of the top's tree to the partitions' clock pins: a bare
+``sta`` session on release 1.1's hand-off at the slow corner (run 34) puts
+``core_clk`` at ``u_port0/core_clk`` at 2.453 ns, with the 5% late derate
+and the port's 0.122 ns input delay that the model leaves out (about 2.22 ns
+without them). The arcs thus leave out both the partitions' own trees (2.36
+ns in the partition's view) and the top's registers (3.98 to 4.36 ns in run
+34's measure). Only that one pin was timed, so this narrows the cause and
+does not settle it. Release 1.1's model gives the same insertion arcs (2.159
+ns at slow against 4.612 flat) and clock-to-output within 101 ps.
 
 10.5 Check in a bare timer
 --------------------------
