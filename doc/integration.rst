@@ -551,7 +551,7 @@ are far below the flat insertion of every ``core_clk`` register (3.84 to
 near the latency of the top's tree to the partitions' clock pins: a bare
 ``sta`` session on release 1.1's hand-off at the slow corner (run 34) puts
 ``core_clk`` at ``u_port0/core_clk`` at 2.453 ns, with the 5% late derate
-and the port's 0.122 ns input delay that the model leaves out (about 2.22 ns
+and the 0.122 ns of the clock port's driving cell, which the model leaves out (about 2.22 ns
 without them). The arcs thus leave out both the partitions' own trees (2.36
 ns in the partition's view) and the top's registers (3.98 to 4.36 ns in run
 34's measure). Only that one pin was timed, so this narrows the cause and
