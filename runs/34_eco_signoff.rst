@@ -187,3 +187,16 @@ the top's 3,065 sinks). The floorplan check now also counts flops without a
 scan input: on the ECO'd top it fails without its allowance
 ("1 without a scan input, 1 not allowed: u_regport.clear_on_read$_DFFE_PN0P_")
 and passes with it, and both levels of release 1.0 have none.
+
+Release run
+===========
+
+On the same database the release run passes
+(``excerpts/34_release_vcat_top_eco.txt``, ``-j 6``, 1 h 13 min)::
+
+   SIGNOFF PASS vcat_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Its figures lie within 2% of those that the ``--record`` run wrote (``record
+16 of 16``). As the sign-off command does at a release of over 10,000 cells,
+its DRC ran the kit's main rules (590) and not the extra ones, which the
+``--record`` run had also passed (862 rules in all).

@@ -30,8 +30,9 @@ at; these stay listed in `signoff/pending`. Run 31's record
 counters is made as a functional ECO on release 1.0's routed top: 262 cells
 added, 6 removed, no other cell moved or resized, 1,235 nets rerouted with
 every other net held and every clock net but the new sink's leaf keeping its
-wires. `SIGNOFF PASS vcat_top_eco` holds with `--record` (excerpt
-`runs/excerpts/34_signoff_vcat_top_eco.txt`) on the partition that run 33
+wires. `SIGNOFF PASS vcat_top_eco` holds with `--record` and with
+`--release` (excerpts `runs/excerpts/34_signoff_vcat_top_eco.txt` and
+`34_release_vcat_top_eco.txt`) on the partition that run 33
 signed off with this release's bench, and the own checks pass on the ECO'd
 netlists (section Releases below).
 
@@ -109,7 +110,7 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` with this release's bench | PASS | PASS, 29 checks, `--record` | `aaec76d`, run 33 | met |
 | `SIGNOFF PASS vcat_top_eco` with `--record` | PASS | PASS, 31 checks | `9c911f6`, run 34 | met |
-| `SIGNOFF PASS vcat_top_eco` with `--release` | PASS | running in the main build at the time of this commit | `fa116d4`, run 34 | open |
+| `SIGNOFF PASS vcat_top_eco` with `--release` | PASS | PASS, 32 checks, the record within 2% (`runs/excerpts/34_release_vcat_top_eco.txt`) | `fa116d4`, run 34 | met |
 | Frozen goals | cells added 262, removed 6, resized and moved 0, nets rerouted 1,371 | 262, 6, 0, 0, 1,235 | `9c911f6`, run 34 | met |
 | Equivalence with the patched synthesis | every register | 3,063 of 3,063, 309 of 309 outputs | `9c911f6`, run 34 | met |
 | Routing, LVS, DRC, antenna of the ECO'd top | clean | clean | `9c911f6`, run 34 | met |
@@ -131,7 +132,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record`; `--release` running at the time of this commit) |
+| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -167,7 +168,8 @@ net again. The route took five rounds of 1,192 to 1,266 nets and one antenna
 round of 23 nets, and left one router violation against a held clock wire,
 which the sign-off routing and DRC checks do not find. `SIGNOFF PASS
 vcat_top_eco` holds with `--record` (31 checks, excerpt
-`runs/excerpts/34_signoff_vcat_top_eco.txt`): the frozen check keeps ports,
+`runs/excerpts/34_signoff_vcat_top_eco.txt`) and with `--release` (32
+checks, the record among them): the frozen check keeps ports,
 pins, their order, the outline, every other cell's place and the clock tree
 but the new sink, with 262 cells added, the 6 cells of the old read data
 cone removed and 1,235 nets rerouted, each within its goal; equivalence,
