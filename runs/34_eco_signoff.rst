@@ -200,3 +200,28 @@ Its figures lie within 2% of those that the ``--record`` run wrote (``record
 16 of 16``). As the sign-off command does at a release of over 10,000 cells,
 its DRC ran the kit's main rules (590) and not the extra ones, which the
 ``--record`` run had also passed (862 rules in all).
+
+Clean checkout
+==============
+
+``make signoff FLOW_CORES=12 SIGNOFF_J=12`` ran in a fresh clone of
+``91e4433`` with an empty build folder. The clone was fast-forwarded to
+``6e40dda`` and then ``9c911f6`` during its first two steps, before any ECO
+step, so its ECO stage ran the script of ``6e40dda`` whole. It passed 15 of 15
+steps in 5 h 36 min (``excerpts/34_make_signoff.txt``), beside the main
+build's ECO, sign-off and release runs: release 1.0's flow of both levels in
+93 minutes with both final netlists equal by MD5 to those signed off, the ECO
+in 66 minutes with a netlist and DEF equal to the main build's, ``SIGNOFF
+PASS vcat_port`` (56 minutes) and ``SIGNOFF PASS vcat_top_eco`` (85 minutes)
+with ``--record``, whose figures equal those of the main build in
+``runs/signoff.csv``, and the own checks on the ECO'd netlists (35 minutes).
+
+Unchecked
+=========
+
+* The ``--release`` run was made in the main build, not in the clean clone;
+  the two ECO'd databases are equal (netlist and DEF by MD5).
+* The mutant check's survivors are those of release 1.0's top, each with its
+  reason in the verification plan; no new survivor.
+* The top timing model's insertion arcs stay wrong for clock-tree balancing
+  (integration notes, section 10.4).

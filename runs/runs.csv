@@ -84,3 +84,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-25,vcat_top,ECO (release 1.1),0.89,0,-,0,119,-,-,c3ae058,status ECO on release 1.0's routed top: 149 cells; scratch route left 1 violation by its count but held nets lacked the router's patches: 12 shorts and 119 spacing in sign-off routing; equiv differs on reg_rdata[0]; not signed off; record 33
 2026-12-25,vcat_top,ECO trial (release 1.1),-,-,-,0,0,-,-,30ce3f0,fixed ECO script from run 33's start database: equiv routing LVS slack pass; antenna 7 nets; slew 10 pins (worst 1.727 ns); fanout 9 on 2 pins; frozen fails on 6 swept cells; not signed off; record 33
 2026-12-25,vcat_top,ECO (release 1.1),0.722,0,0.147,0,0,436418,-,9c911f6,status ECO with the fixed script (pulse taps; antenna rounds; fanout sharing): 262 cells added; 6 removed; 1235 nets rerouted; five route rounds and one antenna round; SIGNOFF PASS vcat_top_eco with --record; record 34
+2026-12-25,vcat_top,make signoff (clean checkout),0.722,0,0.147,0,0,436418,-,9c911f6,STEPS PASS 15 of 15 in 5 h 36 min at FLOW_CORES=12 SIGNOFF_J=12 beside other runs; release 1.0 netlists equal; ECO netlist and DEF equal to the main build's; record 34

@@ -122,7 +122,7 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 | Clear-on-read run and unit test, failing on release 1.0 | fail on 1.0, pass on 1.1 | 14 and 313 errors on 1.0; pass on 1.1 | run 33 | met |
 | Release 1.0 netlists rebuilt unchanged | equal MD5 | equal (`make release-netlists`), runs 33 and 34 | run 34 | met |
 | Hand-off of release 1.1 | views checked in a bare timer | 25 views with manifest; 8 of 8 bare `sta` sessions pass, top setup +0.722 and hold +0.147 ns (`runs/excerpts/34_handoff.txt`) | `a9e9ce4`, run 34 | met |
-| `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | running at the time of this commit: flow of both levels, release 1.0 netlists (equal MD5), ECO (netlist and DEF equal to the main build's), unit test and `SIGNOFF PASS vcat_port` passed within 3 h 36 min; `vcat_top_eco` and the own checks not yet ended | `91e4433` to `9c911f6`, run 34 | open |
+| `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | `STEPS PASS 15 of 15` in 5 h 36 min, FLOW_CORES=12, SIGNOFF_J=12, beside the main build's runs; release 1.0 netlists equal, ECO netlist and DEF equal to the main build's (`runs/excerpts/34_make_signoff.txt`) | `91e4433` to `9c911f6`, run 34 | met |
 
 ## Releases
 
@@ -132,7 +132,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`) |
+| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -231,7 +231,8 @@ off release 1.0's top. It goes on past a failed step
 and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
 `SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). From a clean
 checkout it took 4 h 16 min with FLOW_CORES=12 and SIGNOFF_J=12 (run 32, before the ECO joined it): 76 minutes of flow,
-143 of sign-off and 37 of own checks. With the ECO in its chain it ran from a clean checkout in run 34 (README table above). `make handoff
+143 of sign-off and 37 of own checks. With the ECO in its chain it passed 15 of 15 steps from a clean checkout in 5 h 36 min (run 34, FLOW_CORES=12 and
+SIGNOFF_J=12, beside other runs): 93 minutes of flow for release 1.0, 66 of ECO, 141 of sign-off and 35 of own checks. `make handoff
 HANDOFF_RUN=N` writes the views for chip integration to `build/handoff` with a checked manifest, `make handoff-eco
 HANDOFF_RUN=N` those of release 1.1 with the ECO'd top, and `make handoff-views
 HANDOFF_ROOT=DIR HANDOFF_RUN=N` does the same for another build folder without running the flow (`make handoff-cases`
