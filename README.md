@@ -34,7 +34,9 @@ wires. `SIGNOFF PASS vcat_top_eco` holds with `--record` and with
 `--release` (excerpts `runs/excerpts/34_signoff_vcat_top_eco.txt` and
 `34_release_vcat_top_eco.txt`) on the partition that run 33
 signed off with this release's bench, and the own checks pass on the ECO'd
-netlists (section Releases below).
+netlists. `make signoff` from a clean checkout rebuilds release 1.0's
+netlists unchanged, makes the ECO and passes 15 of 15 steps in 5 h 36 min
+(section Releases below).
 
 **Clean checkout (run 32).** `make signoff` in a fresh clone of `731bd24`
 with an empty build folder, FLOW_CORES=12 and SIGNOFF_J=12, rebuilt both
@@ -132,7 +134,7 @@ commit in the following table.
 | Release | Commit | Runs | Signed off |
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
-| 1.1 | `fa116d4` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
+| 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
