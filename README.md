@@ -84,7 +84,7 @@ the signed-off build has no ECO applied.
 | Bench runs on RTL | all pass | 4 of 4 | final, run 31 sign-off | met |
 | Bench runs on gates | all pass | passes at both levels | final, runs 30 and 31 sign-off | met |
 | Coverage | 90% | lines 99.1%, branches 96.9% | final, run 31 sign-off | met |
-| Bench run time | 40 s | 184 s (partition's sign-off, free-running workload clocks), 132 s (top's sign-off of run 32) | run 33; `731bd24`, run 32 | open |
+| Bench run time | 40 s | 215 s (five runs of the patched bench, `vcat_top_eco` sign-off), 184 s (partition's sign-off, free-running workload clocks), 132 s (top's sign-off of run 32) | `9c911f6`, run 34; run 33; `731bd24`, run 32 | open |
 | Mutants | 85% all, 70% control | partition 96.7% (29 of 30), 70% control (14 of 20) with the checks aimed at survivors; top 86.7%, 80% control (run 31), 93.3% and 85% with those checks on the bench of run 33's mutant check | run 33; final, run 31 sign-off | met |
 | Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
 | Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 31) | met |
@@ -103,7 +103,7 @@ the signed-off build has no ECO applied.
 | Scan shift, every chain | all chains | 26 of 26 | final, `make scan-shift` (run 31) | met |
 | Four-state, no control output unknown | none | 0 of 1,257 samples, both gate netlists | final, `make four-state` (run 31) | met |
 | `make signoff` from a clean checkout | 12 of 12 steps pass | `STEPS PASS 12 of 12` in 4 h 16 min, FLOW_CORES=12, SIGNOFF_J=12 | `731bd24`, run 32 | met |
-| CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs | `49e1516`; `034efc8`, run 29 | open |
+| CI time | 20 min | 37 min in a fresh clone with an empty HOME, SIGNOFF_J=12 and FLOW_CORES=12 on an idle machine, mutants 17 of them; 76 min at 3 and 3 beside other runs; 64 min at 6 and 4 beside other runs | `49e1516`; `034efc8`, run 29; `cff075c`, run 34 | open |
 
 The targets of release 1.1 and their measured figures are given in the
 following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
