@@ -75,45 +75,88 @@ signoff-top: signoff-port
 # Whole sign-off: both levels to GDS, the ECO, sign-off, then every own check
 # ----------------------------------------------------------------------------
 # Each step runs whatever the steps before it gave, and the summary fails if
-# any step failed or left no result. The steps reach make through variables
-# rather than a bare $(MAKE), so that make -n prints them and runs none.
-# Release 1.0's databases are built first and their netlists compared with
-# those that were signed off, then the status ECO (release 1.1) is made on
-# the routed top, and the top is signed off and checked as ECO'd. make
-# signoff-top signs off release 1.0's top.
-SIGNOFF_STEPS  := build/signoff/steps
-FLOW_MAKE      := $(MAKE) --no-print-directory -f flow/flow.mk
-CHECK_MAKE     := $(MAKE) --no-print-directory
-RUN_STEP       := scripts/run_step.sh $(SIGNOFF_STEPS)
-ECO_RESULTS    := build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco
-FINAL_NETLISTS := --port $(PORT_RESULTS)/6_final.v --top $(ECO_RESULTS)/6_final.v
-ECO_CHECKS     := STOP_RESTART_TOP=$(ECO_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
-                  FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_SHIFT_OPTIONS="--top-db $(ECO_RESULTS)/6_final.odb"
-STEP_NAMES     := flow-port flow-top release-1.0 flow-eco eco-unit signoff-port signoff-top-eco port-check top-check \
-                  four-state scan-shift stop-restart flat-timing port-measure top-measure
+# any step failed or left no result. Steps that do not depend on each other
+# run side by side, SIGNOFF_STEP_J at a time. The partition is signed off
+# while the top is built on its views. The status ECO (release 1.1) is made
+# on the routed top, and the top is signed off and checked as ECO'd. make
+# signoff-top signs off the top without the ECO.
+SIGNOFF_STEPS   := build/signoff/steps
+SIGNOFF_STEP_J  ?= 4
+FLOW_MAKE       := $(MAKE) --no-print-directory -f flow/flow.mk
+CHECK_MAKE      := $(MAKE) --no-print-directory
+RUN_STEP        := scripts/run_step.sh $(SIGNOFF_STEPS)
+ECO_RESULTS     := build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco
+FINAL_NETLISTS  := --port $(PORT_RESULTS)/6_final.v --top $(ECO_RESULTS)/6_final.v
+ECO_CHECKS      := STOP_RESTART_TOP=$(ECO_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+                   FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_SHIFT_OPTIONS="--top-db $(ECO_RESULTS)/6_final.odb"
+STEP_NAMES      := flow-port flow-top flow-eco eco-unit signoff-port release-port signoff-top-eco release-top-eco \
+                   port-check top-check four-state scan-shift stop-restart flat-timing port-measure top-measure
 
-.PHONY: release-netlists release-netlists-cases
+.PHONY: signoff $(addprefix step-,$(STEP_NAMES))
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS)
-	$(RUN_STEP) flow-port       -                             $(FLOW_MAKE) port-gds port-views
-	$(RUN_STEP) flow-top        -                             $(FLOW_MAKE) top-gds
-	$(RUN_STEP) release-1.0     '^RELEASE-NETLISTS PASS'      $(CHECK_MAKE) release-netlists
-	$(RUN_STEP) flow-eco        -                             $(FLOW_MAKE) eco-gds
-	$(RUN_STEP) eco-unit        '^STATUS-UNIT PASS'           $(CHECK_MAKE) eco-unit
-	$(RUN_STEP) signoff-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --record -j $(SIGNOFF_J)
-	$(RUN_STEP) signoff-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --record -j $(SIGNOFF_J)
-	$(RUN_STEP) port-check      -                             $(FLOW_MAKE) port-check
-	$(RUN_STEP) top-check       -                             $(FLOW_MAKE) top-check
-	$(RUN_STEP) four-state      '^FOUR-STATE PASS'            $(CHECK_MAKE) four-state FOUR_STATE_NETLISTS="$(FINAL_NETLISTS)"
-	$(RUN_STEP) scan-shift      '^SCAN-SHIFT PASS'            $(CHECK_MAKE) scan-shift $(ECO_CHECKS)
-	$(RUN_STEP) stop-restart    '^STOP-RESTART PASS'          $(CHECK_MAKE) stop-restart $(ECO_CHECKS)
-	$(RUN_STEP) flat-timing     '^FLAT-TIMING PASS'           $(CHECK_MAKE) flat-timing $(ECO_CHECKS)
-	$(RUN_STEP) port-measure    -                             $(FLOW_MAKE) port-measure
-	$(RUN_STEP) top-measure     -                             $(FLOW_MAKE) eco-measure
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_STEP_J) $(addprefix step-,$(STEP_NAMES))
 	$(PYTHON) scripts/step_summary.py $(SIGNOFF_STEPS) $(STEP_NAMES)
 
-# Release 1.0's final netlists against those that were signed off
+# Flow steps
+step-flow-port:
+	$(RUN_STEP) flow-port       -                             $(FLOW_MAKE) port-gds port-views
+
+step-flow-top: step-flow-port
+	$(RUN_STEP) flow-top        -                             $(FLOW_MAKE) top-gds
+
+step-flow-eco: step-flow-top
+	$(RUN_STEP) flow-eco        -                             $(FLOW_MAKE) eco-gds
+
+step-eco-unit:
+	$(RUN_STEP) eco-unit        '^STATUS-UNIT PASS'           $(CHECK_MAKE) eco-unit
+
+# Sign-off, recorded first, then the release bars against that record
+step-signoff-port: step-flow-port
+	$(RUN_STEP) signoff-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --record -j $(SIGNOFF_J)
+
+step-release-port: step-signoff-port
+	$(RUN_STEP) release-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --release -j $(SIGNOFF_J) \
+	  --out build/signoff/release_vcat_port
+
+step-signoff-top-eco: step-flow-eco
+	$(RUN_STEP) signoff-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --record -j $(SIGNOFF_J)
+
+step-release-top-eco: step-signoff-top-eco
+	$(RUN_STEP) release-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --release -j $(SIGNOFF_J) \
+	  --out build/signoff/release_vcat_top_eco
+
+# Own checks
+step-port-check: step-flow-port
+	$(RUN_STEP) port-check      -                             $(FLOW_MAKE) port-check
+
+step-top-check: step-flow-top
+	$(RUN_STEP) top-check       -                             $(FLOW_MAKE) top-check
+
+step-four-state: step-flow-eco
+	$(RUN_STEP) four-state      '^FOUR-STATE PASS'            $(CHECK_MAKE) four-state FOUR_STATE_NETLISTS="$(FINAL_NETLISTS)"
+
+step-scan-shift: step-flow-eco
+	$(RUN_STEP) scan-shift      '^SCAN-SHIFT PASS'            $(CHECK_MAKE) scan-shift $(ECO_CHECKS)
+
+step-stop-restart: step-flow-eco
+	$(RUN_STEP) stop-restart    '^STOP-RESTART PASS'          $(CHECK_MAKE) stop-restart $(ECO_CHECKS)
+
+step-flat-timing: step-flow-eco
+	$(RUN_STEP) flat-timing     '^FLAT-TIMING PASS'           $(CHECK_MAKE) flat-timing $(ECO_CHECKS)
+
+step-port-measure: step-flow-port
+	$(RUN_STEP) port-measure    -                             $(FLOW_MAKE) port-measure
+
+step-top-measure: step-flow-eco
+	$(RUN_STEP) top-measure     -                             $(FLOW_MAKE) eco-measure
+
+.PHONY: release-netlists release-netlists-cases
+
+# Release 1.0's final netlists against those that were signed off. Release
+# 1.2 changed the partition's RTL, so this runs only at the commits of
+# releases 1.0 and 1.1 and is no step of make signoff.
 RELEASE_NETLISTS := signoff/release_1.0_netlists.md5
 RELEASE_PORT     := build/flow/vcat_port/results/ihp-sg13g2/vcat_port/base/6_final.v
 
