@@ -171,32 +171,38 @@ reset only once its clock has been seen running. The through bus has no
 reset and passes data through every reset.
 
 A receive clock can stop at any time, and software can stop a transmit clock
-at its gate. The port's clock monitor then declares the clock stopped within
-64 ``core_clk`` cycles of its last edge (31.4 cycles at worst by design) and
-holds that direction in reset. Once the clock runs again, the direction
-leaves reset within 16 of its own cycles with both FIFOs empty, and the other
-ports carry on undisturbed. ``make stop-restart`` passed all eight cases on
-the final netlists of run 31, each a netlist simulation of at most 50,000
-line cycles, with the figures in the following table. Release counts own
-clock cycles from the first edge after restart to the release at the
-domain's reset synchronizer, whose FIFOs were empty every time. Every
-transmit case showed 6.429 ns as the least high and low time of the gated
-clock. Every case checked at least 81,572 bytes on each other port, with no
-error there or on the through bus.
+at its gate. The port's clock monitor then declares the clock stopped and
+holds that direction in reset. From the last edge to the fall of the line
+reset synchronizer's output it takes at most 28 ``core_clk`` cycles and the
+request's wire delay by design (specification, section 9), within the 64
+required. Once the clock runs again, the direction leaves reset within 16 of
+its own cycles with both FIFOs empty, and the other ports carry on
+undisturbed. ``make stop-restart`` passed all eight cases on the final
+netlists of run 31, each a netlist simulation of at most 50,000 line cycles,
+with the figures in the following table. Line reset counts ``core_clk``
+cycles from the last edge at the line reset synchronizer to the fall of its
+output, as the design figure does. Seen stopped counts from the last edge to
+the acknowledge of the first ``CLOCK_STATUS`` read that showed the clock
+stopped, so it includes the register access and the polling and is an upper
+bound. Release counts own clock cycles from the first edge after restart to
+the release at the domain's reset synchronizer, whose FIFOs were empty every
+time. Every transmit case showed 6.429 ns as the least high and low time of
+the gated clock. Every case checked at least 81,572 bytes on each other port,
+with no error there or on the through bus.
 
-============ ====================== ============== ============================= ==============
-Case         Declared stopped       Released       Own port tracks again         Result
-             (``core_clk`` cycles)  (own cycles)   (line cycles after release)
-============ ====================== ============== ============================= ==============
-rx_clk_0     33.1                   6              not within the run            pass
-rx_clk_1     33.1                   6              not within the run            pass
-rx_clk_2     33.1                   6              not within the run            pass
-rx_clk_3     42.1                   6              not within the run            pass
-tx_clk_0     32.9                   6              13,098, delay -4 to +6 bytes  pass
-tx_clk_1     32.9                   7              13,106, delay -6 to +7 bytes  pass
-tx_clk_2     40.8                   6              13,107, delay -5 to +8 bytes  pass
-tx_clk_3     39.7                   6              13,109, delay -4 to +6 bytes  pass
-============ ====================== ============== ============================= ==============
+============ ====================== ====================== ============== ============================= ==============
+Case         Line reset             Seen stopped           Released       Own port tracks again         Result
+             (``core_clk`` cycles)  (``core_clk`` cycles)  (own cycles)   (line cycles after release)
+============ ====================== ====================== ============== ============================= ==============
+rx_clk_0     26.1                   33.1                   6              not within the run            pass
+rx_clk_1     26.1                   33.1                   6              not within the run            pass
+rx_clk_2     26.1                   33.1                   6              not within the run            pass
+rx_clk_3     26.1                   42.1                   6              not within the run            pass
+tx_clk_0     24.9                   32.9                   6              13,098, delay -4 to +6 bytes  pass
+tx_clk_1     26.9                   32.9                   7              13,106, delay -6 to +7 bytes  pass
+tx_clk_2     25.8                   40.8                   6              13,107, delay -5 to +8 bytes  pass
+tx_clk_3     25.7                   39.7                   6              13,109, delay -4 to +6 bytes  pass
+============ ====================== ====================== ============== ============================= ==============
 
 A restarted receive direction acquires its pointers anew over three frames
 (29,160 line cycles), as it did after reset, so it does not track again

@@ -74,15 +74,16 @@ drops ``reg_req``, and the block drops ``reg_ack`` once it has seen
 ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. An
 access takes 4 to 18 ``core_clk`` cycles, from 4 for a global register to 16
 for a register of port 3, whose configuration bus passes a flop in each region
-of the strip. While the core is in reset
-``reg_ack`` stays low, and a request held across the release of the reset is
-served after it.
+of the strip, and up to 23 while the port's scheduler issues an event ahead of
+it (section 6). While the core is in reset ``reg_ack`` stays low, and a
+request held across the release of the reset is served after it.
 
 3.2 Address map
 ---------------
 
-Addresses are 32-bit word addresses. Unused addresses read as zero and ignore
-writes. The map is given in the following table.
+Addresses are 32-bit word addresses. Unused addresses, and bits outside the
+listed fields, read as zero and ignore writes. The map is given in the
+following table.
 
 =================== ================================================
 Address             Contents
@@ -116,11 +117,18 @@ Address  Name               Access Fields
 0x0010+N ``MF_COUNT_N``     RO     [15:0] port N's outgoing multiframe count
 ======== ================== ====== =================================================================
 
-A direction whose enable bit is 0 is held in reset. A transmit clock enable of
-0 closes the port's clock gate, after which the port's clock monitor reports
-the gated clock stopped and holds the transmit direction in reset. Setting it
-to 1 again reopens the gate, and the direction leaves reset within 16 of its
-own clock cycles with both FIFOs empty.
+A direction whose enable bit is 0 is held in reset. A direction enabled by a
+write leaves reset within 16 of its own clock cycles after ``reg_ack``. The
+receive direction aligns on the first frame start after that, and the
+transmit direction uses every frame sync from 32 of its cycles after
+``reg_ack``. A transmit clock enable of 0 closes the port's clock gate, after
+which the port's clock monitor reports the gated clock stopped and holds the
+transmit direction in reset. Setting it to 1 again reopens the gate, and the
+direction leaves reset within 16 of its own clock cycles with both FIFOs
+empty.
+
+``MF_COUNT_N`` counts a frame once the transmit engine has built its last
+word, a few words before that word leaves the pins.
 
 3.4 Status counters
 -------------------
@@ -158,7 +166,8 @@ k    Event
 3    incoming increment
 4    incoming decrement
 5    incoming AU-4 entered AIS
-6    incoming AU-4 entered LOP
+6    incoming AU-4 entered LOP by the rules of the Waterline-VCAT
+     specification, section 4.3 (not at a frame error or receive reset)
 7    outgoing increment
 8    outgoing decrement
 9    outgoing new data flag
@@ -172,7 +181,7 @@ k    Event
 
 Each port has the registers in the following table, at ``0x1000 (N+1)`` plus
 the address given. ``a`` is the AU-4 (0 to 15) and ``c`` the context (0 to
-``NUM_CONTEXTS`` - 1).
+11). The addresses of contexts 12 to 15 (0x160 to 0x17F) are unused.
 
 ============ ================== ====== ================================================================
 Address      Name               Access Fields

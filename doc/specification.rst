@@ -6,13 +6,14 @@ Waterline-VCAT specification
 ========
 
 Waterline-VCAT is a four-port STM-16 virtual-concatenation differential-delay
-emulator. Each port receives a framed STM-16, delays each of its 16 AU-4s by a
-set number of bytes, rewrites the H4 byte of each VC-4 member as software and a
-scheduled event list direct, recomputes B3 and sends the stream out again with
-fresh AU-4 pointers. The block is built in IHP SG13G2 at 85 MHz as a top level,
-``vcat_top``, that holds four copies of one hardened partition, ``vcat_port``
-(``u_port0`` to ``u_port3``). The whole design runs from one supply pair
-(``VDD``, ``VSS``) at 1.2 V.
+emulator. Each port receives a framed STM-16, delays up to 12 of its 16 AU-4s
+by a set number of bytes and the others by the least delay, rewrites the H4
+byte of each VC-4 member as software and a scheduled event list direct,
+recomputes B3 and sends the stream out again with fresh AU-4 pointers. The
+block is built in IHP SG13G2 at 85 MHz as a top level, ``vcat_top``, that
+holds four copies of one hardened partition, ``vcat_port`` (``u_port0`` to
+``u_port3``). The whole design runs from one supply pair (``VDD``, ``VSS``) at
+1.2 V.
 
 Almost all logic runs on ``core_clk``. Each line clock drives a thin shell that
 registers the bus and feeds an asynchronous FIFO, so the receive engine, the
@@ -176,8 +177,9 @@ not empty and the FIFO stays nearly empty.
 
 The receive engine counts words from the frame start bit. It aligns on the
 first frame start after its reset. A frame start at any word but word 0, or a
-word 0 without frame start, is counted as a frame error, and the engine
-realigns to that misplaced frame start, or to the next one. Until it has aligned it writes nothing.
+word 0 without frame start, is counted as a frame error. A misplaced frame
+start is taken as word 0 at once. After a missing one the engine realigns on
+the next frame start. Until it has aligned it writes nothing.
 
 4.3 Pointer interpretation
 --------------------------
@@ -204,8 +206,9 @@ new pointer when its value is valid and differs from the active one.
 
 The transitions are given in the following table. Counts are of consecutive
 frames. In NORM, invalid and new pointers count together towards LOP, and a
-run of the same new pointer also counts towards its acceptance. Any other
-class restarts a count.
+run of the same new pointer also counts towards its acceptance. Where the
+third equal new pointer is also the eighth invalid or new one, it is accepted.
+Any other class restarts a count.
 
 ============ ================================================ ====================================================
 State        Input                                            Action
@@ -242,6 +245,7 @@ inside its region.
 When the write stream of an AU-4 stops (it leaves NORM, the receive
 direction is reset, or the receive engine loses frame alignment), the bytes of
 its incomplete word are dropped and ``W`` returns to the last word boundary.
+Realignment entries made within the dropped bytes are removed with them.
 A frame error is handled as a receive reset: every interpreter returns to LOP.
 
 4.5 Realignment queue
@@ -271,10 +275,11 @@ entry is dropped, and the AU-4 restarts (section 6.5).
 
 Each lane has one 2048x64 single-port SRAM, shared by the four AU-4s of the
 lane. Software gives each AU-4 a region of its lane's SRAM as a base and a
-size in words. Regions on a lane must not overlap. The minimum region is 4
-words. An AU-4 given a size below 4 has no region and is sent as AU-AIS. A
-region must only be changed while the port's receive and transmit directions
-are both held in reset.
+size in words. A region may run past word 2047 and continues at word 0.
+Regions on a lane must not overlap. The minimum region is 4 words. An AU-4
+given a size below 4 has no region and is sent as AU-AIS. A region must only
+be changed while the port's receive and transmit directions are both held in
+reset.
 
 5.2 Access schedule
 -------------------
@@ -312,6 +317,13 @@ Minimum                              4                  24 to 26
 Four equal members on a lane         512                24 to 4,090 (0.218 ms)
 One member, three at the minimum     2,036              24 to 16,282 (0.866 ms)
 ==================================== ================== ====================
+
+The range assumes incoming justifications at least four frames apart, as
+G.707 asks of a sender. Closer ones, which pointer errors can give, and
+receive clock pauses too short to be declared a stop can empty the fill at
+small delays, which ends the valid bytes as in section 6.5. Near the largest
+delay closer decrements can overrun the fill, and the bytes sent are then
+undefined until the next new data flag.
 
 A VC-4 carries 2,349 bytes in 125 us (18.792 bytes a microsecond).
 
@@ -400,8 +412,8 @@ The pointer is held in the three frames that follow a pointer row with a new
 data flag (the pointer hold). No pointer operation (a jump, a realignment, a
 resumption or a justification) is made in them. Their decisions make no jump
 and no justification, and their three pointer rows carry the value sent with
-the flag and the normal new data flag bits, or AU-AIS. The hold is applied as
-follows.
+the flag and the normal new data flag bits, or AU-AIS. A transmit reset ends
+the pointer hold. The hold is applied as follows.
 
 * A delay or map write made after the decision that sent the new data flag
   stays pending through the hold and is applied as a jump, with the new data
@@ -422,12 +434,14 @@ Outside the hold the rules above apply unchanged.
 An AU-4 whose read count reaches its write count, or reaches an interrupted
 entry, has no more valid bytes. The same holds at a realignment entry whose
 new data flag would fall inside the pointer hold (section 6.4). It sends stuff
-bytes up to its next pointer row and AU-AIS from that row on. It waits in
-AU-AIS until the bytes written after the entry number at least ``D`` and the
-pointer hold has ended. At that frame's decision it jumps to ``W - D`` as on a
-delay change, inside the new stream, and sends the new data flag. An outage
-shorter than the delay therefore leaves the delay correct, and bytes that were
-sent before an outage are never sent again.
+bytes up to its next pointer row and AU-AIS from that row on. It resumes at
+the first decision at which the bytes written after the entry, or after its
+last valid byte, number at least ``D`` and the pointer hold has ended, which
+can come before its AU-AIS row. It then jumps to ``W - D`` as on a delay
+change, inside the new stream, and sends the new data flag. An outage shorter
+than the delay therefore leaves the delay correct, and bytes that were sent
+before an outage are never sent again. If the stream runs out before the
+pointer row that would carry a jump's new data flag, that row is AU-AIS.
 
 An AU-4 restarts after a transmit reset, after a queue overflow and when its
 region appears: it sets ``R = W``, sends AU-AIS, and resumes as after an
@@ -442,7 +456,9 @@ A byte sent at any time after the AU-4 has settled (its first new data flag,
 plus four frames) was written at most ``D + 18`` and at least ``D - 18`` of
 that AU-4's bytes earlier. That is the tolerance a testbench applies. It does
 not hold from the start of an incoming outage to the new data flag that ends
-it, because the write stream is stopped.
+it, because the write stream is stopped. Nor does it hold while
+justifications make up the bytes that a receive clock pause too short to be
+declared a stop withheld, 3 bytes in four frames.
 
 7 Path overhead
 ===============
@@ -450,13 +466,15 @@ it, because the write stream is stopped.
 7.1 Member contexts
 -------------------
 
-A port has ``NUM_CONTEXTS`` member contexts (16). Each AU-4 maps to at most
-one context, and each context must serve at most one AU-4. A context holds the
-set delay and the H4 rewrite settings. A delay write applies at the AU-4's next
-pointer decision outside the pointer hold (section 6.4). Writes of the H4
-settings go to a pending copy, which is loaded into the active copy at the
-start of that member's next outgoing control packet (the H4 whose multiframe
-indicator is 8). An event therefore never splits a field.
+A port has 12 member contexts (``NUM_CONTEXTS``). Each AU-4 maps to at most
+one context, and each context must serve at most one AU-4. An AU-4 mapped to
+a context of 12 to 15 is handled as one without a context, at the least delay
+and with no H4 rewrite. A context holds the set delay and the H4 rewrite
+settings. A delay write applies at the AU-4's next pointer decision outside
+the pointer hold (section 6.4). Writes of the H4 settings go to a pending copy,
+which is loaded into the active copy at the start of that member's next
+outgoing control packet (the H4 whose multiframe indicator is 8). An event
+therefore never splits a field. A transmit reset keeps the active copy.
 
 7.2 H4 rewrite
 --------------
@@ -500,7 +518,9 @@ zero, and covers the 14 sent nibbles of ``MFI-1`` 8 to 15 and 0 to 5, most
 significant bit first. It is sent in the nibbles of ``MFI-1`` 6 and 7, and is
 inverted when the context's corrupt bit is set. Until one whole packet has
 been sent after a new data flag, the CRC nibbles pass as received. The first
-whole packet carries a regenerated CRC.
+whole packet carries a regenerated CRC. After a break in the received
+``MFI-1`` sequence the CRC-8 and MFI-2 nibbles are free until the first whole
+packet after the next new data flag.
 
 7.4 B3
 ------
@@ -535,6 +555,8 @@ Unit                   Function
 
 Each port's multiframe count is a 16-bit count of its outgoing 16-frame
 multiframes (2 ms): the outgoing frames since the core reset, divided by 16.
+A frame counts once the transmit engine has built its last word, a few words
+before that word leaves the pins.
 A transmit restart does not clear it, and a frame cut short by a transmit
 reset counts. The scheduler of each enabled port reads the event at the
 port's head index and fires it once the port's count has reached the event's
@@ -610,9 +632,11 @@ that bit and counts ``core_clk`` cycles since its last change. A count of 24
 declares the clock stopped and requests the line reset. Each clock counts as
 stopped from the core reset until its activity bit is first seen to change, so
 a direction never leaves reset before its clock has run. From the last line
-edge, the worst case is 4.4 core cycles for the bit to have changed last, 24
-counted cycles and 3 cycles of synchronizer and request, 31.4 in all, within
-the 64 required.
+edge to the fall of the line reset synchronizer's output, the worst case is
+28 core cycles and the request's wire delay, within the 64 required. It
+occurs when the last edge is the one that changed the bit. The 28 cycles are
+up to 1 cycle before that change is sampled, 2 cycles of synchronizer and
+change detection, 24 counted cycles and 1 cycle of request.
 
 The transmit clock gate takes its enable from a 2-stage synchronizer on the
 ungated ``tx_clk``, reset by ``rst_n`` alone, so the gate opens and closes only
@@ -805,8 +829,8 @@ would leave the top 1.97 ns.
 
 The planned cells are given in the following table. The counts include tie
 cells, port buffers and fanout trees, and exclude clock tree and repair
-buffers. ``NUM_CONTEXTS`` is set within 12 to 16 after the first synthesis to
-bring the partition nearest 18,000 cells.
+buffers. ``NUM_CONTEXTS`` is 12, to bring the partition nearest 18,000
+cells.
 
 ============ ========= ================================================================
 Level        Cells     Main contents

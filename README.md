@@ -2,11 +2,12 @@
 
 Waterline-VCAT is the four-port STM-16 virtual-concatenation differential-delay
 emulator of a transport tester's impairment ASIC. Each port takes a framed
-STM-16 on a 32-bit bus, delays each of its 16 AU-4s by a set number of bytes in
-four 2048x64 SRAMs, rewrites the H4 byte of each VC-4 member as software and a
-scheduled event list direct, recomputes B3, and sends the stream out with fresh
-AU-4 pointers. It is built in IHP SG13G2 at 85 MHz as a top level, `vcat_top`,
-with four hardened `vcat_port` partitions and 17 SRAMs.
+STM-16 on a 32-bit bus, delays up to 12 of its 16 AU-4s by a set number of
+bytes and the others by the least delay in four 2048x64 SRAMs, rewrites the H4
+byte of each VC-4 member as software and a scheduled event list direct,
+recomputes B3, and sends the stream out with fresh AU-4 pointers. It is built
+in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
+`vcat_port` partitions and 17 SRAMs.
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
