@@ -76,14 +76,15 @@ signoff-top: signoff-port
 # ----------------------------------------------------------------------------
 # Each step runs whatever the steps before it gave, and the summary fails if
 # any step failed or left no result. Steps that do not depend on each other
-# run side by side, SIGNOFF_STEP_J at a time. The partition is signed off
+# run side by side, SIGNOFF_STEP_J at a time, and each step's own make runs
+# serially, as the flow's stages expect. The partition is signed off
 # while the top is built on its views. The status ECO (release 1.1) is made
 # on the routed top, and the top is signed off and checked as ECO'd. make
 # signoff-top signs off the top without the ECO.
 SIGNOFF_STEPS   := build/signoff/steps
 SIGNOFF_STEP_J  ?= 4
-FLOW_MAKE       := $(MAKE) --no-print-directory -f flow/flow.mk
-CHECK_MAKE      := $(MAKE) --no-print-directory
+FLOW_MAKE       := $(MAKE) -j1 --no-print-directory -f flow/flow.mk
+CHECK_MAKE      := $(MAKE) -j1 --no-print-directory
 RUN_STEP        := scripts/run_step.sh $(SIGNOFF_STEPS)
 ECO_RESULTS     := build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco
 FINAL_NETLISTS  := --port $(PORT_RESULTS)/6_final.v --top $(ECO_RESULTS)/6_final.v
