@@ -103,7 +103,8 @@
    "+test=workload",
    "+test=registers",
    "+test=events",
-   "+test=resets"
+   "+test=resets",
+   "+test=restarts"
   ]
  },
  "spec": "doc/specification.rst",

@@ -82,7 +82,8 @@ A source also models the design's receive pointer interpreter (specification
 section 4.3), so it knows which bytes the design writes. Every written byte
 is kept by write count with the phase the design gives it and the marks of
 realignment and resumption entries. Word-boundary rounding at an outage is
-modelled as well. The bench releases a receive direction inside a frame and
+modelled as well, and a queue entry made inside the dropped word is dropped
+with it. The bench releases a receive direction inside a frame and
 confirms it in ``CLOCK_STATUS`` before the next frame start, so the frame on
 which the design aligns is known.
 
@@ -110,7 +111,8 @@ places J1, B3 and H4 exactly. It recomputes B3 over the VC-4 as sent and
 derives the expected H4 from the received H4, the context's active copy and
 the previous multiframe's MFI-2, including the regenerated or inverted CRC-8.
 Bytes after an interruption must be stuff, and a byte already sent before an
-outage must never come back.
+outage must never come back. A stuff byte on a word boundary with at most 16
+bytes of the AU-4 written after it also ends the valid bytes (section 4).
 
 Once an AU-4 has settled, every byte must have been written between D - 18
 and D + 18 bytes before the byte entering the receive pins at the moment it
@@ -164,7 +166,7 @@ edges earlier, through every reset.
 2 Runs
 ======
 
-The four runs are given in the following table. Findings R1 to R13 and cases
+The five runs are given in the following table. Findings R1 to R13 and cases
 S1 to S6 are those of the design review, sections are those of the
 Waterline-VCAT specification unless marked as the interface's, and the
 simulated time is that of a run that passes every check.
@@ -221,11 +223,17 @@ Plusargs             Stimulus and checks                                        
                      start, all in traffic with accesses right after each release.
                      Last a core reset with a write held across its release, and
                      traffic again on all ports
+``+test=restarts``   one case on each port at once (section 2.2): ``rx_clk_0``     2.1, 4.2, 4.3, 4.4, 4.5, 2.03 ms
+                     stopped inside the word of an incoming NDF on AU-4 1 (960     5.3, 6.4, 6.5, 8.2, 9
+                     words, 7,600 bytes), the frame sync of port 1 moved in its
+                     sixteenth frame with an event waiting for multiframe 1, a
+                     missing frame start on port 2, and ``rx_clk_3`` paused four
+                     times for 14 core cycles with every AU-4 at 24 bytes
 ==================== ============================================================= ======================== =========
 
 Every run checks every port's transmit bus and the through bus throughout,
 and compares the status counters with what the sources sent and the checkers
-saw. The four runs simulate 8.85 ms in all.
+saw. The five runs simulate 10.88 ms in all.
 
 The ``events`` and ``resets`` runs drive several independent steps at once on
 different ports, because the cost of a time step hardly depends on how much
@@ -234,7 +242,10 @@ core or line cycles are made while no other step uses the register host. For
 debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps``,
 ``+test=clocks`` and ``+test=pointer_hold`` run one part alone on ports 0 and
 1 (on port 0 for the delay steps, on all four ports for the clock steps, and
-on port 1 for the pointer hold case).
+on port 1 for the pointer hold case). ``+test=stop_in_word``,
+``+test=multiframe_restart``, ``+test=frame_relock`` and
+``+test=receive_pauses`` run one case of the ``restarts`` run alone, on the
+port it has there.
 
 The pointer hold case takes 8.5 frames from the first new data flag of its
 two AU-4s, in parallel with the other steps on port 1. AU-4 14 has no context,
@@ -356,6 +367,61 @@ Target (``stop-restart-case-``) Bad input                                       
 ``own-traffic``                 the netlist as built, with the receive port judged at        rx_clk_0 ``own_traffic``
                                 50,000 line cycles
 =============================== ============================================================ ======== ===========================
+
+2.2 Restart cases
+-----------------
+
+The ``restarts`` run holds four cases, one on each port, which run at once
+and share only the register host. Each drives a legal input after which the
+RTL of release 1.1 breaks a rule of the specification, and each fails on that
+RTL (section 3.8). The cases are given in the following table. The simulated
+time is that of the case run alone.
+
+============================== ========================================================== ==================== =========
+Plusargs                       Stimulus                                                   Covers               Simulated
+============================== ========================================================== ==================== =========
+``+test=stop_in_word``         port 0 AU-4 1 (960 words, 7,600 bytes) takes an incoming   4.4, 4.5, 6.4, 6.5   1.89 ms
+                               NDF with 1 to 5 bytes of its word packed, once the first
+                               start's entry has left the queue, and ``rx_clk_0`` stops
+                               in the same pointer row two bytes of the AU-4 later, until
+                               its receive direction is held in reset, with the transmit
+                               side running
+``+test=multiframe_restart``   port 1 without traffic, its transmit direction started     6.2, 8.2             2.02 ms
+                               first, the frame sync moved off word 0 in the sixteenth
+                               frame sent, an event for multiframe 1 in its list
+``+test=frame_relock``         port 2 in NORM on every AU-4 (delays 24 to 600 bytes),     4.2, 4.3, 4.4        1.19 ms
+                               the frame start of frame k left out, ``AU4_STATE`` of
+                               every AU-4 read after the pointer rows of frames k + 2
+                               and k + 3
+``+test=receive_pauses``       port 3 with every AU-4 at 24 bytes in 512 words, settled,  2.1, 5.3, 6.5, 9     1.83 ms
+                               then ``rx_clk_3`` paused four times, 300, 900, 450 and
+                               600 line cycles apart, for 14 core cycles between rising
+                               edges
+============================== ========================================================== ==================== =========
+
+What each case checks is listed below.
+
+* ``stop_in_word``: the read side ends the old stream at the word boundary
+  that the stop leaves, sends stuff and then AU-AIS, and resumes with a new
+  data flag inside the new stream at the set delay, with no byte sent across
+  the interruption.
+* ``multiframe_restart``: ``MF_COUNT_1`` reads 0 in the sixteenth frame and 1
+  right after the restart that cut that frame short, and the event for
+  multiframe 1 fires then.
+* ``frame_relock``: every interpreter reads LOP after the second pointer row
+  after the realignment and NORM, with the incoming pointer, after the third,
+  and the port then carries traffic again.
+* ``receive_pauses``: no assertion fires, the receive clock is never declared
+  stopped (status counter 10 stays 0), and every AU-4 that runs out of
+  readable bytes ends them on a word boundary and resumes at the set delay,
+  with ``AU4_STATE`` and ``AU4_FILL`` as expected 4.5 frames later.
+
+The stop of ``stop_in_word`` drops the realignment entry, and the
+resumption three frames later adds an interrupted entry at the word boundary
+below it. A delay longer than three frames (7,047 bytes) is needed so that the
+read side reaches that boundary only after the new stream has begun, about
+550 bytes later. The region is kept small enough that the first start's entry
+leaves the queue after 7,680 bytes, so that no queue overflow is involved.
 
 3 Results
 =========
@@ -872,6 +938,75 @@ cycles (``--run-cycles 70000``), beyond the budget, and pass. Their ports
 track again 34,633 to 34,638 line cycles after the release, with the
 registers as expected and a delay of -6 to +3 bytes from the set delay.
 
+3.8 Restart cases
+-----------------
+
+The cases of section 2.2 were run on the RTL of release 1.1 and on that of
+release 1.2, which differs in five files. In release 1.2 a stop clears every
+queue entry made inside the word that it drops, the multiframe count runs on
+the port's core reset and counts a frame cut short by a transmit reset, a
+frame error no longer holds each interpreter in LOP up to its next H2, and
+the read stage's check that a written word was fetched before its first byte
+is sent is removed. Each case fails on release 1.1 and passes on release
+1.2, as given in the following table (the sign-off command's bench build,
+each case run alone).
+
+======================== ================================================== ==============================================
+Case                     Release 1.1 RTL                                    Release 1.2 RTL
+======================== ================================================== ==============================================
+``stop_in_word``         BENCH FAIL, 4 errors. AU-4 1 sends the new stream  BENCH PASS, 1.89 ms
+                         on from the stop's word boundary (write count
+                         11,744), and the checker loses it to the end
+``multiframe_restart``   BENCH FAIL, 3 errors. ``MF_COUNT_1`` reads 0       BENCH PASS, 2.02 ms
+                         after the restart and the event for multiframe 1
+                         does not fire
+``frame_relock``         BENCH FAIL, 16 errors. Every ``AU4_STATE`` reads   BENCH PASS, 1.19 ms
+                         LOP after the pointer row of frame k + 3
+``receive_pauses``       assertion ``g_check`` of the read stage fails at   BENCH PASS, 1.83 ms, 16 AU-4s drained at
+                         1,042.768 us and stops the run                     a late word, fill at the pins up to 13 bytes
+``restarts``             the 16 errors of ``frame_relock``, then the        BENCH PASS, 2.03 ms, 31 s
+                         assertion at 1,056.556 us stops the run
+======================== ================================================== ==============================================
+
+The first lines that each case prints on release 1.1 are as follows.
+
+::
+
+  ERROR 1446.173 us: port 0 AU-4 1: byte 03 sent across the interruption at write count 11744
+  ERROR 1449.206 us: port 0 AU-4 1: no AU-AIS after the old stream ran out at write count 11744 (checker state 5)
+  ERROR 2020.321 us: MF_COUNT_1 reads 0 after a transmit restart that cut the sixteenth frame short, 1 expected
+  ERROR 2050.908 us: EVENT_HEAD_1 stays at 0, expected 1
+  ERROR 1043.015 us: port 2 AU4_STATE_0 11910db2 after the pointer row of frame k + 3, incoming state 0 pointer 219 expected
+  [1042768000] %Error: vcat_read_stage.sv:611: Assertion failed in vcat_tb.dut.u_port3.u_read_stage.g_check[0]: 'assert' failed.
+
+In ``stop_in_word`` the realignment was taken at write count 11,745, with
+one byte of its word packed, and the stop left the write count at 11,744. On
+release 1.1 the read side passes the interrupted entry there and goes on into
+the new stream. In ``frame_relock`` the interpreters of release 1.1 reach NORM one
+frame late. The stream checks alone do not show it, because the write stream
+then starts one frame late and the bytes sent still lie at the set delay, so
+the register check is the one that fails. The ``restarts`` run stops at the
+assertion before its first two cases reach their checks, so the cases are
+judged from their own runs.
+
+On the RTL of release 1.2 all five runs pass in the sign-off command's bench
+check (``--only design,bench``, two runs at a time, 341 s for the five), as
+given in the following table.
+
+============= ========= ========= ======
+Run           Simulated Processor Result
+============= ========= ========= ======
+``workload``  1.73 ms   138.2 s   pass
+``registers`` 0.56 ms   26.9 s    pass
+``events``    3.58 ms   81.5 s    pass
+``resets``    2.98 ms   63.0 s    pass
+``restarts``  2.03 ms   31.3 s    pass
+============= ========= ========= ======
+
+On the RTL of release 1.1 the other four runs pass with this bench as well,
+and the ``restarts`` run stops at the assertion (the sign-off command's bench
+check, 390 s for the five).
+
 4 Readings of the specification
 ===============================
 
@@ -920,6 +1055,16 @@ user of the block would expect, as listed below.
 * A restart after a queue overflow takes effect in the next byte (section
   6.5), so the checker accepts AU-AIS from any payload byte of an AU-4 whose
   overflow the source predicts.
+* A fill below the 9 bytes of section 5.3, as after short receive clock
+  pauses at the least delay, is legal input. The read side can then reach a
+  word that was written too late to be fetched, and the AU-4 ends its valid
+  bytes at that word's boundary and resumes as after an outage (section 6.5).
+  The checker takes a stuff byte on a word boundary as that end when at most
+  16 bytes of the AU-4 have been written after it, since the pins see the
+  fill higher than the read side does by the receive and transmit latency.
+  The ``restarts`` run reaches 14 bytes.
+* A queue entry made inside a word that a stop drops is dropped with it
+  (section 4.4), so it is never announced and takes no place in the queue.
 
 5 Misses and weaknesses
 =======================
@@ -941,8 +1086,19 @@ The following items are not covered, or only partly.
   frames plus up to one frame to the next pointer row, so the check holds
   only for the frame phase that the run happens to have. Moving the steps
   before it by a quarter of a frame makes it fail.
-* A misplaced frame start is not sent, only a missing one, and the recovery
-  after it is not waited for.
+* A misplaced frame start is not sent, only a missing one. The recovery after
+  a missing one is followed in the ``restarts`` run only.
+* A stop inside a word is driven by a stopped receive clock only. A receive
+  disable or a misplaced frame start can stop the stream there too, and
+  neither is run. AIS and LOP stop it only at a pointer row, where no entry of
+  an incoming new data flag is open.
+* The multiframe count is followed across one transmit restart, by a moved
+  frame sync, and not across a closed transmit clock gate. The count after
+  that restart is not followed to the next multiframe.
+* The end of the valid bytes at a word written too late is accepted with up
+  to 16 bytes written after it (section 4), so at the least delay an AU-4
+  that drains up to that many bytes early passes. The ``restarts`` run is the only one
+  that reaches it.
 * The multiframe count wrap at 65,536 and events far in the future are not
   run.
 * ``test_mode`` and scan are not exercised here, so the ``test_mode`` arms of
@@ -960,9 +1116,9 @@ The following items are not covered, or only partly.
   the first offsets tried, each justification pair needed only one outgoing
   justification and the spacing check lost its case without failing. No
   outgoing decrement comes from drift alone.
-* The four runs take 165 s in the sign-off command's bench check with the
-  free-running ``workload`` run (132 s in the top's sign-off of run 32),
-  against the 40 s aimed at (section 3.1).
+* The five runs take 341 s in the sign-off command's bench check on the
+  RTL of release 1.2, two runs at a time on a loaded machine, of which the
+  ``restarts`` run takes 31 s. The aim is 40 s (section 3.1).
 * Twelve of the seventeen survivors of run 32's mutant draws have no check
   (section 3.5). The cases of partition 22 and top 109 were reasoned from the
   RTL and not proved, partition 92 shows only as a transmit release two line

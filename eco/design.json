@@ -104,6 +104,7 @@
    "+test=registers",
    "+test=events",
    "+test=resets",
+   "+test=restarts",
    "+test=clear_on_read"
   ]
  },

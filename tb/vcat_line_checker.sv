@@ -680,6 +680,21 @@ module vcat_line_checker
       state[a]        = AU_REALIGN;
       realign_done[a] = idx;
     end
+
+    // A word that reached the SRAM too late to be fetched ends the valid
+    // bytes at its boundary, which needs the fill below 9 bytes at the read
+    // side. The pins see the fill higher by the receive and transmit latency.
+    if (value == 8'h00 && idx % 8 == 0 && hist_count[PORT][a] - idx <= LATE_FILL &&
+        hist_byte[PORT][a][idx & HIST_MASK] != 8'h00) begin
+      chk_late_words[PORT]++;
+      if (hist_count[PORT][a] - idx > chk_late_fill[PORT]) chk_late_fill[PORT] = hist_count[PORT][a] - idx;
+      state[a]       = AU_DRAIN;
+      floor_idx[a]   = idx;
+      no_resend[a]   = 1'b1;
+      from_outage[a] = 1'b1;
+      return 1'b1;
+    end
+
     exp_phase = info & PHASE_MASK;
     if (state[a] == AU_TRACK && exp_phase != phase[a]) begin
       au4_error(a, $sformatf("byte of phase %0d sent at pointer phase %0d (pointer %0d)",

@@ -133,8 +133,16 @@ module vcat_line_source
   // ==========================================================================
   // Write side model
   // ==========================================================================
+  // The open word is dropped, and a queue entry made inside it goes with it
   function automatic void stream_stop(int a);
+    int kept = 0;
     hist_count[PORT][a] = hist_count[PORT][a] & ~7;
+    for (int i = 0; i < entries[a]; i++)
+      if (entry[a][i] <= hist_count[PORT][a]) begin
+        entry[a][kept] = entry[a][i];
+        kept++;
+      end
+    entries[a] = kept;
   endfunction
 
   function automatic void queue_entry(int a);

@@ -516,6 +516,10 @@ module vcat_tb;
         $display("SUMMARY port %0d: %0d frames, %0d acquisitions, %0d VC-4 bytes, %0d B3, %0d H4, %0d CRC nibbles, delay %0d to %0d bytes from set",
                  p, chk_frames[p], chk_acquired[p], chk_bytes_checked[p], chk_b3_checked[p], chk_h4_checked[p],
                  chk_crc_checked[p], chk_delay_low[p], chk_delay_high[p]);
+    for (int p = 0; p < PORTS; p++)
+      if (chk_late_words[p] > 0)
+        $display("SUMMARY port %0d: %0d AU-4s drained at a word written too late to be fetched, fill at the pins up to %0d bytes",
+                 p, chk_late_words[p], chk_late_fill[p]);
     $display("SUMMARY through bus: %0d cycles checked", through_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -560,6 +564,8 @@ module vcat_tb;
       chk_h4_checked[p]  = 0;
       chk_crc_checked[p] = 0;
       chk_acquired[p]    = 0;
+      chk_late_words[p]  = 0;
+      chk_late_fill[p]   = 0;
       src_frame[p]       = 0;
       src_word[p]        = 0;
       src_align_armed[p] = 1'b0;
@@ -1573,6 +1579,206 @@ module vcat_tb;
   endtask
 
   // ==========================================================================
+  // restarts: a stop inside a word, a transmit restart, a frame error and
+  // short receive clock pauses, one case on each port
+  // ==========================================================================
+  // Port 0 AU-4 1 holds 7,600 bytes in 960 words. That is longer than the
+  // three frames the receive engine needs to take the pointers again after a
+  // stop, so the read side reaches the stop with the new stream written.
+  localparam int STOP_AU4   = 1;
+  localparam int STOP_SIZE  = 960;
+  localparam int STOP_DELAY = 7600;
+
+  localparam bit [31:0] MF_EVENT_VALUE = 32'h0000_005A;
+
+  task automatic restart_setup(input bit [3:0] cases);
+    int sizes  [AU4S];
+    int delays [AU4S];
+    int least  [4] = '{24, 24, 24, 24};
+    int kinds  [4] = '{24, 120, 300, 600};
+
+    if (cases[0]) begin
+      for (int a = 0; a < AU4S; a++) begin
+        sizes[a]  = (a % 4 == STOP_AU4 % 4) ? 16 : 512;
+        delays[a] = (a % 4 == STOP_AU4 % 4) ? 24 : kinds[(a / 4 + a % 4) % 4];
+      end
+      sizes[STOP_AU4]  = STOP_SIZE;
+      delays[STOP_AU4] = STOP_DELAY;
+      configure_port(0, sizes, delays);
+    end
+    if (cases[2]) configure_uniform(2, 512, kinds);
+    if (cases[3]) configure_uniform(3, 512, least);
+  endtask
+
+  // The multiframe case counts frames from its transmit start, so that
+  // port starts first.
+  task automatic run_restart_cases(input bit [3:0] cases);
+    if (cases[1]) begin
+      multiframe_event(1);
+      start_tx(1);
+    end
+    restart_setup(cases);
+    start_ports(cases & 4'hD);
+    fork
+      if (cases[0]) stop_in_word(0, STOP_AU4);
+      if (cases[1]) multiframe_restart(1);
+      if (cases[2]) frame_relock(2);
+      if (cases[3]) receive_pauses(3);
+    join
+    check_counters(cases, run_restarts, run_stops);
+  endtask
+
+  // A new data flag is taken with 1 to 5 bytes of a word packed, and
+  // rx_clk stops once the word has taken two more bytes of the AU-4, so the
+  // word is still open. The stop drops it together with the realignment
+  // entry made inside it. The read side must then end the old stream at the
+  // word boundary, where the resumption entry lies, and resume only once the
+  // new stream holds the set delay.
+  task automatic stop_in_word(input int p, input int a);
+    int polls;
+    int entry;
+    int count;
+
+    // The first start's entry leaves the queue once a region has been written
+    while (hist_count[p][a] - hist_resume[p][a] < 8 * cfg_size[p][a] + 8) wait_frames(0.05);
+    for (int i = 0; i < 8; i++) begin
+      while (src_word[p] < 3 * ROW_WORDS + 8 || src_word[p] > 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+      if ((hist_count[p][a] + VC4_BYTES) % 8 inside {[1:5]}) break;
+      while (src_word[p] <= 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+    end
+    send_ndf(p, a);
+    entry = hist_count[p][a];
+    if (!(entry % 8 inside {[1:5]}))
+      bench_error($sformatf("port %0d AU-4 %0d: realignment taken at write count %0d, 1 to 5 mod 8 intended",
+                            p, a, entry));
+
+    // Payload positions 0 and 1 of a group 0 AU-4 are in words 36 and 40
+    while (src_word[p] != 3 * ROW_WORDS + 42) @(posedge rx_clk[p]);
+    note($sformatf("rx_clk_%0d stops inside the word of the realignment at write count %0d on AU-4 %0d",
+                   p, entry, a));
+    src_rx_outage[p]    = 1'b1;
+    clk_run[CLK_RX + p] = 1'b0;
+    @(negedge rx_clk[p]);
+    wait_clock_status(p, 1'b0, 40, polls);
+    wait_clock_status(8 + p, 1'b0, 20, polls);
+    run_stops[p]++;
+
+    clk_run[CLK_RX + p] = 1'b1;
+    src_align_armed[p]  = 1'b1;
+    @(posedge rx_clk[p]);
+    wait_clock_status(8 + p, 1'b1, 40, polls);
+
+    // Old stream to the stop, then stuff and AU-AIS
+    for (int i = 0; i < 48 && chk_state[p][a] != AU_AIS && chk_state[p][a] != AU_LOST; i++) wait_frames(0.125);
+    if (chk_state[p][a] != AU_AIS)
+      bench_error($sformatf("port %0d AU-4 %0d: no AU-AIS after the old stream ran out at write count %0d (checker state %0d)",
+                            p, a, entry & ~7, chk_state[p][a]));
+
+    // Resumption inside the new stream, at the set delay
+    count = chk_ndf_count[p][a];
+    for (int i = 0; i < 48 && !(chk_state[p][a] == AU_TRACK && chk_ndf_count[p][a] > count); i++)
+      wait_frames(0.125);
+    if (chk_state[p][a] != AU_TRACK)
+      bench_error($sformatf("port %0d AU-4 %0d: not carrying the new stream 6 frames after AU-AIS (checker state %0d)",
+                            p, a, chk_state[p][a]));
+    wait_tracking(4'h1 << p, 4);
+  endtask
+
+  // Port 1 carries no traffic. An event for multiframe 1 waits in its list.
+  task automatic multiframe_event(input int p);
+    write_event(128 * p, make_event(1, 0, 3, MF_EVENT_VALUE));
+    reg_write(REG_EVENT_HEAD + 16'(p), 32'd0);
+    reg_write(REG_EVENT_END + 16'(p), 32'd1);
+    reg_write(REG_EVENT_ENABLE, 32'h1 << p);
+  endtask
+
+  // The frame sync moves in the sixteenth frame sent, so the frame cut short
+  // completes the first multiframe. The count must read 1 after the restart,
+  // and the event set for multiframe 1 must fire then.
+  task automatic multiframe_restart(input int p);
+    bit [31:0] data;
+    int        first;
+
+    while (chk_mode[p] != CHK_FRAMED) wait_frames(0.02);
+    first = chk_frames[p];
+    while (chk_frames[p] - first < 15) wait_frames(0.05);
+    wait_frames(0.1);
+    reg_read(REG_MF_COUNT + 16'(p), data);
+    if (data[15:0] != 16'd0)
+      bench_error($sformatf("MF_COUNT_%0d reads %0d in the sixteenth frame sent, 0 expected", p, data[15:0]));
+    reg_expect(REG_EVENT_HEAD + 16'(p), 32'd0, 32'hFF);
+
+    move_frame_sync(p);
+    #1000;
+    reg_read(REG_MF_COUNT + 16'(p), data);
+    if (data[15:0] != 16'd1)
+      bench_error($sformatf("MF_COUNT_%0d reads %0d after a transmit restart that cut the sixteenth frame short, 1 expected",
+                            p, data[15:0]));
+    wait_head(p, 1);
+    reg_expect(port_base(p) + CTX_MFI, MF_EVENT_VALUE, 32'hFF);
+  endtask
+
+  // The frame start of frame k is left out. The engine aligns again on
+  // frame k + 1, so every interpreter must read NORM after the pointer row
+  // of frame k + 3 and LOP before it.
+  task automatic frame_relock(input int p);
+    bit [31:0] data;
+    int        frame;
+
+    for (int i = 0; i < 96 && !source_norm(p); i++) wait_frames(0.125);
+    wait_tracking(4'h1 << p, 10);
+    wait_frame_window(p);
+    frame = src_frame[p] + 1;
+    note($sformatf("frame start of port %0d dropped", p));
+    src_drop_sof[p] = 1'b1;
+
+    for (int step = 2; step <= 3; step++) begin
+      while (src_frame[p] < frame + step || src_word[p] < 3 * ROW_WORDS + 100) @(negedge rx_clk[p]);
+      for (int a = 0; a < AU4S; a++) begin
+        reg_read(port_base(p) + AU4_STATE + 16'(a), data);
+        if (data[1:0] != 2'(src_dut_state[p][a]) ||
+            src_dut_state[p][a] == DUT_NORM && int'(data[13:4]) != src_dut_ptr[p][a])
+          bench_error($sformatf("port %0d AU4_STATE_%0d %08h after the pointer row of frame k + %0d, incoming state %0d pointer %0d expected",
+                                p, a, data, step, src_dut_state[p][a], src_dut_ptr[p][a]));
+      end
+      if (src_frame[p] > frame + step + 1 || src_frame[p] == frame + step + 1 && src_word[p] >= 3 * ROW_WORDS)
+        bench_error($sformatf("port %0d: AU4_STATE read after frame k + %0d had ended", p, step));
+    end
+    expect_status(p, ST_RX_FRAME, 1, 1);
+    wait_tracking(4'h1 << p, 4);
+  endtask
+
+  // Every AU-4 of port 3 sits at the least delay. A pause of rx_clk_3 of
+  // about 14 core cycles is too short to be declared a stop and withholds
+  // about 3 bytes of every AU-4, so the fill falls below the 9 bytes that
+  // the read side needs. The drained AU-4s must resume at the set delay.
+  task automatic receive_pauses(input int p);
+    int      gaps [4] = '{300, 900, 450, 600};
+    real     longest = 0.0;
+    realtime last;
+
+    wait_settled(4'h1 << p, 12);
+    note($sformatf("rx_clk_%0d paused %0d times", p, $size(gaps)));
+    foreach (gaps[i]) begin
+      repeat (gaps[i]) @(posedge rx_clk[p]);
+      last = $realtime;
+      clk_run[CLK_RX + p] = 1'b0;
+      #(12 * clk_period_ns[CLK_CORE]);
+      clk_run[CLK_RX + p] = 1'b1;
+      @(posedge rx_clk[p]);
+      if (($realtime - last) / clk_period_ns[CLK_CORE] > longest)
+        longest = ($realtime - last) / clk_period_ns[CLK_CORE];
+    end
+    $display("SUMMARY rx_clk_%0d paused %0d times, rising edges up to %0.1f core cycles apart",
+             p, $size(gaps), longest);
+
+    wait_frames(1.5);
+    wait_tracking(4'h1 << p, 6);
+    wait_frames(4.5);
+    check_registers_state(p);
+  endtask
+
+  // ==========================================================================
   // clocks: receive clock stop, transmit gate and late transmit start
   // ==========================================================================
   // rx_clk_1 stops for 2.6 frames, longer than its members' delay of 4,090
@@ -1906,6 +2112,8 @@ module vcat_tb;
       "registers": watchdog_ns = 8 * FRAME_NS;
       "events":    watchdog_ns = 36 * FRAME_NS;
       "resets":    watchdog_ns = 40 * FRAME_NS;
+      "restarts", "stop_in_word", "multiframe_restart", "frame_relock", "receive_pauses":
+                   watchdog_ns = 24 * FRAME_NS;
       "clocks":    watchdog_ns = 26 * FRAME_NS;
       "delay_steps": watchdog_ns = 32 * FRAME_NS;
       "largest":   watchdog_ns = 36 * FRAME_NS;
@@ -1929,6 +2137,11 @@ module vcat_tb;
       "registers": run_registers();
       "events":    run_events_all();
       "resets":    run_resets();
+      "restarts":  run_restart_cases(4'hF);
+      "stop_in_word":       run_restart_cases(4'h1);
+      "multiframe_restart": run_restart_cases(4'h2);
+      "frame_relock":       run_restart_cases(4'h4);
+      "receive_pauses":     run_restart_cases(4'h8);
       "clocks":    run_clocks();
       "delay_steps": run_delay_steps();
       "largest":   run_largest(0);

@@ -19,6 +19,7 @@ package vcat_tb_pkg;
   localparam int H4_PHASE    = 1305;
   localparam int MIN_DELAY   = 24;
   localparam int TOLERANCE   = 18;
+  localparam int LATE_FILL   = 16;
 
   localparam bit [9:0] I_BITS = 10'h2AA;
   localparam bit [9:0] D_BITS = 10'h155;
@@ -249,6 +250,8 @@ package vcat_tb_pkg;
   int      chk_h4_checked  [PORTS];
   int      chk_crc_checked [PORTS];
   int      chk_acquired    [PORTS];
+  int      chk_late_words  [PORTS];
+  int      chk_late_fill   [PORTS];
 
   // Pointer rows with a new data flag, as seen at the transmit pins
   realtime chk_ndf_time    [PORTS][AU4S];
