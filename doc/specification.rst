@@ -433,7 +433,9 @@ Outside the hold the rules above apply unchanged.
 
 An AU-4 whose read count reaches its write count, or reaches an interrupted
 entry, has no more valid bytes. The same holds at a realignment entry whose
-new data flag would fall inside the pointer hold (section 6.4). It sends stuff
+new data flag would fall inside the pointer hold (section 6.4), and at a word
+written too late to be fetched, which a fill below 9 bytes (section 5.3) can
+give, where the valid bytes end at that word's boundary. It sends stuff
 bytes up to its next pointer row and AU-AIS from that row on. It resumes at
 the first decision at which the bytes written after the entry, or after its
 last valid byte, number at least ``D`` and the pointer hold has ended, which
