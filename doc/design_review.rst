@@ -152,3 +152,36 @@ LVS, DRC and antenna checks pass, 1,235 nets count as rerouted against a bound
 of 1,371, and flat timing passes 16 of 16 with core skew 0.776 ns. In run 33
 the held nets had lost the router's patches, which gave 12 shorts and 119
 spacing violations, and rerouted held nets broke the antenna ratio.
+
+4 Release 1.2 faults
+====================
+
+Four faults of the partition's RTL were found in release 1.1 by cases worked
+through the specification and run on the RTL. Each is mended at its cause in
+release 1.2, and each has a case in the ``restarts`` run of the top-level
+testbench that fails on release 1.1's RTL and passes on release 1.2's
+(verification plan, sections 2.2 and 3.8). The faults are given in the
+following table.
+
+==== ========= ====================================================== ====================================================== ==========================================
+ID   Severity  Failing case                                           Fix                                                    Covered by
+==== ========= ====================================================== ====================================================== ==========================================
+F1   serious   A receive clock stop inside the word of an incoming    A stream stop (stop event, frame error, receive        ``stop_in_word`` of the ``restarts`` run
+               new data flag drops the word's bytes but keeps the     reset) clears every entry made after the first byte
+               realignment entry made in it. The read side takes the  of the dropped word, and an entry made in the cycle
+               stale entry, runs from the old stream into the new one of a frame error is not kept (4.4).
+               and, after a transmit restart, jumps to before the
+               interrupted entry and sends bytes from before the
+               outage.
+F2   serious   A transmit restart clears ``MF_COUNT_N``, so every     The frame and multiframe counts run on the port's      ``multiframe_restart`` of the ``restarts``
+               later event of the port's list fires late by the       core reset, and a frame cut short by a transmit reset  run
+               multiframes counted before it.                         counts at the reset (8.2).
+F3   moderate  After a frame error every AU-4 reaches NORM one frame  The bypass of the pointer interpreter at the first H2  ``frame_relock`` of the ``restarts`` run
+               late, because the first aligned pointer row is         after a frame error is removed. The frame error
+               discarded, so AU-AIS goes out one frame longer.        already returns every interpreter to LOP (4.3, 4.4).
+F4   moderate  Receive clock pauses too short to be declared a stop,  The assertion is removed. The read stage drains such   ``receive_pauses`` of the ``restarts`` run
+               or close incoming increments, at the least delay take  an AU-4 at the late word's boundary and resumes it at
+               the fill below 9 bytes, and the read stage's assertion the set delay (6.5).
+               that a written word is fetched before its first byte
+               is sent stops the simulation on legal input.
+==== ========= ====================================================== ====================================================== ==========================================
