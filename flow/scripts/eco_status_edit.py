@@ -516,9 +516,9 @@ def driver(net):
     return None
 
 
-def net_choice(pin_name, want_buffer):
+def net_choice(pin_name, want_buffer, candidates=None):
     choices = {}
-    for inst in regport_flops:
+    for inst in candidates or regport_flops:
         net = pin(inst, pin_name).getNet()
         if net is None or net.getName() in choices:
             continue
@@ -532,11 +532,23 @@ def net_choice(pin_name, want_buffer):
         sinks_y = sum(centre(t.getInst())[1] for t in loads) // len(loads)
         choices[net.getName()] = (abs(sinks_x - centre_x) + abs(sinks_y - centre_y), net, len(loads))
     if not choices:
-        fail(f"no {pin_name} net of the register port has room under the fanout limit")
+        return None
     return min(choices.values(), key=lambda entry: entry[0])
 
 
-_, clock_leaf, clock_sinks = net_choice("CLK", True)
+# Where every register port leaf is full, the nearest ungated leaf of the
+# flops within clock_reach of the register port is taken, which arrives with
+# the top's own sinks.
+clock_reach = 400 * block.getDbUnitsPerMicron()
+choice = net_choice("CLK", True)
+if choice is None:
+    nearby_flops = [inst for inst in block.getInsts()
+                    if is_sequential(inst) and inst.findITerm("CLK") is not None and inst not in new_cells
+                    and abs(centre(inst)[0] - centre_x) + abs(centre(inst)[1] - centre_y) <= clock_reach]
+    choice = net_choice("CLK", True, nearby_flops)
+if choice is None:
+    fail("no CLK net within 400 um of the register port has room under the fanout limit")
+_, clock_leaf, clock_sinks = choice
 pin(control_flop, "CLK").connect(clock_leaf)
 touched_nets.add(clock_leaf.getName())
 print(f"eco_status_edit: flop clocked from {clock_leaf.getName()} ({clock_sinks} sinks before, "
@@ -545,7 +557,10 @@ print(f"eco_status_edit: flop clocked from {clock_leaf.getName()} ({clock_sinks}
 reset_net = pin(control_flop, "RESET_B").getNet()
 if len(signal_loads(reset_net)) > max_fanout:
     pin(control_flop, "RESET_B").disconnect()
-    _, reset_net, reset_sinks = net_choice("RESET_B", False)
+    choice = net_choice("RESET_B", False)
+    if choice is None:
+        fail("no RESET_B net of the register port has room under the fanout limit")
+    _, reset_net, reset_sinks = choice
     pin(control_flop, "RESET_B").connect(reset_net)
     touched_nets.add(reset_net.getName())
     print(f"eco_status_edit: flop reset from {reset_net.getName()} ({reset_sinks} loads before)")
