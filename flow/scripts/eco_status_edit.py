@@ -516,6 +516,21 @@ def driver(net):
     return None
 
 
+# A clock net is ungated when its chain of buffers and inverters reaches a
+# port without passing a clock gate
+def ungated(net):
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return True
+        if not re.match(r"sg13g2_(buf|inv)_", source.getMaster().getName()):
+            return False
+        net = source.findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
 def net_choice(pin_name, want_buffer, candidates=None):
     choices = {}
     for inst in candidates or regport_flops:
@@ -523,7 +538,8 @@ def net_choice(pin_name, want_buffer, candidates=None):
         if net is None or net.getName() in choices:
             continue
         source = driver(net)
-        if want_buffer and (source is None or not re.match(r"sg13g2_(buf|inv)_", source.getMaster().getName())):
+        if want_buffer and (source is None or not re.match(r"sg13g2_(buf|inv)_", source.getMaster().getName())
+                            or not ungated(net)):
             continue
         loads = signal_loads(net) if pin_name != "CLK" else [t for t in net.getITerms() if t.isInputSignal()]
         if len(loads) >= max_fanout:
