@@ -18,7 +18,7 @@ gds   = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.gds"
 start  = "build/flow/vcat_top/results/ihp-sg13g2/vcat_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regport.clear_on_read*", "_22625_", "_22626_", "_22627_", "_22628_", "_22629_", "_22630_"]
-reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on an ungated register port leaf that had 3 sinks; _22625_ to _22630_ were the old next-state cone of reg_rdata[0], removed when the patched synthesis' cone replaced it"
+reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on the nearest ungated leaf with room under the fanout limit (a leaf of the top's register tree with 3 sinks in run 35); _22625_ to _22630_ were the old next-state cone of reg_rdata[0], removed when the patched synthesis' cone replaced it"
 
 # Bounds of the ECO, derived in the run record from the edit's own lists
 # before the run: the 262 logic cells of the edit (antenna diodes and fillers
