@@ -332,7 +332,10 @@ whose final netlists ``make release-netlists`` compares with those signed off
 4. The new flop takes its clock from an ungated leaf of the built tree that
    clocks register port flops, has room under the fanout limit of 8, and has
    its sinks closest to the register port, so it arrives with that leaf's
-   other sinks. It stays out of scan, since a place in a
+   other sinks. Where every such leaf is full, it takes the nearest ungated
+   leaf with room among the flops within 400 um of the register port. A
+   leaf counts as ungated when buffers and inverters alone lead from it to
+   the clock port. It stays out of scan, since a place in a
    chain would shift every later flop of the chain.
 5. Each new cell goes to the centre of its neighbours (a pulse buffer to its
    flop), and an input whose driver lies over 200 um away gets an antenna
@@ -650,4 +653,9 @@ Repair ECO stages                         outside the final chain, not signed of
 Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
                                           insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
                                           flat (section 10.4)
+Partition sign-off of release 1.2         hold -3.4 ps at the fast corner at lane 2 ``A_DIN[61]``,    run 35
+                                          lane 2 ``A_DOUT[43]`` at 66.22 fF against 64 fF
+Partition utilization of release 1.2      52.28% against 52%                                          run 35
+Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 35
+                                          release 1.1
 ========================================= =========================================================== ===============================

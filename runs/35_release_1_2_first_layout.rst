@@ -1,0 +1,97 @@
+=====================================================
+Run 35: release 1.2, first layout from synthesis
+=====================================================
+
+Run 35 is the first layout of release 1.2. The partition's RTL of
+``088e2a3`` mends the four faults of the design review's section 4 (F1 to
+F4), so both levels were rebuilt from synthesis by ``make signoff`` at
+``2415247`` in the main build folder, which was empty at the start
+(``FLOW_CORES=8``, ``SIGNOFF_J=6``, ``SIGNOFF_STEP_J=4``, from 05:12). The
+bench with the ``restarts`` run (``f0fad55``) landed while the partition
+was being laid out, before its sign-off started. The partition was laid out
+and signed off, the top was rebuilt on its views, and the status ECO of
+release 1.1 was made again on the rebuilt top.
+
+Partition
+=========
+
+The partition flow passed in 2 h 08 min. Synthesis gave 101,106 cells
+against 99,274 for release 1.1's RTL. Its own checks passed, apart from
+utilization (``make port-measure``)::
+
+   FAIL utilization: 52.28% of the core, from 50% to 52%
+   core_clk   slow     11303      2.148      2.746      0.598          0.8          5.1  PASS
+   rx_clk     slow       364      0.571      0.604      0.032          0.6          2.7  PASS
+   tx_clk     slow       129      1.046      1.136      0.090          0.6          2.7  PASS
+
+The sign-off with ``--record`` failed on two items, each at one pin::
+
+   FAIL  electrical   17 of 19 items passed, 3603 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_lane[2].u_mem_lane.u_sram.u_macro/A_DOUT[43] 66.22 fF (at most 64)
+   FAIL  slack        34 of 36 items passed, 3609 s
+           fail hold/func/fast_1p32V_m40C: -0.003361 ns (at least 0), u_write_pack.g_au4[6].accumulator_r[61]$_DFF_PN0_/Q to g_lane[2].u_mem_lane.u_sram.u_macro/A_DIN[61]; 1 of 24142 endpoints miss, by 0.003361 ns in all
+
+Equivalence, structure, crossings, grid, parasitics, corners, LVS,
+routing, coverage, the five bench runs and the timing of every other
+endpoint passed. The ``--release`` run that follows the record was stopped,
+since the record had failed.
+
+Causes
+======
+
+Utilization. The routed cell area is 1,326,174 um2 against 1,306,531 in
+run 30. Synthesis of the mended RTL gave 19,382 um2 more than that of
+release 1.1, about 8,000 of them the new write-side logic (the two 13-bit
+compares of entry count and write word for each AU-4) and 11,438 a
+different buffering by ABC. Of the routed cells, 2,493 are hold buffers
+(40,710 um2), and 1,569 of them end at a scan data input, which the shift
+mode's hold repair fixes with the flow's margin of 0.12 ns on estimated
+wires. The partition cannot grow, because its die area goal is 6.35 mm2
+and it has 6.345.
+
+Hold and capacitance. The flow's last hold and electrical repair runs at
+global route, on estimated wires. The routed path into lane 2's
+``A_DIN[61]`` came out 3 ps short at the sign-off's fast RC (0.88 of the
+nominal capacitance), and the routed wire from lane 2's ``A_DOUT[43]`` to
+its read register came out at 66.22 fF against the SRAM pin's 64 fF. The
+flow's final report already showed the hold path at 0.00 ns on the nominal
+extraction.
+
+Top and status ECO
+==================
+
+The top flow passed on the partition's views. The status ECO stopped in its
+edit::
+
+   ECO-EDIT FAIL no CLK net of the register port has room under the fanout limit
+
+On the rebuilt top every ungated leaf of the register port drives 8 sinks.
+The edit now takes the nearest ungated leaf within 400 um of the register
+port when none of its own has room (``e196d54``, ``92c3ca7``). A first
+version of that fallback took a leaf of a status counter's gated clock and
+was stopped before routing; a candidate leaf must now reach the clock port
+through buffers and inverters alone. The edit then clocked the flop from a
+leaf of the top's register tree with 3 sinks, and added 262 cells and
+removed 6, as in release 1.1. The ECO stage was run again by hand, outside
+``make signoff``, whose later steps had failed for want of the ECO's
+files.
+
+Changes for the next layout
+===========================
+
+Two changes follow from the causes above, each tried on its own.
+
+.. table::
+
+   ======================================== ==================================================================
+   Change                                   Result
+   ======================================== ==================================================================
+   Open-entry flag per AU-4 in place of the synthesis 3,369,290 um2 against 3,381,988 with the compares
+   two entry-word compares (``178a254``)    (release 1.1: 3,362,607); the five bench runs pass
+   ======================================== ==================================================================
+
+Not run
+=======
+
+The release runs of both levels, and the own checks on the ECO'd
+netlists, did not run in this make signoff.

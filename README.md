@@ -11,6 +11,23 @@ in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
+**Release 1.2 (run 35), not signed off.** The partition's RTL mends four
+faults of release 1.1 (design review, section 4): a stream stop now drops
+the realignment entry made in the dropped word, a transmit restart keeps
+the multiframe count, a frame error no longer costs each AU-4 a frame of
+pointer acquisition, and the read stage's assertion that legal input could
+break is removed. Each fault has a case in the bench's ``restarts`` run
+that fails on release 1.1's RTL and passes on this one. Run 35 rebuilt both
+levels from synthesis by `make signoff` and remade the status ECO on the
+rebuilt top. The partition misses sign-off by one hold endpoint (-3.4 ps at
+the fast corner, at a lane 2 SRAM data input) and one SRAM output pin at
+66.22 fF against 64, and its utilization is 52.28% against 52%; these stand
+in `signoff/pending` with their causes (run record
+`runs/35_release_1_2_first_layout.rst`). The top's sign-off on the rebuilt
+top has not run. Releases 1.0 and 1.1 below stay the signed-off releases.
+Flat timing now fails on a clock's skew or insertion over its target, with
+the SRAM clock pins counted.
+
 **Final build (runs 30 and 31), signed off.** Both levels were rebuilt
 from synthesis with the RTL of `9c869de` on the 2:1 outline (7,658 x 3,786
 um). The partition, built with the flow of `ecc7aaf` (run 30), gives
@@ -136,6 +153,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
+| 1.2 | not released; run 35 from `2415247` (RTL of `088e2a3`) | 35 | not signed off: the partition misses one hold endpoint, one SRAM output's capacitance and utilization; the top's sign-off has not run |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -227,9 +245,11 @@ insertion at every register of the flat design; its bad input `cut_clock`
 failed on that report with run 27's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
 run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
-GDS, compares release 1.0's netlists with those signed off, makes the status ECO, runs the unit test, runs the sign-off
-command with `--record` on the partition and then on the ECO'd top (`vcat_top_eco`), and then every one of those checks
-and the floorplan, scan, clock tree and utilization checks on the partition and the ECO'd top. `make signoff-top` signs
+GDS, makes the status ECO, runs the unit test, runs the sign-off command with `--record` and then `--release` on the
+partition and on the ECO'd top (`vcat_top_eco`), and every one of those checks and the floorplan, scan, clock tree and
+utilization checks on the partition and the ECO'd top. Steps that do not depend on each other run side by side, four
+at a time (`SIGNOFF_STEP_J`), so the partition is signed off while the top is built. `make release-netlists` holds
+only at the commits of releases 1.0 and 1.1 and is no step of it. `make signoff-top` signs
 off release 1.0's top. It goes on past a failed step
 and ends with one line for each step and its log, failing if any step failed. A sign-off step passes only on
 `SIGNOFF PASS` (`make signoff-summary-cases` shows the summary failing on one fake failing step). From a clean
