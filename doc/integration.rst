@@ -76,17 +76,36 @@ and 3.
 
 The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
-insertion and skew over every register of the flat design, both levels
-together, from ``make flat-timing`` on the final netlists of run 31.
+insertion and skew over the flat design, both levels together, at the
+sign-off RC corners, from ``make flat-timing`` on the final netlists of run
+35 (the first layout of release 1.2).
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    4.051 / 4.546 / 4.827      0.776       0.348       insertion 5.1, skew 0.8
-rx_clk_N     north        12.858 / 40    0.650 / 0.687 / 0.715      0.065       0.029       insertion 2.7, skew 0.6
-tx_clk_N     north        12.858 / 40    1.194 / 1.232 / 1.515      0.321       0.163       insertion 2.7, skew 0.6
+core_clk     west         11.764 / 40    4.490 / 4.889 / 5.192      0.702       0.295       insertion 5.1, skew 0.8
+rx_clk_N     north        12.858 / 40    0.622 / 0.642 / 0.660      0.038       0.020       insertion 2.7, skew 0.6
+tx_clk_N     north        12.858 / 40    1.133 / 1.152 / 1.214      0.081       0.038       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
+
+The sinks of a clock are the clock pins of its registers and SRAMs, as in
+``port-measure`` and ``top-measure``, so ``core_clk`` has 48,242 register
+and 17 SRAM clock pins. Skew is the latest arrival at these pins less the
+earliest, and insertion is the latest. Both are late arrivals with the
+constraints' 5% derate, so they run about 5% above the per-level measure,
+which takes the mean of early and late. The SPEFs are extracted with the
+nominal rules, and the check reads copies with the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, as sign-off does (section
+10.3), and the slack of the same sessions is timed with it. A clock over
+either target in any mode or corner fails the check.
+
+``core_clk`` misses its insertion target by 0.092 ns at the slow corner,
+at ``u_port3/u_port_regs.g_au4[11].size_r[6]``. With nominal capacitance
+the same pin arrives at 4.980 ns, so the scaled wire capacitance of the
+trunk and the partition's tree adds 0.212 ns. The SRAM clock pins lead the
+registers by design and set the earliest arrival (4.490 ns against 4.582 ns
+for the registers alone), which widens the skew from 0.610 to 0.702 ns.
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
@@ -658,4 +677,9 @@ Partition sign-off of release 1.2         hold -3.4 ps at the fast corner at lan
 Partition utilization of release 1.2      52.28% against 52%                                          run 35
 Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 35
                                           release 1.1
+Flat ``core_clk`` insertion               5.192 ns against 5.1 ns at the slow corner, sign-off RC     run 35
+                                          (section 3)
+Flat hold, fast corner                    -0.003 ns at four endpoints, the worst ``u_port0``          run 35
+                                          ``g_lane[2]`` SRAM ``A_DIN[61]``, sign-off RC (+0.010 ns
+                                          with nominal RC)
 ========================================= =========================================================== ===============================

@@ -423,6 +423,40 @@ read side reaches that boundary only after the new stream has begun, about
 550 bytes later. The region is kept small enough that the first start's entry
 leaves the queue after 7,680 bytes, so that no queue overflow is involved.
 
+2.3 Flat skew and insertion on the netlists
+-------------------------------------------
+
+The sign-off command measures port skew at the top but not the skew and
+insertion of a clock over both levels. ``make flat-timing`` times the final
+netlists and SPEFs of the top and of the partition, in all four places,
+together in ``sta``, once for each mode and corner, and compares each clock
+with its targets (Waterline-VCAT integration, section 3). The sinks, the RC
+corners and the figures are given there. A clock over a target in any
+session fails the check with a ``FLAT-TIMING FAIL`` line that names the
+clock, its figure and the pins that set it.
+
+The bad inputs of the following table each fail the line named
+(``make flat-timing-cases``), in one session of mode ``func`` at the slow
+corner on the netlists of run 35. Each is an edited copy of the partition netlist or SPEF, made by a
+script in ``tests/cases`` (``flat_timing_slow_clock.py`` for the last two).
+The last two delay clock pins and leave the targets as they are.
+
+================= ====================================================== =======================================
+Case              Bad input                                              Failing line
+================= ====================================================== =======================================
+``cut_spef``      25 driven nets taken out of the partition SPEF         loaded drivers in ``u_port0``
+                                                                         unannotated
+``rename_module`` partition module renamed                               no module ``vcat_port`` in the
+                                                                         partition netlist
+``cut_clock``     partition's two ``tx_clk`` input buffers fed from an   no register clock pin of ``tx_clk_0``
+                  undriven net                                           has an arrival
+``slow_pin``      wire into one ``rx_clk`` register's clock pin raised   ``rx_clk_0`` skew over its 0.6 ns limit
+                  to 400 kohm, which delays it by about 0.95 ns          (0.978 ns)
+``slow_root``     wire from the partition's ``tx_clk`` pin raised to     ``tx_clk_0`` insertion over its 2.7 ns
+                  20 kohm, which delays every ``tx_clk`` sink by 1.83    limit (3.040 ns)
+                  ns
+================= ====================================================== =======================================
+
 3 Results
 =========
 

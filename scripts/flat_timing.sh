@@ -15,6 +15,9 @@ modes="func shift"
 corners="slow fast"
 out=build/checks/flat_timing/run
 
+# Capacitance scale of each corner, as sign-off and the hand-off apply it
+declare -A cap_scale=([slow]=1.12 [fast]=0.88)
+
 # Two threads per session, so that runs repeat exactly
 threads=2
 session_limit=3600
@@ -58,7 +61,7 @@ usage() {
   echo "usage: $0 --standin DIR" >&2
   echo "       $0 [--top-netlist V] [--top-spef SPEF] [--top-estimate SPEF]" \
        "[--port-netlist V] [--port-spef SPEF] [--modes 'func shift']" \
-       "[--corners 'slow fast'] [--out DIR]" >&2
+       "[--corners 'slow fast'] [--cap-slow 1.12] [--cap-fast 0.88] [--out DIR]" >&2
   exit 2
 }
 
@@ -71,6 +74,8 @@ while [ $# -gt 0 ]; do
     --port-spef)    port_spef=$2 ;;
     --modes)        modes=$2 ;;
     --corners)      corners=$2 ;;
+    --cap-slow)     cap_scale[slow]=$2 ;;
+    --cap-fast)     cap_scale[fast]=$2 ;;
     --out)          out=$2 ;;
     *)              usage ;;
   esac
@@ -87,6 +92,31 @@ command -v sta > /dev/null || fail "sta is not installed"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out"/summary.txt "$out"/clocks.txt "$out"/crossings.txt "$out"/runtime.txt "$out"/insertion.txt
+
+# ------------------------------------------------------------------------------
+# Parasitics at the sign-off RC corners
+# ------------------------------------------------------------------------------
+# The SPEFs are extracted with nominal rules. Each corner reads copies whose
+# capacitance unit carries its scale, which leaves resistance nominal. A
+# missing SPEF is passed on as it is, so that the session names it.
+declare -A scaled=()
+for corner in $corners; do
+  scale=${cap_scale[$corner]:-}
+  [[ $scale =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no capacitance scale for the corner $corner"
+  mkdir -p "$out/parasitics" || fail "cannot make $out/parasitics"
+  for entry in top:$top_spef estimate:$top_estimate port:$port_spef; do
+    name=${entry%%:*}
+    file=${entry#*:}
+    scaled[${name}_$corner]=$file
+    if [ -z "$file" ] || [ ! -f "$file" ]; then
+      continue
+    fi
+    grep -q -m 1 '^\*C_UNIT 1 PF$' "$file" || fail "parasitics: $file has no *C_UNIT 1 PF line to scale"
+    copy=$out/parasitics/${name}_$corner.spef
+    sed "0,/^\*C_UNIT 1 PF$/s//*C_UNIT $scale PF/" "$file" > "$copy" || fail "cannot write $copy"
+    scaled[${name}_$corner]=$copy
+  done
+done
 
 # ------------------------------------------------------------------------------
 # Sessions, one mode and corner each
@@ -111,9 +141,9 @@ for mode in $modes; do
     logs+=("$session/session.log")
     start=$(date +%s)
     VCAT_FLAT_MODE=$mode VCAT_FLAT_CORNER=$corner VCAT_FLAT_OUT=$session \
-    VCAT_FLAT_TOP_NETLIST=$top_netlist VCAT_FLAT_TOP_SPEF=$top_spef \
-    VCAT_FLAT_TOP_ESTIMATE=$top_estimate \
-    VCAT_FLAT_PORT_NETLIST=$port_netlist VCAT_FLAT_PORT_SPEF=$port_spef \
+    VCAT_FLAT_TOP_NETLIST=$top_netlist VCAT_FLAT_TOP_SPEF=${scaled[top_$corner]} \
+    VCAT_FLAT_TOP_ESTIMATE=${scaled[estimate_$corner]} VCAT_FLAT_CAP_SCALE=${cap_scale[$corner]} \
+    VCAT_FLAT_PORT_NETLIST=$port_netlist VCAT_FLAT_PORT_SPEF=${scaled[port_$corner]} \
       timeout $session_limit sta -no_splash -threads $threads -exit scripts/flat_timing.tcl \
       > "$session/session.log" 2>&1
     status=$?
@@ -128,6 +158,7 @@ for mode in $modes; do
                  -v summary="$out/summary.txt" -v crossings="$out/crossings.txt" \
                  -v clocks="$out/clocks.txt" -v insertion="$out/insertion.txt" '
       function shown(wns) { return wns == "none" ? "no path" : wns " ns" }
+      function number(text) { return text ~ /^-?[0-9]+\.[0-9]+$/ }
       function value(field, name) {
         if (index(field, name "=") != 1) { bad = 1; return "" }
         return substr(field, length(name) + 2)
@@ -178,13 +209,33 @@ for mode in $modes; do
         }
         if (kind == "INSERTION" && NF == 9) {
           if (value($3, "mode") != mode || value($4, "corner") != corner) bad = 1
-          clock = value($5, "clock"); count = value($6, "registers"); low = value($7, "min")
+          clock = value($5, "clock"); count = value($6, "sinks"); low = value($7, "min")
           mean = value($8, "mean"); high = value($9, "max")
-          if (low !~ /^-?[0-9]+\.[0-9]+$/ || mean !~ /^-?[0-9]+\.[0-9]+$/ || high !~ /^-?[0-9]+\.[0-9]+$/) bad = 1
+          if (count !~ /^[0-9]+$/ || !number(low) || !number(mean) || !number(high)) bad = 1
           if (!bad) {
-            printf "%-6s %-5s %-10s registers %6d  min %7.3f ns  mean %7.3f ns  max %7.3f ns  skew %7.3f ns\n", \
-                   mode, corner, clock, count, low, mean, high, high - low >> insertion
+            spread[clock] = sprintf("sinks %6d  min %7.3f  mean %7.3f  max %7.3f ns", count, low, mean, high)
             insertions++
+            next
+          }
+        }
+        # The limits are compared again here, so that a wrong verdict in the
+        # session cannot pass
+        if (kind == "TARGET" && NF == 10) {
+          if (value($3, "mode") != mode || value($4, "corner") != corner) bad = 1
+          clock = value($5, "clock"); skew = value($6, "skew"); skew_limit = value($7, "skew_limit")
+          latest = value($8, "insertion"); latest_limit = value($9, "insertion_limit"); result = value($10, "result")
+          if (!number(skew) || !number(skew_limit) || !number(latest) || !number(latest_limit)) bad = 1
+          if (!(clock in spread) || (result != "met" && result != "missed")) bad = 1
+          if (!bad) {
+            over = (skew + 0 > skew_limit + 0 || latest + 0 > latest_limit + 0)
+            if (over != (result == "missed")) {
+              print "unparsed line: verdict disagrees with the figures: " $0
+              unparsed++
+            }
+            if (over) missed++
+            printf "%-6s %-5s %-10s %s  skew %7.3f of %5.3f  insertion %7.3f of %5.3f ns  %s\n", \
+                   mode, corner, clock, spread[clock], skew, skew_limit, latest, latest_limit, result >> insertion
+            targets++
             next
           }
         }
@@ -196,7 +247,9 @@ for mode in $modes; do
         split("setup hold recovery removal", checks, " ")
         for (i = 1; i <= 4; i++) if (!(checks[i] in seen)) missing = missing " " checks[i]
         if (insertions == 0) missing = missing " insertion"
-        printf "fails=%d done=%d unparsed=%d negative=%d missing=%s\n", fails, done, unparsed, negative, missing
+        if (targets != insertions) missing = missing " targets"
+        printf "fails=%d done=%d unparsed=%d negative=%d missed=%d missing=%s\n", \
+               fails, done, unparsed, negative, missed, missing
       }' "$session/session.log")
     counts=$(echo "$parsed" | tail -n 1)
     echo "$parsed" | grep "^unparsed line" | sed "s/^/FLAT-TIMING FAIL $mode $corner: /"
@@ -216,6 +269,7 @@ for mode in $modes; do
       problems+=("$mode $corner: summary missing for$missing")
     fi
     [ "$negative" -eq 0 ] || problems+=("$mode $corner: $negative checks or crossings with negative or no slack")
+    [ "$missed" -eq 0 ] || problems+=("$mode $corner: $missed clocks over their skew or insertion target")
 
     changed=$(diff <(echo "$inputs") <(fingerprint) | grep "^>" | cut -c3- | head -n 1)
     if [ -n "$changed" ]; then
@@ -229,7 +283,8 @@ done
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-echo "FLAT-TIMING summary in $out/summary.txt, per clock in $out/clocks.txt, crossings in $out/crossings.txt, insertion in $out/insertion.txt"
+rm -rf "$out/parasitics"
+echo "FLAT-TIMING summary in $out/summary.txt, per clock in $out/clocks.txt, crossings in $out/crossings.txt, skew and insertion in $out/insertion.txt"
 [ -f "$out/summary.txt" ] && cat "$out/summary.txt"
 [ -f "$out/insertion.txt" ] && cat "$out/insertion.txt"
 if [ ${#problems[@]} -gt 0 ]; then
@@ -250,4 +305,9 @@ if [ ${#problems[@]} -gt 0 ]; then
   fi
   exit 1
 fi
-echo "FLAT-TIMING PASS $(wc -l < "$out/summary.txt") checks in $modes at $corners corners"
+scales=""
+for corner in $corners; do
+  scales+=" $corner ${cap_scale[$corner]}"
+done
+echo "FLAT-TIMING PASS $(wc -l < "$out/summary.txt") checks and $(wc -l < "$out/insertion.txt") clock targets" \
+     "in $modes at $corners corners, capacitance scale$scales"

@@ -266,6 +266,25 @@ note "antenna diodes put back from the SPEF: $diode_count"
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
+# Extraction has one set of rules, nominal. Sign-off scales its capacitance
+# per corner, and flat_timing.sh hands over copies with the capacitance unit
+# scaled in the same way, which are checked here before they are read.
+set cap_scale $::env(VCAT_FLAT_CAP_SCALE)
+foreach file [lsort -unique [dict values $spef_files]] {
+  set channel [open $file r]
+  set unit ""
+  for {set count 0} {$count < 100 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF$} $line -> unit]} {
+      break
+    }
+  }
+  close $channel
+  if {$unit eq "" || abs($unit - $cap_scale) > 1e-6} {
+    fail "parasitics: $file has capacitance unit '$unit' PF, $cap_scale expected at this corner"
+  }
+}
+note "parasitics: capacitance scaled by $cap_scale"
+
 foreach {scope file} $spef_files {
   set name [expr {$scope eq "" ? "top" : $scope}]
   if {$scope eq ""} {
@@ -843,32 +862,135 @@ foreach group [dict keys $groups] {
 write_file crossings.rpt $crossing_report
 
 # ------------------------------------------------------------------------------
-# Clock insertion at the registers
+# Clock skew and insertion
 # ------------------------------------------------------------------------------
-# Latency from each clock's source to the clock pins of its registers, the
-# partitions' own included, at this corner's late arrival.
+# Skew and insertion limits per clock, in ns, as in clock_tree.tcl
+set tree_targets {
+  core_clk {0.8 5.1}
+  rx_clk   {0.6 2.7}
+  tx_clk   {0.6 2.7}
+}
+
+# The sinks are those of the per-level measure: every register clock pin but
+# a clock gate's, since the gates are nodes of the tree, and every SRAM clock
+# pin, which is added by name in case the timer does not list it. Arrivals
+# are late, with the constraints' derate, so the figures run about 5% above
+# the per-level measure, which takes the mean of early and late.
+set sinks {}
+set gates {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match "sg13g2_*lgcp*" [get_property [$pin instance] ref_name]]} {
+    lappend gates $pin
+  } else {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+set srams [get_cells -quiet -hierarchical -filter "ref_name=~RM_IHPSG13_*"]
+foreach sram $srams {
+  set pin [get_pins -quiet [get_full_name $sram]/A_CLK]
+  if {[llength $pin] != 1} {
+    fail "clock tree: SRAM [get_full_name $sram] has no A_CLK pin"
+    continue
+  }
+  dict set sinks [get_full_name $pin] [lindex $pin 0]
+}
+if {[llength $srams] == 0} {
+  fail "clock tree: no SRAM found"
+}
+
+proc kind_of {pin} {
+  if {[string match "RM_IHPSG13_*" [get_property [$pin instance] ref_name]]} {
+    return sram
+  }
+  return register
+}
+
+proc arrivals_by_clock {pins} {
+  set found {}
+  set unclocked {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || $arrival eq "" || abs($arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    foreach clock $clocks {
+      dict lappend found [get_name $clock] [list $arrival [get_full_name $pin] [kind_of $pin]]
+    }
+  }
+  return [list $found $unclocked]
+}
+
+lassign [arrivals_by_clock [dict values $sinks]] arrivals unclocked
+if {[llength $unclocked]} {
+  fail "clock tree: [llength $unclocked] sink clock pins have no clock arrival, such as [lindex $unclocked 0]"
+}
+set gate_arrivals [lindex [arrivals_by_clock $gates] 0]
+
+proc span {values} {
+  if {[llength $values] == 0} {
+    return "none"
+  }
+  set sorted [lsort -real $values]
+  return [format "%d at %.3f to %.3f ns" [llength $values] [lindex $sorted 0] [lindex $sorted end]]
+}
+
 foreach clock [all_clocks] {
   if {[get_property $clock is_virtual]} {
     continue
   }
   set name [get_name $clock]
-  set arrivals {}
-  foreach pin [all_registers -clock $name -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < 1e10} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals] == 0} {
+  if {![dict exists $arrivals $name]} {
     fail "insertion: no register clock pin of $name has an arrival"
     continue
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set line [format "FLAT-TIMING INSERTION mode=%s corner=%s clock=%s registers=%d min=%.3f mean=%.3f max=%.3f" \
-              $mode $corner $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean \
-              [tcl::mathfunc::max {*}$arrivals]]
+  regsub {_\d+$} $name {} base
+  if {![dict exists $tree_targets $base]} {
+    fail "clock tree: no skew or insertion target for $name"
+    continue
+  }
+  lassign [dict get $tree_targets $base] skew_limit insertion_limit
+
+  set values [lsort -real -index 0 [dict get $arrivals $name]]
+  set times [lmap value $values {lindex $value 0}]
+  lassign [lindex $values 0] earliest earliest_pin
+  lassign [lindex $values end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set line [format "FLAT-TIMING INSERTION mode=%s corner=%s clock=%s sinks=%d min=%.3f mean=%.3f max=%.3f" \
+              $mode $corner $name [llength $values] $earliest $mean $latest]
   puts $line
   lappend figures $line
+
+  set missed [expr {[ns $skew] > $skew_limit || [ns $latest] > $insertion_limit}]
+  set line [format "FLAT-TIMING TARGET mode=%s corner=%s clock=%s skew=%.3f skew_limit=%.3f insertion=%.3f insertion_limit=%.3f result=%s" \
+              $mode $corner $name $skew $skew_limit $latest $insertion_limit [expr {$missed ? "missed" : "met"}]]
+  puts $line
+  lappend figures $line
+
+  # Registers, SRAMs and clock gates apart, to show which pins set the skew
+  set register_times {}
+  set sram_times {}
+  foreach value $values {
+    lappend [lindex $value 2]_times [lindex $value 0]
+  }
+  set gate_times {}
+  if {[dict exists $gate_arrivals $name]} {
+    set gate_times [lmap value [dict get $gate_arrivals $name] {lindex $value 0}]
+  }
+  set gates_left [expr {[llength $gate_times] ? ", clock gates left out [span $gate_times]" : ""}]
+  note "clock tree $name: registers [span $register_times], SRAMs [span $sram_times]$gates_left,\
+        earliest $earliest_pin, latest $latest_pin"
+
+  if {[ns $skew] > $skew_limit} {
+    fail [format "clock tree: %s skew %.3f ns over its %g ns limit, from %s at %.3f to %s at %.3f ns" \
+            $name $skew $skew_limit $earliest_pin $earliest $latest_pin $latest]
+  }
+  if {[ns $latest] > $insertion_limit} {
+    fail [format "clock tree: %s insertion %.3f ns over its %g ns limit, at %s" \
+            $name $latest $insertion_limit $latest_pin]
+  }
 }
 write_file figures.txt "[join $figures \n]\n"
 

@@ -7,13 +7,14 @@ import sys
 
 netlist_in, netlist_out, spef_in, spef_out = sys.argv[1:5]
 
-# The partition's tx_clk input buffer is fed from a new undriven net, so
+# The partition's tx_clk input buffers are fed from a new undriven net, so
 # no partition register is left on its tx_clk_N clock
 with open(netlist_in) as netlist:
     text = netlist.read()
-text, count = re.subn(r"\.A\(tx_clk\)\)", ".A(tx_clk_cut))", text)
-if count != 1:
-    sys.exit(f"{netlist_in}: {count} loads on tx_clk, one expected")
+loads = re.findall(r"\.(\w+)\(tx_clk\)", text)
+if not loads or set(loads) != {"A"}:
+    sys.exit(f"{netlist_in}: tx_clk loads on pins {loads}, buffer inputs expected")
+text = text.replace(".A(tx_clk)", ".A(tx_clk_cut)")
 text, count = re.subn(r"^(\s*)input tx_clk;$", r"\1input tx_clk;\n\1wire tx_clk_cut;", text, flags=re.M)
 if count != 1:
     sys.exit(f"{netlist_in}: {count} declarations of tx_clk, one expected")
@@ -32,4 +33,4 @@ if count != 1:
     sys.exit(f"{spef_in}: {count} sections for tx_clk, one expected")
 with open(spef_out, "w") as spef:
     spef.write(text)
-print(f"cut tx_clk from its input buffer in {netlist_out} and {spef_out}")
+print(f"cut tx_clk from its {len(loads)} input buffers in {netlist_out} and {spef_out}")

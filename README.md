@@ -26,7 +26,10 @@ in `signoff/pending` with their causes (run record
 `runs/35_release_1_2_first_layout.rst`). The top's sign-off on the rebuilt
 top has not run. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing now fails on a clock's skew or insertion over its target, with
-the SRAM clock pins counted.
+the SRAM clock pins counted and the capacitance scaled as sign-off scales
+it. On run 35's netlists of both levels (the top before its ECO) it gives
+core skew 0.702 ns, within 0.8, and core insertion 5.192 ns at the slow
+corner, over the 5.1 ns target, and hold -3 ps at the partition's miss.
 
 **Final build (runs 30 and 31), signed off.** Both levels were rebuilt
 from synthesis with the RTL of `9c869de` on the 2:1 outline (7,658 x 3,786
@@ -38,7 +41,8 @@ The top, rebuilt from its clock tree stage with the flow of `053a449` (run
 release runs (`signoff run --release`) of both levels pass on the same build
 (`runs/excerpts/31_release_vcat_*.txt`). On the final netlists the
 project's own checks pass: flat timing in both modes at both corners with
-flat core skew 0.776 ns, scan shift through all 26 chains, the eight
+flat core skew 0.776 ns (nominal RC, before the check compared skew and
+insertion with their targets), scan shift through all 26 chains, the eight
 stop/restart runs and four-state. A restarted rx port does not track again
 within the 50,000-cycle run, and bench and CI run times miss what is aimed
 at; these stay listed in `signoff/pending`. Run 31's record
@@ -87,13 +91,15 @@ runs 30 and 31 (partition `ecc7aaf`, top `053a449`).
 
 Closed on the final build: sign-off of both levels, throughput, bench runs,
 coverage, mutants, setup, hold, recovery and removal flat in both modes,
-slew, DRC and LVS, IR drop, core and line clock skew, insertion,
+slew, DRC and LVS, IR drop, line clock skew and insertion,
 utilization, plain channels, die outline, scan shift, stop/restart and
 four-state, and `make signoff` from a clean checkout. Open, as
 `signoff/pending` lists with each figure: the rx re-tracking time in the
-stop/restart runs, bench run time and CI time. The ECO stages keep setup
-since `8bee532` (run 32) but stay out of the chain to the final stage, so
-the signed-off build has no ECO applied.
+stop/restart runs, bench run time, CI time, and the flat `core_clk`
+insertion and fast hold at the sign-off RC corners, which `make
+flat-timing` now times and which miss on run 35's netlists. The ECO stages
+keep setup since `8bee532` (run 32) but stay out of the chain to the final
+stage, so the signed-off build has no ECO applied.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -105,13 +111,13 @@ the signed-off build has no ECO applied.
 | Bench run time | 40 s | 215 s (five runs of the patched bench, `vcat_top_eco` sign-off), 184 s (partition's sign-off, free-running workload clocks), 132 s (top's sign-off of run 32) | `9c911f6`, run 34; run 33; `731bd24`, run 32 | open |
 | Mutants | 85% all, 70% control | partition 96.7% (29 of 30), 70% control (14 of 20) with the checks aimed at survivors; top 86.7%, 80% control (run 31), 93.3% and 85% with those checks on the bench of run 33's mutant check | run 33; final, run 31 sign-off | met |
 | Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
-| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) | final, `make flat-timing` (run 31) | met |
+| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) at nominal RC (final); at sign-off RC on run 35's netlists hold -0.003 ns fast at four SRAM data inputs (the partition's own hold miss in run 35's sign-off), setup +0.381 ns | final, `make flat-timing` (run 31); run 35's netlists | met at nominal RC, open at sign-off RC |
 | Slew, capacitance, fanout, sign-off | limits | met at both levels | final, runs 30 and 31 | met |
 | Port skew, sign-off | 0.5 ns | top 0.180 ns slow, 0.056 fast | `053a449`, run 31 | met |
-| Skew, core_clk | 0.8 ns | flat 0.776 slow, 0.348 fast; partition 0.672 slow, 0.281 fast; top's own sinks 0.412 slow, 0.182 fast | final, `make flat-timing`, `port-measure`, `top-measure` (runs 30, 31) | met |
-| Skew, line clocks | 0.6 ns | flat rx 0.065, tx 0.321 slow | final, `make flat-timing` (run 31) | met |
-| Insertion, core_clk | 5.1 ns | flat 4.827 slow, 2.319 fast | final, `make flat-timing` (run 31) | met |
-| Insertion, line clocks | 2.7 ns | flat rx 0.715, tx 1.515 slow | final, `make flat-timing` (run 31) | met |
+| Skew, core_clk | 0.8 ns | flat at sign-off RC with the 17 SRAM clock pins 0.702 slow, 0.295 fast (run 35's netlists); flat 0.776 slow at nominal RC (final, not measured again); partition 0.672 slow, 0.281 fast; top's own sinks 0.412 slow, 0.182 fast | `make flat-timing`, run 35's netlists; final, `port-measure`, `top-measure` (runs 30, 31) | met on run 35's netlists |
+| Skew, line clocks | 0.6 ns | flat at sign-off RC rx 0.038, tx 0.081 slow (run 35's netlists); rx 0.065, tx 0.321 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
+| Insertion, core_clk | 5.1 ns | flat at sign-off RC 5.192 slow, 2.290 fast (run 35's netlists), over by 0.092 ns at `u_port3/u_port_regs.g_au4[11].size_r[6]`, since the 1.12 capacitance scale adds 0.212 ns to its 4.980 ns at nominal RC; 4.827 slow at nominal RC (final, not measured again) | `make flat-timing`, run 35's netlists | open |
+| Insertion, line clocks | 2.7 ns | flat at sign-off RC rx 0.660, tx 1.214 slow (run 35's netlists); rx 0.715, tx 1.515 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
 | Partition utilization | 50 to 52% | 51.97% routed | `ecc7aaf`, `port-measure` (run 30) | met |
 | Plain channels | 30 um | none in the partition, widest at the top 29.76 um | final, runs 30 and 31 | met |
 | Die outline | about 2:1, 6.35 and 29.0 mm2 | 7,658 x 3,786 um (2.02:1, 28.99 mm2), partition 6.345 mm2 | final, runs 30 and 31 | met |
@@ -137,7 +143,7 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 | Setup and hold, sign-off | >= 0 | setup +0.722, hold +0.147 ns | `9c911f6`, run 34 | met |
 | Slew, capacitance, fanout, sign-off | limits | met; worst fanout 8 of 8 | `9c911f6`, run 34 | met |
 | Mutants of the patched design | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20) | `9c911f6`, run 34 | met |
-| Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16, setup +0.889, hold +0.018 ns; core skew 0.776 ns slow; insertion 4.824 ns | run 34, `make flat-timing` | met |
+| Flat timing, skew, insertion on the ECO'd netlists | >= 0; 0.8 ns; 5.1 ns | 16 of 16, setup +0.889, hold +0.018 ns; core skew 0.776 ns slow; insertion 4.824 ns, all at nominal RC and before the check compared skew and insertion with their targets | run 34, `make flat-timing` | met at nominal RC, not measured at sign-off RC |
 | Scan shift, four-state, stop/restart on the ECO'd netlists | pass | 26 of 26 chains, 0 of 1,257 samples unknown, 8 of 8 | run 34 | met |
 | Clear-on-read run and unit test, failing on release 1.0 | fail on 1.0, pass on 1.1 | 14 and 313 errors on 1.0; pass on 1.1 | run 33 | met |
 | Release 1.0 netlists rebuilt unchanged | equal MD5 | equal (`make release-netlists`), runs 33 and 34 | run 34 | met |
@@ -240,9 +246,12 @@ route's guides. Since `8bee532` they repair nets only for slew and
 capacitance, because the resizer counts antenna diodes as loads, and on
 copies of the final databases setup then stayed at +0.90 ns (partition) and
 +0.91 ns (top) with DRC and antennas clean, where the partition had fallen
-to -0.82 ns before (run 32). Neither ECO'd database was signed off. `make flat-timing` also reports the clock
-insertion at every register of the flat design; its bad input `cut_clock`
-failed on that report with run 27's netlists (`make flat-timing-cases`).
+to -0.82 ns before (run 32). Neither ECO'd database was signed off. `make flat-timing` also measures the skew
+and insertion of every clock over its register and SRAM clock pins at the
+sign-off RC corners and fails on a clock over its target; its bad inputs
+`slow_pin` and `slow_root` delay one `rx_clk` register pin by about 0.95 ns and
+the whole `tx_clk` tree by 1.83 ns and fail on skew and on insertion, and `cut_clock` on a clock
+with no sink, with run 35's netlists (`make flat-timing-cases`).
 `make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
 run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
 GDS, makes the status ECO, runs the unit test, runs the sign-off command with `--record` and then `--release` on the
