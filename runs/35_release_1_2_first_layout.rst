@@ -31,10 +31,18 @@ The sign-off with ``--record`` failed on two items, each at one pin::
    FAIL  slack        34 of 36 items passed, 3609 s
            fail hold/func/fast_1p32V_m40C: -0.003361 ns (at least 0), u_write_pack.g_au4[6].accumulator_r[61]$_DFF_PN0_/Q to g_lane[2].u_mem_lane.u_sram.u_macro/A_DIN[61]; 1 of 24142 endpoints miss, by 0.003361 ns in all
 
-Equivalence, structure, crossings, grid, parasitics, corners, LVS,
-routing, coverage, the five bench runs and the timing of every other
-endpoint passed. The ``--release`` run that follows the record was stopped,
-since the record had failed.
+Equivalence, structure, crossings, grid, parasitics, corners, LVS, DRC,
+routing, IR drop, power (47.7 mW), coverage, mutants, the five bench runs on
+RTL and gates, and the timing of every other endpoint passed, with setup at
++0.381 ns (+0.496 in run 30). The ``--release`` run that follows the record
+was stopped, since the record had failed.
+
+The record's ``rtl`` check also failed (1,210 of 11,722 registers' next
+states and ``cfg_rdata[30]`` and ``[31]`` differ from the RTL). It ran at
+about 10:00, after ``178a254`` had changed ``rtl/vcat_write_pack.sv`` in the
+same checkout, so it compared run 35's netlist with RTL that the netlist was
+not made from. The check was run again alone in a checkout of ``f84ecfe``,
+whose RTL is that of run 35 (result below).
 
 Causes
 ======
