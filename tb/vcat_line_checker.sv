@@ -628,6 +628,14 @@ module vcat_line_checker
     return ok;
   endfunction
 
+  // Valid bytes end here, stuff and then AU-AIS follow
+  function automatic void begin_drain(int a, int idx);
+    state[a]       = AU_DRAIN;
+    floor_idx[a]   = idx;
+    no_resend[a]   = 1'b1;
+    from_outage[a] = 1'b1;
+  endfunction
+
   function automatic bit track(int a, byte unsigned value);
     int idx = next_idx[a];
     int info;
@@ -636,10 +644,7 @@ module vcat_line_checker
 
     if (idx >= hist_count[PORT][a]) begin
       if (value == 8'h00) begin
-        state[a]        = AU_DRAIN;
-        floor_idx[a]    = idx;
-        no_resend[a]    = 1'b1;
-        from_outage[a]  = 1'b1;
+        begin_drain(a, idx);
         return 1'b1;
       end
       au4_error(a, $sformatf("byte %02h sent beyond the write count %0d", value, idx));
@@ -650,10 +655,7 @@ module vcat_line_checker
     info = hist_info[PORT][a][idx & HIST_MASK];
     if ((info & FLAG_RESUME) != 0 && idx != acq_idx[a]) begin
       if (value == 8'h00) begin
-        state[a]        = AU_DRAIN;
-        floor_idx[a]    = idx;
-        no_resend[a]    = 1'b1;
-        from_outage[a]  = 1'b1;
+        begin_drain(a, idx);
         return 1'b1;
       end
       au4_error(a, $sformatf("byte %02h sent across the interruption at write count %0d", value, idx));
@@ -666,10 +668,7 @@ module vcat_line_checker
     if ((info & FLAG_REALIGN) != 0 && idx != acq_idx[a] && idx != realign_done[a] && state[a] == AU_TRACK) begin
       if (since_ndf[a] < 3) begin
         if (value == 8'h00 && hist_byte[PORT][a][idx & HIST_MASK] != 8'h00) begin
-          state[a]       = AU_DRAIN;
-          floor_idx[a]   = idx;
-          no_resend[a]   = 1'b1;
-          from_outage[a] = 1'b1;
+          begin_drain(a, idx);
           hold_drain[a]  = 1'b1;
           drain_entry[a] = idx;
           return 1'b1;
@@ -688,10 +687,7 @@ module vcat_line_checker
         hist_byte[PORT][a][idx & HIST_MASK] != 8'h00) begin
       chk_late_words[PORT]++;
       if (hist_count[PORT][a] - idx > chk_late_fill[PORT]) chk_late_fill[PORT] = hist_count[PORT][a] - idx;
-      state[a]       = AU_DRAIN;
-      floor_idx[a]   = idx;
-      no_resend[a]   = 1'b1;
-      from_outage[a] = 1'b1;
+      begin_drain(a, idx);
       return 1'b1;
     end
 
