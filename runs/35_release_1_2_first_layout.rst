@@ -41,8 +41,10 @@ The record's ``rtl`` check also failed (1,210 of 11,722 registers' next
 states and ``cfg_rdata[30]`` and ``[31]`` differ from the RTL). It ran at
 about 10:00, after ``178a254`` had changed ``rtl/vcat_write_pack.sv`` in the
 same checkout, so it compared run 35's netlist with RTL that the netlist was
-not made from. The check was run again alone in a checkout of ``f84ecfe``,
-whose RTL is that of run 35 (result below).
+not made from. Run again alone in a checkout of ``f84ecfe``, whose RTL is
+that of run 35, it passes::
+
+   PASS  rtl          6 of 6 items passed, 329 s
 
 Causes
 ======

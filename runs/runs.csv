@@ -86,6 +86,6 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-25,vcat_top,ECO (release 1.1),0.722,0,0.147,0,0,436418,-,9c911f6,status ECO with the fixed script (pulse taps; antenna rounds; fanout sharing): 262 cells added; 6 removed; 1235 nets rerouted; five route rounds and one antenna round; SIGNOFF PASS vcat_top_eco with --record; record 34
 2026-12-25,vcat_top,make signoff (clean checkout),0.722,0,0.147,0,0,436418,-,9c911f6,STEPS PASS 15 of 15 in 5 h 36 min at FLOW_CORES=12 SIGNOFF_J=12 beside other runs; release 1.0 netlists equal; ECO netlist and DEF equal to the main build's; record 34
 2026-12-26,vcat_port,final and GDS,0.94,0,0.00,0,0,1326174,67824,2415247,release 1.2 RTL of 088e2a3 rebuilt from synthesis (101106 synthesized cells); flow's RC; utilization 52.28% against 52%; core skew 0.598 ns; record 35
-2026-12-26,vcat_port,sign-off,0.381,0,-0.0034,0,0,1326174,-,f0fad55,SIGNOFF FAIL vcat_port with --record: hold -3.4 ps fast at lane 2 A_DIN[61]; lane 2 A_DOUT[43] 66.22 fF against 64; rtl check read the RTL of 178a254 by mistake; DRC LVS IR mutants gatesim pass; record 35
+2026-12-26,vcat_port,sign-off,0.381,0,-0.0034,0,0,1326174,-,f0fad55,SIGNOFF FAIL vcat_port with --record: hold -3.4 ps fast at lane 2 A_DIN[61]; lane 2 A_DOUT[43] 66.22 fF against 64; rtl check read the RTL of 178a254 by mistake and passes (6 of 6) against run 35's own RTL at f84ecfe; DRC LVS IR mutants gatesim pass; record 35
 2026-12-26,vcat_top,final and GDS,0.96,0,-,0,0,-,199497,2415247,top rebuilt from synthesis on run 35's partition views; flow's RC; record 35
 2026-12-26,vcat_top,ECO edit (failed),-,-,-,-,-,-,-,2415247,no ungated register port leaf with room under the fanout limit; edit changed in e196d54 and 92c3ca7; record 35
