@@ -121,7 +121,8 @@ step-release-port: step-signoff-port
 	$(RUN_STEP) release-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --release -j $(SIGNOFF_J) \
 	  --out build/signoff/release_vcat_port
 
-step-signoff-top-eco: step-flow-eco
+# The top's LVS and levels checks read the partition's run of the same GDS
+step-signoff-top-eco: step-flow-eco step-signoff-port
 	$(RUN_STEP) signoff-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --record -j $(SIGNOFF_J)
 
 step-release-top-eco: step-signoff-top-eco

@@ -311,9 +311,15 @@ stage after it follows.
    capacitance on the routed database and route every signal net again from
    the incremental global route's guides. Fanout is left as the flow built
    it, since the resizer counts antenna diodes as loads and sign-off does
-   not. On copies of the final databases (run 32) setup stayed at +0.90 ns
-   on the partition and +0.91 ns on the top. Neither was signed off, and the
-   stages stay out of the chain to the final stage.
+   not. ``port-eco`` is in the partition's chain to the final stage, and the
+   flow's own hold repair on estimated wires uses a margin of 0.04 ns, with
+   0.07 ns in the ECO on extracted wires. In a trial on run 35's placement
+   the tree step then inserted 427 hold buffers instead of 1,982, and the
+   ECO found 319 endpoints under its margin (worst -0.13 ns, nearly all SRAM
+   data inputs and scan paths) and fixed them with about 500 buffers. That
+   trial's route and final stage did not finish in the session, and no
+   database with ``port-eco`` in the chain has been signed off. ``top-eco``
+   stays out of the top's chain.
 3. A new partition gives new partition views (``port-views``), and the top is
    then built again from synthesis on them.
 4. The partition's sign-off runs first and the top's after it, each with

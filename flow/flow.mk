@@ -141,13 +141,12 @@ port-route: port-grt
 # ------------------------------------------------------------------------------
 # The ECO starts from the router's output (5_3_fillcell.odb) every time and
 # writes 5_route.odb, which the final stage reads. The run target's pipe hides
-# the exit status, so the script's last act is to write a marker. It is not
-# in the chain to the final stage. Its detailed route stops on wires that
-# begin with an extended point at SRAM and port pins (DRT-1010, runs 16 and
-# 28). A trial that removed those wires first found that a detailed route in
-# a new session takes up every net again (381,000 violations halfway through
-# its first pass, run 28), so the partition's output buffers are sized before
-# global route instead.
+# the exit status, so the script's last act is to write a marker. Hold and
+# capacitance are repaired here on the extracted wires, since SRAM data
+# paths repaired to 0.04 ns on the global route's estimate came out at down
+# to -0.13 ns once routed (trial after run 35). An incremental route stops on wires that begin with an
+# extended point at SRAM and port pins (DRT-1010, runs 16 and 28), so the
+# ECO takes up every signal wire and routes again from the guides.
 port-eco: port-route
 	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
@@ -156,8 +155,8 @@ port-eco: port-route
 # ------------------------------------------------------------------------------
 # Final database, extraction and GDS
 # ------------------------------------------------------------------------------
-port-final: port-route
-	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/route.stamp -- \
+port-final: port-eco
+	$(STAGE) $(PORT_STAMPS)/final.stamp $(PORT_STAMPS)/eco.stamp -- \
 	  $(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 port-gds: port-final

@@ -72,9 +72,11 @@ export SCAN_CHAINS                = core_clk 4 rx_clk 1 tx_clk 1
 export SCAN_PORTS                 = scan_in scan_out
 # Sign-off extracts with RC about 11% above and below the flow's nominal
 # rules; run 23 missed setup by 0.195 ns and hold by 0.022 ns at margins of
-# 0 and 0.08.
+# 0 and 0.08. Hold is repaired lightly on estimated wires and fully on the
+# extracted ones in port-eco: at 0.12 here the tree step inserted 1,982 hold
+# buffers, most of them on scan paths, against 427 at 0.04 (run 35).
 export SETUP_SLACK_MARGIN         = 0.2
-export HOLD_SLACK_MARGIN          = 0.12
+export HOLD_SLACK_MARGIN          = 0.04
 export TNS_END_PERCENT            = 100
 
 # ------------------------------------------------------------------------------

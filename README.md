@@ -239,8 +239,9 @@ sources, synthesizes it and makes the status ECO on release 1.0's routed top
 (integration notes section 9.2). `make eco-unit` runs the unit test of the
 patched status counters, `make eco-unit-cases` shows it failing on release
 1.0's, and `make release-netlists` compares release 1.0's final netlists
-with those signed off. The repair ECO stages `port-eco` and `top-eco` stand
-outside the chain to the final stage.
+with those signed off. The repair ECO stage `port-eco` is in the
+partition's chain to the final stage since run 35's trial (integration
+notes section 9.1), and `top-eco` stands outside the top's.
 They take up every signal wire and route again from the incremental global
 route's guides. Since `8bee532` they repair nets only for slew and
 capacitance, because the resizer counts antenna diodes as loads, and on
