@@ -84,12 +84,36 @@ through buffers and inverters alone. The edit then clocked the flop from a
 leaf of the top's register tree with 3 sinks, and added 262 cells and
 removed 6, as in release 1.1. The ECO stage was run again by hand, outside
 ``make signoff``, whose later steps had failed for want of the ECO's
-files.
+files. It routed 1,203 to 1,314 nets in four rounds and left four router
+violations against held clock wires, and two antenna rounds of 27 and 3
+nets left none::
+
+   eco_status.sh: 4 router violations against held clock wires remain, see eco_route_drc_4.rpt
+   eco_antenna_edit: round a3: 0 nets break the antenna rule at 0 pins
+
+The top's sign-off (``vcat_top_eco``) was not run on it. The own checks
+ran on the ECO'd netlists of both levels, as ``make signoff`` runs them.
+
+.. table::
+
+   ================ ============================================================================
+   Check            Result on run 35's netlists
+   ================ ============================================================================
+   four-state       pass, 1,253 samples, none unknown
+   scan shift       pass, every chain
+   stop/restart     8 of 8 pass, line reset 24.9 to 26.9 core cycles after the last edge,
+                    release 6 or 7 own cycles, FIFOs empty, no byte error on the other ports
+   flat timing      fails: ``core_clk`` insertion 5.192 ns at the slow corner against 5.1 at
+                    sign-off RC (4.980 ns at nominal RC); skew 0.702 ns with the SRAM pins; line
+                    clocks met; setup +0.381 ns, slow hold +0.031 ns, fast hold -3 ps at the
+                    partition's miss
+   ================ ============================================================================
 
 Changes for the next layout
 ===========================
 
-Two changes follow from the causes above, each tried on its own.
+Two changes follow from the causes above, each tried on its own, and
+both are in the flow and RTL of ``0172cb7``.
 
 .. table::
 
@@ -98,10 +122,20 @@ Two changes follow from the causes above, each tried on its own.
    ======================================== ==================================================================
    Open-entry flag per AU-4 in place of the synthesis 3,369,290 um2 against 3,381,988 with the compares
    two entry-word compares (``178a254``)    (release 1.1: 3,362,607); the five bench runs pass
+   Flow hold margin 0.04 ns instead of 0.12 trial from run 35's placement: 427 hold buffers at the tree step
+   on estimated wires, and ``port-eco`` in  instead of 1,982 and 511 at global route as before; the ECO found
+   the chain with 0.07 ns on extracted      319 endpoints under 0.07 ns on extracted wires (worst -0.13 ns) and
+   wires (``0172cb7``)                      fixed them with about 500 buffers; its route and final stage did
+                                            not finish in the session
    ======================================== ==================================================================
+
+With about 1,000 hold buffers fewer (about 17,000 um2) and the smaller
+write side, utilization should come under 52%; that is an estimate from
+the trial's repair logs, not a measured figure. The flat ``core_clk``
+insertion needs about 0.1 ns less at the top.
 
 Not run
 =======
 
-The release runs of both levels, and the own checks on the ECO'd
-netlists, did not run in this make signoff.
+The release runs of both levels and the top's sign-off did not run. The
+own checks ran by hand after the ECO, not as steps of the make signoff.

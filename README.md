@@ -23,8 +23,12 @@ rebuilt top. The partition misses sign-off by one hold endpoint (-3.4 ps at
 the fast corner, at a lane 2 SRAM data input) and one SRAM output pin at
 66.22 fF against 64, and its utilization is 52.28% against 52%; these stand
 in `signoff/pending` with their causes (run record
-`runs/35_release_1_2_first_layout.rst`). The top's sign-off on the rebuilt
-top has not run. Releases 1.0 and 1.1 below stay the signed-off releases.
+`runs/35_release_1_2_first_layout.rst`). The status ECO was made on the
+rebuilt top, and on the ECO'd netlists of both levels four-state, scan
+shift and the eight stop/restart runs pass; the top's sign-off has not run.
+The flow of `0172cb7` repairs hold after routing and the RTL of `178a254`
+has a smaller write side, for the next layout, which has not been made.
+Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing now fails on a clock's skew or insertion over its target, with
 the SRAM clock pins counted and the capacitance scaled as sign-off scales
 it. On run 35's netlists of both levels (the top before its ECO) it gives
