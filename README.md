@@ -154,6 +154,24 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 | Hand-off of release 1.1 | views checked in a bare timer | 25 views with manifest; 8 of 8 bare `sta` sessions pass, top setup +0.722 and hold +0.147 ns (`runs/excerpts/34_handoff.txt`) | `a9e9ce4`, run 34 | met |
 | `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | `STEPS PASS 15 of 15` in 5 h 36 min, FLOW_CORES=12, SIGNOFF_J=12, beside the main build's runs; release 1.0 netlists equal, ECO netlist and DEF equal to the main build's (`runs/excerpts/34_make_signoff.txt`) | `91e4433` to `9c911f6`, run 34 | met |
 
+The figures of release 1.2's first layout are given in the following table
+(run 35, RTL of `088e2a3`, bench of `f0fad55`, ECO script of `92c3ca7`;
+the own checks on the ECO'd netlists).
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| `SIGNOFF PASS vcat_port` | PASS | FAIL: hold -0.0034 ns at lane 2 `A_DIN[61]` (fast, both modes), lane 2 `A_DOUT[43]` 66.22 fF against 64; 26 other checks pass | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | not run | open |
+| Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | met |
+| Bench runs on RTL | all pass | 5 of 5 | met |
+| Partition setup, sign-off | >= 0 | +0.381 ns | met |
+| Partition utilization | 50 to 52% | 52.28% | open |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.702, rx 0.038, tx 0.081 ns slow | met |
+| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.192, rx 0.660, tx 1.214 ns slow | open (core) |
+| Partition DRC, LVS, IR drop, mutants, gate-level bench | pass | pass | met |
+| Four-state, scan shift, eight stop/restart runs | pass | pass, 8 of 8 | met |
+| `make signoff` from a clean checkout | all steps pass | not passed (run 35 stopped at the partition's sign-off and the ECO's first edit) | open |
+
 ## Releases
 
 Tags do not reach the landed repository, so each release is given by its
