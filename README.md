@@ -16,7 +16,7 @@ faults of release 1.1 (design review, section 4): a stream stop now drops
 the realignment entry made in the dropped word, a transmit restart keeps
 the multiframe count, a frame error no longer costs each AU-4 a frame of
 pointer acquisition, and the read stage's assertion that legal input could
-break is removed. Each fault has a case in the bench's ``restarts`` run
+break is removed. Each fault has a case in the bench's `restarts` run
 that fails on release 1.1's RTL and passes on this one. Run 35 rebuilt both
 levels from synthesis by `make signoff` and remade the status ECO on the
 rebuilt top. The partition misses sign-off by one hold endpoint (-3.4 ps at
@@ -31,7 +31,7 @@ has a smaller write side, for the next layout, which has not been made.
 Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing now fails on a clock's skew or insertion over its target, with
 the SRAM clock pins counted and the capacitance scaled as sign-off scales
-it. On run 35's netlists of both levels (the top before its ECO) it gives
+it. On run 35's netlists of both levels, the top before and after its ECO, it gives
 core skew 0.702 ns, within 0.8, and core insertion 5.192 ns at the slow
 corner, over the 5.1 ns target, and hold -3 ps at the partition's miss.
 
