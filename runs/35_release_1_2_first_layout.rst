@@ -134,6 +134,9 @@ write side, utilization should come under 52%; that is an estimate from
 the trial's repair logs, not a measured figure. The flat ``core_clk``
 insertion needs about 0.1 ns less at the top.
 
+The sign-off's lines are in ``runs/excerpts/35_signoff_vcat_port.txt`` and
+those of the own checks in ``runs/excerpts/35_own_checks.txt``.
+
 Not run
 =======
 
