@@ -125,8 +125,9 @@ both are in the flow and RTL of ``0172cb7``.
    Flow hold margin 0.04 ns instead of 0.12 trial from run 35's placement: 427 hold buffers at the tree step
    on estimated wires, and ``port-eco`` in  instead of 1,982 and 511 at global route as before; the ECO found
    the chain with 0.07 ns on extracted      319 endpoints under 0.07 ns on extracted wires (worst -0.13 ns) and
-   wires (``0172cb7``)                      fixed them with about 500 buffers; its route and final stage did
-                                            not finish in the session
+   wires (``0172cb7``)                      fixed them with about 500 buffers; its detailed route of every
+                                            signal net had 24,263, 4,762 and 3,460 violations after its first
+                                            three passes and had not finished when the session ended
    ======================================== ==================================================================
 
 With about 1,000 hold buffers fewer (about 17,000 um2) and the smaller
