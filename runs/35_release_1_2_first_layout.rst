@@ -143,3 +143,9 @@ Not run
 
 The release runs of both levels and the top's sign-off did not run. The
 own checks ran by hand after the ECO, not as steps of the make signoff.
+The clock tree and floorplan measure of the ECO'd top (``eco-measure``) did
+not run: started after ``0172cb7`` had changed the partition's flow in the
+same checkout, it began to rebuild the partition from synthesis in run 35's
+build folder and was stopped at placement. Run 35's final partition files
+are untouched, but that folder's partition stages up to placement now
+belong to the flow of ``0172cb7``.
