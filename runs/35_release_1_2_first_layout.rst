@@ -127,7 +127,9 @@ both are in the flow and RTL of ``0172cb7``.
    the chain with 0.07 ns on extracted      319 endpoints under 0.07 ns on extracted wires (worst -0.13 ns) and
    wires (``0172cb7``)                      fixed them with about 500 buffers; its detailed route of every
                                             signal net had 24,263, 4,762 and 3,460 violations after its first
-                                            three passes and had not finished when the session ended
+                                            three passes and none after the fifth (about 50 minutes on 6
+                                            threads beside other runs); an antenna round of 17 nets (21
+                                            diodes) was being routed when the session ended
    ======================================== ==================================================================
 
 With about 1,000 hold buffers fewer (about 17,000 um2) and the smaller
