@@ -158,19 +158,19 @@ The figures of release 1.2's first layout are given in the following table
 (run 35, RTL of `088e2a3`, bench of `f0fad55`, ECO script of `92c3ca7`;
 the own checks on the ECO'd netlists).
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | FAIL: hold -0.0034 ns at lane 2 `A_DIN[61]` (fast, both modes), lane 2 `A_DOUT[43]` 66.22 fF against 64; 26 other checks pass | open |
-| `SIGNOFF PASS vcat_top_eco` | PASS | not run | open |
-| Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | met |
-| Bench runs on RTL | all pass | 5 of 5 | met |
-| Partition setup, sign-off | >= 0 | +0.381 ns | met |
-| Partition utilization | 50 to 52% | 52.28% | open |
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.702, rx 0.038, tx 0.081 ns slow | met |
-| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.192, rx 0.660, tx 1.214 ns slow | open (core) |
-| Partition DRC, LVS, IR drop, mutants, gate-level bench | pass | pass | met |
-| Four-state, scan shift, eight stop/restart runs | pass | pass, 8 of 8 | met |
-| `make signoff` from a clean checkout | all steps pass | not passed (run 35 stopped at the partition's sign-off and the ECO's first edit) | open |
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| `SIGNOFF PASS vcat_port` | PASS | FAIL: hold -0.0034 ns at lane 2 `A_DIN[61]` (fast, both modes), lane 2 `A_DOUT[43]` 66.22 fF against 64; 26 other checks pass | `2415247`, run 35 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | not run | ECO of `92c3ca7`, run 35 | open |
+| Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | `f0fad55`, run 35 | met |
+| Bench runs on RTL | all pass | 5 of 5 | `f0fad55`, run 35 | met |
+| Partition setup, sign-off | >= 0 | +0.381 ns | `2415247`, run 35 | met |
+| Partition utilization | 50 to 52% | 52.28% | `2415247`, run 35 | open |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.702, rx 0.038, tx 0.081 ns slow | checks of `1204889` on run 35 netlists | met |
+| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.192, rx 0.660, tx 1.214 ns slow | checks of `1204889` on run 35 netlists | open (core) |
+| Partition DRC, LVS, IR drop, mutants, gate-level bench | pass | pass | `2415247`, run 35 | met |
+| Four-state, scan shift, eight stop/restart runs | pass | pass, 8 of 8 | checks of `1204889` on run 35 netlists | met |
+| `make signoff` from a clean checkout | all steps pass | not passed (run 35 stopped at the partition's sign-off and the ECO's first edit) | `2415247`, run 35 | open |
 
 ## Releases
 
