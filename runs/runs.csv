@@ -89,3 +89,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-26,vcat_port,sign-off,0.381,0,-0.0034,0,0,1326174,-,f0fad55,SIGNOFF FAIL vcat_port with --record: hold -3.4 ps fast at lane 2 A_DIN[61]; lane 2 A_DOUT[43] 66.22 fF against 64; rtl check read the RTL of 178a254 by mistake and passes (6 of 6) against run 35's own RTL at f84ecfe; DRC LVS IR mutants gatesim pass; record 35
 2026-12-26,vcat_top,final and GDS,0.96,0,-,0,0,-,199497,2415247,top rebuilt from synthesis on run 35's partition views; flow's RC; record 35
 2026-12-26,vcat_top,ECO edit (failed),-,-,-,-,-,-,-,2415247,no ungated register port leaf with room under the fanout limit; edit changed in e196d54 and 92c3ca7; record 35
+2026-12-26,vcat_top,final (trial),0.97,0,-,0,0,-,-,d3d17cd,trial from run 35's placed top: trunk stage 1400 um and clock nets on Metal4-Metal5; flat core insertion 5.122 ns and skew 1.090 ns against 5.192 and 0.702; not taken; record 37
