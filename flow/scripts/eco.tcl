@@ -187,6 +187,11 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
+# extract_parasitics drops the router's patches from the database, which left
+# 19,094 minimum-area shapes on Metal2 to Metal4 in the partition (sign-off
+# of run 36), so the database is written before the extraction.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
@@ -194,7 +199,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_fanout -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
 puts $done "eco finished"
 close $done
