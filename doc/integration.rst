@@ -313,13 +313,12 @@ stage after it follows.
    it, since the resizer counts antenna diodes as loads and sign-off does
    not. ``port-eco`` is in the partition's chain to the final stage, and the
    flow's own hold repair on estimated wires uses a margin of 0.04 ns, with
-   0.07 ns in the ECO on extracted wires. In a trial on run 35's placement
-   the tree step then inserted 427 hold buffers instead of 1,982, and the
-   ECO found 319 endpoints under its margin (worst -0.13 ns, nearly all SRAM
-   data inputs and scan paths) and fixed them with about 500 buffers. That
-   trial's route and final stage did not finish in the session, and no
-   database with ``port-eco`` in the chain has been signed off. ``top-eco``
-   stays out of the top's chain.
+   0.07 ns in the ECO on extracted wires. In run 36 the tree step then
+   inserted 502 hold buffers and global route 117, against 1,982 and 511
+   in run 35, and the ECO found 334 endpoints under its margin and mended
+   them with 7 buffers. The ECO writes its database before it extracts the
+   parasitics, since the extraction drops the router's patches (run 36).
+   ``top-eco`` stays out of the top's chain.
 3. A new partition gives new partition views (``port-views``), and the top is
    then built again from synthesis on them.
 4. The partition's sign-off runs first and the top's after it, each with
@@ -674,18 +673,15 @@ Item                                      Figure                                
 ========================================= =========================================================== ===============================
 Receive restart tracking                  not within the 50,000-cycle run (section 6)                  run 31
 Scan capture                              not constrained and not simulated                            not measured
-Repair ECO stages                         outside the final chain, not signed off (section 9.1)       run 32
+Top repair ECO stage                      ``top-eco`` outside the top's final chain (section 9.1)     run 32
 Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
                                           insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
                                           flat (section 10.4)
-Partition sign-off of release 1.2         hold -3.4 ps at the fast corner at lane 2 ``A_DIN[61]``,    run 35
-                                          lane 2 ``A_DOUT[43]`` at 66.22 fF against 64 fF
-Partition utilization of release 1.2      52.28% against 52%                                          run 35
-Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 35
+Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 36
                                           release 1.1
-Flat ``core_clk`` insertion               5.192 ns against 5.1 ns at the slow corner, sign-off RC     run 35
-                                          (section 3)
-Flat hold, fast corner                    -0.003 ns at four endpoints, the worst ``u_port0``          run 35
-                                          ``g_lane[2]`` SRAM ``A_DIN[61]``, sign-off RC (+0.010 ns
-                                          with nominal RC)
+Flat ``core_clk`` skew                    1.231 ns against 0.8 ns at the slow corner, sign-off RC;    run 36
+                                          the top's registers arrive 0.5 ns ahead of the
+                                          partitions' (section 3)
+Flat hold, fast corner                    -0.033 ns at two top-to-partition endpoints, the worst      run 36
+                                          ``g_strip[2].cfg_wdata[23]`` to ``u_port2``, sign-off RC
 ========================================= =========================================================== ===============================

@@ -1,0 +1,115 @@
+=====================================================
+Run 36: release 1.2, second layout with port-eco
+=====================================================
+
+Run 36 is the second layout of release 1.2 and the first with the
+partition's repair ECO (``port-eco``) in its chain and the smaller write
+side of ``178a254``. ``make signoff`` started at 14:48 in a fresh clone of
+``d3d17cd`` with an empty build folder (``FLOW_CORES=12``,
+``SIGNOFF_J=12``, ``SIGNOFF_STEP_J=4``). It was stopped twice and started
+again in the same build folder, as described below, so the figures come
+from one build but not from one uninterrupted ``make signoff``.
+
+Partition
+=========
+
+The partition flow, synthesis to views with ``port-eco``, took 2 h 22 min.
+Synthesis gave 3,369,290 um2, as in the trial of ``178a254``. The flow's
+hold repair on estimated wires (margin 0.04 ns) inserted 502 buffers at
+the tree step and 117 at global route, against 1,982 and 511 in run 35. On
+extracted wires ``port-eco`` found 334 endpoints under its 0.07 ns margin
+and mended them with 7 buffers and one resize, then took up every signal
+wire and routed again (22,389, 4,331 and 3,263 violations after the first
+three passes, none after the sixth). ``port-measure``::
+
+   PASS utilization: 51.80% of the core, from 50% to 52%
+   core_clk   slow     11335      1.757      2.406      0.648          0.8          5.1  PASS
+   rx_clk     slow       364      0.603      0.627      0.025          0.6          2.7  PASS
+   tx_clk     slow       129      1.047      1.141      0.094          0.6          2.7  PASS
+
+The routed cell area is 1,296,006 um2 against 1,326,174 in run 35. The
+tree builder's latency balancing inserted 94 delay buffers on ``core_clk``
+against 124, and the partition's insertion fell from 2.746 to 2.406 ns.
+
+First partition sign-off
+========================
+
+The first ``signoff run vcat_port --record`` (excerpt
+``excerpts/36_first_partition_signoff.txt``) passed hold and the SRAM
+output load, which had failed in run 35, so the slack and electrical
+checks failed only on their pending rows::
+
+   fail pending/*: nothing fails under the pending row vcat_port:slack: remove the row
+
+Its routing check failed::
+
+   fail rules/Min_Area/Metal2: 16662 in .../routing/violations.txt
+   fail rules/Min_Area/Metal3: 2181 ...
+   fail rules/Min_Area/Metal4: 251 ...
+   fail rules/Metal_Spacing/Metal2: 11 ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+``eco.tcl`` extracted the routed database's parasitics before it wrote
+``5_route.odb``, and the extraction drops the router's patches. It now
+writes the database first (``53f34ca``). The three pending rows that the
+partition now meets (hold, electrical, utilization) were removed
+(``f1e5cb5``, pulled into the clone while that sign-off ran). The run was
+stopped at 18:10, after 3,512 s of its sign-off, and the clone was moved
+to ``53f34ca``. Between ``d3d17cd`` and ``53f34ca`` only ``eco.tcl``, the
+pending list and run records changed.
+
+Second start
+============
+
+``make signoff`` started again at ``53f34ca`` in the same build folder. The
+partition reran from ``port-eco``, whose route repeated the first run's
+violation counts pass for pass. The partition's views came out byte for
+byte equal to those from which the top had already been built (same MD5
+sums), so the top's stages up to its final database were marked current
+by hand rather than rebuilt. The stamps hash their inputs' stamps, so a
+new partition run makes the top rebuild even when its views are equal. The
+top's GDS was merged again with the new partition GDS, and the status ECO
+and every sign-off and own check ran on this build. A stale run folder of
+the stopped sign-off made the first of these starts fail at once
+(``SIGNOFF ERROR: another run is using .../signoff/vcat_port``); the folder
+was removed and ``make signoff`` started a third time at 19:04.
+
+Flat timing of the first partition
+==================================
+
+Flat timing ran by hand, in functional mode, on the top's final netlist
+(before the status ECO) and the first partition's netlist, which equals
+the second's in every cell::
+
+   FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=1.231 skew_limit=0.800 insertion=5.010 insertion_limit=5.100 result=missed
+   FLAT-TIMING NOTE func slow: clock tree core_clk: registers 48370 at 3.779 to 5.010 ns, SRAMs 17 at 4.115 to 4.454 ns, earliest u_through.west_stage[86]$_DFF_P_/CLK, latest u_port0/u_write_pack.g_au4[14].g_slot[1].new_r[0]$_DFF_PN0_/CLK
+   FLAT-TIMING SUMMARY mode=func corner=fast check=hold wns=-0.033 tns=-0.062 violators=2 worst=core_clk wires=extracted
+
+The insertion now meets its target, but the skew does not. The mean
+clock arrivals (mean of early and late, slow corner, sign-off RC) of the
+groups of sinks are given in the following table.
+
+.. table::
+
+   ======================== ============ ============
+   Sinks                    Run 35       Run 36
+   ======================== ============ ============
+   partition registers      4.63 to 4.69 4.44 to 4.54
+   partition SRAMs          4.29 to 4.34 4.06 to 4.16
+   top registers            4.77         3.98
+   through bus registers                 3.73
+   status counters                       3.81
+   ======================== ============ ============
+
+The top's tree is delayed to the partitions' mean on placement estimates
+(``clock_align.tcl``). On this build the estimate put the top's registers
+at 4.874 ns before the alignment, against a target of 5.129 ns, so only
+three buffers went in, but routed they arrive 0.5 ns ahead of the
+partitions. Before the padding of ``clock_balance.tcl`` the estimated
+register groups spread from 3.955 to 4.918 ns (3.192 to 3.532 in run 35),
+so the tree was padded towards a group that is late only in the estimate.
+The fast hold miss is a top-to-partition path
+(``g_strip[2].cfg_wdata[23]`` to ``u_port2/pin_cfg_wdata[23]``) launched
+by that early top clock. Run 37's trial showed that with the top's clock
+nets on Metal4 and Metal5 and estimated with those layers, the top's tree
+came out within 0.06 ns of its estimate, while a long trunk stage did not.

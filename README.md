@@ -11,29 +11,28 @@ in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-**Release 1.2 (run 35), not signed off.** The partition's RTL mends four
+**Release 1.2 (run 36), not signed off.** The partition's RTL mends four
 faults of release 1.1 (design review, section 4): a stream stop now drops
 the realignment entry made in the dropped word, a transmit restart keeps
 the multiframe count, a frame error no longer costs each AU-4 a frame of
 pointer acquisition, and the read stage's assertion that legal input could
 break is removed. Each fault has a case in the bench's `restarts` run
-that fails on release 1.1's RTL and passes on this one. Run 35 rebuilt both
-levels from synthesis by `make signoff` and remade the status ECO on the
-rebuilt top. The partition misses sign-off by one hold endpoint (-3.4 ps at
-the fast corner, at a lane 2 SRAM data input) and one SRAM output pin at
-66.22 fF against 64, and its utilization is 52.28% against 52%; these stand
-in `signoff/pending` with their causes (run record
-`runs/35_release_1_2_first_layout.rst`). The status ECO was made on the
-rebuilt top, and on the ECO'd netlists of both levels four-state, scan
-shift and the eight stop/restart runs pass; the top's sign-off has not run.
-The flow of `0172cb7` repairs hold after routing and the RTL of `178a254`
-has a smaller write side, for the next layout, which has not been made.
+that fails on release 1.1's RTL and passes on this one. Run 36 rebuilt
+both levels from synthesis by `make signoff` with the repair ECO
+`port-eco` in the partition's chain (run record
+`runs/36_release_1_2_second_layout.rst`). The partition now meets hold, the
+SRAM output load and utilization (51.80%), which run 35 missed. Its first
+sign-off failed on 19,094 minimum-area shapes that the ECO lost when it
+extracted before writing its database; with that fixed (`53f34ca`) the
+partition was routed again in the same build. Flat timing of this build
+meets the core insertion target (5.010 ns against 5.1) but misses the
+core skew target (1.231 ns against 0.8), because the top's registers
+arrive 0.5 ns ahead of the partitions', and a top-to-partition path misses
+hold by 33 ps at the fast corner; both stand in `signoff/pending`.
 Releases 1.0 and 1.1 below stay the signed-off releases.
-Flat timing now fails on a clock's skew or insertion over its target, with
+Flat timing fails on a clock's skew or insertion over its target, with
 the SRAM clock pins counted and the capacitance scaled as sign-off scales
-it. On run 35's netlists of both levels, the top before and after its ECO, it gives
-core skew 0.702 ns, within 0.8, and core insertion 5.192 ns at the slow
-corner, over the 5.1 ns target, and hold -3 ps at the partition's miss.
+it.
 
 **Final build (runs 30 and 31), signed off.** Both levels were rebuilt
 from synthesis with the RTL of `9c869de` on the 2:1 outline (7,658 x 3,786
