@@ -160,6 +160,39 @@ def write_probes(names, path):
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
+# Cell models with a clock-to-output delay
+# ------------------------------------------------------------------------------
+# The kit's models have no delay, so a register whose clock passes more tree
+# buffers than its data path's launch clock and cells took the new data in
+# the same time step (run 36: through bus bit 119, 23 clock buffers against
+# 18 and two cells). Each flip-flop and latch output is delayed by 0.1 ns in
+# a copy of the models. Clock gates keep no delay, as the tree's buffers.
+STATE_CELL = re.compile(r"^module (sg13g2_\w+) .*?^endmodule", re.MULTILINE | re.DOTALL)
+STATE_OUTPUT = re.compile(r"^(\s*buf) (\(Q(?:_N)?, )", re.MULTILINE)
+
+
+def delayed_models(source, out):
+    text = source.read_text()
+    cells = 0
+
+    def delay(match):
+        nonlocal cells
+        body = match.group(0)
+        if "ihp_dff" not in body and "ihp_latch" not in body:
+            return body
+        cells += 1
+        return STATE_OUTPUT.sub(r"\1 #0.1 \2", body)
+
+    text = STATE_CELL.sub(delay, text)
+    if cells == 0:
+        fail(f"no flip-flop or latch found in {source}")
+    path = out / "sg13g2_stdcell_q_delay.v"
+    path.write_text(text)
+    print(f"FOUR-STATE {cells} flip-flop and latch models with a 0.1 ns output delay")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--port", type=Path, help="gate netlist of vcat_port")
@@ -186,7 +219,7 @@ def main():
             fail(f"{variable} is not set")
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    models = [need_file(platform / "verilog" / "sg13g2_stdcell.v"),
+    models = [delayed_models(need_file(platform / "verilog" / "sg13g2_stdcell.v"), out),
               need_file(sram / "RM_IHPSG13_1P_2048x64_c2_bm_bist.v"),
               need_file(sram / "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
               need_file(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
