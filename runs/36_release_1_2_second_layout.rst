@@ -113,3 +113,21 @@ The fast hold miss is a top-to-partition path
 by that early top clock. Run 37's trial showed that with the top's clock
 nets on Metal4 and Metal5 and estimated with those layers, the top's tree
 came out within 0.06 ns of its estimate, while a long trunk stage did not.
+
+Four-state run
+==============
+
+The ``four-state`` step failed on the ECO'd netlists with 126 wrong
+through bus samples and no unknown value::
+
+   FOUR-STATE FAIL 82.348 ns: through_out is d612c76cdb8ff93069f2677696ce74007ae8, through_in two edges earlier was d612c7ecdb8ff93069f2677696ce74007ae8
+   FOUR-STATE 3132.623 ns: 1254 samples checked, 126 failures
+
+Every failure is bit 119. Its output register's clock passes 23 buffers
+from the clock pin, and the clock of the register that launches its data
+18, with one delay cell between them. The kit's cell models have no delay,
+so the output register took the new data in the same time step, which the
+static timing of the same path does not show. The run now simulates
+flip-flops and latches with a 0.1 ns output delay (``1a10a6d``). By hand on
+run 36's netlists it then passes (1,253 samples, none unknown), and both of
+its bad cases still fail on their lines.
