@@ -78,19 +78,19 @@ The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over the flat design, both levels together, at the
 sign-off RC corners, from ``make flat-timing`` on the final netlists of run
-35 (the first layout of release 1.2).
+36 (the second layout of release 1.2, the top after its status ECO).
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    4.490 / 4.889 / 5.192      0.702       0.295       insertion 5.1, skew 0.8
-rx_clk_N     north        12.858 / 40    0.622 / 0.642 / 0.660      0.038       0.020       insertion 2.7, skew 0.6
-tx_clk_N     north        12.858 / 40    1.133 / 1.152 / 1.214      0.081       0.038       insertion 2.7, skew 0.6
+core_clk     west         11.764 / 40    3.788 / 4.663 / 5.001      1.213       0.522       insertion 5.1, skew 0.8
+rx_clk_N     north        12.858 / 40    0.660 / 0.672 / 0.688      0.028       0.018       insertion 2.7, skew 0.6
+tx_clk_N     north        12.858 / 40    1.134 / 1.154 / 1.220      0.085       0.038       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The sinks of a clock are the clock pins of its registers and SRAMs, as in
-``port-measure`` and ``top-measure``, so ``core_clk`` has 48,242 register
+``port-measure`` and ``top-measure``, so ``core_clk`` has 48,371 register
 and 17 SRAM clock pins. Skew is the latest arrival at these pins less the
 earliest, and insertion is the latest. Both are late arrivals with the
 constraints' 5% derate, so they run about 5% above the per-level measure,
@@ -100,19 +100,20 @@ nominal rules, and the check reads copies with the capacitance scaled by
 10.3), and the slack of the same sessions is timed with it. A clock over
 either target in any mode or corner fails the check.
 
-``core_clk`` misses its insertion target by 0.092 ns at the slow corner,
-at ``u_port3/u_port_regs.g_au4[11].size_r[6]``. With nominal capacitance
-the same pin arrives at 4.980 ns, so the scaled wire capacitance of the
-trunk and the partition's tree adds 0.212 ns. The SRAM clock pins lead the
-registers by design and set the earliest arrival (4.490 ns against 4.582 ns
-for the registers alone), which widens the skew from 0.610 to 0.702 ns.
+``core_clk`` misses its skew target at the slow corner. The top's own
+registers arrive at 3.98 ns on average (mean of early and late) and the
+partitions' at 4.44 to 4.54 ns. The top's tree is delayed to the
+partitions' mean on placement estimates, which put the top's tree about
+0.9 ns later than it routed, and the partitions' side about 0.64 ns later.
+The earliest sink is a through bus register at the west end (3.788 ns) and
+the latest a partition register (5.001 ns). The same top clock launches the
+two top-to-partition paths that miss hold by 15 ps at the fast corner.
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
-partition's own tree gives 0.672 ns at the slow corner (0.500 ns over its
-registers alone, the rest from SRAM clock pins that lead by design) in
-``port-measure`` of run 30, and the top's own sinks spread over 0.412 ns in
-``top-measure`` of run 31. Port skew at the top is 0.180 ns at the slow
+partition's own tree gives 0.648 ns at the slow corner, with the SRAM
+clock pins that lead by design, in ``port-measure`` of run 36, and the
+top's own sinks spread over 0.706 ns in ``top-measure`` of run 36. Port skew at the top is 0.180 ns at the slow
 corner (sign-off, run 31).
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the
@@ -679,9 +680,9 @@ Top timing model                          clock to output 72 to 101 ps early at 
                                           flat (section 10.4)
 Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 36
                                           release 1.1
-Flat ``core_clk`` skew                    1.231 ns against 0.8 ns at the slow corner, sign-off RC;    run 36
+Flat ``core_clk`` skew                    1.213 ns against 0.8 ns at the slow corner, sign-off RC;    run 36
                                           the top's registers arrive 0.5 ns ahead of the
                                           partitions' (section 3)
-Flat hold, fast corner                    -0.033 ns at two top-to-partition endpoints, the worst      run 36
+Flat hold, fast corner                    -0.015 ns at two top-to-partition endpoints, the worst      run 36
                                           ``g_strip[2].cfg_wdata[23]`` to ``u_port2``, sign-off RC
 ========================================= =========================================================== ===============================

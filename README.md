@@ -25,10 +25,10 @@ SRAM output load and utilization (51.80%), which run 35 missed. Its first
 sign-off failed on 19,094 minimum-area shapes that the ECO lost when it
 extracted before writing its database; with that fixed (`53f34ca`) the
 partition was routed again in the same build. Flat timing of this build
-meets the core insertion target (5.010 ns against 5.1) but misses the
-core skew target (1.231 ns against 0.8), because the top's registers
+meets the core insertion target (5.001 ns against 5.1) but misses the
+core skew target (1.213 ns against 0.8), because the top's registers
 arrive 0.5 ns ahead of the partitions', and a top-to-partition path misses
-hold by 33 ps at the fast corner; both stand in `signoff/pending`.
+hold by 15 ps at the fast corner; both stand in `signoff/pending`.
 Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with
 the SRAM clock pins counted and the capacitance scaled as sign-off scales
