@@ -131,3 +131,55 @@ static timing of the same path does not show. The run now simulates
 flip-flops and latches with a 0.1 ns output delay (``1a10a6d``). By hand on
 run 36's netlists it then passes (1,253 samples, none unknown), and both of
 its bad cases still fail on their lines.
+
+Top, status ECO and own checks
+==============================
+
+The top was built on the partition's views from synthesis to GDS in the
+first start. Its clock alignment added 3 buffers (21 in run 35), and
+``top-measure`` gives the top's own sinks 3.432 to 4.138 ns at the slow
+corner, 0.706 ns of skew against 0.412 in run 31. The status ECO was made
+on it in the third start, as in release 1.1, and routed in four rounds.
+Its antenna rounds left one net that breaks the rule, since the net is at
+the fanout limit and takes no diode::
+
+   eco_antenna_edit: no diode beside place10499/A, net10550 is at the fanout limit
+   eco_status.sh: antenna violations remain after three rounds, see .../eco_work/a4/antenna.rpt
+
+The own checks on the ECO'd netlists of both levels are given in the
+following table.
+
+.. table::
+
+   ============ ==================================================================
+   Check        Result
+   ============ ==================================================================
+   scan shift   pass, every chain
+   stop/restart 8 of 8 pass, detection within 42.1 core cycles, release 6 or 7 own
+                cycles, FIFOs empty, no byte error on the other ports
+   flat timing  fails: core skew 1.213 ns, fast hold -0.015 ns at two
+                top-to-partition paths; core insertion 5.001 ns, line clocks, setup
+                (+0.198 ns), slow hold, recovery and removal met
+   four-state   failed on the zero-delay race above; passes with ``1a10a6d``
+   ============ ==================================================================
+
+A run of the top's sign-off limited to slack, electrical, clocks and
+frozen, with its own output folder, ran while the partition's DRC was
+still running::
+
+   FAIL  slack        34 of 36 items passed, 68 s
+           fail hold/func/fast_1p32V_m40C: -0.001458 ns (at least 0), g_strip[2].cfg_wdata[13]$_DFFE_PN0P_/Q to u_port2/cfg_wdata[13]; 1 of 6559 endpoints miss, by 0.001458 ns in all
+   PASS  frozen       7 of 7 items passed, 68 s
+   PASS  clocks       10 of 10 items passed, 184 s
+
+Setup at the top is +0.540 ns. The hold miss is at a partition input that
+the early top clock launches into, the same class of path as the flat hold
+misses. It stands in ``signoff/pending`` (``4c7d784``).
+
+Not run or not finished
+=======================
+
+When this record was written, the partition's second sign-off had passed
+every check but DRC, which was still running, and the top's whole
+sign-off, both release runs and ``make signoff``'s summary had not run.
+The top's ``eco-measure`` and the top's hand-off views were not made.

@@ -99,8 +99,8 @@ utilization, plain channels, die outline, scan shift, stop/restart and
 four-state, and `make signoff` from a clean checkout. Open, as
 `signoff/pending` lists with each figure: the rx re-tracking time in the
 stop/restart runs, bench run time, CI time, and the flat `core_clk`
-insertion and fast hold at the sign-off RC corners, which `make
-flat-timing` now times and which miss on run 35's netlists. The ECO stages
+skew and fast hold at the sign-off RC corners, which `make flat-timing`
+now times and which miss on run 36's netlists. The ECO stages
 keep setup since `8bee532` (run 32) but stay out of the chain to the final
 stage, so the signed-off build has no ECO applied.
 
@@ -114,12 +114,12 @@ stage, so the signed-off build has no ECO applied.
 | Bench run time | 40 s | 215 s (five runs of the patched bench, `vcat_top_eco` sign-off), 184 s (partition's sign-off, free-running workload clocks), 132 s (top's sign-off of run 32) | `9c911f6`, run 34; run 33; `731bd24`, run 32 | open |
 | Mutants | 85% all, 70% control | partition 96.7% (29 of 30), 70% control (14 of 20) with the checks aimed at survivors; top 86.7%, 80% control (run 31), 93.3% and 85% with those checks on the bench of run 33's mutant check | run 33; final, run 31 sign-off | met |
 | Setup and hold, sign-off | >= 0 | partition setup +0.496, hold +0.003 ns (lane 3 A_DIN[61], fast); top setup +0.718, hold +0.087 ns | `ecc7aaf`, run 30; `053a449`, run 31 | met |
-| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) at nominal RC (final); at sign-off RC on run 35's netlists hold -0.003 ns fast at four SRAM data inputs (the partition's own hold miss in run 35's sign-off), setup +0.381 ns | final, `make flat-timing` (run 31); run 35's netlists | met at nominal RC, open at sign-off RC |
+| Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) at nominal RC (final); at sign-off RC on run 36's netlists setup +0.198 ns, hold +0.195 slow and -0.015 ns fast at two top-to-partition paths | final, `make flat-timing` (run 31); run 36 | met at nominal RC (final), open at sign-off RC |
 | Slew, capacitance, fanout, sign-off | limits | met at both levels | final, runs 30 and 31 | met |
 | Port skew, sign-off | 0.5 ns | top 0.180 ns slow, 0.056 fast | `053a449`, run 31 | met |
-| Skew, core_clk | 0.8 ns | flat at sign-off RC with the 17 SRAM clock pins 0.702 slow, 0.295 fast (run 35's netlists); flat 0.776 slow at nominal RC (final, not measured again); partition 0.672 slow, 0.281 fast; top's own sinks 0.412 slow, 0.182 fast | `make flat-timing`, run 35's netlists; final, `port-measure`, `top-measure` (runs 30, 31) | met on run 35's netlists |
+| Skew, core_clk | 0.8 ns | flat at sign-off RC with the 17 SRAM clock pins 1.213 slow, 0.522 fast (run 36, the top's registers 0.5 ns early); 0.702 slow (run 35); partition 0.648 slow; top's own sinks 0.706 slow | `make flat-timing`, `port-measure`, `top-measure`, run 36 | open |
 | Skew, line clocks | 0.6 ns | flat at sign-off RC rx 0.038, tx 0.081 slow (run 35's netlists); rx 0.065, tx 0.321 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
-| Insertion, core_clk | 5.1 ns | flat at sign-off RC 5.192 slow, 2.290 fast (run 35's netlists), over by 0.092 ns at `u_port3/u_port_regs.g_au4[11].size_r[6]`, since the 1.12 capacitance scale adds 0.212 ns to its 4.980 ns at nominal RC; 4.827 slow at nominal RC (final, not measured again) | `make flat-timing`, run 35's netlists | open |
+| Insertion, core_clk | 5.1 ns | flat at sign-off RC 5.001 slow, 2.214 fast (run 36); 5.192 slow on run 35's netlists | `make flat-timing`, run 36 | met on run 36 |
 | Insertion, line clocks | 2.7 ns | flat at sign-off RC rx 0.660, tx 1.214 slow (run 35's netlists); rx 0.715, tx 1.515 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
 | Partition utilization | 50 to 52% | 51.97% routed | `ecc7aaf`, `port-measure` (run 30) | met |
 | Plain channels | 30 um | none in the partition, widest at the top 29.76 um | final, runs 30 and 31 | met |
@@ -153,23 +153,25 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 | Hand-off of release 1.1 | views checked in a bare timer | 25 views with manifest; 8 of 8 bare `sta` sessions pass, top setup +0.722 and hold +0.147 ns (`runs/excerpts/34_handoff.txt`) | `a9e9ce4`, run 34 | met |
 | `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | `STEPS PASS 15 of 15` in 5 h 36 min, FLOW_CORES=12, SIGNOFF_J=12, beside the main build's runs; release 1.0 netlists equal, ECO netlist and DEF equal to the main build's (`runs/excerpts/34_make_signoff.txt`) | `91e4433` to `9c911f6`, run 34 | met |
 
-The figures of release 1.2's first layout are given in the following table
-(run 35, RTL of `088e2a3`, bench of `f0fad55`, ECO script of `92c3ca7`;
-the own checks on the ECO'd netlists).
+The figures of release 1.2's second layout are given in the following
+table (run 36, `make signoff` started at `d3d17cd` and continued at
+`53f34ca` in the same build, RTL of `178a254`; run 35's figures are in its
+record).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | FAIL: hold -0.0034 ns at lane 2 `A_DIN[61]` (fast, both modes), lane 2 `A_DOUT[43]` 66.22 fF against 64; 26 other checks pass | `2415247`, run 35 | open |
-| `SIGNOFF PASS vcat_top_eco` | PASS | not run | ECO of `92c3ca7`, run 35 | open |
+| `SIGNOFF PASS vcat_port` | PASS | every check but DRC passed in the second sign-off, DRC still running when the session's record was written; the first sign-off failed routing on the ECO's lost patches (fixed in `53f34ca`) | `53f34ca`, run 36 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | hold -0.0015 ns at one partition input (`signoff --only slack,electrical,clocks,frozen`); electrical, clocks and frozen pass; the whole run had not ended | `4c7d784`, run 36 | open |
 | Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | `f0fad55`, run 35 | met |
-| Bench runs on RTL | all pass | 5 of 5 | `f0fad55`, run 35 | met |
-| Partition setup, sign-off | >= 0 | +0.381 ns | `2415247`, run 35 | met |
-| Partition utilization | 50 to 52% | 52.28% | `2415247`, run 35 | open |
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.702, rx 0.038, tx 0.081 ns slow | checks of `1204889` on run 35 netlists | met |
-| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.192, rx 0.660, tx 1.214 ns slow | checks of `1204889` on run 35 netlists | open (core) |
-| Partition DRC, LVS, IR drop, mutants, gate-level bench | pass | pass | `2415247`, run 35 | met |
-| Four-state, scan shift, eight stop/restart runs | pass | pass, 8 of 8 | checks of `1204889` on run 35 netlists | met |
-| `make signoff` from a clean checkout | all steps pass | not passed (run 35 stopped at the partition's sign-off and the ECO's first edit) | `2415247`, run 35 | open |
+| Bench runs on RTL and gates | all pass | 10 of 10 items | `53f34ca`, run 36 | met |
+| Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `53f34ca`, run 36 | met |
+| Partition utilization | 50 to 52% | 51.80% | `53f34ca`, run 36 | met |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 1.213, rx 0.028, tx 0.085 ns slow | `53f34ca`, run 36 | open (core) |
+| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.001, rx 0.688, tx 1.220 ns slow | `53f34ca`, run 36 | met |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.198 ns; hold -0.015 ns fast at two top-to-partition paths | `53f34ca`, run 36 | open (hold) |
+| Partition LVS, IR drop, mutants, gate-level bench | pass | pass | `53f34ca`, run 36 | met |
+| Four-state, scan shift, eight stop/restart runs | pass | scan shift and 8 of 8 pass; four-state failed on a zero-delay race at one through bus bit and passes with `1a10a6d` (by hand) | `53f34ca`, run 36; `1a10a6d` | met |
+| `make signoff` from a clean checkout | all steps pass | not passed (see run 36's record) | `53f34ca`, run 36 | open |
 
 ## Releases
 
@@ -180,7 +182,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 35 from `2415247` (RTL of `088e2a3`) | 35 | not signed off: the partition misses one hold endpoint, one SRAM output's capacitance and utilization; the top's sign-off has not run |
+| 1.2 | not released; run 36 from `d3d17cd` and `53f34ca` (RTL of `178a254`) | 35, 36, 37 | not signed off: flat core skew, flat hold and the top's hold at one partition input miss, and neither level's sign-off has passed in one run |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
