@@ -139,9 +139,11 @@ The top was built on the partition's views from synthesis to GDS in the
 first start. Its clock alignment added 3 buffers (21 in run 35), and
 ``top-measure`` gives the top's own sinks 3.432 to 4.138 ns at the slow
 corner, 0.706 ns of skew against 0.412 in run 31. The status ECO was made
-on it in the third start, as in release 1.1, and routed in four rounds.
-Its antenna rounds left one net that breaks the rule, since the net is at
-the fanout limit and takes no diode::
+on it in the third start: 259 cells added and the 6 cells of the old read
+data cone removed, 1,216 to 1,292 nets routed in three rounds with one
+router violation left against a held clock wire, then antenna rounds of
+14 and 1 nets. The last net still breaks the rule, since it is at the
+fanout limit and takes no diode::
 
    eco_antenna_edit: no diode beside place10499/A, net10550 is at the fanout limit
    eco_status.sh: antenna violations remain after three rounds, see .../eco_work/a4/antenna.rpt
@@ -182,4 +184,4 @@ Not run or not finished
 When this record was written, the partition's second sign-off had passed
 every check but DRC, which was still running, and the top's whole
 sign-off, both release runs and ``make signoff``'s summary had not run.
-The top's ``eco-measure`` and the top's hand-off views were not made.
+The hand-off views of release 1.2 were not made.
