@@ -122,12 +122,15 @@ def move_load(iterm, net):
     touched_nets.add(net.getName())
 
 
+# Flip-flops, latches (dlh, dll) and clock gates. The delay cells
+# (sg13g2_dlygate) are combinational: taken for latches, a hold buffer on the
+# write bit hid two counters' clear terms from the edit (run 36).
 def is_sequential(inst):
     cell = inst.getMaster()
     if cell.isBlock():
         return True
     name = cell.getName()
-    return bool(re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)", name))
+    return bool(re.match(r"sg13g2_(s?df|dl[hl]|lgcp|slgcp)", name))
 
 
 def signal_loads(net):
