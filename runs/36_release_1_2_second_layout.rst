@@ -185,3 +185,28 @@ When this record was written, the partition's second sign-off had passed
 every check but DRC, which was still running, and the top's whole
 sign-off, both release runs and ``make signoff``'s summary had not run.
 The hand-off views of release 1.2 were not made.
+
+Status ECO equivalence
+======================
+
+A run of the top's sign-off limited to antenna, routing and equivalence
+found the ECO'd top not equivalent to the patched synthesis::
+
+   FAIL  equiv        5 of 6 items passed, 64 s
+           fail registers: 13 of 3063 registers' next states differ from the synthesised netlist: u_status.g_port[2].g_counter[10].count[28], ... and 8 more
+   FAIL  antenna      0 of 1 items passed, 61 s
+           fail nets: 1 nets break an antenna rule: net10550 on Metal3 at place10499/A (ratio 201.25, at most 200.00)
+   PASS  routing      6 of 6 items passed, 247 s
+
+The same check passes on run 36's top before the ECO and on run 35's ECO'd
+top. All 13 registers are bits of counter 10 of ports 2 and 3. On run 36's
+top the write bit passes a hold delay cell (``hold18072``,
+``sg13g2_dlygate4sd3_1``) on its way to their clear terms, and the edit's
+pattern for latches (``sg13g2_dl``) also matched the delay cell, so the
+cone walk stopped there: the edit moved 1 pin to the widened write and
+copied no cell, against 4 and 3 on run 35's top. Latches are now matched
+as ``sg13g2_dlh`` and ``sg13g2_dll`` only (``97901fa``). Run alone in its
+logic-only mode on run 36's top, the mended edit moves 4 pins, copies 3
+cells (the delay cell among them) and adds 262 cells, and the fan-in of
+each of the 13 bits then reaches the widened write. The ECO has not been
+placed, routed or signed off with the mended edit.
