@@ -181,10 +181,22 @@ misses. It stands in ``signoff/pending`` (``4c7d784``).
 Not run or not finished
 =======================
 
-When this record was written, the partition's second sign-off had passed
-every check but DRC, which was still running, and the top's whole
-sign-off, both release runs and ``make signoff``'s summary had not run.
-The hand-off views of release 1.2 were not made.
+The partition's second sign-off passed with ``--record`` (excerpt
+``excerpts/36_signoff_vcat_port.txt``)::
+
+   figures: ... cell_area_um2=1.296e+06 ... power_mw=47.141 period_ns=11.764 setup_slack_ns=0.19609 hold_slack_ns=0.047652 ...
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its DRC took the last 70 minutes of the run's 1 h 55 min on one thread.
+The ``--release`` step stopped at once, since its output folder held files
+of the stopped second start::
+
+   SIGNOFF ERROR: /var/cache/vcat-r36/signoff/release_vcat_port holds files that signoff did not write; give another --out
+
+It was not run again, since it would not have ended within the session.
+The top's whole sign-off was running when this record was written, and its
+release run, ``make signoff``'s summary and the hand-off views of release
+1.2 were not made.
 
 Status ECO equivalence
 ======================

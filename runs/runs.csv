@@ -94,3 +94,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-26,vcat_port,sign-off (stopped),-,-,pass,0,19105,1296006,-,d3d17cd,slack and electrical pass and fail only on their pending rows; routing fails on 19094 minimum-area shapes and 11 spacing errors the ECO's extraction dropped; fixed in 53f34ca; record 36
 2026-12-26,vcat_port,sign-off,pass,0,pass,0,-,1296006,-,53f34ca,partition rerun from port-eco; every check but DRC passed when the record was written; record 36
 2026-12-26,vcat_top,status ECO and own checks,0.540,0,-0.0015,0,1,-,-,53f34ca,top on byte-equal views; signoff --only slack: hold -1.5 ps at u_port2/cfg_wdata[13]; flat core skew 1.213 ns, insertion 5.001 ns, fast hold -0.015 ns; record 36
+2026-12-26,vcat_port,sign-off,0.196,0,0.048,0,0,1296006,-,53f34ca,SIGNOFF PASS vcat_port with --record (29 checks); --release step stopped on a stale output folder and not rerun; record 36

@@ -24,7 +24,11 @@ both levels from synthesis by `make signoff` with the repair ECO
 SRAM output load and utilization (51.80%), which run 35 missed. Its first
 sign-off failed on 19,094 minimum-area shapes that the ECO lost when it
 extracted before writing its database; with that fixed (`53f34ca`) the
-partition was routed again in the same build. Flat timing of this build
+partition was routed again in the same build and gives `SIGNOFF PASS
+vcat_port` with `--record` (excerpt `runs/excerpts/36_signoff_vcat_port.txt`).
+The status ECO on the rebuilt top left 13 bits of two counters without the
+read clear, because its edit took a hold delay cell for a latch (mended in
+`97901fa`, not yet laid out). Flat timing of this build
 meets the core insertion target (5.001 ns against 5.1) but misses the
 core skew target (1.213 ns against 0.8), because the top's registers
 arrive 0.5 ns ahead of the partitions', and a top-to-partition path misses
@@ -160,8 +164,8 @@ record).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | every check but DRC passed in the second sign-off, DRC still running when the session's record was written; the first sign-off failed routing on the ECO's lost patches (fixed in `53f34ca`) | `53f34ca`, run 36 | open |
-| `SIGNOFF PASS vcat_top_eco` | PASS | hold -0.0015 ns at one partition input (`signoff --only slack,electrical,clocks,frozen`); electrical, clocks and frozen pass; the whole run had not ended | `4c7d784`, run 36 | open |
+| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.196 and hold +0.048 ns (`runs/excerpts/36_signoff_vcat_port.txt`); the `--release` run did not start (a stale output folder) and was not run again; the first sign-off failed routing on the ECO's lost patches (fixed in `53f34ca`) | `53f34ca`, run 36 | met with `--record`, `--release` not run |
+| `SIGNOFF PASS vcat_top_eco` | PASS | hold -0.0015 ns at one partition input, 13 counter bits not equivalent to the patched synthesis (the edit mended in `97901fa`, not laid out) and one antenna ratio 201.25 against 200, from runs limited by `--only`; electrical, clocks, frozen and routing pass | `04be8b5`, run 36 | open |
 | Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | `f0fad55`, run 35 | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items | `53f34ca`, run 36 | met |
 | Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `53f34ca`, run 36 | met |
@@ -182,7 +186,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 36 from `d3d17cd` and `53f34ca` (RTL of `178a254`) | 35, 36, 37 | not signed off: flat core skew, flat hold and the top's hold at one partition input miss, and neither level's sign-off has passed in one run |
+| 1.2 | not released; run 36 from `d3d17cd` and `53f34ca` (RTL of `178a254`) | 35, 36, 37 | partition `SIGNOFF PASS vcat_port` with `--record` (run 36); not released: the ECO'd top misses equivalence at 13 counter bits, hold at one partition input and one antenna ratio, and flat core skew and flat hold miss |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
