@@ -92,6 +92,5 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-26,vcat_top,final (trial),0.97,0,-,0,0,-,-,d3d17cd,trial from run 35's placed top: trunk stage 1400 um and clock nets on Metal4-Metal5; flat core insertion 5.122 ns and skew 1.090 ns against 5.192 and 0.702; not taken; record 37
 2026-12-26,vcat_port,final and GDS,-,-,-,0,0,1296006,-,d3d17cd,release 1.2 RTL of 178a254 with port-eco in the chain; hold buffers 502 at the tree and 117 at global route and 7 in the ECO; utilization 51.80%; core skew 0.648 and insertion 2.406 ns; record 36
 2026-12-26,vcat_port,sign-off (stopped),-,-,pass,0,19105,1296006,-,d3d17cd,slack and electrical pass and fail only on their pending rows; routing fails on 19094 minimum-area shapes and 11 spacing errors the ECO's extraction dropped; fixed in 53f34ca; record 36
-2026-12-26,vcat_port,sign-off,pass,0,pass,0,-,1296006,-,53f34ca,partition rerun from port-eco; every check but DRC passed when the record was written; record 36
 2026-12-26,vcat_top,status ECO and own checks,0.540,0,-0.0015,0,1,-,-,53f34ca,top on byte-equal views; signoff --only slack: hold -1.5 ps at u_port2/cfg_wdata[13]; flat core skew 1.213 ns, insertion 5.001 ns, fast hold -0.015 ns; record 36
 2026-12-26,vcat_port,sign-off,0.196,0,0.048,0,0,1296006,-,53f34ca,SIGNOFF PASS vcat_port with --record (29 checks); --release step stopped on a stale output folder and not rerun; record 36
