@@ -178,6 +178,9 @@ Setup at the top is +0.540 ns. The hold miss is at a partition input that
 the early top clock launches into, the same class of path as the flat hold
 misses. It stands in ``signoff/pending`` (``4c7d784``).
 
+The partition is drawn in ``36_vcat_port_layout.png`` and the ECO'd top
+in ``36_vcat_top_eco_layout.png``.
+
 Not run or not finished
 =======================
 
