@@ -174,7 +174,7 @@ record).
 | Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.001, rx 0.688, tx 1.220 ns slow | `53f34ca`, run 36 | met |
 | Flat setup and hold, sign-off RC | >= 0 | setup +0.198 ns; hold -0.015 ns fast at two top-to-partition paths | `53f34ca`, run 36 | open (hold) |
 | Partition LVS, IR drop, mutants, gate-level bench | pass | pass | `53f34ca`, run 36 | met |
-| Four-state, scan shift, eight stop/restart runs | pass | scan shift and 8 of 8 pass; four-state failed on a zero-delay race at one through bus bit and passes with `1a10a6d` (by hand) | `53f34ca`, run 36; `1a10a6d` | met |
+| Four-state, scan shift, eight stop/restart runs | pass | scan shift and 8 of 8 pass; four-state failed on a zero-delay race at one through bus bit and passes with `1a10a6d` (by hand, 1,253 samples) | `53f34ca`, run 36; `1a10a6d` | met, the four-state step of `make signoff` failed before `1a10a6d` |
 | `make signoff` from a clean checkout | all steps pass | not passed (see run 36's record) | `53f34ca`, run 36 | open |
 
 ## Releases
