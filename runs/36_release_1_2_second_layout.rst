@@ -223,5 +223,11 @@ copied no cell, against 4 and 3 on run 35's top. Latches are now matched
 as ``sg13g2_dlh`` and ``sg13g2_dll`` only (``97901fa``). Run alone in its
 logic-only mode on run 36's top, the mended edit moves 4 pins, copies 3
 cells (the delay cell among them) and adds 262 cells, and the fan-in of
-each of the 13 bits then reaches the widened write. The ECO has not been
-placed, routed or signed off with the mended edit.
+each of the 13 bits then reaches the widened write. The sign-off's
+equivalence check, run alone on that logic-only database with its own
+output folder, passes every item and fails only on the pending row::
+
+   FAIL  equiv        6 of 7 items passed, 18 s
+           fail pending/*: nothing fails under the pending row vcat_top_eco:equiv: remove the row
+
+The ECO has not been placed, routed or signed off with the mended edit.
