@@ -197,9 +197,14 @@ of the stopped second start::
    SIGNOFF ERROR: /var/cache/vcat-r36/signoff/release_vcat_port holds files that signoff did not write; give another --out
 
 It was not run again, since it would not have ended within the session.
-The top's whole sign-off was running when this record was written, and its
-release run, ``make signoff``'s summary and the hand-off views of release
-1.2 were not made.
+The top's whole sign-off (``signoff-top-eco``) had not ended when the
+session closed. Up to 22:01 its antenna, slack and equivalence checks
+were open on their pending rows, its ``rtl`` check failed on the same 13
+counter bits as equivalence, and LVS, routing, frozen, clocks, electrical,
+bench, gate-level bench, power and coverage passed (excerpt
+``excerpts/36_signoff_vcat_top_eco_partial.txt``). Its mutants, DRC and IR
+drop had not reported. The top's release run, ``make signoff``'s summary
+and the hand-off views of release 1.2 were not made.
 
 Status ECO equivalence
 ======================

@@ -165,7 +165,7 @@ record).
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.196 and hold +0.048 ns (`runs/excerpts/36_signoff_vcat_port.txt`); the `--release` run did not start (a stale output folder) and was not run again; the first sign-off failed routing on the ECO's lost patches (fixed in `53f34ca`) | `53f34ca`, run 36 | met with `--record`, `--release` not run |
-| `SIGNOFF PASS vcat_top_eco` | PASS | hold -0.0015 ns at one partition input, 13 counter bits not equivalent to the patched synthesis (the edit mended in `97901fa`, not laid out) and one antenna ratio 201.25 against 200, from runs limited by `--only`; electrical, clocks, frozen and routing pass | `04be8b5`, run 36 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | not reached: hold -0.0015 ns at one partition input, 13 counter bits not equivalent to the patched synthesis or the RTL (the edit mended in `97901fa`, not laid out), one antenna ratio 201.25 against 200; LVS, routing, frozen, clocks, electrical, bench and gate-level bench pass; the run had not ended (`runs/excerpts/36_signoff_vcat_top_eco_partial.txt`) | `04be8b5`, run 36 | open |
 | Fault cases of the `restarts` run | fail on 1.1, pass on 1.2 | 4 of 4 | `f0fad55`, run 35 | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items | `53f34ca`, run 36 | met |
 | Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `53f34ca`, run 36 | met |
