@@ -245,7 +245,8 @@ inside its region.
 When the write stream of an AU-4 stops (it leaves NORM, the receive
 direction is reset, or the receive engine loses frame alignment), the bytes of
 its incomplete word are dropped and ``W`` returns to the last word boundary.
-Realignment entries made within the dropped bytes are removed with them.
+Realignment entries made within the dropped bytes, or at the boundary that
+``W`` returns to, are removed with them.
 A frame error is handled as a receive reset: every interpreter returns to LOP.
 
 4.5 Realignment queue
@@ -447,7 +448,11 @@ pointer row that would carry a jump's new data flag, that row is AU-AIS.
 
 An AU-4 restarts after a transmit reset, after a queue overflow and when its
 region appears: it sets ``R = W``, sends AU-AIS, and resumes as after an
-outage once the fill reaches ``D``. A restart takes effect in the next byte,
+outage once the fill reaches ``D``. A stream stop that then returns ``W`` to
+the boundary below ``R`` leaves a negative fill, which counts as below every
+set delay and reads 0 in ``AU4_FILL``; the AU-4 resumes
+once the bytes written after ``R`` number at least ``D``. A restart takes
+effect in the next byte,
 so after a queue overflow the AU-AIS can begin inside a frame. An AU-4
 without a region sends AU-AIS.
 

@@ -289,7 +289,8 @@ class PortModel:
 
     def au4_fill(self, au4):
         decisions = self.readers[au4].decisions
-        return decisions[-1].fill & 0xFFFF if decisions else 0
+        # A negative fill (R ahead of W) reads 0
+        return max(decisions[-1].fill, 0) & 0xFFFF if decisions else 0
 
 
 def tx_words(frame):

@@ -127,8 +127,9 @@ class WriteSide:
         del log.times[keep:]
         del log.phases[keep:]
         self.phase = (self.phase - dropped) % VC4_BYTES
+        # Entries made in the dropped word go with it, one on its boundary too
         for entry in log.entries:
-            if entry.count > keep and entry.removed is None:
+            if entry.count >= keep and entry.removed is None:
                 entry.removed = time
 
     def _add_entry(self, time, pointer, interrupted):
