@@ -284,7 +284,8 @@ top-timing: top-place
 top-cts: top-place
 	$(STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_STAMPS)/place.stamp $(TOP_BACKEND) \
 	  $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl \
-	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/clock_clones.tcl $(FLOW_SCRIPTS)/clock_balance.tcl -- \
+	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/clock_clones.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
+	  $(FLOW_SCRIPTS)/clock_estimate.tcl $(FLOW_SCRIPTS)/fastroute.tcl -- \
 	  $(TOP_ORFS) do-4_1_cts do-4_cts
 
 # ------------------------------------------------------------------------------

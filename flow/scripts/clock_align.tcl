@@ -11,6 +11,10 @@ source [file join $::env(VCAT_ROOT) flow scripts clock_clones.tcl]
 # a split adds a buffer to some groups only.
 source [file join $::env(VCAT_ROOT) flow scripts clock_split.tcl]
 split_clock_nets [ord::get_db_block] $::env(VCAT_CLOCK_SLEW) cts_split
+
+# Balancing and alignment time the tree on global routes
+source [file join $::env(VCAT_ROOT) flow scripts clock_estimate.tcl]
+clock_routes_begin
 source [file join $::env(VCAT_ROOT) flow scripts clock_balance.tcl]
 
 set block [ord::get_db_block]
@@ -63,7 +67,9 @@ foreach pin [all_registers -clock_pins] {
 # ------------------------------------------------------------------------------
 # Buffers are added ahead of the root of the top's tree one at a time, each
 # placed beside the root, which the tree builder has moved to the middle of
-# its sinks, until the mean arrival reaches the target.
+# its sinks, until the mean arrival reaches the target. The target is the
+# partitions' pins plus the mean of the view's latencies plus
+# VCAT_ALIGN_OFFSET, which takes up what this estimate leaves out.
 set roots [get_cells -quiet clock_top_root*]
 if {[llength $roots] != 1} {
   utl::error FLW 987 "clock align: [llength $roots] roots of the top's tree, 1 expected"
@@ -72,8 +78,7 @@ set root_input [get_pins [get_full_name $roots]/A]
 lassign [[sta::sta_to_db_inst $roots] getLocation] root_x root_y
 set location [list [expr {$root_x / double([$block getDbUnitsPerMicron])}] \
                    [expr {$root_y / double([$block getDbUnitsPerMicron])}]]
-estimate_parasitics -placement
-set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
+set target [expr {[mean_arrival $partition_pins] + $partition_latency + $::env(VCAT_ALIGN_OFFSET)}]
 set before [mean_arrival $registers]
 set added 0
 while {$added < 64} {
@@ -83,13 +88,15 @@ while {$added < 64} {
     break
   }
   incr added
+  global_route -start_incremental
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_input -location $location \
                 -buffer_name clock_align -net_name clock_align_net]
   [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-  estimate_parasitics -placement
+  clock_routes_update
 }
-utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns and %.3f ns in the partition)" \
-                     $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency]
+utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns, %.3f ns in the partition, offset %.3f ns)" \
+                     $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency \
+                     $::env(VCAT_ALIGN_OFFSET)]
 
 # ------------------------------------------------------------------------------
 # Clones fed from the trunk
@@ -112,11 +119,13 @@ foreach name $::trunk_fed_clones {
   set added 0
   while {$added < 64 && [mean_arrival $sinks] + 0.05 < $target} {
     incr added
+    global_route -start_incremental
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A] -location $location \
                   -buffer_name clock_align -net_name clock_align_net]
     [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-    estimate_parasitics -placement
+    clock_routes_update
   }
   utl::info FLW 988 [format "clock align: %s %d buffers, its registers %.3f to %.3f ns against %.3f ns" \
                        $name $added $before [mean_arrival $sinks] $target]
 }
+clock_routes_end

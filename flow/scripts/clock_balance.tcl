@@ -172,9 +172,10 @@ if {[llength $roots] != 1} {
 }
 set root_net [[tree_output [sta::sta_to_db_inst $roots]] getNet]
 
+# Arrivals come from the global routes of clock_estimate.tcl, routed again
+# after each round's pads.
 set inserted 0
 for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
   array unset ::group_arrival
   array unset ::latest
   set tree_latest [latest_below $root_net]
@@ -186,10 +187,12 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $::pads] == 0} {
     break
   }
+  global_route -start_incremental
   foreach pad $::pads {
     lassign $pad loads count
     insert_pad $loads $count
     incr inserted $count
   }
+  clock_routes_update
 }
 utl::info FLW 963 "clock balance: $inserted buffers"

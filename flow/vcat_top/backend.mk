@@ -29,6 +29,15 @@ export PRE_CTS_TCL          = $(VCAT_SCRIPTS)/clock_trunk.tcl
 export VCAT_TRUNK_STAGE     = 900
 export VCAT_TRUNK_OFFSET    = 20
 export VCAT_CLOCK_ALIGN     = 1
+# Added to the alignment target (ns). On run 36, against the routed and
+# extracted top, the estimate of clock_estimate.tcl put the partitions' pins
+# 0.14 ns early and the top's registers 0.04 ns late, and the partitions'
+# register mean lay 0.15 ns above the mean of their view's latencies.
+export VCAT_ALIGN_OFFSET    = 0.32
+# The flow drops the routing layers from the tree stage's variables, and
+# clock_estimate.tcl routes there.
+export VCAT_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
+export VCAT_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
 # A clone of the root farther than this from the built tree takes the clock
 # from the trunk (um).
 export VCAT_CLONE_REACH     = 1000
