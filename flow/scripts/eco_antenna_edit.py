@@ -82,31 +82,23 @@ if not pins:
 # ------------------------------------------------------------------------------
 # A diode beside each pin over the rule
 # ------------------------------------------------------------------------------
-# A diode is a load, and the sign-off counts it against the fanout limit of 8,
-# so a net at the limit takes none and is reported.
+# The sign-off's fanout check sets antenna diodes aside, so a net at the
+# fanout limit takes one too.
 diode_master = db.findMaster("sg13g2_antennanp")
 diodes = []
 placed = {}
-full = []
 for net_name, pin_name in pins:
     net = block.findNet(net_name)
     inst_name, _, term = pin_name.rpartition("/")
     inst = block.findInst(inst_name)
     if net is None or inst is None or inst.findITerm(term) is None:
         fail(f"no pin {pin_name} on net {net_name}")
-    if sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) >= 8:
-        full.append(pin_name)
-        print(f"eco_antenna_edit: no diode beside {pin_name}, {net_name} is at the fanout limit")
-        continue
     diode = odb.dbInst.create(block, diode_master, f"eco_diode_{round_name}_{len(diodes)}")
     diode.findITerm("A").connect(net)
     diodes.append(diode)
     placed[diode.getName()] = eco_place.centre(inst)
     print(f"eco_antenna_edit: {diode.getName()} beside {pin_name} on {net_name}")
 
-if not diodes:
-    print(f"ECO-ANTENNA LEFT {len(full)} pins on nets at the fanout limit")
-    sys.exit(0)
 largest = eco_place.place(design, block, diodes, placed, f"ECO_FILLER_{round_name}_")
 print(f"eco_antenna_edit: diodes legalized, largest move {largest:.1f} um from their pins")
 eco_place.route_set(block, diodes, nets, out_dir)

@@ -107,7 +107,7 @@ for round in a1 a2 a3 a4; do
     clean=1
     break
   fi
-  if grep -q "^ECO-ANTENNA LEFT" "$work/$round/edit.log" || [ "$round" = a4 ]; then
+  if [ "$round" = a4 ]; then
     break
   fi
   grep -q "^ECO-ANTENNA EDIT" "$work/$round/edit.log" || { echo "eco_status.sh: antenna round $round did not finish" >&2; exit 1; }
