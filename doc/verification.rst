@@ -76,14 +76,17 @@ member and from packet to packet, closed by a valid CRC-8. Payload bytes come
 from a hash of port, AU-4 and byte count, and never take the values 0x00 or
 0xFF, which are kept for stuff and AU-AIS. On request a source sends a new
 data flag with a new pointer, an increment, a decrement, AU-AIS, an invalid
-pointer, a corrupted B3, parity errors or a missing frame start.
+pointer, a corrupted B3, parity errors, or a missing or misplaced frame start.
 
 A source also models the design's receive pointer interpreter (specification
 section 4.3), so it knows which bytes the design writes. Every written byte
 is kept by write count with the phase the design gives it and the marks of
 realignment and resumption entries. Word-boundary rounding at an outage is
-modelled as well, and a queue entry made inside the dropped word is dropped
-with it. The bench releases a receive direction inside a frame and
+modelled as well, and a queue entry made inside the dropped word, or on the
+boundary that the write count returns to, is dropped with it. A misplaced
+frame start is modelled as two frame errors, since the engine takes it as
+word 0 at once and then meets the true frame start at another word, on
+which it aligns. The bench releases a receive direction inside a frame and
 confirms it in ``CLOCK_STATUS`` before the next frame start, so the frame on
 which the design aligns is known.
 
@@ -223,12 +226,16 @@ Plusargs             Stimulus and checks                                        
                      start, all in traffic with accesses right after each release.
                      Last a core reset with a write held across its release, and
                      traffic again on all ports
-``+test=restarts``   one case on each port at once (section 2.2): ``rx_clk_0``     2.1, 4.2, 4.3, 4.4, 4.5, 2.03 ms
+``+test=restarts``   six cases on the four ports (section 2.2): ``rx_clk_0``       2.1, 4.2, 4.3, 4.4, 4.5, 2.03 ms
                      stopped inside the word of an incoming NDF on AU-4 1 (960     5.3, 6.4, 6.5, 8.2, 9
-                     words, 7,600 bytes), the frame sync of port 1 moved in its
-                     sixteenth frame with an event waiting for multiframe 1, a
-                     missing frame start on port 2, and ``rx_clk_3`` paused four
-                     times for 14 core cycles with every AU-4 at 24 bytes
+                     words, 7,600 bytes), on port 1 a frame start misplaced two
+                     bytes after incoming NDFs on a word boundary on AU-4s 0 to
+                     3 (2,036 words, 7,600 to 7,900 bytes), then its frame sync
+                     moved in its sixteenth frame with an event waiting for
+                     multiframe 1, a missing frame start on port 2 and then a
+                     moved frame sync with ``rx_clk_2`` stopped right after the
+                     first decision, and ``rx_clk_3`` paused four times for 14
+                     core cycles with every AU-4 at 24 bytes
 ==================== ============================================================= ======================== =========
 
 Every run checks every port's transmit bus and the through bus throughout,
@@ -243,9 +250,9 @@ debugging, ``+test=largest``, ``+test=parity``, ``+test=delay_steps``,
 ``+test=clocks`` and ``+test=pointer_hold`` run one part alone on ports 0 and
 1 (on port 0 for the delay steps, on all four ports for the clock steps, and
 on port 1 for the pointer hold case). ``+test=stop_in_word``,
-``+test=multiframe_restart``, ``+test=frame_relock`` and
-``+test=receive_pauses`` run one case of the ``restarts`` run alone, on the
-port it has there.
+``+test=multiframe_restart``, ``+test=frame_relock``,
+``+test=receive_pauses``, ``+test=boundary_stop`` and ``+test=restart_stop``
+run one case of the ``restarts`` run alone, on the port it has there.
 
 The pointer hold case takes 8.5 frames from the first new data flag of its
 two AU-4s, in parallel with the other steps on port 1. AU-4 14 has no context,
@@ -371,10 +378,14 @@ Target (``stop-restart-case-``) Bad input                                       
 2.2 Restart cases
 -----------------
 
-The ``restarts`` run holds four cases, one on each port, which run at once
-and share only the register host. Each drives a legal input after which the
-RTL of release 1.1 breaks a rule of the specification, and each fails on that
-RTL (section 3.8). The cases are given in the following table. The simulated
+The ``restarts`` run holds six cases on the four ports, which run at once
+and share only the register host. Each drives a legal input after which an
+earlier RTL breaks a rule of the specification, and each fails on that RTL.
+The first four fail on the RTL of release 1.1 (section 3.8), and
+``boundary_stop`` and ``restart_stop`` on the RTL of commit ``6241dee``
+(section 3.9). On port 1, ``boundary_stop`` runs before the transmit restart
+of ``multiframe_restart``, and on port 2, ``restart_stop`` follows
+``frame_relock``. The cases are given in the following table. The simulated
 time is that of the case run alone.
 
 ============================== ========================================================== ==================== =========
@@ -388,7 +399,9 @@ Plusargs                       Stimulus                                         
                                side running
 ``+test=multiframe_restart``   port 1 without traffic, its transmit direction started     6.2, 8.2             2.02 ms
                                first, the frame sync moved off word 0 in the sixteenth
-                               frame sent, an event for multiframe 1 in its list
+                               frame sent, an event for multiframe 1 in its list. In
+                               the ``restarts`` run port 1 carries the traffic of
+                               ``boundary_stop``
 ``+test=frame_relock``         port 2 in NORM on every AU-4 (delays 24 to 600 bytes),     4.2, 4.3, 4.4        1.19 ms
                                the frame start of frame k left out, ``AU4_STATE`` of
                                every AU-4 read after the pointer rows of frames k + 2
@@ -397,6 +410,17 @@ Plusargs                       Stimulus                                         
                                then ``rx_clk_3`` paused four times, 300, 900, 450 and
                                600 line cycles apart, for 14 core cycles between rising
                                edges
+``+test=boundary_stop``        port 1 AU-4s 0 to 3 (2,036 words, 7,600 to 7,900 bytes,    4.2, 4.4, 4.5, 6.5   2.36 ms
+                               lane partners at 4 words), steady pointers, an incoming
+                               NDF in the frame whose payload position 0 falls on a word
+                               boundary (write count 18,792), and ``p1_rx_sof`` high on
+                               the word of payload position 2 of the same row
+``+test=restart_stop``         port 2 in NORM on every AU-4 (512 words, 24 to 600         4.4, 6.2, 6.5, 9,    1.13 ms
+                               bytes), the frame sync moved so that the first decision    interface 4
+                               after the restart falls in the section overhead of a
+                               receive row whose write count lies inside a word, and
+                               ``rx_clk_2`` stopped at word 34 of that row until the
+                               receive direction is held in reset
 ============================== ========================================================== ==================== =========
 
 What each case checks is listed below.
@@ -415,6 +439,18 @@ What each case checks is listed below.
   stopped (status counter 10 stays 0), and every AU-4 that runs out of
   readable bytes ends them on a word boundary and resumes at the set delay,
   with ``AU4_STATE`` and ``AU4_FILL`` as expected 4.5 frames later.
+* ``boundary_stop``: the receive engine counts two frame errors, each of the
+  four AU-4s sends the old stream up to the entry's write count, then stuff
+  and AU-AIS, with no byte sent across the interruption. Run alone, each then
+  resumes with a new data flag inside the new stream at the set delay. In the
+  ``restarts`` run the transmit restart of port 1 follows within a frame of
+  the stuff bytes, so the case ends at the stuff bytes or AU-AIS.
+* ``restart_stop``: ``AU4_FILL`` of every AU-4 reads 0 1.25 frames after the
+  stop, before the input resumes. No byte written before the parked read
+  count is ever sent. Each AU-4 sends AU-AIS until the set delay has been
+  written after the parked count, and makes its jump with a new data flag at
+  the next decision, within 1.25 frames of the time the source has written
+  the delay and two rows more.
 
 The stop of ``stop_in_word`` drops the realignment entry, and the
 resumption three frames later adds an interrupted entry at the word boundary
@@ -422,6 +458,31 @@ below it. A delay longer than three frames (7,047 bytes) is needed so that the
 read side reaches that boundary only after the new stream has begun, about
 550 bytes later. The region is kept small enough that the first start's entry
 leaves the queue after 7,680 bytes, so that no queue overflow is involved.
+
+In ``boundary_stop`` the entry lies on the word boundary itself, so the stop
+returns the write count exactly to it, and it must be removed as well
+(specification section 4.4). The write count of a frame without
+justification grows by 2,349 bytes, 5 modulo 8, so payload position 0 falls
+on a word boundary once in eight frames, 18,792 bytes after the first start.
+Regions of 2,036 words let the first start's entry leave the queue after
+16,288 bytes, so the new data flag is sent in that frame. The frame start on
+the word of payload position 2 is taken as word 0 at once, and the true frame
+start of the next frame is misplaced against it, so the engine counts two
+frame errors and aligns on that true frame start. The delays exceed three
+frames, so the read side reaches the entry after the resumption has written
+into it.
+
+In ``restart_stop`` the transmit frame and the source's frame run at one
+offset, so the moved frame sync places the first decision after the restart
+(in row 2 of the first outgoing frame) at a chosen receive word. The bench
+aims row 2 of the transmit pins at word 26 of a receive row, inside its
+section overhead, where no AU-4 is written, and picks the row, and so the
+shift, whose write count at that point is not a multiple of 8. Each read
+count is then parked inside a word. The receive clock stops at word 34 of
+the same row, before any payload byte of it, and the receive reset that
+follows returns every write count to its word boundary. The fill stays
+negative until the write stream resumes, three frames after the engine
+aligns again, so ``AU4_FILL`` is read 1.25 frames after the stop.
 
 2.3 Flat skew and insertion on the netlists
 -------------------------------------------
@@ -1041,6 +1102,73 @@ On the RTL of release 1.1 the other four runs pass with this bench as well,
 and the ``restarts`` run stops at the assertion (the sign-off command's bench
 check, 390 s for the five).
 
+3.9 Boundary entry and negative fill cases
+------------------------------------------
+
+``boundary_stop`` and ``restart_stop`` were run alone on the RTL of commit
+``6241dee`` and on the present RTL, which differs from it in two files. In
+the present RTL a stop also removes a realignment entry made on the boundary
+of the word that it drops, and the pointer generator takes a negative fill
+as below every set delay and reads it as 0 in ``AU4_FILL``. The bench is the
+same in both, including the source model's rule for entries on the boundary.
+The ``6241dee`` runs used the sign-off command's Verilator options with the
+C++ built at ``-O0``, and the present runs the same options at ``-Os``. The
+``restarts`` run as a whole was not run on the RTL of ``6241dee``. The
+results are given in the following table.
+
+================== ==================================================== ============================
+Case               RTL of ``6241dee``                                   Present RTL
+================== ==================================================== ============================
+``boundary_stop``  BENCH FAIL, 16 errors. Each of AU-4s 0 to 3 sends a  BENCH PASS, 2.36 ms
+                   byte of the new stream at write count 18,792, where
+                   stuff is due, and is lost to the end of the run
+``restart_stop``   BENCH FAIL, 38 errors. Every AU-4 jumps one frame    BENCH PASS, 1.13 ms
+                   after the restart into bytes written before it, and
+                   ``AU4_FILL`` reads 1 to 4 on every AU-4
+================== ==================================================== ============================
+
+The first lines that each case prints on the RTL of ``6241dee`` are as
+follows.
+
+::
+
+  ERROR 1821.186 us: port 1 AU-4 0: byte 34 sent across the interruption at write count 18792
+  ERROR 1838.356 us: port 1 AU-4 0: no AU-AIS after the old stream ran out at write count 18792 (checker state 5)
+  ERROR 875.490 us: port 2 AU-4 2: byte 86 in an AU-AIS payload (and 260 more in row 2)
+  ERROR 875.690 us: port 2 AU-4 0: no byte of phase 615 near delay 300 matches pointer 578 (byte dd)
+  ERROR 893.636 us: port 2 AU4_FILL_0 reads 4 with the read count ahead of the write count, 0 expected
+
+In ``boundary_stop`` the read side of ``6241dee`` reaches the entry 405 to
+421 us after it was made, 30 to 46 us after the resumption has written the
+new stream there. It keeps the entry as a realignment and sends a byte of
+the new stream where stuff is due, and the checker loses the AU-4 from
+there. In ``restart_stop`` the frame sync was moved by 3,694 words, which
+put the first decision in the overhead of receive row 8 at write count
+6,003, 3 bytes into a word. At the next decision ``6241dee`` takes the fill
+of -3 bytes as reached and jumps to ``W - D + C``, below the parked read
+count. With set delays of 24 and 120 bytes the bytes there run out inside
+row 2, and the pointer row that follows is AU-AIS. With 300 and 600 bytes
+the new data flag is sent and no byte at or after the parked count matches.
+
+On the present RTL all five runs pass in the sign-off command's bench check
+(``--only bench``, two runs at a time, 388 s for the five on a loaded
+machine), as given in the following table. The ``restarts`` run still ends
+with ``multiframe_restart``, so the two cases add no simulated time. The
+bench without them took 346 s for the five on the same machine shortly
+before (``restarts`` 37.9 s), and an earlier build of the bench with them
+307 s (``restarts`` 31.7 s), so the load, not the cases, sets these
+differences.
+
+============= ========= ========= ======
+Run           Simulated Processor Result
+============= ========= ========= ======
+``workload``  1.73 ms   165.9 s   pass
+``registers`` 0.56 ms   32.4 s    pass
+``events``    3.58 ms   86.0 s    pass
+``resets``    2.98 ms   62.9 s    pass
+``restarts``  2.03 ms   41.6 s    pass
+============= ========= ========= ======
+
 4 Readings of the specification
 ===============================
 
@@ -1097,8 +1225,11 @@ user of the block would expect, as listed below.
   16 bytes of the AU-4 have been written after it, since the pins see the
   fill higher than the read side does by the receive and transmit latency.
   The ``restarts`` run reaches 14 bytes.
-* A queue entry made inside a word that a stop drops is dropped with it
-  (section 4.4), so it is never announced and takes no place in the queue.
+* A queue entry made inside a word that a stop drops, or on the boundary
+  that the write count returns to, is dropped with it (section 4.4), so it is
+  never announced and takes no place in the queue.
+* A misplaced frame start makes two frame errors, its own and that of the
+  true frame start that follows, on which the engine aligns (section 4.2).
 
 5 Misses and weaknesses
 =======================
@@ -1120,11 +1251,14 @@ The following items are not covered, or only partly.
   frames plus up to one frame to the next pointer row, so the check holds
   only for the frame phase that the run happens to have. Moving the steps
   before it by a quarter of a frame makes it fail.
-* A misplaced frame start is not sent, only a missing one. The recovery after
-  a missing one is followed in the ``restarts`` run only.
-* A stop inside a word is driven by a stopped receive clock only. A receive
-  disable or a misplaced frame start can stop the stream there too, and
-  neither is run. AIS and LOP stop it only at a pointer row, where no entry of
+* A misplaced frame start is sent once, in ``boundary_stop``, two bytes
+  into a pointer row's payload, and a missing one once in each of the
+  ``resets`` and ``restarts`` runs. ``AU4_STATE`` is followed through the
+  recovery after a missing one only.
+* A stop inside a word is driven by a stopped receive clock and by a
+  misplaced frame start. A stop on an entry at a word boundary is driven by
+  the misplaced frame start only, and a stopped receive clock there is not
+  run. A receive disable inside a word is not run either. AIS and LOP stop it only at a pointer row, where no entry of
   an incoming new data flag is open.
 * The multiframe count is followed across one transmit restart, by a moved
   frame sync, and not across a closed transmit clock gate. The count after
@@ -1150,9 +1284,9 @@ The following items are not covered, or only partly.
   the first offsets tried, each justification pair needed only one outgoing
   justification and the spacing check lost its case without failing. No
   outgoing decrement comes from drift alone.
-* The five runs take 341 s in the sign-off command's bench check on the
-  RTL of release 1.2, two runs at a time on a loaded machine, of which the
-  ``restarts`` run takes 31 s. The aim is 40 s (section 3.1).
+* The five runs take 307 to 388 s in the sign-off command's bench check on
+  the present RTL, two runs at a time on a loaded machine, of which the
+  ``restarts`` run takes 32 to 42 s. The aim is 40 s (section 3.1).
 * Twelve of the seventeen survivors of run 32's mutant draws have no check
   (section 3.5). The cases of partition 22 and top 109 were reasoned from the
   RTL and not proved, partition 92 shows only as a transmit release two line
@@ -1170,6 +1304,22 @@ The following items are not covered, or only partly.
   by cell delays at the transmit clock gate is not seen. The phases are timed
   at one leaf of each of the two gate cells' trees.
 * The checks ``own_registers`` and ``own_delay`` have no bad input that makes
-  them fail. ``AU4_FILL`` is not read after a restart, because it holds the
-  fill from before the resumption jump until the next decision.
+  them fail. ``AU4_FILL`` is read after a restart only in ``restart_stop``,
+  while the fill is negative, because it otherwise holds the fill from
+  before the resumption jump until the next decision.
+* ``restart_stop`` places the first decision after the restart from the
+  offset of the transmit frame at the pins, and assumes that the engine
+  decides at most about 20 words ahead of the pins. A design that decides
+  much earlier would park the read counts on the previous row's last bytes,
+  still inside a word in most rows, but the case would no longer choose
+  that row. A read count parked on a word boundary is not run, and neither
+  is a stop by a frame error or a receive disable after a restart.
+* The restart with a negative fill is run only with set delays of 24 to 600
+  bytes, where the jump target of the faulty decision still lies after the
+  newest interrupted entry. A set delay longer than the stream after that
+  entry, which would park the faulty AU-4 at the entry, is not run.
+* In the ``restarts`` run the transmit restart of port 1 follows the stuff
+  bytes of ``boundary_stop`` within a frame, so the resumption at the set
+  delay after a stop on a boundary entry is checked only when that case runs
+  alone.
 * Each clock is stopped once, for 4 us, at one place in the frame.

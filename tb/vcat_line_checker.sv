@@ -950,9 +950,11 @@ module vcat_line_checker
 
     // Frame sync, sampled on the next rising edge with word 0 three edges later
     word_index = (word_index == FRAME_WORDS - 1) ? 0 : word_index + 1;
+    chk_word[PORT] = word_index;
     if (chk_fsync_shift[PORT] > 0 && word_index == FRAME_WORDS - 3 - chk_fsync_shift[PORT]) begin
       tx_fsync <= 1'b1;
       word_index = FRAME_WORDS - 3;
+      chk_word[PORT] = word_index;
       chk_fsync_shift[PORT] = 0;
       fsync_frames++;
     end else if (word_index == FRAME_WORDS - 3) begin

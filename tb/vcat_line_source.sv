@@ -70,6 +70,7 @@ module vcat_line_source
 
   int frame_events [STATUS_COUNT];
   bit debug_source;
+  bit sof_moved;
 
   // ==========================================================================
   // Start values
@@ -108,6 +109,7 @@ module vcat_line_source
       hist_resume[PORT][a] = 0;
       entries[a]           = 0;
     end
+    sof_moved = 1'b0;
     receive_reset();
   endfunction
 
@@ -133,12 +135,13 @@ module vcat_line_source
   // ==========================================================================
   // Write side model
   // ==========================================================================
-  // The open word is dropped, and a queue entry made inside it goes with it
+  // The open word is dropped, and a queue entry made inside it or on its
+  // boundary goes with it
   function automatic void stream_stop(int a);
     int kept = 0;
     hist_count[PORT][a] = hist_count[PORT][a] & ~7;
     for (int i = 0; i < entries[a]; i++)
-      if (entry[a][i] <= hist_count[PORT][a]) begin
+      if (entry[a][i] < hist_count[PORT][a]) begin
         entry[a][kept] = entry[a][i];
         kept++;
       end
@@ -520,6 +523,7 @@ module vcat_line_source
   always @(negedge rx_clk) begin
     bit [31:0] data;
     bit        sof;
+    bit        misplaced;
 
     if (src_core_reset[PORT]) begin
       src_core_reset[PORT] = 1'b0;
@@ -530,6 +534,17 @@ module vcat_line_source
       receive_reset();
     end
 
+    // A misplaced frame start is a frame error taken as word 0 at once, so
+    // the word that carries it is not written. The true frame start that
+    // follows is then misplaced too, and the engine aligns on it.
+    misplaced = (src_move_sof[PORT] == row * ROW_WORDS + word);
+    if (misplaced) begin
+      src_move_sof[PORT] = -1;
+      src_frame_errors[PORT]++;
+      receive_reset();
+      sof_moved = 1'b1;
+    end
+
     if (row == 0 && word == 0) begin
       src_frame[PORT]++;
 
@@ -538,6 +553,12 @@ module vcat_line_source
         src_frame_errors[PORT]++;
         receive_reset();
         src_align_armed[PORT] = 1'b1;
+      end else if (sof_moved) begin
+        sof_moved = 1'b0;
+        src_frame_errors[PORT]++;
+        receive_reset();
+        src_aligned[PORT] = 1'b1;
+        src_align_armed[PORT] = 1'b0;
       end else if (src_align_armed[PORT]) begin
         src_align_armed[PORT] = 1'b0;
         src_aligned[PORT]     = 1'b1;
@@ -548,7 +569,7 @@ module vcat_line_source
 
     for (int l = 0; l < 4; l++)
       data[8*l +: 8] = next_byte(4 * (word % 4) + l, word / 4);
-    sof = (row == 0 && word == 0);
+    sof = (row == 0 && word == 0) || misplaced;
     if (sof && src_drop_sof[PORT]) begin
       src_drop_sof[PORT] = 1'b0;
       sof = 1'b0;

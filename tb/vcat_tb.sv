@@ -1579,8 +1579,8 @@ module vcat_tb;
   endtask
 
   // ==========================================================================
-  // restarts: a stop inside a word, a transmit restart, a frame error and
-  // short receive clock pauses, one case on each port
+  // restarts: stops inside a word and on an entry at its boundary, transmit
+  // restarts, frame errors and short receive clock pauses
   // ==========================================================================
   // Port 0 AU-4 1 holds 7,600 bytes in 960 words. That is longer than the
   // three frames the receive engine needs to take the pointers again after a
@@ -1591,7 +1591,25 @@ module vcat_tb;
 
   localparam bit [31:0] MF_EVENT_VALUE = 32'h0000_005A;
 
-  task automatic restart_setup(input bit [3:0] cases);
+  // Port 1 AU-4s 0 to 3 hold 7,600 to 7,900 bytes in 2,036 words, with
+  // their lane partners at the minimum. The first start's entry leaves the
+  // queue after 16,288 bytes, before the write count next meets a word
+  // boundary at payload position 0, eight frames (18,792 bytes) after it.
+  localparam int BOUNDARY_SIZE  = 2036;
+  localparam int BOUNDARY_DELAY = 7600;
+
+  // Port 1 takes its regions before its transmit direction starts
+  task automatic boundary_setup(input int p);
+    int sizes  [AU4S];
+    int delays [AU4S];
+    for (int a = 0; a < AU4S; a++) begin
+      sizes[a]  = (a < 4) ? BOUNDARY_SIZE : 4;
+      delays[a] = (a < 4) ? BOUNDARY_DELAY + 100 * a : MIN_DELAY;
+    end
+    configure_port(p, sizes, delays);
+  endtask
+
+  task automatic restart_setup(input bit [5:0] cases);
     int sizes  [AU4S];
     int delays [AU4S];
     int least  [4] = '{24, 24, 24, 24};
@@ -1606,26 +1624,35 @@ module vcat_tb;
       delays[STOP_AU4] = STOP_DELAY;
       configure_port(0, sizes, delays);
     end
-    if (cases[2]) configure_uniform(2, 512, kinds);
+    if (cases[2] || cases[5]) configure_uniform(2, 512, kinds);
     if (cases[3]) configure_uniform(3, 512, least);
   endtask
 
   // The multiframe case counts frames from its transmit start, so that
-  // port starts first.
-  task automatic run_restart_cases(input bit [3:0] cases);
+  // port starts first. Its transmit restart also restarts the AU-4s of the
+  // boundary case, which then end at their AU-AIS.
+  task automatic run_restart_cases(input bit [5:0] cases);
+    bit [3:0] ports = {cases[3], cases[2] | cases[5], cases[1] | cases[4], cases[0]};
+
+    if (cases[4]) boundary_setup(1);
     if (cases[1]) begin
       multiframe_event(1);
       start_tx(1);
     end
     restart_setup(cases);
-    start_ports(cases & 4'hD);
+    for (int p = 0; p < PORTS; p++) if (ports[p] && (p != 1 || cases[4])) start_rx(p);
+    for (int p = 0; p < PORTS; p++) if (ports[p] && (p != 1 || !cases[1])) start_tx(p);
     fork
       if (cases[0]) stop_in_word(0, STOP_AU4);
       if (cases[1]) multiframe_restart(1);
-      if (cases[2]) frame_relock(2);
+      if (cases[4]) boundary_stop(1, !cases[1]);
+      begin
+        if (cases[2]) frame_relock(2);
+        if (cases[5]) restart_stop(2);
+      end
       if (cases[3]) receive_pauses(3);
     join
-    check_counters(cases, run_restarts, run_stops);
+    check_counters(ports, run_restarts, run_stops);
   endtask
 
   // A new data flag is taken with 1 to 5 bytes of a word packed, and
@@ -1776,6 +1803,210 @@ module vcat_tb;
     wait_tracking(4'h1 << p, 6);
     wait_frames(4.5);
     check_registers_state(p);
+  endtask
+
+  // AU-4s 0 to 3 take a new data flag in the frame whose payload position 0
+  // has the write count on a word boundary, and the frame start comes two
+  // bytes later, on the word of position 2. The stop returns the write count
+  // to the entry, which goes with the dropped word, and the resumption three
+  // frames later makes an interrupted entry at the same count. The read side
+  // must end the old stream there and resume inside the new stream at the
+  // set delay, once it holds the delay.
+  task automatic boundary_stop(input int p, input bit resume_check);
+    int entry [4];
+    int count [4];
+    bit done;
+
+    for (int i = 0; i < 24; i++) begin
+      while (src_word[p] < 3 * ROW_WORDS + 8 || src_word[p] > 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+      done = 1'b1;
+      for (int a = 0; a < 4; a++)
+        if (chk_state[p][a] != AU_TRACK || (hist_count[p][a] + VC4_BYTES) % 8 != 0 ||
+            hist_count[p][a] + VC4_BYTES - hist_resume[p][a] < 8 * cfg_size[p][a])
+          done = 1'b0;
+      if (done) break;
+      while (src_word[p] <= 3 * ROW_WORDS + 30) @(posedge rx_clk[p]);
+    end
+    fork
+      send_ndf(p, 0);
+      send_ndf(p, 1);
+      send_ndf(p, 2);
+      send_ndf(p, 3);
+    join
+    for (int a = 0; a < 4; a++) begin
+      entry[a] = hist_count[p][a];
+      if (entry[a] % 8 != 0)
+        bench_error($sformatf("port %0d AU-4 %0d: realignment taken at write count %0d, a word boundary intended",
+                              p, a, entry[a]));
+    end
+
+    // Payload positions 0, 1 and 2 of a group 0 AU-4 are in words 36, 40 and 44
+    src_move_sof[p] = 3 * ROW_WORDS + 44;
+    note($sformatf("port %0d frame start moved two bytes after the realignment at write count %0d on AU-4s 0 to 3",
+                   p, entry[0]));
+
+    // Old stream to the entry, then stuff and AU-AIS. A transmit restart of
+    // the port can cut the stuff bytes short, and the checker then stops.
+    for (int i = 0; i < 48 && chk_mode[p] == CHK_FRAMED; i++) begin
+      done = 1'b1;
+      for (int a = 0; a < 4; a++) if (chk_state[p][a] != AU_AIS && chk_state[p][a] != AU_LOST) done = 1'b0;
+      if (done) break;
+      wait_frames(0.125);
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (chk_state[p][a] != AU_AIS && !(chk_state[p][a] == AU_DRAIN && chk_mode[p] != CHK_FRAMED))
+        bench_error($sformatf("port %0d AU-4 %0d: no AU-AIS after the old stream ran out at write count %0d (checker state %0d)",
+                              p, a, entry[a], chk_state[p][a]));
+      count[a] = chk_ndf_count[p][a];
+    end
+    if (!resume_check) return;
+
+    // Resumption inside the new stream, at the set delay
+    for (int i = 0; i < 48; i++) begin
+      done = 1'b1;
+      for (int a = 0; a < 4; a++)
+        if (chk_state[p][a] != AU_TRACK || chk_ndf_count[p][a] == count[a]) done = 1'b0;
+      if (done) break;
+      wait_frames(0.125);
+    end
+    for (int a = 0; a < 4; a++)
+      if (chk_state[p][a] != AU_TRACK)
+        bench_error($sformatf("port %0d AU-4 %0d: not carrying the new stream 6 frames after AU-AIS (checker state %0d)",
+                              p, a, chk_state[p][a]));
+    wait_tracking(4'h1 << p, 2);
+  endtask
+
+  // Offset of the transmit frame from the source's word 0 at which the
+  // first decision after a restart falls in the section overhead of a
+  // receive row. The write counts then stand still until that row's
+  // payload, which the clock stop below keeps from coming.
+  localparam int RESTART_WORD = 26;
+  localparam int PAUSE_WORD   = 34;
+
+  function automatic longint source_word(int p);
+    return longint'(src_frame[p]) * FRAME_WORDS + src_word[p];
+  endfunction
+
+  // A frame sync moved off word 0 restarts the transmit direction, placed so
+  // that its first decision parks every read count inside a word. rx_clk
+  // then stops in the same overhead, and the receive reset takes each write
+  // count back to its word boundary, below the read count. The fill must
+  // read 0 in AU4_FILL while it is negative, and each AU-4 must stay in
+  // AU-AIS until the set delay has been written after the parked count.
+  task automatic restart_stop(input int p);
+    int      offset;
+    int      shift;
+    int      move_word;
+    int      wait_words;
+    int      best_wait = -1;
+    int      best_shift;
+    int      best_row;
+    int      start;
+    int      written;
+    int      polls;
+    longint  now;
+    longint  decision;
+    longint  best_decision;
+    int      parked [AU4S];
+    realtime reached [AU4S];
+    realtime stopped;
+    bit [31:0] data;
+    bit      done;
+
+    wait_tracking(4'h1 << p, 10);
+
+    // Write count at a row start, and the soonest decision frame row whose
+    // count then lies inside a word
+    while (src_word[p] % ROW_WORDS != 8) @(posedge rx_clk[p]);
+    now     = source_word(p);
+    start   = hist_count[p][0];
+    offset  = (chk_word[p] - src_word[p] + FRAME_WORDS) % FRAME_WORDS;
+    for (int row = 0; row < 9; row++) begin
+      shift = (2 * ROW_WORDS - offset - (row * ROW_WORDS + RESTART_WORD) + 2 * FRAME_WORDS) % FRAME_WORDS;
+      if (shift < 1 || shift > FRAME_WORDS - 4) continue;
+      move_word  = FRAME_WORDS - 3 - shift;
+      wait_words = (move_word - chk_word[p] + FRAME_WORDS) % FRAME_WORDS;
+      if (wait_words < 64) wait_words += FRAME_WORDS;
+      decision = now + wait_words + 3 + FRAME_WORDS + 2 * ROW_WORDS;
+      written  = start + ROW_BYTES * int'((decision - RESTART_WORD - (now - 8)) / ROW_WORDS);
+      if (written % 8 != 0 && (best_wait < 0 || wait_words < best_wait)) begin
+        best_wait     = wait_words;
+        best_shift    = shift;
+        best_row      = row;
+        best_decision = decision;
+      end
+    end
+
+    if (best_wait < 0) begin
+      bench_error($sformatf("port %0d: no receive row for the first decision after a restart", p));
+      return;
+    end
+    note($sformatf("port %0d frame sync moved by %0d words, first decision in the overhead of receive row %0d",
+                   p, best_shift, best_row));
+    move_word = FRAME_WORDS - 3 - best_shift;
+    while (chk_word[p] != (move_word - 16 + FRAME_WORDS) % FRAME_WORDS) @(posedge tx_clk[p]);
+    chk_mode[p] = CHK_BLIND;
+    tx_restart_expected(p);
+    chk_fsync_shift[p] = best_shift;
+    while (chk_fsync_shift[p] != 0) @(negedge tx_clk[p]);
+    #1000;
+    chk_mode[p] = CHK_WAIT;
+    run_restarts[p]++;
+
+    // Bytes before the parked read count are never sent again
+    while (source_word(p) < best_decision - RESTART_WORD + 8) @(posedge rx_clk[p]);
+    for (int a = 0; a < AU4S; a++) begin
+      parked[a]       = hist_count[p][a];
+      reached[a]      = NEVER;
+      chk_floor[p][a] = parked[a];
+    end
+
+    while (source_word(p) < best_decision - RESTART_WORD + PAUSE_WORD) @(posedge rx_clk[p]);
+    note($sformatf("rx_clk_%0d stops after the first decision of the transmit restart, write count %0d",
+                   p, parked[0]));
+    src_rx_outage[p]    = 1'b1;
+    clk_run[CLK_RX + p] = 1'b0;
+    @(negedge rx_clk[p]);
+    stopped = $realtime;
+    wait_clock_status(p, 1'b0, 40, polls);
+    wait_clock_status(8 + p, 1'b0, 20, polls);
+    run_stops[p]++;
+    clk_run[CLK_RX + p] = 1'b1;
+    src_align_armed[p]  = 1'b1;
+    @(posedge rx_clk[p]);
+    wait_clock_status(8 + p, 1'b1, 40, polls);
+
+    // A negative fill reads 0 until the input resumes
+    while ($realtime < stopped + 1.25 * FRAME_NS) #1000;
+    for (int a = 0; a < AU4S; a++) begin
+      reg_read(port_base(p) + AU4_FILL + 16'(a), data);
+      if (data[15:0] != 16'd0)
+        bench_error($sformatf("port %0d AU4_FILL_%0d reads %0d with the read count ahead of the write count, 0 expected",
+                              p, a, data[15:0]));
+    end
+    if (hist_count[p][0] != (parked[0] & ~7))
+      bench_error($sformatf("port %0d: AU4_FILL read after the input resumed", p));
+
+    // AU-AIS until the set delay has been written after the parked count,
+    // then the jump at the next decision, allowing two rows for the pins
+    for (int i = 0; i < 160; i++) begin
+      done = 1'b1;
+      for (int a = 0; a < AU4S; a++) begin
+        if (reached[a] == NEVER && hist_count[p][a] - parked[a] >= set_delay(p, a) + 2 * ROW_BYTES)
+          reached[a] = $realtime;
+        if (chk_state[p][a] != AU_TRACK) done = 1'b0;
+      end
+      if (done) break;
+      wait_frames(0.05);
+    end
+    for (int a = 0; a < AU4S; a++) begin
+      if (chk_state[p][a] != AU_TRACK)
+        bench_error($sformatf("port %0d AU-4 %0d: not carrying traffic 8 frames after the restart and stop (checker state %0d)",
+                              p, a, chk_state[p][a]));
+      else if (chk_ndf_time[p][a] > reached[a] + 1.25 * FRAME_NS)
+        bench_error($sformatf("port %0d AU-4 %0d: resumed %0.2f frames after the set delay was written past the parked count %0d, one decision expected",
+                              p, a, (chk_ndf_time[p][a] - reached[a]) / FRAME_NS, parked[a]));
+    end
   endtask
 
   // ==========================================================================
@@ -2112,7 +2343,8 @@ module vcat_tb;
       "registers": watchdog_ns = 8 * FRAME_NS;
       "events":    watchdog_ns = 36 * FRAME_NS;
       "resets":    watchdog_ns = 40 * FRAME_NS;
-      "restarts", "stop_in_word", "multiframe_restart", "frame_relock", "receive_pauses":
+      "restarts", "stop_in_word", "multiframe_restart", "frame_relock", "receive_pauses",
+      "boundary_stop", "restart_stop":
                    watchdog_ns = 24 * FRAME_NS;
       "clocks":    watchdog_ns = 26 * FRAME_NS;
       "delay_steps": watchdog_ns = 32 * FRAME_NS;
@@ -2137,11 +2369,13 @@ module vcat_tb;
       "registers": run_registers();
       "events":    run_events_all();
       "resets":    run_resets();
-      "restarts":  run_restart_cases(4'hF);
-      "stop_in_word":       run_restart_cases(4'h1);
-      "multiframe_restart": run_restart_cases(4'h2);
-      "frame_relock":       run_restart_cases(4'h4);
-      "receive_pauses":     run_restart_cases(4'h8);
+      "restarts":  run_restart_cases(6'h3F);
+      "stop_in_word":       run_restart_cases(6'h01);
+      "multiframe_restart": run_restart_cases(6'h02);
+      "frame_relock":       run_restart_cases(6'h04);
+      "receive_pauses":     run_restart_cases(6'h08);
+      "boundary_stop":      run_restart_cases(6'h10);
+      "restart_stop":       run_restart_cases(6'h20);
       "clocks":    run_clocks();
       "delay_steps": run_delay_steps();
       "largest":   run_largest(0);

@@ -165,6 +165,7 @@ package vcat_tb_pkg;
   int src_parity_errors [PORTS];
   int src_parity_sent   [PORTS];
   bit src_drop_sof      [PORTS];
+  int src_move_sof      [PORTS] = '{default: -1};
   int src_frame_errors  [PORTS];
   bit src_rx_outage     [PORTS];
   bit src_core_reset    [PORTS];
@@ -235,6 +236,7 @@ package vcat_tb_pkg;
   int      chk_floor       [PORTS][AU4S];
 
   int      chk_frames      [PORTS];
+  int      chk_word        [PORTS];
   int      chk_state       [PORTS][AU4S];
   int      chk_last_mfi1   [PORTS][AU4S];
   int      chk_out_ptr     [PORTS][AU4S];
