@@ -156,20 +156,21 @@ spacing violations, and rerouted held nets broke the antenna ratio.
 4 Release 1.2 faults
 ====================
 
-Four faults of the partition's RTL were found in release 1.1 by cases worked
-through the specification and run on the RTL. Each is mended at its cause in
-release 1.2, and each has a case in the ``restarts`` run of the top-level
-testbench that fails on release 1.1's RTL and passes on release 1.2's
-(verification plan, sections 2.2 and 3.8). The faults are given in the
-following table.
+Six faults of the partition's RTL were found by cases worked through the
+specification and run on the RTL, F1 to F4 in release 1.1 and F5 and F6 in
+the first RTL of release 1.2 (commit ``6241dee``). Each is mended at its
+cause in release 1.2, and each has a case in the ``restarts`` run of the
+top-level testbench that fails on the RTL where it was found and passes on
+release 1.2's (verification plan, sections 2.2, 3.8 and 3.9). The faults
+are given in the following table.
 
 ==== ========= ====================================================== ====================================================== ==========================================
 ID   Severity  Failing case                                           Fix                                                    Covered by
 ==== ========= ====================================================== ====================================================== ==========================================
 F1   serious   A receive clock stop inside the word of an incoming    A stream stop (stop event, frame error, receive        ``stop_in_word`` of the ``restarts`` run
-               new data flag drops the word's bytes but keeps the     reset) clears every entry made after the first byte
-               realignment entry made in it. The read side takes the  of the dropped word, and an entry made in the cycle
-               stale entry, runs from the old stream into the new one of a frame error is not kept (4.4).
+               new data flag drops the word's bytes but keeps the     reset) clears every entry made in the dropped word,
+               realignment entry made in it. The read side takes the  one on its boundary included (F5), and an entry made
+               stale entry, runs from the old stream into the new one in the cycle of a frame error is not kept (4.4).
                and, after a transmit restart, jumps to before the
                interrupted entry and sends bytes from before the
                outage.
@@ -184,4 +185,15 @@ F4   moderate  Receive clock pauses too short to be declared a stop,  The assert
                the fill below 9 bytes, and the read stage's assertion the set delay (6.5).
                that a written word is fetched before its first byte
                is sent stops the simulation on legal input.
+F5   serious   An incoming new data flag in the frame whose payload   Every entry made in the word being written is marked   ``boundary_stop`` of the ``restarts`` run
+               position 0 lies on a word boundary makes an entry      open, the one on its boundary included, so a stop
+               there, and a frame error two bytes later keeps it.     drops it with the word (4.4).
+               The read side takes it in place of the resumption's
+               interrupted entry at the same count and sends the new
+               stream 633 bytes after it was written, not 7,671.
+F6   serious   A transmit restart parks ``R`` on ``W`` inside a word, A negative fill counts as below every set delay: no   ``restart_stop`` of the ``restarts`` run
+               and a stream stop then takes ``W`` back below ``R``.   jump, no decrement, and ``AU4_FILL`` reads 0. The
+               The negative fill counted as reaching ``D``, so the    AU-4 waits until ``D`` bytes are written after ``R``
+               AU-4 jumped at once into bytes written before the      (6.5).
+               restart.
 ==== ========= ====================================================== ====================================================== ==========================================
