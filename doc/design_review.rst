@@ -73,9 +73,9 @@ S5   moderate  The largest delay filled the region and both read        The set 
                buffers, so with the incoming and outgoing overhead      minimum region is 4 words, from the fill excursion of      with unaligned receive and transmit frames
                gaps apart a word is written over before it is read.     ``D +/- 15`` bytes (5.3). A lone member then reaches
                                                                         16,282 bytes (0.866 ms), and four equal members 0.218 ms.
-S6   moderate  An event landing between the two H4 frames of one field H4 settings go to a pending copy that is loaded at the   bench run of an event landing mid control
-               sends half the old and half the new value under a valid  start of the member's next control packet (7.1).           packet
-               CRC-8.
+S6   moderate  An event landing between the two H4 frames of one        H4 settings go to a pending copy that is loaded at the     bench run of an event landing mid control
+               field sends half the old and half the new value          start of the member's next control packet (7.1).           packet
+               under a valid CRC-8.
 ==== ========= ======================================================== ========================================================== ==============================================
 
 Case S5 changes the plan's minimum region from 2 to 4 words and its largest
@@ -191,9 +191,9 @@ F5   serious   An incoming new data flag in the frame whose payload   Every entr
                The read side takes it in place of the resumption's
                interrupted entry at the same count and sends the new
                stream 633 bytes after it was written, not 7,671.
-F6   serious   A transmit restart parks ``R`` on ``W`` inside a word, A negative fill counts as below every set delay: no   ``restart_stop`` of the ``restarts`` run
-               and a stream stop then takes ``W`` back below ``R``.   jump, no decrement, and ``AU4_FILL`` reads 0. The
-               The negative fill counted as reaching ``D``, so the    AU-4 waits until ``D`` bytes are written after ``R``
-               AU-4 jumped at once into bytes written before the      (6.5).
+F6   serious   A transmit restart parks ``R`` on ``W`` inside a word, A negative fill counts as below every set delay, so    ``restart_stop`` of the ``restarts`` run
+               and a stream stop then takes ``W`` back below ``R``.   there is no jump and no decrement, and ``AU4_FILL``
+               The negative fill counted as reaching ``D``, so the    reads 0. The AU-4 waits until ``D`` bytes are
+               AU-4 jumped at once into bytes written before the      written after ``R`` (6.5).
                restart.
 ==== ========= ====================================================== ====================================================== ==========================================
