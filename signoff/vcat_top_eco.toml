@@ -20,16 +20,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regport.clear_on_read*", "_22625_", "_22626_", "_22627_", "_22628_", "_22629_", "_22630_"]
 reason = "the STATUS_CONTROL flop is the one new sink of the clock tree, on the nearest ungated leaf with room under the fanout limit (a leaf of the top's register tree with 3 sinks in run 35); _22625_ to _22630_ were the old next-state cone of reg_rdata[0], removed when the patched synthesis' cone replaced it"
 
-# Bounds of the ECO, derived in the run record from the edit's own lists
-# before the run: the 262 logic cells of the edit (antenna diodes and fillers
-# are not counted), the 6 cells of the old read data cone, none resized or
-# moved, and at most 1,371 nets rerouted: the 1,192 that the edit frees (413
-# with changed pins, 779 crossing a new cell) and 15% more for the held nets
-# that the router's violations and the antenna rounds add (9% in the trial of
-# run 33)
+# Bounds of the ECO, derived in the run record from the edit's own lists on
+# run 38's top before its route: the 263 logic cells of the edit (antenna
+# diodes and fillers are not counted), the 6 cells of the old read data cone,
+# none resized or moved, and at most 1,359 nets rerouted: the 1,182 that the
+# edit frees (415 with changed pins, 767 crossing a new cell) and 15% more
+# for the held nets that the router's violations and the antenna rounds add
+# (9% in the trial of run 33)
 [[goal]]
 figure = "cells_added"
-max    = 262
+max    = 263
 
 [[goal]]
 figure = "cells_removed"
@@ -45,7 +45,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1371
+max    = 1359
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

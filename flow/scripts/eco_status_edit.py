@@ -448,7 +448,10 @@ for port in range(4):
 # The read-back cone can need a tap on a net that the control decode has
 # filled already, and the tap is a load itself (trial of run 33: nine loads on
 # two register port address nets). The new loads of a net over the limit
-# therefore share one buffer, a tap of the edit's where there is one.
+# therefore share one buffer, a tap of the edit's where there is one. A net
+# that already had eight loads stays over the limit with the tap (run 38:
+# nine on the event list's arrived_write and a repair net), so the old
+# loads nearest the net's driver follow them onto the buffer until it fits.
 new_cell_names = {inst.getName() for inst in new_cells}
 fanout_taps = 0
 for name in sorted(touched_nets):
@@ -468,8 +471,18 @@ for name in sorted(touched_nets):
         fanout_taps += 1
     for iterm in fresh:
         move_load(iterm, shared)
-    print(f"eco_status_edit: {name} had {len(loads)} loads, {len(fresh)} new ones moved to "
-          f"{shared.getName()}, {len(signal_loads(net))} left")
+    old_loads = [iterm for iterm in signal_loads(net) if iterm.getInst().getName() not in new_cell_names]
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    anchor_x, anchor_y = centre((drivers or old_loads)[0].getInst())
+    old_loads = sorted(old_loads,
+                       key=lambda iterm: abs(centre(iterm.getInst())[0] - anchor_x)
+                       + abs(centre(iterm.getInst())[1] - anchor_y))
+    moved_old = 0
+    while len(signal_loads(net)) > max_fanout and old_loads:
+        move_load(old_loads.pop(0), shared)
+        moved_old += 1
+    print(f"eco_status_edit: {name} had {len(loads)} loads, {len(fresh)} new and {moved_old} old ones "
+          f"moved to {shared.getName()}, {len(signal_loads(net))} left")
 over = []
 for name in sorted(touched_nets | {net.getName() for net in new_nets}):
     net = block.findNet(name)
