@@ -78,19 +78,19 @@ The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over the flat design, both levels together, at the
 sign-off RC corners, from ``make flat-timing`` on the final netlists of run
-36 (the second layout of release 1.2, the top after its status ECO).
+38 (the third layout of release 1.2, the top before its status ECO).
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    3.788 / 4.663 / 5.001      1.213       0.522       insertion 5.1, skew 0.8
-rx_clk_N     north        12.858 / 40    0.660 / 0.672 / 0.688      0.028       0.018       insertion 2.7, skew 0.6
-tx_clk_N     north        12.858 / 40    1.134 / 1.154 / 1.220      0.085       0.038       insertion 2.7, skew 0.6
+core_clk     west         11.764 / 40    4.186 / 4.817 / 5.111      0.926       0.418       insertion 5.1, skew 0.8
+rx_clk_N     north        12.858 / 40    0.637 / 0.655 / 0.674      0.038       0.019       insertion 2.7, skew 0.6
+tx_clk_N     north        12.858 / 40    1.128 / 1.159 / 1.215      0.087       0.033       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The sinks of a clock are the clock pins of its registers and SRAMs, as in
-``port-measure`` and ``top-measure``, so ``core_clk`` has 48,371 register
+``port-measure`` and ``top-measure``, so ``core_clk`` has 48,370 register
 and 17 SRAM clock pins. Skew is the latest arrival at these pins less the
 earliest, and insertion is the latest. Both are late arrivals with the
 constraints' 5% derate, so they run about 5% above the per-level measure,
@@ -100,28 +100,31 @@ nominal rules, and the check reads copies with the capacitance scaled by
 10.3), and the slack of the same sessions is timed with it. A clock over
 either target in any mode or corner fails the check.
 
-``core_clk`` misses its skew target at the slow corner. The top's own
-registers arrive at 3.98 ns on average (mean of early and late) and the
-partitions' at 4.44 to 4.54 ns. The top's tree is delayed to the
-partitions' mean on placement estimates, which put the top's tree about
-0.9 ns later than it routed, and the partitions' side about 0.64 ns later.
-The earliest sink is a through bus register at the west end (3.788 ns) and
-the latest a partition register (5.001 ns). The same top clock launches the
-two top-to-partition paths that miss hold by 15 ps at the fast corner.
+``core_clk`` misses both targets at the slow corner. The earliest sinks are
+the partitions' SRAM clock pins (4.186 to 4.628 ns), which each partition
+clocks 0.35 ns ahead of the registers that drive the SRAM's inputs, which
+gives those inputs hold and the read path time, and the registers of both
+levels span 4.459 to 5.111 ns. The latest is
+a top register, 11 ps over the insertion target. The top's tree is timed
+on a global route of the top at the kit's sheet and via resistances while
+it is balanced and aligned, which put its registers within 0.01 ns of the
+extracted mean in run 38, and the partitions' clock pins 0.19 ns early.
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
 partition's own tree gives 0.648 ns at the slow corner, with the SRAM
-clock pins that lead by design, in ``port-measure`` of run 36, and the
-top's own sinks spread over 0.706 ns in ``top-measure`` of run 36. Port skew at the top is 0.180 ns at the slow
-corner (sign-off, run 31).
+clock pins that lead by design, in ``port-measure`` of run 36 (0.754 ns in
+run 38), and the top's own registers spread over 0.369 ns on run 38's
+extracted SPEF (0.706 ns in ``top-measure`` of run 36). Port skew at the top
+is 0.180 ns at the slow corner (sign-off, run 31).
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the
 top of the strip drives the four partitions' clock pins with equal wire and
 stages. The top's own
 registers and the event SRAM hang from a separate root buffer, whose early
 branches are padded with buffers to its latest, and which is delayed so
-that they arrive, on average, with the partitions' registers. Each line clock
+that they arrive, on average, with the partitions' registers, with the
+top's latest register kept ahead of the partitions' latest. Each line clock
 enters on the north edge above its partition and clocks only that partition.
 ``tx_clk_N`` passes a clock gate inside the partition. Software opens and
 closes it, and it switches only while the clock is low.
@@ -678,11 +681,11 @@ Top repair ECO stage                      ``top-eco`` outside the top's final ch
 Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
                                           insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
                                           flat (section 10.4)
-Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 36
+Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 38
                                           release 1.1
-Flat ``core_clk`` skew                    1.213 ns against 0.8 ns at the slow corner, sign-off RC;    run 36
-                                          the top's registers arrive 0.5 ns ahead of the
-                                          partitions' (section 3)
-Flat hold, fast corner                    -0.015 ns at two top-to-partition endpoints, the worst      run 36
-                                          ``g_strip[2].cfg_wdata[23]`` to ``u_port2``, sign-off RC
+Flat ``core_clk`` skew                    0.926 ns against 0.8 ns at the slow corner, sign-off RC;    run 38, top before its ECO
+                                          the partitions' SRAM clock pins are the earliest sinks
+                                          (section 3)
+Flat ``core_clk`` insertion               5.111 ns against 5.1 ns at the slow corner, sign-off RC,    run 38, top before its ECO
+                                          at a top register (section 3)
 ========================================= =========================================================== ===============================

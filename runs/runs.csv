@@ -94,3 +94,7 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-26,vcat_port,sign-off (stopped),-,-,pass,0,19105,1296006,-,d3d17cd,slack and electrical pass and fail only on their pending rows; routing fails on 19094 minimum-area shapes and 11 spacing errors the ECO's extraction dropped; fixed in 53f34ca; record 36
 2026-12-26,vcat_top,status ECO and own checks,0.540,0,-0.0015,0,1,-,-,53f34ca,top on byte-equal views; signoff --only slack: hold -1.5 ps at u_port2/cfg_wdata[13]; flat core skew 1.213 ns, insertion 5.001 ns, fast hold -0.015 ns; record 36
 2026-12-26,vcat_port,sign-off,0.196,0,0.048,0,0,1296006,-,53f34ca,SIGNOFF PASS vcat_port with --record (29 checks); --release step stopped on a stale output folder and not rerun; record 36
+2026-12-27,vcat_port,final and GDS,-,-,-,0,0,-,-,3b56d72,release 1.2 RTL with faults F5 and F6 mended; design area 3263754 um2 with SRAMs; hold buffers 390 at the tree and 349 at global route and 6 in the ECO; utilization 51.82%; core skew 0.754 and insertion 2.561 ns; record 38
+2026-12-27,vcat_top,final and GDS,-,-,-,0,0,-,-,3b56d72,tree balanced and aligned on a global route at the kit's resistances (97cdb48); 321 pads and 15 alignment buffers; top registers 4.563 to 4.932 ns extracted; record 38
+2026-12-27,vcat_top,ECO edit (failed),-,-,-,-,-,-,-,3b56d72,two nets over the fanout limit after the edit's taps (arrived_write and net10685 at 9); mended in d88b5a6; record 38
+2026-12-27,vcat_top,flat timing before the ECO,0.271,0,0.033,-,-,-,-,3b56d72,core skew 0.926 ns and insertion 5.111 ns against 0.8 and 5.1 (SRAM pins earliest, a top register latest); flat hold passes; record 38
