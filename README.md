@@ -24,8 +24,8 @@ on this one. Run 38 rebuilt both levels from synthesis in one `make
 signoff` started at `3b56d72` (run record
 `runs/38_release_1_2_third_layout.rst`), with the top's clock tree now
 balanced and aligned on a global route at the kit's resistances. The
-partition gives `SIGNOFF PASS vcat_port` with `--record`, see the table
-below. The status ECO on the new top stopped at two nets that already had
+partition's sign-off with `--record` had passed every check that it had
+reported when this was written, with DRC still running (table below). The status ECO on the new top stopped at two nets that already had
 eight loads, so `make signoff`'s ECO step and every step after it failed;
 the edit is mended (`d88b5a6`) and the ECO was made again by hand in the
 same build, and the top's sign-off has not run on it. Flat timing of the
