@@ -128,6 +128,19 @@ margin on extracted wires and mended them with 6 buffers. ``port-measure``::
 The partition's clock spread rose from 0.648 ns (run 36) to 0.754 ns and
 its latest sink from 2.406 to 2.561 ns, with the same flow.
 
+Its sign-off with ``--record`` passed in 2 h 19 min beside the top's flow
+and the ECO (excerpt ``excerpts/38_signoff_vcat_port.txt``)::
+
+   PASS  bench        10 of 10 items passed, 1880 s
+           note: the runs took 402 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 2024 s
+   PASS  mutants      2 of 2 items passed, 7888 s
+   figures: ... cell_area_um2=1.2972e+06 ... power_mw=47.532 period_ns=11.764 setup_slack_ns=0.27089 hold_slack_ns=0.033332 ...
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check's survivors are the six of run 36 but survivor 22, and
+``runs/signoff.csv`` takes the new figures.
+
 Top
 ===
 

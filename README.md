@@ -24,8 +24,9 @@ on this one. Run 38 rebuilt both levels from synthesis in one `make
 signoff` started at `3b56d72` (run record
 `runs/38_release_1_2_third_layout.rst`), with the top's clock tree now
 balanced and aligned on a global route at the kit's resistances. The
-partition's sign-off with `--record` had passed every check that it had
-reported when this was written, with DRC still running (table below). The status ECO on the new top stopped at two nets that already had
+partition gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup
++0.271 and hold +0.033 ns, excerpt `runs/excerpts/38_signoff_vcat_port.txt`);
+its `--release` run had not ended when this was written. The status ECO on the new top stopped at two nets that already had
 eight loads, so `make signoff`'s ECO step and every step after it failed;
 the edit is mended (`d88b5a6`) and the ECO was made again by hand in the
 same build, and the top's sign-off has not run on it. Flat timing of the
@@ -161,7 +162,7 @@ and 36 are in their records).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | every check passed to mutants with `--record` (lock to mutants, 28 of 29 reported, DRC running at the time of writing); `--release` not yet run | `3b56d72`, run 38 | open until DRC and `--release` report |
+| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); the `--release` run had not ended at the time of writing | `3b56d72`, run 38 | met with `--record`, `--release` open |
 | `SIGNOFF PASS vcat_top_eco` | PASS | not run: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); the ECO was made again by hand in the same build | `d88b5a6`, run 38 | open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items each, the runs 402 s in all | `3b56d72`, run 38 | met |
