@@ -168,9 +168,18 @@ now follow onto the buffer until the net fits (``d88b5a6``), and the
 more fanout tap than on run 36's top), 6 removed, at most 1,359 nets
 rerouted (1,182 freed and 15%). Every step that reads the ECO'd top
 (``signoff-top-eco``, ``release-top-eco``, ``four-state``, ``scan-shift``,
-``stop-restart``, ``flat-timing``, ``top-measure``) failed with it. The ECO
-was then made again by hand in the same build (``make -f flow/flow.mk
-eco-gds``) at ``d88b5a6``.
+``stop-restart``, ``flat-timing``, ``top-measure``) failed with it, and the
+top's sign-off step, which only met a missing database, was stopped. The
+ECO was then made again by hand in the same build (``make -f flow/flow.mk
+eco-gds`` at ``d88b5a6``, 06:11 to 07:48). The route took three rounds of
+1,182, 1,252 and 1,254 nets (88, 4 and 2 violations) and left two router
+violations against held clock wires of two status counters. One antenna
+round put 9 diodes in and routed 25 nets, after which ``check_antennas``
+found no net over the rule::
+
+   eco_assemble: 1254 of 1254 ECO nets have wires, 0 other nets changed, 0 instances moved, 199547 instances in all against 199547
+   eco_antenna_edit: round a1: 9 nets break the antenna rule at 9 pins
+   eco_antenna_edit: round a2: 0 nets break the antenna rule at 0 pins
 
 Flat timing before the ECO
 ==========================
