@@ -983,6 +983,22 @@ foreach clock [all_clocks] {
   note "clock tree $name: registers [span $register_times], SRAMs [span $sram_times]$gates_left,\
         earliest $earliest_pin, latest $latest_pin"
 
+  # Each level's registers apart, to show which level sets the insertion
+  set level_times {}
+  foreach value $values {
+    lassign $value arrival pin_name kind
+    if {$kind eq "register"} {
+      set level top
+      regexp {^(u_port\d+)/} $pin_name -> level
+      dict lappend level_times $level $arrival
+    }
+  }
+  set spans {}
+  foreach level [lsort [dict keys $level_times]] {
+    lappend spans "$level [span [dict get $level_times $level]]"
+  }
+  note "clock tree $name by level: [join $spans {, }]"
+
   if {[ns $skew] > $skew_limit} {
     fail [format "clock tree: %s skew %.3f ns over its %g ns limit, from %s at %.3f to %s at %.3f ns" \
             $name $skew $skew_limit $earliest_pin $earliest $latest_pin $latest]
