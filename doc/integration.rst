@@ -78,19 +78,19 @@ The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over the flat design, both levels together, at the
 sign-off RC corners, from ``make flat-timing`` on the final netlists of run
-38 (the third layout of release 1.2, the top before its status ECO).
+38 (the third layout of release 1.2, the top after its status ECO).
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    4.186 / 4.817 / 5.111      0.926       0.418       insertion 5.1, skew 0.8
+core_clk     west         11.764 / 40    4.186 / 4.823 / 5.162      0.977       0.469       insertion 5.1, skew 0.8
 rx_clk_N     north        12.858 / 40    0.637 / 0.655 / 0.674      0.038       0.019       insertion 2.7, skew 0.6
 tx_clk_N     north        12.858 / 40    1.128 / 1.159 / 1.215      0.087       0.033       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The sinks of a clock are the clock pins of its registers and SRAMs, as in
-``port-measure`` and ``top-measure``, so ``core_clk`` has 48,370 register
+``port-measure`` and ``top-measure``, so ``core_clk`` has 48,371 register
 and 17 SRAM clock pins. Skew is the latest arrival at these pins less the
 earliest, and insertion is the latest. Both are late arrivals with the
 constraints' 5% derate, so they run about 5% above the per-level measure,
@@ -101,11 +101,12 @@ nominal rules, and the check reads copies with the capacitance scaled by
 either target in any mode or corner fails the check.
 
 ``core_clk`` misses both targets at the slow corner. The earliest sinks are
-the partitions' SRAM clock pins (4.186 to 4.628 ns), which each partition
+the partitions' SRAM clock pins (4.186 to 4.674 ns), which each partition
 clocks 0.35 ns ahead of the registers that drive the SRAM's inputs, which
-gives those inputs hold and the read path time, and the registers of both
-levels span 4.459 to 5.111 ns. The latest is
-a top register, 11 ps over the insertion target. The top's tree is timed
+gives those inputs hold and the read path time. The registers span 4.796
+to 5.162 ns at the top and 4.459 to 5.104 ns in the partitions, partition 0
+the latest, since the trunk reaches its pin 0.05 to 0.09 ns after the
+others'. The latest sink is a status counter at the top. The top's tree is timed
 on a global route of the top at the kit's sheet and via resistances while
 it is balanced and aligned, which put its registers within 0.01 ns of the
 extracted mean in run 38, and the partitions' clock pins 0.19 ns early.
@@ -683,9 +684,9 @@ Top timing model                          clock to output 72 to 101 ps early at 
                                           flat (section 10.4)
 Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 38
                                           release 1.1
-Flat ``core_clk`` skew                    0.926 ns against 0.8 ns at the slow corner, sign-off RC;    run 38, top before its ECO
+Flat ``core_clk`` skew                    0.977 ns against 0.8 ns at the slow corner, sign-off RC;    run 38
                                           the partitions' SRAM clock pins are the earliest sinks
                                           (section 3)
-Flat ``core_clk`` insertion               5.111 ns against 5.1 ns at the slow corner, sign-off RC,    run 38, top before its ECO
-                                          at a top register (section 3)
+Flat ``core_clk`` insertion               5.162 ns against 5.1 ns at the slow corner, sign-off RC,    run 38
+                                          at a status counter, partition 0 at 5.104 ns (section 3)
 ========================================= =========================================================== ===============================

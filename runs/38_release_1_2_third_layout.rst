@@ -214,6 +214,44 @@ SRAM clock pins, which the partition clocks 0.35 ns ahead of their input
 registers by design, and the registers alone span 0.652 ns. The latest sink
 is now a top register, 11 ps over the insertion target, because the
 alignment to the partitions' mean took the top's latest registers to the
-partitions' latest. The alignment now also keeps the top's latest register
-0.05 ns ahead of the partitions' latest on its estimate (``00b0ee6``; on run
-38's placed top, 14 buffers instead of 15), which is not laid out.
+partitions' latest.
+
+ECO'd top
+=========
+
+On the ECO'd top the project's own checks ran by hand in the same build.
+Four-state and scan shift pass, and the stop/restart runs are given below.
+Flat timing gives::
+
+   FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=0.977 skew_limit=0.800 insertion=5.162 insertion_limit=5.100 result=missed
+   FLAT-TIMING NOTE func slow: clock tree core_clk by level: top 3063 at 4.796 to 5.162 ns, u_port0 11327 at 4.555 to 5.104 ns, u_port1 11327 at 4.505 to 5.054 ns, u_port2 11327 at 4.459 to 5.008 ns, u_port3 11327 at 4.468 to 5.017 ns
+   FLAT-TIMING SUMMARY mode=func corner=fast check=hold wns=0.033 tns=0.000 violators=0 worst=core_clk wires=extracted
+
+The ECO moved the latest sink to a status counter (5.162 ns, 51 ps later
+than before the ECO), and partition 0's own registers reach 5.104 ns,
+because the trunk reaches its pin 0.05 to 0.09 ns after the other
+partitions' (2.382 against 2.295 to 2.337 ns extracted). A ceiling on the
+top's alignment, which keeps its latest register 0.05 ns ahead of the
+partitions' latest (``00b0ee6``, 14 buffers instead of 15 on run 38's placed
+top), was therefore withdrawn (``d79f690``): it moves only the top and would
+rebuild it. The insertion target needs partition 0's clock earlier as well,
+and the skew target the SRAM clock lead smaller, both in a new layout.
+
+The top's sign-off checks that the earlier layouts missed ran by hand
+(``signoff run signoff/vcat_top_eco.toml --only
+slack,equiv,rtl,antenna,frozen,electrical,goals``). Every one passes; the
+goals item failed only on two figures that a run with ``--only`` does not
+measure::
+
+   PASS  equiv        6 of 6 items passed, 92 s
+   PASS  electrical   19 of 19 items passed, 101 s
+   PASS  slack        36 of 36 items passed, 101 s
+   PASS  frozen       7 of 7 items passed, 114 s
+   PASS  antenna      1 of 1 items passed, 131 s
+   PASS  rtl          6 of 6 items passed, 168 s
+   figures: period_ns=11.764 setup_slack_ns=0.83613 hold_slack_ns=0.17012
+
+The top's whole sign-off and both ``--release`` runs of the top did not run
+in this session. With the flow inputs of ``d88b5a6`` unchanged, a ``make
+signoff`` in the same clone path and build folder finds every flow stage and
+the ECO current and runs only the sign-off and the own checks.

@@ -26,13 +26,18 @@ signoff` started at `3b56d72` (run record
 balanced and aligned on a global route at the kit's resistances. The
 partition gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup
 +0.271 and hold +0.033 ns, excerpt `runs/excerpts/38_signoff_vcat_port.txt`);
-its `--release` run had not ended when this was written. The status ECO on the new top stopped at two nets that already had
-eight loads, so `make signoff`'s ECO step and every step after it failed;
-the edit is mended (`d88b5a6`) and the ECO was made again by hand in the
-same build, and the top's sign-off has not run on it. Flat timing of the
-top before the ECO meets hold at both corners (+0.033 ns fast), but misses
-core skew (0.926 ns against 0.8, the partitions' SRAM clock lead) and core
-insertion (5.111 ns against 5.1, by a top register). Releases 1.0 and 1.1
+its `--release` run had not ended when this was written. The status ECO on
+the new top stopped at two nets that already had eight loads, so `make
+signoff`'s ECO step and every step after it failed; the edit is mended
+(`d88b5a6`) and the ECO was made again by hand in the same build. On the
+ECO'd top the checks that earlier layouts missed pass when run alone (slack
+with setup +0.836 and hold +0.170 ns, equivalence, rtl, antenna, frozen,
+electrical), and so do four-state, scan shift and the eight stop/restart
+runs (`runs/excerpts/38_eco_top_checks.txt`); the top's whole sign-off has
+not run. Flat timing meets hold at both corners (+0.033 ns fast) but misses
+core skew (0.977 ns against 0.8, from the partitions' SRAM clock pins) and
+core insertion (5.162 ns against 5.1, at a status counter, with partition
+0's registers at 5.104 ns). Releases 1.0 and 1.1
 below stay the signed-off releases. Flat timing fails on a clock's skew or
 insertion over its target, with the SRAM clock pins counted and the
 capacitance scaled as sign-off scales it.
@@ -163,17 +168,17 @@ and 36 are in their records).
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); the `--release` run had not ended at the time of writing | `3b56d72`, run 38 | met with `--record`, `--release` open |
-| `SIGNOFF PASS vcat_top_eco` | PASS | not run: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); the ECO was made again by hand in the same build | `d88b5a6`, run 38 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | whole run not made: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); on the ECO made again by hand, slack (setup +0.836, hold +0.170 ns), equiv, rtl, antenna, frozen and electrical pass alone (`runs/excerpts/38_eco_top_checks.txt`) | `d88b5a6`, run 38 | open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items each, the runs 402 s in all | `3b56d72`, run 38 | met |
 | Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `3b56d72`, run 38 | met |
 | Partition utilization | 50 to 52% | 51.82% | `3b56d72`, run 38 | met |
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.926, rx 0.038, tx 0.087 ns slow (top before its ECO) | `3b56d72`, run 38 | open (core) |
-| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.111, rx 0.674, tx 1.215 ns slow (top before its ECO) | `3b56d72`, run 38 | open (core) |
-| Flat setup and hold, sign-off RC | >= 0 | setup +0.271 ns slow, hold +0.190 slow and +0.033 ns fast (top before its ECO) | `3b56d72`, run 38 | met before the ECO |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.977 (0.926 before the ECO), rx 0.038, tx 0.087 ns slow | `d88b5a6`, run 38 | open (core) |
+| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.162 at a status counter, partition 0 to 5.104 (5.111 before the ECO), rx 0.674, tx 1.215 ns slow | `d88b5a6`, run 38 | open (core) |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.271 ns slow, hold +0.190 slow and +0.033 ns fast, before and after the ECO | `d88b5a6`, run 38 | met |
 | Partition LVS, IR drop, mutants, gate-level bench | pass | pass | `3b56d72`, run 38 | met |
-| Four-state, scan shift, eight stop/restart runs | pass | not run on run 38's netlists: each reads the ECO'd top | run 38 | open |
-| `make signoff` from a clean checkout | all steps pass | not passed: the ECO step and the seven steps after it failed | `3b56d72`, run 38 | open |
+| Four-state, scan shift, eight stop/restart runs | pass | pass on the ECO'd netlists, by hand (26 chains, 8 of 8 runs) | `d88b5a6`, run 38 | met |
+| `make signoff` from a clean checkout | all steps pass | not passed: the ECO step and the seven steps after it failed; the ECO and the own checks then ran by hand | `3b56d72`, run 38 | open |
 
 ## Releases
 
