@@ -139,7 +139,12 @@ and the ECO (excerpt ``excerpts/38_signoff_vcat_port.txt``)::
    SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The mutant check's survivors are the six of run 36 but survivor 22, and
-``runs/signoff.csv`` takes the new figures.
+``runs/signoff.csv`` takes the new figures. The ``--release`` run that
+followed in the same ``make signoff`` passed as well (excerpt
+``excerpts/38_release_vcat_port.txt``)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS vcat_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Top
 ===

@@ -26,7 +26,8 @@ signoff` started at `3b56d72` (run record
 balanced and aligned on a global route at the kit's resistances. The
 partition gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup
 +0.271 and hold +0.033 ns, excerpt `runs/excerpts/38_signoff_vcat_port.txt`);
-its `--release` run had not ended when this was written. The status ECO on
+and with `--release` (30 checks, the record among them, excerpt
+`runs/excerpts/38_release_vcat_port.txt`). The status ECO on
 the new top stopped at two nets that already had eight loads, so `make
 signoff`'s ECO step and every step after it failed; the edit is mended
 (`d88b5a6`) and the ECO was made again by hand in the same build. On the
@@ -167,7 +168,7 @@ and 36 are in their records).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); the `--release` run had not ended at the time of writing | `3b56d72`, run 38 | met with `--record`, `--release` open |
+| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); PASS with `--release`, 30 checks (`runs/excerpts/38_release_vcat_port.txt`) | `3b56d72`, run 38 | met |
 | `SIGNOFF PASS vcat_top_eco` | PASS | whole run not made: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); on the ECO made again by hand, slack (setup +0.836, hold +0.170 ns), equiv, rtl, antenna, frozen and electrical pass alone (`runs/excerpts/38_eco_top_checks.txt`) | `d88b5a6`, run 38 | open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items each, the runs 402 s in all | `3b56d72`, run 38 | met |
@@ -189,7 +190,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38 from `3b56d72` | 35 to 38 | partition `SIGNOFF PASS vcat_port` with `--record` in run 36; not released: run 38's ECO'd top is not signed off, and flat core skew and insertion miss |
+| 1.2 | not released; run 38 from `3b56d72` | 35 to 38 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38); not released: run 38's ECO'd top is not signed off, and flat core skew and insertion miss |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
