@@ -260,3 +260,17 @@ The top's whole sign-off and both ``--release`` runs of the top did not run
 in this session. With the flow inputs of ``d88b5a6`` unchanged, a ``make
 signoff`` in the same clone path and build folder finds every flow stage and
 the ECO current and runs only the sign-off and the own checks.
+
+Summary of ``make signoff``
+===========================
+
+``make signoff`` ended at 08:25 after 6 h 27 min (excerpt
+``excerpts/38_make_signoff.txt``)::
+
+   STEPS FAIL 8 of 16: flow-eco signoff-top-eco release-top-eco four-state scan-shift stop-restart flat-timing top-measure
+
+Every failed step failed with the ECO's edit or after it. The partition's
+flow, sign-off and release run, the top's flow, the unit test of the
+patched counters and the floorplan checks passed in it. What ran by hand
+afterwards on the ECO'd top is given above; ``top-measure`` did not run.
+

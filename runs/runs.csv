@@ -100,3 +100,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-27,vcat_top,flat timing before the ECO,0.271,0,0.033,-,-,-,-,3b56d72,core skew 0.926 ns and insertion 5.111 ns against 0.8 and 5.1 (SRAM pins earliest, a top register latest); flat hold passes; record 38
 2026-12-27,vcat_port,sign-off,0.271,0,0.033,0,0,1297220,-,3b56d72,SIGNOFF PASS vcat_port with --record (29 checks); power 47.53 mW; bench runs 402 s; record 38
 2026-12-27,vcat_port,release sign-off,0.271,0,0.033,0,0,1297220,-,3b56d72,SIGNOFF PASS vcat_port with --release (30 checks; record within 2%); record 38
+2026-12-27,both,make signoff (failed),-,-,-,-,-,-,-,3b56d72,STEPS FAIL 8 of 16 in 6 h 27 min: the ECO edit failed and the steps after it; partition sign-off and release pass; record 38
