@@ -115,8 +115,8 @@ The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
 partition's own tree gives 0.648 ns at the slow corner, with the SRAM
 clock pins that lead by design, in ``port-measure`` of run 36 (0.754 ns in
-run 38), and the top's own registers spread over 0.369 ns on run 38's
-extracted SPEF (0.706 ns in ``top-measure`` of run 36). Port skew at the top
+run 38), and the top's own sinks spread over 0.464 ns in ``top-measure`` of
+run 38 (0.706 ns in run 36). Port skew at the top
 is 0.180 ns at the slow corner (sign-off, run 31).
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the

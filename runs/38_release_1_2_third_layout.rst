@@ -272,5 +272,12 @@ Summary of ``make signoff``
 Every failed step failed with the ECO's edit or after it. The partition's
 flow, sign-off and release run, the top's flow, the unit test of the
 patched counters and the floorplan checks passed in it. What ran by hand
-afterwards on the ECO'd top is given above; ``top-measure`` did not run.
+afterwards on the ECO'd top is given above. ``make -f flow/flow.mk
+eco-measure``, the ``top-measure`` step's target, then ran by hand and passed
+every floorplan and clock target::
+
+   core_clk   slow      3065      4.281      4.745      0.464          0.8          5.1  PASS
+
+The top's own sinks spread over 0.464 ns at the slow corner, against
+0.706 ns in run 36.
 

@@ -126,7 +126,7 @@ stage, so the signed-off build has no ECO applied.
 | Setup, hold, recovery, removal, flat, both modes and corners | >= 0 | setup +0.889, hold +0.030 slow and +0.018 fast, recovery +1.151, removal +0.255 ns (16 of 16) at nominal RC (final); at sign-off RC on run 38's netlists (top before its ECO) setup +0.271 ns, hold +0.190 slow and +0.033 ns fast; -0.015 ns fast on run 36's | final, `make flat-timing` (run 31); run 38 | met |
 | Slew, capacitance, fanout, sign-off | limits | met at both levels | final, runs 30 and 31 | met |
 | Port skew, sign-off | 0.5 ns | top 0.180 ns slow, 0.056 fast | `053a449`, run 31 | met |
-| Skew, core_clk | 0.8 ns | flat at sign-off RC with the 17 SRAM clock pins 0.926 slow, 0.418 fast (run 38, top before its ECO, the SRAM pins earliest); 1.213 slow (run 36, the top's registers 0.5 ns early); partition 0.754 slow (run 38), 0.648 (run 36) | `make flat-timing`, `port-measure`, runs 38 and 36 | open |
+| Skew, core_clk | 0.8 ns | flat at sign-off RC with the 17 SRAM clock pins 0.926 slow, 0.418 fast (run 38, top before its ECO, the SRAM pins earliest); 1.213 slow (run 36, the top's registers 0.5 ns early); partition 0.754 slow (run 38), 0.648 (run 36); top's own sinks 0.464 slow (run 38), 0.706 (run 36) | `make flat-timing`, `port-measure`, `top-measure`, runs 38 and 36 | open |
 | Skew, line clocks | 0.6 ns | flat at sign-off RC rx 0.038, tx 0.081 slow (run 35's netlists); rx 0.065, tx 0.321 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
 | Insertion, core_clk | 5.1 ns | flat at sign-off RC 5.111 slow at a top register, 2.292 fast (run 38, top before its ECO); 5.001 slow (run 36); 5.192 slow (run 35) | `make flat-timing`, runs 38 and 36 | open on run 38, met on run 36 |
 | Insertion, line clocks | 2.7 ns | flat at sign-off RC rx 0.660, tx 1.214 slow (run 35's netlists); rx 0.715, tx 1.515 at nominal RC (final) | `make flat-timing`, run 35's netlists; final (run 31) | met |
