@@ -260,9 +260,8 @@ A second subset (``--only
 routing,lvs,placement,macros,grid,ir,structure,clocks,sdc``) passed
 structure, placement, grid, macros, clocks, sdc, routing and LVS; the
 routing check does not find the two router violations against held clock
-wires. The IR drop check had not reported when this was written, and DRC,
-the bench, gate-level bench, coverage, mutants, crossings, power and the
-record were not run on the ECO'd top.
+wires. IR drop passed too. DRC, the bench, gate-level bench, coverage,
+mutants, crossings, power and the record were not run on the ECO'd top.
 
 The top's whole sign-off and both ``--release`` runs of the top did not run
 in this session. With the flow inputs of ``d88b5a6`` unchanged, a ``make

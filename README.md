@@ -169,7 +169,7 @@ and 36 are in their records).
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); PASS with `--release`, 30 checks (`runs/excerpts/38_release_vcat_port.txt`) | `3b56d72`, run 38 | met |
-| `SIGNOFF PASS vcat_top_eco` | PASS | whole run not made: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); on the ECO made again by hand, slack (setup +0.836, hold +0.170 ns), equiv, rtl, antenna, frozen, electrical, routing, LVS, placement, grid, macros, clocks and sdc pass alone; DRC, IR, bench, coverage, mutants and the record not run (`runs/excerpts/38_eco_top_checks.txt`) | `d88b5a6`, run 38 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | whole run not made: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); on the ECO made again by hand, slack (setup +0.836, hold +0.170 ns), equiv, rtl, antenna, frozen, electrical, routing, LVS, IR, placement, grid, macros, clocks and sdc pass alone; DRC, bench, coverage, mutants and the record not run (`runs/excerpts/38_eco_top_checks.txt`) | `d88b5a6`, run 38 | open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items each, the runs 402 s in all | `3b56d72`, run 38 | met |
 | Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `3b56d72`, run 38 | met |
