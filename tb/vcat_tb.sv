@@ -1655,26 +1655,6 @@ module vcat_tb;
     check_counters(ports, run_restarts, run_stops);
   endtask
 
-  // rx_clk stops until the port shows the stop and holds the receive
-  // direction in reset, then runs again with the source armed to align on
-  // the next frame start
-  task automatic receive_clock_stop(input int p, output realtime stopped);
-    int polls;
-
-    src_rx_outage[p]    = 1'b1;
-    clk_run[CLK_RX + p] = 1'b0;
-    @(negedge rx_clk[p]);
-    stopped = $realtime;
-    wait_clock_status(p, 1'b0, 40, polls);
-    wait_clock_status(8 + p, 1'b0, 20, polls);
-    run_stops[p]++;
-
-    clk_run[CLK_RX + p] = 1'b1;
-    src_align_armed[p]  = 1'b1;
-    @(posedge rx_clk[p]);
-    wait_clock_status(8 + p, 1'b1, 40, polls);
-  endtask
-
   // A new data flag is taken with 1 to 5 bytes of a word packed, and
   // rx_clk stops once the word has taken two more bytes of the AU-4, so the
   // word is still open. The stop drops it together with the realignment
@@ -1682,7 +1662,7 @@ module vcat_tb;
   // word boundary, where the resumption entry lies, and resume only once the
   // new stream holds the set delay.
   task automatic stop_in_word(input int p, input int a);
-    realtime stopped;
+    int polls;
     int entry;
     int count;
 
@@ -1703,7 +1683,17 @@ module vcat_tb;
     while (src_word[p] != 3 * ROW_WORDS + 42) @(posedge rx_clk[p]);
     note($sformatf("rx_clk_%0d stops inside the word of the realignment at write count %0d on AU-4 %0d",
                    p, entry, a));
-    receive_clock_stop(p, stopped);
+    src_rx_outage[p]    = 1'b1;
+    clk_run[CLK_RX + p] = 1'b0;
+    @(negedge rx_clk[p]);
+    wait_clock_status(p, 1'b0, 40, polls);
+    wait_clock_status(8 + p, 1'b0, 20, polls);
+    run_stops[p]++;
+
+    clk_run[CLK_RX + p] = 1'b1;
+    src_align_armed[p]  = 1'b1;
+    @(posedge rx_clk[p]);
+    wait_clock_status(8 + p, 1'b1, 40, polls);
 
     // Old stream to the stop, then stuff and AU-AIS
     for (int i = 0; i < 48 && chk_state[p][a] != AU_AIS && chk_state[p][a] != AU_LOST; i++) wait_frames(0.125);
@@ -1913,6 +1903,7 @@ module vcat_tb;
     int      best_row;
     int      start;
     int      written;
+    int      polls;
     longint  now;
     longint  decision;
     longint  best_decision;
@@ -1973,7 +1964,17 @@ module vcat_tb;
     while (source_word(p) < best_decision - RESTART_WORD + PAUSE_WORD) @(posedge rx_clk[p]);
     note($sformatf("rx_clk_%0d stops after the first decision of the transmit restart, write count %0d",
                    p, parked[0]));
-    receive_clock_stop(p, stopped);
+    src_rx_outage[p]    = 1'b1;
+    clk_run[CLK_RX + p] = 1'b0;
+    @(negedge rx_clk[p]);
+    stopped = $realtime;
+    wait_clock_status(p, 1'b0, 40, polls);
+    wait_clock_status(8 + p, 1'b0, 20, polls);
+    run_stops[p]++;
+    clk_run[CLK_RX + p] = 1'b1;
+    src_align_armed[p]  = 1'b1;
+    @(posedge rx_clk[p]);
+    wait_clock_status(8 + p, 1'b1, 40, polls);
 
     // A negative fill reads 0 until the input resumes
     while ($realtime < stopped + 1.25 * FRAME_NS) #1000;
