@@ -26,7 +26,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(VCAT_SCRIPTS)/post_cts.tcl
 export VCAT_FUNC_SDC          = $(VCAT_ROOT)/constraints/vcat_port_func.sdc
 export VCAT_SHIFT_SDC         = $(VCAT_ROOT)/constraints/vcat_port_shift.sdc
-export VCAT_SRAM_LEAD         = 0.35
+# The SRAM clock lead is kept small because the SRAM pins are the earliest
+# sinks of the flat core tree: at 0.35 ns they sat 0.27 ns ahead of the
+# earliest register and set the flat skew (0.977 ns, run 38). Hold repair
+# covers the rest of the SRAMs' input hold.
+export VCAT_SRAM_LEAD         = 0.15
 # Extra hold asked of the line domains' scan inputs in shift mode, whose
 # routed wire to the chain start, 3 mm north, came 0.43 ns faster than the
 # estimate that repair saw (run 29, margin 0.12 included).
