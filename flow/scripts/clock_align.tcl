@@ -53,6 +53,14 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == vcat_port"] -filter "name == $clock"]
 set registers {}
 foreach pin [all_registers -clock_pins] {
@@ -69,7 +77,10 @@ foreach pin [all_registers -clock_pins] {
 # placed beside the root, which the tree builder has moved to the middle of
 # its sinks, until the mean arrival reaches the target. The target is the
 # partitions' pins plus the mean of the view's latencies plus
-# VCAT_ALIGN_OFFSET, which takes up what this estimate leaves out.
+# VCAT_ALIGN_OFFSET, which takes up what this estimate leaves out. The
+# latest register stays VCAT_ALIGN_MARGIN ahead of the partitions' latest
+# (the pins plus the view's largest latency): in run 38 the mean target put
+# a top register last, 11 ps over the flat insertion target.
 set roots [get_cells -quiet clock_top_root*]
 if {[llength $roots] != 1} {
   utl::error FLW 987 "clock align: [llength $roots] roots of the top's tree, 1 expected"
@@ -79,12 +90,13 @@ lassign [[sta::sta_to_db_inst $roots] getLocation] root_x root_y
 set location [list [expr {$root_x / double([$block getDbUnitsPerMicron])}] \
                    [expr {$root_y / double([$block getDbUnitsPerMicron])}]]
 set target [expr {[mean_arrival $partition_pins] + $partition_latency + $::env(VCAT_ALIGN_OFFSET)}]
+set ceiling [expr {[mean_arrival $partition_pins] + $latest - $::env(VCAT_ALIGN_MARGIN)}]
 set before [mean_arrival $registers]
 set added 0
 while {$added < 64} {
   set arrival [mean_arrival $registers]
   set step [expr {$added == 0 ? 0.1 : ($arrival - $before) / $added}]
-  if {$arrival + $step / 2.0 >= $target} {
+  if {$arrival + $step / 2.0 >= $target || [latest_arrival $registers] + $step > $ceiling} {
     break
   }
   incr added
@@ -94,9 +106,9 @@ while {$added < 64} {
   [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
   clock_routes_update
 }
-utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns, %.3f ns in the partition, offset %.3f ns)" \
+utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f ns against %.3f ns (pins %.3f ns, %.3f ns in the partition, offset %.3f ns), latest %.3f ns against %.3f ns" \
                      $added $before [mean_arrival $registers] $target [mean_arrival $partition_pins] $partition_latency \
-                     $::env(VCAT_ALIGN_OFFSET)]
+                     $::env(VCAT_ALIGN_OFFSET) [latest_arrival $registers] $ceiling]
 
 # ------------------------------------------------------------------------------
 # Clones fed from the trunk

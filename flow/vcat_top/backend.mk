@@ -34,6 +34,9 @@ export VCAT_CLOCK_ALIGN     = 1
 # 0.14 ns early and the top's registers 0.04 ns late, and the partitions'
 # register mean lay 0.15 ns above the mean of their view's latencies.
 export VCAT_ALIGN_OFFSET    = 0.32
+# The top's latest register stays this far ahead of the partitions' latest
+# on the same estimate (ns).
+export VCAT_ALIGN_MARGIN    = 0.05
 # The flow drops the routing layers from the tree stage's variables, and
 # clock_estimate.tcl routes there.
 export VCAT_MIN_ROUTING_LAYER = $(MIN_ROUTING_LAYER)
