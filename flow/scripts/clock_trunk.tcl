@@ -109,6 +109,23 @@ repeat_segment clock_trunk_feed [$port_box xMax] $middle_x $trunk_y $root
 utl::info FLW 982 "clock trunk: [llength [get_cells clock_trunk_*]] buffers to [llength $pins] partition clock pins"
 
 # ------------------------------------------------------------------------------
+# Double width and spacing on the trunk's nets
+# ------------------------------------------------------------------------------
+# The feed runs beside the trunk's west half. At default rules the west
+# half's nets came out a quarter heavier than the east half's, and the west
+# partitions' pins 0.03 to 0.08 ns later (run 38, extracted).
+create_ndr -name clock_trunk -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1} \
+  -width {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
+set trunk_nets 0
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    incr trunk_nets
+  }
+}
+utl::info FLW 989 "clock trunk: double width and spacing on $trunk_nets nets"
+
+# ------------------------------------------------------------------------------
 # Trees of the tree builder
 # ------------------------------------------------------------------------------
 # Only the top's root net and the nets behind the top's clock gates are
