@@ -29,11 +29,15 @@ export PRE_CTS_TCL          = $(VCAT_SCRIPTS)/clock_trunk.tcl
 export VCAT_TRUNK_STAGE     = 900
 export VCAT_TRUNK_OFFSET    = 20
 export VCAT_CLOCK_ALIGN     = 1
-# Added to the alignment target (ns). On run 36, against the routed and
-# extracted top, the estimate of clock_estimate.tcl put the partitions' pins
-# 0.14 ns early and the top's registers 0.04 ns late, and the partitions'
-# register mean lay 0.15 ns above the mean of their view's latencies.
-export VCAT_ALIGN_OFFSET    = 0.32
+# Added to the alignment target (ns), so that the top's registers arrive with
+# the partitions' register mean: 0.15 ns for that mean over the view's, less
+# what the estimate puts late on the pins (0.36 ns) and early on the top's
+# registers (0.05 ns). The estimate leaves out the trunk's non-default rule:
+# on a trial route of run 38's placed top with it, extracted at nominal RC,
+# the pins came at 2.019 ns against 2.376 estimated and the top's registers
+# at 4.629 ns against 4.583. Run 38, at 0.32 ns without the rule, put the
+# top's registers 0.3 ns after the partitions' mean.
+export VCAT_ALIGN_OFFSET    = -0.25
 # The top's latest register stays this far ahead of the partitions' latest
 # on the same estimate (ns).
 export VCAT_ALIGN_MARGIN    = 0.05
