@@ -114,8 +114,9 @@ utl::info FLW 986 [format "clock align: %d buffers, top registers %.3f to %.3f n
 # Clones fed from the trunk
 # ------------------------------------------------------------------------------
 # Each is padded ahead of it, where it stands, until its registers arrive
-# with the top's mean.
-set target [mean_arrival $registers]
+# with the top's mean. The estimate puts the trunk later than the top's own
+# tree by VCAT_CLONE_OFFSET, which is added to the clone's target.
+set target [expr {[mean_arrival $registers] + $::env(VCAT_CLONE_OFFSET)}]
 foreach name $::trunk_fed_clones {
   set clone [sta::sta_to_db_inst [get_cells $name]]
   set sinks {}

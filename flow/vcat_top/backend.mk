@@ -38,6 +38,11 @@ export VCAT_CLOCK_ALIGN     = 1
 # at 4.629 ns against 4.583. Run 38, at 0.32 ns without the rule, put the
 # top's registers 0.3 ns after the partitions' mean.
 export VCAT_ALIGN_OFFSET    = -0.25
+# Added to the target of a clone fed from the trunk (ns): the estimate puts
+# the trunk 0.36 ns late and the top's registers 0.05 ns early. At 0 ns the
+# clone's register (g_strip[3].cfg_req) came 0.5 ns ahead of the top's
+# others and set the flat skew of run 39's first top, 0.867 ns.
+export VCAT_CLONE_OFFSET    = 0.40
 # The top's latest register stays this far ahead of the partitions' latest
 # on the same estimate (ns).
 export VCAT_ALIGN_MARGIN    = 0.05
