@@ -42,8 +42,8 @@ R11  moderate  Feed-throughs of repeaters only were plain channels over Both fee
                the 30 um limit.
 R12  moderate  Ties, port buffers, enable multiplexers and fanout trees Staging registers load through clock gates, and the cell   cell counts at first synthesis in the runs
                were left out of the cell budget.                        table counts ties, buffers and trees (12).                 record
-R13  moderate  SRAM input hold of 0.4 to 1.4 ns at the slow corner      SRAM clock pins lead their input registers by 0.3 to       hold at both corners in the partition's
-               cannot be met by a register beside the SRAM alone.       0.4 ns, and delay cells cover the rest (11).               sign-off run
+R13  moderate  SRAM input hold of 0.4 to 1.4 ns at the slow corner      SRAM clock pins lead their input registers by about        hold at both corners in the partition's
+               cannot be met by a register beside the SRAM alone.       0.15 ns, and delay cells cover the rest (11).              sign-off run
 ==== ========= ======================================================== ========================================================== ==============================================
 
 2 Cases from the second reading

@@ -721,7 +721,10 @@ fanout limit holds on clock nets too, as follows.
   Left to itself the builder put up to four of them within 1,569 um behind
   one buffer, and that spread the gated registers' arrivals most.
 * Each SRAM clock pin is moved to the ungated tree net whose arrival leads
-  the mean of the SRAM's input registers by 0.35 ns, within 300 um.
+  the mean of the SRAM's input registers by 0.15 ns, within 300 um. A
+  larger lead makes the SRAM pins the earliest sinks of the flat tree, and
+  at 0.35 ns they set the flat skew (0.977 ns in run 38). Hold repair
+  covers the rest of the SRAMs' input hold.
 * A clock net over the fanout limit, or with a slew over 0.18 ns at the slow
   corner on estimated wires, is split by position behind buffers of its own.
 
@@ -746,7 +749,11 @@ made stronger at the tree stage until its net switches within half of the
 
 The core clock enters the top on the west edge and reaches the four
 partitions' clock pins through an H-tree of buffers along the top of the
-strip, with the same wire length and number of stages to every pin. The top's
+strip, with the same wire length and number of stages to every pin. The
+trunk's nets are routed at double width and spacing. At the default rules
+the feed, which runs beside the trunk's west half, loaded that half a
+quarter more than the east one, and the west partitions' pins came 0.03 to
+0.08 ns later (run 38). The top's
 own registers and SRAM take a separate tree from the same pin, built in four
 steps.
 
@@ -773,6 +780,12 @@ steps.
   is the clock pin's arrival plus the mean of the earliest and latest clock
   paths in the partition's timing view. The trunk-fed clone is padded to
   the same mean.
+* These steps time the tree on a global route at the kit's resistances,
+  which does not see the trunk's double width. On a trial route the
+  estimate put the trunk 0.36 ns late and the top's registers 0.05 ns early,
+  so the alignment target takes -0.25 ns (0.15 ns for the partitions'
+  register mean over their view's, less both errors) and the trunk-fed
+  clone's target 0.40 ns.
 
 The built figures are given in the following table, for the final build at
 the slow corner (partition of run 30, top of run 31).
@@ -816,7 +829,7 @@ through bus, pin to stage 1 and     11.764 - 5.9 - 0.35 = 5.51 ns each, so stage
 stage 2 to pin                      the west edge and stage 2 at the east edge
 through bus, stage 1 to stage 2     one cycle over about 6.6 mm of repeated Metal5
 SRAM input hold                     0.4 to 1.4 ns at the slow corner, so the SRAM clock pins
-                                    lead their input registers by 0.3 to 0.4 ns and delay
+                                    lead their input registers by about 0.15 ns and delay
                                     cells cover the rest
 crossings, asynchronous inputs      at most 5 ns each, with no hold check
 ``rst_n`` to a partition's first    5 ns, of which at most 2.5 ns inside the partition, and
