@@ -288,3 +288,29 @@ every floorplan and clock target::
 The top's own sinks spread over 0.464 ns at the slow corner, against
 0.706 ns in run 36.
 
+
+Second ``make signoff``
+=======================
+
+The refactor of the bench's receive stop cases (``cb96cb9``) made the
+ECO's patched source copy, which holds the bench, differ from run 38's, and
+so its synthesis and route stale. ``bf645bb`` restored the bench of run
+38's layout, after which a check of every flow stage's stamp found all of
+them current. ``make signoff`` then ran again at 12:13 in a fresh clone of
+``bf645bb`` at the same path and with the same build folder
+(``FLOW_CORES=12``, ``SIGNOFF_J=8``, ``SIGNOFF_STEP_J=4``), beside run
+39's flow. The flow steps passed at once, and only the sign-off and the own
+checks ran::
+
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=0.977 skew_limit=0.800 insertion=5.162 insertion_limit=5.100 result=missed
+
+The partition's record took 2 h 52 min and its release run 2 h 21 min.
+Four-state, scan shift, the eight stop/restart runs, the unit test of the
+status counters and the floorplan and clock measures of both levels
+passed. The top's ``--record`` run had passed 28 checks after 3 h 6 min,
+with DRC still running, when this section was written, and its
+``--release`` run had not started (excerpts
+``excerpts/38_second_signoff_vcat_port.txt`` and
+``38_second_release_vcat_port.txt``).

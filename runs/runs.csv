@@ -101,3 +101,8 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-27,vcat_port,sign-off,0.271,0,0.033,0,0,1297220,-,3b56d72,SIGNOFF PASS vcat_port with --record (29 checks); power 47.53 mW; bench runs 402 s; record 38
 2026-12-27,vcat_port,release sign-off,0.271,0,0.033,0,0,1297220,-,3b56d72,SIGNOFF PASS vcat_port with --release (30 checks; record within 2%); record 38
 2026-12-27,both,make signoff (failed),-,-,-,-,-,-,-,3b56d72,STEPS FAIL 8 of 16 in 6 h 27 min: the ECO edit failed and the steps after it; partition sign-off and release pass; record 38
+2026-12-27,vcat_port,sign-off (second make signoff),0.271,0,0.033,0,0,1297220,-,bf645bb,run 38's layout with every flow stage current; SIGNOFF PASS vcat_port with --record (29 checks); bench runs 297 s; record 38
+2026-12-27,vcat_port,release sign-off (second make signoff),0.271,0,0.033,0,0,1297220,-,bf645bb,SIGNOFF PASS vcat_port with --release (30 checks); record 38
+2026-12-27,vcat_port,routed (clock tree step on),-,-,-,-,-,-,-,7f936a6,SRAM clock lead 0.15 ns; utilization 51.85%; own core_clk spread 0.576 ns (0.754 in run 38); record 39
+2026-12-27,vcat_top,flat timing of the first top before its ECO,0.517,0,-0.059,-,-,-,-,5e2e113,core skew 0.867 ns (one trunk-fed clone register at 3.823 ns) and insertion 4.690 ns; one fast hold miss from that register; record 39
+2026-12-27,vcat_top,flat timing of the second top before its ECO,0.517,0,0.029,-,-,-,-,d12d404,func mode: core skew 0.653 ns and insertion 4.706 ns slow, both met; hold +0.178 slow and +0.029 fast; record 39

@@ -11,37 +11,42 @@ in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-**Release 1.2 (run 38), not signed off.** The partition's RTL mends six
-faults found by cases worked through the specification (design review,
-section 4): a stream stop drops every realignment entry made in the dropped
-word, one on its boundary included, a transmit restart keeps the multiframe
+**Release 1.2, not signed off.** The partition's RTL mends six faults
+found by cases worked through the specification (design review, section
+4): a stream stop drops every realignment entry made in the dropped word,
+one on its boundary included, a transmit restart keeps the multiframe
 count, a frame error no longer costs each AU-4 a frame of pointer
 acquisition, the read stage's assertion that legal input could break is
 removed, and a negative fill (the read count parked ahead of a cut-back
 write count) counts as below every delay. Each fault has a case in the
 bench's `restarts` run that fails on the RTL where it was found and passes
-on this one. Run 38 rebuilt both levels from synthesis in one `make
-signoff` started at `3b56d72` (run record
-`runs/38_release_1_2_third_layout.rst`), with the top's clock tree now
-balanced and aligned on a global route at the kit's resistances. The
-partition gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup
-+0.271 and hold +0.033 ns, excerpt `runs/excerpts/38_signoff_vcat_port.txt`);
-and with `--release` (30 checks, the record among them, excerpt
-`runs/excerpts/38_release_vcat_port.txt`). The status ECO on
-the new top stopped at two nets that already had eight loads, so `make
-signoff`'s ECO step and every step after it failed; the edit is mended
-(`d88b5a6`) and the ECO was made again by hand in the same build. On the
-ECO'd top the checks that earlier layouts missed pass when run alone (slack
-with setup +0.836 and hold +0.170 ns, equivalence, rtl, antenna, frozen,
-electrical), as do routing, LVS and the layout checks, and so do four-state, scan shift and the eight stop/restart
-runs (`runs/excerpts/38_eco_top_checks.txt`); the top's whole sign-off has
-not run. Flat timing meets hold at both corners (+0.033 ns fast) but misses
-core skew (0.977 ns against 0.8, from the partitions' SRAM clock pins) and
-core insertion (5.162 ns against 5.1, at a status counter, with partition
-0's registers at 5.104 ns). Releases 1.0 and 1.1
-below stay the signed-off releases. Flat timing fails on a clock's skew or
-insertion over its target, with the SRAM clock pins counted and the
-capacitance scaled as sign-off scales it.
+on this one.
+
+Run 38's layout (RTL of `3b56d72`, flow and ECO of `d88b5a6`) was signed
+off in a second `make signoff` at `bf645bb`, in the clone path and build
+folder of its first, where every flow stage and the status ECO were
+current, so that only the sign-off and the own checks ran. The partition
+gives `SIGNOFF PASS vcat_port` with `--record` (29 checks) and with
+`--release` (30 checks, excerpts `runs/excerpts/38_second_*_vcat_port.txt`).
+On the ECO'd top the `--record` run had passed every check but DRC, which
+was still running, when this was written, and the top's `--release` run
+had not started. Four-state, scan shift, the eight stop/restart runs, the
+unit test of the status counters and the floorplan and clock measures
+pass. Flat timing misses core skew (0.977 ns against 0.8, from the
+partitions' SRAM clock pins) and core insertion (5.162 ns against 5.1, at a
+status counter).
+
+Run 39 is the third attempt at the flat core clock, with the flow at
+`HEAD` (run record `runs/39_release_1_2_fourth_layout.rst`): the
+partition's SRAM clock lead is 0.15 ns instead of 0.35, the top's clock
+trunk is routed at double width and spacing, and the top's alignment
+targets allow for what the global route estimate misses. On its routed top
+before the status ECO, flat timing meets both targets in func mode (skew
+0.653 ns, insertion 4.706 ns slow; hold +0.029 ns fast). Its status ECO,
+the own checks on the ECO'd netlists and the sign-off of both levels are
+not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
+Flat timing fails on a clock's skew or insertion over its target, with the
+SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
 **Final build (runs 30 and 31), signed off.** Both levels were rebuilt
 from synthesis with the RTL of `9c869de` on the 2:1 outline (7,658 x 3,786
@@ -163,23 +168,33 @@ following table (run 34, ECO scripts of `6e40dda`, sign-off at `9c911f6`).
 | `make signoff` with the ECO, clean checkout, six hours | PASS in 6 h | `STEPS PASS 15 of 15` in 5 h 36 min, FLOW_CORES=12, SIGNOFF_J=12, beside the main build's runs; release 1.0 netlists equal, ECO netlist and DEF equal to the main build's (`runs/excerpts/34_make_signoff.txt`) | `91e4433` to `9c911f6`, run 34 | met |
 
 The figures of release 1.2's third layout are given in the following table
-(run 38, `make signoff` started at `3b56d72`, RTL of `3b56d72`; runs 35
-and 36 are in their records).
+(run 38, first `make signoff` started at `3b56d72`, second at `bf645bb`
+with every flow stage current; runs 35 and 36 are in their records).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW (`runs/excerpts/38_signoff_vcat_port.txt`); PASS with `--release`, 30 checks (`runs/excerpts/38_release_vcat_port.txt`) | `3b56d72`, run 38 | met |
-| `SIGNOFF PASS vcat_top_eco` | PASS | whole run not made: the ECO step of `make signoff` failed at its edit on two nets already at the fanout limit (mended in `d88b5a6`); on the ECO made again by hand, slack (setup +0.836, hold +0.170 ns), equiv, rtl, antenna, frozen, electrical, routing, LVS, IR, placement, grid, macros, clocks and sdc pass alone; DRC, bench, coverage, mutants and the record not run (`runs/excerpts/38_eco_top_checks.txt`) | `d88b5a6`, run 38 | open |
+| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW, and with `--release`, 30 checks, in both `make signoff` runs (`runs/excerpts/38_second_signoff_vcat_port.txt`, `38_second_release_vcat_port.txt`) | `bf645bb`, run 38 | met |
+| `SIGNOFF PASS vcat_top_eco` | PASS | second `make signoff`: with `--record`, 28 checks passed (slack, equiv, frozen, bench, gate-level bench, coverage, mutants, routing, LVS, IR and the rest) and DRC still running when this was written; `--release` not started | `bf645bb`, run 38 | open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
-| Bench runs on RTL and gates | all pass | 10 of 10 items each, the runs 402 s in all | `3b56d72`, run 38 | met |
-| Partition setup and hold, sign-off | >= 0 | pass in both modes at both corners | `3b56d72`, run 38 | met |
+| Bench runs on RTL and gates | all pass | 10 of 10 items each at both levels; the partition's runs 297 s in all | `bf645bb`, run 38 | met |
 | Partition utilization | 50 to 52% | 51.82% | `3b56d72`, run 38 | met |
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.977 (0.926 before the ECO), rx 0.038, tx 0.087 ns slow | `d88b5a6`, run 38 | open (core) |
-| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.162 at a status counter, partition 0 to 5.104 (5.111 before the ECO), rx 0.674, tx 1.215 ns slow | `d88b5a6`, run 38 | open (core) |
-| Flat setup and hold, sign-off RC | >= 0 | setup +0.271 ns slow, hold +0.190 slow and +0.033 ns fast, before and after the ECO | `d88b5a6`, run 38 | met |
-| Partition LVS, IR drop, mutants, gate-level bench | pass | pass | `3b56d72`, run 38 | met |
-| Four-state, scan shift, eight stop/restart runs | pass | pass on the ECO'd netlists, by hand (26 chains, 8 of 8 runs) | `d88b5a6`, run 38 | met |
-| `make signoff` from a clean checkout | all steps pass | not passed: the ECO step and the seven steps after it failed; the ECO and the own checks then ran by hand | `3b56d72`, run 38 | open |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8, line 0.6 ns | core 0.977, rx 0.038, tx 0.087 ns slow | `bf645bb`, run 38 | open (core) |
+| Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.162 at a status counter, partition 0 to 5.104, rx 0.674, tx 1.215 ns slow | `bf645bb`, run 38 | open (core) |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.271 ns slow, hold +0.190 slow and +0.033 ns fast | `bf645bb`, run 38 | met |
+| Four-state, scan shift, eight stop/restart runs, status unit test | pass | pass on the ECO'd netlists in the second `make signoff` (26 chains, 8 of 8 runs) | `bf645bb`, run 38 | met |
+| `make signoff`, every step | all steps pass | first run: the ECO step and the seven steps after it failed; second run: flat timing failed, the top's record and release had not ended when this was written | `3b56d72`, `bf645bb`, run 38 | open |
+
+The figures of run 39, the third attempt at the flat core clock, are given
+in the following table (flow of `d12d404`, RTL and placement of run 38).
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.653 slow, 0.275 fast, func mode, top before its status ECO | `d12d404`, run 39 | met before the ECO |
+| Insertion, flat, sign-off RC | core 5.1 ns | 4.706 slow, 2.069 fast, func mode, top before its status ECO | `d12d404`, run 39 | met before the ECO |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.517 ns slow, hold +0.178 slow and +0.029 ns fast, func mode | `d12d404`, run 39 | met before the ECO |
+| Partition utilization | 50 to 52% | 51.85% | `7f936a6`, run 39 | met |
+| Partition's own core skew | 0.8 ns | 0.576 ns slow (`port-measure`) | `7f936a6`, run 39 | met |
+| Sign-off of both levels, own checks on the ECO'd netlists | PASS | not run | run 39 | open |
 
 ## Releases
 
@@ -190,7 +205,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38 from `3b56d72` | 35 to 38 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38); not released: run 38's ECO'd top is not signed off, and flat core skew and insertion miss |
+| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 39's flow at `HEAD` | 35 to 39 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); not released: run 38's ECO'd top had not finished its sign-off and misses flat core skew and insertion, and run 39, which meets them before its ECO, is not signed off |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
