@@ -309,8 +309,20 @@ checks ran::
 The partition's record took 2 h 52 min and its release run 2 h 21 min.
 Four-state, scan shift, the eight stop/restart runs, the unit test of the
 status counters and the floorplan and clock measures of both levels
-passed. The top's ``--record`` run had passed 28 checks after 3 h 6 min,
-with DRC still running, when this section was written, and its
-``--release`` run had not started (excerpts
-``excerpts/38_second_signoff_vcat_port.txt`` and
-``38_second_release_vcat_port.txt``).
+passed. The top's ``--record`` run passed in 3 h 31 min (15:05 to 18:36), with
+DRC the last check to end::
+
+   PASS  frozen       7 of 7 items passed, 594 s
+   PASS  mutants      2 of 2 items passed, 10851 s
+   PASS  drc          3 of 3 items passed, 12680 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... power_mw=210.38 period_ns=11.764 setup_slack_ns=0.83613 hold_slack_ns=0.17012 ...
+   SIGNOFF PASS vcat_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Its ``--release`` run started at 18:36 and was stopped at 18:48 with the
+whole ``make signoff``, since it could not end within the session and ran
+beside run 39's status ECO, so the step summary was not printed. 14 of the
+16 steps passed; flat timing failed and the top's release did not finish
+(excerpts ``excerpts/38_second_signoff_vcat_port.txt``,
+``38_second_release_vcat_port.txt`` and
+``38_second_signoff_vcat_top_eco.txt``).

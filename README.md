@@ -28,9 +28,11 @@ folder of its first, where every flow stage and the status ECO were
 current, so that only the sign-off and the own checks ran. The partition
 gives `SIGNOFF PASS vcat_port` with `--record` (29 checks) and with
 `--release` (30 checks, excerpts `runs/excerpts/38_second_*_vcat_port.txt`).
-On the ECO'd top the `--record` run had passed every check but DRC, which
-was still running, when this was written, and the top's `--release` run
-had not started. Four-state, scan shift, the eight stop/restart runs, the
+The ECO'd top gives `SIGNOFF PASS vcat_top_eco` with `--record` (31
+checks, setup +0.836 and hold +0.170 ns, excerpt
+`runs/excerpts/38_second_signoff_vcat_top_eco.txt`). Its `--release` run
+was stopped unfinished, because it could not end within the session and
+ran beside run 39's ECO. Four-state, scan shift, the eight stop/restart runs, the
 unit test of the status counters and the floorplan and clock measures
 pass. Flat timing misses core skew (0.977 ns against 0.8, from the
 partitions' SRAM clock pins) and core insertion (5.162 ns against 5.1, at a
@@ -174,7 +176,7 @@ with every flow stage current; runs 35 and 36 are in their records).
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.271 and hold +0.033 ns, power 47.53 mW, and with `--release`, 30 checks, in both `make signoff` runs (`runs/excerpts/38_second_signoff_vcat_port.txt`, `38_second_release_vcat_port.txt`) | `bf645bb`, run 38 | met |
-| `SIGNOFF PASS vcat_top_eco` | PASS | second `make signoff`: with `--record`, 28 checks passed (slack, equiv, frozen, bench, gate-level bench, coverage, mutants, routing, LVS, IR and the rest) and DRC still running when this was written; `--release` not started | `bf645bb`, run 38 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | second `make signoff`: PASS with `--record`, 31 checks, setup +0.836 and hold +0.170 ns, frozen goals met (`runs/excerpts/38_second_signoff_vcat_top_eco.txt`); the `--release` run was stopped unfinished | `bf645bb`, run 38 | met with `--record`, release open |
 | Fault cases of the `restarts` run | fail where found, pass on 1.2 | 6 of 6 (four on release 1.1's RTL, two on `6241dee`'s) | `f0fad55`, `b1d3818` | met |
 | Bench runs on RTL and gates | all pass | 10 of 10 items each at both levels; the partition's runs 297 s in all | `bf645bb`, run 38 | met |
 | Partition utilization | 50 to 52% | 51.82% | `3b56d72`, run 38 | met |
@@ -182,7 +184,7 @@ with every flow stage current; runs 35 and 36 are in their records).
 | Insertion, flat, sign-off RC | core 5.1, line 2.7 ns | core 5.162 at a status counter, partition 0 to 5.104, rx 0.674, tx 1.215 ns slow | `bf645bb`, run 38 | open (core) |
 | Flat setup and hold, sign-off RC | >= 0 | setup +0.271 ns slow, hold +0.190 slow and +0.033 ns fast | `bf645bb`, run 38 | met |
 | Four-state, scan shift, eight stop/restart runs, status unit test | pass | pass on the ECO'd netlists in the second `make signoff` (26 chains, 8 of 8 runs) | `bf645bb`, run 38 | met |
-| `make signoff`, every step | all steps pass | first run: the ECO step and the seven steps after it failed; second run: flat timing failed, the top's record and release had not ended when this was written | `3b56d72`, `bf645bb`, run 38 | open |
+| `make signoff`, every step | all steps pass | first run: the ECO step and the seven steps after it failed; second run: 14 of 16 steps passed, flat timing failed, and the top's release step was stopped unfinished | `3b56d72`, `bf645bb`, run 38 | open |
 
 The figures of run 39, the third attempt at the flat core clock, are given
 in the following table (flow of `d12d404`, RTL and placement of run 38).
@@ -205,7 +207,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 39's flow at `HEAD` | 35 to 39 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); not released: run 38's ECO'd top had not finished its sign-off and misses flat core skew and insertion, and run 39, which meets them before its ECO, is not signed off |
+| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 39's flow at `HEAD` | 35 to 39 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, and run 39, which meets them before its ECO, is not signed off |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
