@@ -197,3 +197,37 @@ F6   serious   A transmit restart parks ``R`` on ``W`` inside a word, A negative
                AU-4 jumped at once into bytes written before the      written after ``R`` (6.5).
                restart.
 ==== ========= ====================================================== ====================================================== ==========================================
+
+5 Release 1.2 clock review
+==========================
+
+The clock changes of run 39 (the SRAM clock lead, the trunk's routing rule
+and the top's alignment offsets) were reviewed once, by a reviewer who had
+the requirements, the specification and the change. The findings are given
+in the following table. None fails run 39's layout.
+
+==== ========= ====================================================== ====================================================== ==========================================
+ID   Severity  Failing case                                           Fix                                                    Covered by
+==== ========= ====================================================== ====================================================== ==========================================
+C1   minor     The alignment ceiling compares the top's latest        None in run 39, where the ceiling did not bind and the flat timing of the next top, against the
+               register on the global route estimate with the         flat insertion check governs. The ceiling is to take   tree step's latest
+               partitions' latest (pins plus the view's latest, less  the estimate's errors as the target does, or be
+               0.05 ns). On run 39's first top the estimate put the   removed, in the next flow change (10.3).
+               top's latest register 0.386 ns early against flat
+               timing and the pins 0.33 ns late, so the ceiling lets
+               the top's latest reach about 0.24 ns past the
+               partitions' flat latest.
+C2   minor     The top's event SRAM keeps a clock lead of 0.35 ns. In None in run 39, whose earliest sink is a partition     flat timing of run 39's ECO'd top, the
+               run 37's trial its clock pin was the earliest flat     SRAM at 4.053 ns. The top's lead is to be 0.15 ns as   event SRAM's clock pin
+               sink (4.032 ns, flat skew 1.090 ns). With run 39's     well in the next flow change (10.3).
+               latest sink at 4.706 ns it breaks the 0.8 ns skew once
+               its input registers average below about 4.26 ns, and
+               the top's registers start at 4.248 ns.
+C3   minor     The alignment offset of -0.25 ns takes the partitions' None in run 39, whose top lies inside the partitions'  flat timing by level of the next top,
+               register mean as 0.15 ns above their view's mean. The  window. The offset is to be fitted again on run 39's   against the tree step's means
+               view's earliest path is now an SRAM pin, so its mean   figures, or the partitions' mean taken from registers
+               rose from 1.983 to 2.094 ns, and the target came about only, in the next flow change (10.3).
+               0.1 ns late. On run 39's first top the estimate's
+               errors were 0.325 ns (pins) and 0.183 ns (top's
+               registers), not the trial's 0.357 and 0.046 ns.
+==== ========= ====================================================== ====================================================== ==========================================
