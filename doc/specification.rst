@@ -753,7 +753,7 @@ strip, with the same wire length and number of stages to every pin. The
 trunk's nets are routed at double width and spacing. At the default rules
 the feed, which runs beside the trunk's west half, loaded that half a
 quarter more than the east one, and the west partitions' pins came 0.03 to
-0.08 ns later (run 38). The top's
+0.09 ns later (run 38). The top's
 own registers and SRAM take a separate tree from the same pin, built in four
 steps.
 

@@ -29,7 +29,7 @@ and the SRAM clock pins lay at 4.186 to 4.674 ns. Three causes add up.
   beside the trunk's west half, whose extracted nets carried about a
   quarter more capacitance than the east half's (0.095 and 0.102 against
   0.071 and 0.080 pF on the middle stages), and the pins of partitions 0
-  and 1 came 0.03 to 0.08 ns after those of 2 and 3 (2.382, 2.337, 2.295,
+  and 1 came 0.03 to 0.09 ns after those of 2 and 3 (2.382, 2.337, 2.295,
   2.303 ns at nominal RC).
 * The alignment offset of 0.32 ns, fitted to run 36's placement estimate,
   put the top's registers 0.3 ns after the partitions' register mean once
