@@ -153,12 +153,29 @@ keep run 38's figures (rx skew 0.038 ns, tx 0.087 ns, slow).
 The routed partition and the second top (before its status ECO) are drawn
 in ``39_vcat_port_layout.png`` and ``39_vcat_top_layout.png``.
 
+ECO'd top
+=========
+
+The status ECO on the second top (17:55 to 19:13) added 261 cells and
+routed 1,181 nets in its first round, three route rounds in all (the last
+with 0 violations, 1,271 nets) and two antenna rounds::
+
+   eco_antenna_edit: round a3: 0 nets break the antenna rule at 0 pins
+
+On the ECO'd netlists, run by hand, four-state and scan shift pass, and
+flat timing (func mode; the shift sessions and the eight stop/restart runs
+had not ended when this was written) gives::
+
+   FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=0.653 skew_limit=0.800 insertion=4.704 insertion_limit=5.100 result=met
+   FLAT-TIMING NOTE func slow: clock tree core_clk: registers 48371 at 4.126 to 4.704 ns, SRAMs 17 at 4.052 to 4.364 ns, earliest u_port2/g_lane[2].u_mem_lane.u_sram.u_macro/A_CLK, latest u_port1/u_write_pack.g_au4[1].g_slot[1].old_r[2]$_DFF_PN0_/CLK
+   FLAT-TIMING TARGET mode=func corner=fast clock=core_clk skew=0.294 skew_limit=0.800 insertion=2.088 insertion_limit=5.100 result=met
+   FLAT-TIMING SUMMARY mode=func corner=fast check=hold wns=0.017 tns=0.000 violators=0 worst=core_clk wires=extracted
+
 Not done in this run
 ====================
 
-The status ECO on the second top was running when this record was
-written. Flat timing on the ECO'd netlists, the other own checks, and the
-sign-off of both levels with ``--record`` and ``--release`` from one
-``make signoff`` remain. ``doc/specification.rst`` section 10.3 still
+The shift sessions of flat timing and the stop/restart runs on the ECO'd
+netlists had not ended, and neither level of run 39 was signed off, when
+this record was written. ``doc/specification.rst`` section 10.3 still
 gives the clock figures of runs 30 and 31, and the integration notes those
 of run 38.

@@ -107,3 +107,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-27,vcat_top,flat timing of the first top before its ECO,0.517,0,-0.059,-,-,-,-,5e2e113,core skew 0.867 ns (one trunk-fed clone register at 3.823 ns) and insertion 4.690 ns; one fast hold miss from that register; record 39
 2026-12-27,vcat_top,flat timing of the second top before its ECO,0.517,0,0.029,-,-,-,-,d12d404,func mode: core skew 0.653 ns and insertion 4.706 ns slow, both met; hold +0.178 slow and +0.029 fast; record 39
 2026-12-27,vcat_top_eco,sign-off (second make signoff),0.836,0,0.170,0,0,440950,-,bf645bb,SIGNOFF PASS vcat_top_eco with --record (31 checks; frozen goals met); the --release run was stopped unfinished; record 38
+2026-12-27,vcat_top,flat timing of the ECO'd second top,0.517,0,0.017,-,-,-,-,d12d404,func mode: core skew 0.653 ns and insertion 4.704 ns slow, both met; four-state and scan shift pass; record 39

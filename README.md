@@ -42,11 +42,11 @@ Run 39 is the third attempt at the flat core clock, with the flow at
 `HEAD` (run record `runs/39_release_1_2_fourth_layout.rst`): the
 partition's SRAM clock lead is 0.15 ns instead of 0.35, the top's clock
 trunk is routed at double width and spacing, and the top's alignment
-targets allow for what the global route estimate misses. On its routed top
-before the status ECO, flat timing meets both targets in func mode (skew
-0.653 ns, insertion 4.706 ns slow; hold +0.029 ns fast). Its status ECO,
-the own checks on the ECO'd netlists and the sign-off of both levels are
-not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
+targets allow for what the global route estimate misses. On its ECO'd top
+flat timing meets both targets in func mode (skew 0.653 ns, insertion
+4.704 ns slow; hold +0.017 ns fast), and four-state and scan shift pass.
+The shift sessions of flat timing, the stop/restart runs and the sign-off
+of both levels are not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -191,12 +191,13 @@ in the following table (flow of `d12d404`, RTL and placement of run 38).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.653 slow, 0.275 fast, func mode, top before its status ECO | `d12d404`, run 39 | met before the ECO |
-| Insertion, flat, sign-off RC | core 5.1 ns | 4.706 slow, 2.069 fast, func mode, top before its status ECO | `d12d404`, run 39 | met before the ECO |
-| Flat setup and hold, sign-off RC | >= 0 | setup +0.517 ns slow, hold +0.178 slow and +0.029 ns fast, func mode | `d12d404`, run 39 | met before the ECO |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.653 slow, 0.294 fast, func mode, ECO'd top (0.653 and 0.275 before the ECO) | `d12d404`, run 39 | met in func, shift not yet timed |
+| Insertion, flat, sign-off RC | core 5.1 ns | 4.704 slow, 2.088 fast, func mode, ECO'd top (4.706 before the ECO) | `d12d404`, run 39 | met in func, shift not yet timed |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.517 ns slow, hold +0.178 slow and +0.017 ns fast, func mode, ECO'd top | `d12d404`, run 39 | met in func |
+| Four-state, scan shift on the ECO'd netlists | pass | pass, by hand | `d12d404`, run 39 | met |
 | Partition utilization | 50 to 52% | 51.85% | `7f936a6`, run 39 | met |
 | Partition's own core skew | 0.8 ns | 0.576 ns slow (`port-measure`) | `7f936a6`, run 39 | met |
-| Sign-off of both levels, own checks on the ECO'd netlists | PASS | not run | run 39 | open |
+| Sign-off of both levels, stop/restart runs on the ECO'd netlists | PASS | not run to their end | run 39 | open |
 
 ## Releases
 
