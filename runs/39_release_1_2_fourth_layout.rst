@@ -162,9 +162,10 @@ with 0 violations, 1,271 nets) and two antenna rounds::
 
    eco_antenna_edit: round a3: 0 nets break the antenna rule at 0 pins
 
-On the ECO'd netlists, run by hand, four-state and scan shift pass, and
-flat timing (func mode; the shift sessions and the eight stop/restart runs
-had not ended when this was written) gives::
+On the ECO'd netlists, run by hand, four-state, scan shift and the eight
+stop/restart runs pass, and flat timing gives the following (shift mode at
+the slow corner the same as func; the fast shift session had not ended
+when this was written)::
 
    FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=0.653 skew_limit=0.800 insertion=4.704 insertion_limit=5.100 result=met
    FLAT-TIMING NOTE func slow: clock tree core_clk: registers 48371 at 4.126 to 4.704 ns, SRAMs 17 at 4.052 to 4.364 ns, earliest u_port2/g_lane[2].u_mem_lane.u_sram.u_macro/A_CLK, latest u_port1/u_write_pack.g_au4[1].g_slot[1].old_r[2]$_DFF_PN0_/CLK
@@ -174,8 +175,8 @@ had not ended when this was written) gives::
 Not done in this run
 ====================
 
-The shift sessions of flat timing and the stop/restart runs on the ECO'd
-netlists had not ended, and neither level of run 39 was signed off, when
-this record was written. ``doc/specification.rst`` section 10.3 still
+The fast shift session of flat timing on the ECO'd netlists had not
+ended, and neither level of run 39 was signed off, when this record was
+written. ``doc/specification.rst`` section 10.3 still
 gives the clock figures of runs 30 and 31, and the integration notes those
 of run 38.

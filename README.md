@@ -44,9 +44,8 @@ partition's SRAM clock lead is 0.15 ns instead of 0.35, the top's clock
 trunk is routed at double width and spacing, and the top's alignment
 targets allow for what the global route estimate misses. On its ECO'd top
 flat timing meets both targets in func mode (skew 0.653 ns, insertion
-4.704 ns slow; hold +0.017 ns fast), and four-state and scan shift pass.
-The shift sessions of flat timing, the stop/restart runs and the sign-off
-of both levels are not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
+4.704 ns slow; hold +0.017 ns fast), and four-state, scan shift and the eight stop/restart runs pass. The
+sign-off of both levels is not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -197,7 +196,8 @@ in the following table (flow of `d12d404`, RTL and placement of run 38).
 | Four-state, scan shift on the ECO'd netlists | pass | pass, by hand | `d12d404`, run 39 | met |
 | Partition utilization | 50 to 52% | 51.85% | `7f936a6`, run 39 | met |
 | Partition's own core skew | 0.8 ns | 0.576 ns slow (`port-measure`) | `7f936a6`, run 39 | met |
-| Sign-off of both levels, stop/restart runs on the ECO'd netlists | PASS | not run to their end | run 39 | open |
+| Eight stop/restart runs on the ECO'd netlists | all pass | 8 of 8, by hand | `d12d404`, run 39 | met |
+| Sign-off of both levels | PASS | not run | run 39 | open |
 
 ## Releases
 
