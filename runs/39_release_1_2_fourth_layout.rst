@@ -150,7 +150,8 @@ Both flat ``core_clk`` targets are met on the second top before its ECO,
 with 0.147 ns of skew and 0.394 ns of insertion to spare. The line clocks
 keep run 38's figures (rx skew 0.038 ns, tx 0.087 ns, slow).
 
-The routed partition and the second top (before its status ECO) are drawn
+The checks' lines are collected in ``excerpts/39_eco_top_checks.txt``. The
+routed partition and the second top (before its status ECO) are drawn
 in ``39_vcat_port_layout.png`` and ``39_vcat_top_layout.png``.
 
 ECO'd top
