@@ -164,9 +164,9 @@ with 0 violations, 1,271 nets) and two antenna rounds::
    eco_antenna_edit: round a3: 0 nets break the antenna rule at 0 pins
 
 On the ECO'd netlists, run by hand, four-state, scan shift and the eight
-stop/restart runs pass, and flat timing gives the following (shift mode at
-the slow corner the same as func; the fast shift session had not ended
-when this was written)::
+stop/restart runs pass, and flat timing passes in both modes at both
+corners (``FLAT-TIMING PASS 16 checks and 36 clock targets``, shift mode the
+same as func)::
 
    FLAT-TIMING TARGET mode=func corner=slow clock=core_clk skew=0.653 skew_limit=0.800 insertion=4.704 insertion_limit=5.100 result=met
    FLAT-TIMING NOTE func slow: clock tree core_clk: registers 48371 at 4.126 to 4.704 ns, SRAMs 17 at 4.052 to 4.364 ns, earliest u_port2/g_lane[2].u_mem_lane.u_sram.u_macro/A_CLK, latest u_port1/u_write_pack.g_au4[1].g_slot[1].old_r[2]$_DFF_PN0_/CLK
@@ -176,8 +176,7 @@ when this was written)::
 Not done in this run
 ====================
 
-The fast shift session of flat timing on the ECO'd netlists had not
-ended, and neither level of run 39 was signed off, when this record was
-written. ``doc/specification.rst`` section 10.3 still
+Neither level of run 39 was signed off, and its own checks ran by hand,
+not in a ``make signoff``, when this record was written. ``doc/specification.rst`` section 10.3 still
 gives the clock figures of runs 30 and 31, and the integration notes those
 of run 38.

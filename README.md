@@ -43,7 +43,7 @@ Run 39 is the third attempt at the flat core clock, with the flow at
 partition's SRAM clock lead is 0.15 ns instead of 0.35, the top's clock
 trunk is routed at double width and spacing, and the top's alignment
 targets allow for what the global route estimate misses. On its ECO'd top
-flat timing meets both targets in func mode (skew 0.653 ns, insertion
+flat timing passes in both modes at both corners (skew 0.653 ns, insertion
 4.704 ns slow; hold +0.017 ns fast), and four-state, scan shift and the eight stop/restart runs pass. The
 sign-off of both levels is not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
@@ -190,9 +190,9 @@ in the following table (flow of `d12d404`, RTL and placement of run 38).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.653 slow, 0.294 fast, func mode, ECO'd top (0.653 and 0.275 before the ECO) | `d12d404`, run 39 | met in func, shift not yet timed |
-| Insertion, flat, sign-off RC | core 5.1 ns | 4.704 slow, 2.088 fast, func mode, ECO'd top (4.706 before the ECO) | `d12d404`, run 39 | met in func, shift not yet timed |
-| Flat setup and hold, sign-off RC | >= 0 | setup +0.517 ns slow, hold +0.178 slow and +0.017 ns fast, func mode, ECO'd top | `d12d404`, run 39 | met in func |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.653 slow, 0.294 fast, func mode, ECO'd top (0.653 and 0.275 before the ECO) | `d12d404`, run 39 | met in func and shift |
+| Insertion, flat, sign-off RC | core 5.1 ns | 4.704 slow, 2.088 fast, func mode, ECO'd top (4.706 before the ECO) | `d12d404`, run 39 | met in func and shift |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.517 ns slow, hold +0.178 slow and +0.017 ns fast, ECO'd top; `FLAT-TIMING PASS` in both modes at both corners (`runs/excerpts/39_eco_top_checks.txt`) | `d12d404`, run 39 | met |
 | Four-state, scan shift on the ECO'd netlists | pass | pass, by hand | `d12d404`, run 39 | met |
 | Partition utilization | 50 to 52% | 51.85% | `7f936a6`, run 39 | met |
 | Partition's own core skew | 0.8 ns | 0.576 ns slow (`port-measure`) | `7f936a6`, run 39 | met |
