@@ -11,7 +11,7 @@ SIGNOFF_J  ?= 8
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock-bench eco-lock-bench eco-unit eco-unit-cases model-test four-state four-state-cases ci-flow early
+ci: lock-bench eco-lock-bench eco-unit eco-unit-cases model-test four-state four-state-cases strict-antenna-cases ci-flow early
 
 lock-bench:
 	signoff run signoff/vcat_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
@@ -91,7 +91,7 @@ FINAL_NETLISTS  := --port $(PORT_RESULTS)/6_final.v --top $(ECO_RESULTS)/6_final
 ECO_CHECKS      := STOP_RESTART_TOP=$(ECO_RESULTS)/6_final.v FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
                    FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_SHIFT_OPTIONS="--top-db $(ECO_RESULTS)/6_final.odb"
 STEP_NAMES      := flow-port flow-top flow-eco eco-unit signoff-port release-port signoff-top-eco release-top-eco \
-                   port-check top-check four-state scan-shift stop-restart flat-timing port-measure top-measure
+                   port-check top-check four-state scan-shift stop-restart flat-timing strict-antenna port-measure top-measure
 
 .PHONY: signoff $(addprefix step-,$(STEP_NAMES))
 
@@ -147,6 +147,9 @@ step-stop-restart: step-flow-eco
 
 step-flat-timing: step-flow-eco
 	$(RUN_STEP) flat-timing     '^FLAT-TIMING PASS'           $(CHECK_MAKE) flat-timing $(ECO_CHECKS)
+
+step-strict-antenna: step-flow-eco
+	$(RUN_STEP) strict-antenna  '^STRICT-ANTENNA PASS'        $(CHECK_MAKE) strict-antenna
 
 step-port-measure: step-flow-port
 	$(RUN_STEP) port-measure    -                             $(FLOW_MAKE) port-measure

@@ -124,7 +124,7 @@ port-cts: port-place
 # ------------------------------------------------------------------------------
 port-grt: port-cts
 	$(STAGE) $(PORT_STAMPS)/grt.stamp $(PORT_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
-	  $(FLOW_SCRIPTS)/port_global_route.tcl $(FLOW_SCRIPTS)/feedthrough_routing.tcl \
+	  $(FLOW_SCRIPTS)/port_global_route.tcl $(FLOW_SCRIPTS)/feedthrough_routing.tcl $(FLOW_SCRIPTS)/boundary_antennas.tcl \
 	  flow/vcat_port/backend.mk -- \
 	  $(PORT_ORFS) do-5_1_grt
 
@@ -148,7 +148,7 @@ port-route: port-grt
 # extended point at SRAM and port pins (DRT-1010, runs 16 and 28), so the
 # ECO takes up every signal wire and routes again from the guides.
 port-eco: port-route
-	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
+	$(STAGE) $(PORT_STAMPS)/eco.stamp $(PORT_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/boundary_antennas.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh flow/vcat_port/eco.mk constraints/vcat_port_func.sdc constraints/vcat_port_shift.sdc -- \
 	  $(FLOW_SCRIPTS)/run_eco.sh $(PORT_RESULTS) $(PORT_ORFS)
 
@@ -293,7 +293,7 @@ top-cts: top-place
 # ------------------------------------------------------------------------------
 top-grt: top-cts
 	$(STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_STAMPS)/cts.stamp $(FLOW_SCRIPTS)/fastroute.tcl \
-	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl $(FLOW_SCRIPTS)/partition_antennas.tcl \
+	  $(FLOW_SCRIPTS)/feedthrough_routing.tcl $(FLOW_SCRIPTS)/boundary_antennas.tcl \
 	  $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/top_route_repair.tcl flow/vcat_top/backend.mk -- \
 	  $(TOP_ORFS) do-5_1_grt
 
@@ -319,7 +319,7 @@ top-route: top-grt
 TOP_ECO := env VCAT_ECO_SETUP_MARGIN=0.30 VCAT_ECO_HOLD_MARGIN=0.25 VCAT_ECO_CLOCK_SLEW=0.22
 
 top-eco: top-route
-	$(STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl \
+	$(STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_STAMPS)/route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/boundary_antennas.tcl \
 	  $(FLOW_SCRIPTS)/run_eco.sh constraints/vcat_top_func.sdc constraints/vcat_top_shift.sdc -- \
 	  $(TOP_ECO) $(FLOW_SCRIPTS)/run_eco.sh $(TOP_RESULTS) $(TOP_ORFS)
 

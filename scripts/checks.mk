@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : four-state reset and scan shift simulations
+# checks.mk : four-state, scan shift and strict antenna checks
 # ==============================================================================
 PYTHON       ?= python3
 CHECKS_BUILD := build/checks
@@ -82,3 +82,37 @@ floorplan-check-cases:
 	    || { echo "FLOORPLAN CASE FAIL run28_$$level failed for another reason, see $$log"; exit 1; }; \
 	done
 	@echo "FLOORPLAN CASE PASS run 28's outline fails"
+
+# ------------------------------------------------------------------------------
+# Antennas of the top's GDS with the partitions and SRAMs inside
+# ------------------------------------------------------------------------------
+# check_antennas reads a macro only through its LEF, so the routed GDS is
+# read again by the kit's antenna deck, with a driver or diode counted from
+# the layer that joins it.
+.PHONY: strict-antenna strict-antenna-cases
+STRICT_ANTENNA_GDS ?= build/flow/vcat_top/results/ihp-sg13g2/vcat_top/eco/6_final.gds
+STRICT_ANTENNA_TOP ?= vcat_top
+
+strict-antenna:
+	$(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_GDS) --top $(STRICT_ANTENNA_TOP) \
+	  --out $(CHECKS_BUILD)/strict_antenna/$(STRICT_ANTENNA_TOP)
+
+# A gate on a long wire must fail, with no diode and with one that only
+# Metal3 joins, and pass with a diode on Metal1
+STRICT_ANTENNA_CASES := $(CHECKS_BUILD)/strict_antenna/cases
+
+strict-antenna-cases:
+	@rm -rf $(STRICT_ANTENNA_CASES) && mkdir -p $(STRICT_ANTENNA_CASES)
+	@$$PYTHON_EXE tests/cases/antenna_gate.py $(STRICT_ANTENNA_CASES)
+	@for name in bad late; do \
+	  if $(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_CASES)/antenna_$$name.gds --top antenna_case \
+	       --out $(STRICT_ANTENNA_CASES)/$$name > $(STRICT_ANTENNA_CASES)/$$name.log 2>&1; then \
+	    echo "STRICT-ANTENNA CASE FAIL antenna_$$name passed"; exit 1; \
+	  fi; \
+	  grep -m 1 "STRICT-ANTENNA ERROR Ant.b_Metal2 .* ratio 464.0 limit 200 over" $(STRICT_ANTENNA_CASES)/$$name.log \
+	    || { echo "STRICT-ANTENNA CASE FAIL antenna_$$name failed for another reason"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_CASES)/antenna_good.gds --top antenna_case \
+	  --out $(STRICT_ANTENNA_CASES)/good > $(STRICT_ANTENNA_CASES)/good.log 2>&1 \
+	  || { cat $(STRICT_ANTENNA_CASES)/good.log; echo "STRICT-ANTENNA CASE FAIL antenna_good failed"; exit 1; }
+	@echo "STRICT-ANTENNA CASE PASS a gate fails with no diode and with one that only Metal3 joins, and passes with one on Metal1"

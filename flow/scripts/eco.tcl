@@ -115,6 +115,9 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -repair_tns 100 -verbose
 
+# Repair cells on nets at a macro pin need diodes too
+source $::env(VCAT_ROOT)/flow/scripts/boundary_antennas.tcl
+
 # Only new and resized cells may move. Legalizing everything shifted tie
 # cells beside the SRAMs, and their rerouted wires came out with diagonal
 # steps that the router refuses (DRT-1010, run 16).

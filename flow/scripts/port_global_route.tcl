@@ -72,5 +72,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 975 "$upsized drivers of distant SRAM inputs upsized to sg13g2_buf_4"
-detailed_placement
 
+source [file join [file dirname [info script]] boundary_antennas.tcl]
+detailed_placement
+global_connect

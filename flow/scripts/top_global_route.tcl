@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 972 "Buffered $output_buffers macro outputs with loads over 50 um away."
 
-source [file join [file dirname [info script]] partition_antennas.tcl]
+source [file join [file dirname [info script]] boundary_antennas.tcl]
+detailed_placement
+global_connect
 source [file join [file dirname [info script]] feedthrough_routing.tcl]
 
 # Horizontal routes in the strip pass the event SRAM on Metal3 and Metal5

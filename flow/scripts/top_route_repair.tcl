@@ -9,6 +9,10 @@
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
+
+# Repair buffers on nets across a partition edge need diodes too
+source [file join [file dirname [info script]] boundary_antennas.tcl]
 detailed_placement
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
