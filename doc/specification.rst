@@ -812,6 +812,24 @@ Metal4 supply pins and TopMetal1 straps as their supply pins. The top routes
 signals on Metal1 to Metal5 and adds TopMetal2 straps. The 3% static IR-drop
 limit is shared as 2% in each partition and 1% at the top.
 
+10.5 Antennas
+-------------
+
+The router's antenna check reads a macro only through its LEF, which holds
+no gate or wire of a partition and only part of an SRAM's. A gate inside a
+partition therefore counts the top's wire to its pin unseen, and a top gate
+driven by a partition counts the partition's wire, which often reaches its
+driver only through a higher metal. A diode is placed beside every partition
+input pin, beside every top gate that a partition drives and beside every
+SRAM input, except an SRAM input whose tie cell lies within 20 um. The diodes
+go in before global routing, and again after the last repair of each level,
+so that repair buffers on those nets get theirs.
+
+The routed top's GDS, with the partitions and SRAMs inside, is read by the
+kit's antenna deck with each driver or diode counted only from the metal
+layer that joins it to the gate. A ratio over the limit by up to 10% is
+listed and accepted. Every other error fails the check.
+
 11 Timing budgets
 =================
 

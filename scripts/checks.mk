@@ -103,7 +103,7 @@ STRICT_ANTENNA_CASES := $(CHECKS_BUILD)/strict_antenna/cases
 
 strict-antenna-cases:
 	@rm -rf $(STRICT_ANTENNA_CASES) && mkdir -p $(STRICT_ANTENNA_CASES)
-	@$$PYTHON_EXE tests/cases/antenna_gate.py $(STRICT_ANTENNA_CASES)
+	@$(PYTHON) tests/cases/antenna_gate.py $(STRICT_ANTENNA_CASES)
 	@for name in bad late; do \
 	  if $(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_CASES)/antenna_$$name.gds --top antenna_case \
 	       --out $(STRICT_ANTENNA_CASES)/$$name > $(STRICT_ANTENNA_CASES)/$$name.log 2>&1; then \
