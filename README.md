@@ -44,8 +44,28 @@ partition's SRAM clock lead is 0.15 ns instead of 0.35, the top's clock
 trunk is routed at double width and spacing, and the top's alignment
 targets allow for what the global route estimate misses. On its ECO'd top
 flat timing passes in both modes at both corners (skew 0.653 ns, insertion
-4.704 ns slow; hold +0.017 ns fast), and four-state, scan shift and the eight stop/restart runs pass. The
-sign-off of both levels is not done yet. Releases 1.0 and 1.1 below stay the signed-off releases.
+4.704 ns slow; hold +0.017 ns fast), and four-state, scan shift and the eight stop/restart runs pass. Its
+layout was not signed off. Read with the kit's antenna deck changed to count
+each driver or diode only from the metal layer that joins it, its top
+breaks the antenna rule at the buffers of eight partition scan outputs (up
+to 572 on Metal4 against 200), since it placed diodes only on nets across a
+partition edge whose pins spanned 100 um. Releases 1.0 and 1.1 and run 38
+were built with the same floor and were not read so.
+
+Run 40 (flow of `db50889`, record `runs/40_boundary_antennas.rst`) rebuilt
+both levels from synthesis with a diode beside every partition input pin,
+every top gate that a partition drives and every SRAM input whose tie cell
+is not within 20 um, placed before global routing and again after the last
+repairs (specification section 10.5). `make strict-antenna`, a new step of
+`make signoff`, reads the ECO'd top's GDS with the partitions and SRAMs
+inside by that changed deck and passes: no gate over the rule by more than
+10%, six inside the partition at 200.0 to 201.2
+(`runs/excerpts/40_strict_antenna.txt`). On the same layout flat timing
+passes in both modes at both corners (core skew 0.652 ns, insertion 4.765
+ns slow), the partition's utilization is 51.92%, and a sign-off run of the
+ECO'd top limited to its placement, routing, antenna, power, IR and timing
+checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). Full sign-off
+of both levels and `make signoff` have not run on it. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -199,6 +219,21 @@ in the following table (flow of `d12d404`, RTL and placement of run 38).
 | Eight stop/restart runs on the ECO'd netlists | all pass | 8 of 8, by hand | `d12d404`, run 39 | met |
 | Sign-off of both levels | PASS | not run | run 39 | open |
 
+The figures of run 40, with diodes at every partition and SRAM pin, are
+given in the following table (flow of `db50889`, built from synthesis).
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Antenna ratio, ECO'd top's GDS with the partitions and SRAMs, diodes counted from the layer that joins them | 200, up to 10% over listed | `STRICT-ANTENNA PASS`, 0 gates over 220, 6 inside the partition at 200.0 to 201.2 (run 39: 8 over, up to 572) | `db50889`, run 40 | met |
+| Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.652 slow, 0.299 fast, func and shift | `db50889`, run 40 | met |
+| Insertion, flat, sign-off RC | core 5.1 ns | 4.765 slow, 2.113 fast | `db50889`, run 40 | met |
+| Flat setup and hold, sign-off RC | >= 0 | setup +0.164 ns slow, hold +0.174 slow and +0.035 ns fast; `FLAT-TIMING PASS`, 16 checks and 36 clock targets | `db50889`, run 40 | met |
+| Partition utilization | 50 to 52% | 51.92% | `db50889`, run 40 | met |
+| Partition's own core skew | 0.8 ns | 0.567 ns slow (`port-measure`) | `db50889`, run 40 | met |
+| ECO'd top, sign-off limited to placement, macros, grid, antenna, routing, power, IR and timing | PASS | 15 checks pass, setup +0.952, hold +0.064 ns | `db50889`, run 40 | met for those checks |
+| Four-state on the ECO'd netlists | pass | `FOUR-STATE PASS` | `db50889`, run 40 | met |
+| Sign-off of both levels, `make signoff` | PASS | not run in full | run 40 | open |
+
 ## Releases
 
 Tags do not reach the landed repository, so each release is given by its
@@ -208,7 +243,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 39's flow at `HEAD` | 35 to 39 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, and run 39, which meets them before its ECO, is not signed off |
+| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 40's flow at `HEAD` | 35 to 40 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, run 39's top breaks the antenna rule at eight partition scan outputs when diodes count from the layer that joins them, and run 40, which mends that and meets the flat targets, is not signed off |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
@@ -302,8 +337,8 @@ sign-off RC corners and fails on a clock over its target; its bad inputs
 `slow_pin` and `slow_root` delay one `rx_clk` register pin by about 0.95 ns and
 the whole `tx_clk` tree by 1.83 ns and fail on skew and on insertion, and `cut_clock` on a clock
 with no sink, with run 35's netlists (`make flat-timing-cases`).
-`make four-state`, `make scan-shift`, `make stop-restart` and `make flat-timing`
-run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
+`make four-state`, `make scan-shift`, `make stop-restart`, `make flat-timing`
+and `make strict-antenna` run the project's own checks (each with a `-cases` target for its bad inputs). `make signoff` builds both levels to
 GDS, makes the status ECO, runs the unit test, runs the sign-off command with `--record` and then `--release` on the
 partition and on the ECO'd top (`vcat_top_eco`), and every one of those checks and the floorplan, scan, clock tree and
 utilization checks on the partition and the ECO'd top. Steps that do not depend on each other run side by side, four
