@@ -95,6 +95,9 @@ placement,macros,grid,antenna,routing,power,ir,timing`` passes 15 checks.
 The status ECO added 263 logic cells with 131 diodes, and one antenna round
 6 more diodes. The whole flow, partition and top with the ECO, took 2 h 21
 min (10:48 to 13:09).
+On the ECO'd netlists four-state passes, scan shift passes through 26
+chains and the eight stop/restart runs pass (``make four-state``, ``make
+scan-shift``, ``make stop-restart``).
 
 Not done
 ========

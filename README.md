@@ -62,7 +62,7 @@ inside by that changed deck and passes: no gate over the rule by more than
 10%, six inside the partition at 200.0 to 201.2
 (`runs/excerpts/40_strict_antenna.txt`). On the same layout flat timing
 passes in both modes at both corners (core skew 0.652 ns, insertion 4.765
-ns slow), the partition's utilization is 51.92%, and a sign-off run of the
+ns slow), four-state, scan shift and the eight stop/restart runs pass, the partition's utilization is 51.92%, and a sign-off run of the
 ECO'd top limited to its placement, routing, antenna, power, IR and timing
 checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). Full sign-off
 of both levels and `make signoff` have not run on it. Releases 1.0 and 1.1 below stay the signed-off releases.
@@ -231,7 +231,8 @@ given in the following table (flow of `db50889`, built from synthesis).
 | Partition utilization | 50 to 52% | 51.92% | `db50889`, run 40 | met |
 | Partition's own core skew | 0.8 ns | 0.567 ns slow (`port-measure`) | `db50889`, run 40 | met |
 | ECO'd top, sign-off limited to placement, macros, grid, antenna, routing, power, IR and timing | PASS | 15 checks pass, setup +0.952, hold +0.064 ns | `db50889`, run 40 | met for those checks |
-| Four-state on the ECO'd netlists | pass | `FOUR-STATE PASS` | `db50889`, run 40 | met |
+| Four-state, scan shift on the ECO'd netlists | pass | `FOUR-STATE PASS`; `SCAN-SHIFT PASS`, 26 chains | `db50889`, run 40 | met |
+| Eight stop/restart runs on the ECO'd netlists | all pass | `STOP-RESTART PASS`, 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles | `db50889`, run 40 | met |
 | Sign-off of both levels, `make signoff` | PASS | not run in full | run 40 | open |
 
 ## Releases
