@@ -102,10 +102,15 @@ scan-shift``, ``make stop-restart``).
 Not done
 ========
 
-* Neither level's full sign-off has run on this layout. The partition's
-  ``--record`` run was started at 14:28. The top's DRC, LVS, frozen and
-  levels checks, its release run and ``make signoff`` as a whole have not
-  run.
+* The partition gives ``SIGNOFF PASS vcat_port`` with ``--record`` (29
+  checks, setup +0.164 and hold +0.039 ns, ``runs/excerpts/40_signoff_vcat_port.txt``).
+  Its ``--release`` run has not run.
+* The ECO'd top's full sign-off has not run. A run of its DRC and LVS
+  alone, beside the partition's sign-off, failed without a design result:
+  the kernel killed one of its klayout jobs for want of memory (exit -9,
+  36 GB resident), and LVS found no signed-off run of the partition's GDS
+  yet. Its frozen, levels and release checks and ``make signoff`` as a
+  whole have not run.
 * The second pass at the top added a second diode on 84 nets of the event
   SRAM's inputs, whose first diode had been legalized more than 20 um from
   its pin. They do no harm but serve nothing.

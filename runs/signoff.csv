@@ -1,18 +1,18 @@
 name,figure,value
 vcat_port,bench_line_bytes_per_cycle,4
-vcat_port,cell_area_um2,1.29722e+06
+vcat_port,cell_area_um2,1.30374e+06
 vcat_port,core_area_um2,6.29839e+06
 vcat_port,die_area_um2,6.34494e+06
 vcat_port,excepted_endpoints,556
 vcat_port,exceptions,18
-vcat_port,hold_slack_ns,0.033332
+vcat_port,hold_slack_ns,0.038887
 vcat_port,max_delays_ns,7.5
 vcat_port,period_ns,11.764
-vcat_port,power_mw,47.5321
-vcat_port,setup_slack_ns,0.270893
+vcat_port,power_mw,47.6102
+vcat_port,setup_slack_ns,0.164453
 vcat_port,synth_cells,99424
 vcat_port,timed_endpoints,60487
-vcat_port,wire_length_um,5.24647e+06
+vcat_port,wire_length_um,5.24741e+06
 vcat_top,bench_line_bytes_per_cycle,4
 vcat_top,cell_area_um2,432495
 vcat_top,core_area_um2,2.8813e+07

@@ -64,8 +64,10 @@ inside by that changed deck and passes: no gate over the rule by more than
 passes in both modes at both corners (core skew 0.652 ns, insertion 4.765
 ns slow), four-state, scan shift and the eight stop/restart runs pass, the partition's utilization is 51.92%, and a sign-off run of the
 ECO'd top limited to its placement, routing, antenna, power, IR and timing
-checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). Full sign-off
-of both levels and `make signoff` have not run on it. Releases 1.0 and 1.1 below stay the signed-off releases.
+checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). The partition
+gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup +0.164 and
+hold +0.039 ns). The ECO'd top's full sign-off, the release runs and `make
+signoff` have not run on it. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -233,7 +235,8 @@ given in the following table (flow of `db50889`, built from synthesis).
 | ECO'd top, sign-off limited to placement, macros, grid, antenna, routing, power, IR and timing | PASS | 15 checks pass, setup +0.952, hold +0.064 ns | `db50889`, run 40 | met for those checks |
 | Four-state, scan shift on the ECO'd netlists | pass | `FOUR-STATE PASS`; `SCAN-SHIFT PASS`, 26 chains | `db50889`, run 40 | met |
 | Eight stop/restart runs on the ECO'd netlists | all pass | `STOP-RESTART PASS`, 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles | `db50889`, run 40 | met |
-| Sign-off of both levels, `make signoff` | PASS | not run in full | run 40 | open |
+| `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.164 and hold +0.039 ns, power 47.61 mW (`runs/excerpts/40_signoff_vcat_port.txt`) | `db50889`, run 40 | met |
+| `SIGNOFF PASS vcat_top_eco`, `--release` runs, `make signoff` | PASS | not run in full; a DRC and LVS run of the ECO'd top beside the partition's sign-off was ended by the kernel's out-of-memory kill of klayout (exit -9), and its LVS waits on the partition's run of the same GDS | run 40 | open |
 
 ## Releases
 
