@@ -827,7 +827,7 @@ so that repair buffers on those nets get theirs.
 
 The routed top's GDS, with the partitions and SRAMs inside, is read by the
 kit's antenna deck with each driver or diode counted only from the metal
-layer that joins it to the gate. A ratio over the limit by up to 10% is
+layer that joins it to the gate. A metal ratio up to 220 against 200 is
 listed and accepted. Every other error fails the check.
 
 11 Timing budgets

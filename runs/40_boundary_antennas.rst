@@ -50,6 +50,12 @@ limit by at most 10% is listed and stands. It is a step of ``make signoff``.
 with no diode and with a diode joined only through Metal3 (which the kit's
 own deck passes), both at 464, and passing with the diode joined on Metal1.
 
+As run here, the check also let a via ratio (rule Ant.d) up to 22 against
+20 stand. It now lets only a metal ratio (rule Ant.b) up to 220 against 200
+stand, and ``make strict-antenna-cases`` shows a gate with a metal ratio of
+199.1 and a via ratio of 21.1 failing. Run 40's reading below holds no via
+error, so its verdict is the same under either.
+
 Results
 =======
 

@@ -98,21 +98,25 @@ strict-antenna:
 	  --out $(CHECKS_BUILD)/strict_antenna/$(STRICT_ANTENNA_TOP)
 
 # A gate on a long wire must fail, with no diode and with one that only
-# Metal3 joins, and pass with a diode on Metal1
+# Metal3 joins, and pass with a diode on Metal1. A gate whose metal ratio is
+# under 200 must fail on a via ratio of 21.1 against 20: the allowance up to
+# 220 covers the metal rule alone.
 STRICT_ANTENNA_CASES := $(CHECKS_BUILD)/strict_antenna/cases
+STRICT_ANTENNA_BAD   := bad:Ant.b_Metal2:464.0:200 late:Ant.b_Metal2:464.0:200 via:Ant.d_Via1:21.1:20
 
 strict-antenna-cases:
 	@rm -rf $(STRICT_ANTENNA_CASES) && mkdir -p $(STRICT_ANTENNA_CASES)
 	@$(PYTHON) tests/cases/antenna_gate.py $(STRICT_ANTENNA_CASES)
-	@for name in bad late; do \
+	@for case in $(STRICT_ANTENNA_BAD); do \
+	  IFS=: read -r name rule ratio limit <<< "$$case"; \
 	  if $(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_CASES)/antenna_$$name.gds --top antenna_case \
 	       --out $(STRICT_ANTENNA_CASES)/$$name > $(STRICT_ANTENNA_CASES)/$$name.log 2>&1; then \
 	    echo "STRICT-ANTENNA CASE FAIL antenna_$$name passed"; exit 1; \
 	  fi; \
-	  grep -m 1 "STRICT-ANTENNA ERROR Ant.b_Metal2 .* ratio 464.0 limit 200 over" $(STRICT_ANTENNA_CASES)/$$name.log \
+	  grep -m 1 "STRICT-ANTENNA ERROR $$rule .* ratio $$ratio limit $$limit over" $(STRICT_ANTENNA_CASES)/$$name.log \
 	    || { echo "STRICT-ANTENNA CASE FAIL antenna_$$name failed for another reason"; exit 1; }; \
 	done
 	@$(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA_CASES)/antenna_good.gds --top antenna_case \
 	  --out $(STRICT_ANTENNA_CASES)/good > $(STRICT_ANTENNA_CASES)/good.log 2>&1 \
 	  || { cat $(STRICT_ANTENNA_CASES)/good.log; echo "STRICT-ANTENNA CASE FAIL antenna_good failed"; exit 1; }
-	@echo "STRICT-ANTENNA CASE PASS a gate fails with no diode and with one that only Metal3 joins, and passes with one on Metal1"
+	@echo "STRICT-ANTENNA CASE PASS a gate fails with no diode, with one that only Metal3 joins and on a via ratio of 21.1 against 20, and passes with a diode on Metal1"

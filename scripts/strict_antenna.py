@@ -8,8 +8,10 @@ The kit's antenna deck counts a driver or diode on a net from Metal1 up,
 wherever it joins. This copy counts it only from the metal layer that joins
 it to the gate, as the technology LEF's cumulative rule does, so a partition
 output that reaches its driver only through a higher metal is read in full.
-A ratio over the limit by at most ALLOWANCE is listed and stands; any larger
-one, and any other antenna rule's error, fails.
+A cumulative metal ratio (rule Ant.b) up to 220 against 200, that is over
+the limit by at most METAL_ALLOWANCE, is listed and stands. Any larger metal
+ratio, any via ratio (rule Ant.d) over its limit and any other antenna
+rule's error fails.
 """
 import argparse
 import os
@@ -18,7 +20,7 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 
-ALLOWANCE = 0.10
+METAL_ALLOWANCE = 0.10
 LAST_RULE = "Executing rule Ant.i"
 
 # Cumulative ratio that each rule's error carries
@@ -139,22 +141,23 @@ def main():
     for rule, cell, box, ratios, limit in errors:
         gate = (cell, box)
         where = f"{cell} {box[0]:.3f} {box[1]:.3f}" if box else f"{cell} -"
-        match = re.match(r"Ant\.[bd]_(\w+)$", rule)
-        if not match or match.group(1) not in STEP_KEYS:
+        match = re.match(r"Ant\.([bd])_(\w+)$", rule)
+        if not match or match.group(2) not in STEP_KEYS:
             over.add(gate)
             print(f"STRICT-ANTENNA ERROR {rule} gate at {where}")
             continue
-        key = STEP_KEYS[match.group(1)]
+        key = STEP_KEYS[match.group(2)]
         if key not in ratios or limit is None:
             fail(f"a {rule} error carries no {key} or limit")
         ratio = ratios[key]
-        verdict = "stands" if ratio <= limit * (1 + ALLOWANCE) else "over"
+        metal = match.group(1) == "b"
+        verdict = "stands" if metal and ratio <= limit * (1 + METAL_ALLOWANCE) else "over"
         (standing if verdict == "stands" else over).add(gate)
         print(f"STRICT-ANTENNA ERROR {rule} gate at {where} ratio {ratio:.1f} limit {limit:g} {verdict}")
 
     standing -= over
     summary = (f"{len(errors)} errors at {len(over | standing)} gates, {len(over)} gates over the allowance, "
-               f"{len(standing)} within {ALLOWANCE:.0%} of the limit")
+               f"{len(standing)} with a metal ratio within {METAL_ALLOWANCE:.0%} of the limit")
     if over:
         fail(f"{args.gds}: {summary}")
     print(f"STRICT-ANTENNA PASS {args.gds}: {summary}")

@@ -58,8 +58,8 @@ every top gate that a partition drives and every SRAM input whose tie cell
 is not within 20 um, placed before global routing and again after the last
 repairs (specification section 10.5). `make strict-antenna`, a new step of
 `make signoff`, reads the ECO'd top's GDS with the partitions and SRAMs
-inside by that changed deck and passes: no gate over the rule by more than
-10%, six inside the partition at 200.0 to 201.2
+inside by that changed deck and passes: no gate with a metal ratio over
+220 and no via error, six inside the partition at 200.0 to 201.2
 (`runs/excerpts/40_strict_antenna.txt`). On the same layout flat timing
 passes in both modes at both corners (core skew 0.652 ns, insertion 4.765
 ns slow), four-state, scan shift and the eight stop/restart runs pass, the partition's utilization is 51.92%, and a sign-off run of the
@@ -226,7 +226,7 @@ given in the following table (flow of `db50889`, built from synthesis).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Antenna ratio, ECO'd top's GDS with the partitions and SRAMs, diodes counted from the layer that joins them | 200, up to 10% over listed | `STRICT-ANTENNA PASS`, 0 gates over 220, 6 inside the partition at 200.0 to 201.2 (run 39: 8 over, up to 572) | `db50889`, run 40 | met |
+| Antenna ratio, ECO'd top's GDS with the partitions and SRAMs, diodes counted from the layer that joins them | 200; a metal ratio up to 220 listed, every via error fails | `STRICT-ANTENNA PASS`, 0 gates over 220, 6 inside the partition at 200.0 to 201.2 (run 39: 8 over, up to 572) | `db50889`, run 40 | met |
 | Skew, flat, sign-off RC, SRAM pins counted | core 0.8 ns | 0.652 slow, 0.299 fast, func and shift | `db50889`, run 40 | met |
 | Insertion, flat, sign-off RC | core 5.1 ns | 4.765 slow, 2.113 fast | `db50889`, run 40 | met |
 | Flat setup and hold, sign-off RC | >= 0 | setup +0.164 ns slow, hold +0.174 slow and +0.035 ns fast; `FLAT-TIMING PASS`, 16 checks and 36 clock targets | `db50889`, run 40 | met |
