@@ -113,11 +113,15 @@ step-flow-eco: step-flow-top
 step-eco-unit:
 	$(RUN_STEP) eco-unit        '^STATUS-UNIT PASS'           $(CHECK_MAKE) eco-unit
 
-# Sign-off, recorded first, then the release bars against that record
+# Sign-off with --record, and beside it the release bars. A release run
+# compares its figures with runs/signoff.csv as committed, so a layout whose
+# figures moved is recorded and the file committed before its release steps
+# can pass. Each of the top's runs takes about two hours, most of it DRC and
+# mutants, so they run side by side rather than one after the other.
 step-signoff-port: step-flow-port
 	$(RUN_STEP) signoff-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --record -j $(SIGNOFF_J)
 
-step-release-port: step-signoff-port
+step-release-port: step-flow-port
 	$(RUN_STEP) release-port    '^SIGNOFF PASS vcat_port'     signoff run signoff/vcat_port.toml --release -j $(SIGNOFF_J) \
 	  --out build/signoff/release_vcat_port
 
@@ -125,7 +129,7 @@ step-release-port: step-signoff-port
 step-signoff-top-eco: step-flow-eco step-signoff-port
 	$(RUN_STEP) signoff-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --record -j $(SIGNOFF_J)
 
-step-release-top-eco: step-signoff-top-eco
+step-release-top-eco: step-flow-eco step-signoff-port
 	$(RUN_STEP) release-top-eco '^SIGNOFF PASS vcat_top_eco'  signoff run signoff/vcat_top_eco.toml --release -j $(SIGNOFF_J) \
 	  --out build/signoff/release_vcat_top_eco
 

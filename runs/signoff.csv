@@ -28,16 +28,16 @@ vcat_top,synth_cells,14776
 vcat_top,timed_endpoints,16540
 vcat_top,wire_length_um,3.44875e+06
 vcat_top_eco,bench_line_bytes_per_cycle,4
-vcat_top_eco,cell_area_um2,440950
+vcat_top_eco,cell_area_um2,437448
 vcat_top_eco,core_area_um2,2.8813e+07
 vcat_top_eco,die_area_um2,2.89932e+07
-vcat_top_eco,excepted_endpoints,190
+vcat_top_eco,excepted_endpoints,194
 vcat_top_eco,exceptions,10
-vcat_top_eco,hold_slack_ns,0.170119
+vcat_top_eco,hold_slack_ns,0.064187
 vcat_top_eco,max_delays_ns,9
 vcat_top_eco,period_ns,11.764
-vcat_top_eco,power_mw,210.376
-vcat_top_eco,setup_slack_ns,0.836125
+vcat_top_eco,power_mw,209.601
+vcat_top_eco,setup_slack_ns,0.952203
 vcat_top_eco,synth_cells,14944
-vcat_top_eco,timed_endpoints,16541
-vcat_top_eco,wire_length_um,3.53143e+06
+vcat_top_eco,timed_endpoints,16543
+vcat_top_eco,wire_length_um,3.51915e+06
