@@ -689,9 +689,4 @@ Flat ``core_clk`` skew                    0.977 ns against 0.8 ns at the slow co
                                           (section 3)
 Flat ``core_clk`` insertion               5.162 ns against 5.1 ns at the slow corner, sign-off RC,    run 38
                                           at a status counter, partition 0 at 5.104 ns (section 3)
-Antennas across partition edges           run 39's top broke the rule at the buffers of 8 partition   run 39, run 40
-                                          scan outputs, up to 572 on Metal4 against 200, read with
-                                          each diode counted from the layer that joins it. With the
-                                          diodes of specification section 10.5 no gate is over 220
-                                          (run 40), but that layout is not signed off
 ========================================= =========================================================== ===============================

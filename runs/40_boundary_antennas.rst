@@ -105,18 +105,38 @@ On the ECO'd netlists four-state passes, scan shift passes through 26
 chains and the eight stop/restart runs pass (``make four-state``, ``make
 scan-shift``, ``make stop-restart``).
 
+Sign-off of the ECO'd top
+=========================
+
+``signoff run signoff/vcat_top_eco.toml --record -j 8`` ran at ``f889ab4``
+(flow inputs those of ``db50889``) from 20:42 to 22:30 on 28 December, with
+the partition's record run of the same GDS (``runs/excerpts/40_signoff_vcat_port.txt``)
+as its ``levels`` and LVS reference, and passed (``runs/excerpts/40_signoff_vcat_top_eco.txt``)::
+
+   PASS  lvs          11 of 11 items passed, 2764 s
+   PASS  drc          3 of 3 items passed, 5202 s
+   PASS  mutants      2 of 2 items passed, 6479 s
+   figures: ... power_mw=209.6 period_ns=11.764 setup_slack_ns=0.9522 hold_slack_ns=0.064187 ...
+   SIGNOFF PASS vcat_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+DRC and LVS of the ECO'd top are clean with the top's 1,070 boundary diodes,
+the status ECO's 137 and the partition's 936. The longest DRC job was the kit deck's latch-up part (rules
+LU.c and LU.c1, one thread, 4,048 s, 1.7 GB). The machine's memory in use
+peaked at 18 GB, sampled each minute. Its figures went into
+``runs/signoff.csv``. ``make strict-antenna`` with the metal-only
+allowance gave the same reading on the same GDS, with no via error.
+
 Not done
 ========
 
 * The partition gives ``SIGNOFF PASS vcat_port`` with ``--record`` (29
   checks, setup +0.164 and hold +0.039 ns, ``runs/excerpts/40_signoff_vcat_port.txt``).
   Its ``--release`` run has not run.
-* The ECO'd top's full sign-off has not run. A run of its DRC and LVS
+* The ECO'd top's ``--release`` run and ``make signoff`` as a whole had not
+  run when this record was written. An earlier run of the top's DRC and LVS
   alone, beside the partition's sign-off, failed without a design result:
-  the kernel killed one of its klayout jobs for want of memory (exit -9,
-  36 GB resident), and LVS found no signed-off run of the partition's GDS
-  yet. Its frozen, levels and release checks and ``make signoff`` as a
-  whole have not run.
+  the kernel killed one of its klayout jobs for want of memory (exit -9),
+  and LVS found no signed-off run of the partition's GDS yet.
 * The second pass at the top added a second diode on 84 nets of the event
   SRAM's inputs, whose first diode had been legalized more than 20 um from
   its pin. They do no harm but serve nothing.

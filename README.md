@@ -66,8 +66,10 @@ ns slow), four-state, scan shift and the eight stop/restart runs pass, the parti
 ECO'd top limited to its placement, routing, antenna, power, IR and timing
 checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). The partition
 gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup +0.164 and
-hold +0.039 ns). The ECO'd top's full sign-off, the release runs and `make
-signoff` have not run on it. Releases 1.0 and 1.1 below stay the signed-off releases.
+hold +0.039 ns), and the ECO'd top `SIGNOFF PASS vcat_top_eco` with
+`--record` (31 checks, DRC and LVS clean with the diodes, setup +0.952 and
+hold +0.064 ns, excerpt `runs/excerpts/40_signoff_vcat_top_eco.txt`). The
+release runs and `make signoff` have not passed on it. Releases 1.0 and 1.1 below stay the signed-off releases.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -236,7 +238,8 @@ given in the following table (flow of `db50889`, built from synthesis).
 | Four-state, scan shift on the ECO'd netlists | pass | `FOUR-STATE PASS`; `SCAN-SHIFT PASS`, 26 chains | `db50889`, run 40 | met |
 | Eight stop/restart runs on the ECO'd netlists | all pass | `STOP-RESTART PASS`, 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles | `db50889`, run 40 | met |
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.164 and hold +0.039 ns, power 47.61 mW (`runs/excerpts/40_signoff_vcat_port.txt`) | `db50889`, run 40 | met |
-| `SIGNOFF PASS vcat_top_eco`, `--release` runs, `make signoff` | PASS | not run in full; a DRC and LVS run of the ECO'd top beside the partition's sign-off was ended by the kernel's out-of-memory kill of klayout (exit -9), and its LVS waits on the partition's run of the same GDS | run 40 | open |
+| `SIGNOFF PASS vcat_top_eco` | PASS | PASS with `--record`, 31 checks, DRC and LVS clean, setup +0.952 and hold +0.064 ns, power 209.6 mW, frozen goals met (`runs/excerpts/40_signoff_vcat_top_eco.txt`) | `f889ab4` (flow of `db50889`), run 40 | met |
+| `--release` runs, `make signoff` | PASS | not passed yet | run 40 | open |
 
 ## Releases
 
@@ -247,7 +250,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 40's flow at `HEAD` | 35 to 40 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, run 39's top breaks the antenna rule at eight partition scan outputs when diodes count from the layer that joins them, and run 40, which mends that and meets the flat targets, is not signed off |
+| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 40's flow at `HEAD` | 35 to 40 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, run 39's top breaks the antenna rule at eight partition scan outputs when diodes count from the layer that joins them, and run 40, which mends that and meets the flat targets, has `SIGNOFF PASS` with `--record` at both levels but no release run and no passing `make signoff` |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
