@@ -78,20 +78,21 @@ The design has nine mutually asynchronous clocks, and none is divided or
 generated inside it. The following table gives each clock's source and its
 insertion and skew over the flat design, both levels together, at the
 sign-off RC corners, from ``make flat-timing`` on the final netlists of run
-38 (the third layout of release 1.2, the top after its status ECO).
+40 (the layout of release 1.2 with the boundary diodes, the top after its
+status ECO), as run in ``make signoff`` at ``943c666``.
 
 ============ ============ ============== ========================== =========== =========== ====================
 Clock        Source pin   Period (ns)    Insertion, slow (ns)       Skew, slow  Skew, fast  Target (ns)
                           func / shift   least / mean / most        (ns)        (ns)
 ============ ============ ============== ========================== =========== =========== ====================
-core_clk     west         11.764 / 40    4.186 / 4.823 / 5.162      0.977       0.469       insertion 5.1, skew 0.8
-rx_clk_N     north        12.858 / 40    0.637 / 0.655 / 0.674      0.038       0.019       insertion 2.7, skew 0.6
-tx_clk_N     north        12.858 / 40    1.128 / 1.159 / 1.215      0.087       0.033       insertion 2.7, skew 0.6
+core_clk     west         11.764 / 40    4.113 / 4.507 / 4.765      0.652       0.299       insertion 5.1, skew 0.8
+rx_clk_N     north        12.858 / 40    0.639 / 0.657 / 0.677      0.038       0.020       insertion 2.7, skew 0.6
+tx_clk_N     north        12.858 / 40    1.123 / 1.158 / 1.219      0.096       0.042       insertion 2.7, skew 0.6
 ============ ============ ============== ========================== =========== =========== ====================
 
 The sinks of a clock are the clock pins of its registers and SRAMs, as in
 ``port-measure`` and ``top-measure``, so ``core_clk`` has 48,371 register
-and 17 SRAM clock pins. Skew is the latest arrival at these pins less the
+and 17 SRAM clock pins (48,388 sinks). Skew is the latest arrival at these pins less the
 earliest, and insertion is the latest. Both are late arrivals with the
 constraints' 5% derate, so they run about 5% above the per-level measure,
 which takes the mean of early and late. The SPEFs are extracted with the
@@ -100,23 +101,23 @@ nominal rules, and the check reads copies with the capacitance scaled by
 10.3), and the slack of the same sessions is timed with it. A clock over
 either target in any mode or corner fails the check.
 
-``core_clk`` misses both targets at the slow corner. The earliest sinks are
-the partitions' SRAM clock pins (4.186 to 4.674 ns), which each partition
-clocks 0.35 ns ahead of the registers that drive the SRAM's inputs, which
-gives those inputs hold and the read path time. The registers span 4.796
-to 5.162 ns at the top and 4.459 to 5.104 ns in the partitions, partition 0
-the latest, since the trunk reaches its pin 0.05 to 0.09 ns after the
-others'. The latest sink is a status counter at the top. The top's tree is timed
-on a global route of the top at the kit's sheet and via resistances while
-it is balanced and aligned, which put its registers within 0.01 ns of the
-extracted mean in run 38, and the partitions' clock pins 0.19 ns early.
+Every clock meets both targets in both modes at both corners; ``core_clk``
+has 0.148 ns of skew and 0.335 ns of insertion to spare at the slow corner.
+In run 38 it missed both (0.977 and 5.162 ns): each partition clocked its
+SRAM pins 0.35 ns ahead of their input registers, which made them the
+earliest sinks, and a status counter at the top was the latest. Runs 39 and
+40 lead the SRAM pins by 0.15 ns, route the top's trunk at double width and
+spacing, and align the top's tree to the partitions' pins with offsets for
+the global route estimate's errors. The top's tree is timed on
+a global route of the top at the kit's sheet and via resistances while it
+is balanced and aligned.
 
 The clock uncertainty in the constraints is 0.35 ns (setup) and 0.05 ns
 (hold) on ``core_clk`` and 0.40 ns and 0.05 ns on the line clocks. The
-partition's own tree gives 0.648 ns at the slow corner, with the SRAM
-clock pins that lead by design, in ``port-measure`` of run 36 (0.754 ns in
-run 38), and the top's own sinks spread over 0.464 ns in ``top-measure`` of
-run 38 (0.706 ns in run 36). Port skew at the top
+partition's own tree gives 0.567 ns at the slow corner, with the SRAM
+clock pins that lead by design, in ``port-measure`` of run 40 (0.754 ns in
+run 38), and the top's own sinks spread over 0.371 ns in ``eco-measure``
+of run 40 (0.464 ns in run 38). Port skew at the top
 is 0.180 ns at the slow corner (sign-off, run 31).
 
 ``core_clk`` enters on the west edge. An H-tree of ``sg13g2_buf_16`` along the
@@ -682,11 +683,5 @@ Top repair ECO stage                      ``top-eco`` outside the top's final ch
 Top timing model                          clock to output 72 to 101 ps early at the slow corner,      rebuild of run 32's netlists
                                           insertion arcs 2.08 to 2.16 ns against 3.84 to 4.61 ns
                                           flat (section 10.4)
-Top of release 1.2                        not signed off, so the views of section 10.6 are those of   run 38
-                                          release 1.1
-Flat ``core_clk`` skew                    0.977 ns against 0.8 ns at the slow corner, sign-off RC;    run 38
-                                          the partitions' SRAM clock pins are the earliest sinks
-                                          (section 3)
-Flat ``core_clk`` insertion               5.162 ns against 5.1 ns at the slow corner, sign-off RC,    run 38
-                                          at a status counter, partition 0 at 5.104 ns (section 3)
+Hand-off views of release 1.2            not written; section 10.6 gives those of release 1.1         run 40
 ========================================= =========================================================== ===============================

@@ -126,14 +126,33 @@ peaked at 18 GB, sampled each minute. Its figures went into
 ``runs/signoff.csv``. ``make strict-antenna`` with the metal-only
 allowance gave the same reading on the same GDS, with no via error.
 
+make signoff
+============
+
+``make signoff FLOW_CORES=12 SIGNOFF_J=6 SIGNOFF_STEP_J=4`` ran at
+``943c666`` in ``/work/r40`` with run 40's build folder, from 22:56 to 02:52
+(3 h 56 min). Every flow stage and the status ECO were current by their
+stamps, so only the sign-off runs and the own checks ran. The release steps
+ran beside the record steps and compared with the committed record
+(``runs/excerpts/40_make_signoff.txt``)::
+
+   SIGNOFF PASS vcat_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vcat_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS vcat_top_eco: 32 passed; not applicable: rebuilt, faults
+   STEPS PASS 17 of 17
+
+The machine's memory in use peaked at 33.7 GB, sampled each minute, with
+both top runs side by side. The record runs rewrote ``runs/signoff.csv``
+with the committed figures.
+
 Not done
 ========
 
 * The partition gives ``SIGNOFF PASS vcat_port`` with ``--record`` (29
   checks, setup +0.164 and hold +0.039 ns, ``runs/excerpts/40_signoff_vcat_port.txt``).
   Its ``--release`` run has not run.
-* The ECO'd top's ``--release`` run and ``make signoff`` as a whole had not
-  run when this record was written. An earlier run of the top's DRC and LVS
+* An earlier run of the top's DRC and LVS
   alone, beside the partition's sign-off, failed without a design result:
   the kernel killed one of its klayout jobs for want of memory (exit -9),
   and LVS found no signed-off run of the partition's GDS yet.

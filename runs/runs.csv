@@ -111,3 +111,4 @@ date,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cel
 2026-12-28,vcat_port,routed from synthesis with boundary diodes,-,-,-,-,-,-,-,db50889,930 diodes at SRAM inputs before global route and 6 in the routed ECO; utilization 51.92%; own core_clk spread 0.567 ns; record 40
 2026-12-28,vcat_top_eco,ECO'd top with boundary diodes,0.164,0,0.035,-,0,-,-,db50889,flat timing PASS (core skew 0.652 and insertion 4.765 ns slow); strict antenna PASS (0 gates over 220); sign-off limited to placement routing antenna power ir timing passes 15 checks (setup +0.952 hold +0.064); record 40
 2026-12-28,vcat_top_eco,sign-off of the ECO'd top with boundary diodes,0.952,0,0.064,-,0,437448,-,f889ab4,SIGNOFF PASS vcat_top_eco with --record (31 checks; DRC and LVS clean; frozen goals met; flow of db50889); record 40
+2026-12-29,vcat_top_eco,make signoff of run 40 (release 1.2),0.952,0,0.064,-,0,437448,-,943c666,STEPS PASS 17 of 17 in 3 h 56 min; SIGNOFF PASS both levels with --record and --release; flat timing and strict antenna pass; record 40

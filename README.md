@@ -11,7 +11,7 @@ in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
 
 ![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
 
-**Release 1.2, not signed off.** The partition's RTL mends six faults
+**Release 1.2 (run 40), signed off.** The partition's RTL mends six faults
 found by cases worked through the specification (design review, section
 4): a stream stop drops every realignment entry made in the dropped word,
 one on its boundary included, a transmit restart keeps the multiframe
@@ -68,8 +68,14 @@ checks passes 15 checks (`runs/excerpts/40_top_checks.txt`). The partition
 gives `SIGNOFF PASS vcat_port` with `--record` (29 checks, setup +0.164 and
 hold +0.039 ns), and the ECO'd top `SIGNOFF PASS vcat_top_eco` with
 `--record` (31 checks, DRC and LVS clean with the diodes, setup +0.952 and
-hold +0.064 ns, excerpt `runs/excerpts/40_signoff_vcat_top_eco.txt`). The
-release runs and `make signoff` have not passed on it. Releases 1.0 and 1.1 below stay the signed-off releases.
+hold +0.064 ns, excerpt `runs/excerpts/40_signoff_vcat_top_eco.txt`). `make
+signoff` at `943c666`, in a clone whose build folder held run 40's
+flow results with every stage current by content, passed 17 of 17 steps in
+3 h 56 min: `SIGNOFF PASS` at both levels with `--record` and with
+`--release`, flat timing, strict antenna, four-state, scan shift, the eight
+stop/restart runs, the status unit test and the floorplan and clock
+measures (`runs/excerpts/40_make_signoff.txt`). Run 40's layout is
+release 1.2.
 Flat timing fails on a clock's skew or insertion over its target, with the
 SRAM clock pins counted and the capacitance scaled as sign-off scales it.
 
@@ -239,7 +245,10 @@ given in the following table (flow of `db50889`, built from synthesis).
 | Eight stop/restart runs on the ECO'd netlists | all pass | `STOP-RESTART PASS`, 8 of 8, detection within 42.1 core cycles, release 6 to 7 own cycles | `db50889`, run 40 | met |
 | `SIGNOFF PASS vcat_port` | PASS | PASS with `--record`, 29 checks, setup +0.164 and hold +0.039 ns, power 47.61 mW (`runs/excerpts/40_signoff_vcat_port.txt`) | `db50889`, run 40 | met |
 | `SIGNOFF PASS vcat_top_eco` | PASS | PASS with `--record`, 31 checks, DRC and LVS clean, setup +0.952 and hold +0.064 ns, power 209.6 mW, frozen goals met (`runs/excerpts/40_signoff_vcat_top_eco.txt`) | `f889ab4` (flow of `db50889`), run 40 | met |
-| `--release` runs, `make signoff` | PASS | not passed yet | run 40 | open |
+| `SIGNOFF PASS vcat_port` with `--release` | PASS | PASS, 30 checks, in `make signoff` (`runs/excerpts/40_make_signoff.txt`) | `943c666`, run 40 | met |
+| Own checks in `make signoff`: flat timing, strict antenna, four-state, scan shift, eight stop/restart runs, status unit test, floorplan and clock measures | pass | every one passes (`runs/excerpts/40_make_signoff.txt`) | `943c666`, run 40 | met |
+| `SIGNOFF PASS vcat_top_eco` with `--release` | PASS | PASS, 32 checks, the record within 2% | `943c666`, run 40 | met |
+| `make signoff`, every step | all steps pass | `STEPS PASS 17 of 17` in 3 h 56 min, FLOW_CORES=12, SIGNOFF_J=6, SIGNOFF_STEP_J=4, flow stages current | `943c666`, run 40 | met |
 
 ## Releases
 
@@ -250,7 +259,7 @@ commit in the following table.
 |---|---|---|---|
 | 1.0 | `8e1b531` (RTL of `9c869de`, partition flow `ecc7aaf`, top flow `053a449`) | 30, 31, 32 | `SIGNOFF PASS vcat_port` (run 30) and `SIGNOFF PASS vcat_top` (run 31), each also with `--release`; `make signoff` from a clean checkout passed 12 of 12 steps (run 32) |
 | 1.1 | `e61c7f3` (ECO scripts of `6e40dda`, sign-off configuration of `9c911f6`, record of `fa116d4`; partition and release 1.0 unchanged) | 33, 34 | `SIGNOFF PASS vcat_port` with this release's bench (run 33, `--record`) and `SIGNOFF PASS vcat_top_eco` (run 34, `--record` and with `--release`); `make signoff` from a clean checkout passed 15 of 15 steps in 5 h 36 min (run 34) |
-| 1.2 | not released; run 38's layout signed off at `bf645bb`, run 40's flow at `HEAD` | 35 to 40 | partition `SIGNOFF PASS vcat_port` with `--record` and `--release` (run 38, twice); `SIGNOFF PASS vcat_top_eco` with `--record` (run 38); not released: run 38's top release run did not finish and its netlists miss flat core skew and insertion, run 39's top breaks the antenna rule at eight partition scan outputs when diodes count from the layer that joins them, and run 40, which mends that and meets the flat targets, has `SIGNOFF PASS` with `--record` at both levels but no release run and no passing `make signoff` |
+| 1.2 | `943c666` (RTL of `3b56d72`, flow of `db50889`, run 40's layout) | 35 to 40 | `SIGNOFF PASS vcat_port` and `SIGNOFF PASS vcat_top_eco`, each with `--record` and `--release`, and every own check, in one `make signoff` that passed 17 of 17 steps (run 40); runs 38 and 39 were not released |
 
 Release 1.0's own open items are the restarted rx port's return to tracking
 within the 50,000-cycle stop/restart run, the bench run time and the CI
