@@ -9,7 +9,7 @@ recomputes B3, and sends the stream out with fresh AU-4 pointers. It is built
 in IHP SG13G2 at 85 MHz as a top level, `vcat_top`, with four hardened
 `vcat_port` partitions and 17 SRAMs.
 
-![The routed top of the final build, 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/vcat_top_layout.png)
+![The routed and ECO'd top of release 1.2 (run 40), 7,658 x 3,786 um (2:1), four vcat_port partitions in a row above the strip](runs/40_vcat_top_eco_layout.png)
 
 **Release 1.2 (run 40), signed off.** The partition's RTL mends six faults
 found by cases worked through the specification (design review, section
